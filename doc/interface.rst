@@ -1,0 +1,555 @@
+Interface
+=========
+
+Lyrebird-SCH has two request ports, a DFI command output, a column report
+output, a register port on its own clock, and scan. This page gives everything
+that can be seen at those ports, with every number that a testbench needs.
+Cycle numbers count rising edges of ``sch_clk`` unless ``cfg_clk`` is named.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 56
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``sch_clk``
+     - in
+     -
+     - Scheduler clock, 1.25 ns (the channel's LPDDR5-6400 command clock)
+   * - ``sch_rst_n``
+     - in
+     - async
+     - Scheduler reset, active low, asynchronous assert
+   * - ``cfg_clk``
+     - in
+     -
+     - Register clock, 10 ns, asynchronous to ``sch_clk``
+   * - ``cfg_rst_n``
+     - in
+     - async
+     - Register reset, active low, asynchronous assert
+   * - ``cpu_req_valid``
+     - in
+     - sch_clk
+     - CPU descriptor offered
+   * - ``cpu_req_ready``
+     - out
+     - sch_clk
+     - CPU descriptor accepted at this edge if valid (a register output)
+   * - ``cpu_req_desc[71:0]``
+     - in
+     - sch_clk
+     - CPU request descriptor
+   * - ``gpu_req_valid``, ``gpu_req_ready``, ``gpu_req_desc[71:0]``
+     - in, out, in
+     - sch_clk
+     - The same for the GPU
+   * - ``dfi_cs_p0``
+     - out
+     - sch_clk
+     - Command valid; 0 is a deselect
+   * - ``dfi_address_p0[13:0]``
+     - out
+     - sch_clk
+     - CA bus for both halves of the cycle: [6:0] rising edge, [13:7] falling edge
+   * - ``col_valid``
+     - out
+     - sch_clk
+     - A column command (or a retired request) is reported in this cycle
+   * - ``col_write``
+     - out
+     - sch_clk
+     - 1 for a write
+   * - ``col_bank[3:0]``
+     - out
+     - sch_clk
+     - Bank, {bank group, bank}
+   * - ``col_length[1:0]``
+     - out
+     - sch_clk
+     - Length field of the request
+   * - ``col_id[15:0]``, ``col_wbuf[7:0]``, ``col_qos[3:0]``
+     - out
+     - sch_clk
+     - ID, write-buffer index and QoS of the request
+   * - ``col_source``
+     - out
+     - sch_clk
+     - 0 for the CPU port, 1 for the GPU port
+   * - ``col_error``
+     - out
+     - sch_clk
+     - The request failed a parity check and was retired without a DRAM command
+   * - ``reg_req``
+     - in
+     - cfg_clk
+     - Register access request (level)
+   * - ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``
+     - in
+     - cfg_clk
+     - Access type, register number and write data, stable while ``reg_req`` = 1
+   * - ``reg_ack``
+     - out
+     - cfg_clk
+     - Access acknowledge (level)
+   * - ``reg_rdata[31:0]``
+     - out
+     - cfg_clk
+     - Read data, valid while ``reg_ack`` = 1
+   * - ``scan_en``, ``scan_mode``
+     - in
+     -
+     - Scan shift enable, test mode (0 in functional use)
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     -
+     - Scan chain inputs and outputs
+
+Outputs ``*_req_ready``, ``dfi_cs_p0`` and ``col_valid`` fall as soon as
+``sch_rst_n`` asserts, and ``reg_ack`` as soon as ``cfg_rst_n`` asserts, even
+with the clock stopped. All other outputs leave registers.
+
+Request ports
+-------------
+
+A descriptor is transferred at a rising edge where ``valid`` and ``ready`` are
+both 1. Once ``valid`` is 1, the descriptor must stay unchanged and ``valid``
+high until that transfer. ``ready`` can fall without a transfer. It is low while
+the scheduler is in reset, before its configuration has been fetched after a
+reset, while it is disabled, and when the port's buffers are full.
+
+.. list-table:: Descriptor
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [39:0]
+     - Byte address
+   * - [40]
+     - Write (1) or read (0)
+   * - [42:41]
+     - Length: 0 is BL16 (32 bytes). Any other value is BL32 (64 bytes) and is
+       reported back unchanged
+   * - [46:43]
+     - QoS
+   * - [62:47]
+     - ID
+   * - [70:63]
+     - Write-buffer index
+   * - [71]
+     - Parity: the exclusive OR of all 72 bits is 1 (odd parity)
+
+A descriptor with wrong parity is still accepted, counted in ``DESC_ERRORS`` and
+retired through the column report with ``col_error`` = 1 (see below).
+
+Address map
+~~~~~~~~~~~
+
+The column, bank and row are fields of the byte address at programmable bit
+positions (register ``ADDR_MAP``); address bits above 39 read as 0::
+
+    column[5:0] = address[COL_POS  +: 6]
+    bank[3:0]   = address[BANK_POS +: 4] ^ (BANK_XOR ? row[3:0] : 0)
+    row[17:0]   = address[ROW_POS  +: 18]
+
+The bank number is {bank group[1:0], bank[1:0]}. A BL16 request covers its
+column. A BL32 request covers the aligned pair of columns ``{column & ~1,
+column | 1}``, and the block never places another column command in the gap
+between its two halves.
+
+Ordering
+~~~~~~~~
+
+Requests to different addresses may be served in any order. Two requests
+*overlap* when they map to the same bank and row and their column ranges share
+a column. Overlapping requests reach the DRAM in acceptance order, whatever
+their directions and ports. Acceptance order is the order of the transfer edges;
+when both ports transfer at the same edge the CPU descriptor counts as the
+older. Every accepted request is reported exactly once on ``col_*``, either with
+its column command or as a retired request.
+
+DFI command output
+------------------
+
+``dfi_address_p0[6:0]`` carries CA[6:0] for the rising half of the CK cycle,
+``dfi_address_p0[13:7]`` CA[6:0] for the falling half. The block issues at most
+one command a cycle. With ``dfi_cs_p0`` = 0 the address is 0. The fields follow
+the layout of the LPDDR5 command truth table (JEDEC JESD209-5, LPDDR5 standard,
+command truth table); BA[1:0] is the bank and BG[1:0] the bank group.
+
+.. list-table:: Command encoding (CA6 ... CA0)
+   :header-rows: 1
+
+   * - Command
+     - Rising half
+     - Falling half
+   * - ACT-1
+     - R17 R16 R15 R14 1 1 1
+     - R13 R12 R11 BG1 BG0 BA1 BA0
+   * - ACT-2
+     - R10 R9 R8 R7 0 1 1
+     - R6 R5 R4 R3 R2 R1 R0
+   * - PRE (per bank)
+     - 0 1 1 1 0 0 0
+     - 0 0 0 BG1 BG0 BA1 BA0
+   * - PREab
+     - 1 1 1 1 0 0 0
+     - 0 0 0 0 0 0 0
+   * - REFab
+     - 1 0 1 1 0 0 0
+     - 0 0 0 0 0 0 0
+   * - RD16
+     - C5 C4 C3 C2 0 0 1
+     - 0 C1 C0 BG1 BG0 BA1 BA0
+   * - RD32
+     - C5 C4 C3 C2 1 0 1
+     - 0 C1 C0 BG1 BG0 BA1 BA0
+   * - WR16
+     - C5 C4 C3 C2 1 1 0
+     - 0 C1 C0 BG1 BG0 BA1 BA0
+   * - WR32
+     - C5 C4 C3 C2 0 1 0
+     - 0 C1 C0 BG1 BG0 BA1 BA0
+
+ACT-2 follows its ACT-1 after one to three cycles. Only column commands stand
+between them.
+
+DRAM timing
+~~~~~~~~~~~
+
+Each rule is a least distance in cycles between the issue edges of two
+commands, from the register of the same name. The block measures tRCD, tRAS,
+tRC, tRRD and tFAW from ACT-2, which is never shorter than measuring from
+ACT-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - From
+     - To
+     - Scope
+   * - tRCD
+     - ACT-2
+     - RD or WR
+     - bank
+   * - tRAS
+     - ACT-2
+     - PRE, PREab
+     - bank
+   * - tRC
+     - ACT-2
+     - ACT-1
+     - bank
+   * - tRP
+     - PRE
+     - ACT-1
+     - bank
+   * - tRPab
+     - PREab
+     - REFab, ACT-1
+     - all banks
+   * - tRFCab
+     - REFab
+     - any command but a deselect
+     - all banks
+   * - tWR
+     - WR
+     - PRE, PREab
+     - bank (write latency, burst and write recovery together)
+   * - tRTP
+     - RD
+     - PRE, PREab
+     - bank
+   * - tRRD
+     - ACT-2
+     - ACT-1
+     - any two banks
+   * - tFAW
+     - ACT-2
+     - the fifth ACT-1
+     - a window of four activates
+   * - tPPD
+     - PRE or PREab
+     - PRE or PREab
+     - any
+   * - tCCD_L, tCCD_S
+     - RD or WR
+     - RD or WR
+     - same bank group, other group
+   * - tWTR_L, tWTR_S
+     - WR
+     - RD
+     - same group, other group (write latency and burst included)
+   * - tRTW
+     - RD
+     - WR
+     - any
+   * - tAAD
+     - ACT-1
+     - ACT-2
+     - at most 8 cycles (fixed)
+
+After a BL32 command every rule that starts at it (tCCD_L, tCCD_S, tWTR_L,
+tWTR_S, tRTW, tWR, tRTP) is longer by ``BL32_EXTRA`` cycles.
+
+Scheduling as seen at the ports
+-------------------------------
+
+- Each bank serves its oldest ``WINDOW_DEPTH`` (4) requests from a window, and
+  queues up to 32 more in arrival order. Only window requests are scheduled.
+- A bank's window picks, among the requests whose next command its bank allows:
+  a request past its age cap first, then one from the current phase's source,
+  then a row hit, then the oldest. A request is past its age cap once it has
+  waited ``AGE_CAP`` cycles in the window (``URGENT_AGE_CAP`` when its QoS is at
+  least ``URGENT_QOS``). A request of the other source is only taken when the
+  bank holds no eligible request of the phase's source that its bank allows.
+- While a bank's oldest aged request waits for a PRE, that bank issues no
+  column command. While an aged column request waits for the bus to turn round
+  (tRTW or tWTR), no column command of the other direction is issued.
+- Across banks the block takes a column command first, then a waiting ACT-2,
+  then a retired request, then PRE and ACT-1 ranked as above; ties go
+  round-robin over the banks.
+- A request with a parity error is retired: it gets no DRAM command, and is
+  reported on ``col_*`` with ``col_error`` = 1 in a cycle that carries no
+  column command (``dfi_cs_p0`` = 0 in that cycle). Its fields on ``col_*`` are
+  those stored and can be wrong. The data path must transfer no data for it.
+
+Column report
+~~~~~~~~~~~~~
+
+``col_*`` is valid in exactly the cycle in which the column command is on
+``dfi_*``. ``col_length`` is the descriptor's field. ``col_error`` is 0 for a
+column command.
+
+Refresh
+~~~~~~~
+
+All-bank refresh is due every ``tREFI`` cycles while the scheduler is active.
+Once it is due, no ACT-1 or column command is issued; a waiting ACT-2 is still
+sent. PREab follows as soon as tRAS, tWR, tRTP and tPPD allow it on every bank,
+REFab after tRPab, and the next command after tRFCab. With row hits on every
+bank, REFab is at most ``tREFI + max(tRAS, tWR, tRTP) + BL32_EXTRA + tRPab + 8``
+cycles after the previous one. ``tREFI`` = 0 turns refresh off.
+
+Enable, disable and drain
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler is *active* while the committed ``CTRL.ENABLE`` is 1 and its
+configuration has been fetched. On becoming active every bank is taken as
+unknown: the first commands are PREab and then REFab, and PREab is not issued
+before 64 cycles nor REFab before 512 cycles after activation, which covers
+any command that another bus owner sent before (every tRAS, tWR and tRTP
+setting, and every tRFCab setting). Traffic is accepted from activation on.
+
+Clearing ``CTRL.ENABLE`` (by a commit) drops both ``ready`` outputs, lets every
+queued request finish, then issues PREab, after which ``STATUS.IDLE`` = 1 and
+the block issues nothing more (no refresh either): the PHY owns the bus.
+Initialisation, mode register and ZQ commands are the PHY's; the PHY owns the
+bus whenever the scheduler is not active and idle.
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+These are measured at the ports.
+
+- **Idle-bank latency.** A request to an idle bank, with no other command
+  eligible and no refresh due, puts its ACT-1 on ``dfi_*`` 5 cycles after its
+  transfer edge (the edge of transfer is 0, ACT-1 leaves the register at edge
+  5). The bound is 7.
+- **Refill latency.** When a column command frees a window slot and the bank's
+  queue is not empty, the oldest queued request is in the window 3 cycles after
+  the grant (4 when the other bank of the same memory refills in the same
+  cycle). The grant is one cycle before the command appears on ``dfi_*``, and a
+  request that enters the window at edge *w* can appear on ``dfi_*`` at edge
+  *w* + 3 at the earliest, so the refill latency is read at the ports as
+  (refilled request's command edge) - (freeing command's edge) - 2, in a case
+  where the refilled request is the only one its bank allows. The bound is 4.
+- **Sustained rate.** With row hits spread over the four bank groups and BL16,
+  one column command every 2 cycles (tCCD_S = 2).
+
+Phase split
+~~~~~~~~~~~
+
+Quanta of ``QUANTUM_LENGTH`` cycles (at least 1,024) run back to back from
+activation. Each quantum runs a CPU phase of ``CPU_PHASE`` cycles and then a GPU
+phase for the rest. The counts for a quantum are taken over a counting window
+that ends 64 cycles before the quantum ends and is ``QUANTUM_LENGTH`` long, so
+the split is computed in time for the next quantum. In each counting window:
+
+- ``CPU`` and ``GPU`` are the sums over its cycles of the CPU and GPU requests
+  held (accepted into a queue or window and not yet issued or retired), and
+- ``Dq`` is the number of distinct 8-bit folds (``id[15:8] ^ id[7:0]``) of GPU
+  IDs accepted in it, and ``D4`` that number over it and the three counting
+  windows before it (so ``D4 >= Dq``, both at most 256).
+
+With ``W`` = ``WEIGHT`` (4.4 fixed point), GPU_PRO in 1/256 units is::
+
+    CPU == 0          : GPU_PRO = 256
+    else GPU == 0     : GPU_PRO = 0
+    else              : frac  = floor(GPU * 1024 / (CPU + GPU))
+                        ratio = (D4 == 0) ? 0 : floor(Dq * 1024 / D4)
+                        GPU_PRO = min(256, (W * frac * (1024 + ratio)) >> 16)
+    CPU_PHASE = ((256 - GPU_PRO) * QUANTUM_LENGTH) >> 8
+
+The first quantum after activation uses GPU_PRO = 128. A new
+``QUANTUM_LENGTH`` takes effect at the next quantum boundary, a new ``WEIGHT``
+at the next computation.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``cfg_clk``: the host raises ``reg_req``
+with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the block raises
+``reg_ack`` (with ``reg_rdata`` for a read), the host drops ``reg_req``, and
+the block drops ``reg_ack``. ``reg_ack`` rises two ``cfg_clk`` edges after the
+edge that first sees ``reg_req``, except after a ``cfg_clk`` reset (below).
+``reg_addr`` is a register number. Unlisted numbers read 0 and ignore writes.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 8 18 8 66
+
+   * - No.
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x00
+     - CTRL
+     - RW
+     - [0] ENABLE (0)
+   * - 0x01
+     - COMMIT
+     - RW
+     - Write [0] = 1 to commit all configuration registers. Reads [0] BUSY,
+       [1] REFUSED (the last commit was refused)
+   * - 0x02
+     - STATUS
+     - RO
+     - [0] SCH_RESET_SEEN and [1] CFG_RESET_SEEN (sticky, cleared by the read
+       that returns them), [2] SCH_IN_RESET, [3] CONFIGURED, [4] ACTIVE,
+       [5] IDLE
+   * - 0x03
+     - ADDR_MAP
+     - RW
+     - [5:0] COL_POS (5), [13:8] BANK_POS (11), [21:16] ROW_POS (15),
+       [24] BANK_XOR (0)
+   * - 0x04
+     - TIMING_ACT
+     - RW
+     - [5:0] tRCD (15), [13:8] tRAS (34), [21:16] tRC (48), [29:24] tRRD (4)
+   * - 0x05
+     - TIMING_PRE
+     - RW
+     - [5:0] tRP (15), [13:8] tRPab (17), [21:16] tPPD (2), [29:24] tFAW (16)
+   * - 0x06
+     - TIMING_COL
+     - RW
+     - [5:0] tCCD_S (2), [13:8] tCCD_L (4), [21:16] tRTW (12),
+       [29:24] BL32_EXTRA (4)
+   * - 0x07
+     - TIMING_WR
+     - RW
+     - [5:0] tWR (40), [13:8] tRTP (8), [21:16] tWTR_S (17), [29:24] tWTR_L (20)
+   * - 0x08
+     - REFRESH
+     - RW
+     - [11:0] tREFI (3120), [24:16] tRFCab (224)
+   * - 0x09
+     - AGE
+     - RW
+     - [7:0] AGE_CAP (128), [15:8] URGENT_AGE_CAP (32), [19:16] URGENT_QOS (12)
+   * - 0x0A
+     - QUANTUM
+     - RW
+     - [15:0] QUANTUM_LENGTH (4096; a value below 1024 is stored as 1024),
+       [23:16] WEIGHT (0x10, which is 1.0)
+   * - 0x10
+     - DESC_ERRORS
+     - RO
+     - [15:0] CPU and [31:16] GPU descriptors that failed parity (saturating)
+   * - 0x11
+     - ENTRY_ERRORS
+     - RO
+     - [15:0] queue entries that failed parity at refill (saturating)
+   * - 0x12
+     - PHASE
+     - RO
+     - [8:0] GPU_PRO of the running quantum, [31:16] its CPU_PHASE
+   * - 0x13
+     - DISTINCT
+     - RO
+     - [8:0] Dq and [24:16] D4 of the last counting window
+
+Timing defaults suit LPDDR5-6400 at tCK = 1.25 ns, rounded up; the integrator
+programs the device's own values. Registers 0x03 to 0x0A, with CTRL, are the
+*configuration*. The block schedules only with committed values.
+
+Commit
+~~~~~~
+
+Writing COMMIT[0] = 1 copies the configuration to the scheduler's clock
+domain. BUSY reads 1 until the copy has been acknowledged there, typically
+within 10 ``cfg_clk`` cycles. A commit written while BUSY = 1 has no effect.
+A commit is refused as a whole (REFUSED = 1, nothing changes) when its
+ADDR_MAP differs from the active map and the scheduler is active or not idle.
+Accepted timing values take effect for every counter loaded after the copy;
+a counter that is already running keeps its value. Register writes between
+commits change nothing in the scheduler.
+
+The last accepted commit is kept in the ``cfg_clk`` domain as the *committed
+copy*. It is what the scheduler fetches after its own reset, so uncommitted or
+refused values never become active.
+
+Status
+~~~~~~
+
+The RO registers are copies refreshed from the scheduler's domain by a
+continuous snapshot handshake, every 200 ns or sooner, so a read can be up to
+that old. A read while the scheduler is in reset returns at once, with
+SCH_IN_RESET = 1 and the other scheduler fields as last copied.
+
+Resets
+------
+
+Each reset is synchronised in its own domain by two flip-flops with
+asynchronous assert and synchronous release. To take effect at a given rising
+edge, a reset must assert at least 0.75 ns before that edge (``sch_clk``) or
+4 ns before it (``cfg_clk``). Each clock must run at least three cycles while
+its reset is held, and the first access or transfer can follow at the third
+rising edge after release.
+
+**Reset of ``sch_clk`` alone.** Ready falls at once and every queued request
+is dropped without a report. The bank states become unknown. Once released,
+the scheduler fetches the committed copy from the ``cfg_clk`` domain, and ready
+stays low until that is done and the copy has ENABLE = 1. Activation then
+restarts with PREab and REFab as above. An ACT-1 whose ACT-2 the reset cut off
+is never completed: the ACT-1 alone opens no row, and the PREab that follows
+activation closes every bank, but tAAD was broken, so the PHY should treat a
+scheduler reset in mid-traffic as a reason to reinitialise the device.
+SCH_RESET_SEEN is set.
+
+**Reset of ``cfg_clk`` alone.** The scheduler keeps running on its shadow
+copy. ``reg_ack`` falls at once. After release, the registers and the committed
+copy are reloaded from the scheduler's shadow copy by the snapshot handshake
+before any access is acknowledged (within 1 us), so a later commit cannot push
+default values into a running scheduler. If the scheduler is itself in reset or
+has never been configured, the defaults are kept and accesses are acknowledged
+at once. A commit cut off by the reset has either fully taken effect or not at
+all, and the reload shows which. CFG_RESET_SEEN is set.
+
+**Both resets.** Defaults everywhere; the scheduler fetches the defaults, with
+ENABLE = 0, so it stays inactive until software commits ENABLE = 1.
+
+Scan
+----
+
+``scan_mode`` = 1 selects the raw reset ports in place of the synchronisers,
+and ``scan_en`` = 1 shifts the 16 chains. ASAP7's scan flip-flop has only an
+inverted output, so a chain may invert; the chain lengths and inversions are in
+the hand-off notes. In functional use both are 0.

@@ -1,0 +1,314 @@
+Lyrebird-SCH specification
+==========================
+
+Lyrebird-SCH is the request scheduler of one 16-bit LPDDR5-6400 channel of a
+phone application processor. It takes 72-bit request descriptors from a CPU
+port and a GPU port, holds them in 16 per-bank queues, and issues ACT, RD, WR,
+PRE and REF commands on a DFI 5.0 command interface at 800 MHz, reporting
+every column command to the data path. Each bank is scheduled first-ready,
+first-come first-served, and the two sources are batched into CPU and GPU
+phases in the way of the perceptual and predictive batch-processing scheme
+(Fang et al., "A perceptual and predictive batch-processing memory scheduling
+strategy for a CPU-GPU heterogeneous system", sections 4.1 to 4.4). The block
+is one flat hardened level, ``lyrebird_sch``, on ASAP7.
+
+The behaviour at the ports, the register map and every number that a
+testbench needs are in :doc:`interface`. This page is the plan behind them:
+the units, the pipeline, clocking, the floorplan and the budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingress (x2)
+     - ``sch_ingress``
+     - Port register, two-entry skid buffer with a registered ready, odd
+       parity check of the descriptor
+   * - Address mapper (x2)
+     - ``sch_mapper``
+     - Column, bank and row from the programmed bit positions, optional bank
+       XOR; forms the 64-bit entry with its byte parity
+   * - Enqueue
+     - ``sch_enqueue``
+     - Decides for both ports, in acceptance order, between a bypass into the
+       bank's window, a write into its queue, and holding
+   * - Queue (x8)
+     - ``sch_queue``
+     - One 64x64 two-port memory for banks 2m and 2m+1 (words 0-31 and 32-63),
+       circular pointers, write-port and read-port arbitration, refill, entry
+       parity check
+   * - Memory wrapper (x8)
+     - ``sch_memory``
+     - ``fakeregfile_64x64`` with the write mask tied to ones
+   * - Window and picker (x16)
+     - ``sch_window``
+     - ``WINDOW_DEPTH`` entries in flip-flops, age order, wait counters,
+       same-address block, row-hit compare, registered candidate
+   * - Bank machine (x16)
+     - ``sch_bank``
+     - Bank state, open row, tRCD, tRAS, tRC, tRP, tWR and tRTP counters
+   * - Arbiter
+     - ``sch_arbiter``
+     - One grant a cycle, rank-level counters, ACT-2, refresh, DFI encode and
+       column report registers
+   * - Quantum controller
+     - ``sch_quantum``
+     - Occupancy sums, GPU ID bitmaps, the GPU_PRO arithmetic in an iterative
+       unit, phase split
+   * - Register block
+     - ``sch_registers``
+     - ``cfg_clk`` registers, committed copy, commit and snapshot handshakes
+   * - Shadow
+     - ``sch_shadow``
+     - ``sch_clk`` side of both handshakes, shadow configuration, status
+       snapshot, activation and drain control
+   * - Wrappers
+     - ``sch_synchronizer``, ``sch_reset_sync``, ``sch_clock_gate``
+     - Two-flop synchroniser, reset synchroniser with scan bypass, clock gate
+       cell
+
+The 64-bit queue entry holds row (18 bits), column (6), length (2), write (1),
+source (1), QoS (4), ID (16) and write-buffer index (8) in bits 55:0, seven
+odd parity bits over those bytes in 62:56, and in bit 63 the flag of a
+descriptor that failed its parity check at the port (``entry_t`` in
+``sch_pkg``). The bank is implied by the queue. A window entry adds a valid
+bit, an urgent bit and an 8-bit wait counter.
+
+Pipeline
+--------
+
+Idle-bank path, in edges from the transfer edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Place
+   * - 0
+     - descriptor in the port register
+     - west edge
+   * - 1
+     - parity checked, address mapped, entry in the mapper register
+     - west
+   * - 2
+     - enqueue: entry written into the bank's window (bypass) or queue
+     - beside the bank's memory
+   * - 3
+     - window registers the ACT candidate
+     - beside the memory
+   * - 4
+     - arbiter grants; bank machine and counters update
+     - centroid of the bank machines
+   * - 5
+     - DFI and column report registers drive the outputs
+     - east edge
+
+That is 5 cycles against the bound of 7. The bypass is taken only when the
+bank's queue is empty and no write into it is in flight, no refill of the bank
+is in flight, no older entry for the bank waits in either port's mapper
+register, and a window slot is free, so a window always fills in arrival
+order. An entry that cannot be written this cycle holds its port, and every
+later entry for its bank waits behind it.
+
+Enqueue order: each mapper register carries an "older" flag against the
+other port's. Entries for the same bank go in age order, one a cycle. Entries
+for the two banks of one memory that both need its write port are served
+round-robin. The losing port holds its mapper register, its port register and
+skid buffer absorb the descriptors in flight, and its ready falls.
+
+Refill path: a column or retire grant frees a slot at edge 0. At edge 1 the
+bank's refill request has won its memory's read port and the read address is
+registered beside the memory. At edge 2 the memory reads (data 218 ps after
+``rclk``). At edge 3 the entry, checked for parity, is in the window. When both
+banks of a memory request the read port in one cycle, the bank that has waited
+longer goes first (alternating on a tie), and the other waits one cycle, which
+gives the bound of 4. A word written at edge N is readable from edge N+1.
+
+Issue loop: in each cycle every window ranks its entries against its bank's
+registered state and counters, looking ahead to the grant edge, and registers
+one candidate (``candidate_t``). The arbiter checks the 16 candidates against
+the rank-level counters, ranks them, and at the next edge registers the grant,
+updates the granted bank machine, the rank counters and the window (a column
+or retire grant frees the entry's slot). A bank granted at an edge has its
+candidate of that edge masked, since it was formed before the grant. The issue
+loop (candidate registers, 16-way ranking, grant, update of the bank machines
+and windows) is one cycle by design, and is the main critical path.
+
+Window and picker
+~~~~~~~~~~~~~~~~~
+
+For each valid entry the window derives the next command from the bank state:
+a column command on a hit of the open row, PRE on a miss, ACT on an idle bank,
+nothing while the bank is activating, precharging or unknown. An entry is
+*ready* when the bank counters allow that command at the grant edge. It is
+*eligible* unless an older window entry overlaps it (same row, a shared
+column). Entries from the queue are always younger than window entries, so the
+window holds every older overlapping request.
+
+Ranking, for eligible ready entries: aged first, then the running phase's
+source, then a row hit, then the oldest (an age matrix). If the oldest aged
+entry is not ready and needs PRE, the window presents no column command. An
+entry with a parity error (its descriptor flag, or a failed check at refill)
+gives a RETIRE candidate, which is always ready and ranks above every other
+command of its bank.
+
+Bank machine
+~~~~~~~~~~~~
+
+States: unknown, idle, activating (from ACT-1 to tRCD after ACT-2), active,
+precharging (tRP after PRE). On activation or reset every bank is unknown with
+its tRAS and tWR counters at their maximum; PREab makes them precharging,
+REFab idle after tRFCab. Counters count down to zero and are loaded with the
+committed value (plus ``BL32_EXTRA`` after a BL32 command).
+
+Arbiter
+~~~~~~~
+
+Order within a cycle:
+
+1. A waiting ACT-2 that was left out twice.
+2. Refresh: PREab, then REFab, once due and legal.
+3. The best column candidate that passes tCCD_S/L, tWTR_S/L, tRTW and the aged
+   direction rule (no refresh due).
+4. A waiting ACT-2.
+5. A retire.
+6. The best PRE or ACT-1 candidate that passes tRRD, tFAW and tPPD (no
+   refresh due for ACT-1, no ACT-2 waiting).
+
+"Best" is by (aged, phase source, column), then round-robin from the bank after
+the last one granted. The aged direction rule: when a candidate is an aged
+column command of the direction opposite to the last column command, no
+column command of the last direction is granted.
+
+Quantum controller
+~~~~~~~~~~~~~~~~~~
+
+Two held-request counters (CPU and GPU, up to 576 each) change at enqueue and
+at column or retire grants, and are summed each cycle of the counting window
+into 27-bit accumulators. Accepted GPU IDs set a bit of the current 256-bit
+bitmap; the controller keeps the current bitmap and the three before it, and
+one more while the counts are taken. At the close of a counting window (64
+cycles before the quantum ends) it counts the bits 16 at a time, runs two
+restoring divisions and a shift-and-add product, and has the split ready
+before the boundary, so no path needs an exception. The arithmetic is in
+:doc:`interface`.
+
+Registers and crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``cfg_clk`` domain holds the software registers, a transfer register and
+the committed copy. A commit loads the transfer register and raises a level
+request; the ``sch_clk`` side loads the shadow copy (or refuses it), and raises
+its acknowledge with an "accepted" flag held stable while it is high; the
+``cfg_clk`` side then updates the committed copy and drops the request, and the
+``sch_clk`` side drops its acknowledge. After its own reset the ``sch_clk`` side
+raises a fetch level, and the ``cfg_clk`` side answers with a transfer of the
+committed copy. The snapshot runs the other way without pause: the ``sch_clk``
+side holds the shadow copy and status in a snapshot register while its
+request is high. Every request and acknowledge crosses through a two-flop
+synchroniser, and the data buses are held stable while sampled, so each bus
+is a qualified crossing. Each side follows the other's level after its own
+reset, which keeps the handshakes consistent when either side is reset
+mid-transfer.
+
+Clocks and resets
+-----------------
+
+- ``sch_clk``, 1.25 ns, runs everything but the register block; ``cfg_clk``,
+  10 ns, asynchronous. In ``shift`` and ``capture`` both run at 10 ns from
+  the same ports, with ``scan_mode`` = 1 and ``scan_en`` 1 or 0.
+- Each reset has a synchroniser of two flip-flops with asynchronous assert and
+  synchronous release. Every other flip-flop has a synchronous reset, because
+  ASAP7 has no scan flip-flop with an asynchronous one. In the test modes
+  ``scan_mode`` selects the raw ports.
+- ``*_req_ready``, ``dfi_cs_p0`` and ``col_valid`` are ANDed after their
+  registers with the synchronised ``sch_clk`` reset, ``reg_ack`` with the
+  ``cfg_clk`` one.
+- Crossings are bounded by ``set_max_delay`` of one ``sch_clk`` period with
+  ``-ignore_clock_latency``, which keeps the synchroniser's settling time and
+  the qualified buses' skew inside one fast-clock cycle.
+- Clock gates (a kit ICG behind ``sch_clock_gate``, test enable on
+  ``scan_en``) on window entries, refill staging, bitmaps and register groups.
+
+Test
+----
+
+Full scan, with mux-D flip-flops swapped in after the floorplan and stitched
+by location after global placement: 16 chains of balanced length, split
+between ``sch_clk`` and ``cfg_clk`` by the counted netlist, no chain crossing
+domains and none ending on a synchroniser's first stage. The four reset
+synchroniser flip-flops are not scanned. ``scan_en`` gets a buffer tree.
+
+Floorplan
+---------
+
+The 8 memories (8.36 x 28 um each, pins on one edge on M4, read data near the
+bottom) stand in two rows of four, flush with the north and south core edges.
+The north row is R0 or MY and the south row MX or R180, so every data pin faces
+the corridor between the rows. The corridor holds the flow from west to east:
+ingress and mappers at the west edge, each memory's two windows, pickers and
+bank machines beside it, the arbiter at the centroid of the bank machines, the
+quantum controller beside it, and the DFI and column registers at the east
+edge. The register block sits under a wider gap in the middle of the north
+row, where the register port's pins are. Request pins are on the west edge,
+DFI and column report pins on the east edge, the register port, ``cfg_clk``
+and ``cfg_rst_n`` on the north edge, and ``sch_clk``, ``sch_rst_n`` and scan on
+the south edge.
+
+The core is sized from the first synthesis at 52% utilisation (cells and
+memories), 1.4:1 wide, and grows to about 60% with scan, the clock tree and
+repair. The derivation and the frozen outline are in :doc:`floorplan`.
+
+Power: M1 and M2 rails, M5 and M6 straps, M7 straps for the via stacks, and an
+M8/M9 mesh that carries the supply pins. The memories join the grid by M5
+straps over their M4 rails. Signals route on M1 to M7. Static IR drop is
+judged at 2% a rail with 1.5 mW for each memory, of which the block is given
+the whole, since it is the only level.
+
+Timing budgets
+--------------
+
+The period is 1,250 ps, with 40 ps setup and 10 ps hold uncertainty and 5%
+OCV, at SS (0.63 V, 100 C); hold is also checked at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - Inside the block
+   * - Request inputs
+     - 500 ps
+     - 750 ps, straight into the port registers
+   * - ``*_req_ready``
+     - 500 ps
+     - 750 ps, from a register at the west edge
+   * - ``dfi_*``
+     - 625 ps
+     - 625 ps, from registers at the east edge
+   * - ``col_*``
+     - 550 ps
+     - 700 ps, from registers at the east edge
+   * - Register port
+     - 4 ns each way
+     - 6 ns of the 10 ns ``cfg_clk`` period
+
+Memory inputs need 50 ps of setup and hold at every corner, and their read
+data leaves 218 ps after ``rclk``; their only view is typical, so sign-off
+derates it by 10%.
+
+Verification
+------------
+
+The reference model and the testbench are written from :doc:`interface`. The
+ordering rules and the issue pipeline are model-checked in two Murphi models
+(:doc:`models`). The self-checking testbench has at most 12 runs, each with a
+DRAM timing checker in bank-group mode; the runs are listed in
+:doc:`verification`.
