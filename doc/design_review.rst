@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below came
+with a failing case worked through the plan. The plan was changed as stated,
+and no requirement was eased. The last column names the testbench run
+(``+test=NAME``), model or flow run that covers the finding.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Row hits in banks 0 and 1 of one bank group issued 2 cycles apart,
+       where tCCD_L is 4; WR bank 0 then RD bank 1 got the short turnaround
+     - serious
+     - Bank number is {group, bank}; tCCD_L/S and tWTR_L/S
+     - DRAM checker in every run; ``bankgroup`` (same-group stream, WR to RD
+       in one group)
+   * - DR-02
+     - A CPU write held at the write port was overtaken by a later GPU read
+       of the same address that bypassed into the window
+     - serious
+     - Bypass also needs no older entry for the bank in either port's
+       pipeline; enqueue in acceptance order; a held entry holds its bank
+     - ``order`` (the exact sequence); ``random`` (overlapping pairs across
+       ports); ordering model
+   * - DR-03
+     - PREs 1 cycle apart broke tPPD; REFab after PREab waited tRP, not tRPab
+     - moderate
+     - tPPD counter on PRE and PREab; tRPab field
+     - DRAM checker rules tPPD and tRPab; ``refresh`` (back-to-back PREs)
+   * - DR-04
+     - ACT-2 had no slot: it either pushed a column or drifted past tAAD
+     - moderate
+     - One waiting ACT-2 takes the next slot without a column, within 1 to
+       3 cycles of ACT-1
+     - DRAM checker rule tAAD; ``workload`` with row misses mixed in; issue
+       model
+   * - DR-05
+     - A GPU row miss blocked by tWR ranked first in the GPU phase while CPU
+       row hits could issue, so the bus idled
+     - moderate
+     - Rank first the entries that the bank's counters allow now
+     - ``order`` (the tWR case)
+   * - DR-06
+     - The phase split was ready 64 cycles after the quantum boundary
+     - minor
+     - Counts close 64 cycles before the quantum ends
+     - ``quantum`` (phase boundary against the model)
+   * - DR-07
+     - A BL32 write at column 4 and a BL16 read at column 5 were taken as
+       different addresses
+     - minor
+     - Compare column ranges; BL32 covers the aligned pair
+     - ``order`` (overlapping BL32 and BL16)
+   * - DR-08
+     - Outputs stayed open at the first edge of a reset, so a transfer was
+       lost, also with the clock stopped
+     - serious
+     - Ready, DFI and column valid and ``reg_ack`` gated with the
+       synchronised reset after their registers; reset set-up stated
+     - ``sch_reset`` and ``cfg_reset`` (reset 0.3 ns after an edge with a
+       transfer offered, clock stopped)
+   * - DR-09
+     - After a reset of ``sch_clk`` alone the banks restarted idle with
+       expired counters, breaking tRFCab and hitting open banks
+     - serious
+     - Banks restart unknown with counters at maximum; PREab and REFab first;
+       the cut ACT-1 is specified
+     - ``sch_reset`` (checker across the reset, reset between ACT-1 and
+       ACT-2)
+   * - DR-10
+     - Row-hit traffic on all banks kept PREab illegal, so refresh slipped
+     - serious
+     - Refresh due stops new ACT and column grants; PREab as soon as legal
+     - ``refresh`` (refresh under the sustained load, REFab interval)
+   * - DR-11
+     - The first commit after a ``cfg_clk`` reset pushed defaults into the
+       running scheduler
+     - moderate
+     - Registers reload from the shadow copy before any access is
+       acknowledged; the map is accepted only while inactive and idle
+     - ``cfg_reset`` (weight commit after the reset leaves map and timings)
+   * - DR-12
+     - A descriptor parity error was lost on the queued path; the parity
+       field was sized for 8 bytes
+     - moderate
+     - 7 byte parity bits plus a descriptor-error flag; counted once at the
+       port
+     - ``parity`` (both paths and at refill)
+   * - DR-13
+     - Zero counts made the GPU_PRO rules ambiguous or divided by zero; 256
+       needs 9 bits
+     - moderate
+     - CPU = 0 first; four quanta include the current one; ratio 0 when
+       D4 = 0; 9-bit counts
+     - ``quantum`` (idle, GPU-only, CPU-only and 256-ID quanta)
+   * - DR-14
+     - A short ``sch_clk`` reset left the scheduler disabled until a commit
+       that software had no reason to issue
+     - moderate
+     - The shadow copy is fetched again after the reset; sticky reset bits
+     - ``sch_reset`` (short reset, traffic resumes without a commit)
+   * - DR-15
+     - 52% utilisation of the planned core left no room for the real placed
+       cell area
+     - moderate
+     - 52% applies to the synthesised netlist; the placed design is sized for
+       about 60%
+     - First synthesis and placement runs in runs/ report both
+   * - DR-16
+     - The south row in R0 faced its read-data pins away from the corridor
+     - minor
+     - South row MX or R180, north row R0 or MY
+     - Floorplan check (orientation); the layout picture
+   * - DR-17
+     - Two cfg_clk chains of 650 flops disagreed with 450 counted flops
+     - minor
+     - Chains balanced from the counted netlist
+     - Floorplan and scan check (chain lengths per domain)
+
+Second review
+-------------
+
+A second reading of the plan found the cases below. Each held for the plan,
+and each is fixed in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - Four BL32 reads in four groups spaced by tCCD_S = 2 overlapped their
+       data on the bus
+     - serious
+     - Every rule that starts at a BL32 command is longer by BL32_EXTRA; no
+       command in the gap between its halves
+     - DRAM checker (BL32 rules); ``bankgroup`` (BL32 spacing)
+   * - DR-19
+     - A write whose row bit flipped in the queue was still issued and
+       overwrote another row
+     - serious
+     - An entry with a parity error gets no DRAM command and is retired on
+       ``col_*`` with ``col_error``
+     - ``parity`` (no DRAM command for a failed entry)
+   * - DR-20
+     - A reset of ``sch_clk`` alone activated uncommitted or refused register
+       values
+     - serious
+     - A committed copy in the ``cfg_clk`` domain is what the scheduler
+       fetches
+     - ``sch_reset`` (uncommitted map survives the reset unused)
+   * - DR-21
+     - Row hits and opposite-direction columns kept reloading the counters
+       that an aged entry waited for, so the age cap never acted
+     - moderate
+     - While the oldest aged entry waits for PRE its bank issues no column;
+       an aged column waiting for turnaround stops the other direction
+     - ``order`` (aged row-B write behind row-A writes); issue model
+   * - DR-22
+     - Disabling the scheduler had no drain, and re-enabling trusted stale
+       bank states after the PHY had used the bus
+     - moderate
+     - Disable drains, sends PREab and reports idle; activation restarts
+       all banks as unknown with PREab and REFab first
+     - ``registers`` (disable, drain, enable)
