@@ -1,0 +1,62 @@
+# Times in ps, loads in fF.
+
+# CLOCKS
+# The tester drives both clock ports at 10 ns.
+set test_period 10000
+create_clock -name sch_clk -period $test_period [get_ports sch_clk]
+create_clock -name cfg_clk -period $test_period [get_ports cfg_clk]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# TEST PINS
+# Test mode: the raw reset ports drive every flop, bypassing the synchronisers.
+set_case_analysis 1 [get_ports scan_mode]
+# Capture: every flop takes its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The memory has only a typical view, so it gets twice the derate of the cells.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+
+source /opt/signoff/sdc.tcl
+set sch_outside [at_mean_arrival sch_clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# SCH_CLK PORTS
+set sch_in [get_ports {cpu_req_valid cpu_req_desc[*] gpu_req_valid gpu_req_desc[*] scan_en scan_mode scan_in[*]}]
+set sch_out [get_ports {cpu_req_ready gpu_req_ready dfi_cs_p0 dfi_address_p0[*] col_* scan_out[*]}]
+set_input_delay {*}$sch_outside -max 5000 $sch_in
+set_input_delay {*}$sch_outside -min 0 $sch_in
+set_output_delay {*}$sch_outside -max 5000 $sch_out
+set_output_delay {*}$sch_outside -min 0 $sch_out
+
+# REGISTER PORT (cfg_clk)
+set register_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_out [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$cfg_outside -max 4000 $register_in
+set_input_delay {*}$cfg_outside -min 0 $register_in
+set_output_delay {*}$cfg_outside -max 4000 $register_out
+set_output_delay {*}$cfg_outside -min 0 $register_out
+
+# RESETS
+# The tester changes a reset only between clock pulses, and the raw reset must settle at every flop and
+# at the gated outputs within one test period. Its timing to the clock is not checked.
+set_max_delay $test_period -ignore_clock_latency -from [get_ports {sch_rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {sch_rst_n cfg_rst_n}]
+
+# CLOCK DOMAIN CROSSINGS
+set sch_registers [all_registers -clock sch_clk]
+set cfg_registers [all_registers -clock cfg_clk]
+# The synchronisers keep their functional bound of one 1,250 ps sch_clk period in the test modes.
+set_max_delay 1250 -ignore_clock_latency -from $cfg_registers -to $sch_registers
+set_false_path -hold -from $cfg_registers -to $sch_registers
+# The same bound for the crossings into the cfg_clk domain.
+set_max_delay 1250 -ignore_clock_latency -from $sch_registers -to $cfg_registers
+set_false_path -hold -from $sch_registers -to $cfg_registers

@@ -1,0 +1,87 @@
+# Times in ps, loads in fF.
+
+# CLOCKS
+set sch_period 1250
+set cfg_period 10000
+create_clock -name sch_clk -period $sch_period [get_ports sch_clk]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# TEST PINS
+# Functional use: the reset synchronisers drive both domains, not the raw reset ports.
+set_case_analysis 0 [get_ports scan_mode]
+# Synthesis and layout read this file with ::scan_en_free set, so that hold repair also sees the shift paths.
+if {![info exists ::scan_en_free]} {
+    # Functional use: no scan shift, and every clock gate follows its own enable.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The memory has only a typical view, so it gets twice the derate of the cells.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+
+source /opt/signoff/sdc.tcl
+set sch_outside [at_mean_arrival sch_clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# REQUEST PORTS (sch_clk, west)
+set request_in [get_ports {cpu_req_valid cpu_req_desc[*] gpu_req_valid gpu_req_desc[*]}]
+set request_out [get_ports {cpu_req_ready gpu_req_ready}]
+set_input_delay {*}$sch_outside -max 500 $request_in
+set_input_delay {*}$sch_outside -min 0 $request_in
+set_output_delay {*}$sch_outside -max 500 $request_out
+set_output_delay {*}$sch_outside -min 0 $request_out
+
+# DFI COMMAND (sch_clk, east)
+set dfi_out [get_ports {dfi_cs_p0 dfi_address_p0[*]}]
+set_output_delay {*}$sch_outside -max 625 $dfi_out
+set_output_delay {*}$sch_outside -min 0 $dfi_out
+
+# COLUMN REPORT (sch_clk, east)
+set column_out [get_ports {col_*}]
+set_output_delay {*}$sch_outside -max 550 $column_out
+set_output_delay {*}$sch_outside -min 0 $column_out
+
+# REGISTER PORT (cfg_clk, north)
+set register_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_out [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$cfg_outside -max 4000 $register_in
+set_input_delay {*}$cfg_outside -min 0 $register_in
+set_output_delay {*}$cfg_outside -max 4000 $register_out
+set_output_delay {*}$cfg_outside -min 0 $register_out
+
+# SCAN PORTS
+# Timed against sch_clk in every mode. With scan_en held at 0 they carry nothing.
+set scan_ports_in [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay {*}$sch_outside -max 500 $scan_ports_in
+set_input_delay {*}$sch_outside -min 0 $scan_ports_in
+set_output_delay {*}$sch_outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$sch_outside -min 0 [get_ports {scan_out[*]}]
+
+# RESETS
+# sch_rst_n asserts asynchronously and must take effect at an edge 750 ps later, so its path into the
+# synchroniser is bounded to that. Release is synchronised, so no hold check applies.
+set_max_delay 750 -ignore_clock_latency -from [get_ports sch_rst_n]
+set_false_path -hold -from [get_ports sch_rst_n]
+# cfg_rst_n has 4 ns before the cfg_clk edge at which it takes effect. Release is synchronised.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+# CLOCK DOMAIN CROSSINGS
+set sch_registers [all_registers -clock sch_clk]
+set cfg_registers [all_registers -clock cfg_clk]
+# Handshake levels and the buses they qualify cross into two-flop synchronisers. One sch_clk period keeps
+# the settling time and the skew between bus bits inside one cycle of the faster clock.
+set_max_delay $sch_period -ignore_clock_latency -from $cfg_registers -to $sch_registers
+set_false_path -hold -from $cfg_registers -to $sch_registers
+# The same bound for the acknowledge, the fetch request and the snapshot going the other way.
+set_max_delay $sch_period -ignore_clock_latency -from $sch_registers -to $cfg_registers
+set_false_path -hold -from $sch_registers -to $cfg_registers
