@@ -1,0 +1,33 @@
+# EQUIVALENCE
+
+# eqcheck refuses paths through a link and inputs in its working folder, so it runs in the real folder
+# behind build/ with its inputs in in/.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_NETLIST ?= $(shell ls -t $(LAYOUT_NETLIST) $(SYNTH_DIR)/$(TOP).v 2>/dev/null | head -1)
+EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_REF_LIBS = $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(SYNTH_MACRO_LIB)
+
+.PHONY: equiv
+
+equiv: $(SYNTH_DIR)/$(TOP).v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in/lib
+	for vt in LVT SLVT; do \
+	    tag=$$(echo $$vt | tr A-Z a-z); \
+	    cp $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$${vt}_SS_nldm_220123.lib $(EQUIV_DIR)/in/lib/seq_$$tag.lib; \
+	    cp $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$${vt}_SS_nldm_220122.lib.gz $(EQUIV_DIR)/in/lib/invbuf_$$tag.lib.gz; \
+	    for group in SIMPLE AO OA; do \
+	        cp $(EQUIV_LIB_DIR)/asap7sc7p5t_$${group}_$${vt}_SS_nldm_211120.lib.gz \
+	            $(EQUIV_DIR)/in/lib/$$(echo $$group | tr A-Z a-z)_$$tag.lib.gz; \
+	    done; \
+	done
+	cp $(SYNTH_MACRO_LIB) $(EQUIV_DIR)/in/lib/
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_REF_LIBS)) \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(SYNTH_SOURCES) \
+	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	@echo "equiv: $(EQUIV_NETLIST) against the RTL"
+	tclsh scripts/drop_output_ports.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v $(TOP) scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    grep -h 'Verdict' eqcheck.out || tail -20 eqcheck.out; exit $$status
