@@ -1,0 +1,55 @@
+# DESIGN
+export DESIGN_NAME = lyrebird_sch
+export DESIGN_NICKNAME = lyrebird_sch
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Synthesis writes the netlist and a copy of the functional SDC that leaves scan_en free.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/lyrebird_sch.v
+export SDC_FILE ?= $(PROJECT_DIR)/build/synth/lyrebird_sch.sdc
+export SCH_SDC_FILE = $(SDC_FILE)
+
+# LIBRARIES
+# Flops and clock buffers come from the first Vt listed. SLVT is there for timing repair only.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The memory release views, built without the withdrawn shape.
+-include $(PROJECT_DIR)/build/kit/macros.mk
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# 146.016 x 104.220 um core, 1.4:1, from the estimated area at 52 % utilisation (doc/floorplan.rst).
+export DIE_AREA = 0 0 148.176 106.380
+export CORE_AREA = 1.080 1.080 147.096 105.300
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# CLOCK TREE AND REPAIR
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+# Signals stay on M2 to M7, M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,19 @@
+# LAYOUT
+foreach lef $::env(LAYOUT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# PICTURE
+# Offscreen there is no view to fit, so the die is named as the area. The grid is left out, since it
+# hides the cells.
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+file delete $::env(LAYOUT_PNG)
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -area $area -width 900 $::env(LAYOUT_PNG)
+if {![file exists $::env(LAYOUT_PNG)]} {
+  error "layout picture: no image written to $::env(LAYOUT_PNG)"
+}
