@@ -1,0 +1,101 @@
+# LAYOUT
+# OpenROAD-flow-scripts on laypnr, from the gatesyn netlist. A stage runs again only when the content of
+# its inputs, or the key of the stage before it, has changed.
+
+LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_WORK := $(abspath $(LAYOUT_DIR))
+LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
+LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
+LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/asap7/$(TOP)/base
+LAYOUT_LOGS := $(LAYOUT_DIR)/logs/asap7/$(TOP)/base
+LAYOUT_NETLIST ?= $(BUILD)/synth/$(TOP).v
+LAYOUT_SDC ?= $(BUILD)/synth/$(TOP).sdc
+LAYOUT_THREADS := 8
+PLACED_DEF := $(LAYOUT_DIR)/placed/$(TOP).def
+FINAL_DIR := $(LAYOUT_DIR)/final
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line. SDF* is left out of the
+# platform's list, so that repair can size the scan flops.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) \
+    WORK_HOME=$(LAYOUT_WORK) \
+    OPENROAD_EXE=$(shell command -v laypnr) \
+    SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+    SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+    NUM_CORES=$(LAYOUT_THREADS) \
+    DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+    SKIP_REPORT_METRICS=1
+
+FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard $(BUILD)/kit/macros.mk) tools/layout.mk \
+    flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+GLOBAL_PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan flow/scan_stitch.tcl
+PLACE_INPUTS = $(LAYOUT_STAMPS)/global_place
+CTS_INPUTS = $(LAYOUT_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/repair.tcl
+ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts
+FINAL_INPUTS = $(LAYOUT_STAMPS)/route
+
+# run_stage NAME, INPUTS, COMMANDS
+define run_stage
+	@mkdir -p $(LAYOUT_STAMPS)
+	@key=$$(cat $(2) | sha256sum | cut -c1-16); \
+	if [ "$$key" = "$$(cat $(LAYOUT_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	    echo "layout: $(1) inputs unchanged"; \
+	else \
+	    rm -f $(LAYOUT_STAMPS)/$(1); \
+	    { $(3); } && echo $$key > $(LAYOUT_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: global_place picture layout-check ci-flow
+
+floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(ORFS) do-yosys do-1_synth do-floorplan)
+
+# Signoff's early run reads the DEF after global placement, with the chains stitched.
+global_place: floorplan
+	$(call run_stage,global_place,$(GLOBAL_PLACE_INPUTS),\
+	    $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	    && $(ORFS) 3_3_place_gp.odb.def \
+	    && mkdir -p $(dir $(PLACED_DEF)) && cp $(LAYOUT_RESULTS)/3_3_place_gp.odb.def $(PLACED_DEF))
+
+place: global_place
+	$(call run_stage,place,$(PLACE_INPUTS),$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),$(ORFS) do-cts)
+
+route: cts
+	$(call run_stage,route,$(ROUTE_INPUTS),$(ORFS) do-route)
+
+final: route
+	$(call run_stage,final,$(FINAL_INPUTS),\
+	    $(ORFS) do-final && $(ORFS) 6_final.odb.def && mkdir -p $(FINAL_DIR) \
+	    && cp $(LAYOUT_RESULTS)/6_final.odb.def $(FINAL_DIR)/$(TOP).def \
+	    && cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds \
+	    && cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v)
+
+# PICTURE
+# The newest of the routed and the placed design.
+PICTURE_DEF = $(firstword $(wildcard $(FINAL_DIR)/$(TOP).def) $(PLACED_DEF))
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(BUILD)/kit/lef/fakeregfile_64x64.lef
+
+picture:
+	LAYOUT_LEFS='$(PICTURE_LEFS)' LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_PNG=$(abspath $(LAYOUT_DIR))/$(TOP).png \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	@echo "layout: picture in $(LAYOUT_DIR)/$(TOP).png"
+
+# CHECKS AFTER GLOBAL PLACEMENT
+layout-check: global_place
+	CHECK_LEFS='$(PICTURE_LEFS)' CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk \
+	CHECK_LIBS='$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib*) $(BUILD)/kit/lib/fakeregfile_64x64.lib' \
+	CHECK_SDC=$(LAYOUT_SDC) CHECK_REPORT=$(LAYOUT_DIR)/check_floorplan.rpt \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|PASS|check)' $(LAYOUT_DIR)/check_floorplan.log; exit $$status
+
+ci-flow: layout-check
