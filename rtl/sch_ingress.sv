@@ -64,13 +64,13 @@ module sch_ingress #(
   assign older_start = other_pending + {2'b00, SOURCE & other_accept} - {2'b00, other_enqueue};
 
   // Each enqueue of the other port retires one of the older entries.
-  function automatic logic [2:0] count_down(input logic [2:0] older);
-    return (other_enqueue && older != 3'd0) ? older - 3'd1 : older;
+  function automatic logic [2:0] count_down(input logic [2:0] older, input logic retire);
+    return (retire && older != 3'd0) ? older - 3'd1 : older;
   endfunction
 
-  assign port_older_now = count_down(port_older);
-  assign skid_older_now[0] = count_down(skid_older[0]);
-  assign skid_older_now[1] = count_down(skid_older[1]);
+  assign port_older_now = count_down(port_older, other_enqueue);
+  assign skid_older_now[0] = count_down(skid_older[0], other_enqueue);
+  assign skid_older_now[1] = count_down(skid_older[1], other_enqueue);
 
   // HEAD
   always_comb begin
