@@ -104,8 +104,8 @@ module sch_enqueue (
 
   // WINDOW BYPASS
   // The entry is selected from registered state alone, which keeps the late
-  // decision off the data path. Both ports aim at one bank only when the
-  // older one goes first.
+  // decision off the data path. When both mappers hold an entry for the bank,
+  // only the older one can go.
   assign cpu_first = cpu_older == 3'd0;
 
   always_comb begin

@@ -160,7 +160,7 @@ module sch_queue (
   assign parity_error = byte_ok != 7'h7f;
 
   // WINDOW INSERTS
-  // The entry is not gated with its valid; the top selects it by insert_valid.
+  // The entry is left ungated, because the top selects it with insert_valid.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       insert_valid[b] = data_valid && data_bank == 1'(b);
