@@ -64,7 +64,6 @@ module sch_arbiter
   logic [BANKS-1:0] last_granted;          // bank of the last bank grant, for round-robin
   logic [BANKS-1:0] stale;                 // candidates formed before the last edge's grant
   logic             act2_waiting;
-  logic [1:0]       act2_skipped;
   logic [3:0]       act2_pending_bank;
   logic [10:0]      act2_pending_row;      // ACT-2 carries R10 to R0
   logic             last_write;
@@ -237,13 +236,13 @@ module sch_arbiter
                     && activation_count == 9'h1ff;
 
   // COMMAND CHOICE
-  // A waiting ACT-2 yields to columns at most twice, so it follows its ACT-1
-  // within three cycles.
+  // A waiting ACT-2 yields only to a column command. No column is granted at
+  // the edge after another, so ACT-2 follows its ACT-1 within two cycles.
   logic             act2_go;
   logic             bank_go;
   logic [BANKS-1:0] chosen;
 
-  assign act2_go = act2_waiting && (act2_skipped == 2'd2 || !any_column);
+  assign act2_go = act2_waiting && !any_column;
   assign bank_go = !act2_go && !preab_go && !refab_go
                    && (any_column || any_retire || any_other);
   assign chosen = any_column ? column_best : any_retire ? retire_best : other_best;
@@ -268,40 +267,16 @@ module sch_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
-      grant_bank <= '0;
       grant_command <= CMD_NONE;
-      grant_slot <= '0;
-      grant_bl32 <= 1'b0;
-      grant_source <= 1'b0;
-      grant_row <= '0;
-      grant_col <= '0;
-      grant_length <= '0;
-      grant_id <= '0;
-      grant_wbuf <= '0;
-      grant_qos <= '0;
-      grant_write <= 1'b0;
       act2_valid <= 1'b0;
-      act2_bank <= '0;
       preab_valid <= 1'b0;
       refab_valid <= 1'b0;
       stale <= '0;
       last_granted <= '0;
     end else begin
       grant_valid <= bank_go;
-      grant_bank <= taken_bank;
       grant_command <= bank_go ? taken.command : CMD_NONE;
-      grant_slot <= taken.slot;
-      grant_bl32 <= taken.bl32;
-      grant_source <= taken.source;
-      grant_row <= taken.row;
-      grant_col <= taken.col;
-      grant_length <= taken.length;
-      grant_id <= taken.id;
-      grant_wbuf <= taken.wbuf;
-      grant_qos <= taken.qos;
-      grant_write <= taken_write;
       act2_valid <= act2_go;
-      act2_bank <= act2_pending_bank;
       preab_valid <= preab_go;
       refab_valid <= refab_go;
       stale <= bank_go ? chosen : '0;
@@ -311,27 +286,41 @@ module sch_arbiter
     end
   end
 
+  // Every user qualifies these fields with grant_valid or act2_valid, so
+  // they have no reset.
+  always_ff @(posedge clk) begin
+    grant_bank <= taken_bank;
+    grant_slot <= taken.slot;
+    grant_bl32 <= taken.bl32;
+    grant_source <= taken.source;
+    grant_row <= taken.row;
+    grant_col <= taken.col;
+    grant_length <= taken.length;
+    grant_id <= taken.id;
+    grant_wbuf <= taken.wbuf;
+    grant_qos <= taken.qos;
+    grant_write <= taken_write;
+    act2_bank <= act2_pending_bank;
+  end
+
   // PENDING ACT-2
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       act2_waiting <= 1'b0;
-      act2_skipped <= '0;
-      act2_pending_bank <= '0;
-      act2_pending_row <= '0;
-    end else begin
-      if (bank_go && taken.command == CMD_ACT) begin
-        act2_waiting <= 1'b1;
-        act2_skipped <= '0;
-        act2_pending_bank <= taken_bank;
-      end else if (act2_go) begin
-        act2_waiting <= 1'b0;
-      end else if (act2_waiting) begin
-        act2_skipped <= act2_skipped + 2'd1;
-      end
+    end else if (bank_go && taken.command == CMD_ACT) begin
+      act2_waiting <= 1'b1;
+    end else if (act2_go) begin
+      act2_waiting <= 1'b0;
+    end
+  end
 
-      if (grant_valid && grant_command == CMD_ACT) begin
-        act2_pending_row <= grant_row[10:0];
-      end
+  always_ff @(posedge clk) begin
+    if (bank_go && taken.command == CMD_ACT) begin
+      act2_pending_bank <= taken_bank;
+    end
+
+    if (grant_valid && grant_command == CMD_ACT) begin
+      act2_pending_row <= grant_row[10:0];
     end
   end
 

@@ -104,7 +104,6 @@ module sch_bank
     if (!rst_n || activate) begin
       state <= BANK_UNKNOWN;
       act2_done <= 1'b0;
-      row <= '0;
       pre_count <= 7'd63;
       act_count <= 7'd0;
       rcd_count <= 7'd0;
@@ -120,7 +119,6 @@ module sch_bank
       end else if (grant_act) begin
         state <= BANK_ACTIVATING;
         act2_done <= 1'b0;
-        row <= grant_row;
       end else if (grant_pre) begin
         state <= BANK_PRECHARGING;
         act_count <= larger(act_next, rp_load);
@@ -138,6 +136,13 @@ module sch_bank
       end else if (state == BANK_PRECHARGING && act_count == 7'd0) begin
         state <= BANK_IDLE;
       end
+    end
+  end
+
+  // The open row is read only while the bank is activated.
+  always_ff @(posedge clk) begin
+    if (grant_act) begin
+      row <= grant_row;
     end
   end
 

@@ -74,12 +74,11 @@ module sch_window
   // ENTRY STATE
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] aged;
-  logic [7:0]       wait_count [DEPTH];
+  logic [7:0]       age_left [DEPTH];     // cycles until the age cap
   logic [DEPTH-1:0] older [DEPTH];       // older[i][j]: entry i arrived before entry j
   logic [DEPTH-1:0] blocked [DEPTH];     // blocked[i][j]: older entry j overlaps entry i
   request_t         request [DEPTH];
   logic [DEPTH-1:0] error;
-  logic [DEPTH-1:0] urgent;
 
   logic [DEPTH-1:0] live;
 
@@ -104,13 +103,12 @@ module sch_window
   // NEW ENTRY
   request_t   arriving;
   logic       arriving_error;
-  logic       arriving_urgent;
   logic [7:0] arriving_cap;
 
   assign arriving = insert_entry[55:0];
   assign arriving_error = insert_entry.desc_error || insert_error;
-  assign arriving_urgent = insert_entry.qos >= configuration.urgent_qos;
-  assign arriving_cap = arriving_urgent ? configuration.urgent_age_cap : configuration.age_cap;
+  assign arriving_cap = (insert_entry.qos >= configuration.urgent_qos) ? configuration.urgent_age_cap
+                                                                       : configuration.age_cap;
 
   // Two requests overlap on the same row when their column ranges share a
   // column. A BL32 request covers the aligned pair of columns.
@@ -128,7 +126,6 @@ module sch_window
     logic     slot_clk;
     request_t stored;
     logic     stored_error;
-    logic     stored_urgent;
 
     sch_clock_gate u_gate (
       .clk         (clk),
@@ -140,53 +137,43 @@ module sch_window
     always_ff @(posedge slot_clk) begin
       stored <= arriving;
       stored_error <= arriving_error;
-      stored_urgent <= arriving_urgent;
     end
 
     assign request[i] = stored;
     assign error[i] = stored_error;
-    assign urgent[i] = stored_urgent;
   end
 
   // ENTRY CONTROL
+  // Only the valid bits are reset. The age, order and overlap bits of a slot
+  // are written when it is filled and are read only while it is valid.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
-      aged <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        wait_count[i] <= '0;
-        older[i] <= '0;
-        blocked[i] <= '0;
-      end
     end else begin
       valid <= insert_here | live;
+    end
+  end
 
-      for (int i = 0; i < DEPTH; i++) begin
-        logic [7:0] waited;
-        logic [7:0] cap;
-
-        waited = wait_count[i] + 8'(wait_count[i] != 8'hff);
-        cap = urgent[i] ? configuration.urgent_age_cap : configuration.age_cap;
-
-        if (insert_here[i]) begin
-          wait_count[i] <= '0;
-          aged[i] <= arriving_cap == 8'd0;
-        end else if (valid[i]) begin
-          wait_count[i] <= waited;
-          aged[i] <= waited >= cap;
-        end
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (insert_here[i]) begin
+        age_left[i] <= arriving_cap;
+        aged[i] <= arriving_cap == 8'd0;
+      end else begin
+        age_left[i] <= (age_left[i] == 8'd0) ? 8'd0 : age_left[i] - 8'd1;
+        aged[i] <= age_left[i] <= 8'd1;
       end
+    end
 
-      for (int i = 0; i < DEPTH; i++) begin
-        if (insert_here[i]) begin
-          for (int j = 0; j < DEPTH; j++) begin
-            older[i][j] <= 1'b0;
-            older[j][i] <= j != i;
-            blocked[j][i] <= 1'b0;
-            blocked[i][j] <= !arriving_error && live[j] && !error[j]
-                             && overlaps(arriving.row, arriving.col, arriving.length,
-                                      request[j].row, request[j].col, request[j].length);
-          end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (insert_here[i]) begin
+        for (int j = 0; j < DEPTH; j++) begin
+          older[i][j] <= 1'b0;
+          older[j][i] <= j != i;
+          blocked[j][i] <= 1'b0;
+          blocked[i][j] <= !arriving_error && live[j] && !error[j]
+                           && overlaps(arriving.row, arriving.col, arriving.length,
+                                       request[j].row, request[j].col, request[j].length);
         end
       end
     end
@@ -307,14 +294,25 @@ module sch_window
     end
   end
 
+  candidate_t candidate_fields;
+  logic       candidate_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      candidate <= '0;
-      candidate_write <= 1'b0;
+      candidate_valid <= 1'b0;
     end else begin
-      candidate <= candidate_next;
-      candidate_write <= write_next;
+      candidate_valid <= candidate_next.valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_fields <= candidate_next;
+    candidate_write <= write_next;
+  end
+
+  always_comb begin
+    candidate = candidate_fields;
+    candidate.valid = candidate_valid;
   end
 
   // OCCUPANCY
