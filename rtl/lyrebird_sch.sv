@@ -340,6 +340,7 @@ module lyrebird_sch #(
 
   // ARBITER
   candidate_t [BANKS-1:0]  candidates;
+  logic [BANKS-1:0]        candidate_write;
   logic [BANKS-1:0]        preab_ok;
   logic                    grant_valid;
   logic [3:0]              grant_bank;
@@ -358,37 +359,38 @@ module lyrebird_sch #(
   logic                    col_valid_register;
 
   sch_arbiter u_arbiter (
-    .clk            (sch_clk),
-    .rst_n          (sch_reset_n),
-    .configuration  (configuration),
-    .sched_enable   (sched_enable),
-    .activate       (activate),
-    .sched_empty    (sched_empty),
-    .candidates     (candidates),
-    .preab_ok       (preab_ok),
-    .grant_valid    (grant_valid),
-    .grant_bank     (grant_bank),
-    .grant_command  (grant_command),
-    .grant_slot     (grant_slot),
-    .grant_bl32     (grant_bl32),
-    .grant_source   (grant_source),
-    .grant_row      (grant_row),
-    .act2_valid     (act2_valid),
-    .act2_bank      (act2_bank),
-    .preab_valid    (preab_valid),
-    .refab_valid    (refab_valid),
-    .sched_idle     (sched_idle),
-    .dfi_cs_p0      (dfi_cs_register),
-    .dfi_address_p0 (dfi_address_p0),
-    .col_valid      (col_valid_register),
-    .col_write      (col_write),
-    .col_bank       (col_bank),
-    .col_length     (col_length),
-    .col_id         (col_id),
-    .col_wbuf       (col_wbuf),
-    .col_qos        (col_qos),
-    .col_source     (col_source),
-    .col_error      (col_error)
+    .clk             (sch_clk),
+    .rst_n           (sch_reset_n),
+    .configuration   (configuration),
+    .sched_enable    (sched_enable),
+    .activate        (activate),
+    .sched_empty     (sched_empty),
+    .candidates      (candidates),
+    .candidate_write (candidate_write),
+    .preab_ok        (preab_ok),
+    .grant_valid     (grant_valid),
+    .grant_bank      (grant_bank),
+    .grant_command   (grant_command),
+    .grant_slot      (grant_slot),
+    .grant_bl32      (grant_bl32),
+    .grant_source    (grant_source),
+    .grant_row       (grant_row),
+    .act2_valid      (act2_valid),
+    .act2_bank       (act2_bank),
+    .preab_valid     (preab_valid),
+    .refab_valid     (refab_valid),
+    .sched_idle      (sched_idle),
+    .dfi_cs_p0       (dfi_cs_register),
+    .dfi_address_p0  (dfi_address_p0),
+    .col_valid       (col_valid_register),
+    .col_write       (col_write),
+    .col_bank        (col_bank),
+    .col_length      (col_length),
+    .col_id          (col_id),
+    .col_wbuf        (col_wbuf),
+    .col_qos         (col_qos),
+    .col_source      (col_source),
+    .col_error       (col_error)
   );
 
   assign dfi_cs_p0 = dfi_cs_register & sch_reset_n;
@@ -431,26 +433,27 @@ module lyrebird_sch #(
       .WINDOW_DEPTH (WINDOW_DEPTH),
       .BANK         (b)
     ) u_window (
-      .clk           (sch_clk),
-      .rst_n         (sch_reset_n),
-      .scan_en       (scan_en),
-      .configuration (configuration),
-      .phase_gpu     (phase_gpu),
-      .insert_valid  (bypass_valid[b] | refill_valid[b]),
-      .insert_entry  (refill_valid[b] ? refill_entry[b] : bypass_entry[b]),
-      .insert_error  (refill_error[b]),
-      .bank_state    (bank_state),
-      .open_row      (open_row),
-      .act_ready     (act_ready),
-      .pre_ready     (pre_ready),
-      .column_ready  (column_ready),
-      .grant_valid   (grant_valid),
-      .grant_bank    (grant_bank),
-      .grant_command (grant_command),
-      .grant_slot    (grant_slot),
-      .candidate     (candidates[b]),
-      .free_slots    (free_slots[b]),
-      .window_empty  (window_empty[b])
+      .clk             (sch_clk),
+      .rst_n           (sch_reset_n),
+      .scan_en         (scan_en),
+      .configuration   (configuration),
+      .phase_gpu       (phase_gpu),
+      .insert_valid    (bypass_valid[b] | refill_valid[b]),
+      .insert_entry    (refill_valid[b] ? refill_entry[b] : bypass_entry[b]),
+      .insert_error    (refill_error[b]),
+      .bank_state      (bank_state),
+      .open_row        (open_row),
+      .act_ready       (act_ready),
+      .pre_ready       (pre_ready),
+      .column_ready    (column_ready),
+      .grant_valid     (grant_valid),
+      .grant_bank      (grant_bank),
+      .grant_command   (grant_command),
+      .grant_slot      (grant_slot),
+      .candidate       (candidates[b]),
+      .candidate_write (candidate_write[b]),
+      .free_slots      (free_slots[b]),
+      .window_empty    (window_empty[b])
     );
   end
 
