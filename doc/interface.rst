@@ -216,8 +216,8 @@ command truth table); BA[1:0] is the bank and BG[1:0] the bank group.
      - C5 C4 C3 C2 0 1 0
      - 0 C1 C0 BG1 BG0 BA1 BA0
 
-ACT-2 follows its ACT-1 after one to three cycles. Only column commands stand
-between them.
+ACT-2 follows its ACT-1 after one or two cycles. Only a column command can
+stand between them. A BL32 command carries the request's own column bits.
 
 DRAM timing
 ~~~~~~~~~~~
@@ -296,7 +296,9 @@ ACT-1.
      - at most 8 cycles (fixed)
 
 After a BL32 command every rule that starts at it (tCCD_L, tCCD_S, tWTR_L,
-tWTR_S, tRTW, tWR, tRTP) is longer by ``BL32_EXTRA`` cycles.
+tWTR_S, tRTW, tWR, tRTP) is longer by ``BL32_EXTRA`` cycles. Settings of 2 and
+more are kept exactly; a rule set to 0 or 1 can be held for up to 2 cycles.
+Two commands to one bank are always at least 3 cycles apart.
 
 Scheduling as seen at the ports
 -------------------------------
@@ -309,9 +311,11 @@ Scheduling as seen at the ports
   waited ``AGE_CAP`` cycles in the window (``URGENT_AGE_CAP`` when its QoS is at
   least ``URGENT_QOS``). A request of the other source is only taken when the
   bank holds no eligible request of the phase's source that its bank allows.
-- While a bank's oldest aged request waits for a PRE, that bank issues no
-  column command. While an aged column request waits for the bus to turn round
-  (tRTW or tWTR), no column command of the other direction is issued.
+- While a bank holds an eligible aged request, it serves only the oldest of
+  them (and retires), so a row hit cannot keep reloading the tWR or tRTP that
+  an aged row miss waits for. While an aged column request waits for the bus
+  to turn round (tRTW or tWTR), no column command of the other direction is
+  issued.
 - Across banks the block takes a column command first, then a waiting ACT-2,
   then a retired request, then PRE and ACT-1 ranked as above; ties go
   round-robin over the banks.
@@ -330,7 +334,8 @@ column command.
 Refresh
 ~~~~~~~
 
-All-bank refresh is due every ``tREFI`` cycles while the scheduler is active.
+All-bank refresh is due every ``tREFI`` cycles while the scheduler is active
+or draining.
 Once it is due, no ACT-1 or column command is issued; a waiting ACT-2 is still
 sent. PREab follows as soon as tRAS, tWR, tRTP and tPPD allow it on every bank,
 REFab after tRPab, and the next command after tRFCab. With row hits on every
@@ -342,10 +347,11 @@ Enable, disable and drain
 
 The scheduler is *active* while the committed ``CTRL.ENABLE`` is 1 and its
 configuration has been fetched. On becoming active every bank is taken as
-unknown: the first commands are PREab and then REFab, and PREab is not issued
-before 64 cycles nor REFab before 512 cycles after activation, which covers
-any command that another bus owner sent before (every tRAS, tWR and tRTP
-setting, and every tRFCab setting). Traffic is accepted from activation on.
+unknown: the first commands are PREab and then REFab. PREab is not issued
+before 511 cycles nor REFab before 512 cycles after activation, which covers
+any command that another bus owner sent before (every tRAS, tWR, tRTP and
+tRFCab setting). Traffic is accepted from activation on, and a reset of
+``sch_clk`` counts as the same restart.
 
 Clearing ``CTRL.ENABLE`` (by a commit) drops both ``ready`` outputs, lets every
 queued request finish, then issues PREab, after which ``STATUS.IDLE`` = 1 and

@@ -153,8 +153,10 @@ column). Entries from the queue are always younger than window entries, so the
 window holds every older overlapping request.
 
 Ranking, for eligible ready entries: aged first, then the running phase's
-source, then a row hit, then the oldest (an age matrix). If the oldest aged
-entry is not ready and needs PRE, the window presents no column command. An
+source, then a row hit, then the oldest (an age matrix). While any eligible
+entry is aged, only the oldest aged entry is served. Ranking aged entries by
+phase and only blocking row hits behind an aged PRE let two aged entries on
+different rows trade PRE and ACT without end, which the unit tests showed. An
 entry with a parity error (its descriptor flag, or a failed check at refill)
 gives a RETIRE candidate, which is always ready and ranks above every other
 command of its bank.
@@ -173,14 +175,14 @@ Arbiter
 
 Order within a cycle:
 
-1. A waiting ACT-2 that was left out twice.
-2. Refresh: PREab, then REFab, once due and legal.
-3. The best column candidate that passes tCCD_S/L, tWTR_S/L, tRTW and the aged
+1. Refresh: PREab, then REFab, once due and legal.
+2. The best column candidate that passes tCCD_S/L, tWTR_S/L, tRTW and the aged
    direction rule (no refresh due).
-4. A waiting ACT-2.
-5. A retire.
-6. The best PRE or ACT-1 candidate that passes tRRD, tFAW and tPPD (no
-   refresh due for ACT-1, no ACT-2 waiting).
+3. A waiting ACT-2. No column is granted at the edge after another, so ACT-2
+   follows its ACT-1 within two cycles.
+4. A retire.
+5. The best PRE or ACT-1 candidate that passes tRRD, tFAW and tPPD (no
+   refresh due, no ACT-2 waiting).
 
 "Best" is by (aged, phase source, column), then round-robin from the bank after
 the last one granted. The aged direction rule: when a candidate is an aged

@@ -221,8 +221,8 @@ module sch_arbiter
   assign any_other = other_pass != '0;
 
   // REFRESH AND ACTIVATION SEQUENCE
-  // PREab waits 64 cycles and REFab 512 cycles after activation, for commands
-  // that another bus owner sent before.
+  // PREab waits for the largest tRFCab and REFab 512 cycles after activation,
+  // for commands that another bus owner sent before.
   logic preab_legal;
   logic closing;
   logic preab_go;
@@ -451,12 +451,14 @@ module sch_arbiter
   end
 
   // REFRESH COUNTERS
-  // tRFCab starts at its largest setting after a reset, for a REFab that was
-  // sent before it.
+  // tRFCab starts at its largest setting after a reset or an activation, for a
+  // REFab that another bus owner sent before.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rfc_count <= '1;
       refi_count <= '0;
+    end else if (activate) begin
+      rfc_count <= '1;
     end else begin
       if (refab_valid) begin
         rfc_count <= (configuration.t_rfcab > 9'd2) ? configuration.t_rfcab - 9'd2 : 9'd0;
