@@ -112,13 +112,15 @@ Idle-bank path, in edges from the transfer edge:
 
 That is 5 cycles against the bound of 7. The bypass is taken only when the
 bank's queue is empty and no write into it is in flight, no refill of the bank
-is in flight, no older entry for the bank waits in either port's mapper
-register, and a window slot is free, so a window always fills in arrival
-order. An entry that cannot be written this cycle holds its port, and every
+is in flight, no older entry for the bank waits anywhere in either port's
+pipeline (port register, skid buffer or mapper register), and a window slot
+is free, so a window always fills in arrival order. Each entry carries the
+number of older entries still waiting in the other port, so the enqueue stage
+knows when this holds. An entry that cannot be written this cycle holds its port, and every
 later entry for its bank waits behind it.
 
-Enqueue order: each mapper register carries an "older" flag against the
-other port's. Entries for the same bank go in age order, one a cycle. Entries
+Enqueue order: each mapper register carries the count of older entries in
+the other port's pipeline. Entries for the same bank go in age order, one a cycle. Entries
 for the two banks of one memory that both need its write port are served
 round-robin. The losing port holds its mapper register, its port register and
 skid buffer absorb the descriptors in flight, and its ready falls.

@@ -356,6 +356,7 @@ module lyrebird_sch #(
   logic                    refab_valid;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                    dfi_cs_register;
+  logic [13:0]             dfi_address_register;
   logic                    col_valid_register;
 
   sch_arbiter u_arbiter (
@@ -381,7 +382,7 @@ module lyrebird_sch #(
     .refab_valid     (refab_valid),
     .sched_idle      (sched_idle),
     .dfi_cs_p0       (dfi_cs_register),
-    .dfi_address_p0  (dfi_address_p0),
+    .dfi_address_p0  (dfi_address_register),
     .col_valid       (col_valid_register),
     .col_write       (col_write),
     .col_bank        (col_bank),
@@ -393,7 +394,10 @@ module lyrebird_sch #(
     .col_error       (col_error)
   );
 
+  // The address falls with the command valid, so that it reads 0 while
+  // dfi_cs_p0 is 0 even with the clock stopped in reset.
   assign dfi_cs_p0 = dfi_cs_register & sch_reset_n;
+  assign dfi_address_p0 = dfi_address_register & {14{sch_reset_n}};
   assign col_valid = col_valid_register & sch_reset_n;
 
   // WINDOWS AND BANK MACHINES
