@@ -187,3 +187,9 @@ foreach chain $chains {
 }
 close $report
 puts "scan stitch: [llength $chains] chains over $total flops, see scan_chains.rpt"
+
+# SCAN ENABLE TREE
+# scan_en now drives every scan flop. It is buffered here, so that the placed design that the checks
+# read already carries the tree.
+estimate_parasitics -placement
+repair_design
