@@ -48,7 +48,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: global_place picture layout-check ci-flow
+.PHONY: global_place picture layout-check check-floorplan-cases ci-flow
 
 floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(ORFS) do-yosys do-1_synth do-floorplan)
@@ -91,11 +91,24 @@ picture:
 	@echo "layout: picture in $(LAYOUT_DIR)/$(TOP).png"
 
 # CHECKS AFTER GLOBAL PLACEMENT
+CHECK_LIBS = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib* \
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*)) $(BUILD)/kit/lib/fakeregfile_64x64.lib
+CHECK_ENV = CHECK_LEFS='$(PICTURE_LEFS)' CHECK_LIBS='$(CHECK_LIBS)' CHECK_SDC=$(LAYOUT_SDC)
+
 layout-check: global_place
-	CHECK_LEFS='$(PICTURE_LEFS)' CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk \
-	CHECK_LIBS='$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib*) $(BUILD)/kit/lib/fakeregfile_64x64.lib' \
-	CHECK_SDC=$(LAYOUT_SDC) CHECK_REPORT=$(LAYOUT_DIR)/check_floorplan.rpt \
+	$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk CHECK_REPORT=$(LAYOUT_DIR)/check_floorplan.rpt \
 	    openroad -no_init -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E '^(FAIL|PASS|check)' $(LAYOUT_DIR)/check_floorplan.log; exit $$status
+	    status=$$?; grep -E '^(FAIL|check_floorplan)' $(LAYOUT_DIR)/check_floorplan.log; \
+	    grep -c '^PASS' $(LAYOUT_DIR)/check_floorplan.log | sed 's/$$/ items passed/'; exit $$status
+
+# The floorplan check must fail on each bad case, on the item that the case breaks.
+check-floorplan-cases: global_place
+	sed -f tests/cases/floorplan_flipped_memory.sed $(PLACED_DEF) > $(LAYOUT_DIR)/flipped_memory.def
+	! $(CHECK_ENV) CHECK_DEF=$(LAYOUT_DIR)/flipped_memory.def CHECK_CONFIG=flow/config.mk \
+	    CHECK_REPORT=$(LAYOUT_DIR)/case_flipped_memory.rpt openroad -no_init -exit scripts/check_floorplan.tcl > /dev/null 2>&1
+	grep '^FAIL orientation' $(LAYOUT_DIR)/case_flipped_memory.rpt
+	! $(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=tests/cases/floorplan_signals_on_m9.mk \
+	    CHECK_REPORT=$(LAYOUT_DIR)/case_signals_on_m9.rpt openroad -no_init -exit scripts/check_floorplan.tcl > /dev/null 2>&1
+	grep '^FAIL layers' $(LAYOUT_DIR)/case_signals_on_m9.rpt
 
 ci-flow: layout-check
