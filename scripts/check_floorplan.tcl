@@ -419,8 +419,10 @@ result [expr {$fanout <= 64}] scan_en "the scan_en port drives $fanout pins dire
 utl::redirectStringBegin
 read_sdc $::env(CHECK_SDC)
 set messages [utl::redirectStringEnd]
-set unmatched [lmap line [split $messages \n] { expr {[regexp -nocase {not found|no match|matches nothing} $line] ? $line : [continue]} }]
-result [expr {![llength $unmatched]}] constraints "[llength $unmatched] SDC objects that match nothing[expr {[llength $unmatched] ? ": [lindex $unmatched 0]" : ""}]"
+set unmatched [lmap line [split $messages \n] {
+  expr {[regexp -nocase {warning|error|not found|no valid objects|no match} $line] ? $line : [continue]}
+}]
+result [expr {![llength $unmatched]}] constraints "[llength $unmatched] SDC warnings, such as an object that matches nothing[expr {[llength $unmatched] ? ": [lindex $unmatched 0]" : ""}]"
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained [utl::redirectStringEnd]
