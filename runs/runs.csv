@@ -1,1 +1,3 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
+layout-01,2026-12-21,2fd58f3,cts,-38.1,-38.1,9.9,0,,39870,7951,"first netlist without the register block; hold margin 10 ps; 5151 hold buffers; worst path sch_rst_n to dfi_cs_p0"
+layout-02,2026-12-21,4a74ff3,cts,-38.2,-38.2,5.8,,,38781,7859,"hold margin 5 ps; 4062 hold buffers; setup unchanged"
