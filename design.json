@@ -20,24 +20,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "sch_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "cfg_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "sch_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "sch_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "sch_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lyrebird_sch_tb",
-    "files": ["tb/sch_model_pkg.sv", "tb/dram_checker.sv", "tb/lyrebird_sch_tb.sv"],
+    "files": [
+      "tb/sch_model_pkg.sv",
+      "tb/dram_checker.sv",
+      "tb/lyrebird_sch_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=sch_reset",
+      "+test=cfg_reset",
+      "+test=registers",
+      "+test=quantum",
+      "+test=ordering",
+      "+test=refresh",
+      "+test=parity",
+      "+test=bank_groups"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/sch_model_pkg.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lyrebird_sch_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/lyrebird_sch_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
