@@ -8,7 +8,7 @@ SYNTH_MACROS := fakeregfile_64x64
 SYNTH_MACRO_LIB := $(KIT_DIR)/lib/fakeregfile_64x64.lib
 SYNTH_SOURCES = $(shell grep -v '^\s*\#' $(SYNTH_LIST) 2>/dev/null)
 
-.PHONY: kit synth-depth-3 synth-depth-4 synth-depth-5
+.PHONY: kit
 
 # Memory release views, without the withdrawn shape.
 kit: $(KIT_DIR)/macros.mk
