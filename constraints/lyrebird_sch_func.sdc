@@ -67,17 +67,16 @@ set_output_delay {*}$sch_outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$sch_outside -min 0 [get_ports {scan_out[*]}]
 
 # RESETS
-# sch_rst_n asserts asynchronously and must take effect at an edge 750 ps later. The timer follows the
-# raw port through the scan_mode bypass gate rather than the synchroniser's clear, and that path stands
-# in for it. Release is synchronised, so no hold or removal check applies.
-set_max_delay 750 -ignore_clock_latency -from [get_ports sch_rst_n]
+# sch_rst_n asserts asynchronously and must take effect at an edge 1 ns later, which leaves 375 ps
+# inside the block for the gated outputs after their 625 ps outside. The timer follows the raw port
+# through the scan_mode bypass gate rather than the synchroniser's clear, and that path stands in for
+# it. Release is synchronised, so no hold or removal check applies.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports sch_rst_n]
 set_false_path -hold -from [get_ports sch_rst_n]
-# cfg_rst_n has 4 ns before the cfg_clk edge at which it takes effect. Release is synchronised.
-set_max_delay 4000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+# cfg_rst_n has 6 ns before the cfg_clk edge at which it takes effect, 2 ns of it inside the block for
+# reg_ack. Release is synchronised.
+set_max_delay 6000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
-# reg_ack falls asynchronously with cfg_rst_n. Its 4 ns outside budget equals the set-up time of the
-# reset, so the host cannot sample it within that cycle and the path has no edge to meet.
-set_false_path -setup -from [get_ports cfg_rst_n] -to [get_ports reg_ack]
 
 # CLOCK DOMAIN CROSSINGS
 set sch_registers [all_registers -clock sch_clk]

@@ -525,8 +525,8 @@ Resets
 
 Each reset is synchronised in its own domain by two flip-flops with
 asynchronous assert and synchronous release. To take effect at a given rising
-edge, a reset must assert at least 0.75 ns before that edge (``sch_clk``) or
-4 ns before it (``cfg_clk``). Each clock must run at least three cycles while
+edge, a reset must assert at least 1 ns before that edge (``sch_clk``) or
+6 ns before it (``cfg_clk``). Each clock must run at least three cycles while
 its reset is held, and the first access or transfer can follow at the third
 rising edge after release.
 
