@@ -13,7 +13,7 @@ file delete $::env(LAYOUT_PNG)
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area $area -width 900 $::env(LAYOUT_PNG)
+save_image -area $area -width 600 $::env(LAYOUT_PNG)
 if {![file exists $::env(LAYOUT_PNG)]} {
   error "layout picture: no image written to $::env(LAYOUT_PNG)"
 }
