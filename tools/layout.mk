@@ -34,7 +34,7 @@ GLOBAL_PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan flow/scan_stitch.tcl
 PLACE_INPUTS = $(LAYOUT_STAMPS)/global_place
 CTS_INPUTS = $(LAYOUT_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/repair.tcl
 ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts
-FINAL_INPUTS = $(LAYOUT_STAMPS)/route
+FINAL_INPUTS = $(LAYOUT_STAMPS)/route flow/final_report.tcl
 
 # run_stage NAME, INPUTS, COMMANDS
 define run_stage
@@ -71,8 +71,8 @@ route: cts
 
 final: route
 	$(call run_stage,final,$(FINAL_INPUTS),\
-	    $(ORFS) do-final && $(ORFS) 6_final.odb.def && mkdir -p $(FINAL_DIR) \
-	    && cp $(LAYOUT_RESULTS)/6_final.odb.def $(FINAL_DIR)/$(TOP).def \
+	    $(ORFS) do-final do-gds && mkdir -p $(FINAL_DIR) \
+	    && cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def \
 	    && cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds \
 	    && cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v)
 
