@@ -77,7 +77,7 @@ final: route
 	    && cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v)
 
 # PICTURE
-# The newest of the routed and the placed design.
+# The routed design when there is one, else the placed one.
 PICTURE_DEF = $(firstword $(wildcard $(FINAL_DIR)/$(TOP).def) $(PLACED_DEF))
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
