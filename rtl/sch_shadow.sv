@@ -1,48 +1,248 @@
 // Scheduler-clock side of the register crossings: shadow configuration, activation and status snapshot.
-module sch_shadow
-(
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+module sch_shadow (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
 
   // commit and fetch, from and to the register clock domain
-  input  logic        commit_req,
+  input  logic              commit_req,
   input  sch_pkg::config_t  commit_data,
-  output logic        commit_ack,
-  output logic        commit_accepted,
-  output logic        fetch_req,
+  output logic              commit_ack,
+  output logic              commit_accepted,
+  output logic              fetch_req,
 
   // status snapshot, to the register clock domain
-  output logic        snapshot_req,
+  output logic              snapshot_req,
   output sch_pkg::config_t  snapshot_config,
-  output logic [93:0] snapshot_status,
-  input  logic        snapshot_ack,
-  output logic        sch_running,
+  output logic [93:0]       snapshot_status,
+  input  logic              snapshot_ack,
+  output logic              sch_running,
 
   // scheduler state and events
-  input  logic        sched_idle,
-  input  logic        sched_empty,
-  input  logic [1:0]  desc_error,   // [0] CPU port, [1] GPU port
-  input  logic [7:0]  entry_error,  // one per memory
-  input  logic [8:0]  gpu_pro,
-  input  logic [15:0] cpu_phase,
-  input  logic [8:0]  distinct_quantum,
-  input  logic [8:0]  distinct_four,
+  input  logic              sched_idle,
+  input  logic              sched_empty,
+  input  logic [1:0]        desc_error,   // [0] CPU port, [1] GPU port
+  input  logic [7:0]        entry_error,  // one per memory
+  input  logic [8:0]        gpu_pro,
+  input  logic [15:0]       cpu_phase,
+  input  logic [8:0]        distinct_quantum,
+  input  logic [8:0]        distinct_four,
 
   output sch_pkg::config_t  configuration,
-  output logic        sched_enable,
-  output logic        activate
+  output logic              sched_enable,
+  output logic              activate
 );
 
-  assign commit_ack = 1'b0;
-  assign commit_accepted = 1'b0;
-  assign fetch_req = 1'b0;
-  assign snapshot_req = 1'b0;
-  assign snapshot_config = sch_pkg::CONFIG_DEFAULT;
-  assign snapshot_status = '0;
-  assign sch_running = 1'b0;
-  assign configuration = sch_pkg::CONFIG_DEFAULT;
-  assign sched_enable = 1'b0;
-  assign activate = 1'b0;
+  import sch_pkg::*;
+
+  // Field order must match the status_t of sch_registers.
+  typedef struct packed {
+    logic [8:0]  distinct_four;
+    logic [8:0]  distinct_quantum;
+    logic [15:0] cpu_phase;
+    logic [8:0]  gpu_pro;
+    logic [15:0] entry_errors;
+    logic [15:0] desc_errors_gpu;
+    logic [15:0] desc_errors_cpu;
+    logic        idle;
+    logic        active;
+    logic        configured;
+  } status_t;
+
+  // CROSSING INPUTS
+  logic       commit_req_sync;
+  logic       snapshot_ack_sync;
+  logic [1:0] settle;
+  logic       settled;
+
+  sch_synchronizer #(.WIDTH(2)) u_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({commit_req, snapshot_ack}),
+    .q     ({commit_req_sync, snapshot_ack_sync})
+  );
+
+  // The synchronisers restart from zero, so the other side's levels are
+  // followed only once they have passed both stages.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else if (!settled) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  assign settled = settle == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sch_running <= 1'b0;
+    end else begin
+      sch_running <= 1'b1;
+    end
+  end
+
+  // COMMIT ACCEPTANCE
+  // A request that was already high when this side left reset may belong to a
+  // transfer acknowledged before the reset. It is acknowledged as refused, and
+  // only a request seen rising after a low level can load the shadow copy.
+  logic request_seen_low;
+  logic map_differs;
+  logic accept;
+  logic load;
+  logic configured;
+  logic shadow_enable;
+  logic shadow_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_seen_low <= 1'b0;
+    end else if (settled && !commit_req_sync) begin
+      request_seen_low <= 1'b1;
+    end
+  end
+
+  assign map_differs = commit_data.col_pos != configuration.col_pos
+                    || commit_data.bank_pos != configuration.bank_pos
+                    || commit_data.row_pos != configuration.row_pos
+                    || commit_data.bank_xor != configuration.bank_xor;
+  // Before the first transfer there is no active map to protect.
+  assign accept = request_seen_low
+               && (!configured || !map_differs || (!sched_enable && sched_idle && sched_empty));
+  assign load = settled && commit_req_sync && !commit_ack && accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_ack <= 1'b0;
+      commit_accepted <= 1'b0;
+      configured <= 1'b0;
+    end else if (settled && commit_req_sync && !commit_ack) begin
+      commit_ack <= 1'b1;
+      commit_accepted <= accept;
+      configured <= configured || accept;
+    end else if (settled && !commit_req_sync && commit_ack) begin
+      commit_ack <= 1'b0;
+    end
+  end
+
+  // SHADOW CONFIGURATION
+  assign shadow_enable = !rst_n || load;
+
+  sch_clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (shadow_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    if (!rst_n) begin
+      configuration <= CONFIG_DEFAULT;
+    end else begin
+      configuration <= commit_data;
+    end
+  end
+
+  // FETCH AFTER RESET
+  // Held until the transfer that configured this side has finished, so the
+  // register side sees it even after a reset shorter than its own clock period.
+  logic fetched;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetched <= 1'b0;
+      fetch_req <= 1'b0;
+    end else begin
+      fetched <= fetched || (configured && !commit_ack);
+      fetch_req <= !(fetched || (configured && !commit_ack));
+    end
+  end
+
+  // ACTIVATION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sched_enable <= 1'b0;
+      activate <= 1'b0;
+    end else begin
+      sched_enable <= configured && configuration.enable;
+      activate <= configured && configuration.enable && !sched_enable;
+    end
+  end
+
+  // ERROR COUNTERS
+  logic [15:0] desc_errors_cpu;
+  logic [15:0] desc_errors_gpu;
+  logic [15:0] entry_errors;
+  logic [3:0]  entry_error_count;
+  logic [16:0] entry_errors_sum;
+
+  always_comb begin
+    entry_error_count = '0;
+    for (int i = 0; i < 8; i++) begin
+      entry_error_count = entry_error_count + 4'(entry_error[i]);
+    end
+  end
+
+  assign entry_errors_sum = 17'(entry_errors) + 17'(entry_error_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_errors_cpu <= '0;
+      desc_errors_gpu <= '0;
+      entry_errors <= '0;
+    end else begin
+      if (desc_error[0] && desc_errors_cpu != '1) begin
+        desc_errors_cpu <= desc_errors_cpu + 16'd1;
+      end
+      if (desc_error[1] && desc_errors_gpu != '1) begin
+        desc_errors_gpu <= desc_errors_gpu + 16'd1;
+      end
+      entry_errors <= entry_errors_sum[16] ? '1 : entry_errors_sum[15:0];
+    end
+  end
+
+  // STATUS SNAPSHOT
+  status_t status;
+  logic    snapshot_load;
+  logic    snapshot_clk;
+
+  assign status = '{
+    distinct_four:    distinct_four,
+    distinct_quantum: distinct_quantum,
+    cpu_phase:        cpu_phase,
+    gpu_pro:          gpu_pro,
+    entry_errors:     entry_errors,
+    desc_errors_gpu:  desc_errors_gpu,
+    desc_errors_cpu:  desc_errors_cpu,
+    idle:             sched_idle,
+    active:           sched_enable,
+    configured:       configured
+  };
+
+  assign snapshot_load = settled && !snapshot_req && !snapshot_ack_sync;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snapshot_req <= 1'b0;
+    end else if (snapshot_load) begin
+      snapshot_req <= 1'b1;
+    end else if (snapshot_ack_sync) begin
+      snapshot_req <= 1'b0;
+    end
+  end
+
+  sch_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_load),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  // The snapshot register has no reset: it is read only while snapshot_req,
+  // which follows a load, is high.
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_config <= configuration;
+    snapshot_status <= status;
+  end
 
 endmodule
