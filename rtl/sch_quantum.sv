@@ -24,10 +24,9 @@ module sch_quantum (
 
   import sch_pkg::*;
 
-  // The counting window closes this many cycles before the quantum ends.
-  localparam int unsigned CLOSE_LEAD = 64;
+  localparam int unsigned CLOSE_LEAD = 64;  // cycles between window close and quantum end
 
-  // Steps of the arithmetic after a window closes.
+  // ARITHMETIC STEPS AFTER THE CLOSE
   localparam logic [5:0] STEP_COUNT_LAST   = 6'd15;
   localparam logic [5:0] STEP_FRAC_LOAD    = 6'd0;
   localparam logic [5:0] STEP_FRAC_LAST    = 6'd11;
