@@ -20,13 +20,16 @@ proc netlist_instances {text} {
 
 # Instance name and cell of every component of a DEF.
 proc def_instances {text} {
-    regsub -all -line {#.*$} $text {} text
-    if {![regexp {COMPONENTS\s+(\d+)\s*;(.*?)END\s+COMPONENTS} $text -> count body]} {
+    set start [string first "\nCOMPONENTS " $text]
+    set stop [string first "\nEND COMPONENTS" $text]
+    if {$start < 0 || $stop < $start} {
         error "no COMPONENTS section"
     }
     set found {}
-    foreach component [split $body ";"] {
-        if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $component -> name cell]} { lappend found $name $cell }
+    set count -1
+    foreach line [split [string range $text $start $stop] \n] {
+        if {[regexp {^COMPONENTS\s+(\d+)} $line -> count]} continue
+        if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name cell]} { lappend found $name $cell }
     }
     if {[llength $found] / 2 != $count} {
         error "COMPONENTS says $count, [expr {[llength $found] / 2}] read"
