@@ -36,3 +36,13 @@ synth-depth-%: $(SYNTH_LIST) $(SYNTH_SOURCES) $(SYNTH_SDC) $(KIT_DIR)/macros.mk
 	gatesyn tools/synth.tcl $(SYNTH_DIR)/depth$* $(SYNTH_LIST) $(SYNTH_SDC) $(SYNTH_MACRO_LIB) $* \
 	    > $(SYNTH_DIR)/depth$*/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/depth$*/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/depth$*/results.txt $(SYNTH_DIR)/depth$*/domains.txt
+
+# Memory shape and SLVT share of every netlist and layout built so far.
+NETLIST_CHECK_FILES = $(wildcard $(SYNTH_DIR)/$(TOP).v $(PLACED_DEF) $(FINAL_DIR)/$(TOP).def)
+
+.PHONY: check-netlists
+
+check-netlists:
+	test -n "$(NETLIST_CHECK_FILES)" || { echo "check-netlists: nothing built yet"; exit 1; }
+	tclsh scripts/check_withdrawn_macro.tcl $(NETLIST_CHECK_FILES)
+	tclsh scripts/check_slvt_share.tcl $(NETLIST_CHECK_FILES)
