@@ -1,0 +1,60 @@
+# SIMULATION
+
+BENCH_DIR = $(BUILD)/bench
+BENCH_TOP = lyrebird_sch_tb
+BENCH_PERIOD = +period_ns=1.25
+BENCH_THREADS = 4
+
+# The bench needs the memory model and its fault hook ahead of the RTL, and
+# a model of the kit's clock gate, which sign-off brings from Liberty itself.
+BENCH_FILES = models/fakeregfile_fault_pkg.sv models/fakeregfile_64x64.sv tb/cell_models.sv \
+    $(RTL_FILES) tb/sch_model_pkg.sv tb/dram_checker.sv tb/lyrebird_sch_tb.sv
+
+# One entry per run, with ':' between plusargs.
+BENCH_RUNS = test=workload test=latency test=random:seed=1 test=random:seed=2 \
+    test=sch_reset test=cfg_reset test=registers test=quantum test=ordering \
+    test=refresh test=parity test=bank_groups
+
+.PHONY: bench bench-build bench-poppy
+
+bench-build:
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	    --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator $(BENCH_FILES) \
+	    > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+
+# A run passes when its last line is BENCH PASS and no line says BENCH FAIL.
+# Verilator's own closing lines start with '- ' and are left out of the test.
+bench: bench-build
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | sed 's/^/+/; s/:/ +/g'); \
+	    log=$(BENCH_DIR)/$$(echo $$run | tr '=:' '-_').log; \
+	    timeout 120 $(BENCH_DIR)/verilator/V$(BENCH_TOP) $$args $(BENCH_PERIOD) +verilator+quiet \
+	        > $$log 2>&1; \
+	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "pass  $$run"; \
+	    else \
+	        echo "FAIL  $$run  ($$log)"; failed=1; \
+	    fi; \
+	    grep '^FIGURE' $$log || true; \
+	done; \
+	exit $$failed
+
+# The same runs in Poppy, four-state, which compiles and runs in one call.
+bench-poppy:
+	mkdir -p $(BENCH_DIR)/poppy
+	printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/poppy/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | sed 's/^/+/; s/:/ +/g'); \
+	    log=$(BENCH_DIR)/poppy/$$(echo $$run | tr '=:' '-_').log; \
+	    timeout 300 poppy sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --seed 1 \
+	        --threads $(BENCH_THREADS) $$args $(BENCH_PERIOD) > $$log 2>&1; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "pass  $$run"; \
+	    else \
+	        echo "FAIL  $$run  ($$log)"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
