@@ -2,3 +2,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 layout-01,2026-12-21,2fd58f3,cts,-38.1,-38.1,9.9,0,,39870,7951,"first netlist without the register block; hold margin 10 ps; 5151 hold buffers; worst path sch_rst_n to dfi_cs_p0"
 layout-02,2026-12-21,4a74ff3,cts,-38.2,-38.2,5.8,,,38781,7859,"hold margin 5 ps; 4062 hold buffers; setup unchanged"
 layout-03,2026-12-21,8e6dcd5,final,-21.7,-21.7,4.4,1,0,39251,7898,"first netlist routed; M8/M9 strap spacing 1.0 um cleared 12 router markers; worst register path in the issue loop +81 ps"
+window-depth-3,2026-12-21,52e3e33,synthesis,-134.7,-2176.9,,,,25804,5770.1,"WINDOW_DEPTH=3 override; register block still a port list; worst path sch_rst_n to dfi_cs_p0, worst register path +13 ps"
+window-depth-4,2026-12-21,52e3e33,synthesis,-142.9,-2266.1,,,,31263,6554.9,"WINDOW_DEPTH=4 (planned); register block still a port list; worst path sch_rst_n to dfi_cs_p0, worst register path -14 ps"
+window-depth-5,2026-12-21,52e3e33,synthesis,-220.5,-2300.5,,,,36520,7380.9,"WINDOW_DEPTH=5 override; register block still a port list; worst path sch_rst_n to dfi_cs_p0, worst register path -53 ps"
