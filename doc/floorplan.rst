@@ -10,38 +10,34 @@ fills the corridor between the rows and the space between the memories.
 Outline
 -------
 
-The core is sized from the first synthesis at 52 % utilisation, counting the
-standard cells and the memory outlines. That netlist did not yet contain the
-register block and the shadow copy, so we added the plan's 2,000 cells for
-them at the netlist's mean cell area of 0.15 um\ :sup:`2`.
+The core is sized from the synthesised netlist at 52 % utilisation, counting
+the standard cells and the memory outlines.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Standard cells in the netlist (31,604 cells)
-     - 4,731 um\ :sup:`2`
-   * - Allowance for the register block and shadow copy
-     - 300 um\ :sup:`2`
+   * - Standard cells in the netlist (42,934 cells)
+     - 6,495 um\ :sup:`2`
    * - Memories, 8 x 8.36 x 28.00 um
      - 1,873 um\ :sup:`2`
    * - Core at 52 %
-     - 13,277 um\ :sup:`2`
+     - 16,092 um\ :sup:`2`
    * - Core, on whole sites (0.054 um) and rows (0.270 um)
-     - 136.080 x 97.200 um, 1.400:1
+     - 150.120 x 107.190 um, 1.40:1
    * - Core to die
      - 1.080 um on every side
    * - Die
-     - 138.240 x 99.360 um
+     - 152.280 x 109.350 um
    * - Utilisation of the frozen core
-     - 52.2 %
+     - 52.0 %
 
 The scan flop is 0.073 um\ :sup:`2` larger than the flop it replaces, which adds
-about 560 um\ :sup:`2` for 7,700 flops. With taps, repair buffers and the clock
-tree the placed design reaches about 60 %, which the channels below are sized
-for. The numbers are frozen at RTL freeze and recomputed from the complete
-netlist before then.
+about 780 um\ :sup:`2` for 10,700 flops. With taps, repair buffers and the clock
+tree the placed design reaches about 62 %, which the channels below are sized
+for. The numbers are frozen at RTL freeze and recomputed from the netlist
+until then.
 
 Memories
 --------
@@ -60,8 +56,8 @@ port and register block use it in the north row.
      - Width (um)
      - Reason
    * - West margin
-     - 16.32
-     - a 2 um halo and a row of at least 14 um, which still gets taps
+     - 23.34
+     - at least a 2 um halo and a row of 14 um, which still gets taps
    * - Memory 0 (north MY, south R180)
      - 8.36
      -
@@ -84,13 +80,13 @@ port and register block use it in the north row.
      - 8.36
      -
    * - East margin
-     - 16.32
+     - 23.34
      -
 
 The memory script finds the memories by cell name, sorts them by instance name
 and places the first four in the north row. The south row sits on the south
 core edge and the north row on the highest row that keeps it inside the core,
-so the corridor between them is 41.1 um high. Memories are placed with
+so the corridor between them is 51.1 um high. Memories are placed with
 ``place_macro``, which puts their M4 pins on the routing tracks. The south row
 therefore sits 0.032 um above the core edge.
 
@@ -208,9 +204,9 @@ After global placement the flops are stitched into the 16 chains. Each clock
 domain gets a share of the chains by its flop count (largest remainder, at
 least one). A domain's flops are cut by x into one strip for each of its
 chains, and each chain runs north on the west half of its strip and back south
-on the east half, so that both ends are near the scan pins. When the last flop
-of a chain is the first stage of a synchroniser, it moves one place forward
-until it is not. ``scan_en`` is then buffered as a tree. ASAP7's scan flop has
+on the east half, so that both ends are near the scan pins. When the last flops
+of a chain are first stages of synchronisers, the nearest flop before them
+that is not one moves to the end. ``scan_en`` is then buffered as a tree. ASAP7's scan flop has
 only an inverted output, so every chain inverts at each flop.
 
 Checks

@@ -127,17 +127,16 @@ dict for {domain list} $flops {
     set down [lsort -integer -decreasing -index 2 [lrange $members $half end]]
     set order [lmap entry [concat $up $down] { lindex $entry 0 }]
 
-    # The last flop drives scan_out, so it must not be a synchroniser's first stage.
-    set end [expr {[llength $order] - 1}]
-    while {$end > 0 && [first_stage [lindex $order $end]]} {
-      set held [lindex $order $end]
-      lset order $end [lindex $order [expr {$end - 1}]]
-      lset order [expr {$end - 1}] $held
-      incr end -1
+    # The last flop drives scan_out, so it must not be a synchroniser's first stage. The nearest flop
+    # before the end that is not one moves to the end.
+    set index [expr {[llength $order] - 1}]
+    while {$index >= 0 && [first_stage [lindex $order $index]]} {
+      incr index -1
     }
-    if {[first_stage [lindex $order end]]} {
+    if {$index < 0} {
       error "scan stitch: every flop of a $domain chain is a synchroniser's first stage"
     }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     lappend chains [list $domain $order]
   }
 }
