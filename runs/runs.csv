@@ -5,3 +5,4 @@ layout-03,2026-12-21,8e6dcd5,final,-21.7,-21.7,4.4,1,0,39251,7898,"first netlist
 window-depth-3,2026-12-21,52e3e33,synthesis,-134.7,-2176.9,,,,25804,5770.1,"WINDOW_DEPTH=3 override; register block still a port list; worst path sch_rst_n to dfi_cs_p0, worst register path +13 ps"
 window-depth-4,2026-12-21,52e3e33,synthesis,-142.9,-2266.1,,,,31263,6554.9,"WINDOW_DEPTH=4 (planned); register block still a port list; worst path sch_rst_n to dfi_cs_p0, worst register path -14 ps"
 window-depth-5,2026-12-21,52e3e33,synthesis,-220.5,-2300.5,,,,36520,7380.9,"WINDOW_DEPTH=5 override; register block still a port list; worst path sch_rst_n to dfi_cs_p0, worst register path -53 ps"
+layout-04,2026-12-21,a24c914,final,39.0,0,0.9,0,0,52540,10085,"complete netlist; core 150.12 x 107.19 um; 5226 hold buffers; worst path mapper to queue count through 10 hold buffers"
