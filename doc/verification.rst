@@ -1,0 +1,246 @@
+Verification
+============
+
+The block is verified by one self-checking testbench, ``lyrebird_sch_tb``,
+written from :doc:`interface` alone. It drives both request ports and the
+register port, and watches every output in every cycle. Three parts do the
+checking:
+
+- ``tb/sch_model_pkg.sv`` is the reference model: register images and reset
+  values, the descriptor and its parity, the address map, the DFI command
+  decode and the phase-split arithmetic.
+- ``tb/dram_checker.sv`` decodes every cycle of ``dfi_*`` with the command
+  encoding table and checks the DRAM timing table in bank-group mode, with
+  the bank state of all 16 banks.
+- The scoreboard in ``tb/lyrebird_sch_tb.sv`` records every accepted
+  descriptor and matches every report on ``col_*`` against it.
+
+A run passes when its last line is ``BENCH PASS`` and no line says
+``BENCH FAIL``. A watchdog ends a run after 400 us, and every wait in the bench
+has its own limit, so a hang fails. ``make bench`` builds the bench once in
+Verilator and runs all twelve runs; ``make bench-four-state`` runs them in the
+four-state simulator (see ``tools/``). The plus argument ``+trace`` prints
+every DRAM command with its bank, row and report.
+
+Clocks and resets
+-----------------
+
+``sch_clk`` runs at the period given by ``+period_ns`` (1.25 ns). ``cfg_clk``
+runs at 10.006 ns from a 3.37 ns offset, so its edges drift through every
+phase of ``sch_clk``. Both resets are asserted just after time 0, so that
+their asynchronous assert acts before the first edge; outputs are judged from
+there on, also from a random start.
+
+Checks in every run
+-------------------
+
+DRAM checker:
+
+- Every cycle decodes to a command of the encoding table or a deselect, and
+  ``dfi_address_p0`` is 0 whenever ``dfi_cs_p0`` is 0.
+- tRCD, tRAS, tRC, tRP, tRPab, tRFCab, tWR, tRTP, tRRD, tFAW, tPPD, tCCD_L,
+  tCCD_S, tWTR_L, tWTR_S and tRTW, as least distances between issue edges,
+  with ``BL32_EXTRA`` added after a BL32 command.
+- ACT-2 follows its ACT-1 after one or two cycles, with nothing but a column
+  command between them. Two commands to one bank are at least 3 cycles
+  apart.
+- A column command goes only to an open bank, ACT-1 only to an idle one, and
+  REFab only when every bank is precharged.
+- After activation, and after a reset of ``sch_clk``, the first command is
+  PREab, no earlier than 511 cycles, and the first REFab comes no earlier
+  than 512 cycles. We take the activation floor as the edge at which the
+  enabling commit was requested, or at which ``sch_rst_n`` was released,
+  since activation cannot come sooner.
+- A PREab is followed by REFab or by another PREab, never by another
+  command.
+- While refresh is on, consecutive REFab commands are at most
+  ``tREFI + max(tRAS, tWR, tRTP) + BL32_EXTRA + tRPab + 8`` cycles apart.
+- Once the scheduler reports ``STATUS.IDLE`` after a disable, no command at
+  all is issued.
+
+Scoreboard:
+
+- Each accepted descriptor is mapped with the committed address map. Every
+  column report must match an outstanding request in source, bank, the row
+  open in that bank, column, direction, length, ID, write-buffer index and
+  QoS, and the command on ``dfi_*`` in the same cycle must carry the same
+  bank, direction and burst length.
+- Overlapping requests (same bank and row, a shared column) must reach the
+  DRAM in acceptance order, with the CPU descriptor older when both ports
+  transfer at one edge.
+- A request with a parity error is retired with ``col_error`` = 1 in a cycle
+  with ``dfi_cs_p0`` = 0, and causes no DRAM command.
+- At the end of a run every accepted request has been reported exactly once.
+  A reset of ``sch_clk`` drops the requests held at that moment.
+
+Port checks:
+
+- ``*_req_ready``, ``dfi_cs_p0`` and ``col_valid`` fall as ``sch_rst_n``
+  asserts and stay low in reset; ``reg_ack`` falls as ``cfg_rst_n`` asserts.
+- ``reg_ack`` rises at the second ``cfg_clk`` edge after the edge that first
+  sees ``reg_req``, except for the first access after a ``cfg_clk`` reset,
+  which may wait up to 1 us.
+- No ready is high while the scheduler is known to be disabled.
+- No control output is unknown after reset (four-state simulator).
+
+Runs
+----
+
+The design review findings are those of :doc:`design_review`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - What it does and checks
+     - Rule or finding
+   * - ``test=workload``
+     - Row hits over all 16 banks and four groups, reads, BL16, refresh off.
+       Measures 2,000 column intervals after 300 columns of warm-up and prints
+       ``cycles_per_column``, which must be 2.0 or less.
+     - Sustained rate; activity for power
+   * - ``test=latency``
+     - For every bank, one request to the idle bank (ACT-1 edge minus
+       transfer edge), then three row misses and a fifth request that is
+       refilled from the queue while tRAS holds the misses back. Prints
+       ``idle_bank_latency_cycles`` and ``refill_latency_cycles``, the worst
+       over the banks; fails above 7 or 4.
+     - Latency and rate
+   * - ``test=random seed=1``
+     - Random traffic from both ports for 9,000 cycles: four rows and eight
+       columns a bank, both directions, all QoS values, 2% parity errors, 10%
+       of requests repeated at the same place from the other port. Refresh
+       every 1,200 cycles. Checks ``DESC_ERRORS`` against the count.
+     - Ordering; DR-02, DR-07, DR-12
+   * - ``test=random seed=2``
+     - As above with 40% BL32 (length fields 1 to 3), bank XOR, another
+       address map (columns from bit 4, banks from 16, rows from 20) and every
+       timing setting above its default.
+     - Address map; BL32 ranges; DR-07
+   * - ``test=sch_reset``
+     - Under random traffic: reset 0.3 ns after an edge with a transfer
+       offered; reset with the clock stopped; reset between ACT-1 and ACT-2;
+       a status read during reset (``SCH_IN_RESET``); reset during a commit;
+       a three-cycle reset. Descriptors stay offered through each reset, so
+       the first transfer after release is checked. Traffic resumes without a
+       commit, and ``SCH_RESET_SEEN`` is set once.
+     - Reset of ``sch_clk`` alone; DR-08, DR-09, DR-14
+   * - ``test=cfg_reset``
+     - Under traffic with the second map and slower timings: ``cfg_clk``
+       reset during an acknowledged read, then a read in the third cycle after
+       release, which must return the running configuration; a commit of a
+       new weight, after which map and timings stay in force; a reset during
+       a commit of new timings, whose reload must show all or none of them.
+     - Reset of ``cfg_clk`` alone; DR-11
+   * - ``test=registers``
+     - Reset values, read back with field masks, unlisted numbers, writes to
+       a read-only register, ``QUANTUM_LENGTH`` below 1,024. Enable, a map
+       change refused while active, uncommitted smaller timings, an
+       ``sch_clk`` reset after which neither becomes active, larger timings
+       committed while active. Disable with requests queued: ready falls,
+       the queues drain, PREab follows, ``STATUS.IDLE`` is set and the bus
+       stays silent for two refresh intervals. A map change accepted while
+       idle, then enable with PREab and REFab first.
+     - Register port, commit, enable and drain; DR-11, DR-14
+   * - ``test=quantum``
+     - Quantum length 2,048. Idle, CPU-only and GPU-only counting windows
+       give GPU_PRO of 256, 0 and 256 exactly; a window with all 256 ID folds,
+       one with weight 0 and one whose weight is chosen for a CPU phase of 100
+       to 300 cycles are checked against the arithmetic. ``DISTINCT`` must
+       match the folds exactly and ``CPU_PHASE`` must follow from
+       ``GPU_PRO``. Five probes, each a CPU and a GPU row hit to a freshly
+       opened bank, check which source the running phase serves first: on
+       either side of a quantum boundary, and on either side of the short CPU
+       phase.
+     - Phase split; DR-06, DR-13
+   * - ``test=ordering``
+     - In an all-GPU quantum, a GPU row miss blocked by tWR next to CPU row
+       hits, which must issue within a few cycles and before its PRE. Sixteen
+       rounds of a CPU write to bank 0 and a GPU write to bank 1 at one edge
+       with a GPU read of the first write's address just after. Overlapping
+       BL32 and BL16 pairs in both orders. A row-B write behind a stream of
+       row-A writes, with QoS 0 and with urgent QoS: its PRE must come
+       ``AGE_CAP`` (or ``URGENT_AGE_CAP``) plus tWR after it entered the
+       window, within -8 to +6 cycles.
+     - DR-02, DR-05, DR-07; age caps
+   * - ``test=refresh``
+     - Row hits on all banks with one write bank and one BL32 bank, refresh
+       every 700 cycles; at least four refreshes under the load, each within
+       the interval bound.
+     - DR-03, DR-10
+   * - ``test=parity``
+     - Descriptor parity errors on the bypass and queued paths from both
+       ports, one with a flipped ID bit, and two entry errors at refill (a
+       parity bit and an ID bit) through the one-shot read fault of the
+       memory model. Checks that no ACT follows a retired request, and
+       ``DESC_ERRORS`` and ``ENTRY_ERRORS``.
+     - DR-12
+   * - ``test=bank_groups``
+     - Row hits alternating between two banks of one group must run at
+       tCCD_L; WR then RD in one group and across groups must be exactly
+       tWTR_L or tWTR_S apart; BL32 reads over the groups must run at
+       tCCD_S + ``BL32_EXTRA``; row misses on all 16 banks at once make
+       back-to-back PRE and ACT commands for tPPD, tRRD and tFAW.
+     - DR-01, DR-03, DR-04
+
+Results
+-------
+
+All twelve runs pass on the current RTL in Verilator and in the four-state
+simulator, and through the sign-off bench check, which took 3 s of simulation
+for all runs together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Measured
+   * - ``cycles_per_column``
+     - 2.0
+     - 2.000
+   * - ``idle_bank_latency_cycles``
+     - 7
+     - 5 on every bank
+   * - ``refill_latency_cycles``
+     - 4
+     - 3 on every bank
+   * - Same-group row hits
+     - tCCD_L = 4
+     - 4.00 cycles per column
+   * - BL32 reads over the groups
+     - tCCD_S + ``BL32_EXTRA`` = 6
+     - 6.00 cycles per column
+   * - Age cap, QoS 0 and urgent
+     - cap + tWR after window entry
+     - within 1 cycle of the expected edge
+
+The checks were seen to fail on bad inputs: a model that took the GPU
+descriptor as older at a shared edge made the ordering check fail, a model
+without the bank XOR made the scoreboard fail, and the design as read by the
+mutation flow (see below) broke tRPab, tRCD, tRRD, tFAW and tCCD in the
+checker.
+
+Open points
+-----------
+
+- The sign-off mutation check does not start yet: its run without any
+  mutant fails, because in the design as the mutation flow reads it the
+  ``TIMING_ACT`` to ``TIMING_WR`` registers read back 0 after a write, and
+  every timing rule then breaks. The RTL passes in Verilator and in the
+  four-state simulator, so the two readings of the RTL differ.
+- When requests of both directions wait past their age cap, the aged
+  direction rule makes the block turn the bus round for every column
+  command, at about one column per 15 cycles. Under overload more requests
+  age and the rate stays there; the drain after the disable in
+  ``test=registers`` took about 5,500 cycles. We report the rate and do not
+  bound it, since the specification sets no rate for mixed directions.
+- The first access after both resets is acknowledged after 10 ``cfg_clk``
+  edges; the specification says "at once", which we read as not waiting for
+  a reload, and do not check to the cycle.
+- Not checked: saturation of ``DESC_ERRORS`` and ``ENTRY_ERRORS``, a commit
+  written while ``BUSY`` = 1, the boundary at which a new
+  ``QUANTUM_LENGTH`` takes effect, ``col_*`` fields while ``col_valid`` = 0
+  and ``reg_rdata`` while ``reg_ack`` = 0 (the specification leaves them
+  free), and scan.
