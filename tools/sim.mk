@@ -15,7 +15,7 @@ BENCH_RUNS = test=workload test=latency test=random:seed=1 test=random:seed=2 \
     test=sch_reset test=cfg_reset test=registers test=quantum test=ordering \
     test=refresh test=parity test=bank_groups
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build bench-four-state
 
 bench-build:
 	mkdir -p $(BENCH_DIR)
@@ -42,7 +42,7 @@ bench: bench-build
 	exit $$failed
 
 # The same runs in Poppy, four-state, which compiles and runs in one call.
-bench-poppy:
+bench-four-state:
 	mkdir -p $(BENCH_DIR)/poppy
 	printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/poppy/files.f
 	@failed=0; \
