@@ -6,3 +6,6 @@ window-depth-3,2026-12-21,52e3e33,synthesis,-134.7,-2176.9,,,,25804,5770.1,"WIND
 window-depth-4,2026-12-21,52e3e33,synthesis,-142.9,-2266.1,,,,31263,6554.9,"WINDOW_DEPTH=4 (planned); register block still a port list; worst path sch_rst_n to dfi_cs_p0, worst register path -14 ps"
 window-depth-5,2026-12-21,52e3e33,synthesis,-220.5,-2300.5,,,,36520,7380.9,"WINDOW_DEPTH=5 override; register block still a port list; worst path sch_rst_n to dfi_cs_p0, worst register path -53 ps"
 layout-04,2026-12-21,a24c914,final,39.0,0,0.9,0,0,52540,10085,"complete netlist; core 150.12 x 107.19 um; 5226 hold buffers; worst path mapper to queue count through 10 hold buffers"
+window-depth-3-full,2026-12-21,533b796,synthesis,-18.8,-58.4,,,,38111,7609.1,"WINDOW_DEPTH=3 override; full RTL; worst path in the arbiter grant update"
+window-depth-4-full,2026-12-21,533b796,synthesis,-58.4,-1657.1,,,,42942,8329.6,"WINDOW_DEPTH=4 (planned); full RTL; same netlist as make synth; about 51,500 placed cells estimated"
+window-depth-5-full,2026-12-21,533b796,synthesis,-40.2,-596.7,,,,49089,9181.0,"WINDOW_DEPTH=5 override; full RTL; worst path in the arbiter grant update"

@@ -4,75 +4,76 @@ Window depth trials
 The window depth sets how many requests of each bank the picker sees, and it
 is the parameter that moves the size most. We synthesised the RTL once at
 each allowed depth, with the depth given as a parameter override to synthesis
-only, and counted the cells. The RTL was at commit 52e3e33, with the register
-block (``sch_registers``, ``sch_shadow``) still a port list, so the cfg_clk
-domain held no flops.
+only, and counted the cells.
 
 .. code-block:: sh
 
    make synth-depth-3 synth-depth-4 synth-depth-5
 
-Each run wrote its netlist and reports to ``build/synth/depthN``. Synthesis
-used the LVT cells at SS with every RTL register kept, the same settings as
-``make synth``.
+Each run wrote its netlist and reports to ``build/synth/depthN``, with the
+settings of ``make synth``: LVT cells at SS, every RTL register kept, and the
+functional SDC with ``scan_en`` free. The depth 4 netlist is the same, byte
+for byte, as the one that ``make synth`` writes.
 
 Results
 -------
+
+The RTL was at commit 533b796, the first with the register block filled in.
 
 .. list-table::
    :header-rows: 1
 
    * - Depth
      - Cells
-     - Flops
+     - Flops (sch_clk / cfg_clk)
      - Clock gates
      - Logic
      - Inverters and buffers
      - Cell area (um2)
-     - Area with memories (um2)
-     - Worst register path (ps)
+     - With memories (um2)
+     - Worst slack (ps)
    * - 3
-     - 25,804
-     - 6,473
-     - 58
-     - 14,213
-     - 5,050
-     - 3,935
-     - 5,770
-     - +13
+     - 38,111
+     - 8,713 / 694
+     - 64
+     - 21,778
+     - 6,852
+     - 5,775
+     - 7,609
+     - -19
    * - 4
-     - 31,263
-     - 7,753
-     - 74
-     - 17,466
-     - 5,960
-     - 4,720
-     - 6,555
-     - -14
+     - 42,942
+     - 9,993 / 694
+     - 80
+     - 24,207
+     - 7,958
+     - 6,495
+     - 8,330
+     - -58
    * - 5
-     - 36,520
-     - 9,097
-     - 90
-     - 20,279
-     - 7,044
-     - 5,546
-     - 7,381
-     - -53
+     - 49,089
+     - 11,337 / 694
+     - 96
+     - 27,128
+     - 9,824
+     - 7,346
+     - 9,181
+     - -40
 
-Each step of depth adds about 5,300 cells and 1,300 flops, nearly all in the
-16 windows. Slack is the synthesis estimate with ideal clocks and wires by
-fan-out. The worst register path in every run is the issue loop into
-``u_arbiter.act2_pending_bank``. The worst path overall is the reset from
-``sch_rst_n`` to ``dfi_cs_p0`` (-135 to -220 ps), which does not depend on
-the depth and is discussed in the note below.
+Each step of depth adds 5,000 to 6,000 cells and 1,300 flops, nearly all in
+the 16 windows. The worst slack is from the synthesis report, with ideal
+clocks and wires by fan-out alone. Every worst path lies in the arbiter's
+grant update (``u_arbiter.read_count``, ``grant_wbuf``, ``write_count``),
+and the spread between depths is within the few percent that synthesis moves
+between runs. Against its own estimate of the layout, synthesis met the clock
+at every depth, by 35, 17 and 18 ps.
 
 Placed size
 -----------
 
-We take placed cells as the synthesised cells plus about 2,000 for the
-register block, then add 20% for scan, the clock tree and repair. The first
-routed layout at depth 4 (run layout-03 in the run table) had 39,251 cells from a
-31,600-cell netlist, which is 24%, so the factor is close.
+We take placed cells as synthesised cells plus 20% for scan, the clock tree
+and repair. The first routed layout (run layout-03 in the run table) grew 24%
+from its netlist, so the factor is close.
 
 .. list-table::
    :header-rows: 1
@@ -80,25 +81,26 @@ routed layout at depth 4 (run layout-03 in the run table) had 39,251 cells from 
    * - Depth
      - Estimated placed cells
    * - 3
-     - 33,400
+     - 45,700
    * - 4
-     - 39,900
+     - 51,500
    * - 5
-     - 46,200
+     - 58,900
 
-Depth 5 comes nearest the 50,000 placed cells of the plan. It also misses the
-issue loop by 53 ps at synthesis, against 14 ps at depth 4, because the picker
-ranks five entries and the grant decode reaches 80 window entries. We keep
-depth 4 until the register block is in and a depth 5 netlist has been placed.
-No logic is added to reach a size.
+Depth 4, the planned depth, comes nearest the 50,000 placed cells of the
+plan. We keep it. No logic is added or removed to reach a size.
 
-Notes
------
+First pass
+----------
 
-- The reset path to ``dfi_cs_p0`` has 125 ps: the 750 ps assertion bound of
-  ``sch_rst_n`` less the 625 ps output budget. The synthesised netlist drives
-  the output gate from the reset tree, so the path crosses the bypass gate and
-  two levels of inverters first.
-- The counts leave out the register block. They were not repeated after it
-  landed.
-- No depth was placed. The placed figures are estimates.
+A first pass at commit 52e3e33, with the register block and the shadow still
+port lists, gave 25,804, 31,263 and 36,520 cells. Its rows stay in the run
+table. The register block, the shadow and the RTL changes between the two
+commits added 11,700 cells at depth 4, of which 2,950 are flops. The plan
+had 2,000 cells for the register block, so its table of unit sizes is low.
+
+What was not checked
+--------------------
+
+- No depth but 4 was placed. The placed figures are estimates.
+- Timing rests on the synthesis estimate alone.
