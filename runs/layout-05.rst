@@ -27,8 +27,8 @@ of run 04.
      - +32.3 ps
      - +7.1 ps
 
-Both got worse. The nets one level up are branch nets of the tree, and the
-memory pins, 15 to 34 um away, added their wire to nets that also drive
+Both got worse. A likely cause is that the nets one level up are branch nets,
+and the memory pins, 15 to 34 um away, added their wire to nets that drive
 whole subtrees of flops. We did not take the analysis further. The memory
 clocks stay on the nearest leaf net, and a rerun with that restored gave the
 figures of run 04 again. A buffer of its own for each memory pair, driven
