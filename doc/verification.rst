@@ -157,8 +157,10 @@ The design review findings are those of :doc:`design_review`.
    * - ``test=ordering``
      - In an all-GPU quantum, a GPU row miss blocked by tWR next to CPU row
        hits, which must issue within a few cycles and before its PRE. Sixteen
-       rounds of a CPU write to bank 0 and a GPU write to bank 1 at one edge
-       with a GPU read of the first write's address just after. Overlapping
+       rounds of bursts from both ports to the two banks of one memory, each
+       ending with a CPU write to bank 0 and a GPU write to bank 1 at one edge
+       and a GPU read of the first write's address just after. The ports were
+       held 33 (CPU) and 56 (GPU) cycles, so the write port was contended. Overlapping
        BL32 and BL16 pairs in both orders. A row-B write behind a stream of
        row-A writes, with QoS 0 and with urgent QoS: its PRE must come
        ``AGE_CAP`` (or ``URGENT_AGE_CAP``) plus tWR after it entered the
