@@ -47,3 +47,18 @@ scheme = "other"
 from = ["sch_rst_n", "cfg_rst_n"]
 modes = ["shift", "capture"]
 reason = "scan_mode passes the raw reset ports to every flop, and the tester changes them only between clock pulses"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.commit_req", "u_registers.snapshot_ack", "u_shadow.commit_ack", "u_shadow.fetch_req", "u_shadow.snapshot_req"]
+reason = "four-phase handshake levels, each through a two-flop sch_synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_shadow.sch_running"]
+reason = "level that is 0 while the sch_clk domain is in reset, synchronised into cfg_clk for SCH_IN_RESET"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.commit_data", "u_shadow.commit_accepted", "u_shadow.snapshot_status", "u_shadow.snapshot_config"]
+reason = "buses held stable while their request or acknowledge level is high, and sampled only after that level has passed its synchroniser"
