@@ -56,6 +56,16 @@ SLVT (1.3 %). The 10,683 scan flops form 15 ``sch_clk`` chains of 666 or 667
 flops and one ``cfg_clk`` chain of 692. The floorplan check passed all 108
 items on the placed design, and the router left no markers.
 
+The floorplan check also failed, as it must, on both bad cases kept with the
+tests: a south memory turned to R0 (``FAIL orientation``) and flow settings
+with ``MAX_ROUTING_LAYER`` on M9 (``FAIL layers``). Sign-off's early run on the
+placed DEF passed lock, placement (taps), exceptions and constrained, and
+failed only ``sdc``, because the limits give ``scan_in`` and ``scan_out`` no
+port budget in ``func``::
+
+    fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more:
+      no [[timing.port]] gives input_ns (the SDC has [0, 0.5] ns as written at SS)
+
 The routed hold figure comes from the flow's own report, which reads one SPEF
 for both corners. Sign-off times hold on its own extraction and was not run
 on this layout, so hold at FF is the figure to watch.
