@@ -24,7 +24,7 @@ First review
        where tCCD_L is 4; WR bank 0 then RD bank 1 got the short turnaround
      - serious
      - Bank number is {group, bank}; tCCD_L/S and tWTR_L/S
-     - DRAM checker in every run; ``bankgroup`` (same-group stream, WR to RD
+     - DRAM checker in every run; ``bank_groups`` (same-group stream, WR to RD
        in one group)
    * - DR-02
      - A CPU write held at the write port was overtaken by a later GPU read
@@ -32,13 +32,13 @@ First review
      - serious
      - Bypass also needs no older entry for the bank in either port's
        pipeline; enqueue in acceptance order; a held entry holds its bank
-     - ``order`` (the exact sequence); ``random`` (overlapping pairs across
-       ports); ordering model
+     - ``ordering`` (the exact sequence); ``random`` (overlapping pairs across
+       ports); ordering model (:doc:`models`)
    * - DR-03
      - PREs 1 cycle apart broke tPPD; REFab after PREab waited tRP, not tRPab
      - moderate
      - tPPD counter on PRE and PREab; tRPab field
-     - DRAM checker rules tPPD and tRPab; ``refresh`` (back-to-back PREs)
+     - DRAM checker rules tPPD and tRPab; ``bank_groups`` (back-to-back PREs)
    * - DR-04
      - ACT-2 had no slot: it either pushed a column or drifted past tAAD
      - moderate
@@ -51,7 +51,7 @@ First review
        row hits could issue, so the bus idled
      - moderate
      - Rank first the entries that the bank's counters allow now
-     - ``order`` (the tWR case)
+     - ``ordering`` (the tWR case)
    * - DR-06
      - The phase split was ready 64 cycles after the quantum boundary
      - minor
@@ -62,7 +62,7 @@ First review
        different addresses
      - minor
      - Compare column ranges; BL32 covers the aligned pair
-     - ``order`` (overlapping BL32 and BL16)
+     - ``ordering`` (overlapping BL32 and BL16)
    * - DR-08
      - Outputs stayed open at the first edge of a reset, so a transfer was
        lost, also with the clock stopped
@@ -150,7 +150,7 @@ and each is fixed in :doc:`interface`.
      - serious
      - Every rule that starts at a BL32 command is longer by BL32_EXTRA; no
        command in the gap between its halves
-     - DRAM checker (BL32 rules); ``bankgroup`` (BL32 spacing)
+     - DRAM checker (BL32 rules); ``bank_groups`` (BL32 spacing)
    * - DR-19
      - A write whose row bit flipped in the queue was still issued and
        overwrote another row
@@ -171,7 +171,7 @@ and each is fixed in :doc:`interface`.
      - moderate
      - While the oldest aged entry waits for PRE its bank issues no column;
        an aged column waiting for turnaround stops the other direction
-     - ``order`` (aged row-B write behind row-A writes); issue model
+     - ``ordering`` (aged row-B write behind row-A writes); issue model
    * - DR-22
      - Disabling the scheduler had no drain, and re-enabling trusted stale
        bank states after the PHY had used the bus

@@ -336,8 +336,9 @@ Refresh
 
 All-bank refresh is due every ``tREFI`` cycles while the scheduler is active
 or draining.
-Once it is due, no ACT-1 or column command is issued; a waiting ACT-2 is still
-sent. PREab follows as soon as tRAS, tWR, tRTP and tPPD allow it on every bank,
+Once it is due, no ACT-1, PRE or column command is issued, and a waiting
+ACT-2 is still sent before PREab. PREab follows as soon as tRAS, tWR, tRTP and
+tPPD allow it on every bank,
 REFab after tRPab, and the next command after tRFCab. With row hits on every
 bank, REFab is at most ``tREFI + max(tRAS, tWR, tRTP) + BL32_EXTRA + tRPab + 8``
 cycles after the previous one. ``tREFI`` = 0 turns refresh off.
@@ -501,12 +502,23 @@ Commit
 
 Writing COMMIT[0] = 1 copies the configuration to the scheduler's clock
 domain. BUSY reads 1 until the copy has been acknowledged there, typically
-within 10 ``cfg_clk`` cycles. A commit written while BUSY = 1 has no effect.
+within 10 ``cfg_clk`` cycles. BUSY also reads 1 while the scheduler fetches
+the committed copy after its own reset. A commit written while BUSY = 1 has no
+effect, so software polls BUSY before it commits. A commit that is still
+waiting when the scheduler is reset reads back REFUSED = 1 and must be
+written again, because the scheduler cannot tell it from a transfer that it
+acknowledged before the reset.
 A commit is refused as a whole (REFUSED = 1, nothing changes) when its
 ADDR_MAP differs from the active map and the scheduler is active or not idle.
 Accepted timing values take effect for every counter loaded after the copy;
 a counter that is already running keeps its value. Register writes between
 commits change nothing in the scheduler.
+
+Before the scheduler's first accepted transfer there is no active map, so
+that transfer is never refused. A ``QUANTUM_LENGTH`` committed in the last 64
+cycles of a quantum takes effect one quantum later, because the next length
+is taken when the counting window closes. Quanta run only while the scheduler
+is active, and restart at activation.
 
 The last accepted commit is kept in the ``cfg_clk`` domain as the *committed
 copy*. It is what the scheduler fetches after its own reset, so uncommitted or
@@ -545,12 +557,16 @@ copy. ``reg_ack`` falls at once. After release, the registers and the committed
 copy are reloaded from the scheduler's shadow copy by the snapshot handshake
 before any access is acknowledged (within 1 us), so a later commit cannot push
 default values into a running scheduler. If the scheduler is itself in reset or
-has never been configured, the defaults are kept and accesses are acknowledged
-at once. A commit cut off by the reset has either fully taken effect or not at
+has never been configured, the defaults are kept, and accesses are
+acknowledged after the first snapshot (about 13 ``cfg_clk`` edges), which is
+how the register side learns this. A commit cut off by the reset has either fully taken effect or not at
 all, and the reload shows which. CFG_RESET_SEEN is set.
 
 **Both resets.** Defaults everywhere; the scheduler fetches the defaults, with
-ENABLE = 0, so it stays inactive until software commits ENABLE = 1.
+ENABLE = 0, so it stays inactive until software commits ENABLE = 1. Both
+sticky bits read 1 after power-up. SCH_RESET_SEEN is set whenever the
+scheduler asks for the committed copy, so it also reads 1 after a ``cfg_clk``
+reset that happens while such a fetch is still waiting.
 
 Scan
 ----

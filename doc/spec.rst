@@ -158,7 +158,8 @@ Ranking, for eligible ready entries: aged first, then the running phase's
 source, then a row hit, then the oldest (an age matrix). While any eligible
 entry is aged, only the oldest aged entry is served. Ranking aged entries by
 phase and only blocking row hits behind an aged PRE let two aged entries on
-different rows trade PRE and ACT without end, which the unit tests showed. An
+different rows trade PRE and ACT without end, which a unit simulation
+showed. An
 entry with a parity error (its descriptor flag, or a failed check at refill)
 gives a RETIRE candidate, which is always ready and ranks above every other
 command of its bank.
@@ -177,7 +178,8 @@ Arbiter
 
 Order within a cycle:
 
-1. Refresh: PREab, then REFab, once due and legal.
+1. Refresh: PREab, then REFab, once due and legal. PREab also waits for a
+   waiting ACT-2, which the issue model showed could otherwise be cut off.
 2. The best column candidate that passes tCCD_S/L, tWTR_S/L, tRTW and the aged
    direction rule (no refresh due).
 3. A waiting ACT-2. No column is granted at the edge after another, so ACT-2
