@@ -159,8 +159,7 @@ source, then a row hit, then the oldest (an age matrix). While any eligible
 entry is aged, only the oldest aged entry is served. Ranking aged entries by
 phase and only blocking row hits behind an aged PRE let two aged entries on
 different rows trade PRE and ACT without end, which a unit simulation
-showed. An
-entry with a parity error (its descriptor flag, or a failed check at refill)
+showed. An entry with a parity error (its descriptor flag, or a failed check at refill)
 gives a RETIRE candidate, which is always ready and ranks above every other
 command of its bank.
 
