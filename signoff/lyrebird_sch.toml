@@ -62,3 +62,10 @@ reason = "level that is 0 while the sch_clk domain is in reset, synchronised int
 scheme = "qualified"
 from = ["u_registers.commit_data", "u_shadow.commit_accepted", "u_shadow.snapshot_status", "u_shadow.snapshot_config"]
 reason = "buses held stable while their request or acknowledge level is high, and sampled only after that level has passed its synchroniser"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the map has a field in bits 31:30, so writes ignore them"
