@@ -222,14 +222,17 @@ module sch_registers (
   end
 
   // REGISTER PORT
-  logic request;
-  logic done;
-  logic ack;
-  logic access;
-  logic write_strobe;
-  logic config_write;
-  logic commit_write;
-  logic status_read;
+  logic        request;
+  logic        done;
+  logic        ack;
+  logic        access;
+  logic        write_strobe;
+  logic        config_write;
+  logic        commit_write;
+  logic        status_read;
+  logic        port_write;
+  logic [7:0]  port_addr;
+  logic [29:0] port_wdata;  // no field in bits 31:30
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -243,12 +246,21 @@ module sch_registers (
     end
   end
 
+  // The access fields are sampled at the same edge as reg_req, so that every
+  // decode starts from a flop. In the netlist that the mutant check simulates,
+  // logic fed by input pins alone was evaluated by Verilator only at time 0.
+  always_ff @(posedge clk) begin
+    port_write <= reg_write;
+    port_addr <= reg_addr;
+    port_wdata <= reg_wdata[29:0];
+  end
+
   assign reg_ack = ack && rst_n;
   assign access = request && !done && !reloading;
-  assign write_strobe = access && reg_write;
-  assign config_write = write_strobe && is_config_register(reg_addr);
-  assign commit_write = write_strobe && reg_addr == ADDR_COMMIT && reg_wdata[0];
-  assign status_read = access && !reg_write && reg_addr == ADDR_STATUS;
+  assign write_strobe = access && port_write;
+  assign config_write = write_strobe && is_config_register(port_addr);
+  assign commit_write = write_strobe && port_addr == ADDR_COMMIT && port_wdata[0];
+  assign status_read = access && !port_write && port_addr == ADDR_STATUS;
 
   // SOFTWARE REGISTERS
   config_t software;
@@ -270,7 +282,7 @@ module sch_registers (
     end else if (reload) begin
       software <= snapshot_config;
     end else begin
-      software <= write_config(software, reg_addr, reg_wdata);
+      software <= write_config(software, port_addr, {2'b00, port_wdata});
     end
   end
 
@@ -374,7 +386,7 @@ module sch_registers (
   logic [31:0] read_value;
 
   always_comb begin
-    case (reg_addr)
+    case (port_addr)
       ADDR_COMMIT:       read_value = {30'd0, refused, busy};
       ADDR_STATUS:       read_value = {26'd0, status_copy.idle, status_copy.active, status_copy.configured,
                                        !sch_running_sync, cfg_reset_seen, sch_reset_seen};
@@ -382,14 +394,14 @@ module sch_registers (
       ADDR_ENTRY_ERRORS: read_value = {16'd0, status_copy.entry_errors};
       ADDR_PHASE:        read_value = {status_copy.cpu_phase, 7'd0, status_copy.gpu_pro};
       ADDR_DISTINCT:     read_value = {7'd0, status_copy.distinct_four, 7'd0, status_copy.distinct_quantum};
-      default:           read_value = read_config(software, reg_addr);
+      default:           read_value = read_config(software, port_addr);
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_rdata <= '0;
-    end else if (access && !reg_write) begin
+    end else if (access && !port_write) begin
       reg_rdata <= read_value;
     end
   end
