@@ -1,0 +1,153 @@
+foreach name {SCAN_LEFS SCAN_DEF SCAN_OUT} {
+  if {![info exists ::env($name)]} {
+    puts stderr "scan_flush: $name is not set"
+    exit 1
+  }
+}
+foreach path [concat $::env(SCAN_LEFS) $::env(SCAN_DEF)] {
+  if {![file readable $path]} {
+    puts stderr "scan_flush: cannot read $path"
+    exit 1
+  }
+}
+
+foreach lef $::env(SCAN_LEFS) { read_lef $lef }
+read_def $::env(SCAN_DEF)
+set block [ord::get_db_block]
+
+proc is_scan_flop {inst} { string match SDF* [[$inst getMaster] getName] }
+
+# Buffers, delay cells and inverters that hold repair may have put on a link.
+proc link_cell {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB\d)} $master]} { return buffer }
+  if {[regexp {^(INV|CKINV)} $master]} { return inverter }
+  return ""
+}
+
+# Every scan input or scan output reached from a net through link cells, with the inverters passed.
+proc link_ends {net} {
+  set ends {}
+  set pending [list $net 0]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net inversions]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend ends [list port $bterm $inversions] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_scan_flop $inst]} {
+        if {[[$iterm getMTerm] getName] eq "SI"} { lappend ends [list flop $inst $inversions] }
+        continue
+      }
+      set kind [link_cell $inst]
+      if {$kind eq ""} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [$output getNet] [expr {$inversions + ($kind eq "inverter")}]
+        }
+      }
+    }
+  }
+  return $ends
+}
+
+# CHAINS FROM THE LAYOUT
+set inputs [lsort -dictionary [lmap bterm [$block getBTerms] {
+  expr {[string match scan_in* [$bterm getName]] ? [$bterm getName] : [continue]}
+}]]
+if {![llength $inputs]} {
+  puts stderr "scan_flush: the layout has no scan_in port"
+  exit 1
+}
+
+set problems {}
+set chains {}
+set on_chain {}
+foreach input $inputs {
+  if {![regexp {\[(\d+)\]$} $input -> index]} {
+    lappend problems "$input is not a bit of a bus"
+    continue
+  }
+  set net [[$block findBTerm $input] getNet]
+  set members {}
+  set inverters 0
+  set output ""
+  while {1} {
+    set ends [link_ends $net]
+    if {[llength $ends] != 1} {
+      set from [expr {[llength $members] ? [[lindex $members end] getName] : $input}]
+      lappend problems "chain $index: [llength $ends] scan loads after $from"
+      break
+    }
+    lassign [lindex $ends 0] kind object inversions
+    incr inverters $inversions
+    if {$kind eq "port"} {
+      set output [$object getName]
+      break
+    }
+    if {[dict exists $on_chain [$object getName]]} {
+      lappend problems "chain $index: [$object getName] is reached twice"
+      break
+    }
+    dict set on_chain [$object getName] $index
+    lappend members $object
+    set net [[$object findITerm QN] getNet]
+  }
+  if {$output ne "" && $output ne "scan_out\[$index\]"} {
+    lappend problems "chain $index ends at $output"
+  }
+  lappend chains [list $index [llength $members] $inverters $members]
+}
+
+set unchained {}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst] && ![dict exists $on_chain [$inst getName]]} { lappend unchained [$inst getName] }
+}
+if {[llength $unchained]} {
+  lappend problems "[llength $unchained] scan flops on no chain, such as [lindex $unchained 0]"
+}
+
+# Each SDFH link inverts, since the next flop's SI takes the QN of the one before.
+file mkdir $::env(SCAN_OUT)
+set report [open [file join $::env(SCAN_OUT) chains.rpt] w]
+set lengths {}
+set inverted {}
+foreach chain [lsort -integer -index 0 $chains] {
+  lassign $chain index length inverters members
+  set inversion [expr {($length + $inverters) % 2}]
+  lappend lengths $length
+  lappend inverted $inversion
+  set line [format "chain %2d  %5d flops  %2d inverters  %s" $index $length $inverters \
+    [expr {$inversion ? "inverted" : "true"}]]
+  puts $line
+  puts $report $line
+  foreach inst $members { puts $report "  [$inst getName]" }
+}
+close $report
+
+set indices [lsort -integer [lmap chain $chains { lindex $chain 0 }]]
+for {set index 0} {$index < [llength $indices]} {incr index} {
+  if {[lindex $indices $index] != $index} {
+    lappend problems "the scan inputs are not numbered 0 to [expr {[llength $indices] - 1}]"
+    break
+  }
+}
+foreach problem $problems { puts stderr "scan_flush: $problem" }
+if {[llength $problems]} {
+  exit 1
+}
+
+# The chains for the testbench, in scan_in order.
+set package [open [file join $::env(SCAN_OUT) scan_chains_pkg.sv] w]
+puts $package "package scan_chains_pkg;"
+puts $package "  localparam int CHAINS = [llength $lengths];"
+puts $package "  localparam int LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
+puts $package "  localparam bit INVERTED \[CHAINS\] = '{[join $inverted {, }]};"
+puts $package "endpackage"
+close $package
+puts "scan_flush: [llength $chains] chains over [dict size $on_chain] flops"
