@@ -10,7 +10,9 @@ EQUIV_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQUIV_REF_LIBS = $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(SYNTH_MACRO_LIB)
+# The RTL instantiates the clock gate, from SEQ, and the reset bypass cell, from AO.
+EQUIV_REF_LIBS = $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    $(EQUIV_LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz $(SYNTH_MACRO_LIB)
 
 .PHONY: equiv
 

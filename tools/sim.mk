@@ -6,9 +6,20 @@ BENCH_PERIOD = +period_ns=1.25
 BENCH_THREADS = 4
 
 # The bench needs the memory model and its fault hook ahead of the RTL, and
-# a model of the kit's clock gate, which sign-off brings from Liberty itself.
+# models of the kit cells that the RTL instantiates, which sign-off brings from Liberty itself.
 BENCH_FILES = models/fakeregfile_fault_pkg.sv models/fakeregfile_64x64.sv tb/cell_models.sv \
-    $(RTL_FILES) tb/sch_model_pkg.sv tb/dram_checker.sv tb/lyrebird_sch_tb.sv
+    $(BENCH_KIT_CELLS) $(RTL_FILES) tb/sch_model_pkg.sv tb/dram_checker.sv tb/lyrebird_sch_tb.sv
+
+# The kit's Verilog has RVT cells only. The reset bypass cell is taken from it at run time under its
+# LVT name, which has the same function.
+BENCH_KIT_CELLS = $(BENCH_DIR)/kit_cells.v
+KIT_CELL_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+
+$(BENCH_KIT_CELLS): $(KIT_CELL_VERILOG)
+	mkdir -p $(BENCH_DIR)
+	sed -n '/^module AO21x1_ASAP7_75t_R /,/^endmodule/p' $< | sed 's/^module AO21x1_ASAP7_75t_R /module AO21x1_ASAP7_75t_L /' > $@.tmp
+	grep -q '^module AO21x1_ASAP7_75t_L ' $@.tmp && grep -q '^endmodule' $@.tmp
+	mv $@.tmp $@
 
 # One entry per run, with ':' between plusargs.
 BENCH_RUNS = test=workload test=latency test=random:seed=1 test=random:seed=2 \
@@ -17,7 +28,7 @@ BENCH_RUNS = test=workload test=latency test=random:seed=1 test=random:seed=2 \
 
 .PHONY: bench bench-build bench-four-state
 
-bench-build:
+bench-build: $(BENCH_KIT_CELLS)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
 	    --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator $(BENCH_FILES) \
@@ -42,7 +53,7 @@ bench: bench-build
 	exit $$failed
 
 # The same runs in Poppy, four-state, which compiles and runs in one call.
-bench-four-state:
+bench-four-state: $(BENCH_KIT_CELLS)
 	mkdir -p $(BENCH_DIR)/poppy
 	printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/poppy/files.f
 	@failed=0; \
