@@ -209,11 +209,13 @@ Registers and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``cfg_clk`` domain holds the software registers, a transfer register and
-the committed copy. A commit loads the transfer register and raises a level
-request; the ``sch_clk`` side loads the shadow copy (or refuses it), and raises
-its acknowledge with an "accepted" flag held stable while it is high; the
-``cfg_clk`` side then updates the committed copy and drops the request, and the
-``sch_clk`` side drops its acknowledge. After its own reset the ``sch_clk`` side
+the committed copy. The access type, register number and write data of the
+register port are registered at the edge that samples ``reg_req``, and every
+decode starts from those registers. A commit loads the transfer register and
+raises a level request; the ``sch_clk`` side loads the shadow copy (or refuses
+it), and raises its acknowledge with an "accepted" flag held stable while it
+is high; the ``cfg_clk`` side then updates the committed copy and drops the
+request, and the ``sch_clk`` side drops its acknowledge. After its own reset the ``sch_clk`` side
 raises a fetch level, and the ``cfg_clk`` side answers with a transfer of the
 committed copy. The snapshot runs the other way without pause: the ``sch_clk``
 side holds the shadow copy and status in a snapshot register while its
@@ -233,9 +235,16 @@ Clocks and resets
   synchronous release. Every other flip-flop has a synchronous reset, because
   ASAP7 has no scan flip-flop with an asynchronous one. In the test modes
   ``scan_mode`` selects the raw ports.
-- ``*_req_ready``, ``dfi_cs_p0`` and ``col_valid`` are ANDed after their
-  registers with the synchronised ``sch_clk`` reset, ``reg_ack`` with the
-  ``cfg_clk`` one.
+- The scan bypass in ``sch_reset_sync`` is a kit AND-OR cell
+  (``AO21x1_ASAP7_75t_L``) that gives the last stage OR the raw port qualified
+  by ``scan_mode``. Because the clear holds the last stage low while the port
+  is low, the output follows the port in the test modes. In functional mode
+  the port reaches only the clear of the two flip-flops.
+- ``*_req_ready``, ``dfi_cs_p0``, ``dfi_address_p0`` and ``col_valid`` are
+  ANDed after their registers with the synchronised ``sch_clk`` reset,
+  ``reg_ack`` with the ``cfg_clk`` one. The gates take a second bypass cell of
+  their own, so that they do not wait for the buffer tree of the synchronous
+  resets.
 - Crossings are bounded by ``set_max_delay`` of one ``sch_clk`` period with
   ``-ignore_clock_latency``, which keeps the synchroniser's settling time and
   the qualified buses' skew inside one fast-clock cycle.

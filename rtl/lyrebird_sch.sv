@@ -53,20 +53,24 @@ module lyrebird_sch #(
 
   // RESETS
   logic sch_reset_n;
+  logic sch_gate_n;
   logic cfg_reset_n;
+  logic cfg_gate_n;
 
   sch_reset_sync u_sch_reset (
-    .clk       (sch_clk),
-    .rst_n_in  (sch_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (sch_reset_n)
+    .clk        (sch_clk),
+    .rst_n_in   (sch_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_out  (sch_reset_n),
+    .gate_n_out (sch_gate_n)
   );
 
   sch_reset_sync u_cfg_reset (
-    .clk       (cfg_clk),
-    .rst_n_in  (cfg_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (cfg_reset_n)
+    .clk        (cfg_clk),
+    .rst_n_in   (cfg_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_out  (cfg_reset_n),
+    .gate_n_out (cfg_gate_n)
   );
 
   // REGISTER BLOCK AND SHADOW
@@ -232,8 +236,8 @@ module lyrebird_sch #(
   );
 
   // Ready falls with the reset even while the clock is stopped.
-  assign cpu_req_ready = cpu_ready_register & sch_reset_n;
-  assign gpu_req_ready = gpu_ready_register & sch_reset_n;
+  assign cpu_req_ready = cpu_ready_register & sch_gate_n;
+  assign gpu_req_ready = gpu_ready_register & sch_gate_n;
 
   // MAPPERS
   sch_mapper #(
@@ -396,9 +400,9 @@ module lyrebird_sch #(
 
   // The address falls with the command valid, so that it reads 0 while
   // dfi_cs_p0 is 0 even with the clock stopped in reset.
-  assign dfi_cs_p0 = dfi_cs_register & sch_reset_n;
-  assign dfi_address_p0 = dfi_address_register & {14{sch_reset_n}};
-  assign col_valid = col_valid_register & sch_reset_n;
+  assign dfi_cs_p0 = dfi_cs_register & sch_gate_n;
+  assign dfi_address_p0 = dfi_address_register & {14{sch_gate_n}};
+  assign col_valid = col_valid_register & sch_gate_n;
 
   // WINDOWS AND BANK MACHINES
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -491,7 +495,7 @@ module lyrebird_sch #(
   );
 
   // Gated after its register like the sch_clk outputs.
-  assign reg_ack = reg_ack_register & cfg_reset_n;
+  assign reg_ack = reg_ack_register & cfg_gate_n;
 
   // Scan chains are stitched into the netlist after placement.
   assign scan_out = '0;
