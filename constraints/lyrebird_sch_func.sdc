@@ -59,12 +59,22 @@ set_output_delay {*}$cfg_outside -max 4000 $register_out
 set_output_delay {*}$cfg_outside -min 0 $register_out
 
 # SCAN PORTS
-# Timed against sch_clk in every mode. With scan_en held at 0 they carry nothing.
-set scan_ports_in [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$sch_outside -max 500 $scan_ports_in
-set_input_delay {*}$sch_outside -min 0 $scan_ports_in
-set_output_delay {*}$sch_outside -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$sch_outside -min 0 [get_ports {scan_out[*]}]
+# Chains 0 to 14 hold sch_clk flops and chain 15 the cfg_clk flops, so each pair is timed against the
+# clock of its chain. With scan_en held at 0 they carry nothing.
+set sch_scan_in [get_ports {scan_en scan_mode}]
+set sch_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend sch_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend sch_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$sch_outside -max 500 $sch_scan_in
+set_input_delay {*}$sch_outside -min 0 $sch_scan_in
+set_output_delay {*}$sch_outside -max 500 $sch_scan_out
+set_output_delay {*}$sch_outside -min 0 $sch_scan_out
+set_input_delay {*}$cfg_outside -max 500 [get_ports {scan_in[15]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$cfg_outside -max 500 [get_ports {scan_out[15]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
 # sch_rst_n asserts asynchronously and must take effect at an edge 1 ns later, which leaves 375 ps

@@ -30,12 +30,23 @@ set sch_outside [at_mean_arrival sch_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
 # SCH_CLK PORTS
-set sch_in [get_ports {cpu_req_valid cpu_req_desc[*] gpu_req_valid gpu_req_desc[*] scan_en scan_mode scan_in[*]}]
-set sch_out [get_ports {cpu_req_ready gpu_req_ready dfi_cs_p0 dfi_address_p0[*] col_* scan_out[*]}]
+# Scan chains 0 to 14 hold sch_clk flops. Chain 15 holds the cfg_clk flops and is timed below.
+set sch_in [get_ports {cpu_req_valid cpu_req_desc[*] gpu_req_valid gpu_req_desc[*] scan_en scan_mode}]
+set sch_out [get_ports {cpu_req_ready gpu_req_ready dfi_cs_p0 dfi_address_p0[*] col_*}]
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend sch_in [get_ports "scan_in\[$chain\]"]
+    lappend sch_out [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$sch_outside -max 5000 $sch_in
 set_input_delay {*}$sch_outside -min 0 $sch_in
 set_output_delay {*}$sch_outside -max 5000 $sch_out
 set_output_delay {*}$sch_outside -min 0 $sch_out
+
+# CFG_CLK SCAN CHAIN
+set_input_delay {*}$cfg_outside -max 5000 [get_ports {scan_in[15]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$cfg_outside -max 5000 [get_ports {scan_out[15]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
 
 # REGISTER PORT (cfg_clk)
 set register_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]

@@ -69,3 +69,13 @@ reason = "buses held stable while their request or acknowledge level is high, an
 what = "unread_input"
 names = ["reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register of the map has a field in bits 31:30, so writes ignore them"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The locked budgets cover the scan ports in the test modes only. In func they carry nothing, since
+# scan_en is 0, and keep the budget of the request ports against their chain's clock.
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
