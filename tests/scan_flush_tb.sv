@@ -67,7 +67,7 @@ module scan_flush_tb;
   endfunction
 
   initial begin
-    int failed = 0;
+    int failed;
 
     if (CHAINS != $bits(scan_in)) begin
       $display("SCAN FLUSH FAIL: %0d chains traced for %0d scan inputs", CHAINS, $bits(scan_in));
