@@ -78,9 +78,9 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
 # sch_rst_n asserts asynchronously and must take effect at an edge 1 ns later, which leaves 375 ps
-# inside the block for the gated outputs after their 625 ps outside. The timer follows the raw port
-# through the scan_mode bypass gate rather than the synchroniser's clear, and that path stands in for
-# it. Release is synchronised, so no hold or removal check applies.
+# inside the block for the gated outputs after their 625 ps outside. With scan_mode at 0 the path runs
+# through the synchroniser's clear to the output gates. Release is synchronised, so no hold or removal
+# check applies.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports sch_rst_n]
 set_false_path -hold -from [get_ports sch_rst_n]
 # cfg_rst_n has 6 ns before the cfg_clk edge at which it takes effect, 2 ns of it inside the block for
