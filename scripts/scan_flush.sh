@@ -53,7 +53,7 @@ done
 # whole netlist took twice as long with it.
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $threads --x-initial unique \
     --timescale 1ns/1ps -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    --top-module scan_flush_tb -Mdir "$out/verilator" \
+    --top-module scan_flush_tb -Mdir "$out/verilator" -I"$out" \
     "$out/scan_chains_pkg.sv" "$out/cells.v" "$out/clock_gates.v" \
     "$here/models/fakeregfile_fault_pkg.sv" "$here/models/fakeregfile_64x64.sv" \
     "$netlist" "$here/tests/scan_flush_tb.sv" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }

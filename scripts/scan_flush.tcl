@@ -75,6 +75,7 @@ foreach input $inputs {
   }
   set net [[$block findBTerm $input] getNet]
   set members {}
+  set parities {}
   set inverters 0
   set output ""
   while {1} {
@@ -96,12 +97,13 @@ foreach input $inputs {
     }
     dict set on_chain [$object getName] $index
     lappend members $object
+    lappend parities [expr {([llength $members] + $inverters) % 2}]
     set net [[$object findITerm QN] getNet]
   }
   if {$output ne "" && $output ne "scan_out\[$index\]"} {
     lappend problems "chain $index ends at $output"
   }
-  lappend chains [list $index [llength $members] $inverters $members]
+  lappend chains [list $index [llength $members] $inverters $members $parities]
 }
 
 set unchained {}
@@ -118,7 +120,7 @@ set report [open [file join $::env(SCAN_OUT) chains.rpt] w]
 set lengths {}
 set inverted {}
 foreach chain [lsort -integer -index 0 $chains] {
-  lassign $chain index length inverters members
+  lassign $chain index length inverters members parities
   set inversion [expr {($length + $inverters) % 2}]
   lappend lengths $length
   lappend inverted $inversion
@@ -150,4 +152,27 @@ puts $package "  localparam int LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
 puts $package "  localparam bit INVERTED \[CHAINS\] = '{[join $inverted {, }]};"
 puts $package "endpackage"
 close $package
+
+# Probes on the first, middle and last flop of each chain check the order at those places. Each one
+# reads the flop's QN by its name in the netlist, where the DEF's escapes are dropped.
+set probes {}
+foreach chain [lsort -integer -index 0 $chains] {
+  lassign $chain index length inverters members parities
+  foreach position [lsort -unique -integer [list 1 [expr {($length + 1) / 2}] $length]] {
+    set name [string map {\\ {}} [[lindex $members $position-1] getName]]
+    lappend probes [list $index $position [lindex $parities $position-1] $name]
+  }
+}
+set include [open [file join $::env(SCAN_OUT) scan_probes.svh] w]
+puts $include "localparam int PROBES = [llength $probes];"
+puts $include "localparam int PROBE_CHAIN \[PROBES\] = '{[join [lmap probe $probes { lindex $probe 0 }] {, }]};"
+puts $include "localparam int PROBE_POSITION \[PROBES\] = '{[join [lmap probe $probes { lindex $probe 1 }] {, }]};"
+puts $include "localparam bit PROBE_INVERTED \[PROBES\] = '{[join [lmap probe $probes { lindex $probe 2 }] {, }]};"
+puts $include "wire \[PROBES-1:0\] probe;"
+set number 0
+foreach probe $probes {
+  puts $include "assign probe\[$number\] = dut.\\[lindex $probe 3] .QN;"
+  incr number
+}
+close $include
 puts "scan_flush: [llength $chains] chains over [dict size $on_chain] flops"

@@ -53,10 +53,14 @@ module scan_flush_tb;
     .scan_out       (scan_out)
   );
 
+  // First, middle and last flop of each chain, by name
+  `include "scan_probes.svh"
+
   always #(PERIOD_NS / 2.0) clock = ~clock;
 
   bit pattern  [CHAINS][SHIFTS];
   bit observed [CHAINS][SHIFTS];
+  bit probed   [PROBES][SHIFTS];
 
   // Mismatches of a chain against a given length and inversion, over the bits that length lets out.
   function automatic int mismatches(int chain, int length, bit inversion);
@@ -85,6 +89,7 @@ module scan_flush_tb;
       @(posedge clock);
       @(negedge clock);
       for (int chain = 0; chain < CHAINS; chain++) observed[chain][shift] = scan_out[chain];
+      for (int number = 0; number < PROBES; number++) probed[number][shift] = probe[number];
     end
 
     // COMPARE
@@ -104,8 +109,23 @@ module scan_flush_tb;
             $display("chain %0d: the output matches %0d flops %0s", chain, length, inversion ? "inverted" : "true");
     end
 
+    // ORDER
+    // A flop at position p holds the bit shifted in p - 1 edges before.
+    for (int number = 0; number < PROBES; number++) begin
+      automatic int chain = PROBE_CHAIN[number];
+      automatic int position = PROBE_POSITION[number];
+      automatic int errors = 0;
+      for (int shift = position - 1; shift < SHIFTS; shift++)
+        if (probed[number][shift] !== (pattern[chain][shift - position + 1] ^ PROBE_INVERTED[number])) errors++;
+      if (errors != 0) begin
+        failed++;
+        $display("chain %0d: FAIL, flop %0d of the layout's order differs in %0d of %0d bits", chain, position,
+                 errors, SHIFTS - position + 1);
+      end
+    end
+
     if (failed) begin
-      $display("SCAN FLUSH FAIL: %0d of %0d chains", failed, CHAINS);
+      $display("SCAN FLUSH FAIL: %0d chains or flops", failed);
       $fatal(1);
     end
     $display("SCAN FLUSH PASS");
