@@ -9,7 +9,7 @@ foreach name {VIEW_STEP VIEW_DB VIEW_OUT VIEW_TOP} {
 set step $::env(VIEW_STEP)
 set out $::env(VIEW_OUT)
 set top $::env(VIEW_TOP)
-if {$step ni {abstract corner mode}} { fail "VIEW_STEP is $step, not abstract, corner or mode" }
+if {$step ni {abstract corner mode reread}} { fail "VIEW_STEP is $step, not abstract, corner, mode or reread" }
 
 # INPUTS
 set inputs [list $::env(VIEW_DB)]
@@ -23,7 +23,7 @@ if {$step eq "corner"} {
   if {![info exists ::env(VIEW_RULES)]} { fail "VIEW_RULES is not set" }
   lappend inputs $::env(VIEW_RULES)
 }
-if {$step eq "mode"} {
+if {$step in {mode reread}} {
   if {![info exists ::env(VIEW_SPEF)]} { fail "VIEW_SPEF is not set" }
   lappend inputs $::env(VIEW_SPEF)
 }
@@ -107,6 +107,15 @@ if {$step eq "mode"} {
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
   write_sdc [file join $out ${top}_$::env(VIEW_NAME).sdc]
+  exit 0
+}
+
+# A written SDC must read without the project's files or the sign-off helper.
+if {$step eq "reread"} {
+  read_spef $::env(VIEW_SPEF)
+  if {[catch {read_sdc $::env(VIEW_SDC)} message]} { fail "$::env(VIEW_SDC) does not read alone: $message" }
+  puts [format "write_views: %s reads alone, worst setup slack %.1f ps, hold %.1f ps at SS" \
+    [file tail $::env(VIEW_SDC)] [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   exit 0
 }
 
