@@ -46,6 +46,10 @@ views:
 	    VIEW_STEP=mode VIEW_NAME=$$mode VIEW_LIBS='$(call views_libs,SS)' VIEW_SDC=constraints/$(TOP)_$$mode.sdc \
 	    VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_SS.spef $(VIEWS_SESSION) > $(VIEWS_DIR)/logs/$$mode.log 2>&1 \
 	        || { tail -20 $(VIEWS_DIR)/logs/$$mode.log; exit 1; }; \
+	    VIEW_STEP=reread VIEW_NAME=$$mode VIEW_LIBS='$(call views_libs,SS)' VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc \
+	    VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_SS.spef $(VIEWS_SESSION) > $(VIEWS_DIR)/logs/$$mode-reread.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/logs/$$mode-reread.log; exit 1; }; \
+	    grep '^write_views' $(VIEWS_DIR)/logs/$$mode-reread.log; \
 	done
 	cd $(VIEWS_DIR) && for view in $(TOP).gds $(TOP).v $(TOP).lef $(TOP).pin_order.txt $(TOP).pins.tcl \
 	    $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
