@@ -187,10 +187,19 @@ Clock tree
 root. The tree is built from BUFx12, and clock wires are estimated with the RC
 of M5, where they are routed, instead of the platform's value. The tree builder
 would give the memories a tree of their own, so their ``rclk`` and ``wclk`` pins
-are taken off the clock net before the tree is built and then connected to the
-leaf net whose buffer is nearest. After the tree, the constraints are read
-again so that port budgets count from the mean clock arrival, and timing is
-repaired at the slow and fast corners with a hold margin of 5 ps.
+are taken off the clock net before the tree is built.
+
+After the tree, each memory gets a BUFx12 of its own, placed in the pin
+channel 3 um from its clock pins. The buffer is fed from the net that drives
+the leaf buffer nearest the pins, so the memory sits at the same depth of the
+tree as the flops around it. We first hung the two pins straight on the
+nearest leaf net. With 15 to 34 um of wire and 50 fF of pins added to a leaf of
+about 36 flops, the flops on those eight leaves saw up to 80 ps of clock slew
+at TT, against the kit's limit of 60 ps.
+
+The constraints are then read again so that port budgets count from the mean
+clock arrival, and timing is repaired at the slow and fast corners with a hold
+margin of 5 ps.
 
 Scan
 ----
@@ -204,10 +213,25 @@ After global placement the flops are stitched into the 16 chains. Each clock
 domain gets a share of the chains by its flop count (largest remainder, at
 least one). A domain's flops are cut by x into one strip for each of its
 chains, and each chain runs north on the west half of its strip and back south
-on the east half, so that both ends are near the scan pins. When the last flops
-of a chain are first stages of synchronisers, the nearest flop before them
-that is not one moves to the end. ``scan_en`` is then buffered as a tree. ASAP7's scan flop has
-only an inverted output, so every chain inverts at each flop.
+on the east half, so that both ends are near the scan pins. ASAP7's scan flop
+has only an inverted output, so every chain inverts at each flop.
+
+Domains take the port indices in order of flop count, largest first, so the
+``sch_clk`` chains are on ``scan_in[0]`` to ``[14]`` and the ``cfg_clk`` chain
+is on ``scan_in[15]`` and ``scan_out[15]``. Should the count ever give
+``cfg_clk`` two chains, they take the two highest indices. The constraints
+time each pair of scan ports against the clock of its chain, and the stitch
+stops with an error when a chain's ports are timed against any other clock.
+
+The last flop of a chain drives ``scan_out``. It must be neither the first
+stage of a synchroniser nor a flop whose output reaches a flop of the other
+domain, because either would join a clock domain crossing to the port. The
+nearest flop before the end that is neither moves to the end.
+
+Each ``scan_in`` and ``scan_out`` then gets a BUFx4 of its own, placed 1 um
+inside the core at its pin. The netlist ties the scan outputs low and leaves
+the scan inputs open, so port buffering before the stitch cannot cover them.
+``scan_en`` is buffered as a tree last.
 
 Checks
 ------
@@ -245,15 +269,21 @@ global placement, in CI, and fails on any of the following.
        the middle of the south edge
    * - Chains
      - 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each in one clock
-       domain and not ending on a synchroniser's first stage, every scan flop
-       in exactly one chain, lengths within one flop in a domain and within
-       1.5 times overall, only the four asynchronous reset flops unscanned
+       domain and ending on neither a synchroniser's first stage nor a flop
+       that feeds the other domain, every scan flop in exactly one chain,
+       lengths within one flop in a domain and within 1.5 times overall,
+       domains by port index in order of chain count, only the four
+       asynchronous reset flops unscanned
+   * - Port buffers
+     - every ``scan_in`` and ``scan_out`` pin on a net with one buffer and
+       nothing else
    * - Scan enable
      - every scan flop's ``SE`` reached from ``scan_en`` through buffers or
        inverter pairs, at most 64 loads on the port's own net
    * - Constraints
      - no unconstrained endpoint, no SDC object that matches nothing, every
-       cell type with a Liberty view
+       cell type with a Liberty view, each chain's ``scan_in`` and
+       ``scan_out`` timed against the clock of its flops
    * - Supplies
      - every supply pin on a net, and ``VDD`` and ``VSS`` grids that pass
        ``check_power_grid``

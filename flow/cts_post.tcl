@@ -1,5 +1,4 @@
 # MEMORY CLOCK PINS
-# Each memory clock pin goes onto the leaf net, below its own root, whose buffer is nearest the pin.
 set block [ord::get_db_block]
 
 proc tree_leaves {root} {
@@ -35,15 +34,34 @@ proc driver_location {net} {
   list [$box xMin] [$box yMin]
 }
 
+# Each memory gets a clock buffer of its own beside its clock pins, driven from the branch net above the
+# nearest leaf. Hung straight on a leaf net, the pins and their wire slowed the edges of every flop on
+# that leaf past the slew limit at TT.
+set memory_roots {}
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin root_name
-  set iterm [[$block findInst $inst_name] findITerm $pin]
+  dict lappend memory_roots [list $inst_name $root_name] $pin
+}
+
+set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
+foreach {key pins} $memory_roots {
+  lassign $key inst_name root_name
+  set inst [$block findInst $inst_name]
   set root [$block findNet $root_name]
-  set leaves [tree_leaves $root]
-  if {![llength $leaves]} { set leaves [list $root] }
-  lassign [$iterm getAvgXY] found x y
+  set iterms [lmap pin $pins { $inst findITerm $pin }]
+
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+
   set best ""
-  foreach leaf $leaves {
+  foreach leaf [tree_leaves $root] {
     lassign [driver_location $leaf] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -51,9 +69,29 @@ foreach entry $::memory_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "clock tree: %s/%s on %s, %.1f um from its buffer" $inst_name $pin [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+  set branch $root
+  if {$best ne "" && ![llength [$best getBTerms]]} {
+    foreach iterm [$best getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_buffer [$iterm getInst]
+        foreach input [$leaf_buffer getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set branch [$input getNet] }
+        }
+      }
+    }
+  }
+
+  foreach iterm $iterms { $iterm connect $branch }
+  set box [$inst getBBox]
+  set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
+  set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
+  set buffer_x [expr {[ord::dbu_to_microns $edge] + $side * 3.0}]
+  set buffer_y [ord::dbu_to_microns $y]
+  set loads [lmap pin $pins { get_pins "$inst_name/$pin" }]
+  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $buffer_x $buffer_y] \
+    -buffer_name memory_clock_buffer -net_name memory_clock]
+  puts [format "clock tree: %s (%s) on %s at %.1f %.1f, fed from %s" $inst_name [join $pins {, }] \
+    [get_full_name $buffer] $buffer_x $buffer_y [$branch getName]]
 }
 
 source [file join [file dirname [info script]] repair.tcl]

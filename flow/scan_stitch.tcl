@@ -1,7 +1,9 @@
 # SCAN CHAINS
 # Stitched by location after global placement. Each clock domain gets its share of the 16 chains by flop
 # count, and each chain covers one strip of the core, running north on the strip's west half and back
-# south on its east half, so that both ends are near the scan pins on the south edge.
+# south on its east half, so that both ends are near the scan pins on the south edge. The largest domain
+# takes the lowest port indices, because the constraints time scan_in[15] and scan_out[15] against
+# cfg_clk.
 set block [ord::get_db_block]
 
 proc pin_net {inst pin} {
@@ -70,9 +72,46 @@ proc first_stage {inst} {
   return 0
 }
 
+# A crossing's launch flop drives, through logic only, a flop of another clock domain. At the end of a
+# chain it would join that crossing to the scan_out port.
+proc launches_across {inst} {
+  set domain [flop_domain $inst]
+  set pending [list [pin_net $inst QN]]
+  set seen {}
+  while {[llength $pending] && [llength $seen] < 5000} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[$load isBlock]} continue
+      if {[[$load getMaster] isSequential]} {
+        set clock [flop_domain $load]
+        if {$clock ne "" && $clock ne $domain} { return 1 }
+        continue
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+      }
+    }
+  }
+  return 0
+}
+
 proc location {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A point 1 um inside the core from a port's pin.
+proc port_location {bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set inset [ord::microns_to_dbu 1.0]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
 
 # SCAN FLOPS BY DOMAIN
@@ -95,10 +134,15 @@ if {$total == 0 || [dict size $flops] > $chain_count} {
 }
 
 # CHAINS PER DOMAIN
-# Largest remainder, with at least one chain for every domain.
+# Largest remainder, with at least one chain for every domain. Domains go in order of flop count, largest
+# first, and take the chains in that order.
+set counted [lmap domain [lsort -dictionary [dict keys $flops]] { list $domain [llength [dict get $flops $domain]] }]
+set domains [lmap entry [lsort -integer -decreasing -index 1 $counted] { lindex $entry 0 }]
 set shares {}
 set given 0
-dict for {domain list} $flops {
+set remainders {}
+foreach domain $domains {
+  set list [dict get $flops $domain]
   set exact [expr {double($chain_count) * [llength $list] / $total}]
   set whole [expr {max(1, int($exact))}]
   dict set shares $domain $whole
@@ -113,7 +157,8 @@ foreach entry [lsort -real -decreasing -index 1 $remainders] {
 
 # ORDER BY LOCATION
 set chains {}
-dict for {domain list} $flops {
+foreach domain $domains {
+  set list [dict get $flops $domain]
   set count [dict get $shares $domain]
   set placed [lmap inst $list { concat $inst [location $inst] }]
   set placed [lsort -integer -index 1 $placed]
@@ -127,14 +172,14 @@ dict for {domain list} $flops {
     set down [lsort -integer -decreasing -index 2 [lrange $members $half end]]
     set order [lmap entry [concat $up $down] { lindex $entry 0 }]
 
-    # The last flop drives scan_out, so it must not be a synchroniser's first stage. The nearest flop
-    # before the end that is not one moves to the end.
+    # The last flop drives scan_out, so it must be neither a synchroniser's first stage nor a crossing's
+    # launch flop. The nearest flop before the end that is neither moves to the end.
     set index [expr {[llength $order] - 1}]
-    while {$index >= 0 && [first_stage [lindex $order $index]]} {
+    while {$index >= 0 && ([first_stage [lindex $order $index]] || [launches_across [lindex $order $index]])} {
       incr index -1
     }
     if {$index < 0} {
-      error "scan stitch: every flop of a $domain chain is a synchroniser's first stage"
+      error "scan stitch: no flop of a $domain chain can end it"
     }
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     lappend chains [list $domain $order]
@@ -142,6 +187,7 @@ dict for {domain list} $flops {
 }
 
 # STITCH
+set port_buffer_cell BUFx4_ASAP7_75t_L
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set chain_index 0
 foreach chain $chains {
@@ -180,12 +226,44 @@ foreach chain $chains {
     }
   }
 
-  puts $report [format "chain %2d  %-8s %5d flops  first %s  last %s" $chain_index $domain \
-    [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
+  # Port buffers
+  set buffers {}
+  foreach {side name} [list in "scan_in\[$chain_index\]" out "scan_out\[$chain_index\]"] {
+    set port [get_ports $name]
+    lassign [port_location [$block findBTerm $name]] x y
+    if {$side eq "in"} {
+      set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $port] \
+        -location [list $x $y] -buffer_name scan_in_buffer -net_name scan_in_buffered]
+    } else {
+      set buffer [insert_buffer -buffer_cell $port_buffer_cell -load_pins $port \
+        -location [list $x $y] -buffer_name scan_out_buffer -net_name scan_out_buffered]
+    }
+    lappend buffers [get_full_name $buffer]
+  }
+
+  puts $report [format "chain %2d  %-8s %5d flops  first %s  last %s  buffers %s" $chain_index $domain \
+    [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName] [join $buffers { }]]
   incr chain_index
 }
 close $report
 puts "scan stitch: [llength $chains] chains over $total flops, see scan_chains.rpt"
+
+# CHAINS AGAINST THE CONSTRAINTS
+# Each chain's ports must be timed against the clock of its flops.
+set chain_index 0
+foreach chain $chains {
+  set domain [lindex $chain 0]
+  # A new path search frees the paths of the one before, so each is read at once.
+  set starts [find_timing_paths -from [get_ports "scan_in\[$chain_index\]"] -path_delay max -group_path_count 1]
+  set input_clock [expr {[llength $starts] ? [get_name [get_property [lindex $starts 0] startpoint_clock]] : "none"}]
+  set ends [find_timing_paths -to [get_ports "scan_out\[$chain_index\]"] -path_delay max -group_path_count 1]
+  set output_clock [expr {[llength $ends] ? [get_name [get_property [lindex $ends 0] endpoint_clock]] : "none"}]
+  if {$input_clock ne $domain || $output_clock ne $domain} {
+    error "scan stitch: chain $chain_index holds $domain flops, but the constraints time scan_in\[$chain_index\]\
+      against $input_clock and scan_out\[$chain_index\] against $output_clock"
+  }
+  incr chain_index
+}
 
 # SCAN ENABLE TREE
 # scan_en now drives every scan flop. It is buffered here, so that the placed design that the checks

@@ -288,6 +288,31 @@ proc first_stage {inst} {
   return 0
 }
 
+proc launches_across {inst} {
+  set domain [clock_domain [pin_net $inst CLK]]
+  set pending [list [pin_net $inst QN]]
+  set seen {}
+  while {[llength $pending] && [llength $seen] < 5000} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[$load isBlock] || [[$iterm getMTerm] getName] eq "SI"} continue
+      if {[[$load getMaster] isSequential]} {
+        set other [clock_domain [pin_net $load CLK]]
+        if {$other ne "" && $other ne $domain} { return 1 }
+        continue
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+      }
+    }
+  }
+  return 0
+}
+
 # Follow a net through buffers and inverter pairs to the pins that it finally reaches.
 proc reached_loads {net} {
   set loads {}
@@ -340,6 +365,7 @@ result [expr {[llength $async] == [llength $unscanned] && [llength $unscanned] =
   "[dict size $scan_flops] scan flops, [llength $unscanned] left out, all asynchronous reset synchroniser flops"
 
 set lengths {}
+set chain_domains {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set input [$block findBTerm "scan_in\[$chain\]"]
   set output [$block findBTerm "scan_out\[$chain\]"]
@@ -380,8 +406,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set domains [lsort -unique [lmap inst $order { clock_domain [pin_net $inst CLK] }]]
   result [expr {[llength $domains] == 1 && [lindex $domains 0] ne ""}] chains \
     "chain $chain: [llength $order] flops on [join $domains {, }]"
-  result [expr {![first_stage [lindex $order end]]}] chains "chain $chain ends on [[lindex $order end] getName], no synchroniser's first stage"
+  set last [lindex $order end]
+  result [expr {![first_stage $last] && ![launches_across $last]}] chains \
+    "chain $chain ends on [$last getName], neither a synchroniser's first stage nor a crossing's launch flop"
   dict lappend lengths [lindex $domains 0] [llength $order]
+  dict set chain_domains $chain [lindex $domains 0]
 }
 set loose [lmap {name used} $scan_flops { expr {$used ? [continue] : $name} }]
 result [expr {![llength $loose]}] chains "[llength $loose] scan flops on no chain"
@@ -396,6 +425,30 @@ if {[llength $all]} {
   set shortest [tcl::mathfunc::min {*}$all]
   result [expr {$longest <= 1.5 * $shortest}] chains "longest chain $longest flops, shortest $shortest, within 1.5 times"
 }
+
+# Chains take the port indices in order of domain size, so the largest domain starts at chain 0.
+set order_ok 1
+set previous ""
+dict for {chain domain} $chain_domains {
+  if {$previous ne "" && $domain ne $previous && [llength [dict get $lengths $domain]] > [llength [dict get $lengths $previous]]} {
+    set order_ok 0
+  }
+  set previous $domain
+}
+result $order_ok chains "chains by port index: [join [lmap {chain domain} $chain_domains { set domain }] { }]"
+
+# Every scan port has a buffer of its own between the pin and the chain.
+set unbuffered {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set bterm [$block findBTerm $name]
+    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    set pins [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    set masters [lsort -unique [lmap iterm $pins { [[$iterm getInst] getMaster] getName }]]
+    if {[llength $pins] != 1 || ![string match BUF* [lindex $masters 0]]} { lappend unbuffered $name }
+  }
+}
+result [expr {![llength $unbuffered]}] port_buffers "[llength $unbuffered] scan ports without a buffer of their own[expr {[llength $unbuffered] ? ": [join [lrange $unbuffered 0 7] {, }]" : ""}]"
 
 # SCAN ENABLE TREE
 set enable [[$block findBTerm scan_en] getNet]
@@ -431,6 +484,17 @@ foreach line [split $unconstrained \n] {
   if {[regexp {unconstrained endpoints} $line]} { regexp {(\d+)} $line -> count }
 }
 result [expr {$count == 0}] constraints "$count unconstrained endpoints"
+
+# Each chain's ports must be timed against the clock of its flops.
+dict for {chain domain} $chain_domains {
+  # A new path search frees the paths of the one before, so each is read at once.
+  set starts [find_timing_paths -from [get_ports "scan_in\[$chain\]"] -path_delay max -group_path_count 1]
+  set input_clock [expr {[llength $starts] ? [get_name [get_property [lindex $starts 0] startpoint_clock]] : "none"}]
+  set ends [find_timing_paths -to [get_ports "scan_out\[$chain\]"] -path_delay max -group_path_count 1]
+  set output_clock [expr {[llength $ends] ? [get_name [get_property [lindex $ends 0] endpoint_clock]] : "none"}]
+  result [expr {$input_clock eq $domain && $output_clock eq $domain}] constraints \
+    "chain $chain holds $domain flops, scan_in\[$chain\] timed on $input_clock, scan_out\[$chain\] on $output_clock"
+}
 
 # SUPPLIES
 set loose_supplies 0
