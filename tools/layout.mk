@@ -110,5 +110,13 @@ check-floorplan-cases: global_place
 	! $(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=tests/cases/floorplan_signals_on_m9.mk \
 	    CHECK_REPORT=$(LAYOUT_DIR)/case_signals_on_m9.rpt openroad -no_init -exit scripts/check_floorplan.tcl > /dev/null 2>&1
 	grep '^FAIL layers' $(LAYOUT_DIR)/case_signals_on_m9.rpt
+	sed -f tests/cases/floorplan_cfg_chain_on_sch_clk.sed $(LAYOUT_SDC) > $(LAYOUT_DIR)/cfg_chain_on_sch_clk.sdc
+	! $(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk CHECK_SDC=$(LAYOUT_DIR)/cfg_chain_on_sch_clk.sdc \
+	    CHECK_REPORT=$(LAYOUT_DIR)/case_cfg_chain_on_sch_clk.rpt openroad -no_init -exit scripts/check_floorplan.tcl > /dev/null 2>&1
+	grep '^FAIL constraints.*chain 15' $(LAYOUT_DIR)/case_cfg_chain_on_sch_clk.rpt
+	sed -f tests/cases/floorplan_unbuffered_scan_port.sed $(PLACED_DEF) > $(LAYOUT_DIR)/unbuffered_scan_port.def
+	! $(CHECK_ENV) CHECK_DEF=$(LAYOUT_DIR)/unbuffered_scan_port.def CHECK_CONFIG=flow/config.mk \
+	    CHECK_REPORT=$(LAYOUT_DIR)/case_unbuffered_scan_port.rpt openroad -no_init -exit scripts/check_floorplan.tcl > /dev/null 2>&1
+	grep '^FAIL port_buffers' $(LAYOUT_DIR)/case_unbuffered_scan_port.rpt
 
 ci-flow: layout-check
