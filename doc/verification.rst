@@ -73,6 +73,17 @@ Scoreboard:
 - At the end of a run every accepted request has been reported exactly once.
   A reset of ``sch_clk`` drops the requests held at that moment.
 
+Command pace, where a run asks for it:
+
+- With the requests already in the window and one bank in use, every
+  command of that bank after its first comes exactly when the latest of its
+  rules allows it: 3 cycles after the bank's last command, tRCD after ACT-2
+  for a column command, tRAS, tWR or tRTP (with ``BL32_EXTRA``) for PRE,
+  and tRC, tRRD and tRP for ACT-1. A rule of 0 or 1 counts as 2. After a
+  refresh, the command may wait until tRFCab after REFab, because the moment
+  the refresh fell due is not seen at the ports. The checker holds the
+  lower bounds, so together the rules are kept exactly.
+
 Port checks:
 
 - ``*_req_ready``, ``dfi_cs_p0`` and ``col_valid`` fall as ``sch_rst_n``
@@ -103,9 +114,12 @@ The design review findings are those of :doc:`design_review`.
    * - ``test=latency``
      - For every bank, one request to the idle bank (ACT-1 edge minus
        transfer edge), then three row misses and a fifth request that is
-       refilled from the queue while tRAS holds the misses back. Prints
-       ``idle_bank_latency_cycles`` and ``refill_latency_cycles``, the worst
-       over the banks; fails above 7 or 4.
+       refilled from the queue while tRAS holds the misses back. The same
+       case then runs on both banks of each memory at once, with tCCD_L,
+       tCCD_S and tRRD at 1, each memory's requests from one port and the
+       ports alternating by memory. Prints ``idle_bank_latency_cycles`` and
+       ``refill_latency_cycles``, the worst over all cases; fails above 7
+       or 4.
      - Latency and rate
    * - ``test=random seed=1``
      - Random traffic from both ports for 9,000 cycles: four rows and eight
@@ -149,7 +163,9 @@ The design review findings are those of :doc:`design_review`.
        one with weight 0 and one whose weight is chosen for a CPU phase of 100
        to 300 cycles are checked against the arithmetic. ``DISTINCT`` must
        match the folds exactly and ``CPU_PHASE`` must follow from
-       ``GPU_PRO``. Five probes, each a CPU and a GPU row hit to a freshly
+       ``GPU_PRO``. A last window holds only eight row misses to one bank, so
+       that CPU + GPU lies between 1,024 and 2,047 and every bit of the
+       divisor counts. Five probes, each a CPU and a GPU row hit to a freshly
        opened bank, check which source the running phase serves first: on
        either side of a quantum boundary, and on either side of the short CPU
        phase.
@@ -161,10 +177,16 @@ The design review findings are those of :doc:`design_review`.
        ending with a CPU write to bank 0 and a GPU write to bank 1 at one edge
        and a GPU read of the first write's address just after. The ports were
        held 33 (CPU) and 56 (GPU) cycles, so the write port was contended. Overlapping
-       BL32 and BL16 pairs in both orders. A row-B write behind a stream of
-       row-A writes, with QoS 0 and with urgent QoS: its PRE must come
-       ``AGE_CAP`` (or ``URGENT_AGE_CAP``) plus tWR after it entered the
-       window, within -8 to +6 cycles.
+       BL32 and BL16 pairs in both orders. On every bank, from each port, a
+       read of the place of a queued write arrives from the other port at six
+       offsets around the write's refill. On every bank, a GPU request held a
+       cycle behind a CPU request for its bank meets a younger CPU request to
+       its own place in the enqueue stage. A row-B write behind a stream of
+       row-A writes, with QoS 0 and with urgent QoS, in each of the four
+       window slots and with two sets of caps (48 and 32, then 100 and 20):
+       its PRE must come ``AGE_CAP`` (or ``URGENT_AGE_CAP``) plus tWR after
+       it entered the window, within -8 to +6 cycles. A case that meets a
+       refresh is repeated, since the PREab closes row A.
      - DR-02, DR-05, DR-07; age caps
    * - ``test=refresh``
      - Row hits on all banks with one write bank and one BL32 bank, refresh
@@ -183,15 +205,22 @@ The design review findings are those of :doc:`design_review`.
        tCCD_L; WR then RD in one group and across groups must be exactly
        tWTR_L or tWTR_S apart; BL32 reads over the groups must run at
        tCCD_S + ``BL32_EXTRA``; row misses on all 16 banks at once make
-       back-to-back PRE and ACT commands for tPPD, tRRD and tFAW.
-     - DR-01, DR-03, DR-04
+       back-to-back PRE and ACT commands for tPPD, tRRD and tFAW. Then, one
+       bank at a time, three row misses under each of five timing sets:
+       every rule at 0 or 1 (twice, each rule taking both values), tRAS 48
+       with tRC 63, tWR and tRTP at 63 with BL32 and ``BL32_EXTRA`` 8, and
+       tRC 63 with refresh every 150 cycles. Each bank command must come no
+       later than its own rules allow (see below).
+     - DR-01, DR-03, DR-04; timing settings at both ends
 
 Results
 -------
 
 All twelve runs pass on the current RTL in Verilator and in the four-state
-simulator, and through the sign-off bench check, which took 3 s of simulation
-for all runs together.
+simulator, and through the sign-off bench check, which took 6.3 s of
+simulation for all runs together. The sign-off mutant check with its default
+draw catches 28 of 30 mutants (bar 26) and 16 of 20 in control logic
+(bar 14).
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +236,7 @@ for all runs together.
      - 5 on every bank
    * - ``refill_latency_cycles``
      - 4
-     - 3 on every bank
+     - 3 on every bank, alone and with its pair
    * - Same-group row hits
      - tCCD_L = 4
      - 4.00 cycles per column
@@ -218,6 +247,33 @@ for all runs together.
      - cap + tWR after window entry
      - within 1 cycle of the expected edge
 
+Sign-off's mutant check draws mutants in the RTL as synthesis reads it. The
+tests added for the survivors of its default draw, and what each caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Test
+     - Mutant caught
+   * - Smallest timing settings
+     - ``value > 2`` stuck at 1 in the tRCD load (bank 5) and in the tRAS
+       load (bank 8), which delay the command by about 125 cycles
+   * - tWR and tRTP at 63 with BL32
+     - bit 6 of the tRTP load comparison stuck at 0 (bank 8), a PRE
+       that breaks tWR
+   * - Age cap in every window slot
+     - bit 3 of the age counter decrement stuck at 1 (bank 9), a row-B
+       write that never ages
+   * - Quantum window between 1,024 and 2,047
+     - bit 10 of the divisor stuck at 0, GPU_PRO 153 against 61 to 66
+   * - Read racing a refill
+     - the CPU bypass reading the refill state of another bank, a read
+       issued before the older write
+   * - Held GPU request
+     - the CPU bypass entry chosen when the GPU entry is older, a lost
+       request
+
 The checks were seen to fail on bad inputs: a model that took the GPU
 descriptor as older at a shared edge made the ordering check fail, a model
 without the bank XOR made the scoreboard fail, and the design as read by the
@@ -227,11 +283,6 @@ checker.
 Open points
 -----------
 
-- The sign-off mutation check does not start yet: its run without any
-  mutant fails, because in the design as the mutation flow reads it the
-  ``TIMING_ACT`` to ``TIMING_WR`` registers read back 0 after a write, and
-  every timing rule then breaks. The RTL passes in Verilator and in the
-  four-state simulator, so the two readings of the RTL differ.
 - When requests of both directions wait past their age cap, the aged
   direction rule makes the block turn the bus round for every column
   command, at about one column per 15 cycles. Under overload more requests
@@ -241,6 +292,34 @@ Open points
 - The first access after both resets is acknowledged after 10 ``cfg_clk``
   edges; the specification says "at once", which we read as not waiting for
   a reload, and do not check to the cycle.
+- We found no port sequence that makes both banks of one memory ask for
+  the read port in the same cycle. A bank asks after its own freeing grant,
+  and there is one grant a cycle, so the two requests can meet only when a
+  queue write adds one of them. In the paired latency case the freeing
+  commands came 3 cycles apart and both refills took 3 cycles, so the bound
+  of 4 is checked on the nearest case we could make, not on a meeting.
+- Mutants that survive the default draw, and why no test at the ports
+  reaches them:
+
+  - ``act_next`` bit 6 forced in an ACT counter load of bank 9, and
+    ``a > b`` stuck at 0 in a PRE counter load of bank 13. The tRP and
+    tRPab loads of the first, and the RD and WR loads of the second, are
+    exercised by the timing sets of ``test=bank_groups`` without a failure,
+    so we take both to be the loads at ACT-2. There the compared counter has
+    already run out, because ACT-1 waits for it.
+  - The ACT counter preset at activation (bank 10) runs out long before the
+    first PREab, which comes 511 cycles later.
+  - A bank that never leaves its precharging state (bank 8) still shows as
+    idle to its window, which is all that reads the state.
+  - The ``sch_clk`` reset synchroniser releasing one edge early. After the
+    release the scheduler waits for the fetch from the ``cfg_clk`` domain,
+    so ready rises 40 or more cycles later, and the earlier release moves
+    that edge by at most one ``cfg_clk`` period. The specification gives
+    the third edge after release as the earliest transfer and no upper
+    bound, so no exact check is possible.
+  - ``conflict`` stuck at 1 in the enqueue stage, which changes which port
+    wins the write port. A burst from one port alone to a memory that the
+    other port had not used last did not show it either.
 - Not checked: saturation of ``DESC_ERRORS`` and ``ENTRY_ERRORS``, a commit
   written while ``BUSY`` = 1, the boundary at which a new
   ``QUANTUM_LENGTH`` takes effect, ``col_*`` fields while ``col_valid`` = 0
