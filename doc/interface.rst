@@ -297,7 +297,8 @@ ACT-1.
 
 After a BL32 command every rule that starts at it (tCCD_L, tCCD_S, tWTR_L,
 tWTR_S, tRTW, tWR, tRTP) is longer by ``BL32_EXTRA`` cycles. Settings of 2 and
-more are kept exactly; a rule set to 0 or 1 can be held for up to 2 cycles.
+more are kept exactly: with nothing else in the way, a command follows in the
+first cycle that all its rules allow. A rule set to 0 or 1 acts as 2.
 Two commands to one bank are always at least 3 cycles apart.
 
 Scheduling as seen at the ports
@@ -558,7 +559,7 @@ copy are reloaded from the scheduler's shadow copy by the snapshot handshake
 before any access is acknowledged (within 1 us), so a later commit cannot push
 default values into a running scheduler. If the scheduler is itself in reset or
 has never been configured, the defaults are kept, and accesses are
-acknowledged after the first snapshot (about 13 ``cfg_clk`` edges), which is
+acknowledged after the first snapshot (about 10 ``cfg_clk`` edges), which is
 how the register side learns this. A commit cut off by the reset has either fully taken effect or not at
 all, and the reload shows which. CFG_RESET_SEEN is set.
 
