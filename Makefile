@@ -36,3 +36,9 @@ ci:
 	    if [ "$$(cat $(CI_DIR)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed+1)); \
 	    else failed=$$((failed+1)); echo "ci: $$step failed"; fi; done; \
 	    echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
+
+# README PICTURE
+# The layout picture, reduced to a small palette for the repository.
+.PHONY: doc-picture
+doc-picture: picture
+	pngquant --quality=40-70 --speed 1 --force -o doc/layout.png $(LAYOUT_DIR)/$(TOP).png
