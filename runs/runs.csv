@@ -11,3 +11,4 @@ window-depth-4-full,2026-12-21,533b796,synthesis,-58.4,-1657.1,,,,42942,8329.6,"
 window-depth-5-full,2026-12-21,533b796,synthesis,-40.2,-596.7,,,,49089,9181.0,"WINDOW_DEPTH=5 override; full RTL; worst path in the arbiter grant update"
 layout-05,2026-12-21,a24c914,cts,7.1,0,5.9,,,,,"memory clocks one level up the tree: more hold buffers (6138) and less setup slack; not kept"
 layout-06,2026-12-21,c65cba6,final,153.2,0,5.5,3,0,53879,10265,"memory clock buffers fed from the branch above the nearest leaf; every scan port buffered; cfg_clk chain on index 15; 5335 hold buffers; clock-pin slew at TT 45.6 ps by our own reading"
+signoff-03,2026-12-21,39e95da,signoff,153.2,0,5.5,0,0,53879,8298.9,"SIGNOFF PASS in all modes at SS, TT and FF; IR 1.87 %; layout-06 database"
