@@ -312,8 +312,11 @@ reach the DRAM in acceptance order. The bypass rule and the enqueue order of
 :doc:`spec` (Pipeline) must also hold back an entry while the other port has
 older entries behind its mapper register, whose banks are not known. The
 model's rule (wait while two or more older entries are in the other port)
-passes. Directed test: this sequence in the ``order`` run, with X a write and
-Y a read of the same address, checking that X's column command comes first.
+passes. Directed test: ``test=ordering`` runs this port sequence on every
+memory, with X a CPU write and Y a GPU read of the same place. It checks the
+planned transfer edges, that the CPU port still holds X while Y has left the
+GPU port (by ready, after one more transfer on each port), and that X's
+column command comes before Y's.
 
 C2. PREab between ACT-1 and ACT-2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,8 +330,12 @@ its ACT-2.
 This breaks the rule of :doc:`interface` (DFI command output) that only
 column commands stand between ACT-1 and ACT-2, and the refresh rule that a
 waiting ACT-2 is still sent. The model holds PREab while an ACT-2 waits.
-Directed test: the ``refresh`` run with tREFI chosen to expire on the edge of
-an ACT-1 grant, checking that ACT-2 follows before PREab.
+Directed test: ``test=refresh`` sweeps the transfer of a lone request to an
+idle bank over seven edges before REFab + tREFI, one per refresh, and finds
+the last ACT-1 that is still granted before refresh blocks it, which is the
+ACT-1 granted at the edge where refresh falls due. Every ACT-1 ahead of the
+refresh must be followed by its ACT-2 before PREab, and the DRAM checker
+fails any command other than a column command between ACT-1 and ACT-2.
 
 C3. Aged requests ranked by source
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,8 +374,11 @@ its column command and the phase then favoured a younger aged request. The
 model ranks aged entries oldest first, whatever their source, in the window
 and in the arbiter, which matches an age cap that overrides the phase. The
 specification should state this and give a bound for an aged request.
-Directed test: this sequence in the age-cap run, checking that the CPU read
-is served first.
+Directed test: the last case of ``test=ordering`` sends a CPU read of row 0
+and a GPU read of row 1 to a bank open on row 2, in an all-GPU quantum with
+tRCD 30 and ``AGE_CAP`` 32. It checks that the GPU read gets the ACT and
+that both are aged before its READ is allowed, and then that the CPU read is
+served first.
 
 Other observations
 ------------------

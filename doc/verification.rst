@@ -186,13 +186,19 @@ The design review findings are those of :doc:`design_review`.
        window slots and with two sets of caps (48 and 32, then 100 and 20):
        its PRE must come ``AGE_CAP`` (or ``URGENT_AGE_CAP``) plus tWR after
        it entered the window, within -8 to +6 cycles. A case that meets a
-       refresh is repeated, since the PREab closes row A.
-     - DR-02, DR-05, DR-07; age caps
+       refresh is repeated, since the PREab closes row A. On every memory,
+       the port sequence of C1, in which a CPU write and a GPU read of the
+       same place transfer at one edge and the write waits in the CPU skid
+       buffer. Last, with tRCD 30 and ``AGE_CAP`` 32, the aged pair of C3
+       in an all-GPU quantum (see below).
+     - DR-02, DR-05, DR-07; age caps; C1, C3
    * - ``test=refresh``
      - Row hits on all banks with one write bank and one BL32 bank, refresh
        every 700 cycles; at least four refreshes under the load, each within
-       the interval bound.
-     - DR-03, DR-10
+       the interval bound. Then seven lone requests to idle banks whose ACT-1
+       is swept across the edge at which refresh falls due, as in C2 (see
+       below).
+     - DR-03, DR-10; C2
    * - ``test=parity``
      - Descriptor parity errors on the bypass and queued paths from both
        ports, one with a flipped ID bit, and two entry errors at refill (a
@@ -213,14 +219,111 @@ The design review findings are those of :doc:`design_review`.
        later than its own rules allow (see below).
      - DR-01, DR-03, DR-04; timing settings at both ends
 
+Counterexamples of the models
+-----------------------------
+
+Each counterexample of :doc:`models` is a directed case. Every case first
+checks at the ports that it reached the state of its trace, and fails when
+it did not.
+
+- **C1, skid buffer.** GPU requests Ga and Gb for bank 2m transfer at edges
+  1 and 2, CPU Ca and GPU Gc for bank 2m+1 at edge 3, CPU Cb for bank 2m+1
+  at edge 4, and the CPU write X and the GPU read Y of one place in bank 2m
+  at edge 5. Cb then waits in the CPU mapper register behind the older Gc,
+  so X stays in the CPU port while Y moves into the GPU mapper register at
+  edge 6. To show this at the ports, a read for another memory transfers on
+  each port at edge 6. The CPU ready must be low after that edge and the
+  GPU ready high, since the CPU port still holds X and the GPU port no
+  longer holds Y. Every transfer edge must be as planned, and X's column
+  command must come before Y's. Note that the ready reading relies on
+  ready falling when the port register and skid buffer will hold two
+  entries, which :doc:`interface` does not state.
+- **C2, PREab between ACT-1 and ACT-2.** After a refresh with nothing near
+  it, a lone request to an idle bank transfers at REFab + tREFI + *k*, for
+  *k* from -9 to -3, one value per refresh and a new bank each time. Its
+  ACT-1 follows 5 cycles after the transfer. For the first values of *k* the
+  ACT-1 comes before the refresh, and for the rest it waits until after
+  REFab, because refresh was already due at its grant. The last value of
+  *k* whose ACT-1 comes first is the case of the trace: refresh falls due at
+  the edge that grants that ACT-1. The sweep must hold exactly one such
+  change, and every ACT-1 ahead of the refresh must be followed by its ACT-2
+  within two cycles and before PREab.
+- **C3, aged requests.** A GPU read opens row 2 of bank 6 in a quantum whose
+  counting window held no CPU request, so that ``PHASE`` reads GPU_PRO 256.
+  A CPU read of row 0 and a GPU read of row 1 then transfer at one edge.
+  The GPU read must get the next ACT. Its ACT-2 plus tRCD must fall at
+  least 3 cycles after both reads have passed the cap, where we take the
+  GPU read's window entry as 3 cycles after its transfer, since the exact
+  edge is not seen at the ports. The older CPU read must be reported first.
+  A case that meets a refresh is repeated.
+
+.. list-table:: Directed cases on the current RTL
+   :header-rows: 1
+
+   * - Case
+     - Seen at the ports
+   * - C1, memory 0
+     - X reported 52 cycles after its transfer, Y 72
+   * - C2
+     - ACT-1 at REFab + 697 to 699 for *k* = -9 to -7, each with ACT-2 one
+       cycle later and PREab at ACT-2 + tRAS; for *k* = -6 to -3 PREab at
+       REFab + 701 and ACT-1 at + 942. Refresh falls due at the ACT-1 grant
+       for *k* = -7.
+   * - C3
+     - ACT-2 of row 1 at +22, both aged from +35, CPU read at +102 and GPU
+       read at +156, in cycles from the transfer
+
+Each case was seen to fail on a copy of the RTL, built under the build
+folder, with the rule of its counterexample put back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change in the copy
+     - Result
+   * - C1
+     - In the enqueue stage an entry waits only for an older entry of the
+       same bank in the other mapper register
+     - Y is reported 12 to 28 cycles before X on every memory, and the
+       scoreboard reports the overlapping pair out of order. The random
+       runs and ``test=cfg_reset`` also fail.
+   * - C2
+     - PREab may go from the running state as refresh falls due, does not
+       wait for a waiting ACT-2, and the bank machine allows PREab during
+       activation
+     - For *k* = -7 the DRAM checker reports a PREab between ACT-1 and
+       ACT-2, and the case finds no ACT-2 before PREab. ``test=bank_groups``
+       meets the same fault by chance.
+   * - C3
+     - The window holds back column commands only while the oldest aged
+       request waits for a PRE that is not ready, and ranks aged requests
+       by the phase's source before age
+     - The GPU read is reported at +56 and the CPU read at +110. No other
+       check of the twelve runs fails.
+
+The checks that a case reached its state were seen to fail on a copy of the
+bench with a wrong input:
+
+- C1 with Cb sent to another memory, so that nothing holds the CPU mapper
+  register: the CPU ready stays high and the case fails on every memory.
+- C2 with the sweep moved to *k* from -20 to -14: every ACT-1 comes before
+  the refresh, and the sweep reports that it holds no change.
+- C3 with tRCD left at 15: the GPU read may issue 2 cycles after the
+  estimated cap, and the case fails. In that run the GPU read was reported
+  at +37, before the CPU read. We take this to lie within the uncertainty of
+  the window entry edge and not as a fault, since the bank's first command
+  for the pair (PRE at +6) suggests that the CPU read entered the window a
+  cycle later than our estimate.
+
 Results
 -------
 
 All twelve runs pass on the current RTL in Verilator and in the four-state
-simulator, and through the sign-off bench check, which took 6.3 s of
-simulation for all runs together. The sign-off mutant check with its default
-draw catches 28 of 30 mutants (bar 26) and 16 of 20 in control logic
-(bar 14).
+simulator, and through the sign-off bench check, which took 4.5 s of
+simulation for all runs together with the cases of the counterexamples. The
+sign-off mutant check with its default draw catches 28 of 30 mutants (bar 26)
+and 16 of 20 in control logic (bar 14).
 
 .. list-table::
    :header-rows: 1
