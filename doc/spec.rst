@@ -326,3 +326,12 @@ ordering rules and the issue pipeline are model-checked in two Murphi models
 (:doc:`models`). The self-checking testbench has at most 12 runs, each with a
 DRAM timing checker in bank-group mode; the runs are listed in
 :doc:`verification`.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5e54e51, with ``WINDOW_DEPTH`` = 4. The frozen
+netlist has 43,935 cells and 10,726 flip-flops, and its 52% starting
+utilisation gives a core of 150.12 x 107.19 um (16,091 um2) in a die of
+152.28 x 109.35 um (16,652 um2). From here on an RTL change needs a reason
+from a report, a review or a failing test.
