@@ -331,7 +331,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 5e54e51, with ``WINDOW_DEPTH`` = 4. The frozen
-netlist has 43,935 cells and 10,726 flip-flops, and its 52% starting
-utilisation gives a core of 150.12 x 107.19 um (16,091 um2) in a die of
-152.28 x 109.35 um (16,652 um2). From here on an RTL change needs a reason
+netlist has 43,935 cells and 10,726 flip-flops in 8,440 um2 with the
+memories. At 52% starting utilisation that gives a core of 150.74 x 107.67 um
+(16,231 um2). The routed block keeps the core sized from the netlist before
+the last RTL change, 150.12 x 107.19 um (16,091 um2) in a die of
+152.28 x 109.35 um, which the frozen netlist fills to 52.4%. From here on an RTL change needs a reason
 from a report, a review or a failing test.
