@@ -18,18 +18,18 @@ the standard cells and the memory outlines.
 
    * - Item
      - Value
-   * - Standard cells in the netlist (42,934 cells)
-     - 6,495 um\ :sup:`2`
+   * - Standard cells in the frozen netlist (43,943 cells)
+     - 6,606 um\ :sup:`2`
    * - Memories, 8 x 8.36 x 28.00 um
      - 1,873 um\ :sup:`2`
    * - Core at 52 %
-     - 16,092 um\ :sup:`2`
+     - 16,305 um\ :sup:`2`
    * - Core, on whole sites (0.054 um) and rows (0.270 um)
-     - 150.120 x 107.190 um, 1.40:1
+     - 151.092 x 108.000 um, 1.40:1
    * - Core to die
      - 1.080 um on every side
    * - Die
-     - 152.280 x 109.350 um
+     - 153.252 x 110.160 um
    * - Utilisation of the frozen core
      - 52.0 %
 
@@ -56,7 +56,7 @@ port and register block use it in the north row.
      - Width (um)
      - Reason
    * - West margin
-     - 23.34
+     - 23.81
      - at least a 2 um halo and a row of 14 um, which still gets taps
    * - Memory 0 (north MY, south R180)
      - 8.36
@@ -80,13 +80,13 @@ port and register block use it in the north row.
      - 8.36
      -
    * - East margin
-     - 23.34
+     - 23.81
      -
 
 The memory script finds the memories by cell name, sorts them by instance name
 and places the first four in the north row. The south row sits on the south
 core edge and the north row on the highest row that keeps it inside the core,
-so the corridor between them is 51.1 um high. Memories are placed with
+so the corridor between them is 51.9 um high. Memories are placed with
 ``place_macro``, which puts their M4 pins on the routing tracks. The south row
 therefore sits 0.032 um above the core edge.
 

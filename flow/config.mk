@@ -26,9 +26,9 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# 150.120 x 107.190 um core, 1.4:1, from the synthesised area at 52 % utilisation.
-export DIE_AREA = 0 0 152.280 109.350
-export CORE_AREA = 1.080 1.080 151.200 108.270
+# 151.092 x 108.000 um core, 1.4:1, from the frozen netlist's area at 52 % utilisation.
+export DIE_AREA = 0 0 153.252 110.160
+export CORE_AREA = 1.080 1.080 152.172 109.080
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
