@@ -1,5 +1,5 @@
-Sign-off 03: first SIGNOFF PASS
-===============================
+Sign-off 03 and 04: SIGNOFF PASS
+================================
 
 The whole sign-off run on the routed database of run ``layout-06`` (RTL at
 commit 5e54e51, flow at c65cba6, testbench at 39e95da) passed every check in
@@ -99,3 +99,43 @@ Figures of run 03
 Not judged here: the memories' timing rests on a typical-only view derated by
 10%, and their power on their Liberty and the stated 1.5 mW, so both are
 estimates. The DRC deck ran on 36 of the die's 176 windows.
+
+Run 04
+------
+
+Run 04 repeated the whole sign-off on layout 07, whose core was sized again
+from the frozen netlist, with the testbench of commit 4c66794 (the model
+counterexamples' directed tests added). It passed every check again and
+wrote ``runs/signoff.csv``::
+
+    SIGNOFF PASS lyrebird_sch: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 03
+     - Run 04
+   * - Setup slack at SS / TT / FF, func
+     - +153 / +348 / +405 ps
+     - +164 / +366 / +415 ps
+   * - Hold slack at FF / TT / SS
+     - +5.5 / +10.7 / +20.8 ps
+     - +2.6 / +11.5 / +21.4 ps
+   * - Clock latency, skew, slew at TT
+     - 198 ps, 20 ps, 24 ps
+     - 205 ps, 17 ps, 29 ps
+   * - Placed cells, cell area, utilisation
+     - 53,879, 8,299 um2, 63.8 %
+     - 52,735, 8,176 um2, 62.2 %
+   * - Static IR drop
+     - 1.87 % (13.1 mV)
+     - 1.87 % (13.1 mV)
+   * - Power at TT, sustained workload
+     - 56.1 mW
+     - 56.0 mW
+   * - DRC violations, router markers
+     - 0, 0
+     - 0, 0
+
