@@ -12,5 +12,5 @@ window-depth-5-full,2026-12-21,533b796,synthesis,-40.2,-596.7,,,,49089,9181.0,"W
 layout-05,2026-12-21,a24c914,cts,7.1,0,5.9,,,,,"memory clocks one level up the tree: more hold buffers (6138) and less setup slack; not kept"
 layout-06,2026-12-21,c65cba6,final,153.2,0,5.5,3,0,53879,10265,"memory clock buffers fed from the branch above the nearest leaf; every scan port buffered; cfg_clk chain on index 15; 5335 hold buffers; clock-pin slew at TT 45.6 ps by our own reading"
 signoff-03,2026-12-21,39e95da,signoff,153.2,0,5.5,0,0,53879,8298.9,"SIGNOFF PASS in all modes at SS, TT and FF; IR 1.87 %; layout-06 database"
-layout-07,2026-12-21,4c66794,final,163.7,0,2.6,0,0,52735,8175.6,"core sized from the frozen netlist at 52 %: 151.092 x 108.000 um; 4386 hold buffers"
-signoff-04,2026-12-21,4c66794,signoff,163.7,0,2.6,0,0,52735,8175.6,"SIGNOFF PASS in all modes at SS, TT and FF on layout-07; IR 1.87 %"
+layout-07,2026-12-21,890b9a1,final,163.7,0,2.6,0,0,52735,8175.6,"core sized from the frozen netlist at 52 %: 151.092 x 108.000 um; 4386 hold buffers"
+signoff-04,2026-12-21,890b9a1,signoff,163.7,0,2.6,0,0,52735,8175.6,"SIGNOFF PASS in all modes at SS, TT and FF on layout-07; IR 1.87 %"
