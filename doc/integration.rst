@@ -101,4 +101,28 @@ Scan
 Sixteen chains with ``scan_in[15:0]`` and ``scan_out[15:0]`` on the south edge,
 shifted at 100 MHz with ``scan_mode`` = 1 and ``scan_en`` = 1. The chains are
 balanced within each clock domain, and a chain may invert because the kit's
-scan flip-flop has only an inverted output.
+scan flip-flop has only an inverted output. In the routed block of run
+``layout-07`` they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Output against input
+   * - 0 to 13
+     - ``sch_clk``
+     - 666
+     - true
+   * - 14
+     - ``sch_clk``
+     - 667
+     - inverted
+   * - 15
+     - ``cfg_clk``
+     - 731
+     - inverted
+
+``make scan-flush`` traces the chains in the final DEF and shifts a pattern
+through each of them in the routed netlist.

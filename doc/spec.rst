@@ -331,9 +331,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 5e54e51, with ``WINDOW_DEPTH`` = 4. The frozen
-netlist has 43,935 cells and 10,726 flip-flops in 8,440 um2 with the
-memories. At 52% starting utilisation that gives a core of 150.74 x 107.67 um
-(16,231 um2). The routed block keeps the core sized from the netlist before
-the last RTL change, 150.12 x 107.19 um (16,091 um2) in a die of
-152.28 x 109.35 um, which the frozen netlist fills to 52.4%. From here on an RTL change needs a reason
+netlist has 43,943 cells and 10,726 flip-flops, with 6,606 um2 of cells and
+1,873 um2 of memory outlines. At 52% starting utilisation that gives a core
+of 151.092 x 108.000 um (16,318 um2, 1.40:1) in a die of 153.252 x
+110.160 um (16,882 um2). From here on an RTL change needs a reason
 from a report, a review or a failing test.
