@@ -314,9 +314,15 @@ Scheduling as seen at the ports
   bank holds no eligible request of the phase's source that its bank allows.
 - While a bank holds an eligible aged request, it serves only the oldest of
   them (and retires), so a row hit cannot keep reloading the tWR or tRTP that
-  an aged row miss waits for. While an aged column request waits for the bus
-  to turn round (tRTW or tWTR), no column command of the other direction is
-  issued.
+  an aged row miss waits for.
+- Aged column requests turn the bus round in batches. While no batch is
+  open, an aged column request of the direction opposite to the last column
+  command stops column commands of the last direction until the bus has
+  turned (tRTW or tWTR). The first column command of the new direction opens
+  a batch in that direction, and while the batch is open no column command of
+  the other direction is issued. The batch closes at the first cycle in which
+  no bank offers an aged column request of its direction, or after
+  ``AGED_BATCH`` (32) column commands, whichever comes first.
 - Across banks the block takes a column command first, then a waiting ACT-2,
   then a retired request, then PRE and ACT-1 ranked as above; ties go
   round-robin over the banks.

@@ -180,7 +180,7 @@ Order within a cycle:
 1. Refresh: PREab, then REFab, once due and legal. PREab also waits for a
    waiting ACT-2, which the issue model showed could otherwise be cut off.
 2. The best column candidate that passes tCCD_S/L, tWTR_S/L, tRTW and the aged
-   direction rule (no refresh due).
+   direction rule with its batches (no refresh due).
 3. A waiting ACT-2. No column is granted at the edge after another, so ACT-2
    follows its ACT-1 within two cycles.
 4. A retire.
@@ -188,9 +188,59 @@ Order within a cycle:
    refresh due, no ACT-2 waiting).
 
 "Best" is by (aged, phase source, column), then round-robin from the bank after
-the last one granted. The aged direction rule: when a candidate is an aged
-column command of the direction opposite to the last column command, no
-column command of the last direction is granted.
+the last one granted.
+
+Aged batches
+~~~~~~~~~~~~
+
+The aged direction rule turns the bus round for aged requests in batches.
+When no batch is open and an aged column candidate has the direction
+opposite to the last column command, no column command of the last direction
+is granted, so the bus turns round for it. The first column command of the
+new direction granted under that rule opens an *aged batch* in its
+direction. While a batch is open, no column command of the other direction
+is granted, aged or not. The batch closes at the first edge at which no aged
+column candidate of its direction is present, or once it holds
+``AGED_BATCH`` (32) column commands. Only then can an aged column of the
+other direction turn the bus back. The batch state is two registers at the
+arbiter (open and direction) and a 5-bit count, and adds one term to the
+column pass of each bank.
+
+A rule that turned the bus for every aged column of the other direction
+collapsed under overload. With both ports valid every cycle and a third of
+the requests writes, every window entry ages, since 64 entries served at
+one column every two cycles stay 128 cycles in the window, which is the
+reset ``AGE_CAP``. The bus then turned for every column (tRTW + tWTR_L =
+32 cycles for two columns, about 15 cycles a column), the windows emptied
+more slowly, and the rate stayed there while the load lasted.
+
+Under the same overload with batches, a turn pair costs tRTW + tWTR_L
+(32 cycles at reset values, 40 with BL32) and serves two batches. A batch
+ends early only when its direction has no aged column left, so with
+``WINDOW_DEPTH`` entries in each of 16 banks the read batch runs to
+``AGED_BATCH`` and the write batch is shorter. With columns ``tCCD_S`` (2)
+apart, two batches of ``r`` and ``w`` columns take ``2(r + w) + 32``
+cycles. At ``r`` = 32 and ``w`` = 8 (a third of the requests writes, so
+about a third of the banks offer an aged write) that is 2.8 cycles a
+column. While the read batch fills to its cap, ``2 + 32 / (32 + w)`` is at
+most 2.97 cycles a column for any ``w`` of 1 or more. The peak rate without aged
+requests (2.0 cycles a column) does not depend on the rule.
+
+Wait bound. Take an aged request ``q`` that is the oldest aged request of
+its bank and a row hit, so its bank offers it as a column candidate. In the
+worst case a batch of the other direction has just opened. That batch ends
+after at most ``AGED_BATCH`` columns, each at most ``tCCD_L + BL32_EXTRA``
+(8) cycles after the one before, so within 256 cycles, and one refresh can
+fall inside it (PREab, tRPab and tRFCab, about 250 cycles with the waits of
+the refresh rule). The turn takes at most ``max(tRTW, tWTR_L) +
+BL32_EXTRA`` (24) cycles. In its own batch ``q`` is then granted before the
+round-robin pointer passes its bank, after at most 15 columns of other banks
+(120 cycles), and since 15 < ``AGED_BATCH`` the batch cannot close on it.
+So an aged column request waits at most about 650 cycles at reset values,
+and each of the at most three older aged requests of its bank, and a PRE and
+ACT for a row miss, adds at most as much again. These bounds are estimates
+of the worst order; the overload test measures the sustained rate and the
+longest wait of any request from acceptance to its column command.
 
 Quantum controller
 ~~~~~~~~~~~~~~~~~~
