@@ -26,7 +26,7 @@ CI_STEPS := front flow equiv early withdrawn slvt
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.status
-	-signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_DIR)/front; echo $$? > $(CI_DIR)/front.status
+	-signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/front; echo $$? > $(CI_DIR)/front.status
 	-$(MAKE) ci-flow; echo $$? > $(CI_DIR)/flow.status
 	-$(MAKE) equiv EQUIV_NETLIST=$(PLACED_DEF); echo $$? > $(CI_DIR)/equiv.status
 	-signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(CI_DIR)/early; echo $$? > $(CI_DIR)/early.status
