@@ -2,6 +2,8 @@
 
 SIGNOFF_STEPS_DIR := $(BUILD)/signoff-steps
 SIGNOFF_RUN_ARGS ?= -j 4
+# SIGNOFF_MODE = --release for a release run, in which nothing may be open.
+SIGNOFF_MODE ?=
 SIGNOFF_STEPS := build signoff views scan_flush reset_xcheck slvt_share floorplan withdrawn_macro model
 
 # SCAN FLUSH
@@ -52,7 +54,7 @@ signoff:
 	@rm -f $(SIGNOFF_STEPS_DIR)/*.status
 	@echo "signoff: commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"
 	-$(MAKE) kit synth final; echo $$? > $(SIGNOFF_STEPS_DIR)/build.status
-	-signoff run signoff/$(TOP).toml $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_STEPS_DIR)/signoff.log 2>&1; \
+	-signoff run signoff/$(TOP).toml $(SIGNOFF_MODE) $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_STEPS_DIR)/signoff.log 2>&1; \
 	    status=$$?; tail -1 $(SIGNOFF_STEPS_DIR)/signoff.log; \
 	    [ $$status = 0 ] && tail -1 $(SIGNOFF_STEPS_DIR)/signoff.log | grep -q '^SIGNOFF PASS\b'; \
 	    echo $$? > $(SIGNOFF_STEPS_DIR)/signoff.status
