@@ -179,3 +179,75 @@ and each is fixed in :doc:`interface`.
      - Disable drains, sends PREab and reports idle; activation restarts
        all banks as unknown with PREab and REFab first
      - ``registers`` (disable, drain, enable)
+
+Third review: aged batches
+--------------------------
+
+After the block had signed off, a reading of the verification results showed
+the column rate falling to about 15 cycles a column under overload, because
+the aged direction rule turned the bus round for every aged column. The rule
+was redesigned as aged batches (:doc:`spec`, Aged batches). Before the RTL
+changed, the revised section was given with the requirements alone to a
+reviewer with no part in it, who worked the cases below through it, partly in
+a cycle model of the section's own text. Each was fixed in the plan and the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - Both ports valid every cycle, a third writes, row hits over all banks,
+       reset age caps: every entry ages and the bus turns for every column,
+       about 15 cycles a column for as long as the load lasts
+     - serious
+     - Aged batches: after a turn for an aged column the other direction is
+       held back for up to 32 columns
+     - ``overload`` (rate and longest wait); issue model (batch rule and its
+       broken variant)
+   * - DR-24
+     - Reads on banks 0, 1 and 4 with every entry aged: the bank after the
+       last grant is in the same group and fails tCCD_L, so bank 1 never got
+       a column; with BL32 reads on all banks, banks with BA = 2 or 3 got none
+     - serious
+     - Round-robin scans the banks with the groups interleaved (0, 4, 8, 12,
+       1, ...)
+     - ``rotation`` (every bank served, longest wait)
+   * - DR-25
+     - CPU reads to bank 0 only and GPU BL32 reads to the other banks in a GPU
+       phase: all GPU entries age, and the arbiter's phase rank among aged
+       candidates kept bank 0 waiting for the whole phase
+     - serious
+     - The phase source ranks only candidates that are not aged, in every
+       command class
+     - ``aged_phase`` (bank 0 wait bounded in a GPU phase)
+   * - DR-26
+     - Age caps 0, writes only to bank 5 and reads only to bank 9: the
+       bank's candidate is absent for two edges after each grant, so the
+       batch closed after one column and every column cost a turn
+     - moderate
+     - A batch column of the last two edges counts as offered
+     - ``batch_gap`` (cycles a column with one bank per direction)
+   * - DR-27
+     - A batch that closed when no aged column of its direction was left
+       ended early at larger age caps (2.7 cycles a column at 128, 4.2 at
+       255); the stated rate counted 32 cycles of turn where 28 are lost
+     - moderate
+     - The batch stays open while any column of its direction is offered,
+       up to 32; rate derived as 2 + 28 / (r + w), with refresh stated apart
+     - ``overload`` at reset caps and at ``AGE_CAP`` = 255
+   * - DR-28
+     - The wait bound left out the refresh's ACT ordering, a start inside a
+       filling batch of the request's own direction and the urgent-overlap
+       case; the words "present", the closing edge, the count, the reset
+       state and the scan order were open to two readings
+     - moderate
+     - Bound restated (about 920 cycles for an aged request, and the test's
+       2,200 cycles from acceptance); each wording fixed in the plan and the
+       interface specification
+     - ``overload`` (longest wait); ``batch_gap``

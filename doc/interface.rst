@@ -316,16 +316,20 @@ Scheduling as seen at the ports
   them (and retires), so a row hit cannot keep reloading the tWR or tRTP that
   an aged row miss waits for.
 - Aged column requests turn the bus round in batches. While no batch is
-  open, an aged column request of the direction opposite to the last column
-  command stops column commands of the last direction until the bus has
-  turned (tRTW or tWTR). The first column command of the new direction opens
-  a batch in that direction, and while the batch is open no column command of
-  the other direction is issued. The batch closes at the first cycle in which
-  no bank offers an aged column request of its direction, or after
-  ``AGED_BATCH`` (32) column commands, whichever comes first.
+  open and some bank offers an aged column request of the direction opposite
+  to the last column command, no column command of the last direction is
+  issued until the bus has turned (tRTW or tWTR). The first column command
+  issued under that rule opens a batch in its direction. While the batch is
+  open no column command of the other direction is issued. The batch closes
+  after ``AGED_BATCH`` (32) column commands, or at the first cycle in which no
+  bank offers a column request of its direction and none of its column
+  commands was issued in the two cycles before. A reset closes it.
 - Across banks the block takes a column command first, then a waiting ACT-2,
-  then a retired request, then PRE and ACT-1 ranked as above; ties go
-  round-robin over the banks.
+  then a retired request, then PRE and ACT-1. Within each class an aged request
+  comes first, then, among requests that are not aged, one of the phase's
+  source. Ties go round-robin from the bank after the last one granted, in the
+  order 0, 4, 8, 12, 1, 5, 9, 13, 2, 6, 10, 14, 3, 7, 11, 15 (bank groups
+  interleaved).
 - A request with a parity error is retired: it gets no DRAM command, and is
   reported on ``col_*`` with ``col_error`` = 1 in a cycle that carries no
   column command (``dfi_cs_p0`` = 0 in that cycle). Its fields on ``col_*`` are

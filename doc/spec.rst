@@ -187,60 +187,85 @@ Order within a cycle:
 5. The best PRE or ACT-1 candidate that passes tRRD, tFAW and tPPD (no
    refresh due, no ACT-2 waiting).
 
-"Best" is by (aged, phase source, column), then round-robin from the bank after
-the last one granted.
+"Best" is by aged first, then, among candidates that are not aged, the phase
+source, then round-robin from the bank after the last one granted. The age cap overrides the phase, so the phase
+source does not rank aged candidates. Each bank offers one candidate, and its
+window's pick does not know the bus direction. The round-robin pointer is the
+bank of the last bank grant of any class. It scans the banks with the bank
+groups interleaved (0, 4, 8, 12, 1, 5, ...), so the bank after the last one
+granted is in another group. In bank order, a same-group bank that failed
+tCCD_L at each of its turns could be passed over without end.
 
 Aged batches
 ~~~~~~~~~~~~
 
 The aged direction rule turns the bus round for aged requests in batches.
-When no batch is open and an aged column candidate has the direction
-opposite to the last column command, no column command of the last direction
-is granted, so the bus turns round for it. The first column command of the
-new direction granted under that rule opens an *aged batch* in its
-direction. While a batch is open, no column command of the other direction
-is granted, aged or not. The batch closes at the first edge at which no aged
-column candidate of its direction is present, or once it holds
-``AGED_BATCH`` (32) column commands. Only then can an aged column of the
-other direction turn the bus back. The batch state is two registers at the
-arbiter (open and direction) and a 5-bit count, and adds one term to the
-column pass of each bank.
+Outside a batch, while some bank's candidate is an aged column command of the
+direction opposite to the last column command, no column command of the last
+direction is granted, so the bus turns round for it. The turn is not latched:
+it holds only while such a candidate is present. A column command granted
+while it holds, aged or not, opens an *aged batch* in its direction. While a
+batch is open, no column command of the other direction is granted. It stays
+open while a column candidate of its direction, aged or not, is present, or
+one of its column commands was granted at one of the last two edges, because
+a bank shows its next candidate only three cycles after its grant. Every
+column command granted while the batch is open counts, and the batch closes
+with its ``AGED_BATCH``-th (32nd) column, or at the first edge at which none of
+its direction is offered. A batch that closes at an edge no longer restricts
+that edge. Here "present" means the bank's registered candidate at that edge,
+whether or not it passes the bus timing rules or refresh is due. A reset
+closes the batch and sets the last direction to read. During a refresh no
+column candidate is offered, so no batch outlasts one. The batch state is an
+open flag, a direction, a 5-bit count and two bits of recent grants.
 
 A rule that turned the bus for every aged column of the other direction
-collapsed under overload. With both ports valid every cycle and a third of
-the requests writes, every window entry ages, since 64 entries served at
-one column every two cycles stay 128 cycles in the window, which is the
-reset ``AGE_CAP``. The bus then turned for every column (tRTW + tWTR_L =
-32 cycles for two columns, about 15 cycles a column), the windows emptied
-more slowly, and the rate stayed there while the load lasted.
+collapsed under overload. With both ports valid every cycle and a third of the
+requests writes, every window entry ages, since 64 entries served at one
+column every two cycles stay 128 cycles in the window, which is the reset
+``AGE_CAP``. The bus then turned for every column (tRTW + tWTR_L = 32 cycles
+for two columns, about 15 cycles a column), the windows emptied more slowly,
+and the rate stayed there while the load lasted. A batch that closed when no
+*aged* column of its direction was left would leave the rate to the age cap,
+since with a larger cap fewer columns are aged when the batch forms.
 
-Under the same overload with batches, a turn pair costs tRTW + tWTR_L
-(32 cycles at reset values, 40 with BL32) and serves two batches. A batch
-ends early only when its direction has no aged column left, so with
-``WINDOW_DEPTH`` entries in each of 16 banks the read batch runs to
-``AGED_BATCH`` and the write batch is shorter. With columns ``tCCD_S`` (2)
-apart, two batches of ``r`` and ``w`` columns take ``2(r + w) + 32``
-cycles. At ``r`` = 32 and ``w`` = 8 (a third of the requests writes, so
-about a third of the banks offer an aged write) that is 2.8 cycles a
-column. While the read batch fills to its cap, ``2 + 32 / (32 + w)`` is at
-most 2.97 cycles a column for any ``w`` of 1 or more. The peak rate without aged
-requests (2.0 cycles a column) does not depend on the rule.
+Overload rate. A turn from read to write costs tRTW less the usual 2-cycle
+column gap (10 cycles), and a turn back costs tWTR_L less 2 (18 cycles). Two
+batches of ``r`` and ``w`` BL16 columns ``tCCD_S`` apart then take
+``2(r + w) + 28`` cycles, or ``2 + 28 / (r + w)`` cycles a column. Under
+overload the read batch runs to ``AGED_BATCH``, and since a third of the
+columns served are writes, ``w`` is about ``r / 2``: at ``r`` = 32 and ``w`` =
+16 that is 2.58 cycles a column. While the read batch fills to its cap the rate
+is at most ``2 + 28 / 33`` = 2.85 cycles a column for any ``w`` of 1 or more,
+and does not depend on ``AGE_CAP``. Refresh takes a further stall of about 285
+cycles in every 3,120 (tWR with ``BL32_EXTRA``, tRPab and tRFCab), which
+makes the bound 3.14 cycles a column over a long run. The peak rate without
+aged requests (2.0 cycles a column) does not depend on the rule.
 
-Wait bound. Take an aged request ``q`` that is the oldest aged request of
-its bank and a row hit, so its bank offers it as a column candidate. In the
-worst case a batch of the other direction has just opened. That batch ends
-after at most ``AGED_BATCH`` columns, each at most ``tCCD_L + BL32_EXTRA``
-(8) cycles after the one before, so within 256 cycles, and one refresh can
-fall inside it (PREab, tRPab and tRFCab, about 250 cycles with the waits of
-the refresh rule). The turn takes at most ``max(tRTW, tWTR_L) +
-BL32_EXTRA`` (24) cycles. In its own batch ``q`` is then granted before the
-round-robin pointer passes its bank, after at most 15 columns of other banks
-(120 cycles), and since 15 < ``AGED_BATCH`` the batch cannot close on it.
-So an aged column request waits at most about 650 cycles at reset values,
-and each of the at most three older aged requests of its bank, and a PRE and
-ACT for a row miss, adds at most as much again. These bounds are estimates
-of the worst order; the overload test measures the sustained rate and the
-longest wait of any request from acceptance to its column command.
+Wait bound. Take an aged request ``q`` that is the oldest aged request of its
+bank and a row hit, so that its bank offers it as a column candidate, with
+reset timing values and BL32 columns (at most 8 cycles apart). In the worst
+case ``q`` ages just after the pointer has passed its bank in a batch of its
+own direction that holds 17 columns or more. That batch reaches its cap after
+15 more columns (120 cycles), the bus turns (24 cycles), a batch of the other
+direction runs to its cap (256 cycles), and the bus turns back (24 cycles).
+One refresh can fall inside that time, which costs about 370 cycles, because
+after REFab every bank is idle and up to 15 ACT commands at four per tFAW come
+before ``q``'s, with tRCD after its own. In its own batch ``q`` is granted
+before the pointer passes its bank again, after at most 15 columns of other
+banks (120 cycles). So an aged column request waits at most about 920 cycles
+at reset values. Each of the at most three older aged requests of its bank
+adds as much again, and a row miss adds its PRE and ACT once. An urgent aged
+request (``URGENT_AGE_CAP`` below ``AGE_CAP``) that overlaps an older entry
+that has not aged is not eligible until that entry is served or ages, which
+adds up to ``AGE_CAP - URGENT_AGE_CAP`` (96) cycles.
+
+From acceptance, a request under overload waits for at most the 35 older
+requests of its bank (32 in the queue and 4 in the window, less itself). With
+one column in 16 for each bank at 3.14 cycles a column that is 1,760 cycles,
+and one more batch pair and refresh allow for a bank that waits for the other
+direction. The overload test therefore holds the sustained rate to 2.85
+cycles a column between refreshes (3.14 over a run with refresh) and the
+longest wait from acceptance to the column command to 2,200 cycles.
 
 Quantum controller
 ~~~~~~~~~~~~~~~~~~

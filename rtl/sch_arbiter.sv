@@ -152,15 +152,32 @@ module sch_arbiter
     end
   end
 
-  // An aged column command of the other direction stops columns of the last
-  // direction, so that the bus turns round for it.
-  assign turn_round = (present & is_column & aged & (is_write ^ {BANKS{last_write}})) != '0;
+  // AGED BATCHES
+  // Outside a batch, an aged column command of the other direction stops
+  // columns of the last direction, so that the bus turns round for it. The
+  // first column after that opens a batch, which holds the other direction
+  // back while a column of its own direction is offered. A batch column of
+  // the last two edges counts as offered, because its bank shows its next
+  // candidate three cycles after the grant.
+  logic             batch_open;
+  logic             batch_write;           // direction of the open batch
+  logic [4:0]       batch_count;           // columns in the batch, less one
+  logic [1:0]       batch_recent;          // batch columns of the last two edges
+  logic             batch_offered;
+  logic             batch_holding;
+
+  assign batch_offered = (present & is_column & ~(is_write ^ {BANKS{batch_write}})) != '0
+                         || batch_recent != '0;
+  assign batch_holding = batch_open && batch_offered;
+  assign turn_round = !batch_holding
+                      && (present & is_column & aged & (is_write ^ {BANKS{last_write}})) != '0;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       column_pass[b] = present[b] && is_column[b] && columns_allowed
                        && (is_write[b] ? write_open[b / 4] : read_open[b / 4])
-                       && !(turn_round && is_write[b] == last_write);
+                       && !(turn_round && is_write[b] == last_write)
+                       && !(batch_holding && is_write[b] != batch_write);
       retire_pass[b] = present[b] && candidates[b].command == CMD_RETIRE && retire_allowed;
       other_pass[b] = present[b]
                       && ((candidates[b].command == CMD_ACT && act_allowed)
@@ -169,16 +186,32 @@ module sch_arbiter
   end
 
   // RANKING
-  // Aged first, then the phase's source, then round-robin from the bank
-  // after the last one granted.
+  // Aged first, then, among requests that are not aged, the phase's source,
+  // then round-robin from the bank after the last one granted. The scan
+  // interleaves the bank groups (banks 0, 4, 8, 12, 1, 5 and so on), so that
+  // the next bank is in another group and a bank held back by tCCD_L is not
+  // passed over every time its turn comes.
+  function automatic logic [BANKS-1:0] interleave(input logic [BANKS-1:0] banks);
+    logic [BANKS-1:0] positions;
+    logic [3:0]       bank;
+    for (int b = 0; b < BANKS; b++) begin
+      bank = 4'(b);
+      positions[{bank[1:0], bank[3:2]}] = banks[b];
+    end
+    return positions;
+  endfunction
+
+  logic [BANKS-1:0] last_position;
   logic [BANKS-1:0] after_last;
+
+  assign last_position = interleave(last_granted);
 
   always_comb begin
     logic seen;
     seen = 1'b0;
-    for (int b = 0; b < BANKS; b++) begin
-      after_last[b] = seen;
-      seen = seen || last_granted[b];
+    for (int p = 0; p < BANKS; p++) begin
+      after_last[p] = seen;
+      seen = seen || last_position[p];
     end
   end
 
@@ -200,8 +233,13 @@ module sch_arbiter
                                                input logic [BANKS-1:0] rotation);
     logic [BANKS-1:0] level;
     logic [BANKS-1:0] upper;
-    level = ((request & aged_bits) != '0) ? request & aged_bits : request;
-    level = ((level & phase_bits) != '0) ? level & phase_bits : level;
+    if ((request & aged_bits) != '0) begin
+      level = request & aged_bits;
+    end else if ((request & phase_bits) != '0) begin
+      level = request & phase_bits;
+    end else begin
+      level = request;
+    end
     upper = level & rotation;
     return first_of((upper != '0) ? upper : level);
   endfunction
@@ -213,9 +251,13 @@ module sch_arbiter
   logic             any_retire;
   logic             any_other;
 
-  assign column_best = best_of(column_pass, aged, phase, after_last);
-  assign retire_best = best_of(retire_pass, aged, phase, after_last);
-  assign other_best = best_of(other_pass, aged, phase, after_last);
+  // Ranked in scan positions, and mapped back to banks by the same swap.
+  assign column_best = interleave(best_of(interleave(column_pass), interleave(aged), interleave(phase),
+                                          after_last));
+  assign retire_best = interleave(best_of(interleave(retire_pass), interleave(aged), interleave(phase),
+                                          after_last));
+  assign other_best = interleave(best_of(interleave(other_pass), interleave(aged), interleave(phase),
+                                         after_last));
   assign any_column = column_pass != '0;
   assign any_retire = retire_pass != '0;
   assign any_other = other_pass != '0;
@@ -301,6 +343,32 @@ module sch_arbiter
     grant_qos <= taken.qos;
     grant_write <= taken_write;
     act2_bank <= act2_pending_bank;
+  end
+
+  // BATCH STATE
+  logic column_go;
+
+  assign column_go = bank_go && any_column;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      batch_open <= 1'b0;
+      batch_write <= 1'b0;
+      batch_count <= '0;
+      batch_recent <= '0;
+    end else begin
+      batch_recent <= {batch_recent[0], column_go && (batch_holding || turn_round)};
+      if (column_go && turn_round) begin
+        batch_open <= 1'b1;
+        batch_write <= taken_write;
+        batch_count <= '0;
+      end else if (column_go && batch_holding) begin
+        batch_open <= batch_count != 5'd31;
+        batch_count <= batch_count + 5'd1;
+      end else if (!batch_offered) begin
+        batch_open <= 1'b0;
+      end
+    end
   end
 
   // PENDING ACT-2

@@ -132,4 +132,18 @@ package sch_pkg;
     logic [3:0]  qos;
   } candidate_t;
 
+  // Status snapshot from the sch_clk domain, 94 bits.
+  typedef struct packed {
+    logic [8:0]  distinct_four;
+    logic [8:0]  distinct_quantum;
+    logic [15:0] cpu_phase;
+    logic [8:0]  gpu_pro;
+    logic [15:0] entry_errors;
+    logic [15:0] desc_errors_gpu;
+    logic [15:0] desc_errors_cpu;
+    logic        idle;
+    logic        active;
+    logic        configured;
+  } status_t;
+
 endpackage

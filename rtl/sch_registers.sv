@@ -48,20 +48,6 @@ module sch_registers (
 
   localparam logic [15:0] QUANTUM_MIN = 16'd1024;
 
-  // Field order must match the status_t of sch_shadow.
-  typedef struct packed {
-    logic [8:0]  distinct_four;
-    logic [8:0]  distinct_quantum;
-    logic [15:0] cpu_phase;
-    logic [8:0]  gpu_pro;
-    logic [15:0] entry_errors;
-    logic [15:0] desc_errors_gpu;
-    logic [15:0] desc_errors_cpu;
-    logic        idle;
-    logic        active;
-    logic        configured;
-  } status_t;
-
   // CONFIGURATION FIELDS
   function automatic logic is_config_register(logic [7:0] number);
     return number == ADDR_CTRL || (number >= ADDR_ADDR_MAP && number <= ADDR_QUANTUM);

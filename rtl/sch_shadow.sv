@@ -35,20 +35,6 @@ module sch_shadow (
 
   import sch_pkg::*;
 
-  // Field order must match the status_t of sch_registers.
-  typedef struct packed {
-    logic [8:0]  distinct_four;
-    logic [8:0]  distinct_quantum;
-    logic [15:0] cpu_phase;
-    logic [8:0]  gpu_pro;
-    logic [15:0] entry_errors;
-    logic [15:0] desc_errors_gpu;
-    logic [15:0] desc_errors_cpu;
-    logic        idle;
-    logic        active;
-    logic        configured;
-  } status_t;
-
   // CROSSING INPUTS
   logic       commit_req_sync;
   logic       snapshot_ack_sync;
