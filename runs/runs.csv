@@ -15,3 +15,4 @@ signoff-03,2026-12-21,39e95da,signoff,153.2,0,5.5,0,0,53879,8298.9,"SIGNOFF PASS
 layout-07,2026-12-21,890b9a1,final,163.7,0,2.6,0,0,52735,8175.6,"core sized from the frozen netlist at 52 %: 151.092 x 108.000 um; 4386 hold buffers"
 signoff-04,2026-12-21,890b9a1,signoff,163.7,0,2.6,0,0,52735,8175.6,"SIGNOFF PASS in all modes at SS, TT and FF on layout-07; IR 1.87 %"
 release-01,2026-12-21,00328b9,signoff,163.7,0,2.6,0,0,52735,8175.6,"make signoff from a clean checkout: SIGNOFF PASS (29 checks) and all own checks; netlist and DEF identical to layout-07"
+signoff-05,2026-12-21,618cbab,signoff,163.7,0,2.6,0,0,52735,8175.6,"release mode on layout-07 rebuilt: SIGNOFF PASS (29 checks) in 21.7 min; DRC on 39 of 192 windows"
