@@ -22,6 +22,7 @@ const
   T_REFI: 12;
   T_AAD: 8;
   AGE_CAP: 3;
+  AGED_BATCH: 2;       -- columns in an aged batch at most
 
   WINDOW_DEPTH: 2;
   REQUESTS: 2;         -- requests offered over one run
@@ -38,6 +39,7 @@ const
   COLUMN_IGNORES_TWTR: 5;
   REFRESH_BEFORE_ACT2: 6;
   AGED_RANKED_BY_PHASE: 7;
+  BATCH_HOLDS_TO_CAP: 8;
 
   MAX_COUNT: 15;
   SEEN_CAP: 9;         -- largest distance that a timing check compares
@@ -114,6 +116,10 @@ var
   rpab: count_t;
   rfc: count_t;
   last_write: boolean;                 -- direction of the last column command
+  batch_open: boolean;
+  batch_write: boolean;                -- direction of the open batch
+  batch_count: 0..AGED_BATCH - 1;      -- columns in the batch, less one
+  batch_recent: 0..2;                  -- cycles since a batch column, 0 for none
   last_bank: bank_t;                   -- round-robin pointer
 
   act2_waiting: boolean;
@@ -409,6 +415,8 @@ var
   column_ok: array [bank_t] of boolean;
   col: 0..2;
   aged_other_direction: boolean;
+  batch_offered: boolean;
+  batch_holding: boolean;
   ok: boolean;
   next: array [bank_t] of candidate_t;
   x: bank_t;
@@ -439,13 +447,26 @@ begin
       aged_other_direction := true;
     endif;
   end;
-  if aged_other_direction then
-    for b: bank_t do
-      if column_ok[b] & (candidate[b].command = WRITE) = last_write then
-        column_ok[b] := false;
-      endif;
-    end;
+  -- aged batches
+  batch_offered := batch_recent != 0;
+  for b: bank_t do
+    if candidate[b].valid & is_column(candidate[b].command)
+       & (candidate[b].command = WRITE) = batch_write then
+      batch_offered := true;
+    endif;
+  end;
+  batch_holding := batch_open & (batch_offered | VARIANT = BATCH_HOLDS_TO_CAP);
+  if batch_holding then
+    aged_other_direction := false;
   endif;
+  for b: bank_t do
+    if column_ok[b] & (candidate[b].command = WRITE) != batch_write & batch_holding then
+      column_ok[b] := false;
+    endif;
+    if column_ok[b] & (candidate[b].command = WRITE) = last_write & aged_other_direction then
+      column_ok[b] := false;
+    endif;
+  end;
   col := 2;
   for i: 0..1 do
     x := (last_bank + 1 + i) % 2;
@@ -501,6 +522,34 @@ begin
     elsif act2_waiting then
       granted := ACT; grant_act2 := true; grant_bank := act2_bank; grant_row := act2_row;
     endif;
+  endif;
+
+  -- BATCH STATE
+  if batch_recent = 2 then
+    batch_recent := 0;
+  elsif batch_recent != 0 then
+    batch_recent := batch_recent + 1;
+  endif;
+  if is_column(granted) & (batch_holding | aged_other_direction) then
+    batch_recent := 1;
+  endif;
+  if is_column(granted) & aged_other_direction then
+    batch_open := true;
+    batch_write := granted = WRITE;
+    batch_count := 0;
+  elsif is_column(granted) & batch_holding then
+    if batch_count = AGED_BATCH - 1 then
+      batch_open := false;
+      batch_count := 0;
+    else
+      batch_count := batch_count + 1;
+    endif;
+  elsif !batch_offered & VARIANT != BATCH_HOLDS_TO_CAP then
+    batch_open := false;
+    batch_count := 0;
+  endif;
+  if !batch_open then
+    batch_count := 0;
   endif;
 
   -- CANDIDATES FOR THE NEXT CYCLE
@@ -716,6 +765,10 @@ begin
   rpab := 0;
   rfc := 0;
   last_write := false;
+  batch_open := false;
+  batch_write := false;
+  batch_count := 0;
+  batch_recent := 0;
   last_bank := 0;
   act2_waiting := false;
   undefine act2_bank;

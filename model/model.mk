@@ -31,11 +31,15 @@ MODEL_EXPECT_issue_4 := tWR before PREab
 MODEL_EXPECT_issue_5 := tWTR_[SL]
 MODEL_EXPECT_issue_6 := only column commands may stand between ACT-1 and ACT-2
 MODEL_EXPECT_issue_7 := column command while the oldest aged request waits for a PRE
+MODEL_EXPECT_issue_8 := aged request not issued within its bound
 
 # A skid buffer fills only while a window and a queue are full. A stale
 # candidate is stopped by tPPD and tCCD_L unless they are 1.
 MODEL_SED_ordering_5 := -e 's/^  IN_FLIGHT: 6;/  IN_FLIGHT: 9;/'
 MODEL_SED_issue_1 := -e 's/^  T_PPD: 2;/  T_PPD: 1;/'
+# An aged batch holds reads back for two cycles after its write, which covers
+# tWTR_L of 3, so the broken column rule is shown with tWTR_L of 4.
+MODEL_SED_issue_5 := -e 's/^  T_WTR_L: 3;/  T_WTR_L: 4;/'
 
 MODEL_VARIANTS := $(patsubst MODEL_EXPECT_%,%,$(filter MODEL_EXPECT_%,$(.VARIABLES)))
 MODEL_VARIANT_STAMPS := $(foreach v,$(subst _,-,$(MODEL_VARIANTS)),$(MODEL_DIR)/variants/$(v).fail)
