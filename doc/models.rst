@@ -70,7 +70,9 @@ the _L forms. It holds every table of the loop:
 - the phase of the quantum controller, which may change in any cycle.
 
 The arbiter takes the order of :doc:`spec` (Arbiter), with the aged-PRE rule
-in the window and the aged direction rule in the arbiter. The picker looks
+in the window and the aged direction rule with its batches in the arbiter
+(open flag, direction, count and two cycles of recent batch grants, with
+``AGED_BATCH`` of 2 in place of 32). The picker looks
 one cycle ahead, so a bank counter of 1 or less counts as ready.
 
 .. list-table:: Timing values of the issue model (cycles)
@@ -112,6 +114,10 @@ one cycle ahead, so a bank counter of 1 or less counts as ready.
      - 2
      - AGE_CAP
      - 3
+   * -
+     -
+     - AGED_BATCH
+     - 2
 
 tCCD_S of 1 lets column commands fill every slot, so a waiting ACT-2 really
 has to claim its slot, and tFAW of 9 is the smallest value that binds with
@@ -161,9 +167,9 @@ and fails unless each stops with its own error. Neither target is part of CI.
      - 160,168
      - 15 s
      - no error
-   * - issue, two requests
-     - 915,869
-     - 12 s
+   * - issue, two requests, with aged batches
+     - 917,813
+     - 21 s (2 threads)
      - no error
    * - ordering, six requests held, with the drain property (not in
        ``make model``)
@@ -181,8 +187,9 @@ and fails unless each stops with its own error. Neither target is part of CI.
      - no error up to there
 
 The two runs of six and seven requests were made with the rule set that is
-committed, before the drain property was split off. ``make model`` took
-1 minute 52 seconds, and all 13 variants were caught.
+committed, before the drain property was split off. The rows without aged
+batches were run before that rule was added. With the batch rule, ``make
+model`` at two threads took 3 minutes, and all 14 variants were caught.
 
 Broken rule sets
 ----------------
@@ -231,7 +238,8 @@ variant to stop with the error in the table.
      - PREab ignores tWR
      - tWR before PREab
    * - issue 5
-     - Column grant ignores tWTR
+     - Column grant ignores tWTR (run with tWTR_L of 4, since a batch holds
+       reads back for two cycles after its write, which covers 3)
      - tWTR_S or tWTR_L
    * - issue 6
      - Refresh ahead of a waiting ACT-2, as :doc:`spec` orders it
@@ -241,6 +249,10 @@ variant to stop with the error in the table.
      - Aged entries ranked by the phase's source before age (counterexample
        C3)
      - column command while the oldest aged request waits for a PRE
+   * - issue 8
+     - An aged batch holds the other direction back until its cap, whether
+       or not a column of its direction is offered
+     - aged request not issued within its bound
 
 Decisions the specification leaves open
 ---------------------------------------
