@@ -411,3 +411,11 @@ netlist has 43,943 cells and 10,726 flip-flops, with 6,606 um2 of cells and
 of 151.092 x 108.000 um (16,318 um2, 1.40:1) in a die of 153.252 x
 110.160 um (16,882 um2). From here on an RTL change needs a reason
 from a report, a review or a failing test.
+
+After sign-off, a closure review of the verification results found the
+column rate falling to about 15 cycles a column under overload. For that
+review the RTL changed once after the freeze, at commit d3ee189: aged
+batches, the interleaved round-robin scan and the aged ranking of the
+arbiter (DR-23 to DR-28 in :doc:`design_review`), with ``status_t`` moved
+into ``sch_pkg``. The netlist grew to 44,268 cells and 10,735 flip-flops, and
+the outline stays the frozen one.
