@@ -8,17 +8,25 @@ set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set pitch 0.192     ;# four tracks on M4 and M5
 
-proc port_names {pattern} {
+source [file join [file dirname [info script]] pin_order.tcl]
+
+# The ports of one edge of the pin order, each bus from bit 0 up.
+proc edge_pins {edge} {
   set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
+  foreach base [dict get $::pin_order $edge] {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {$name eq $base || [string match "$base\\\[*\\\]" $name]} {
+        lappend bits $name
+      }
     }
+    if {![llength $bits]} {
+      error "pin placement: no port $base for the $edge edge"
+    }
+    lappend names {*}[lsort -dictionary $bits]
   }
-  if {![llength $names]} {
-    error "pin placement: no port matches $pattern"
-  }
-  lsort -dictionary $names
+  return $names
 }
 
 proc place_in_order {names layer side start step} {
@@ -68,38 +76,29 @@ foreach left [lrange $north 0 end-1] right [lrange $north 1 end] {
 }
 
 # WEST: REQUEST PORTS, CPU ABOVE GPU
-set west [concat \
-  [port_names cpu_req_valid] [port_names cpu_req_ready] [port_names cpu_req_desc*] \
-  [port_names gpu_req_valid] [port_names gpu_req_ready] [port_names gpu_req_desc*]]
+set west [edge_pins west]
 set span [expr {([llength $west] - 1) * $pitch}]
 set top [expr {($corridor_top + $corridor_bottom + $span) / 2}]
-place_in_order $west M4 west $top -$pitch
+place_in_order $west [dict get $::pin_layers west] west $top -$pitch
 
 # EAST: DFI COMMAND ABOVE COLUMN REPORT
-set east [concat \
-  [port_names dfi_cs_p0] [port_names dfi_address_p0*] \
-  [port_names col_valid] [port_names col_write] [port_names col_bank*] [port_names col_length*] \
-  [port_names col_id*] [port_names col_wbuf*] [port_names col_qos*] [port_names col_source] \
-  [port_names col_error]]
+set east [edge_pins east]
 set span [expr {([llength $east] - 1) * $pitch}]
 set top [expr {($corridor_top + $corridor_bottom + $span) / 2}]
-place_in_order $east M4 east $top -$pitch
+place_in_order $east [dict get $::pin_layers east] east $top -$pitch
 
 # NORTH: REGISTER PORT IN THE MIDDLE GAP
-set register_in [concat [port_names reg_req] [port_names reg_write] [port_names reg_addr*] [port_names reg_wdata*]]
-set register_out [concat [port_names reg_ack] [port_names reg_rdata*]]
-set north_pins [concat $register_in [port_names cfg_clk] [port_names cfg_rst_n] $register_out]
+set north_pins [edge_pins north]
 if {[llength $north_pins] * $pitch > $widest} {
   error "pin placement: [llength $north_pins] register port pins do not fit the [format %.2f $widest] um gap"
 }
 set clock_index [lsearch $north_pins cfg_clk]
-place_in_order $north_pins M5 north [expr {$gap_middle - $clock_index * $pitch}] $pitch
+place_in_order $north_pins [dict get $::pin_layers north] north [expr {$gap_middle - $clock_index * $pitch}] $pitch
 
 # SOUTH: CLOCK AT THE MIDDLE, SCAN IN TO THE WEST, SCAN OUT TO THE EAST
-set south_pins [concat [port_names scan_in*] [port_names scan_mode] [port_names scan_en] \
-  [port_names sch_clk] [port_names sch_rst_n] [port_names scan_out*]]
+set south_pins [edge_pins south]
 set clock_index [lsearch $south_pins sch_clk]
-place_in_order $south_pins M5 south [expr {$die_width / 2 - $clock_index * $pitch}] $pitch
+place_in_order $south_pins [dict get $::pin_layers south] south [expr {$die_width / 2 - $clock_index * $pitch}] $pitch
 
 set unplaced [lmap bterm [$block getBTerms] {
   expr {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]}
