@@ -237,6 +237,49 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {![llength $wrong]}] pins "$counted signal pins by interface[expr {[llength $wrong] ? ": [join [lrange $wrong 0 9] {; }]" : ""}]"
 
+# PIN ORDER
+# Each edge must hold the committed order, read along the edge as the order is written.
+set order_file [expr {[info exists ::env(CHECK_PIN_ORDER)] ? $::env(CHECK_PIN_ORDER) \
+  : [file join [file dirname [info script]] .. flow pin_order.tcl]}]
+if {[catch {source $order_file} message] || ![info exists ::pin_order]} {
+  result 0 pin_order "cannot read the pin order from $order_file: $message"
+} else {
+  set placed {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    lassign [side $bterm] edge position
+    dict lappend placed $edge [list [$bterm getName] $position]
+  }
+  foreach edge {west east north south} {
+    set expected {}
+    foreach base [dict get $::pin_order $edge] {
+      set bits {}
+      foreach bterm [$block getBTerms] {
+        if {[$bterm getName] eq $base || [string match "$base\\\[*\\\]" [$bterm getName]]} {
+          lappend bits [$bterm getName]
+        }
+      }
+      lappend expected {*}[expr {[llength $bits] ? [lsort -dictionary $bits] : [list "($base missing)"]}]
+    }
+    set members [expr {[dict exists $placed $edge] ? [dict get $placed $edge] : {}}]
+    if {$edge in {west east}} {
+      set members [lsort -real -decreasing -index 1 $members]
+    } else {
+      set members [lsort -real -index 1 $members]
+    }
+    set found [lmap member $members { lindex $member 0 }]
+    set first -1
+    for {set index 0} {$index < max([llength $found], [llength $expected])} {incr index} {
+      if {[lindex $found $index] ne [lindex $expected $index]} { set first $index; break }
+    }
+    set text "$edge edge, [llength $found] pins, committed order of [llength $expected]"
+    if {$first >= 0} {
+      append text ": position $first holds [lindex $found $first], not [lindex $expected $first]"
+    }
+    result [expr {$first < 0}] pin_order $text
+  }
+}
+
 # SCAN CHAINS
 proc pin_net {inst pin} {
   set iterm [$inst findITerm $pin]
