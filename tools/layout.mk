@@ -118,5 +118,9 @@ check-floorplan-cases: global_place
 	! $(CHECK_ENV) CHECK_DEF=$(LAYOUT_DIR)/unbuffered_scan_port.def CHECK_CONFIG=flow/config.mk \
 	    CHECK_REPORT=$(LAYOUT_DIR)/case_unbuffered_scan_port.rpt openroad -no_init -exit scripts/check_floorplan.tcl > /dev/null 2>&1
 	grep '^FAIL port_buffers' $(LAYOUT_DIR)/case_unbuffered_scan_port.rpt
+	sed -f tests/cases/floorplan_swapped_request_pins.sed $(PLACED_DEF) > $(LAYOUT_DIR)/swapped_request_pins.def
+	! $(CHECK_ENV) CHECK_DEF=$(LAYOUT_DIR)/swapped_request_pins.def CHECK_CONFIG=flow/config.mk \
+	    CHECK_REPORT=$(LAYOUT_DIR)/case_swapped_request_pins.rpt openroad -no_init -exit scripts/check_floorplan.tcl > /dev/null 2>&1
+	grep '^FAIL pin_order' $(LAYOUT_DIR)/case_swapped_request_pins.rpt
 
 ci-flow: layout-check

@@ -10,6 +10,9 @@ VIEWS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VIEWS_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEWS_THREADS := 4
 
+# The committed pin order is an input of the floorplan.
+FLOORPLAN_INPUTS += flow/pin_order.tcl
+
 # The corner's LVT and SLVT libraries and the memory (typical only), for CORNER in SS, TT or FF.
 views_libs = $(filter-out %FAKE.lib,$(wildcard $(VIEWS_LIB_DIR)/asap7sc7p5t_*_LVT_$(1)_nldm_*.lib* \
     $(VIEWS_LIB_DIR)/asap7sc7p5t_*_SLVT_$(1)_nldm_*.lib*)) $(SYNTH_MACRO_LIB)
