@@ -1,0 +1,1 @@
+0,/LAYER M4 ;/s//LAYER M5 ;/
