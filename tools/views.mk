@@ -1,14 +1,23 @@
 # HAND-OFF VIEWS
-# laypnr reads its own final database. Each corner's timing model is written in a session of its own,
-# because with several corners loaded the fast model took the slow clock-to-output.
+# laypnr reads its own final database and times the views. Each corner's timing model is written in a
+# session of its own, because with several corners loaded the fast model took the slow clock-to-output.
+# The abstract is checked in openroad, beside the kit's technology LEF.
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_DB := $(LAYOUT_RESULTS)/6_final.odb
+VIEWS_DEF := $(FINAL_DIR)/$(TOP).def
 VIEWS_CORNERS := SS TT FF
+VIEWS_CHECK_CORNERS := SS FF
 VIEWS_MODES := func shift capture
 VIEWS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VIEWS_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+VIEWS_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+VIEWS_CELL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(BUILD)/kit/lef/fakeregfile_64x64.lef
 VIEWS_THREADS := 4
+VIEWS_SLACK_TOLERANCE := 1.0
+VIEWS_ARC_TOLERANCE := 2.0
+VIEWS_COMMIT = $(shell git rev-parse --short HEAD)
 
 # The committed pin order is an input of the floorplan.
 FLOORPLAN_INPUTS += flow/pin_order.tcl
@@ -17,55 +26,103 @@ FLOORPLAN_INPUTS += flow/pin_order.tcl
 views_libs = $(filter-out %FAKE.lib,$(wildcard $(VIEWS_LIB_DIR)/asap7sc7p5t_*_LVT_$(1)_nldm_*.lib* \
     $(VIEWS_LIB_DIR)/asap7sc7p5t_*_SLVT_$(1)_nldm_*.lib*)) $(SYNTH_MACRO_LIB)
 
-VIEWS_SESSION = VIEW_DB=$(VIEWS_DB) VIEW_OUT=$(VIEWS_DIR) VIEW_TOP=$(TOP) \
-    laypnr -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/write_views.tcl
+VIEWS_LAYPNR = laypnr -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/write_views.tcl
+VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/write_views.tcl
+VIEWS_ENV = VIEW_OUT=$(VIEWS_DIR) VIEW_TOP=$(TOP) VIEW_COMMIT=$(VIEWS_COMMIT)
+VIEWS_NETLIST_ENV = VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v
+
+# views_run LOG, SETTINGS, TOOL: one session with its log, and the script's own lines from it.
+define views_run
+$(VIEWS_ENV) $(2) $(3) > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
+@grep '^write_views' $(VIEWS_DIR)/logs/$(1).log
+
+endef
+
+# views_slack MODE, CORNER: the source constraints with their helper, then the hand-off SDC alone.
+define views_slack
+$(call views_run,slack_$(1)_$(2)_source,VIEW_STEP=slack VIEW_NAME=$(1)_$(2)_source VIEW_HELPER=1 \
+    VIEW_SDC=constraints/$(TOP)_$(1).sdc VIEW_LIBS='$(call views_libs,$(2))' VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
+    $(VIEWS_NETLIST_ENV),$(VIEWS_LAYPNR))
+$(call views_run,slack_$(1)_$(2)_handoff,VIEW_STEP=slack VIEW_NAME=$(1)_$(2)_handoff \
+    VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$(1).sdc VIEW_LIBS='$(call views_libs,$(2))' VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
+    $(VIEWS_NETLIST_ENV),$(VIEWS_LAYPNR))
+endef
+
+# views_arcs CORNER: the routed block's port timing, then the model's in a wrapper.
+define views_arcs
+$(call views_run,arcs_$(1)_routed,VIEW_STEP=arcs VIEW_KIND=routed VIEW_NAME=$(1) VIEW_SDC=$(VIEWS_DIR)/logs/model.sdc \
+    VIEW_LIBS='$(call views_libs,$(1))' VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef $(VIEWS_NETLIST_ENV) VIEW_MEMORY=$(SYNTH_MACROS),$(VIEWS_LAYPNR))
+$(call views_run,arcs_$(1)_model,VIEW_STEP=arcs VIEW_KIND=model VIEW_NAME=$(1) VIEW_SDC=$(VIEWS_DIR)/logs/model.sdc \
+    VIEW_LIBS='$(call views_libs,$(1))' VIEW_MODEL=$(VIEWS_DIR)/$(TOP)_$(1).lib VIEW_PINS=$(VIEWS_DIR)/$(TOP).pin_order.txt,$(VIEWS_LAYPNR))
+endef
 
 .PHONY: views views-case
 
 # Reads whatever layout has written last, and never starts the flow itself.
 views:
-	test -r $(VIEWS_DB) && test -r $(FINAL_DIR)/$(TOP).gds && test -r $(FINAL_DIR)/$(TOP).v \
+	test -r $(VIEWS_DB) && test -r $(FINAL_DIR)/$(TOP).gds && test -r $(FINAL_DIR)/$(TOP).v && test -r $(VIEWS_DEF) \
 	    || { echo "views: no final layout under $(LAYOUT_DIR)"; exit 1; }
 	test -r $(LAYOUT_RESULTS)/$(TOP).pins.tcl || { echo "views: the flow wrote no pin placement"; exit 1; }
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs
 	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(LAYOUT_RESULTS)/$(TOP).pins.tcl $(VIEWS_DIR)/
-	VIEW_STEP=abstract $(VIEWS_SESSION) > $(VIEWS_DIR)/logs/abstract.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/logs/abstract.log; exit 1; }
-	grep '^write_views' $(VIEWS_DIR)/logs/abstract.log
-	grep -v '^\s*set_driving_cell' constraints/$(TOP)_func.sdc > $(VIEWS_DIR)/logs/model.sdc
-	for corner in $(VIEWS_CORNERS); do \
-	    case $$corner in \
-	    SS) libs='$(call views_libs,SS)' ;; \
-	    TT) libs='$(call views_libs,TT)' ;; \
-	    FF) libs='$(call views_libs,FF)' ;; \
-	    esac; \
-	    VIEW_STEP=corner VIEW_NAME=$$corner VIEW_LIBS="$$libs" VIEW_SDC=$(VIEWS_DIR)/logs/model.sdc \
-	    VIEW_RULES=$(VIEWS_RULES) $(VIEWS_SESSION) > $(VIEWS_DIR)/logs/$$corner.log 2>&1 \
-	        || { tail -20 $(VIEWS_DIR)/logs/$$corner.log; exit 1; }; \
-	    grep '^write_views' $(VIEWS_DIR)/logs/$$corner.log; \
-	done
-	for mode in $(VIEWS_MODES); do \
-	    VIEW_STEP=mode VIEW_NAME=$$mode VIEW_LIBS='$(call views_libs,SS)' VIEW_SDC=constraints/$(TOP)_$$mode.sdc \
-	    VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_SS.spef $(VIEWS_SESSION) > $(VIEWS_DIR)/logs/$$mode.log 2>&1 \
-	        || { tail -20 $(VIEWS_DIR)/logs/$$mode.log; exit 1; }; \
-	    VIEW_STEP=reread VIEW_NAME=$$mode VIEW_LIBS='$(call views_libs,SS)' VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc \
-	    VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_SS.spef $(VIEWS_SESSION) > $(VIEWS_DIR)/logs/$$mode-reread.log 2>&1 \
-	        || { tail -20 $(VIEWS_DIR)/logs/$$mode-reread.log; exit 1; }; \
-	    grep '^write_views' $(VIEWS_DIR)/logs/$$mode-reread.log; \
-	done
+	$(call views_run,abstract,VIEW_STEP=abstract VIEW_DB=$(VIEWS_DB),$(VIEWS_LAYPNR))
+	$(call views_run,lef,VIEW_STEP=lef VIEW_TECH_LEF=$(VIEWS_TECH_LEF) VIEW_CELL_LEFS='$(VIEWS_CELL_LEFS)' \
+	    VIEW_DEF=$(VIEWS_DEF) VIEW_PIN_ORDER=flow/pin_order.tcl,$(VIEWS_OPENROAD))
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_run,extract_$(corner),VIEW_STEP=extract VIEW_NAME=$(corner) \
+	    VIEW_DB=$(VIEWS_DB) VIEW_RULES=$(VIEWS_RULES),$(VIEWS_LAYPNR)))
+	$(foreach mode,$(VIEWS_MODES),$(call views_run,reference_$(mode),VIEW_STEP=reference VIEW_NAME=$(mode) \
+	    VIEW_DB=$(VIEWS_DB) VIEW_SDC=constraints/$(TOP)_$(mode).sdc VIEW_CORNERS='$(VIEWS_CHECK_CORNERS)' \
+	    $(foreach corner,$(VIEWS_CHECK_CORNERS),VIEW_LIBS_$(corner)='$(call views_libs,$(corner))' \
+	    VIEW_SPEF_$(corner)=$(VIEWS_DIR)/$(TOP)_$(corner).spef),$(VIEWS_LAYPNR)))
+	grep -v '^\s*set_driving_cell' $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEWS_DIR)/logs/model.sdc
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_run,model_$(corner),VIEW_STEP=model VIEW_NAME=$(corner) \
+	    VIEW_DB=$(VIEWS_DB) VIEW_LIBS='$(call views_libs,$(corner))' VIEW_SDC=$(VIEWS_DIR)/logs/model.sdc \
+	    VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$(corner).spef,$(VIEWS_LAYPNR)))
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(call views_slack,$(mode),$(corner))))
+	$(VIEWS_ENV) VIEW_STEP=summary VIEW_MODES='$(VIEWS_MODES)' VIEW_CHECK_CORNERS='$(VIEWS_CHECK_CORNERS)' \
+	    VIEW_TOLERANCE=$(VIEWS_SLACK_TOLERANCE) tclsh scripts/write_views.tcl
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_arcs,$(corner)))
+	$(VIEWS_ENV) VIEW_STEP=arcs_summary VIEW_CORNERS='$(VIEWS_CORNERS)' VIEW_TOLERANCE=$(VIEWS_ARC_TOLERANCE) \
+	    tclsh scripts/write_views.tcl
 	cd $(VIEWS_DIR) && for view in $(TOP).gds $(TOP).v $(TOP).lef $(TOP).pin_order.txt $(TOP).pins.tcl \
 	    $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
 	    $(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc); do \
 	    test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
 	done
-	@echo "views: written to $(VIEWS_DIR)"
+	@echo "views: written to $(VIEWS_DIR) from commit $(VIEWS_COMMIT)"
 
-# The timing model must refuse an SDC that still sets a driving cell.
+# Each check of the views must fail on its bad case: a model SDC that sets a driving cell, an abstract
+# with a pin on the wrong layer, a hand-off SDC whose budgets count from the clock port, and the slow
+# model handed over as the fast one.
+VIEWS_CASE_DIR := $(BUILD)/views-case
+VIEWS_CASE_ENV = VIEW_OUT=$(VIEWS_CASE_DIR) VIEW_TOP=$(TOP) VIEW_COMMIT=$(VIEWS_COMMIT)
+
 views-case:
-	mkdir -p $(BUILD)/views-case
-	! VIEW_STEP=corner VIEW_NAME=SS VIEW_LIBS='$(call views_libs,SS)' VIEW_SDC=tests/cases/views_driving_cell.sdc \
-	    VIEW_RULES=$(VIEWS_RULES) VIEW_DB=$(VIEWS_DB) VIEW_OUT=$(BUILD)/views-case VIEW_TOP=$(TOP) \
-	    laypnr -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/write_views.tcl \
-	    > $(BUILD)/views-case/driving_cell.log 2>&1
-	grep 'sets a driving cell' $(BUILD)/views-case/driving_cell.log
+	test -r $(VIEWS_DIR)/$(TOP).lef || { echo "views-case: run make views first"; exit 1; }
+	rm -rf $(VIEWS_CASE_DIR)
+	mkdir -p $(VIEWS_CASE_DIR)/logs
+	! $(VIEWS_CASE_ENV) VIEW_STEP=model VIEW_NAME=SS VIEW_LIBS='$(call views_libs,SS)' \
+	    VIEW_SDC=tests/cases/views_driving_cell.sdc VIEW_DB=$(VIEWS_DB) VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_SS.spef \
+	    $(VIEWS_LAYPNR) > $(VIEWS_CASE_DIR)/driving_cell.log 2>&1
+	grep 'sets a driving cell' $(VIEWS_CASE_DIR)/driving_cell.log
+	sed -f tests/cases/views_lef_pin_layer.sed $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_CASE_DIR)/$(TOP).lef
+	! $(VIEWS_CASE_ENV) VIEW_STEP=lef VIEW_TECH_LEF=$(VIEWS_TECH_LEF) VIEW_CELL_LEFS='$(VIEWS_CELL_LEFS)' \
+	    VIEW_DEF=$(VIEWS_DEF) VIEW_PIN_ORDER=flow/pin_order.tcl $(VIEWS_OPENROAD) > $(VIEWS_CASE_DIR)/lef.log 2>&1
+	grep 'the abstract differs from the routed DEF' $(VIEWS_CASE_DIR)/lef.log
+	sed -f tests/cases/views_sdc_from_clock_port.sed $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEWS_CASE_DIR)/$(TOP)_func.sdc
+	$(VIEWS_CASE_ENV) VIEW_STEP=slack VIEW_NAME=func_SS_handoff VIEW_SDC=$(VIEWS_CASE_DIR)/$(TOP)_func.sdc \
+	    VIEW_LIBS='$(call views_libs,SS)' VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_SS.spef $(VIEWS_NETLIST_ENV) \
+	    $(VIEWS_LAYPNR) > $(VIEWS_CASE_DIR)/slack.log 2>&1
+	cp $(VIEWS_DIR)/logs/slack_func_SS_source.txt $(VIEWS_CASE_DIR)/logs/
+	! $(VIEWS_CASE_ENV) VIEW_STEP=summary VIEW_MODES=func VIEW_CHECK_CORNERS=SS VIEW_TOLERANCE=$(VIEWS_SLACK_TOLERANCE) \
+	    tclsh scripts/write_views.tcl > $(VIEWS_CASE_DIR)/summary.log 2>&1
+	grep 'differ from the source' $(VIEWS_CASE_DIR)/summary.log
+	sed -f tests/cases/views_model_slow_as_fast.sed $(VIEWS_DIR)/$(TOP)_SS.lib > $(VIEWS_CASE_DIR)/$(TOP)_FF.lib
+	$(VIEWS_CASE_ENV) VIEW_STEP=arcs VIEW_KIND=model VIEW_NAME=FF VIEW_SDC=$(VIEWS_DIR)/logs/model.sdc \
+	    VIEW_LIBS='$(call views_libs,FF)' VIEW_MODEL=$(VIEWS_CASE_DIR)/$(TOP)_FF.lib VIEW_PINS=$(VIEWS_DIR)/$(TOP).pin_order.txt \
+	    $(VIEWS_LAYPNR) > $(VIEWS_CASE_DIR)/arcs.log 2>&1
+	cp $(VIEWS_DIR)/logs/arcs_FF_routed.txt $(VIEWS_CASE_DIR)/logs/
+	! $(VIEWS_CASE_ENV) VIEW_STEP=arcs_summary VIEW_CORNERS=FF VIEW_TOLERANCE=$(VIEWS_ARC_TOLERANCE) \
+	    tclsh scripts/write_views.tcl > $(VIEWS_CASE_DIR)/arcs_summary.log 2>&1
+	grep 'differ from the routed block' $(VIEWS_CASE_DIR)/arcs_summary.log
