@@ -56,7 +56,7 @@ $(call views_run,arcs_$(1)_model,VIEW_STEP=arcs VIEW_KIND=model VIEW_NAME=$(1) V
     VIEW_LIBS='$(call views_libs,$(1))' VIEW_MODEL=$(VIEWS_DIR)/$(TOP)_$(1).lib VIEW_PINS=$(VIEWS_DIR)/$(TOP).pin_order.txt,$(VIEWS_LAYPNR))
 endef
 
-.PHONY: views views-case
+.PHONY: views views-case pin-table
 
 # Reads whatever layout has written last, and never starts the flow itself.
 views:
@@ -126,3 +126,8 @@ views-case:
 	! $(VIEWS_CASE_ENV) VIEW_STEP=arcs_summary VIEW_CORNERS=FF VIEW_TOLERANCE=$(VIEWS_ARC_TOLERANCE) \
 	    tclsh scripts/write_views.tcl > $(VIEWS_CASE_DIR)/arcs_summary.log 2>&1
 	grep 'differ from the routed block' $(VIEWS_CASE_DIR)/arcs_summary.log
+
+# The pin tables of the integration notes, from the routed DEF of the run named by RUN.
+pin-table:
+	test -n "$(RUN)" || { echo "pin-table: name the layout run, as RUN=layout-07"; exit 1; }
+	PIN_DEF=$(VIEWS_DEF) PIN_RUN=$(RUN) PIN_DOC=doc/integration.rst tclsh scripts/pin_table.tcl
