@@ -2,61 +2,667 @@ Integration notes
 =================
 
 The phone processor carries four copies of ``lyrebird_sch``, one per 16-bit
-channel. Each sits between the fabric's request descriptors (west edge) and
-the PHY's DFI command path and the channel's data path (east edge), with its
-register port on the north edge. These notes are for the team that places the
-four copies and closes the chip around them.
+channel. Each copy takes request descriptors from the fabric on its west edge
+and drives the PHY's DFI command path and the channel's data path from its east
+edge. The register port is on the north edge, and the clocks, resets and scan
+are on the south edge. These notes are for the team that places the four copies
+and closes the chip around them.
 
-Hand-off views
---------------
+Figures that rest on the memories' typical-only timing view are estimates.
 
-``make views`` builds them under ``build/views/`` from the final routed
-database. The timing models keep the block's 5% derates, so the chip level
-should not derate the block's arcs again, and the exceptions that use
-``-through`` or ``-to`` (the crossing and reset bounds) are not in them.
+Outline and placement
+---------------------
 
 .. list-table::
    :header-rows: 1
 
+   * - Item
+     - Value
+   * - Outline (die)
+     - 153.252 x 110.160 um, origin at the lower left corner
+   * - Core
+     - 1.080 um inside the outline on every side
+   * - Signal pins
+     - on the outline, M4 on the west and east edges, M5 on the north and
+       south edges, 0.192 um (four tracks) apart
+   * - Supply pins
+     - ``VDD`` and ``VSS`` straps on M8 and M9 over the core
+   * - Obstructions
+     - M1 to M7 over the whole outline
+
+A copy may be placed in any of the orientations R0, MX, MY and R180. The pins
+move with the layout, and so does the order along each edge:
+
+- MX swaps the north and south edges. The register port is then on the south
+  edge and the clocks and scan on the north, and the west and east pins run
+  from south to north in the order given below.
+- MY swaps the west and east edges, so the requests enter on the east. The
+  north and south pins then run from east to west.
+- R180 does both.
+
+``sch_clk`` stays at the middle of its edge in every orientation, and the
+block's clock insertion delay does not change. Mirrored copies should be placed
+with ``place_macro``, which keeps the M4 and M5 pins on the routing tracks.
+
+Keep-out and halo
+~~~~~~~~~~~~~~~~~
+
+- No chip signal may cross a copy, because the abstract obstructs M1 to M7
+  over the whole outline. Signals route around it.
+- M8 and M9 hold only the block's supply straps, which are its pins. The chip
+  grid may run over a copy on M8 and M9 only on the straps of the same net.
+- We ask for a halo of 2 um without chip standard cells around the outline, as
+  the block keeps around its own memories, so that the router reaches the
+  pins at 0.192 um without detours.
+- Between two copies, a channel is either left without rows or given rows of
+  at least 14 um, because narrower rows beside a macro get no taps.
+
+Hand-off views
+--------------
+
+``make views`` writes the views under ``build/views/`` from the final routed
+database and checks them. It reads whatever layout wrote last and never starts
+the flow. The views are generated and are not committed. The figures on this
+page come from ``make views`` at commit a26f8fd on the routed database of run
+``layout-07`` (commit 890b9a1), whose netlist and DEF ``release-01`` rebuilt
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 22 38
+
    * - View
      - File
-     - Notes
+     - Written by
+     - Leaves out
    * - Layout
      - ``lyrebird_sch.gds``
-     - Memories as the kit's abstracts; merge with the memory release
-   * - Abstract
-     - ``lyrebird_sch.lef``
-     - Pins on the edges given below, obstructions on M1 to M7, supply pins
-       on M8 and M9
-   * - Timing model
-     - ``lyrebird_sch_<corner>.lib``
-     - One file a corner (SS, TT, FF), each written in a session of its own
+     - ``make final``, copied by ``make views``
+     - The memories' layout. They are the kit's empty abstracts, to be
+       merged from the memory release
    * - Netlist
      - ``lyrebird_sch.v``
-     - Final, with scan
+     - ``make final``, copied by ``make views``
+     - Nothing. It is the routed netlist with scan
    * - Parasitics
-     - ``lyrebird_sch_<corner>.spef``
-     - For flat timing at the chip level
+     - ``lyrebird_sch_<corner>.spef`` (SS, TT, FF)
+     - ``make views``, one extraction a corner
+     - ASAP7 has one set of extraction rules, so the three files hold the
+       same parasitics
+   * - Abstract
+     - ``lyrebird_sch.lef``
+     - ``make views``
+     - Antenna values, and all detail below M8
+   * - Timing models
+     - ``lyrebird_sch_<corner>.lib`` (SS, TT, FF)
+     - ``make views``, one session a corner, from the ``func`` hand-off SDC
+       without its driving cells
+     - Clock uncertainty, the exceptions that use ``-to`` or ``-through``
+       (the crossing bounds stay inside the block), and the reset bounds
    * - Constraints
-     - ``lyrebird_sch_<mode>.sdc`` (``func``, ``shift``, ``capture``)
-     - Written from ``constraints/``, each read back alone in a fresh session
+     - ``lyrebird_sch_<mode>.sdc`` (func, shift, capture)
+     - ``make views``, by ``scripts/write_views.tcl`` from ``constraints/``
+     - Nothing of the source. Port delays count from a named register's clock
+       pin
    * - Pin order
      - ``lyrebird_sch.pin_order.txt``, ``lyrebird_sch.pins.tcl``
-     - Order of the pins on each edge, and the placement the flow used
+     - ``make views``, from the final database
+     - The committed order itself is ``flow/pin_order.tcl``
 
-Figures that rest on the memories' typical-only timing view are estimates.
+Constraints
+~~~~~~~~~~~
+
+The hand-off SDC of each mode follows its file in ``constraints/`` section by
+section, with the same comments, clocks, case analysis, drive, load, derates,
+port budgets and exceptions. Two things differ:
+
+- The source counts every port delay from the register nearest the mean clock
+  arrival, which a sign-off helper finds in the layout. The hand-off SDC names
+  that register's clock pin in ``-reference_pin`` and states its arrival after
+  the clock port at SS and FF. The register is picked with both corners
+  loaded, so that it lies near the mean at both.
+- The crossing bounds are written by clock, as ``-from [all_registers -clock
+  cfg_clk] -to [all_registers -clock sch_clk]`` and the reverse, in place of a
+  list of every register.
+
+Each hand-off SDC is read back alone in a fresh session with only the views,
+the kit's Liberty, the netlist and one corner's SPEF. ``make views`` fails if
+its worst setup or hold slack, overall or for either capture clock, differs from
+that of the source constraints by more than 1 ps. The two differ slightly
+because the source picks its register at each corner alone.
+
+.. list-table:: Worst slack (ps), source constraints against the hand-off SDC
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, source
+     - Setup, hand-off
+     - Hold, source
+     - Hold, hand-off
+   * - func
+     - SS
+     - 156.93
+     - 156.93
+     - 20.43
+     - 20.37
+   * - func
+     - FF
+     - 399.95
+     - 399.89
+     - 1.66
+     - 1.59
+   * - shift
+     - SS
+     - 783.49
+     - 783.49
+     - 20.43
+     - 20.37
+   * - shift
+     - FF
+     - 1004.25
+     - 1004.25
+     - 1.66
+     - 1.59
+   * - capture
+     - SS
+     - 783.49
+     - 783.49
+     - 20.43
+     - 20.37
+   * - capture
+     - FF
+     - 1004.25
+     - 1004.25
+     - 1.66
+     - 1.59
+
+These slacks come from our own extraction, which reads slightly differently
+from sign-off's (+164 ps setup at SS and +2.6 ps hold at FF in ``signoff-04``).
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is compared with the routed block at its corner. Every port is
+timed against its clock port with no delay outside, once on the routed netlist
+with its SPEF and once on the model placed alone in a wrapper, with the same
+SDC. ``make views`` fails if a setup or hold requirement or a clock-to-output
+delay differs by more than 2 ps, or if either side has an arc that the other
+lacks. The reset ports are left out, because their bound is a
+``set_max_delay`` from the port, which a setup arc to the clock cannot carry.
+
+.. list-table:: Largest difference, model less routed block (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Setup (202 inputs)
+     - Hold (202 inputs)
+     - Clock to output, late (104)
+     - Clock to output, early (104)
+   * - SS
+     - +0.01
+     - +0.00
+     - +0.44
+     - -0.32
+   * - TT
+     - -0.01
+     - +0.00
+     - +0.34
+     - -0.23
+   * - FF
+     - +0.01
+     - -0.00
+     - +0.25
+     - -0.15
+
+The setup and hold arcs already contain the block's 5% derates. The
+clock-to-output and clock tree arcs do not. The chip level must derate them
+like the arcs of any cell, and the comparison above was made that way, with
+0.95 early and 1.05 late. Clock uncertainty is left to the chip level.
+
+Abstract
+~~~~~~~~
+
+The abstract is read in OpenROAD beside the kit's technology LEF alone, and then
+compared with the routed DEF. ``make views`` fails unless its size equals the
+die, every pin of the DEF has the same shapes on the same layers, every signal
+pin lies on the edge and layer that ``flow/pin_order.tcl`` gives it, M1 to M7
+are obstructed, and M8 and M9 carry only the supply pins. On the database
+above, all 316 pins (314 signals and the two supplies) matched.
+
+Bad cases
+~~~~~~~~~
+
+``make views-case`` runs each check of the views on a bad input kept in
+``tests/cases/``, and each must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Check
+     - Seen to fail with
+   * - ``views_driving_cell.sdc``
+     - the model SDC sets no driving cell
+     - the SDC sets a driving cell
+   * - ``views_lef_pin_layer.sed``, the first M4 pin moved to M5
+     - abstract against the routed DEF
+     - ``col_bank[0]`` shapes differ, and it is on M5 where the pin order
+       gives M4
+   * - ``views_sdc_from_clock_port.sed``, budgets counted from the clock port
+     - hand-off SDC against the source
+     - setup 54.32 against 156.93 ps and hold -167.86 against 20.43 ps at SS
+   * - ``views_model_slow_as_fast.sed``, the SS model handed over as FF
+     - model against the routed block
+     - 546 arcs beyond 2 ps
+
+Pin order
+---------
+
+The order of every edge is kept in ``flow/pin_order.tcl``. The flow places the
+pins from it, and the floorplan check (``make layout-check``) fails when the
+placed DEF holds an edge in any other order. Buses run from bit 0. The tables
+give the order as routed.
+
+.. pin-table-begin
+
+The tables are written by ``scripts/pin_table.tcl`` (``make pin-table RUN=layout-07``)
+from the routed DEF of run ``layout-07`` (commit 890b9a1). Positions are pin centres in um
+from the die's lower left corner, along y on the west and east edges and along x on the north and
+south edges. The pitch is the distance from the pin before.
+
+West edge, north to south
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Pin
+     - Direction
+     - Layer
+     - Position (um)
+     - Pitch (um)
+   * - 0
+     - ``cpu_req_valid``
+     - input
+     - M4
+     - 69.180
+     -
+   * - 1
+     - ``cpu_req_ready``
+     - output
+     - M4
+     - 68.988
+     - 0.192
+   * - 2 to 73
+     - ``cpu_req_desc[0] to [71]``
+     - input
+     - M4
+     - 68.796 to 55.164
+     - 0.192
+   * - 74
+     - ``gpu_req_valid``
+     - input
+     - M4
+     - 54.972
+     - 0.192
+   * - 75
+     - ``gpu_req_ready``
+     - output
+     - M4
+     - 54.780
+     - 0.192
+   * - 76 to 147
+     - ``gpu_req_desc[0] to [71]``
+     - input
+     - M4
+     - 54.588 to 40.956
+     - 0.192
+
+East edge, north to south
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Pin
+     - Direction
+     - Layer
+     - Position (um)
+     - Pitch (um)
+   * - 0
+     - ``dfi_cs_p0``
+     - output
+     - M4
+     - 60.060
+     -
+   * - 1 to 14
+     - ``dfi_address_p0[0] to [13]``
+     - output
+     - M4
+     - 59.868 to 57.372
+     - 0.192
+   * - 15
+     - ``col_valid``
+     - output
+     - M4
+     - 57.180
+     - 0.192
+   * - 16
+     - ``col_write``
+     - output
+     - M4
+     - 56.988
+     - 0.192
+   * - 17 to 20
+     - ``col_bank[0] to [3]``
+     - output
+     - M4
+     - 56.796 to 56.220
+     - 0.192
+   * - 21 to 22
+     - ``col_length[0] to [1]``
+     - output
+     - M4
+     - 56.028 to 55.836
+     - 0.192
+   * - 23 to 38
+     - ``col_id[0] to [15]``
+     - output
+     - M4
+     - 55.644 to 52.764
+     - 0.192
+   * - 39 to 46
+     - ``col_wbuf[0] to [7]``
+     - output
+     - M4
+     - 52.572 to 51.228
+     - 0.192
+   * - 47 to 50
+     - ``col_qos[0] to [3]``
+     - output
+     - M4
+     - 51.036 to 50.460
+     - 0.192
+   * - 51
+     - ``col_source``
+     - output
+     - M4
+     - 50.268
+     - 0.192
+   * - 52
+     - ``col_error``
+     - output
+     - M4
+     - 50.076
+     - 0.192
+
+North edge, west to east
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Pin
+     - Direction
+     - Layer
+     - Position (um)
+     - Pitch (um)
+   * - 0
+     - ``reg_req``
+     - input
+     - M5
+     - 68.556
+     -
+   * - 1
+     - ``reg_write``
+     - input
+     - M5
+     - 68.748
+     - 0.192
+   * - 2 to 9
+     - ``reg_addr[0] to [7]``
+     - input
+     - M5
+     - 68.940 to 70.284
+     - 0.192
+   * - 10 to 41
+     - ``reg_wdata[0] to [31]``
+     - input
+     - M5
+     - 70.476 to 76.428
+     - 0.192
+   * - 42
+     - ``cfg_clk``
+     - input
+     - M5
+     - 76.620
+     - 0.192
+   * - 43
+     - ``cfg_rst_n``
+     - input
+     - M5
+     - 76.812
+     - 0.192
+   * - 44
+     - ``reg_ack``
+     - output
+     - M5
+     - 77.004
+     - 0.192
+   * - 45 to 76
+     - ``reg_rdata[0] to [31]``
+     - output
+     - M5
+     - 77.196 to 83.148
+     - 0.192
+
+South edge, west to east
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Pin
+     - Direction
+     - Layer
+     - Position (um)
+     - Pitch (um)
+   * - 0 to 15
+     - ``scan_in[0] to [15]``
+     - input
+     - M5
+     - 73.164 to 76.044
+     - 0.192
+   * - 16
+     - ``scan_mode``
+     - input
+     - M5
+     - 76.236
+     - 0.192
+   * - 17
+     - ``scan_en``
+     - input
+     - M5
+     - 76.428
+     - 0.192
+   * - 18
+     - ``sch_clk``
+     - input
+     - M5
+     - 76.620
+     - 0.192
+   * - 19
+     - ``sch_rst_n``
+     - input
+     - M5
+     - 76.812
+     - 0.192
+   * - 20 to 35
+     - ``scan_out[0] to [15]``
+     - output
+     - M5
+     - 77.004 to 79.884
+     - 0.192
+
+.. pin-table-end
+
+Supply pins and IR drop
+-----------------------
+
+The supply pins are the block's M8 and M9 mesh, 1.6 um wide at a pitch of
+21.6 um on both layers. M9 straps run north to south from y = 1.071 to
+109.089 um, and M8 straps run west to east from x = 1.080 to 152.172 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Centres (um)
+   * - ``VDD``
+     - M9
+     - 7
+     - x = 7.68 + 21.6 k, k = 0 to 6
+   * - ``VSS``
+     - M9
+     - 7
+     - x = 5.08 + 21.6 k, k = 0 to 6
+   * - ``VDD``
+     - M8
+     - 5
+     - y = 7.68 + 21.6 k, k = 0 to 4
+   * - ``VSS``
+     - M8
+     - 5
+     - y = 5.08 + 21.6 k, k = 0 to 4
+
+The static IR-drop limit is the specification's 2% a rail. The drop of the
+block's own grid and that of the chip grid up to the block's pins add, so the
+limit is shared between them. The block's figure was measured with 1.5 mW for
+each memory and the sustained workload's activity, and will be measured again
+on the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the 2% (14.0 mV of 0.70 V)
+     - Drop
+   * - Block's own grid, sign-off run ``signoff-04``
+     - 1.87% (13.1 mV)
+   * - Left to the chip grid at the block's supply pins
+     - 0.13% (0.9 mV)
+
+The chip grid's share is small, and it must be agreed between the two levels
+before the chip grid is designed.
 
 Clocks and resets
 -----------------
 
-- ``sch_clk`` is the channel's 800 MHz command clock, the same clock the PHY
-  samples ``dfi_*`` with (DFI frequency ratio 1:1). Its pin is in the middle
-  of the south edge, where the block's tree has its root.
-- ``cfg_clk`` is the 100 MHz register clock, asynchronous to ``sch_clk``; its
+- ``sch_clk`` is the channel's 800 MHz command clock, the clock with which the
+  PHY samples ``dfi_*`` (DFI frequency ratio 1:1). Its pin is at the middle of
+  the south edge, where the block's tree has its root.
+- ``cfg_clk`` is the 100 MHz register clock, asynchronous to ``sch_clk``. Its
   pin is on the north edge.
-- Both resets are asynchronous to assert. The set-up before an edge and the
-  three clock cycles in reset are in :doc:`interface`. Either reset can be
-  applied alone.
+
+The four copies must be balanced at the top. The insertion delay from each
+clock pin to the block's flops and memories, with the 5% derates, is:
+
+.. list-table:: Clock insertion delay (ps), earliest to latest
+   :header-rows: 1
+
+   * - Corner
+     - ``sch_clk``, 10,001 flops
+     - ``sch_clk``, 16 memory clock pins
+     - ``cfg_clk``, 733 flops
+   * - SS
+     - 171.9 to 230.4
+     - 189.8 to 230.4
+     - 113.8 to 143.4
+   * - TT
+     - 127.9 to 171.4
+     - 140.6 to 171.4
+     - 86.8 to 106.9
+   * - FF
+     - 101.7 to 137.9
+     - 112.9 to 137.9
+     - 69.3 to 86.1
+
+The port budgets count from the mean arrival at the registers, which the
+hand-off SDC takes as 205.1 ps at SS and 120.7 ps at FF after the ``sch_clk``
+pin, and 153.2 and 87.1 ps after the ``cfg_clk`` pin. The chip tree should
+clock the PHY and the fabric registers that face a copy at that time after the
+copy's clock pin. Any other offset comes out of the outside budget.
+
+Both resets assert asynchronously and are released through synchronisers in
+their own domains. To take effect at a given rising edge, ``sch_rst_n`` must
+assert at least 1 ns before it and ``cfg_rst_n`` at least 6 ns before it. Each
+clock must run at least three cycles while its reset is held, and the first
+access or transfer can follow at the third rising edge after release. Either
+reset can be applied alone. The timing models carry the reset ports only as
+setup arcs to their clocks, so the chip level must time the reset nets to these
+figures.
+
+Port timing
+-----------
+
+The figures are those of the models at the block's pins, counted from the
+clock at the block's clock pin, with the 5% derates and without uncertainty.
+Inputs give the setup and hold that the pin needs, outputs the earliest and
+latest change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 28 28
+
+   * - Ports
+     - Outside budget
+     - SS
+     - FF
+   * - ``*_req_valid``, ``*_req_desc`` (setup, hold)
+     - 500 ps
+     - 232.6, 126.2
+     - 115.6, 84.6
+   * - ``*_req_ready``
+     - 500 ps
+     - 340.9 to 430.3
+     - 191.1 to 240.7
+   * - ``dfi_cs_p0``, ``dfi_address_p0``
+     - 625 ps
+     - 287.2 to 517.3
+     - 164.2 to 293.9
+   * - ``col_*``
+     - 550 ps
+     - 285.4 to 511.4
+     - 163.7 to 289.2
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (setup, hold)
+     - 4 ns
+     - 22.2, 100.4
+     - 0.8, 66.2
+   * - ``reg_ack``, ``reg_rdata``
+     - 4 ns
+     - 245.8 to 503.9
+     - 141.7 to 270.4
+
+As the PHY sees them, the DFI outputs are stable 517.3 ps after the edge at the
+block's pin at SS, and at FF they change no earlier than 164.2 ps after an
+edge. Of the 1,250 ps cycle, 692.7 ps at SS then remain for the wire and the
+PHY's own setup after the 40 ps uncertainty. The column report is stable
+511.4 ps after the edge at SS, which leaves the data path 698.6 ps. The
+register port's outputs settle within 503.9 ps at SS, well inside the 6 ns of
+the ``cfg_clk`` period that the block keeps.
+
+Hold margin at the chip level
+-----------------------------
+
+This section will state the hold margin that the chip keeps at FF on the
+block's ports, once the four copies have been timed flat at the chip level. No
+figure has been measured yet.
 
 Bus ownership and start-up
 --------------------------
@@ -75,8 +681,8 @@ active, and again once software has cleared ``CTRL.ENABLE`` and
 To change the address map, software clears ENABLE, commits, waits for IDLE,
 and commits the new map with ENABLE = 1.
 
-A reset of ``sch_clk`` alone in mid-traffic can cut an ACT-1 off its ACT-2; the
-PHY should reinitialise the device after such a reset.
+A reset of ``sch_clk`` alone in mid-traffic can cut an ACT-1 off its ACT-2, so
+the PHY should reinitialise the device after such a reset.
 
 Data path
 ---------
@@ -84,25 +690,19 @@ Data path
 Every accepted request is reported once on ``col_*``, in the cycle its
 column command is on ``dfi_*``. The data path schedules write data and read
 capture from that report and its own write and read latencies. A report with
-``col_error`` = 1 has no DRAM command behind it: no write data is sent and a
+``col_error`` = 1 has no DRAM command behind it. No write data is sent, and a
 read gets an error response from the data path.
-
-Power
------
-
-The supply pins are the M8 and M9 mesh. The block's own static IR drop is
-measured with 1.5 mW for each memory and the sustained workload's activity;
-the chip grid must keep its own drop at the block's pins within the channel's
-budget less the block's measured figure, since the two add.
 
 Scan
 ----
 
-Sixteen chains with ``scan_in[15:0]`` and ``scan_out[15:0]`` on the south edge,
-shifted at 100 MHz with ``scan_mode`` = 1 and ``scan_en`` = 1. The chains are
-balanced within each clock domain, and a chain may invert because the kit's
-scan flip-flop has only an inverted output. In the routed block of run
-``layout-07`` they are:
+There are sixteen chains, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the
+south edge. They shift at 100 MHz with ``scan_mode`` = 1 and ``scan_en`` = 1,
+and both clocks are driven at 10 ns from their own pins in the test modes.
+``scan_mode`` = 1 also passes the raw reset ports to every flop, and the tester
+changes them only between clock pulses. The chains are balanced within each
+clock domain, and a chain may invert because the kit's scan flip-flop has only
+an inverted output. In the routed block of run ``layout-07`` they are:
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +723,13 @@ scan flip-flop has only an inverted output. In the routed block of run
      - ``cfg_clk``
      - 731
      - inverted
+
+No chain crosses between the domains, and none ends on a synchroniser's first
+stage or on a flop that feeds the other domain. In capture (``scan_en`` = 0)
+every flop takes its functional input, and the paths between the two domains
+keep their bound of one 1,250 ps ``sch_clk`` period with no hold check, as in
+functional mode. A capture should therefore pulse one clock at a time, or the
+pattern generator must mask the flops that receive a crossing.
 
 ``make scan-flush`` traces the chains in the final DEF and shifts a pattern
 through each of them in the routed netlist.

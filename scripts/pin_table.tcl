@@ -67,10 +67,10 @@ proc row {first last members} {
 }
 
 set lines [list ".. pin-table-begin" "" \
-  "The tables are written by ``scripts/pin_table.tcl`` (``make pin-table RUN=$::env(PIN_RUN)``) from the\
-routed DEF of run ``$::env(PIN_RUN)`` (commit $commit). Positions are pin centres in um from the die's\
-lower left corner, along y on the west and east edges and along x on the north and south edges. The\
-pitch is the distance from the pin before." ""]
+  "The tables are written by ``scripts/pin_table.tcl`` (``make pin-table RUN=$::env(PIN_RUN)``)" \
+  "from the routed DEF of run ``$::env(PIN_RUN)`` (commit $commit). Positions are pin centres in um" \
+  "from the die's lower left corner, along y on the west and east edges and along x on the north and" \
+  "south edges. The pitch is the distance from the pin before." ""]
 set headings {west "West edge, north to south" east "East edge, north to south" north "North edge, west to east" \
   south "South edge, west to east"}
 foreach edge {west east north south} {
