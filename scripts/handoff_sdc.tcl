@@ -1,7 +1,3 @@
-# Writes a mode's constraints as plain SDC for hand-off, keeping the sections and comments of the
-# source file. The source runs in a child interpreter in which every SDC command is written out with its
-# arguments, object queries stay as queries, and the helper's reference to the mean clock arrival
-# becomes the clock pin that it chose in this database.
 namespace eval handoff {
   variable objects {}
   variable lines {}
@@ -46,6 +42,8 @@ proc handoff::emit {command args} {
   return ""
 }
 
+# The source runs in a child interpreter, where each SDC command is written out with its arguments and
+# object queries stay queries. The helper's reference becomes the clock pin that it chose here.
 proc handoff::write {source target references header} {
   variable objects {}
   variable lines {}
