@@ -34,7 +34,8 @@ GLOBAL_PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan flow/scan_stitch.tcl
 PLACE_INPUTS = $(LAYOUT_STAMPS)/global_place
 CTS_INPUTS = $(LAYOUT_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/repair.tcl
 ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts
-FINAL_INPUTS = $(LAYOUT_STAMPS)/route flow/final_report.tcl
+ECO_INPUTS = $(LAYOUT_STAMPS)/route flow/eco.tcl $(wildcard constraints/*.sdc)
+FINAL_INPUTS = $(LAYOUT_STAMPS)/eco flow/final_report.tcl
 
 # run_stage NAME, INPUTS, COMMANDS
 define run_stage
@@ -48,7 +49,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: global_place picture layout-check check-floorplan-cases ci-flow
+.PHONY: global_place eco picture layout-check check-floorplan-cases ci-flow
 
 floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(ORFS) do-yosys do-1_synth do-floorplan)
@@ -69,9 +70,16 @@ cts: place
 route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),$(ORFS) do-route)
 
-final: route
+# The ECO repairs the routed database with extracted parasitics at both corners and routes what it
+# touched. Its database stands in for the fill step, which the platform leaves as a plain copy.
+eco: route
+	$(call run_stage,eco,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco)
+
+final: eco
 	$(call run_stage,final,$(FINAL_INPUTS),\
-	    $(ORFS) do-final do-gds && mkdir -p $(FINAL_DIR) \
+	    cp $(LAYOUT_RESULTS)/5_4_eco.odb $(LAYOUT_RESULTS)/6_1_fill.odb \
+	    && cp $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_RESULTS)/6_1_fill.sdc \
+	    && $(ORFS) do-6_final.sdc do-6_report do-gds && mkdir -p $(FINAL_DIR) \
 	    && cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def \
 	    && cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds \
 	    && cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v)
