@@ -44,6 +44,7 @@ foreach entry $::memory_clock_pins {
 }
 
 set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
+set memory_clock_depth 2   ;# tree levels below the clock port
 foreach {key pins} $memory_roots {
   lassign $key inst_name root_name
   set inst [$block findInst $inst_name]
@@ -81,6 +82,25 @@ foreach {key pins} $memory_roots {
     }
   }
 
+  # The memory is fed from the branch a fixed depth below the root instead, so that it is clocked
+  # ahead of the flops that drive its inputs. These need 50 ps of hold at the memory, and the address
+  # flops behind the read and write clock gates are clocked a gate later than the flops beside them.
+  set path [list $branch]
+  while {![llength [[lindex $path 0] getBTerms]]} {
+    set driver ""
+    foreach iterm [[lindex $path 0] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set above ""
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set above [$input getNet] }
+    }
+    if {$above eq ""} break
+    set path [linsert $path 0 $above]
+  }
+  set branch [lindex $path [expr {min($memory_clock_depth, [llength $path] - 1)}]]
+
   foreach iterm $iterms { $iterm connect $branch }
   set box [$inst getBBox]
   set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
@@ -94,4 +114,5 @@ foreach {key pins} $memory_roots {
     [get_full_name $buffer] $buffer_x $buffer_y [$branch getName]]
 }
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
 source [file join [file dirname [info script]] repair.tcl]
