@@ -46,13 +46,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 8
 
 # ROUTING
 # Signals stay on M2 to M7, M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_check.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
