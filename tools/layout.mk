@@ -32,7 +32,7 @@ FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard $(BUILD)/kit/macro
     flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan flow/scan_stitch.tcl
 PLACE_INPUTS = $(LAYOUT_STAMPS)/global_place
-CTS_INPUTS = $(LAYOUT_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/repair.tcl
+CTS_INPUTS = $(LAYOUT_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/repair.tcl
 ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts
 ECO_INPUTS = $(LAYOUT_STAMPS)/route flow/eco.tcl $(wildcard constraints/*.sdc)
 FINAL_INPUTS = $(LAYOUT_STAMPS)/eco flow/final_report.tcl
@@ -49,7 +49,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: global_place eco picture layout-check check-floorplan-cases ci-flow
+.PHONY: global_place eco picture layout-check check-floorplan-cases check-global-route-case ci-flow
 
 floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(ORFS) do-yosys do-1_synth do-floorplan)
@@ -126,5 +126,11 @@ check-floorplan-cases: global_place
 	! $(CHECK_ENV) CHECK_DEF=$(LAYOUT_DIR)/unbuffered_scan_port.def CHECK_CONFIG=flow/config.mk \
 	    CHECK_REPORT=$(LAYOUT_DIR)/case_unbuffered_scan_port.rpt openroad -no_init -exit scripts/check_floorplan.tcl > /dev/null 2>&1
 	grep '^FAIL port_buffers' $(LAYOUT_DIR)/case_unbuffered_scan_port.rpt
+
+# The overflow check after global routing must stop on a route with M6 cut to a tenth of its tracks.
+check-global-route-case: route
+	! $(ORFS) run RUN_SCRIPT=$(abspath tests/cases/global_route_crowded.tcl) RUN_LOG_NAME_STEM=case_global_route_crowded \
+	    > $(LAYOUT_DIR)/case_global_route_crowded.log 2>&1
+	grep '^Error: .*gcell edges over capacity after repair' $(LAYOUT_DIR)/case_global_route_crowded.log
 
 ci-flow: layout-check
