@@ -34,7 +34,7 @@ proc driver_location {net} {
   list [$box xMin] [$box yMin]
 }
 
-# Each memory gets a clock buffer of its own beside its clock pins, driven from the branch net above the
+# Each memory gets a clock buffer of its own beside its clock pins, driven from the tree above its
 # nearest leaf. Hung straight on a leaf net, the pins and their wire slowed the edges of every flop on
 # that leaf past the slew limit at TT.
 set memory_roots {}
@@ -82,7 +82,7 @@ foreach {key pins} $memory_roots {
     }
   }
 
-  # The memory is fed from the branch a fixed depth below the root instead, so that it is clocked
+  # The buffer is fed from the net of that path at a fixed depth below the root, so that the memory is clocked
   # ahead of the flops that drive its inputs. These need 50 ps of hold at the memory, and the address
   # flops behind the read and write clock gates are clocked a gate later than the flops beside them.
   set path [list $branch]
