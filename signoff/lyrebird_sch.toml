@@ -79,3 +79,11 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# HOLD MARGIN FOR CHIP-LEVEL TIMING
+# Hold inside a block reads 4 to 6 ps worse in flat timing of the chip than in the block alone, so the
+# block keeps 6 ps of hold in every mode and corner.
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
