@@ -15,3 +15,6 @@ signoff-03,2026-12-21,39e95da,signoff,153.2,0,5.5,0,0,53879,8298.9,"SIGNOFF PASS
 layout-07,2026-12-21,890b9a1,final,163.7,0,2.6,0,0,52735,8175.6,"core sized from the frozen netlist at 52 %: 151.092 x 108.000 um; 4386 hold buffers"
 signoff-04,2026-12-21,890b9a1,signoff,163.7,0,2.6,0,0,52735,8175.6,"SIGNOFF PASS in all modes at SS, TT and FF on layout-07; IR 1.87 %"
 release-01,2026-12-21,00328b9,signoff,163.7,0,2.6,0,0,52735,8175.6,"make signoff from a clean checkout: SIGNOFF PASS (29 checks) and all own checks; netlist and DEF identical to layout-07"
+eco-01,2026-12-21,f7b369d,final,163.7,0,5.8,0,0,52735,8175.6,"post-route ECO stage on the layout-07 database: 3 cells resized and none added; sign-off hold at FF from +2.6 to +5.8 ps; the flow's per-corner final report reads +5.77 ps"
+layout-08,2026-12-21,b373b64,final,129.6,0,5.7,1,0,48905,7923,"chains reordered by clock leaf after the tree (links across leaves 6536 to 949); memory clock buffers fed at tree depth 2; 1620 hold buffers against 5239; flow figures; one M6 edge over after repair"
+layout-09,2026-12-21,45649f3,final,138.7,0,8.0,0,0,48958,7929,"hold margin 8 ps in the flow and the ECO; overflow check before detailed routing; 1673 hold buffers; sign-off slack, electrical and routing pass; hold at FF +8.0 ps (flow +8.75 ps)"
