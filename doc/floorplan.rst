@@ -190,16 +190,21 @@ would give the memories a tree of their own, so their ``rclk`` and ``wclk`` pins
 are taken off the clock net before the tree is built.
 
 After the tree, each memory gets a BUFx12 of its own, placed in the pin
-channel 3 um from its clock pins. The buffer is fed from the net that drives
-the leaf buffer nearest the pins, so the memory sits at the same depth of the
-tree as the flops around it. We first hung the two pins straight on the
-nearest leaf net. With 15 to 34 um of wire and 50 fF of pins added to a leaf of
-about 36 flops, the flops on those eight leaves saw up to 80 ps of clock slew
-at TT, against the kit's limit of 60 ps.
+channel 3 um from its clock pins. The buffer is fed from the net two levels
+below the clock port on the path to the leaf nearest the pins, so the memory
+is clocked ahead of the flops that drive its inputs. These inputs need 50 ps
+of hold, and the address flops sit behind the read and write clock gates. We
+first hung the two pins straight on the nearest leaf net. With 15 to 34 um of
+wire and 50 fF of pins added to a leaf of about 36 flops, the flops on those
+eight leaves saw up to 80 ps of clock slew at TT, against the kit's limit of
+60 ps.
 
-The constraints are then read again so that port budgets count from the mean
-clock arrival, and timing is repaired at the slow and fast corners with a hold
-margin of 5 ps.
+Each scan chain is then taken leaf by leaf (see Scan). The constraints are
+read again so that port budgets count from the mean clock arrival, and timing
+is repaired at the slow and fast corners with a hold margin of 8 ps. The
+block keeps 6 ps of hold at sign-off for chip-level timing, and the flow's
+figure lies within about 2 ps of sign-off's. After routing, an ECO repairs
+what is left on the extracted layout with the same margins.
 
 Scan
 ----
@@ -222,6 +227,11 @@ is on ``scan_in[15]`` and ``scan_out[15]``. Should the count ever give
 ``cfg_clk`` two chains, they take the two highest indices. The constraints
 time each pair of scan ports against the clock of its chain, and the stitch
 stops with an error when a chain's ports are timed against any other clock.
+
+Once the clock tree is built, each chain keeps its flops and its last flop
+but is taken leaf by leaf, the leaves in the order of the chain's old course.
+A link between two flops on one leaf never needs hold padding, and most links
+across leaves do.
 
 The last flop of a chain drives ``scan_out``. It must be neither the first
 stage of a synchroniser nor a flop whose output reaches a flop of the other
