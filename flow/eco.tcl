@@ -6,6 +6,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+# Options of the router's own that keep cells in place and pad only the ends that miss, if it has them.
+set setup_options [expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
+set hold_options [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : ""}]
 set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
 
 # SIGN-OFF CONSTRAINTS BY MODE
@@ -114,10 +117,10 @@ if {$electrical_misses} {
   repair_design
 }
 if {$setup_misses} {
-  repair_timing -setup -setup_margin $setup_margin -few_cells -skip_cell_moves -skip_placing_again -verbose
+  repair_timing -setup -setup_margin $setup_margin {*}$setup_options -verbose
 }
 if {$hold_misses} {
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options -verbose
 }
 
 # Unchanged cells are locked, so that legalisation moves only new and resized ones.

@@ -19,9 +19,9 @@ Overflow
 
 Layout 07 ended its first global route with 3 gcell edges over their adjusted
 capacity, and repair left 11 more before the router rerouted them. Layout 08
-ended with one edge on M6 still over after repair::
+ended with one edge on M6 still over its adjusted capacity after repair, by
+one track, as its congestion report shows::
 
-    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
     comment: capacity:6 usage:7 congestion:1
     bbox = (91.2000, 19.9500) - (91.7700, 20.5200) on Layer -
 
@@ -41,12 +41,11 @@ serve, because a route that stores no markers leaves those of an earlier
 route in its report. The check stops, as it must, on the kept bad case
 (``make check-global-route-case``, M6 cut to a tenth of its tracks)::
 
-    Error: global_route_crowded.tcl, 7 global route: 2789 gcell edges over capacity after repair
+    global route: 2789 gcell edges over capacity after repair, see congestion_final.rpt
 
 With the 8 ps margin the route ended without overflow, both after the first
-route and after repair::
+route (final congestion table below) and after repair::
 
-    [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
     Total          2190313        588661           26.88%             0 /  0 /  0
     global route: no overflow after repair
 
