@@ -72,8 +72,13 @@ route: cts
 
 # The ECO repairs the routed database with extracted parasitics at both corners and routes what it
 # touched. Its database stands in for the fill step, which the platform leaves as a plain copy.
+# On a routed design the repair must not move cells, and hold repair pads only the ends under the margin.
+ECO_SETUP_ARGS := -few_cells -skip_cell_moves -skip_placing_again
+ECO_HOLD_ARGS := -hold_missed_only -skip_cell_moves -skip_placing_again
+
 eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco)
+	$(call run_stage,eco,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_SETUP_ARGS='$(ECO_SETUP_ARGS)' ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)')
 
 final: eco
 	$(call run_stage,final,$(FINAL_INPUTS),\
