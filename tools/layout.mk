@@ -32,9 +32,10 @@ FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard $(BUILD)/kit/macro
     flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan flow/scan_stitch.tcl
 PLACE_INPUTS = $(LAYOUT_STAMPS)/global_place
-CTS_INPUTS = $(LAYOUT_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/repair.tcl
+CTS_INPUTS = $(LAYOUT_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/repair.tcl
 ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts
-FINAL_INPUTS = $(LAYOUT_STAMPS)/route flow/final_report.tcl
+ECO_INPUTS = $(LAYOUT_STAMPS)/route flow/eco.tcl $(wildcard constraints/*.sdc)
+FINAL_INPUTS = $(LAYOUT_STAMPS)/eco flow/final_report.tcl
 
 # run_stage NAME, INPUTS, COMMANDS
 define run_stage
@@ -48,7 +49,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: global_place picture layout-check check-floorplan-cases ci-flow
+.PHONY: global_place eco picture layout-check check-floorplan-cases check-global-route-case ci-flow
 
 floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(ORFS) do-yosys do-1_synth do-floorplan)
@@ -69,9 +70,21 @@ cts: place
 route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),$(ORFS) do-route)
 
-final: route
+# The ECO repairs the routed database with extracted parasitics at both corners and routes what it
+# touched. Its database stands in for the fill step, which the platform leaves as a plain copy.
+# On a routed design the repair must not move cells, and hold repair pads only the ends under the margin.
+ECO_SETUP_ARGS := -few_cells -skip_cell_moves -skip_placing_again
+ECO_HOLD_ARGS := -hold_missed_only -skip_cell_moves -skip_placing_again
+
+eco: route
+	$(call run_stage,eco,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_SETUP_ARGS='$(ECO_SETUP_ARGS)' ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)')
+
+final: eco
 	$(call run_stage,final,$(FINAL_INPUTS),\
-	    $(ORFS) do-final do-gds && mkdir -p $(FINAL_DIR) \
+	    cp $(LAYOUT_RESULTS)/5_4_eco.odb $(LAYOUT_RESULTS)/6_1_fill.odb \
+	    && cp $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_RESULTS)/6_1_fill.sdc \
+	    && $(ORFS) do-6_final.sdc do-6_report do-gds && mkdir -p $(FINAL_DIR) \
 	    && cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def \
 	    && cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds \
 	    && cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v)
@@ -122,5 +135,11 @@ check-floorplan-cases: global_place
 	! $(CHECK_ENV) CHECK_DEF=$(LAYOUT_DIR)/swapped_request_pins.def CHECK_CONFIG=flow/config.mk \
 	    CHECK_REPORT=$(LAYOUT_DIR)/case_swapped_request_pins.rpt openroad -no_init -exit scripts/check_floorplan.tcl > /dev/null 2>&1
 	grep '^FAIL pin_order' $(LAYOUT_DIR)/case_swapped_request_pins.rpt
+
+# The overflow check after global routing must stop on a route with M6 cut to a tenth of its tracks.
+check-global-route-case: route
+	! $(ORFS) run RUN_SCRIPT=$(abspath tests/cases/global_route_crowded.tcl) RUN_LOG_NAME_STEM=case_global_route_crowded \
+	    > $(LAYOUT_DIR)/case_global_route_crowded.log 2>&1
+	grep '^Error: .*gcell edges over capacity after repair' $(LAYOUT_DIR)/case_global_route_crowded.log
 
 ci-flow: layout-check
