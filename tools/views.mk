@@ -19,9 +19,6 @@ VIEWS_SLACK_TOLERANCE := 1.0
 VIEWS_ARC_TOLERANCE := 2.0
 VIEWS_COMMIT = $(shell git rev-parse --short HEAD)
 
-# The committed pin order is an input of the floorplan.
-FLOORPLAN_INPUTS += flow/pin_order.tcl
-
 # The corner's LVT and SLVT libraries and the memory (typical only), for CORNER in SS, TT or FF.
 views_libs = $(filter-out %FAKE.lib,$(wildcard $(VIEWS_LIB_DIR)/asap7sc7p5t_*_LVT_$(1)_nldm_*.lib* \
     $(VIEWS_LIB_DIR)/asap7sc7p5t_*_SLVT_$(1)_nldm_*.lib*)) $(SYNTH_MACRO_LIB)
