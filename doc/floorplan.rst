@@ -277,6 +277,9 @@ global placement, in CI, and fails on any of the following.
      - every port on the edge of its interface, west and east pins within the
        corridor, north pins within the middle gap, ``sch_clk`` within 1 um of
        the middle of the south edge
+   * - Pin order
+     - the pins of each edge in the order of ``flow/pin_order.tcl``, which
+       the placement script reads
    * - Chains
      - 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each in one clock
        domain and ending on neither a synchroniser's first stage nor a flop

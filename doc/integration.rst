@@ -660,9 +660,14 @@ the ``cfg_clk`` period that the block keeps.
 Hold margin at the chip level
 -----------------------------
 
-This section will state the hold margin that the chip keeps at FF on the
-block's ports, once the four copies have been timed flat at the chip level. No
-figure has been measured yet.
+The block keeps at least 6 ps of hold slack at FF in every mode at sign-off,
+as a goal on the hold slack in its sign-off configuration. In flat timing
+across a hierarchy, hold inside a block reads 4 to 6 ps worse than in the
+block's own timing, so that margin is kept inside the block rather than left
+to the top. The flow repairs hold with 8 ps of margin after the clock tree, at
+global routing and in the post-route ECO, because its own hold figure lies
+within about 2 ps of sign-off's. The figure of the signed-off layout is in
+the README. The chip has not yet been timed flat with four copies.
 
 Bus ownership and start-up
 --------------------------
