@@ -215,8 +215,10 @@ RTL.
        last grant is in the same group and fails tCCD_L, so bank 1 never got
        a column; with BL32 reads on all banks, banks with BA = 2 or 3 got none
      - serious
-     - Round-robin scans the banks with the groups interleaved (0, 4, 8, 12,
-       1, ...)
+     - Round-robin in two steps, over the groups and then within the group.
+       A first fix, one scan with the groups interleaved (0, 4, 8, 12, 1,
+       ...), still kept aged reads of bank 0 waiting 1,467 to 1,939 cycles
+       while banks 1 and 4 streamed, which ``rotation`` showed
      - ``rotation`` (every bank served, longest wait)
    * - DR-25
      - CPU reads to bank 0 only and GPU BL32 reads to the other banks in a GPU

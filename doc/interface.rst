@@ -327,9 +327,10 @@ Scheduling as seen at the ports
 - Across banks the block takes a column command first, then a waiting ACT-2,
   then a retired request, then PRE and ACT-1. Within each class an aged request
   comes first, then, among requests that are not aged, one of the phase's
-  source. Ties go round-robin from the bank after the last one granted, in the
-  order 0, 4, 8, 12, 1, 5, 9, 13, 2, 6, 10, 14, 3, 7, 11, 15 (bank groups
-  interleaved).
+  source. Ties go round-robin in two steps: to the first bank group with a
+  request after the group of the last grant, and within that group to the
+  first bank with a request after the group's own last grant (bank group =
+  bank number / 4).
 - A request with a parity error is retired: it gets no DRAM command, and is
   reported on ``col_*`` with ``col_error`` = 1 in a cycle that carries no
   column command (``dfi_cs_p0`` = 0 in that cycle). Its fields on ``col_*`` are

@@ -190,11 +190,14 @@ Order within a cycle:
 "Best" is by aged first, then, among candidates that are not aged, the phase
 source, then round-robin from the bank after the last one granted. The age cap overrides the phase, so the phase
 source does not rank aged candidates. Each bank offers one candidate, and its
-window's pick does not know the bus direction. The round-robin pointer is the
-bank of the last bank grant of any class. It scans the banks with the bank
-groups interleaved (0, 4, 8, 12, 1, 5, ...), so the bank after the last one
-granted is in another group. In bank order, a same-group bank that failed
-tCCD_L at each of its turns could be passed over without end.
+window's pick does not know the bus direction. Round-robin works in two
+steps: over the bank groups from the group after the last one granted, then
+within that group from the bank after the group's own last grant. Both
+pointers move at every bank grant of any class. The banks of one group pass
+or fail the rank rules together, so a bank held back by tCCD_L is never
+passed over while another bank of its group is taken. A single scan over the
+16 banks, in bank order or with the groups interleaved, let a bank that
+failed tCCD_L at each of its turns wait without end.
 
 Aged batches
 ~~~~~~~~~~~~

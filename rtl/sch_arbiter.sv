@@ -61,7 +61,7 @@ module sch_arbiter
 
   // REGISTERED STATE
   sequence_t        sequence_state;
-  logic [BANKS-1:0] last_granted;          // bank of the last bank grant, for round-robin
+  logic [BANKS-1:0] last_granted;          // last bank granted in each group, for round-robin
   logic [BANKS-1:0] stale;                 // candidates formed before the last edge's grant
   logic             act2_waiting;
   logic [3:0]       act2_pending_bank;
@@ -186,53 +186,43 @@ module sch_arbiter
   end
 
   // RANKING
-  // Aged first, then, among requests that are not aged, the phase's source,
-  // then round-robin from the bank after the last one granted. The scan
-  // interleaves the bank groups (banks 0, 4, 8, 12, 1, 5 and so on), so that
-  // the next bank is in another group and a bank held back by tCCD_L is not
-  // passed over every time its turn comes.
-  function automatic logic [BANKS-1:0] interleave(input logic [BANKS-1:0] banks);
-    logic [BANKS-1:0] positions;
-    logic [3:0]       bank;
-    for (int b = 0; b < BANKS; b++) begin
-      bank = 4'(b);
-      positions[{bank[1:0], bank[3:2]}] = banks[b];
-    end
-    return positions;
-  endfunction
-
-  logic [BANKS-1:0] last_position;
-  logic [BANKS-1:0] after_last;
-
-  assign last_position = interleave(last_granted);
-
-  always_comb begin
-    logic seen;
+  // Aged first, then, among requests that are not aged, the phase's source.
+  // Ties go round-robin in two steps: over the bank groups from the group
+  // after the last one granted, then within that group from the bank after
+  // its own last grant. Banks of one group pass or fail the rank rules
+  // together, so no bank is passed over for tCCD_L while another bank of its
+  // group is taken in its place.
+  function automatic logic [3:0] first_after(input logic [3:0] request, input logic [3:0] last);
+    logic [3:0] after;
+    logic [3:0] upper;
+    logic [3:0] pick;
+    logic       seen;
     seen = 1'b0;
-    for (int p = 0; p < BANKS; p++) begin
-      after_last[p] = seen;
-      seen = seen || last_position[p];
+    for (int i = 0; i < 4; i++) begin
+      after[i] = seen;
+      seen = seen || last[i];
     end
-  end
-
-  function automatic logic [BANKS-1:0] first_of(input logic [BANKS-1:0] request);
-    logic [BANKS-1:0] selected;
-    logic             seen;
-    selected = '0;
+    upper = request & after;
+    if (upper == '0) begin
+      upper = request;
+    end
     seen = 1'b0;
-    for (int b = 0; b < BANKS; b++) begin
-      selected[b] = request[b] && !seen;
-      seen = seen || request[b];
+    for (int i = 0; i < 4; i++) begin
+      pick[i] = upper[i] && !seen;
+      seen = seen || upper[i];
     end
-    return selected;
+    return pick;
   endfunction
 
   function automatic logic [BANKS-1:0] best_of(input logic [BANKS-1:0] request,
                                                input logic [BANKS-1:0] aged_bits,
                                                input logic [BANKS-1:0] phase_bits,
-                                               input logic [BANKS-1:0] rotation);
+                                               input logic [3:0]       group_last,
+                                               input logic [BANKS-1:0] bank_last);
     logic [BANKS-1:0] level;
-    logic [BANKS-1:0] upper;
+    logic [3:0]       group_request;
+    logic [3:0]       group;
+    logic [BANKS-1:0] pick;
     if ((request & aged_bits) != '0) begin
       level = request & aged_bits;
     end else if ((request & phase_bits) != '0) begin
@@ -240,10 +230,17 @@ module sch_arbiter
     end else begin
       level = request;
     end
-    upper = level & rotation;
-    return first_of((upper != '0) ? upper : level);
+    for (int g = 0; g < 4; g++) begin
+      group_request[g] = level[4 * g +: 4] != '0;
+    end
+    group = first_after(group_request, group_last);
+    for (int g = 0; g < 4; g++) begin
+      pick[4 * g +: 4] = group[g] ? first_after(level[4 * g +: 4], bank_last[4 * g +: 4]) : 4'd0;
+    end
+    return pick;
   endfunction
 
+  logic [3:0]       last_group;
   logic [BANKS-1:0] column_best;
   logic [BANKS-1:0] retire_best;
   logic [BANKS-1:0] other_best;
@@ -251,13 +248,9 @@ module sch_arbiter
   logic             any_retire;
   logic             any_other;
 
-  // Ranked in scan positions, and mapped back to banks by the same swap.
-  assign column_best = interleave(best_of(interleave(column_pass), interleave(aged), interleave(phase),
-                                          after_last));
-  assign retire_best = interleave(best_of(interleave(retire_pass), interleave(aged), interleave(phase),
-                                          after_last));
-  assign other_best = interleave(best_of(interleave(other_pass), interleave(aged), interleave(phase),
-                                         after_last));
+  assign column_best = best_of(column_pass, aged, phase, last_group, last_granted);
+  assign retire_best = best_of(retire_pass, aged, phase, last_group, last_granted);
+  assign other_best = best_of(other_pass, aged, phase, last_group, last_granted);
   assign any_column = column_pass != '0;
   assign any_retire = retire_pass != '0;
   assign any_other = other_pass != '0;
@@ -315,6 +308,7 @@ module sch_arbiter
       refab_valid <= 1'b0;
       stale <= '0;
       last_granted <= '0;
+      last_group <= '0;
     end else begin
       grant_valid <= bank_go;
       grant_command <= bank_go ? taken.command : CMD_NONE;
@@ -323,7 +317,12 @@ module sch_arbiter
       refab_valid <= refab_go;
       stale <= bank_go ? chosen : '0;
       if (bank_go) begin
-        last_granted <= chosen;
+        for (int g = 0; g < 4; g++) begin
+          last_group[g] <= chosen[4 * g +: 4] != '0;
+          if (chosen[4 * g +: 4] != '0) begin
+            last_granted[4 * g +: 4] <= chosen[4 * g +: 4];
+          end
+        end
       end
     end
   end
