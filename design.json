@@ -56,8 +56,8 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=overload",
+      "+test=random",
       "+test=sch_reset",
       "+test=cfg_reset",
       "+test=registers",
