@@ -22,7 +22,7 @@ $(BENCH_KIT_CELLS): $(KIT_CELL_VERILOG)
 	mv $@.tmp $@
 
 # One entry per run, with ':' between plusargs.
-BENCH_RUNS = test=workload test=latency test=random:seed=1 test=random:seed=2 \
+BENCH_RUNS = test=workload test=overload test=latency test=random \
     test=sch_reset test=cfg_reset test=registers test=quantum test=ordering \
     test=refresh test=parity test=bank_groups
 
