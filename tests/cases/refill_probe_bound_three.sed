@@ -1,0 +1,1 @@
+s/if (latency > 4)/if (latency > 3)/
