@@ -8,7 +8,12 @@ BENCH_THREADS = 4
 # The bench needs the memory model and its fault hook ahead of the RTL, and
 # models of the kit cells that the RTL instantiates, which sign-off brings from Liberty itself.
 BENCH_FILES = models/fakeregfile_fault_pkg.sv models/fakeregfile_64x64.sv tb/cell_models.sv \
-    $(BENCH_KIT_CELLS) $(RTL_FILES) tb/sch_model_pkg.sv tb/dram_checker.sv tb/lyrebird_sch_tb.sv
+    $(BENCH_KIT_CELLS) $(RTL_FILES) tb/sch_model_pkg.sv tb/dram_checker.sv tb/lyrebird_sch_tb.sv \
+    tb/refill_probe.sv
+
+# The refill probe is bound into every queue memory. Sign-off's bench is built without it, since
+# it looks inside the design, and each run here asks the bench to insist on it.
+BENCH_PROBE = +refill_probe
 
 # The kit's Verilog has RVT cells only. The reset bypass cell is taken from it at run time under its
 # LVT name, which has the same function.
@@ -41,7 +46,7 @@ bench: bench-build
 	for run in $(BENCH_RUNS); do \
 	    args=$$(echo $$run | sed 's/^/+/; s/:/ +/g'); \
 	    log=$(BENCH_DIR)/$$(echo $$run | tr '=:' '-_').log; \
-	    timeout 120 $(BENCH_DIR)/verilator/V$(BENCH_TOP) $$args $(BENCH_PERIOD) +verilator+quiet \
+	    timeout 120 $(BENCH_DIR)/verilator/V$(BENCH_TOP) $$args $(BENCH_PROBE) $(BENCH_PERIOD) +verilator+quiet \
 	        > $$log 2>&1; \
 	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	        echo "pass  $$run"; \
@@ -61,7 +66,7 @@ bench-four-state: $(BENCH_KIT_CELLS)
 	    args=$$(echo $$run | sed 's/^/+/; s/:/ +/g'); \
 	    log=$(BENCH_DIR)/poppy/$$(echo $$run | tr '=:' '-_').log; \
 	    timeout 300 poppy sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --seed 1 \
-	        --threads $(BENCH_THREADS) $$args $(BENCH_PERIOD) > $$log 2>&1; \
+	        --threads $(BENCH_THREADS) $$args $(BENCH_PROBE) $(BENCH_PERIOD) > $$log 2>&1; \
 	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	        echo "pass  $$run"; \
 	    else \
