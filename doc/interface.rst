@@ -422,8 +422,34 @@ An access is a four-phase handshake on ``cfg_clk``: the host raises ``reg_req``
 with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the block raises
 ``reg_ack`` (with ``reg_rdata`` for a read), the host drops ``reg_req``, and
 the block drops ``reg_ack``. ``reg_ack`` rises two ``cfg_clk`` edges after the
-edge that first sees ``reg_req``, except after a ``cfg_clk`` reset (below).
-``reg_addr`` is a register number. Unlisted numbers read 0 and ignore writes.
+edge that first sees ``reg_req``. ``reg_addr`` is a register number. Unlisted
+numbers read 0 and ignore writes.
+
+After a ``cfg_clk`` reset no edge before the third after release sees
+``reg_req``, and no access is acknowledged before the first edge in the table
+below, which depends on the state of the scheduler. Edges are the rising
+``cfg_clk`` edges counted from the release of ``cfg_rst_n``, the first edge
+after release being edge 1. An access gets ``reg_ack`` at the first edge, or
+two edges after the edge that first sees ``reg_req`` if that is later, so an
+access presented in the first cycle after release is acknowledged at the first
+edge itself.
+
+.. list-table:: First acknowledge after a reset
+   :header-rows: 1
+
+   * - Reset
+     - First edge
+   * - ``cfg_rst_n`` alone, the scheduler running
+     - 14
+   * - Both, with ``sch_rst_n`` released no later than ``cfg_rst_n``
+     - 14
+   * - ``cfg_rst_n`` while ``sch_rst_n`` stays asserted until edge 6 or later
+     - 8
+
+A release of ``sch_rst_n`` between those two cases gives either figure. A reset
+of ``sch_clk`` alone leaves the register port as it is, during the reset and
+after it, so an access presented in the first cycle after ``sch_rst_n`` is
+released is acknowledged at the third edge, as any other.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -536,8 +562,8 @@ Status
 
 The RO registers are copies refreshed from the scheduler's domain by a
 continuous snapshot handshake, every 200 ns or sooner, so a read can be up to
-that old. A read while the scheduler is in reset returns at once, with
-SCH_IN_RESET = 1 and the other scheduler fields as last copied.
+that old. A read while the scheduler is in reset is acknowledged by the usual
+rule, with SCH_IN_RESET = 1 and the other scheduler fields as last copied.
 
 Resets
 ------
@@ -562,11 +588,11 @@ SCH_RESET_SEEN is set.
 **Reset of ``cfg_clk`` alone.** The scheduler keeps running on its shadow
 copy. ``reg_ack`` falls at once. After release, the registers and the committed
 copy are reloaded from the scheduler's shadow copy by the snapshot handshake
-before any access is acknowledged (within 1 us), so a later commit cannot push
-default values into a running scheduler. If the scheduler is itself in reset or
-has never been configured, the defaults are kept, and accesses are
-acknowledged after the first snapshot (about 10 ``cfg_clk`` edges), which is
-how the register side learns this. A commit cut off by the reset has either fully taken effect or not at
+before any access is acknowledged (see `Register port`_ for the edge), so a
+later commit cannot push default values into a running scheduler. If the
+scheduler has never been configured, the first snapshot shows it and the
+defaults are kept. If the scheduler is itself in reset, the defaults are kept
+without a snapshot. A commit cut off by the reset has either fully taken effect or not at
 all, and the reload shows which. CFG_RESET_SEEN is set.
 
 **Both resets.** Defaults everywhere; the scheduler fetches the defaults, with
