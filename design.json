@@ -55,17 +55,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
       "+test=overload",
+      "+test=latency+parity",
       "+test=random",
       "+test=sch_reset",
       "+test=cfg_reset",
       "+test=registers",
-      "+test=quantum",
+      "+test=quantum+aged_phase",
       "+test=ordering",
       "+test=refresh",
-      "+test=parity",
-      "+test=bank_groups"
+      "+test=bank_groups",
+      "+test=rotation+batch_gap"
     ]
   },
   "spec": "doc/interface.rst",
