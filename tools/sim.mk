@@ -26,10 +26,10 @@ $(BENCH_KIT_CELLS): $(KIT_CELL_VERILOG)
 	grep -q '^module AO21x1_ASAP7_75t_L ' $@.tmp && grep -q '^endmodule' $@.tmp
 	mv $@.tmp $@
 
-# One entry per run, with ':' between plusargs.
-BENCH_RUNS = test=workload test=overload test=latency test=random \
-    test=sch_reset test=cfg_reset test=registers test=quantum test=ordering \
-    test=refresh test=parity test=bank_groups
+# One entry per run, with ':' between plusargs and '+' between the tests of a run.
+BENCH_RUNS = test=workload test=overload test=latency+parity test=random \
+    test=sch_reset test=cfg_reset test=registers test=quantum+aged_phase test=ordering \
+    test=refresh test=bank_groups test=rotation+batch_gap
 
 .PHONY: bench bench-build bench-four-state
 
