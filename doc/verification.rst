@@ -20,7 +20,15 @@ A run passes when its last line is ``BENCH PASS`` and no line says
 has its own limit, so a hang fails. ``make bench`` builds the bench once in
 Verilator and runs all twelve runs; ``make bench-four-state`` runs them in the
 four-state simulator (see ``tools/``). The plus argument ``+trace`` prints
-every DRAM command with its bank, row and report.
+every DRAM command with its bank, row and report. A run can chain tests with
+``+`` (``+test=latency+parity``), each from its own reset of both domains, so
+that fifteen tests fit in the twelve runs that sign-off allows.
+
+``tb/refill_probe.sv`` is bound into each ``sch_queue`` by ``make bench`` and
+``make bench-four-state``, which pass ``+refill_probe``. Sign-off builds the
+bench without it, since the bench may not look inside the design there, and
+the run then says that the refill check did not run. With ``+refill_probe``
+and fewer than eight probes the run fails.
 
 Clocks and resets
 -----------------
@@ -89,8 +97,20 @@ Port checks:
 - ``*_req_ready``, ``dfi_cs_p0`` and ``col_valid`` fall as ``sch_rst_n``
   asserts and stay low in reset; ``reg_ack`` falls as ``cfg_rst_n`` asserts.
 - ``reg_ack`` rises at the second ``cfg_clk`` edge after the edge that first
-  sees ``reg_req``, except for the first access after a ``cfg_clk`` reset,
-  which may wait up to 1 us.
+  sees ``reg_req``. After every release of ``cfg_rst_n`` a read presented in
+  the first cycle must be acknowledged exactly at the first edge of the
+  register port's table (14, or 8 with the scheduler in reset), and after
+  five releases of ``sch_rst_n`` in ``test=sch_reset`` at the third edge.
+
+Refill probe, inside each queue memory:
+
+- Every refill reaches the window at most 4 cycles after the edge at which
+  the freed slot was owed a refill, and exactly 2 edges after the read port
+  was granted to it. A grant with no refill owed, or an owed refill that
+  vanishes without a grant, also fails.
+- Each run prints ``refill_count``, ``refill_worst_cycles`` and
+  ``refill_port_conflicts`` (cycles in which both banks of one memory asked
+  for the read port).
 - No ready is high while the scheduler is known to be disabled.
 - No control output is unknown after reset (four-state simulator).
 
@@ -111,41 +131,62 @@ The design review findings are those of :doc:`design_review`.
        Measures 2,000 column intervals after 300 columns of warm-up and prints
        ``cycles_per_column``, which must be 2.0 or less.
      - Sustained rate; activity for power
-   * - ``test=latency``
+   * - ``test=overload``
+     - Both ports offer a request in every cycle: row hits over all 16
+       banks with 6% row misses, a third writes, all QoS values, BL16, age
+       caps at reset. After 2,000 cycles it measures cycles per column over
+       6,000 cycles with refresh off (bound 2.85), then over three refresh
+       intervals at the reset ``tREFI`` (bound 3.14), and after a fresh start
+       with ``AGE_CAP`` 255 over 6,000 cycles (bound 2.85). It prints the bus
+       turns per column and the longest run of each direction, and fails when
+       a port misses an offer or when any request waits more than 2,200
+       cycles from transfer to column. The bounds are the specification's
+       (Aged batches), which derives the wait from the 35 older requests a
+       bank can hold at 3.14 cycles a column, plus one batch pair and one
+       refresh.
+     - DR-23, DR-27, DR-28
+   * - ``test=latency+parity``
      - For every bank, one request to the idle bank (ACT-1 edge minus
        transfer edge), then three row misses and a fifth request that is
        refilled from the queue while tRAS holds the misses back. The same
        case then runs on both banks of each memory at once, with tCCD_L,
        tCCD_S and tRRD at 1, each memory's requests from one port and the
-       ports alternating by memory. Prints ``idle_bank_latency_cycles`` and
-       ``refill_latency_cycles``, the worst over all cases; fails above 7
-       or 4.
+       ports alternating by memory. Then 750 requests to each memory in
+       bursts of twelve, the CPU's to bank 2m and the GPU's to 2m+1, 70%
+       with parity errors, whose retires two cycles apart let both banks ask
+       for the read port together. Prints ``idle_bank_latency_cycles`` and
+       ``refill_latency_cycles``, the worst over the port cases; fails above
+       7 or 4. The parity test below follows from its own reset.
      - Latency and rate
-   * - ``test=random seed=1``
+   * - ``test=random``
      - Random traffic from both ports for 9,000 cycles: four rows and eight
        columns a bank, both directions, all QoS values, 2% parity errors, 10%
        of requests repeated at the same place from the other port. Refresh
-       every 1,200 cycles. Checks ``DESC_ERRORS`` against the count.
-     - Ordering; DR-02, DR-07, DR-12
-   * - ``test=random seed=2``
-     - As above with 40% BL32 (length fields 1 to 3), bank XOR, another
-       address map (columns from bit 4, banks from 16, rows from 20) and every
-       timing setting above its default.
-     - Address map; BL32 ranges; DR-07
+       every 1,200 cycles. Checks ``DESC_ERRORS`` against the count. Then,
+       from a reset of both domains, the same with 40% BL32 (length fields 1
+       to 3), bank XOR, another address map (columns from bit 4, banks from
+       16, rows from 20) and every timing setting above its default.
+       ``+seed=1`` or ``+seed=2`` runs one mix alone.
+     - Ordering; address map; BL32 ranges; DR-02, DR-07, DR-12
    * - ``test=sch_reset``
      - Under random traffic: reset 0.3 ns after an edge with a transfer
        offered; reset with the clock stopped; reset between ACT-1 and ACT-2;
        a status read during reset (``SCH_IN_RESET``); reset during a commit;
        a three-cycle reset. Descriptors stay offered through each reset, so
-       the first transfer after release is checked. Traffic resumes without a
-       commit, and ``SCH_RESET_SEEN`` is set once.
+       the first transfer after release is checked, and five of the releases
+       come with a register read presented in the first cycle after them.
+       Traffic resumes without a commit, and ``SCH_RESET_SEEN`` is set once.
      - Reset of ``sch_clk`` alone; DR-08, DR-09, DR-14
    * - ``test=cfg_reset``
      - Under traffic with the second map and slower timings: ``cfg_clk``
-       reset during an acknowledged read, then a read in the third cycle after
-       release, which must return the running configuration; a commit of a
-       new weight, after which map and timings stay in force; a reset during
-       a commit of new timings, whose reload must show all or none of them.
+       reset during an acknowledged read, then a read in the first cycle after
+       release and reads that must return the running configuration; a commit
+       of a new weight, after which map and timings stay in force; a reset
+       during a commit of new timings, whose reload must show all or none of
+       them. Six more resets over a full turn of the clocks' phase, with the
+       read presented 0, 5, 11, 12, 13 and 0 edges after release. Last, a
+       ``cfg_clk`` reset while ``sch_rst_n`` is held: the defaults stay, and
+       the scheduler stays inactive after its release.
      - Reset of ``cfg_clk`` alone; DR-11
    * - ``test=registers``
      - Reset values, read back with field masks, unlisted numbers, writes to
@@ -157,7 +198,7 @@ The design review findings are those of :doc:`design_review`.
        stays silent for two refresh intervals. A map change accepted while
        idle, then enable with PREab and REFab first.
      - Register port, commit, enable and drain; DR-11, DR-14
-   * - ``test=quantum``
+   * - ``test=quantum+aged_phase``
      - Quantum length 2,048. Idle, CPU-only and GPU-only counting windows
        give GPU_PRO of 256, 0 and 256 exactly; a window with all 256 ID folds,
        one with weight 0 and one whose weight is chosen for a CPU phase of 100
@@ -168,8 +209,13 @@ The design review findings are those of :doc:`design_review`.
        divisor counts. Five probes, each a CPU and a GPU row hit to a freshly
        opened bank, check which source the running phase serves first: on
        either side of a quantum boundary, and on either side of the short CPU
-       phase.
-     - Phase split; DR-06, DR-13
+       phase. Then, from its own reset, GPU BL32 reads stream to banks 1 to
+       15 with ``WEIGHT`` 0xFF, so that quantum 1 on is a GPU phase
+       throughout, and a CPU read to bank 0 comes every 16 cycles for 8,192
+       cycles. Each must be reported within ``AGE_CAP`` + 920 cycles for
+       itself and for each older read of bank 0 still waiting at its
+       transfer.
+     - Phase split; DR-06, DR-13, DR-25
    * - ``test=ordering``
      - In an all-GPU quantum, a GPU row miss blocked by tWR next to CPU row
        hits, which must issue within a few cycles and before its PRE. Sixteen
@@ -199,7 +245,7 @@ The design review findings are those of :doc:`design_review`.
        is swept across the edge at which refresh falls due, as in C2 (see
        below).
      - DR-03, DR-10; C2
-   * - ``test=parity``
+   * - ``parity`` (in ``test=latency+parity``)
      - Descriptor parity errors on the bypass and queued paths from both
        ports, one with a flipped ID bit, and two entry errors at refill (a
        parity bit and an ID bit) through the one-shot read fault of the
@@ -218,6 +264,19 @@ The design review findings are those of :doc:`design_review`.
        tRC 63 with refresh every 150 cycles. Each bank command must come no
        later than its own rules allow (see below).
      - DR-01, DR-03, DR-04; timing settings at both ends
+   * - ``test=rotation+batch_gap``
+     - With ``AGE_CAP`` 1 and ``URGENT_AGE_CAP`` 0, both ports stream reads
+       to banks 0 and 4, and four reads of bank 1 arrive once the queues are
+       full; then the same with banks 1 and 4 streaming and bank 0 holding
+       the four. The k-th of the four must be reported within k times 920
+       cycles, the specification's wait of an aged request. Then BL32 reads
+       on all 16 banks from the CPU port at reset values, where every bank
+       must get columns. Last, from its own reset, age caps 0, writes
+       streaming to bank 5 and reads to bank 9: the cycles per column must
+       not exceed (2 x 31 x tCCD_L + tWTR_S + tRTW) / 64 = 4.328, two batches
+       of 32 columns of one bank with one turn each way, plus 0.05 for a
+       batch pair cut by the window ends.
+     - DR-24, DR-26
 
 Counterexamples of the models
 -----------------------------
@@ -319,36 +378,116 @@ bench with a wrong input:
 Results
 -------
 
-All twelve runs pass on the current RTL in Verilator and in the four-state
-simulator, and through the sign-off bench check, which took 4.5 s of
-simulation for all runs together with the cases of the counterexamples. The
-sign-off mutant check with its default draw catches 28 of 30 mutants (bar 26)
-and 16 of 20 in control logic (bar 14).
+We ran ``make bench`` on the RTL with aged batches and interleaved rotation,
+and each new test also on a copy of the frozen RTL built under the build
+folder. Eleven of the twelve runs pass on the new RTL in Verilator.
+``test=rotation+batch_gap`` fails, because bank 0 starves (see Open points).
+The four-state simulator gives the same verdicts, with the probe bound in.
+The sign-off bench check was not run on this bench, since
+``test=rotation+batch_gap`` fails.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Bound
-     - Measured
+     - Frozen RTL
+     - New RTL
    * - ``cycles_per_column``
      - 2.0
      - 2.000
+     - 2.000
    * - ``idle_bank_latency_cycles``
      - 7
-     - 5 on every bank
-   * - ``refill_latency_cycles``
+     - 5
+     - 5
+   * - ``refill_latency_cycles`` (at the ports)
      - 4
-     - 3 on every bank, alone and with its pair
+     - 3
+     - 3
+   * - ``refill_worst_cycles`` (probe, every run)
+     - 4
+     - 4 with 98 conflicts in ``latency``, else 3
+     - 4 with 98 conflicts in ``latency``, else 3
+   * - ``overload_cycles_per_column``
+     - 2.85
+     - 10.471
+     - 2.583
+   * - ``overload_refresh_cycles_per_column``
+     - 3.14
+     - 10.935
+     - 2.844
+   * - ``overload_cap_255_cycles_per_column``
+     - 2.85
+     - 9.677
+     - 2.610
+   * - ``overload_longest_wait_cycles``
+     - 2,200
+     - 10,416
+     - 2,122
+   * - ``overload_turns_per_column``
+     -
+     - 0.675
+     - 0.042
+   * - ``batch_gap_cycles_per_column``
+     - 4.378
+     - 14.480
+     - 4.324
+   * - ``rotation``, longest wait of the held bank 1
+     - 920 for the first
+     - 887
+     - 35
+   * - ``rotation``, longest wait of the held bank 0
+     - 920 for the first
+     - 23
+     - 1,467 for the first, 1,939 in all
+   * - ``aged_phase_bank_0_longest_wait_cycles``
+     - 1,048 a request ahead
+     - 1,415 (test alone)
+     - 1,445 (test alone), 2,322 after ``quantum``
+   * - First ``reg_ack`` after ``cfg_rst_n``, scheduler running
+     - exact
+     - edge 14
+     - edge 14
+   * - First ``reg_ack`` after both resets
+     - exact
+     - edge 14
+     - edge 14
+   * - First ``reg_ack`` after ``cfg_rst_n`` with ``sch_rst_n`` held
+     - exact
+     - edge 8
+     - edge 8
+   * - First ``reg_ack`` after ``sch_rst_n`` alone
+     - exact
+     - edge 3
+     - edge 3
    * - Same-group row hits
      - tCCD_L = 4
+     - 4.00 cycles per column
      - 4.00 cycles per column
    * - BL32 reads over the groups
      - tCCD_S + ``BL32_EXTRA`` = 6
      - 6.00 cycles per column
-   * - Age cap, QoS 0 and urgent
-     - cap + tWR after window entry
-     - within 1 cycle of the expected edge
+     - 6.00 cycles per column
+
+Under overload on the frozen RTL the bus turned for two columns in three, at
+10.5 cycles a column where the specification estimated 15. With batches the
+direction runs reach 33 columns: the 32 of a batch and one granted outside
+it before the turn holds, which the rule allows.
+
+Each new check was seen to fail once:
+
+- ``test=overload`` fails on the frozen RTL in all four of its bounds.
+- ``batch_gap`` fails on the frozen RTL at 14.480 cycles a column.
+- The refill probe with its bound set to 3 (``tests/cases/refill_probe_bound_three.sed``
+  applied to a copy) fails in ``test=latency`` on the refills that waited for
+  the other bank of their memory, 4 cycles.
+- The reset read with ``CFG_RELOAD_ACK_EDGE`` set to 13
+  (``tests/cases/reset_read_reload_edge_13.sed``) fails five times in
+  ``test=cfg_reset``, each at edge 14.
+- ``rotation`` fails on the new RTL (bank 0). It did not fail on the frozen
+  RTL, where bank 1 waited 887 cycles, under its bound of 920.
+- ``aged_phase`` did not fail on the frozen RTL.
 
 Sign-off's mutant check draws mutants in the RTL as synthesis reads it. The
 tests added for the survivors of its default draw, and what each caught:
@@ -386,21 +525,33 @@ checker.
 Open points
 -----------
 
-- When requests of both directions wait past their age cap, the aged
-  direction rule makes the block turn the bus round for every column
-  command, at about one column per 15 cycles. Under overload more requests
-  age and the rate stays there; the drain after the disable in
-  ``test=registers`` took about 5,500 cycles. We report the rate and do not
-  bound it, since the specification sets no rate for mixed directions.
-- The first access after both resets is acknowledged after 10 ``cfg_clk``
-  edges; the specification says "at once", which we read as not waiting for
-  a reload, and do not check to the cycle.
-- We found no port sequence that makes both banks of one memory ask for
-  the read port in the same cycle. A bank asks after its own freeing grant,
-  and there is one grant a cycle, so the two requests can meet only when a
-  queue write adds one of them. In the paired latency case the freeing
-  commands came 3 cycles apart and both refills took 3 cycles, so the bound
-  of 4 is checked on the nearest case we could make, not on a meeting.
+- The interleaved rotation still starves a bank. With every entry aged and
+  banks 1 and 4 streaming reads, bank 0 got no column for 1,467 cycles. After
+  a grant of bank 4 the scan reaches bank 1 (position 4) before bank 0
+  (position 0), and after a grant of bank 1 bank 0 fails tCCD_L, so the
+  grants go 1, 4, 1, 4 while bank 0 is passed at each of its turns. That
+  breaks the specification's wait bound, whose step "granted before the
+  pointer passes its bank again" assumes a bank is not passed while it
+  offers an aged column. The RTL is not ours to change, so
+  ``test=rotation+batch_gap`` fails until it is.
+- On the frozen RTL neither held bank starved for good. Bank 1 was served
+  after 887 cycles, and ``aged_phase`` showed bank 0 waiting about as long
+  on both RTLs. The acceptance order across the ports holds every younger
+  entry of one port behind an older entry of the other that waits for a
+  full queue, so the streaming port slows and the windows of the streamed
+  banks empty from time to time. These two tests therefore do not show
+  DR-24 and DR-25 on the frozen RTL as the findings describe, and
+  ``aged_phase`` passes with waits near 1,445 cycles, which its bound
+  allows only because reads of bank 0 pile up.
+- The longest wait under overload, 2,122 cycles, is close to the bound of
+  2,200.
+- Both banks of one memory ask for the read port in one cycle only when a
+  queue write that a refill in flight kept from the bypass meets the other
+  bank's freeing grant, which needs two frees of one bank within two
+  cycles, so retires. No run without parity errors showed it, and the
+  parity case of ``test=latency+parity`` did 98 times.
+- The refill probe is not part of sign-off's bench, so sign-off's runs do
+  not check the refill bound inside the queues.
 - Mutants that survive the default draw, and why no test at the ports
   reaches them:
 
