@@ -275,7 +275,9 @@ The design review findings are those of :doc:`design_review`.
        streaming to bank 5 and reads to bank 9: the cycles per column must
        not exceed (2 x 31 x tCCD_L + tWTR_S + tRTW) / 64 = 4.328, two batches
        of 32 columns of one bank with one turn each way, plus 0.05 for a
-       batch pair cut by the window ends.
+       batch pair cut by the window ends. Since both banks always offer an
+       aged column, no direction may hold more than 33 columns in a row, the
+       one that opens a batch and the 32 that it counts.
      - DR-24, DR-26
 
 Counterexamples of the models
@@ -478,7 +480,8 @@ it before the turn holds, which the rule allows.
 Each new check was seen to fail once:
 
 - ``test=overload`` fails on the frozen RTL in all four of its bounds.
-- ``batch_gap`` fails on the frozen RTL at 14.480 cycles a column.
+- ``batch_gap`` fails on the frozen RTL at 14.480 cycles a column, and its
+  run-length check on the new RTL with the aged turn held at 0.
 - The refill probe with its bound set to 3 (``tests/cases/refill_probe_bound_three.sed``
   applied to a copy) fails in ``test=latency`` on the refills that waited for
   the other bank of their memory, 4 cycles.
@@ -488,6 +491,15 @@ Each new check was seen to fail once:
 - ``rotation`` fails on the new RTL (bank 0). It did not fail on the frozen
   RTL, where bank 1 waited 887 cycles, under its bound of 920.
 - ``aged_phase`` did not fail on the frozen RTL.
+
+We ran sign-off's mutant check on the new RTL with a copy of the bench whose
+last run was ``test=batch_gap`` alone, since ``rotation`` fails. It caught 28
+of 30 mutants (bar 26) and 15 of 20 in control logic (bar 14). Of the seven
+survivors, six are those of the frozen RTL listed under Open points. The
+seventh, the arbiter's turn held at 0, gave ``batch_gap`` 4.150 cycles a
+column with runs of 96 reads and 81 writes, inside the rate bound. We then
+added the run-length check to ``batch_gap``, which catches it on a copy of
+the RTL with that change. The mutant check was not run again after that.
 
 Sign-off's mutant check draws mutants in the RTL as synthesis reads it. The
 tests added for the survivors of its default draw, and what each caught:
@@ -515,6 +527,8 @@ tests added for the survivors of its default draw, and what each caught:
    * - Held GPU request
      - the CPU bypass entry chosen when the GPU entry is older, a lost
        request
+   * - Direction runs in ``batch_gap``, at most 33 columns
+     - the aged turn of the arbiter stuck at 0 (new RTL)
 
 The checks were seen to fail on bad inputs: a model that took the GPU
 descriptor as older at a shared edge made the ordering check fail, a model
@@ -552,8 +566,8 @@ Open points
   parity case of ``test=latency+parity`` did 98 times.
 - The refill probe is not part of sign-off's bench, so sign-off's runs do
   not check the refill bound inside the queues.
-- Mutants that survive the default draw, and why no test at the ports
-  reaches them:
+- Mutants that survive the default draw on both RTLs, and why no test at
+  the ports reaches them:
 
   - ``act_next`` bit 6 forced in an ACT counter load of bank 9, and
     ``a > b`` stuck at 0 in a PRE counter load of bank 13. The tRP and
