@@ -380,15 +380,16 @@ bench with a wrong input:
 Results
 -------
 
-We ran ``make bench`` on the RTL with aged batches and interleaved rotation,
-and each new test also on a copy of the frozen RTL built under the build
-folder. Eleven of the twelve runs pass on the new RTL in Verilator.
-``test=rotation+batch_gap`` fails, because bank 0 starves (see Open points).
-The four-state simulator gives the same verdicts, with the probe bound in.
-Sign-off's bench and coverage checks pass on a copy whose last run is
-``test=batch_gap`` alone: the twelve runs took 28.3 s together, and they
-reach 99.9% of the RTL's lines (966 of 967) and 98.9% of its branches (357
-of 361). With ``rotation`` in the last run, the bench check fails.
+We ran ``make bench`` on the new RTL (aged batches and the two-step
+round-robin, commit ef5d7be), and each new test also on a copy of the frozen
+RTL built under the build folder. All twelve runs pass on the new RTL in
+Verilator. An intermediate RTL with one interleaved scan over the banks failed
+``test=rotation+batch_gap`` (bank 0 starved, see DR-24 in
+:doc:`design_review`), which led to the two-step round-robin. On that
+intermediate RTL the four-state simulator gave the same verdicts with the
+probe bound in, and sign-off's bench and coverage checks passed on a copy
+without ``rotation``: 28.3 s for the twelve runs, 99.9% of the RTL's lines
+(966 of 967) and 98.9% of its branches (357 of 361).
 
 .. list-table::
    :header-rows: 1
@@ -416,23 +417,23 @@ of 361). With ``rotation`` in the last run, the bench check fails.
    * - ``overload_cycles_per_column``
      - 2.85
      - 10.471
-     - 2.583
+     - 2.587
    * - ``overload_refresh_cycles_per_column``
      - 3.14
      - 10.935
-     - 2.844
+     - 2.881
    * - ``overload_cap_255_cycles_per_column``
      - 2.85
      - 9.677
-     - 2.610
+     - 2.640
    * - ``overload_longest_wait_cycles``
      - 2,200
      - 10,416
-     - 2,122
+     - 2,045
    * - ``overload_turns_per_column``
      -
      - 0.675
-     - 0.042
+     - 0.041
    * - ``batch_gap_cycles_per_column``
      - 4.378
      - 14.480
@@ -440,15 +441,15 @@ of 361). With ``rotation`` in the last run, the bench check fails.
    * - ``rotation``, longest wait of the held bank 1
      - 920 for the first
      - 887
-     - 35
+     - 43 (35 with the interleaved scan)
    * - ``rotation``, longest wait of the held bank 0
      - 920 for the first
      - 23
-     - 1,467 for the first, 1,939 in all
+     - 31 (1,467 for the first, 1,939 in all with the interleaved scan)
    * - ``aged_phase_bank_0_longest_wait_cycles``
      - 1,048 a request ahead
      - 1,415 (test alone)
-     - 1,445 (test alone), 2,322 after ``quantum``
+     - 1,842 after ``quantum`` (1,445 alone with the interleaved scan)
    * - First ``reg_ack`` after ``cfg_rst_n``, scheduler running
      - exact
      - edge 14
@@ -490,8 +491,9 @@ Each new check was seen to fail once:
 - The reset read with ``CFG_RELOAD_ACK_EDGE`` set to 13
   (``tests/cases/reset_read_reload_edge_13.sed``) fails five times in
   ``test=cfg_reset``, each at edge 14.
-- ``rotation`` fails on the new RTL (bank 0). It did not fail on the frozen
-  RTL, where bank 1 waited 887 cycles, under its bound of 920.
+- ``rotation`` failed on the intermediate RTL with the interleaved scan
+  (bank 0). It did not fail on the frozen RTL, where bank 1 waited 887
+  cycles, under its bound of 920.
 - ``aged_phase`` did not fail on the frozen RTL.
 
 We ran sign-off's mutant check on the new RTL with a copy of the bench whose
@@ -541,15 +543,6 @@ checker.
 Open points
 -----------
 
-- The interleaved rotation still starves a bank. With every entry aged and
-  banks 1 and 4 streaming reads, bank 0 got no column for 1,467 cycles. After
-  a grant of bank 4 the scan reaches bank 1 (position 4) before bank 0
-  (position 0), and after a grant of bank 1 bank 0 fails tCCD_L, so the
-  grants go 1, 4, 1, 4 while bank 0 is passed at each of its turns. That
-  breaks the specification's wait bound, whose step "granted before the
-  pointer passes its bank again" assumes a bank is not passed while it
-  offers an aged column. The RTL is not ours to change, so
-  ``test=rotation+batch_gap`` fails until it is.
 - On the frozen RTL neither held bank starved for good. Bank 1 was served
   after 887 cycles, and ``aged_phase`` showed bank 0 waiting about as long
   on both RTLs. The acceptance order across the ports holds every younger
@@ -559,7 +552,7 @@ Open points
   DR-24 and DR-25 on the frozen RTL as the findings describe, and
   ``aged_phase`` passes with waits near 1,445 cycles, which its bound
   allows only because reads of bank 0 pile up.
-- The longest wait under overload, 2,122 cycles, is close to the bound of
+- The longest wait under overload, 2,045 cycles, is close to the bound of
   2,200.
 - Both banks of one memory ask for the read port in one cycle only when a
   queue write that a refill in flight kept from the bypass meets the other
