@@ -121,7 +121,10 @@ A descriptor is transferred at a rising edge where ``valid`` and ``ready`` are
 both 1. Once ``valid`` is 1, the descriptor must stay unchanged and ``valid``
 high until that transfer. ``ready`` can fall without a transfer. It is low while
 the scheduler is in reset, before its configuration has been fetched after a
-reset, while it is disabled, and when the port's buffers are full.
+reset, while it is disabled, and when the port's buffers are full. A port
+that is the only one sending accepts one descriptor every cycle while the
+queues it sends to have room, whether its descriptors go straight to a
+window or are written into a queue.
 
 .. list-table:: Descriptor
    :header-rows: 1
