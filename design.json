@@ -62,7 +62,7 @@
       "+test=cfg_reset",
       "+test=registers",
       "+test=quantum+aged_phase",
-      "+test=ordering",
+      "+test=ordering+single_port_rate",
       "+test=refresh",
       "+test=bank_groups",
       "+test=rotation+batch_gap"

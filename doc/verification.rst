@@ -22,7 +22,7 @@ Verilator and runs all twelve runs; ``make bench-four-state`` runs them in the
 four-state simulator (see ``tools/``). The plus argument ``+trace`` prints
 every DRAM command with its bank, row and report. A run can chain tests with
 ``+`` (``+test=latency+parity``), each from its own reset of both domains, so
-that fifteen tests fit in the twelve runs that sign-off allows.
+that sixteen tests fit in the twelve runs that sign-off allows.
 
 ``tb/refill_probe.sv`` is bound into each ``sch_queue`` by ``make bench`` and
 ``make bench-four-state``, which pass ``+refill_probe``. Sign-off builds the
@@ -216,7 +216,7 @@ The design review findings are those of :doc:`design_review`.
        itself and for each older read of bank 0 still waiting at its
        transfer.
      - Phase split; DR-06, DR-13, DR-25
-   * - ``test=ordering``
+   * - ``ordering`` (in ``test=ordering+single_port_rate``)
      - In an all-GPU quantum, a GPU row miss blocked by tWR next to CPU row
        hits, which must issue within a few cycles and before its PRE. Sixteen
        rounds of bursts from both ports to the two banks of one memory, each
@@ -238,6 +238,15 @@ The design review findings are those of :doc:`design_review`.
        buffer. Last, with tRCD 30 and ``AGE_CAP`` 32, the aged pair of C3
        in an all-GPU quantum (see below).
      - DR-02, DR-05, DR-07; age caps; C1, C3
+   * - ``single_port_rate`` (in ``test=ordering+single_port_rate``)
+     - With tRCD 63 and refresh off, four row hits from the CPU port fill the
+       window of bank 6, and a burst of 24 reads to the same row follows. The
+       burst is written into the bank's queue of 32 entries while the first
+       column still waits for tRCD. Every descriptor must be accepted in the
+       cycle after the one before, ready must stay high and no column may
+       leave the window before the burst ends. Then the same from the GPU
+       port, to another row of bank 6.
+     - Acceptance rate of one port alone
    * - ``test=refresh``
      - Row hits on all banks with one write bank and one BL32 bank, refresh
        every 700 cycles; at least four refreshes under the load, each within
@@ -414,6 +423,10 @@ without ``rotation``: 28.3 s for the twelve runs, 99.9% of the RTL's lines
      - 4
      - 4 with 98 conflicts in ``latency``, else 3
      - 4 with 98 conflicts in ``latency``, else 3
+   * - ``single_port_rate_cpu_descriptors_per_cycle`` and ``_gpu_``
+     - 1.0
+     - not run
+     - 1.000 and 1.000
    * - ``overload_cycles_per_column``
      - 2.85
      - 10.471
@@ -499,9 +512,10 @@ Each new check was seen to fail once:
 We ran sign-off's mutant check on the new RTL with a copy of the bench whose
 last run was ``test=batch_gap`` alone, since ``rotation`` fails. It caught 28
 of 30 mutants (bar 26) and 15 of 20 in control logic (bar 14). Of the seven
-survivors, six are those of the frozen RTL listed under Open points. The
-seventh, the arbiter's turn held at 0, gave ``batch_gap`` 4.150 cycles a
-column with runs of 96 reads and 81 writes, inside the rate bound. We then
+survivors, six are those of the frozen RTL, and five of them still stand
+under Open points. The seventh, the arbiter's turn held at 0, gave
+``batch_gap`` 4.150 cycles a column with runs of 96 reads and 81 writes,
+inside the rate bound. We then
 added the run-length check to ``batch_gap``, which catches it on a copy of
 the RTL with that change. The mutant check was not run again after that.
 
@@ -533,6 +547,12 @@ tests added for the survivors of its default draw, and what each caught:
        request
    * - Direction runs in ``batch_gap``, at most 33 columns
      - the aged turn of the arbiter stuck at 0 (new RTL)
+   * - Burst from one port alone into a queue (``single_port_rate``)
+     - ``conflict`` stuck at 1 in the enqueue stage, which lets a port that
+       is the only one sending write its queue every other cycle. The bursts
+       ran at 0.545 (CPU) and 0.533 (GPU) descriptors a cycle on a copy of
+       the RTL with that change, against 1.000 on the RTL. Sign-off's
+       mutant check was not run again.
 
 The checks were seen to fail on bad inputs: a model that took the GPU
 descriptor as older at a shared edge made the ordering check fail, a model
@@ -580,9 +600,6 @@ Open points
     that edge by at most one ``cfg_clk`` period. The specification gives
     the third edge after release as the earliest transfer and no upper
     bound, so no exact check is possible.
-  - ``conflict`` stuck at 1 in the enqueue stage, which changes which port
-    wins the write port. A burst from one port alone to a memory that the
-    other port had not used last did not show it either.
 - Not checked: saturation of ``DESC_ERRORS`` and ``ENTRY_ERRORS``, a commit
   written while ``BUSY`` = 1, the boundary at which a new
   ``QUANTUM_LENGTH`` takes effect, ``col_*`` fields while ``col_valid`` = 0
