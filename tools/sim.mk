@@ -28,7 +28,7 @@ $(BENCH_KIT_CELLS): $(KIT_CELL_VERILOG)
 
 # One entry per run, with ':' between plusargs and '+' between the tests of a run.
 BENCH_RUNS = test=workload test=overload test=latency+parity test=random \
-    test=sch_reset test=cfg_reset test=registers test=quantum+aged_phase test=ordering \
+    test=sch_reset test=cfg_reset test=registers test=quantum+aged_phase test=ordering+single_port_rate \
     test=refresh test=bank_groups test=rotation+batch_gap
 
 .PHONY: bench bench-build bench-four-state
