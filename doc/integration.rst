@@ -63,9 +63,8 @@ Hand-off views
 ``make views`` writes the views under ``build/views/`` from the final routed
 database and checks them. It reads whatever layout wrote last and never starts
 the flow. The views are generated and are not committed. The figures on this
-page come from ``make views`` at commit a26f8fd on the routed database of run
-``layout-07`` (commit 890b9a1), whose netlist and DEF ``release-01`` rebuilt
-unchanged.
+page come from ``make views`` in the release 1.0 run, from a clean checkout of
+commit ee71ce9 (``runs/release-1.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +130,7 @@ its worst setup or hold slack, overall or for either capture clock, differs from
 that of the source constraints by more than 1 ps. The two differ slightly
 because the source picks its register at each corner alone.
 
-.. list-table:: Worst slack (ps), source constraints against the hand-off SDC
+.. list-table:: Worst slack (ps), source constraints against the hand-off SDC, release 1.0
    :header-rows: 1
 
    * - Mode
@@ -142,43 +141,44 @@ because the source picks its register at each corner alone.
      - Hold, hand-off
    * - func
      - SS
-     - 156.93
-     - 156.93
-     - 20.43
-     - 20.37
+     - 147.53
+     - 147.53
+     - 22.50
+     - 22.56
    * - func
      - FF
-     - 399.95
-     - 399.89
-     - 1.66
-     - 1.59
+     - 408.36
+     - 408.67
+     - 6.11
+     - 6.43
    * - shift
      - SS
-     - 783.49
-     - 783.49
-     - 20.43
-     - 20.37
+     - 825.50
+     - 825.50
+     - 22.50
+     - 22.56
    * - shift
      - FF
-     - 1004.25
-     - 1004.25
-     - 1.66
-     - 1.59
+     - 1019.26
+     - 1019.26
+     - 6.11
+     - 6.43
    * - capture
      - SS
-     - 783.49
-     - 783.49
-     - 20.43
-     - 20.37
+     - 825.50
+     - 825.50
+     - 22.50
+     - 22.56
    * - capture
      - FF
-     - 1004.25
-     - 1004.25
-     - 1.66
-     - 1.59
+     - 1019.26
+     - 1019.26
+     - 6.11
+     - 6.43
 
 These slacks come from our own extraction, which reads slightly differently
-from sign-off's (+164 ps setup at SS and +2.6 ps hold at FF in ``signoff-04``).
+from sign-off's (+157.1 ps setup at SS and +6.3 ps hold at FF in the release
+1.0 sign-off run).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -191,7 +191,7 @@ delay differs by more than 2 ps, or if either side has an arc that the other
 lacks. The reset ports are left out, because their bound is a
 ``set_max_delay`` from the port, which a setup arc to the clock cannot carry.
 
-.. list-table:: Largest difference, model less routed block (ps)
+.. list-table:: Largest difference, model less routed block (ps), release 1.0
    :header-rows: 1
 
    * - Corner
@@ -202,18 +202,18 @@ lacks. The reset ports are left out, because their bound is a
    * - SS
      - +0.01
      - +0.00
-     - +0.44
-     - -0.32
+     - +0.76
+     - -0.30
    * - TT
      - -0.01
      - +0.00
-     - +0.34
-     - -0.23
+     - +0.50
+     - -0.22
    * - FF
-     - +0.01
+     - -0.01
      - -0.00
-     - +0.25
-     - -0.15
+     - +0.43
+     - -0.14
 
 The setup and hold arcs already contain the block's 5% derates. The
 clock-to-output and clock tree arcs do not. The chip level must derate them
@@ -266,8 +266,8 @@ give the order as routed.
 
 .. pin-table-begin
 
-The tables are written by ``scripts/pin_table.tcl`` (``make pin-table RUN=layout-07``)
-from the routed DEF of run ``layout-07`` (commit 890b9a1). Positions are pin centres in um
+The tables are written by ``scripts/pin_table.tcl`` (``make pin-table RUN=release-1.0``)
+from the routed DEF of run ``release-1.0`` (commit ee71ce9). Positions are pin centres in um
 from the die's lower left corner, along y on the west and east edges and along x on the north and
 south edges. The pitch is the distance from the pin before.
 
@@ -545,15 +545,15 @@ The supply pins are the block's M8 and M9 mesh, 1.6 um wide at a pitch of
 The static IR-drop limit is the specification's 2% a rail. The drop of the
 block's own grid and that of the chip grid up to the block's pins add, so the
 limit is shared between them. The block's figure was measured with 1.5 mW for
-each memory and the sustained workload's activity, and will be measured again
-on the final database.
+each memory and the sustained workload's activity on the release 1.0
+database.
 
 .. list-table::
    :header-rows: 1
 
    * - Share of the 2% (14.0 mV of 0.70 V)
      - Drop
-   * - Block's own grid, sign-off run ``signoff-04``
+   * - Block's own grid, release 1.0 sign-off run
      - 1.87% (13.1 mV)
    * - Left to the chip grid at the block's supply pins
      - 0.13% (0.9 mV)
@@ -573,29 +573,29 @@ Clocks and resets
 The four copies must be balanced at the top. The insertion delay from each
 clock pin to the block's flops and memories, with the 5% derates, is:
 
-.. list-table:: Clock insertion delay (ps), earliest to latest
+.. list-table:: Clock insertion delay (ps), earliest to latest, release 1.0
    :header-rows: 1
 
    * - Corner
-     - ``sch_clk``, 10,001 flops
+     - ``sch_clk``, 10,010 flops
      - ``sch_clk``, 16 memory clock pins
      - ``cfg_clk``, 733 flops
    * - SS
-     - 171.9 to 230.4
-     - 189.8 to 230.4
-     - 113.8 to 143.4
+     - 118.4 to 236.5
+     - 118.4 to 157.6
+     - 108.7 to 137.6
    * - TT
-     - 127.9 to 171.4
-     - 140.6 to 171.4
-     - 86.8 to 106.9
+     - 89.1 to 175.3
+     - 89.1 to 119.5
+     - 83.0 to 104.1
    * - FF
-     - 101.7 to 137.9
-     - 112.9 to 137.9
-     - 69.3 to 86.1
+     - 72.2 to 141.6
+     - 72.2 to 97.7
+     - 67.8 to 85.1
 
 The port budgets count from the mean arrival at the registers, which the
-hand-off SDC takes as 205.1 ps at SS and 120.7 ps at FF after the ``sch_clk``
-pin, and 153.2 and 87.1 ps after the ``cfg_clk`` pin. The chip tree should
+hand-off SDC takes as 222.2 ps at SS and 129.7 ps at FF after the ``sch_clk``
+pin, and 148.6 and 86.1 ps after the ``cfg_clk`` pin. The chip tree should
 clock the PHY and the fabric registers that face a copy at that time after the
 copy's clock pin. Any other offset comes out of the outside budget.
 
@@ -626,36 +626,37 @@ latest change.
      - FF
    * - ``*_req_valid``, ``*_req_desc`` (setup, hold)
      - 500 ps
-     - 232.6, 126.2
-     - 115.6, 84.6
+     - 155.0, 124.6
+     - 71.5, 85.5
    * - ``*_req_ready``
      - 500 ps
-     - 340.9 to 430.3
-     - 191.1 to 240.7
+     - 329.9 to 575.2
+     - 189.5 to 316.9
    * - ``dfi_cs_p0``, ``dfi_address_p0``
      - 625 ps
-     - 287.2 to 517.3
-     - 164.2 to 293.9
+     - 289.1 to 499.7
+     - 165.1 to 286.7
    * - ``col_*``
      - 550 ps
-     - 285.4 to 511.4
-     - 163.7 to 289.2
+     - 284.5 to 500.4
+     - 164.6 to 287.1
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (setup, hold)
      - 4 ns
-     - 22.2, 100.4
-     - 0.8, 66.2
+     - 14.1, 73.0
+     - -4.2, 52.8
    * - ``reg_ack``, ``reg_rdata``
      - 4 ns
-     - 245.8 to 503.9
-     - 141.7 to 270.4
+     - 237.5 to 361.7
+     - 137.2 to 194.7
 
-As the PHY sees them, the DFI outputs are stable 517.3 ps after the edge at the
-block's pin at SS, and at FF they change no earlier than 164.2 ps after an
-edge. Of the 1,250 ps cycle, 692.7 ps at SS then remain for the wire and the
-PHY's own setup after the 40 ps uncertainty. The column report is stable
-511.4 ps after the edge at SS, which leaves the data path 698.6 ps. The
-register port's outputs settle within 503.9 ps at SS, well inside the 6 ns of
-the ``cfg_clk`` period that the block keeps.
+These figures are those of the release 1.0 models. As the PHY sees them, the
+DFI outputs are stable 499.7 ps after the edge at the block's pin at SS, and at
+FF they change no earlier than 165.1 ps after an edge. Of the 1,250 ps cycle,
+710.3 ps at SS then remain for the wire and the PHY's own setup after the
+40 ps uncertainty. The column report is stable 500.4 ps after the edge at SS,
+which leaves the data path 709.6 ps. The register port's outputs settle within
+361.7 ps at SS, well inside the 6 ns of the ``cfg_clk`` period that the block
+keeps.
 
 Hold margin at the chip level
 -----------------------------
@@ -707,7 +708,7 @@ and both clocks are driven at 10 ns from their own pins in the test modes.
 ``scan_mode`` = 1 also passes the raw reset ports to every flop, and the tester
 changes them only between clock pulses. The chains are balanced within each
 clock domain, and a chain may invert because the kit's scan flip-flop has only
-an inverted output. In the routed block of run ``layout-07`` they are:
+an inverted output. In the release 1.0 block they are:
 
 .. list-table::
    :header-rows: 1
@@ -716,11 +717,11 @@ an inverted output. In the routed block of run ``layout-07`` they are:
      - Clock
      - Flops each
      - Output against input
-   * - 0 to 13
+   * - 0, 3, 6, 9, 12
      - ``sch_clk``
      - 666
      - true
-   * - 14
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
      - ``sch_clk``
      - 667
      - inverted
