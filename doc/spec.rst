@@ -420,5 +420,6 @@ column rate falling to about 15 cycles a column under overload. For that
 review the RTL changed once after the freeze, at commit d3ee189: aged
 batches, the interleaved round-robin scan and the aged ranking of the
 arbiter (DR-23 to DR-28 in :doc:`design_review`), with ``status_t`` moved
-into ``sch_pkg``. The netlist grew to 44,268 cells and 10,735 flip-flops, and
+into ``sch_pkg``. The netlist has 43,843 cells (44,268 with the first form of
+the round-robin) and 10,735 flip-flops, and
 the outline stays the frozen one.

@@ -4,7 +4,7 @@ Layout 10: the new arbiter netlist, and overflow at memory 7
 Layout 10 ran the flow of layout 09 (chains ordered by clock leaf, memory
 clocks fed at tree depth 2, hold margin 8 ps, overflow stop before detailed
 routing, post-route ECO) on the netlist of the new arbiter (aged batches and
-the two-step round-robin, 44,268 synthesised cells). It ended at the overflow
+the two-step round-robin, 43,843 synthesised cells). It ended at the overflow
 stop::
 
    Error: global route: 1 gcell edges over capacity after repair, see congestion_final.rpt

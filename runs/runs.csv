@@ -19,6 +19,6 @@ signoff-05,2026-12-21,618cbab,signoff,163.7,0,2.6,0,0,52735,8175.6,"release mode
 eco-01,2026-12-21,f7b369d,final,163.7,0,5.8,0,0,52735,8175.6,"post-route ECO stage on the layout-07 database: 3 cells resized and none added; sign-off hold at FF from +2.6 to +5.8 ps; the flow's per-corner final report reads +5.77 ps"
 layout-08,2026-12-21,b373b64,final,129.6,0,5.7,1,0,48905,7923,"chains reordered by clock leaf after the tree (links across leaves 6536 to 949); memory clock buffers fed at tree depth 2; 1620 hold buffers against 5239; flow figures; one M6 edge over after repair"
 layout-09,2026-12-21,45649f3,final,138.7,0,8.0,0,0,48958,7929,"hold margin 8 ps in the flow and the ECO; overflow check before detailed routing; 1673 hold buffers; sign-off slack, electrical and routing pass; hold at FF +8.0 ps (flow +8.75 ps)"
-layout-10,2026-12-21,436e749,final,147.5,0,8.2,0,,,,"new arbiter netlist (44,268 cells); overflow stop at memory 7's pin column with PLACE_DENSITY 0.62; partial blockages behind the outer memories gave 398 edges over and were dropped; PLACE_DENSITY 0.58 gave 0; 1823 hold buffers; ECO found nothing to repair"
+layout-10,2026-12-21,436e749,final,147.5,0,8.2,0,,,,"new arbiter netlist (43,843 cells); overflow stop at memory 7's pin column with PLACE_DENSITY 0.62; partial blockages behind the outer memories gave 398 edges over and were dropped; PLACE_DENSITY 0.58 gave 0; 1823 hold buffers; ECO found nothing to repair"
 signoff-06,2026-12-21,8c34b7d,signoff,157.1,0,6.3,0,0,49260,7927.9,"SIGNOFF PASS in all modes at SS, TT and FF on layout-10 with --record; hold goal 6 ps met; IR 1.87 %; DRC on 39 of 192 windows"
 release-1.0,2026-12-21,ee71ce9,signoff,157.1,0,6.3,0,0,49260,7927.9,"make signoff SIGNOFF_MODE=--release from a clean checkout: SIGNOFF PASS (29 checks, release mode) and 9 of 9 steps in 39 min; netlist and DEF identical to layout-10"
