@@ -416,10 +416,10 @@ of 151.092 x 108.000 um (16,318 um2, 1.40:1) in a die of 153.252 x
 from a report, a review or a failing test.
 
 After sign-off, a closure review of the verification results found the
-column rate falling to about 15 cycles a column under overload. For that
-review the RTL changed once after the freeze, at commit d3ee189: aged
-batches, the interleaved round-robin scan and the aged ranking of the
-arbiter (DR-23 to DR-28 in :doc:`design_review`), with ``status_t`` moved
-into ``sch_pkg``. The netlist has 43,843 cells (44,268 with the first form of
-the round-robin) and 10,735 flip-flops, and
-the outline stays the frozen one.
+column rate falling under overload (10.5 cycles a column in the overload test,
+about 15 by the first estimate). For that review the arbiter changed after the
+freeze, at commits d3ee189 and ef5d7be: aged batches, the aged ranking and a
+round-robin over the bank groups and then the banks (DR-23 to DR-28 in
+:doc:`design_review`), with ``status_t`` moved into ``sch_pkg``. The netlist
+has 43,843 cells (44,268 with the first form of the round-robin) and 10,735
+flip-flops, and the outline stays the frozen one.
