@@ -225,9 +225,10 @@ A rule that turned the bus for every aged column of the other direction
 collapsed under overload. With both ports valid every cycle and a third of the
 requests writes, every window entry ages, since 64 entries served at one
 column every two cycles stay 128 cycles in the window, which is the reset
-``AGE_CAP``. The bus then turned for every column (tRTW + tWTR_L = 32 cycles
-for two columns, about 15 cycles a column), the windows emptied more slowly,
-and the rate stayed there while the load lasted. A batch that closed when no
+``AGE_CAP``. The bus then turned for most columns (tRTW + tWTR_L = 32 cycles
+for two columns, about 15 cycles a column if every column turns; the overload
+test measured 10.5, with two turns in three columns), the windows emptied
+more slowly, and the rate stayed there while the load lasted. A batch that closed when no
 *aged* column of its direction was left would leave the rate to the age cap,
 since with a larger cap fewer columns are aged when the batch forms.
 
