@@ -22,3 +22,4 @@ layout-09,2026-12-21,45649f3,final,138.7,0,8.0,0,0,48958,7929,"hold margin 8 ps 
 layout-10,2026-12-21,436e749,final,147.5,0,8.2,0,,,,"new arbiter netlist (43,843 cells); overflow stop at memory 7's pin column with PLACE_DENSITY 0.62; partial blockages behind the outer memories gave 398 edges over and were dropped; PLACE_DENSITY 0.58 gave 0; 1823 hold buffers; ECO found nothing to repair"
 signoff-06,2026-12-21,8c34b7d,signoff,157.1,0,6.3,0,0,49260,7927.9,"SIGNOFF PASS in all modes at SS, TT and FF on layout-10 with --record; hold goal 6 ps met; IR 1.87 %; DRC on 39 of 192 windows"
 release-1.0,2026-12-21,ee71ce9,signoff,157.1,0,6.3,0,0,49260,7927.9,"make signoff SIGNOFF_MODE=--release from a clean checkout: SIGNOFF PASS (29 checks, release mode) and 9 of 9 steps in 39 min; netlist and DEF identical to layout-10"
+drc-seeds,2026-12-21,1a00ff3,drc,,,,,0,,,"DRC check alone with seeds 2 to 16 on the layout-10 GDS: 0 violations in every draw; about 79 % of the die area covered together with the default draw"

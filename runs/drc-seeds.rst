@@ -1,0 +1,44 @@
+DRC draws with other seeds
+==========================
+
+The sign-off command's DRC runs the flow's KLayout deck on a sample of the
+die: 39 of its 192 windows of 10 um in every run, release mode included, and
+the same sample for the default seed (runs 05, 06 and release 1.0). It offers
+no whole-die run. To check more of the die, we ran the DRC check alone with
+seeds 2 to 16 on the GDS of layout 10 (written from the same DEF as release
+1.0)::
+
+    signoff run signoff/lyrebird_sch.toml --only drc --seed N --out build/so-drc-seedN
+
+Every draw passed with 0 violations beyond the stock classes::
+
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 39 of the die's 192 windows; --seed draws others
+
+.. list-table:: Die area covered, default draw and seeds 2 to 16 together
+   :header-rows: 1
+
+   * - Draws
+     - Windows run
+     - Die area covered
+   * - default seed
+     - 39
+     - 22 %
+   * - and seeds 2 to 4
+     - 156
+     - 56 %
+   * - and seeds 5 to 10
+     - 390
+     - 76 %
+   * - and seeds 11 to 16
+     - 624
+     - 79 %
+
+The covered area is our estimate: each window's place was taken from the
+shapes in its clipped GDS (``build/so-drc-seedN/drc/window*.gds``), and a
+10 um square was counted around it. The sum levels off near 79 %, so the
+draws do not reach the whole die, and about a fifth of it has had no DRC run
+by the deck. The router's own checker, which sign-off also runs, covers the
+whole die and reports 0 violations.
+
+Each draw took 3.5 minutes alone and about 7 with three side by side.
