@@ -93,7 +93,8 @@ Not run
 -------
 
 - DRC on the whole die: the sign-off command samples 39 of 192 windows in
-  every run, release mode included. Extra draws with ``--seed`` on the same
-  GDS are in ``runs/drc-seeds.rst``.
+  every run, release mode included. Fifteen more draws with ``--seed`` on the
+  GDS of the same DEF covered about 79 % of the die with no violation
+  (``runs/drc-seeds.rst``).
 - The chip level: no flat timing with four copies, and no chip grid for the
   shared IR-drop budget.
