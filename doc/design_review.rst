@@ -253,3 +253,9 @@ RTL.
        2,200 cycles from acceptance); each wording fixed in the plan and the
        interface specification
      - ``overload`` (longest wait); ``batch_gap``
+
+The reviewer's cases for DR-24 and DR-25 were worked in a cycle model of the
+plan's text. On the frozen RTL the tests ``rotation`` and ``aged_phase`` did
+not show them as described, because the acceptance order across the ports
+thins the streams that starve the held bank (:doc:`verification`, Open
+points). ``rotation`` did catch the intermediate interleaved scan.
