@@ -35,7 +35,7 @@ PLACE_INPUTS = $(LAYOUT_STAMPS)/global_place
 CTS_INPUTS = $(LAYOUT_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/repair.tcl
 ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts
 ECO_INPUTS = $(LAYOUT_STAMPS)/route flow/eco.tcl $(wildcard constraints/*.sdc)
-FINAL_INPUTS = $(LAYOUT_STAMPS)/eco flow/final_report.tcl
+FINAL_INPUTS = $(LAYOUT_STAMPS)/eco flow/final_report.tcl scripts/gds_fixed_time.tcl
 
 # run_stage NAME, INPUTS, COMMANDS
 define run_stage
@@ -80,13 +80,14 @@ eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_SETUP_ARGS='$(ECO_SETUP_ARGS)' ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)')
 
+# The stream's time stamps are fixed, so that one database always gives the same GDS.
 final: eco
 	$(call run_stage,final,$(FINAL_INPUTS),\
 	    cp $(LAYOUT_RESULTS)/5_4_eco.odb $(LAYOUT_RESULTS)/6_1_fill.odb \
 	    && cp $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_RESULTS)/6_1_fill.sdc \
 	    && $(ORFS) do-6_final.sdc do-6_report do-gds && mkdir -p $(FINAL_DIR) \
 	    && cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def \
-	    && cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds \
+	    && tclsh scripts/gds_fixed_time.tcl $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds \
 	    && cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v)
 
 # PICTURE
