@@ -42,3 +42,16 @@ ci:
 .PHONY: doc-picture
 doc-picture: picture
 	pngquant --quality=40-70 --speed 1 --force -o doc/layout.png $(LAYOUT_DIR)/$(TOP).png
+
+# RELEASE 1.0 START
+# The start of sign-off's [frozen] comparison: outline, rows, memories and pins of release 1.0. The commit
+# is built again from the history into build/, and the result replaces signoff/release-1.0.def.
+FROZEN_COMMIT := ee71ce9
+FROZEN_DIR := $(BUILD)/release-1.0
+.PHONY: frozen-start
+frozen-start:
+	rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)/source
+	git archive $(FROZEN_COMMIT) | tar -x -C $(FROZEN_DIR)/source
+	$(MAKE) -C $(FROZEN_DIR)/source kit synth final > $(FROZEN_DIR)/build.log 2>&1 || { tail -20 $(FROZEN_DIR)/build.log; exit 1; }
+	tclsh scripts/frozen_start.tcl $(FROZEN_DIR)/source/build/layout/final/$(TOP).def signoff/release-1.0.def 1.0
+	git diff --stat -- signoff/release-1.0.def

@@ -6,6 +6,14 @@ synth = "build/synth/lyrebird_sch.v"
 def = "build/layout/final/lyrebird_sch.def"
 gds = "build/layout/final/lyrebird_sch.gds"
 
+# RELEASE 1.0 OUTLINE AND PINS
+# Release 1.1 is a drop-in replacement, so its ports, pin shapes, pin order and outline stay those of
+# release 1.0. The start holds only the outline, rows and pins of release 1.0's routed DEF.
+
+[frozen]
+start = "signoff/release-1.0.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 # MODES
 
 [[mode]]
