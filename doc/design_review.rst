@@ -259,3 +259,79 @@ plan's text. On the frozen RTL the tests ``rotation`` and ``aged_phase`` did
 not show them as described, because the acceptance order across the ports
 thins the streams that starve the held bank (:doc:`verification`, Open
 points). ``rotation`` did catch the intermediate interleaved scan.
+
+Memory clock gates
+------------------
+
+For release 1.1 each memory clock pin is gated by its own port enable
+(:doc:`spec`, Memory clock gates). Before the RTL changed, the plan of the
+change was given with the requirements alone to a reviewer with no part in
+it, who worked the enable timing, the write and refill pipelines, resets,
+scan and the memory input hold through it on paper. The cases below were
+found and fixed in the plan and the RTL or flow. The reviewer also worked the
+enable setup at SS and hold at FF, back-to-back and first accesses, both banks
+refilling, a write-port conflict, each reset alone and the test modes, and
+found no fault there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-29
+     - A gate of the wrapper's drive on a memory clock pin (25 fF and its
+       wire): about 280 ps of slew at x1 by the plan's own figures, and the
+       memory clocked about 100 ps late, which takes the refill path's
+       setup margin and adds memory input hold padding
+     - moderate
+     - The flow swaps each memory gate for ICGx5 when it places it; slew and
+       arrival stated in :doc:`floorplan`
+     - sign-off slew and hold checks; clock-tree stage report (240 ps at x1,
+       55 ps at x5, SS); ``runs/power-01.rst``
+   * - DR-30
+     - The plan put "the address flops behind the read and write clock
+       gates": clocked by the memory's read gate, the read address would miss
+       the edge after an idle memory, and the memory would read a stale word
+     - moderate
+     - Plan restated: each memory gate drives only its pin, and the read
+       address register stays on the refill staging gate
+     - flow stop in the clock-tree stage when a memory pin's gate has another
+       load; refill probe in every run
+   * - DR-31
+     - A full queue whose head refill won the read port shows 31 entries in
+       the next cycle, so a waiting write goes to the head word at the edge
+       where the memory reads it; with two gates the two edges are some
+       picoseconds apart in either order
+     - moderate
+     - Queue full also at 31 entries while the head read is in flight; the
+       memory model returns such a read inverted, which fails its parity
+     - every bench run (11 of the 12 fail with release 1.0's room rule and
+       the new model); ordering model (word freed at the read)
+   * - DR-32
+     - Gating is seen by nothing: with the gate's enable tied high the ports
+       behave the same, so neither the bench nor equivalence can tell
+     - moderate
+     - A probe bound into every memory fails a run on any memory clock edge
+       with its port enable low and on any enabled cycle without an edge
+     - ``make memory-clock`` (all twelve runs) and its bad case
+       ``make memory-clock-case`` (write gate enable tied high)
+   * - DR-33
+     - Power figures: the eight memories' clock energy is 34.43 mW by the
+       Liberty figures, and the plan gave no expected figure for the gated
+       case
+     - minor
+     - Bound of 2.15 mW for the memory clock pins at the sustained rate, and
+       about 24 mW for the block, stated in the plan
+     - sign-off power with a goal of 30 mW; ``runs/power-01.rst``
+   * - DR-34
+     - The clock-tree section kept release 1.0's text on the memory pins and
+       buffer, and the integration notes release 1.0's memory insertion
+       delays
+     - minor
+     - Sections rewritten; insertion delays taken again from the release 1.1
+       views
+     - release 1.1 record

@@ -185,19 +185,28 @@ Clock tree
 
 ``sch_clk`` enters at the middle of the south edge, where the tree has its
 root. The tree is built from BUFx12, and clock wires are estimated with the RC
-of M5, where they are routed, instead of the platform's value. The tree builder
-would give the memories a tree of their own, so their ``rclk`` and ``wclk`` pins
-are taken off the clock net before the tree is built.
+of M5, where they are routed, instead of the platform's value.
 
-After the tree, each memory gets a BUFx12 of its own, placed in the pin
-channel 3 um from its clock pins. The buffer is fed from the net two levels
-below the clock port on the path to the leaf nearest the pins, so the memory
-is clocked ahead of the flops that drive its inputs. These inputs need 50 ps
-of hold, and the address flops sit behind the read and write clock gates. We
-first hung the two pins straight on the nearest leaf net. With 15 to 34 um of
-wire and 50 fF of pins added to a leaf of about 36 flops, the flops on those
-eight leaves saw up to 80 ps of clock slew at TT, against the kit's limit of
-60 ps.
+Each memory clock pin is driven by a clock gate of its own in ``sch_memory``
+(16 gates, two a memory), and each gate drives only its pin. The tree builder
+would give the memories a tree of their own, so the gates' clock pins are
+taken off the clock net before the tree is built, and the flow stops if a
+memory clock pin is not on a gate of its own.
+
+After the tree, each gate is placed in the pin channel 3 um from its memory
+clock pin, and its clock pin is fed from the net two levels below the clock
+port on the path to the leaf nearest the pin. The memory is then clocked ahead
+of the flops that drive its inputs, which need 50 ps of hold. Those flops are
+clocked from the tree and from the refill staging gates, never from the memory
+gates. The synthesised gate is ICGx1, which gives 240 ps of slew at SS on a
+memory clock pin (25 fF and its wire) and clocks the memory 90 ps later than
+the flops. The flow swaps each memory gate for ICGx5, which gives 55 ps at SS
+and about the delay of the BUFx12 that fed both pins of a memory in release
+1.0. The 16 gate clock pins load the depth-2 nets in place of the eight buffer
+inputs of release 1.0. Memory pins hung straight on a leaf net, with 15 to
+34 um of wire and 50 fF of pins added to a leaf of about 36 flops, gave the
+flops on those eight leaves up to 80 ps of clock slew at TT, against the kit's
+limit of 60 ps.
 
 Each scan chain is then taken leaf by leaf (see Scan). The constraints are
 read again so that port budgets count from the mean clock arrival, and timing

@@ -328,7 +328,69 @@ Clocks and resets
   ``-ignore_clock_latency``, which keeps the synchroniser's settling time and
   the qualified buses' skew inside one fast-clock cycle.
 - Clock gates (a kit ICG behind ``sch_clock_gate``, test enable on
-  ``scan_en``) on window entries, refill staging, bitmaps and register groups.
+  ``scan_en``) on window entries, refill staging, bitmaps and register groups,
+  and on each memory's read and write clocks (below).
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+The memory's Liberty view charges 1.345 pJ for every edge on each of its two
+clock pins, whether or not the port is enabled. With ``rclk`` and ``wclk`` on
+the free-running clock that is 2 pins x 2 edges x 1.345 pJ x 800 MHz =
+4.30 mW a memory, 34.4 mW for the eight, or 61 % of release 1.0's 56.2 mW.
+The ports are used on a small share of cycles, so each clock pin is gated by
+its own port enable.
+
+``sch_memory`` holds two ``sch_clock_gate`` instances, ``u_write_gate`` with
+``write_enable`` on ``wclk`` and ``u_read_gate`` with ``read_enable`` on
+``rclk``, both with ``scan_en`` as test enable. Each gate drives its memory
+pin and nothing else. ``wen_in`` and ``ren_in`` stay driven by the same
+enables. The access pipeline does not change:
+
+- ``read_enable`` is the queue's ``read_valid`` flip-flop, set at edge N when
+  a bank won the read port in the cycle before; the gate passes edge N+1, at
+  which the memory reads ``read_address`` (refill edge 2 above). The read
+  address register is clocked by the queue's refill staging gate, whose
+  enable is the read-port request of the cycle before edge N, so it loads at
+  edge N as in release 1.0. The memory gates clock only the memory.
+- ``write_enable`` is the enqueue stage's ``write_valid`` for the memory,
+  decoded in the cycle of the write from the mapper registers and the bank
+  state. It is the latest signal into the memory (about 910 ps at SS in
+  release 1.0, 415 ps of slack against the memory's 50 ps setup).
+- The gate's latch is open while its clock is low, so the enable must settle
+  before the rising edge at the gate, less the gate's setup. Enables that
+  change after the edge are held off by the closed latch until the next low
+  phase.
+- Back-to-back accesses keep the gate open and the memory sees every edge, as
+  before. The first access after idle is a single pulse at the edge that
+  ends the enabled cycle.
+- A reset of ``sch_clk`` clears the enables at its first edge, and the
+  memories are not clocked after that. The edge at which the reset takes
+  effect can still carry an access decoded before it, which is harmless,
+  since the queue pointers and counts restart at 0. A reset of ``cfg_clk``
+  does not reach the gates.
+- In ``shift`` the test enable opens both gates, so the memories see the shift
+  clock as in release 1.0 and the test modes time them the same way. In
+  ``capture`` the gates follow the functional enables. The memories are
+  black boxes to test in both modes.
+
+Queue room. The count of a bank's queue falls at the read-port grant, but the
+head word is read at the next edge. Release 1.0 took a write into a queue of
+31 entries in that cycle, and with the queue full before the grant the write
+went to the word under read at the same edge. Both pins then had one clock
+buffer, and the memory model returned the old word. With two gates the two
+edges are some picoseconds apart in either order, and the memory's result
+is not stated. A queue is therefore full at 32 entries, and also at 31 while
+its head read is in flight, so that no word is read and written at one edge.
+The memory model returns such a read inverted, so that its parity fails.
+
+At the sustained rate every accepted entry is written once and read once, at
+most one column every two cycles over eight memories, so each port is enabled
+on at most 1/16 of the cycles. The memory clock pins then cost at most
+(2/16) x 2 x 1.345 pJ x 800 MHz = 0.27 mW a memory, 2.15 mW for the eight,
+and the block about 24 mW. The measured access rates and the expected figure
+are in the power record of release 1.1. The gates' place and their clock are
+described in :doc:`floorplan` (Clock tree).
 
 Test
 ----
@@ -424,3 +486,8 @@ round-robin over the bank groups and then the banks (DR-23 to DR-28 in
 :doc:`design_review`), with ``status_t`` moved into ``sch_pkg``. The netlist
 has 43,843 cells (44,268 with the first form of the round-robin) and 10,735
 flip-flops, and the outline stays the frozen one.
+
+For release 1.1 the RTL changed again, for power: the memory clock gates in
+``sch_memory`` and the queue room rule in ``sch_queue`` (DR-29 to DR-34 in
+:doc:`design_review`). The ports, the pin order and the outline stay those of
+release 1.0, and sign-off compares them with release 1.0's layout.
