@@ -21,13 +21,18 @@ module fakeregfile_64x64 (
   end
 
   // READ PORT
-  // A read at the edge of a write to the same word returns the old word. The
-  // hook is cleared with a blocking assignment so that only one of several
-  // reads at one edge takes the fault.
+  // The memory's result for a word read and written at one edge is not
+  // stated, and the two clocks come from separate gates, so such a read
+  // returns the word inverted, which fails the parity of every byte. The
+  // write port is enabled at exactly the edges where wen_in is 1. The hook is
+  // cleared with a blocking assignment so that only one of several reads at
+  // one edge takes the fault.
   /* verilator lint_off BLKSEQ */
   always @(posedge rclk) begin
     if (ren_in) begin
-      if (fakeregfile_fault_pkg::armed) begin
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= ~words[raddr_in];
+      end else if (fakeregfile_fault_pkg::armed) begin
         rdata_out <= words[raddr_in] ^ fakeregfile_fault_pkg::mask;
         fakeregfile_fault_pkg::armed = 1'b0;
       end else begin

@@ -48,10 +48,15 @@ module sch_queue (
   logic            parity_error;
 
   // QUEUE STATE
-  assign queue_empty[0] = count[0] == 6'd0;
-  assign queue_empty[1] = count[1] == 6'd0;
-  assign queue_full[0] = count[0] == 6'(DEPTH);
-  assign queue_full[1] = count[1] == 6'(DEPTH);
+  // The count falls at the read-port grant, but the head word is read one edge later. Until then a queue
+  // of DEPTH - 1 entries still holds it, and a write there would hit the word under read at one edge.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      queue_empty[b] = count[b] == 6'd0;
+      queue_full[b] = count[b] == 6'(DEPTH)
+                   || (count[b] == 6'(DEPTH - 1) && read_valid && read_address[5] == 1'(b));
+    end
+  end
 
   // REFILL REQUESTS
   // A bank asks for the read port while its window has a free slot that no
@@ -142,6 +147,7 @@ module sch_queue (
   // MEMORY
   sch_memory u_memory (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_valid),
     .write_address ({write_bank, write_pointer[write_bank]}),
     .write_data    (write_entry),
