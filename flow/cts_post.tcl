@@ -34,32 +34,20 @@ proc driver_location {net} {
   list [$box xMin] [$box yMin]
 }
 
-# Each memory gets a clock buffer of its own beside its clock pins, driven from the tree above its
-# nearest leaf. Hung straight on a leaf net, the pins and their wire slowed the edges of every flop on
-# that leaf past the slew limit at TT.
-set memory_roots {}
-foreach entry $::memory_clock_pins {
-  lassign $entry inst_name pin root_name
-  dict lappend memory_roots [list $inst_name $root_name] $pin
-}
-
-set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
+# Each memory clock gate is placed beside its memory clock pin and fed from the tree above the leaf
+# nearest that pin. Memory pins hung straight on a leaf net, with their wire, slowed the edges of every
+# flop on that leaf past the slew limit at TT.
+# The wrapper's ICGx1 gives 240 ps of slew at SS on a memory clock pin (25 fF and its wire) and clocks the
+# memory 90 ps late. ICGx5 gives 55 ps and about the delay of the buffer it replaces.
 set memory_clock_depth 2   ;# tree levels below the clock port
-foreach {key pins} $memory_roots {
-  lassign $key inst_name root_name
+set memory_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+foreach entry $::memory_clock_gates {
+  lassign $entry gate_name inst_name pin root_name
+  set gate [$block findInst $gate_name]
+  $gate swapMaster $memory_gate_master
   set inst [$block findInst $inst_name]
   set root [$block findNet $root_name]
-  set iterms [lmap pin $pins { $inst findITerm $pin }]
-
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  set x [expr {$x / [llength $iterms]}]
-  set y [expr {$y / [llength $iterms]}]
+  lassign [[$inst findITerm $pin] getAvgXY] found x y
 
   set best ""
   foreach leaf [tree_leaves $root] {
@@ -82,7 +70,7 @@ foreach {key pins} $memory_roots {
     }
   }
 
-  # The buffer is fed from the net of that path at a fixed depth below the root, so that the memory is clocked
+  # The gate is fed from the net of that path at a fixed depth below the root, so that the memory is clocked
   # ahead of the flops that drive its inputs. These need 50 ps of hold at the memory, and the address
   # flops behind the read and write clock gates are clocked a gate later than the flops beside them.
   set path [list $branch]
@@ -100,18 +88,17 @@ foreach {key pins} $memory_roots {
     set path [linsert $path 0 $above]
   }
   set branch [lindex $path [expr {min($memory_clock_depth, [llength $path] - 1)}]]
+  [$gate findITerm CLK] connect $branch
 
-  foreach iterm $iterms { $iterm connect $branch }
   set box [$inst getBBox]
   set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
   set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
-  set buffer_x [expr {[ord::dbu_to_microns $edge] + $side * 3.0}]
-  set buffer_y [ord::dbu_to_microns $y]
-  set loads [lmap pin $pins { get_pins "$inst_name/$pin" }]
-  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $buffer_x $buffer_y] \
-    -buffer_name memory_clock_buffer -net_name memory_clock]
-  puts [format "clock tree: %s (%s) on %s at %.1f %.1f, fed from %s" $inst_name [join $pins {, }] \
-    [get_full_name $buffer] $buffer_x $buffer_y [$branch getName]]
+  set gate_width [[$gate getMaster] getWidth]
+  set gate_x [expr {$side < 0 ? $edge - [ord::microns_to_dbu 3.0] - $gate_width : $edge + [ord::microns_to_dbu 3.0]}]
+  $gate setLocation $gate_x [expr {$y - [[$gate getMaster] getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  puts [format "clock tree: %s/%s on %s at %.1f %.1f, fed from %s" $inst_name $pin $gate_name \
+    [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $y] [$branch getName]]
 }
 
 source [file join [file dirname [info script]] scan_reorder.tcl]

@@ -2,18 +2,34 @@
 # The platform's clock wire estimate is far above M5, where the tree is routed.
 set_wire_rc -clock -layer M5
 
-# MEMORY CLOCK PINS
-# The tree builder would give the memories a tree of their own, clocked well before the flops. They are
-# taken off the clock net here and hung on the register tree after it is built.
-set ::memory_clock_pins {}
+# MEMORY CLOCK GATES
+# The tree builder would give the memories a tree of their own, clocked well before the flops. Each memory
+# clock pin is driven by a clock gate of its own, whose clock pin is taken off the clock net here and hung
+# on the register tree after it is built.
+set ::memory_clock_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     set lib_pin [lindex [get_lib_pins */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]] 0]
     if {$net eq "NULL" || $lib_pin eq "" || ![get_property $lib_pin is_clock]} continue
-    lappend ::memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-    $iterm disconnect
+
+    set gate ""
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set gate [$term getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || $loads != 1 || [llength [$net getBTerms]]} {
+      error "clock tree: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
+    }
+    set clock_pin [$gate findITerm CLK]
+    lappend ::memory_clock_gates [list [$gate getName] [$inst getName] [[$iterm getMTerm] getName] \
+      [[$clock_pin getNet] getName]]
+    $clock_pin disconnect
   }
 }
-puts "clock tree: [llength $::memory_clock_pins] memory clock pins taken off their nets"
+puts "clock tree: [llength $::memory_clock_gates] memory clock gates taken off their nets"
