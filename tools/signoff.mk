@@ -4,7 +4,7 @@ SIGNOFF_STEPS_DIR := $(BUILD)/signoff-steps
 SIGNOFF_RUN_ARGS ?= -j 4
 # SIGNOFF_MODE = --release for a release run, in which nothing may be open.
 SIGNOFF_MODE ?=
-SIGNOFF_STEPS := build signoff views scan_flush reset_xcheck slvt_share floorplan withdrawn_macro model
+SIGNOFF_STEPS := build signoff views scan_flush reset_xcheck memory_clock slvt_share floorplan withdrawn_macro model
 
 # SCAN FLUSH
 # Chains are traced in the final DEF and shifted through the final netlist in Verilator, with cell
@@ -45,7 +45,7 @@ reset-xcheck-case:
 	    $(XCHECK_DIR)-case/open_output.v > $(XCHECK_DIR)-case/run.log 2>&1
 	grep 'dfi_address_p0 is unknown' $(XCHECK_DIR)-case/run.log
 
-signoff-cases: scan-flush-case reset-xcheck-case views-case
+signoff-cases: scan-flush-case reset-xcheck-case views-case memory-clock-case
 
 # Every step runs, and the summary counts them. Only a SIGNOFF PASS verdict passes the sign-off step, so
 # an OPEN verdict with pending rows fails it too.
@@ -61,6 +61,7 @@ signoff:
 	-$(MAKE) views; echo $$? > $(SIGNOFF_STEPS_DIR)/views.status
 	-$(MAKE) scan-flush; echo $$? > $(SIGNOFF_STEPS_DIR)/scan_flush.status
 	-$(MAKE) reset-xcheck; echo $$? > $(SIGNOFF_STEPS_DIR)/reset_xcheck.status
+	-$(MAKE) memory-clock; echo $$? > $(SIGNOFF_STEPS_DIR)/memory_clock.status
 	-tclsh scripts/check_slvt_share.tcl $(FINAL_DIR)/$(TOP).def; echo $$? > $(SIGNOFF_STEPS_DIR)/slvt_share.status
 	-$(MAKE) layout-check; echo $$? > $(SIGNOFF_STEPS_DIR)/floorplan.status
 	-tclsh scripts/check_withdrawn_macro.tcl $(SYNTH_DIR)/$(TOP).v $(PLACED_DEF) $(FINAL_DIR)/$(TOP).def; \

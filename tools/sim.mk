@@ -74,3 +74,88 @@ bench-four-state: $(BENCH_KIT_CELLS)
 	    fi; \
 	done; \
 	exit $$failed
+
+# MEMORY CLOCK CHECK
+# The probe is bound into every queue memory beside the refill probe. It reports each memory's accesses
+# out of reset and fails any memory clock edge whose port enable is low, and any pin whose edges do not
+# match its enabled cycles one for one.
+MEMORY_CLOCK_DIR = $(BUILD)/memory_clock
+MEMORY_CLOCK_FILES = $(BENCH_FILES) tests/memory_clock_probe.sv
+MEMORY_CLOCK_CASE_DIR = $(BUILD)/memory_clock_case
+MEMORY_CLOCK_CASE_FILES = $(patsubst rtl/sch_memory.sv,$(MEMORY_CLOCK_CASE_DIR)/sch_memory.sv,$(MEMORY_CLOCK_FILES))
+
+# Build folder, then sources
+define memory_clock_build
+	mkdir -p $(1)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	    --top-module $(BENCH_TOP) -Mdir $(1)/verilator $(2) \
+	    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# The bench's own verdict is not used. A run's log is complete when the simulator exited 0 and holds
+# exactly one report line for each of the eight memories and no other probe line. A complete log then
+# passes on eight pass lines and no failure line, and fails on any failure line. Anything else, such as
+# a probe that was not bound or a run that stopped before its final blocks, is incomplete.
+MEMORY_CLOCK_VERDICT = verdict() { \
+    log=$$1; status=$$2; \
+    report='^MEMORY g_memory\[[0-7]\] cycles [0-9]+ writes [0-9]+ reads [0-9]+$$'; \
+    reports=$$(grep -Ec "$$report" $$log); \
+    memories=$$(grep -E "$$report" $$log | cut -d' ' -f2 | sort -u | wc -l); \
+    passes=$$(grep -E '^MEMORY CLOCK PASS g_memory\[[0-7]\] ' $$log | cut -d' ' -f4 | sort -u | wc -l); \
+    unread=$$(grep '^MEMORY' $$log | grep -Evc "$$report|^MEMORY CLOCK (PASS|FAIL) g_memory\[[0-7]\] "); \
+    if [ "$$status" != 0 ] || [ "$$reports" != 8 ] || [ "$$memories" != 8 ] || [ "$$unread" != 0 ]; then \
+        echo incomplete; \
+    elif grep -q '^MEMORY CLOCK FAIL ' $$log; then \
+        echo fail; \
+    elif [ "$$passes" = 8 ]; then \
+        echo pass; \
+    else \
+        echo incomplete; \
+    fi; }
+
+.PHONY: memory-clock memory-clock-case
+
+memory-clock: $(BENCH_KIT_CELLS)
+	$(call memory_clock_build,$(MEMORY_CLOCK_DIR),$(MEMORY_CLOCK_FILES))
+	@$(MEMORY_CLOCK_VERDICT); \
+	failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | sed 's/^/+/; s/:/ +/g'); \
+	    log=$(MEMORY_CLOCK_DIR)/$$(echo $$run | tr '=:' '-_').log; \
+	    timeout 120 $(MEMORY_CLOCK_DIR)/verilator/V$(BENCH_TOP) $$args $(BENCH_PROBE) $(BENCH_PERIOD) \
+	        +verilator+quiet > $$log 2>&1; \
+	    status=$$?; \
+	    result=$$(verdict $$log $$status); \
+	    if [ $$result = pass ]; then \
+	        echo "pass  $$run"; \
+	    else \
+	        echo "FAIL  $$run  ($$result, $$log)"; failed=1; \
+	        grep -E '^MEMORY CLOCK FAIL .*: [0-9]+ edges' $$log | head -4; \
+	    fi; \
+	done; \
+	echo "accesses of test=workload out of reset"; \
+	grep '^MEMORY g_memory' $(MEMORY_CLOCK_DIR)/test-workload.log | \
+	    awk '{ print; cycles += $$4; writes += $$6; reads += $$8 } \
+	        END { print "MEMORY total cycles " cycles " writes " writes " reads " reads }'; \
+	exit $$failed
+
+# The write gate's enable tied high clocks wclk every cycle. The bench cannot see it, since the memory
+# still writes only with wen_in, so the probe alone must fail the run and blame wclk alone.
+memory-clock-case: $(BENCH_KIT_CELLS)
+	mkdir -p $(MEMORY_CLOCK_CASE_DIR)
+	sed -f tests/cases/memory_clock_enable_tied_high.sed rtl/sch_memory.sv > $(MEMORY_CLOCK_CASE_DIR)/sch_memory.sv
+	! cmp -s rtl/sch_memory.sv $(MEMORY_CLOCK_CASE_DIR)/sch_memory.sv
+	$(call memory_clock_build,$(MEMORY_CLOCK_CASE_DIR),$(MEMORY_CLOCK_CASE_FILES))
+	@$(MEMORY_CLOCK_VERDICT); \
+	log=$(MEMORY_CLOCK_CASE_DIR)/test-workload.log; \
+	timeout 120 $(MEMORY_CLOCK_CASE_DIR)/verilator/V$(BENCH_TOP) +test=workload $(BENCH_PROBE) $(BENCH_PERIOD) \
+	    +verilator+quiet > $$log 2>&1; \
+	status=$$?; \
+	result=$$(verdict $$log $$status); \
+	grep -E '^MEMORY CLOCK FAIL .*: [0-9]+ edges' $$log; \
+	if [ $$result = fail ] && grep -q '^MEMORY CLOCK FAIL g_memory\[[0-7]\] wclk' $$log && \
+	    ! grep -q '^MEMORY CLOCK FAIL g_memory\[[0-7]\] rclk' $$log; then \
+	    echo "pass  the probe failed the run on wclk"; \
+	else \
+	    echo "FAIL  the probe did not fail the run on wclk alone ($$result, $$log)"; exit 1; \
+	fi
