@@ -19,9 +19,10 @@ clean:
 
 # CONTINUOUS INTEGRATION
 # Sign-off's front checks, the flow through global placement with the floorplan check, equivalence of the
-# placed netlist, and the early sign-off run on the placed DEF. Every step runs; the summary line counts them.
+# placed netlist, the early sign-off run on the placed DEF and the memory clock probe. Every step runs; the
+# summary line counts them.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := front flow equiv early withdrawn slvt
+CI_STEPS := front flow equiv early withdrawn slvt memory_clock
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -32,6 +33,7 @@ ci:
 	-signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(CI_DIR)/early; echo $$? > $(CI_DIR)/early.status
 	-tclsh scripts/check_withdrawn_macro.tcl $(SYNTH_DIR)/$(TOP).v $(PLACED_DEF); echo $$? > $(CI_DIR)/withdrawn.status
 	-tclsh scripts/check_slvt_share.tcl $(PLACED_DEF); echo $$? > $(CI_DIR)/slvt.status
+	-$(MAKE) memory-clock; echo $$? > $(CI_DIR)/memory_clock.status
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 	    if [ "$$(cat $(CI_DIR)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed+1)); \
 	    else failed=$$((failed+1)); echo "ci: $$step failed"; fi; done; \
