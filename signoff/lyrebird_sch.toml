@@ -95,3 +95,11 @@ output_ns = [0.0, 0.5]
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006
+
+# POWER
+# Four copies sit on the phone processor. Release 1.1 gates the memory clocks by their port enables,
+# which sets a goal of 30 mW on the workload run (release 1.0: 56.2 mW).
+
+[[goal]]
+figure = "power_mw"
+max = 30.0
