@@ -417,6 +417,7 @@ module lyrebird_sch #(
     ) u_bank (
       .clk           (sch_clk),
       .rst_n         (sch_reset_n),
+      .scan_en       (scan_en),
       .configuration (configuration),
       .activate      (activate),
       .grant_valid   (grant_valid),

@@ -6,6 +6,7 @@ module sch_bank
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input  config_t           configuration,
   // verilator lint_on UNUSEDSIGNAL
@@ -139,11 +140,20 @@ module sch_bank
     end
   end
 
-  // The open row is read only while the bank is activated.
-  always_ff @(posedge clk) begin
-    if (grant_act) begin
-      row <= grant_row;
-    end
+  // The open row loads only with an ACT of this bank, about once in 5,000
+  // cycles of the workload, so it has a gated clock. It is read only while the
+  // bank is activated.
+  logic row_clk;
+
+  sch_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (grant_act),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row <= grant_row;
   end
 
   // WINDOW VIEW

@@ -164,7 +164,20 @@ module sch_window
         aged[i] <= age_left[i] <= 8'd1;
       end
     end
+  end
 
+  // ORDER AND OVERLAP
+  // Both tables change only when an entry arrives, so they have a gated clock.
+  logic order_clk;
+
+  sch_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (insert_valid),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (insert_here[i]) begin
         for (int j = 0; j < DEPTH; j++) begin
