@@ -37,6 +37,7 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
+# The placer raises any target under 0.65 to a uniform 0.65 in this floorplan, so this value takes no effect.
 export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
@@ -53,6 +54,7 @@ export HOLD_SLACK_MARGIN = 8
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_check.tcl
 
 # FINISH

@@ -1,0 +1,10 @@
+# ROUTING LAYERS
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# CAPACITY
+# A quarter of each layer is kept back for pin access and vias, as on the platform. M6 keeps a fifth: it
+# is the only layer that runs west to east over the memory rows, where no cell pin lies below it, and the
+# nets that cross a memory row met the quarter alone on single gcell edges beside the memory pins.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M6 0.20
