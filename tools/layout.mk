@@ -29,7 +29,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SKIP_REPORT_METRICS=1
 
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard $(BUILD)/kit/macros.mk) tools/layout.mk \
-    flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pin_order.tcl flow/pdn.tcl
+    flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pin_order.tcl flow/pdn.tcl \
+    flow/fastroute.tcl
 GLOBAL_PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan flow/scan_stitch.tcl
 PLACE_INPUTS = $(LAYOUT_STAMPS)/global_place
 CTS_INPUTS = $(LAYOUT_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/repair.tcl
