@@ -1,0 +1,1 @@
+/^ACTIVITY gate .*\.u_shadow\.u_shadow_gate /d

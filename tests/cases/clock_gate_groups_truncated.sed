@@ -1,0 +1,5 @@
+/^  ICGx1_ASAP7_75t_L /{
+n
+n
+q
+}
