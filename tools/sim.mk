@@ -159,3 +159,49 @@ memory-clock-case: $(BENCH_KIT_CELLS)
 	else \
 	    echo "FAIL  the probe did not fail the run on wclk alone ($$result, $$log)"; exit 1; \
 	fi
+
+# CLOCK GATE ACTIVITY
+# The workload run in the four-state simulator, with probes bound into every clock gate and into the
+# larger ungated register groups. The probes print from final blocks, after the bench's closing line,
+# which the pass test therefore looks past. The netlist table then takes the figures from the log.
+ACTIVITY_DIR = $(BUILD)/activity
+ACTIVITY_FILES = $(BENCH_FILES) tests/clock_gate_activity.sv
+
+.PHONY: clock-gate-activity clock-gate-groups-case
+
+# The synthesis include comes after this one, so the netlist is looked for in the recipe.
+clock-gate-activity: $(BENCH_KIT_CELLS)
+	test -f $(SYNTH_DIR)/$(TOP).v || { echo "clock-gate-activity: no netlist, run make synth"; exit 1; }
+	mkdir -p $(ACTIVITY_DIR)
+	printf '%s\n' $(ACTIVITY_FILES) > $(ACTIVITY_DIR)/files.f
+	timeout 300 poppy sim -f $(ACTIVITY_DIR)/files.f --top $(BENCH_TOP) --seed 1 --threads $(BENCH_THREADS) \
+	    +test=workload $(BENCH_PROBE) $(BENCH_PERIOD) > $(ACTIVITY_DIR)/workload.log 2>&1 \
+	    || { tail -20 $(ACTIVITY_DIR)/workload.log; exit 1; }
+	test "$$(grep -vE '^(ACTIVITY|PROPOSAL|MEASURED) ' $(ACTIVITY_DIR)/workload.log | tail -1)" = "BENCH PASS"
+	! grep -q 'BENCH FAIL' $(ACTIVITY_DIR)/workload.log
+	grep -E '^(FIGURE|MEASURED)' $(ACTIVITY_DIR)/workload.log
+	tclsh scripts/clock_gate_groups.tcl $(SYNTH_DIR)/$(TOP).v $(ACTIVITY_DIR)/workload.log \
+	    > $(ACTIVITY_DIR)/clock_gates.txt
+	grep '^PROPOSAL' $(ACTIVITY_DIR)/workload.log > $(ACTIVITY_DIR)/proposals.txt
+	@echo "tables in $(ACTIVITY_DIR)/clock_gates.txt, proposed enables in $(ACTIVITY_DIR)/proposals.txt"
+
+# The table must fail on a cut netlist, on one without gates or flops, and on a log that misses a gate.
+CLOCK_GATE_CASE_DIR = $(BUILD)/activity/cases
+
+clock-gate-groups-case:
+	test -f $(SYNTH_DIR)/$(TOP).v && test -f $(ACTIVITY_DIR)/workload.log \
+	    || { echo "clock-gate-groups-case: run make synth and make clock-gate-activity first"; exit 1; }
+	mkdir -p $(CLOCK_GATE_CASE_DIR)
+	sed -f tests/cases/clock_gate_groups_truncated.sed $(SYNTH_DIR)/$(TOP).v > $(CLOCK_GATE_CASE_DIR)/truncated.v
+	! tclsh scripts/clock_gate_groups.tcl $(CLOCK_GATE_CASE_DIR)/truncated.v > /dev/null 2> $(CLOCK_GATE_CASE_DIR)/truncated.err
+	grep 'cannot read' $(CLOCK_GATE_CASE_DIR)/truncated.err
+	sed -f tests/cases/clock_gate_groups_no_gates.sed $(SYNTH_DIR)/$(TOP).v > $(CLOCK_GATE_CASE_DIR)/no_gates.v
+	! tclsh scripts/clock_gate_groups.tcl $(CLOCK_GATE_CASE_DIR)/no_gates.v > /dev/null 2> $(CLOCK_GATE_CASE_DIR)/no_gates.err
+	grep 'no clock gate found' $(CLOCK_GATE_CASE_DIR)/no_gates.err
+	sed -f tests/cases/clock_gate_groups_no_flops.sed $(SYNTH_DIR)/$(TOP).v > $(CLOCK_GATE_CASE_DIR)/no_flops.v
+	! tclsh scripts/clock_gate_groups.tcl $(CLOCK_GATE_CASE_DIR)/no_flops.v > /dev/null 2> $(CLOCK_GATE_CASE_DIR)/no_flops.err
+	grep 'no flop found' $(CLOCK_GATE_CASE_DIR)/no_flops.err
+	sed -f tests/cases/clock_gate_groups_missing_gate.sed $(ACTIVITY_DIR)/workload.log > $(CLOCK_GATE_CASE_DIR)/missing_gate.log
+	! tclsh scripts/clock_gate_groups.tcl $(SYNTH_DIR)/$(TOP).v $(CLOCK_GATE_CASE_DIR)/missing_gate.log \
+	    > /dev/null 2> $(CLOCK_GATE_CASE_DIR)/missing_gate.err
+	grep 'no activity for clock gate u_shadow.u_shadow_gate.u_icg' $(CLOCK_GATE_CASE_DIR)/missing_gate.err
