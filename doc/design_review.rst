@@ -290,8 +290,8 @@ found no fault there.
      - moderate
      - The flow swaps each memory gate for ICGx5 when it places it; slew and
        arrival stated in :doc:`floorplan`
-     - sign-off slew and hold checks; clock-tree stage report (240 ps at x1,
-       55 ps at x5, SS); ``runs/power-01.rst``
+     - sign-off slew and hold checks; the gate sizes read on the clock-tree
+       database (240 ps at x1, 55 ps at x5, SS) in run ``layout-11``
    * - DR-30
      - The plan put "the address flops behind the read and write clock
        gates": clocked by the memory's read gate, the read address would miss

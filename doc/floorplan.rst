@@ -177,8 +177,16 @@ joined to the M6 straps above. The via arrays between M6 and M7 use a cut
 pitch of 0.078 um and those between M8 and M9 one of 0.114 um, because the
 default arrays break the kit's cut spacing. Signals route on M2 to M7.
 
+Global routing keeps a quarter of each layer back for pin access and vias,
+as the platform does, but only a fifth of M6. Over a memory M2 to M4 are
+blocked and M6 is the only layer that runs west to east, so the nets that
+cross a memory row between its middle gap and a pin channel meet the reserve
+there alone. With a quarter, single gcell edges beside the memory pin
+columns ended over capacity after repair.
+
 The static drop is judged at 2 % of the supply on each rail, with 1.5 mW for
-each memory. It has not been analysed on this grid yet.
+each memory. Sign-off reads 1.87 % on this grid in release 1.0 (56.2 mW) and
+0.61 % in release 1.1 (22.3 mW), see :doc:`integration`.
 
 Clock tree
 ----------

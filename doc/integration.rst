@@ -544,22 +544,27 @@ The supply pins are the block's M8 and M9 mesh, 1.6 um wide at a pitch of
 
 The static IR-drop limit is the specification's 2% a rail. The drop of the
 block's own grid and that of the chip grid up to the block's pins add, so the
-limit is shared between them. The block's figure was measured with 1.5 mW for
-each memory and the sustained workload's activity on the release 1.0
-database.
+limit is shared between them. The block's figure is sign-off's, with 1.5 mW
+for each memory and the sustained workload's activity. Release 1.1 gates the
+memory clocks, which takes the block from 56.2 mW to 22.3 mW and its drop from
+1.87% to 0.61%, so the chip grid's share grows from 0.13% to 1.39%.
 
 .. list-table::
    :header-rows: 1
 
    * - Share of the 2% (14.0 mV of 0.70 V)
-     - Drop
-   * - Block's own grid, release 1.0 sign-off run
+     - Release 1.0
+     - Release 1.1
+   * - Block's own grid, sign-off
      - 1.87% (13.1 mV)
+     - 0.61% (4.2 mV)
    * - Left to the chip grid at the block's supply pins
      - 0.13% (0.9 mV)
+     - 1.39% (9.8 mV)
 
-The chip grid's share is small, and it must be agreed between the two levels
-before the chip grid is designed.
+The split must still be agreed between the two levels before the chip grid
+is designed. A chip grid sized for release 1.0's share of 0.13% leaves
+margin with release 1.1.
 
 Clocks and resets
 -----------------

@@ -328,8 +328,9 @@ Clocks and resets
   ``-ignore_clock_latency``, which keeps the synchroniser's settling time and
   the qualified buses' skew inside one fast-clock cycle.
 - Clock gates (a kit ICG behind ``sch_clock_gate``, test enable on
-  ``scan_en``) on window entries, refill staging, bitmaps and register groups,
-  and on each memory's read and write clocks (below).
+  ``scan_en``) on window entries, each window's order and overlap tables,
+  each bank's open row, refill staging, bitmaps and register groups, and on
+  each memory's read and write clocks (below).
 
 Memory clock gates
 ~~~~~~~~~~~~~~~~~~
@@ -488,6 +489,8 @@ has 43,843 cells (44,268 with the first form of the round-robin) and 10,735
 flip-flops, and the outline stays the frozen one.
 
 For release 1.1 the RTL changed again, for power: the memory clock gates in
-``sch_memory`` and the queue room rule in ``sch_queue`` (DR-29 to DR-34 in
-:doc:`design_review`). The ports, the pin order and the outline stay those of
+``sch_memory``, the queue room rule in ``sch_queue`` (DR-29 to DR-34 in
+:doc:`design_review`), and clock gates on the open row in ``sch_bank`` and on
+the order tables in ``sch_window``, which load on 0.02 % and 2.5 % of the
+workload's cycles. The netlist has 45,013 cells and 10,735 flip-flops. The ports, the pin order and the outline stay those of
 release 1.0, and sign-off compares them with release 1.0's layout.

@@ -563,6 +563,61 @@ without the bank XOR made the scoreboard fail, and the design as read by the
 mutation flow (see below) broke tRPab, tRCD, tRRD, tFAW and tCCD in the
 checker.
 
+Release 1.1
+~~~~~~~~~~~
+
+The testbench is that of release 1.0, unchanged. Release 1.1 gates each
+memory clock by its port enable, counts a queue as full at 31 entries while
+its head read is in flight, and gates the open row of each bank and the order
+tables of each window. We ran ``make bench`` after each change. All twelve
+runs pass, and every figure is that of release 1.0 but the overload test's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Release 1.0
+     - Release 1.1
+   * - ``overload_cycles_per_column``
+     - 2.85
+     - 2.587
+     - 2.601
+   * - ``overload_refresh_cycles_per_column``
+     - 3.14
+     - 2.881
+     - 2.886
+   * - ``overload_cap_255_cycles_per_column``
+     - 2.85
+     - 2.640
+     - 2.606
+   * - ``overload_longest_wait_cycles``
+     - 2,200
+     - 2,045
+     - 2,077
+
+The change comes from the room rule, which holds a write for one cycle when
+it would go to the word under read.
+
+The memory model now returns a word read and written at one edge inverted,
+so that every byte fails its parity (DR-31). With release 1.0's room rule
+and that model, 11 of the 12 runs failed with retire reports of parity
+errors that no request had; ``ordering+single_port_rate`` passed.
+
+A probe bound into every memory (``make memory-clock``, outside the bench)
+fails a run on any memory clock edge whose port enable is low and on any
+enabled cycle without an edge, and reports the accesses of each memory. It
+passes all twelve runs on release 1.1. It fails all twelve on release 1.0's
+``sch_memory``, whose pins see 6,248 edges with the enable low in the
+workload, and ``make memory-clock-case`` ties the write gate's enable high
+and sees the probe blame ``wclk`` alone, while the bench passes. In the
+workload each memory port is enabled on 4.74 % to 4.90 % of the cycles.
+
+Sign-off's mutant check on the release 1.1 RTL caught 28 of 30 mutants and 19
+of 20 in control logic (release 1.0: 28 and 17), with 99.9 % of the lines
+and 98.9 % of the branches covered. The three survivors are among those
+listed below.
+
 Open points
 -----------
 
@@ -575,7 +630,8 @@ Open points
   DR-24 and DR-25 on the frozen RTL as the findings describe, and
   ``aged_phase`` passes with waits near 1,445 cycles, which its bound
   allows only because reads of bank 0 pile up.
-- The longest wait under overload, 2,045 cycles, is close to the bound of
+- The longest wait under overload, 2,077 cycles in release 1.1 (2,045 in
+  release 1.0), is close to the bound of
   2,200.
 - Both banks of one memory ask for the read port in one cycle only when a
   queue write that a refill in flight kept from the bypass meets the other
