@@ -146,7 +146,7 @@ skew, but no power, so we kept BUFx12 alone.
 Result
 ------
 
-The kept layout (commit 7a2031b, memory gates as ICGx5, M6 reserve of a
+The kept layout (commit 4a9b1ec, memory gates as ICGx5, M6 reserve of a
 fifth, BUFx12 tree) routed with no overflow and 0 router violations. The
 post-route ECO found one hold endpoint under its 8 ps margin (+7.06 ps at FF),
 resized one cell and added none, and ended at +171.8 ps setup at SS and

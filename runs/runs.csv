@@ -23,3 +23,12 @@ layout-10,2026-12-21,436e749,final,147.5,0,8.2,0,,,,"new arbiter netlist (43,843
 signoff-06,2026-12-21,8c34b7d,signoff,157.1,0,6.3,0,0,49260,7927.9,"SIGNOFF PASS in all modes at SS, TT and FF on layout-10 with --record; hold goal 6 ps met; IR 1.87 %; DRC on 39 of 192 windows"
 release-1.0,2026-12-21,ee71ce9,signoff,157.1,0,6.3,0,0,49260,7927.9,"make signoff SIGNOFF_MODE=--release from a clean checkout: SIGNOFF PASS (29 checks, release mode) and 9 of 9 steps in 39 min; netlist and DEF identical to layout-10"
 drc-seeds,2026-12-21,1a00ff3,drc,,,,,0,,,"DRC check alone with seeds 2 to 16 on the layout-10 GDS: 0 violations in every draw; about 79 % of the die area covered together with the default draw"
+power-01,2026-12-21,393a63d,signoff,157.1,0,6.3,0,0,49260,7927.9,"release 1.0 power by class from signoff-06: memories' clock pins 34.45 of 56.2 mW; memory ports enabled on 4.84 % of the workload's cycles; 23.3 mW expected with gated memory clocks"
+layout-11a,2026-12-21,2fcb924,global route,50.9,,8.0,1,,,,"memory clock gates left as ICGx1: 240 ps of slew at the memory pins and the memories clocked 70 ps after the flops; 2087 hold buffers after the tree; stopped at 1 edge over (figures of the tree stage)"
+layout-11b,2026-12-21,8ac94d8,global route,125.0,,8.0,2,,,,"ICGx5 memory gates, BUFx12 tree: 1180 hold buffers after the tree; stopped at 2 edges over beside memory 6's pin column"
+layout-11c,2026-12-21,8ac94d8,global route,146.6,,8.0,1,,,,"ICGx5, tree of BUFx4/8/12: stopped at 1 edge over; 100 congestion iterations, PLACE_DENSITY 0.54 (raised to 0.65 by the placer), a full reroute (3 over) and a cut over the memories (97 over) did not clear it"
+layout-11d,2026-12-21,a62e95f,final,142.6,0,6.0,0,0,,,"M6 reserve of a fifth: no overflow; memory gates only, BUFx12 tree; 23.23 mW; 1996 hold buffers"
+layout-11e,2026-12-21,a62e95f,final,165.0,0,7.8,0,0,,,"as layout-11d with a tree of BUFx4/8/12: 23.06 mW; 2154 hold buffers"
+layout-11f,2026-12-21,4a9b1ec,final,204.0,0,7.2,0,0,,,"open row and order table gates, tree of BUFx4/8/12: 22.30 mW (BUFx12: 22.28 mW); list dropped"
+layout-11,2026-12-21,4a9b1ec,final,180.1,0,7.7,0,0,50024,7950.8,"open row and order table gates, BUFx12 tree: 22.28 mW, IR 0.61 %; 1812 hold buffers (979 data, 779 scan, 53 memory); ECO resized 1 cell"
+signoff-07,2026-12-21,4a9b1ec,signoff,180.1,0,7.7,0,0,50024,7950.8,"SIGNOFF PASS (29 checks) on layout-11 with --record: power 22.28 mW (goal 30), hold at FF +7.7 ps, frozen ports, pins, pin order and outline of release 1.0 unchanged; DRC on 39 of 192 windows"
