@@ -63,8 +63,9 @@ Hand-off views
 ``make views`` writes the views under ``build/views/`` from the final routed
 database and checks them. It reads whatever layout wrote last and never starts
 the flow. The views are generated and are not committed. The figures on this
-page come from ``make views`` in the release 1.0 run, from a clean checkout of
-commit ee71ce9 (``runs/release-1.0.rst``).
+page come from ``make views`` in the release 1.1 run, from a clean checkout of
+commit f569f2a (``runs/release-1.1.rst``). In that run the comparison of the
+timing models with the routed block failed on one arc (below).
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +131,7 @@ its worst setup or hold slack, overall or for either capture clock, differs from
 that of the source constraints by more than 1 ps. The two differ slightly
 because the source picks its register at each corner alone.
 
-.. list-table:: Worst slack (ps), source constraints against the hand-off SDC, release 1.0
+.. list-table:: Worst slack (ps), source constraints against the hand-off SDC, release 1.1
    :header-rows: 1
 
    * - Mode
@@ -141,44 +142,44 @@ because the source picks its register at each corner alone.
      - Hold, hand-off
    * - func
      - SS
-     - 147.53
-     - 147.53
-     - 22.50
-     - 22.56
+     - 171.84
+     - 171.84
+     - 26.85
+     - 26.96
    * - func
      - FF
-     - 408.36
-     - 408.67
-     - 6.11
-     - 6.43
+     - 395.39
+     - 395.10
+     - 8.22
+     - 8.22
    * - shift
      - SS
-     - 825.50
-     - 825.50
-     - 22.50
-     - 22.56
+     - 782.22
+     - 782.22
+     - 26.85
+     - 26.96
    * - shift
      - FF
-     - 1019.26
-     - 1019.26
-     - 6.11
-     - 6.43
+     - 997.13
+     - 997.13
+     - 8.22
+     - 8.22
    * - capture
      - SS
-     - 825.50
-     - 825.50
-     - 22.50
-     - 22.56
+     - 782.22
+     - 782.22
+     - 26.85
+     - 26.96
    * - capture
      - FF
-     - 1019.26
-     - 1019.26
-     - 6.11
-     - 6.43
+     - 997.13
+     - 997.13
+     - 8.22
+     - 8.22
 
 These slacks come from our own extraction, which reads slightly differently
-from sign-off's (+157.1 ps setup at SS and +6.3 ps hold at FF in the release
-1.0 sign-off run).
+from sign-off's (+180.1 ps setup at SS and +7.7 ps hold at FF in the release
+1.1 sign-off run).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -191,7 +192,7 @@ delay differs by more than 2 ps, or if either side has an arc that the other
 lacks. The reset ports are left out, because their bound is a
 ``set_max_delay`` from the port, which a setup arc to the clock cannot carry.
 
-.. list-table:: Largest difference, model less routed block (ps), release 1.0
+.. list-table:: Largest difference, model less routed block (ps), release 1.1
    :header-rows: 1
 
    * - Corner
@@ -200,20 +201,29 @@ lacks. The reset ports are left out, because their bound is a
      - Clock to output, late (104)
      - Clock to output, early (104)
    * - SS
-     - +0.01
-     - +0.00
-     - +0.76
+     - -0.01
+     - +4.74 (``cpu_req_valid``)
+     - +0.56
      - -0.30
    * - TT
-     - -0.01
-     - +0.00
-     - +0.50
-     - -0.22
+     - +0.01
+     - +3.10 (``cpu_req_valid``)
+     - +0.36
+     - -0.23
    * - FF
-     - -0.01
-     - -0.00
-     - +0.43
-     - -0.14
+     - +0.01
+     - +2.35 (``cpu_req_valid``)
+     - +0.34
+     - -0.21
+
+The hold arc of ``cpu_req_valid`` is the one arc outside the tolerance, at
+every corner, and ``make views`` fails on it. The model asks for more hold
+than the routed block needs (137.43 against 132.69 ps at SS): the model
+writer finds a data path 4.7 ps faster than the routed block's fastest,
+which runs through an AO32 cell that takes the port on two of its inputs.
+The model is the safe side of the routed block there, and a chip that meets
+it meets the block. Every other arc lies within 0.56 ps. The cause inside
+the model writer was not found, and the item stands in ``signoff/pending``.
 
 The setup and hold arcs already contain the block's 5% derates. The
 clock-to-output and clock tree arcs do not. The chip level must derate them
@@ -251,10 +261,10 @@ Bad cases
        gives M4
    * - ``views_sdc_from_clock_port.sed``, budgets counted from the clock port
      - hand-off SDC against the source
-     - setup 54.32 against 156.93 ps and hold -167.86 against 20.43 ps at SS
+     - setup 35.08 against 171.84 ps and hold -179.78 against 26.85 ps at SS
    * - ``views_model_slow_as_fast.sed``, the SS model handed over as FF
      - model against the routed block
-     - 546 arcs beyond 2 ps
+     - 590 arcs beyond 2 ps
 
 Pin order
 ---------
@@ -266,8 +276,8 @@ give the order as routed.
 
 .. pin-table-begin
 
-The tables are written by ``scripts/pin_table.tcl`` (``make pin-table RUN=release-1.0``)
-from the routed DEF of run ``release-1.0`` (commit ee71ce9). Positions are pin centres in um
+The tables are written by ``scripts/pin_table.tcl`` (``make pin-table RUN=release-1.1``)
+from the routed DEF of run ``release-1.1`` (commit f569f2a). Positions are pin centres in um
 from the die's lower left corner, along y on the west and east edges and along x on the north and
 south edges. The pitch is the distance from the pin before.
 
@@ -578,7 +588,7 @@ Clocks and resets
 The four copies must be balanced at the top. The insertion delay from each
 clock pin to the block's flops and memories, with the 5% derates, is:
 
-.. list-table:: Clock insertion delay (ps), earliest to latest, release 1.0
+.. list-table:: Clock insertion delay (ps), earliest to latest, release 1.1
    :header-rows: 1
 
    * - Corner
@@ -586,21 +596,26 @@ clock pin to the block's flops and memories, with the 5% derates, is:
      - ``sch_clk``, 16 memory clock pins
      - ``cfg_clk``, 733 flops
    * - SS
-     - 118.4 to 236.5
-     - 118.4 to 157.6
-     - 108.7 to 137.6
+     - 125.3 to 262.4
+     - 124.9 to 180.7
+     - 97.8 to 140.5
    * - TT
-     - 89.1 to 175.3
-     - 89.1 to 119.5
-     - 83.0 to 104.1
+     - 92.2 to 192.3
+     - 92.2 to 132.7
+     - 74.1 to 104.3
    * - FF
-     - 72.2 to 141.6
-     - 72.2 to 97.7
-     - 67.8 to 85.1
+     - 73.4 to 153.5
+     - 73.4 to 106.5
+     - 60.4 to 83.9
+
+The memory clock pins now sit behind their clock gates, which is why their
+latest arrival rose from 157.6 to 180.7 ps at SS (release 1.0: flops 118.4
+to 236.5, memories 118.4 to 157.6, ``cfg_clk`` 108.7 to 137.6 ps).
 
 The port budgets count from the mean arrival at the registers, which the
-hand-off SDC takes as 222.2 ps at SS and 129.7 ps at FF after the ``sch_clk``
-pin, and 148.6 and 86.1 ps after the ``cfg_clk`` pin. The chip tree should
+hand-off SDC takes as 224.5 ps at SS and 130.4 ps at FF after the ``sch_clk``
+pin, and 144.4 and 82.4 ps after the ``cfg_clk`` pin (release 1.0: 222.2,
+129.7, 148.6 and 86.1 ps). The chip tree should
 clock the PHY and the fabric registers that face a copy at that time after the
 copy's clock pin. Any other offset comes out of the outside budget.
 
@@ -631,37 +646,39 @@ latest change.
      - FF
    * - ``*_req_valid``, ``*_req_desc`` (setup, hold)
      - 500 ps
-     - 155.0, 124.6
-     - 71.5, 85.5
+     - 169.8, 137.4
+     - 76.3, 90.4
    * - ``*_req_ready``
      - 500 ps
-     - 329.9 to 575.2
-     - 189.5 to 316.9
+     - 332.6 to 595.9
+     - 187.4 to 319.9
    * - ``dfi_cs_p0``, ``dfi_address_p0``
      - 625 ps
-     - 289.1 to 499.7
-     - 165.1 to 286.7
+     - 291.7 to 535.0
+     - 166.3 to 306.9
    * - ``col_*``
      - 550 ps
-     - 284.5 to 500.4
-     - 164.6 to 287.1
+     - 289.5 to 529.1
+     - 165.5 to 302.9
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (setup, hold)
      - 4 ns
-     - 14.1, 73.0
-     - -4.2, 52.8
+     - -10.0, 78.0
+     - -13.5, 52.8
    * - ``reg_ack``, ``reg_rdata``
      - 4 ns
-     - 237.5 to 361.7
-     - 137.2 to 194.7
+     - 223.3 to 493.0
+     - 126.9 to 258.6
 
-These figures are those of the release 1.0 models. As the PHY sees them, the
-DFI outputs are stable 499.7 ps after the edge at the block's pin at SS, and at
-FF they change no earlier than 165.1 ps after an edge. Of the 1,250 ps cycle,
-710.3 ps at SS then remain for the wire and the PHY's own setup after the
-40 ps uncertainty. The column report is stable 500.4 ps after the edge at SS,
-which leaves the data path 709.6 ps. The register port's outputs settle within
-361.7 ps at SS, well inside the 6 ns of the ``cfg_clk`` period that the block
-keeps.
+These figures are those of the release 1.1 models (``make views``, the models
+placed alone in a wrapper). The request hold figure is the model's
+``cpu_req_valid`` arc, 4.7 ps above the routed block's (see Timing models).
+As the PHY sees them, the DFI outputs are stable 535.0 ps after the edge at
+the block's pin at SS, and at FF they change no earlier than 166.3 ps after an
+edge. Of the 1,250 ps cycle, 675.0 ps at SS then remain for the wire and the
+PHY's own setup after the 40 ps uncertainty (710.3 ps in release 1.0). The
+column report is stable 529.1 ps after the edge at SS, which leaves the data
+path 680.9 ps. The register port's outputs settle within 493.0 ps at SS, well
+inside the 6 ns of the ``cfg_clk`` period that the block keeps.
 
 Hold margin at the chip level
 -----------------------------
@@ -713,7 +730,7 @@ and both clocks are driven at 10 ns from their own pins in the test modes.
 ``scan_mode`` = 1 also passes the raw reset ports to every flop, and the tester
 changes them only between clock pulses. The chains are balanced within each
 clock domain, and a chain may invert because the kit's scan flip-flop has only
-an inverted output. In the release 1.0 block they are:
+an inverted output. In the release 1.1 block, as in release 1.0, they are:
 
 .. list-table::
    :header-rows: 1

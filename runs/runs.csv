@@ -32,3 +32,4 @@ layout-11e,2026-12-21,a62e95f,final,165.0,0,7.8,0,0,,,"as layout-11d with a tree
 layout-11f,2026-12-21,4a9b1ec,final,204.0,0,7.2,0,0,,,"open row and order table gates, tree of BUFx4/8/12: 22.30 mW (BUFx12: 22.28 mW); list dropped"
 layout-11,2026-12-21,4a9b1ec,final,180.1,0,7.7,0,0,50024,7950.8,"open row and order table gates, BUFx12 tree: 22.28 mW, IR 0.61 %; 1812 hold buffers (979 data, 779 scan, 53 memory); ECO resized 1 cell"
 signoff-07,2026-12-21,4a9b1ec,signoff,180.1,0,7.7,0,0,50024,7950.8,"SIGNOFF PASS (29 checks) on layout-11 with --record: power 22.28 mW (goal 30), hold at FF +7.7 ps, frozen ports, pins, pin order and outline of release 1.0 unchanged; DRC on 39 of 192 windows"
+release-1.1,2026-12-21,f569f2a,signoff,180.1,0,7.7,0,0,50024,7950.8,"make signoff SIGNOFF_MODE=--release from a clean checkout: SIGNOFF PASS (30 checks, release mode, record and frozen included) and 9 of 10 steps; the views step failed on the model hold arc of cpu_req_valid (+4.74 ps at SS, tolerance 2 ps); power 22.28 mW, IR 0.61 %; netlists, DEF and GDS identical to layout-11"
