@@ -141,10 +141,13 @@ Own checks run beside it
 ------------------------
 
 From the same clean checkout, after ``make signoff``, the bad cases of our
-own checks were run: ``make signoff-cases``, ``make check-floorplan-cases``,
-``make check-global-route-case``, ``make model-variants``, ``make
-memory-clock-case`` and, after ``make clock-gate-activity``, ``make
-clock-gate-groups-case``. ``make bench-four-state`` passed all twelve runs on
+own checks each failed as they must: ``make signoff-cases`` (scan flush with
+a stuck enable, the reset check with an open output, the four view cases and
+the memory clock probe with the write gate's enable tied high), ``make
+check-floorplan-cases`` (five cases, the pin order among them), ``make
+check-global-route-case`` (2,190 edges over), ``make model-variants`` (14
+broken rule sets caught) and, after ``make clock-gate-activity``, ``make
+clock-gate-groups-case`` (four cases). ``make bench-four-state`` passed all twelve runs on
 the same RTL in the main checkout. CI (``.ci/run`` with an empty home folder,
 on a clean clone of f569f2a) gave 7 passed, 0 failed in 7 minutes 17 seconds.
 
