@@ -42,3 +42,14 @@ by the deck. The router's own checker, which sign-off also runs, covers the
 whole die and reports 0 violations.
 
 Each draw took 3.5 minutes alone and about 7 with three side by side.
+
+Release 1.1
+-----------
+
+We ran the same fifteen draws (seeds 2 to 16) on the GDS of release 1.1,
+which is byte for byte that of the release 1.1 run, with the same command.
+Every draw passed with 0 violations beyond the stock classes; each noted
+between 24,490 and 27,029 stock markers in 13 to 16 rules, which sign-off
+does not judge. The die is the same size, and the draw follows the seed, but
+we did not compare the windows' places with those of release 1.0, so the 79 %
+above is not measured again for release 1.1.

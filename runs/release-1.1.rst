@@ -193,7 +193,8 @@ Not run
 -------
 
 - DRC on the whole die: the sign-off command samples 39 of 192 windows in
-  every run, release mode included. The extra ``--seed`` draws of release 1.0
-  were not repeated.
+  every run, release mode included. The fifteen extra ``--seed`` draws were
+  run again on the release 1.1 GDS after the release run, with no violation
+  (``runs/drc-seeds.rst``).
 - The chip level: no flat timing with four copies, and no chip grid for the
   shared IR-drop budget.
