@@ -60,6 +60,64 @@ signed off in full.
    * - model
      - ordering, ordering with drain, and issue models pass
 
+The failing arc
+---------------
+
+The views step times every port against its clock port twice, on the routed
+netlist with its SPEF and on the model alone in a wrapper, and fails where the
+two differ by more than 2 ps::
+
+    views: SS cpu_req_valid hold: model 137.43, routed 132.69
+    views: TT cpu_req_valid hold: model 108.25, routed 105.15
+    views: FF cpu_req_valid hold: model 90.42, routed 88.07
+    write_views: 3 model arcs differ from the routed block by more than 2.0 ps
+
+The routed block's fastest path from ``cpu_req_valid`` runs through its input
+buffer, an AO32 cell and a hold buffer into ``u_cpu_ingress.port_older[0]``
+(80.5 ps at SS against a required 223.2 ps). We repeated the comparison for
+that port alone in scratch sessions on the release database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Model, fall (ps)
+     - Routed, fall (ps)
+     - Difference (ps)
+   * - none
+     - 137.43
+     - 132.69
+     - +4.74
+   * - hold buffer BUFx4 swapped for BUFx2
+     - 145.50
+     - 140.76
+     - +4.74
+   * - input buffer BUFx2 swapped for BUFx4
+     - 134.04
+     - 129.30
+     - +4.74
+   * - AO32x1 swapped for AO32x2
+     - 134.39
+     - 127.84
+     - +6.55
+   * - no parasitics read
+     - 92.25
+     - 87.51
+     - +4.74
+   * - the AO32's B2 arc disabled (model only)
+     - 137.43
+     -
+     -
+
+The rise arc is off by the same amount (127.77 against 123.40 ps at SS). The
+difference follows the AO32 cell alone, whose timing arcs carry conditions on
+the other inputs; the reference pin of the hand-off SDC and the parasitics
+play no part. Timing the routed block with the conditional arcs in place of
+the default ones moved it by 0.3 ps only, so that is not the cause either.
+The model writer finds that cell's delay about 4.7 ps shorter than the
+timer does, which makes the model ask for more hold than the block needs.
+We did not find why, and did not change the check.
+
 Main figures
 ------------
 
