@@ -108,6 +108,14 @@ that port alone in scratch sessions on the release database:
      - 137.43
      -
      -
+   * - the port moved from the AO32's A2 to A1 (the A pins are alike)
+     - 139.79
+     - 135.38
+     - +4.41
+   * - the port moved from A2 to A3
+     - 137.54
+     - 132.46
+     - +5.08
 
 The rise arc is off by the same amount (127.77 against 123.40 ps at SS). The
 difference follows the AO32 cell alone, whose timing arcs carry conditions on
