@@ -264,3 +264,14 @@ Not run
   (``runs/drc-seeds.rst``).
 - The chip level: no flat timing with four copies, and no chip grid for the
   shared IR-drop budget.
+
+Repeat at a later commit
+------------------------
+
+After the records above and ``signoff/pending`` had landed, the release run
+was repeated from a clean checkout of commit 3804d48, whose design files are
+those of f569f2a. It took 27 minutes 39 seconds and gave the same result:
+``SIGNOFF PASS`` with 30 checks in release mode (so the project's own row in
+``signoff/pending`` does not stop a release run of the sign-off command), the
+same failing arc in the views step, ``signoff: 9 passed, 1 failed``, and a
+DEF and GDS identical to those of the first run.

@@ -34,3 +34,4 @@ layout-11,2026-12-21,4a9b1ec,final,180.1,0,7.7,0,0,50024,7950.8,"open row and or
 signoff-07,2026-12-21,4a9b1ec,signoff,180.1,0,7.7,0,0,50024,7950.8,"SIGNOFF PASS (29 checks) on layout-11 with --record: power 22.28 mW (goal 30), hold at FF +7.7 ps, frozen ports, pins, pin order and outline of release 1.0 unchanged; DRC on 39 of 192 windows"
 release-1.1,2026-12-21,f569f2a,signoff,180.1,0,7.7,0,0,50024,7950.8,"make signoff SIGNOFF_MODE=--release from a clean checkout: SIGNOFF PASS (30 checks, release mode, record and frozen included) and 9 of 10 steps; the views step failed on the model hold arc of cpu_req_valid (+4.74 ps at SS, tolerance 2 ps); power 22.28 mW, IR 0.61 %; netlists, DEF and GDS identical to layout-11"
 drc-seeds-1.1,2026-12-21,252f9c1,drc,,,,,0,,,"DRC check alone with seeds 2 to 16 on the release 1.1 GDS: 0 violations in every draw; 24,490 to 27,029 stock markers in 13 to 16 rules, not judged"
+release-1.1-repeat,2026-12-21,3804d48,signoff,180.1,0,7.7,0,0,50024,7950.8,"release run repeated at a later commit with signoff/pending: SIGNOFF PASS (30 checks, release mode) and 9 of 10 steps, the same model arc failing; DEF and GDS identical to release-1.1"
