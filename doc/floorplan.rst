@@ -130,6 +130,31 @@ results for chip integration.
        ``sch_rst_n``, ``scan_out[0]`` to ``[15]``
      - west to east, ``sch_clk`` at the middle of the edge
 
+Port buffers
+------------
+
+Every port but the clocks has one buffer of its own, the only cell on the
+net between the pin and the logic: the flow's port buffering for the data
+ports, ``scan_en`` and the resets, and a buffer for each scan port, which
+the stitch inserts and repair may resize. Release 1.1 left the placer free
+with them, and output buffers of ``reg_rdata`` and ``col_wbuf`` stood up to
+82 um from their pins, ``reg_wdata`` input buffers up to 54 um. Such a net
+is outside the chip's port budget's reach and adds its wire to the timing
+model's boundary.
+
+From release 1.2, after global placement, each port buffer is moved next to
+its pin: 1 um inside the core, opposite the pin, and detailed placement
+legalises it there. The net inside the block then carries the distance, and
+repair sizes and buffers it like any other net. The bound is 6 um, from the
+pin's centre to the buffer's centre (Manhattan): 1.1 um from the pin to the
+core, the 1 um inset, and up to about 3.5 um of legalisation, since 53 east
+pins share 10 um of edge with the logic cells there. ``scan_mode`` has no
+buffer from port buffering, which skips inputs under case analysis, so it
+gets one of its own, ``dont_touch`` because timing repair removes a buffer on
+a net that case analysis holds constant. A port with no buffer of its
+own, or a buffer further away, fails the port buffer check, which reports the
+largest distance of each port group.
+
 Power grid
 ----------
 
@@ -260,6 +285,266 @@ inside the core at its pin. The netlist ties the scan outputs low and leaves
 the scan inputs open, so port buffering before the stitch cannot cover them.
 ``scan_en`` is buffered as a tree last.
 
+Spare cells
+-----------
+
+Release 1.2 puts spare cells into the base layers, so that a late change of
+logic can be made in metal alone. The spares are placed once, after global
+placement, and are then left alone by every later stage. No change uses them
+yet.
+
+Likely changes
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Change
+     - Where its logic sits
+     - What it takes
+   * - A read-only register or field added to the register map
+     - the register block and its read mux, ``cfg_clk``, the north-west
+       quarter and the north middle gap by the register port pins
+     - a decode term (NAND2, NOR2, an inverter), one read mux input per bit
+       (AO22, or AOI22 and an inverter), two ``cfg_clk`` flops for a status
+       bit that comes from ``sch_clk`` through a synchroniser
+   * - A bank state machine or timing counter term
+     - the 16 bank machines, spread over the corridor from x 30 to 150 um
+     - a NAND2 or NOR2 term, an AOI21 or OAI21 into the next-state logic, a
+       ``sch_clk`` flop for a new state bit
+   * - A picker or arbiter term
+     - the window and arbiter, the corridor and the east half
+     - AOI22 or OAI22 and an inverter
+   * - A DFI command encoding bit
+     - the arbiter's output stage by the east edge
+     - XOR2, AO22 as a two-way mux, a ``sch_clk`` flop
+   * - A counter bit
+     - anywhere in the corridor
+     - XOR2, NAND2 for the carry, a ``sch_clk`` flop
+
+One group
+~~~~~~~~~
+
+Every change above fits in one group, so each group holds the same mix, with
+the drive strength of the common logic cells (x1, the smallest that layout may
+use; the xp cells are barred from layout). ASAP7 has no two-input mux cell:
+AO22 with an inverter on the select serves as one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Inputs tied
+   * - Inverter
+     - ``INVx1``
+     - 2
+     - 2
+   * - NAND2
+     - ``NAND2x1``
+     - 2
+     - 4
+   * - NOR2
+     - ``NOR2x1``
+     - 2
+     - 4
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 6
+   * - AOI22, OAI22
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 8
+   * - XOR2
+     - ``XOR2x2`` (smaller than ``XOR2x1`` in this library)
+     - 1
+     - 2
+   * - AO22 (mux)
+     - ``AO22x1``
+     - 1
+     - 4
+   * - Buffer
+     - ``BUFx2``
+     - 1
+     - 1
+   * - Scan flop, ``sch_clk``
+     - ``SDFHx1``
+     - 2
+     - 6 (``D``, ``SI``, ``SE``)
+   * - Scan flop, ``cfg_clk``
+     - ``SDFHx1``
+     - 2 in register groups only
+     - 6
+   * - Tie low
+     - ``TIELOx1``
+     - 3 (4 in register groups)
+     - the sources of all the above
+   * - Tie high
+     - ``TIEHIx1``
+     - 1, output open
+     - a spare constant 1
+
+A group is 19 cells and 2.23 um\ :sup:`2`; a register group is 22 cells and
+3.00 um\ :sup:`2`. Its cells are placed together, within about 4 um of its
+site, and legalised with the rest.
+
+Inputs and outputs
+~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied to a ``TIELOx1`` of its group, and every spare
+output is left unconnected. Each tie cell drives at most 18 pins, all within
+its group: one for the inverters, NAND2, NOR2, XOR2 and the buffer (13 pins),
+one for the AOI, OAI and AO22 cells (18), and one for each clock's flops
+(6). A metal change that uses a spare cuts its pins off the tie net and
+connects them; the tie net of the flops stays apart from the logic cells' net.
+The tie high cell gives a change a constant 1 without a new base layer.
+
+The gates and tie cells are ``dont_touch`` and their tie nets too, so that no
+repair, tree or ECO step resizes, buffers or removes them. Each repair then
+warns that it leaves the 118 tie low cells as they are, which is expected; a
+different count means a tie cell was lost or merged. The spares are created
+after the stitch's own repair, which merges ordinary tie cells. The flops are not
+``dont_touch``: the tree builder must reach their clock pins (it stops on a
+``dont_touch`` sink).
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop is the scan flop of the design, ``SDFHx1``, so that a change
+that uses it can also put it on a chain in metal. Its clock pin joins the
+clock net before the tree is built, so the tree builder gives it a leaf like
+any other sink and a later change finds it clocked and balanced. ``D``,
+``SI`` and ``SE`` are tied low and ``QN`` is open. The scan flop has no
+asynchronous reset, like every scanned flop of the design; a change that
+needs a reset builds a synchronous one from spare gates.
+
+The spare flops are not on the scan chains. A flop on a chain has its output
+connected, and a chain through spares would take shift and hold repair on
+paths that do nothing. Held with ``SE`` low they load 0 at every edge in
+every mode, so they are no crossing and no X source. The floorplan check and
+the README count them apart from the chained flops. A change that uses one
+either links it into the nearest chain of its clock in metal (``SI`` from
+that chain's previous flop, ``SE`` from the ``scan_en`` tree) or leaves it
+off the chains, and says so.
+
+Groups and sites
+~~~~~~~~~~~~~~~~
+
+Groups stand on a grid of 8 columns over the core, x every 18.89 um from
+10.52 um, and five rows: one in each memory row (y 11.88 and 98.28 um) and
+three that split the corridor into equal bands (y 37.75, 55.05 and
+72.35 um). The corridor rows keep the groups away from the corridor's edges,
+where the nets into the memory rows converge; a first placement with rows
+every 21.6 um put a group 2.4 um above the south halo and left one gcell edge
+there at its capacity after global routing. A site that falls on a memory,
+its 2 um halo or a pin channel is dropped, because the channels are kept for
+hold buffers, and the memory rows keep only the sites of the west and east
+margins and of the middle gap. Four groups are added where the likely
+changes sit: two in the north middle gap below the register port pins, at
+(72.5, 102.0) and (80.7, 102.0) um, and two by the DFI pins at
+(140.0, 46.4) and (140.0, 63.7) um, between the grid's east sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, y (um)
+     - Sites, x (um)
+     - Groups
+   * - 98.28 (north memory row)
+     - 10.52, 67.19, 86.07, 142.73
+     - 4
+   * - 72.35, 55.05, 37.75 (corridor)
+     - 10.52 to 142.73, all eight
+     - 24
+   * - 11.88 (south memory row)
+     - 10.52, 67.19, 86.07, 142.73
+     - 4
+   * - Added
+     - (72.5, 102.0), (80.7, 102.0), (140.0, 46.4), (140.0, 63.7)
+     - 4
+
+That is 36 groups. The register groups are those that lie where the
+``cfg_clk`` logic is, x at most 90 um and y at least 70 um: the sites at
+y 72.35 from x 10.52 to 86.07, those at y 98.28 at x 10.52, 67.19 and 86.07,
+and the two added in the middle gap, 10 groups. Every group has its two
+``sch_clk`` flops; the register groups have two ``cfg_clk`` flops as well.
+
+No site lies within 6 um of a pin edge, so the groups stay out of the port
+buffer band (see Port buffers) and out of the scan port buffers 1 um inside
+the core; none lies in a pin channel or on a halo.
+
+Count and area
+~~~~~~~~~~~~~~
+
+26 groups of 19 and 10 of 22 give 714 cells, 1.4 % of the 50,024 placed cells
+of release 1.1, and 88.0 um\ :sup:`2`, 0.5 % of the core. The share follows
+from the grid: one group within about 20 um of most cells, and two or three
+within 30 um for a change of several gates. A grid of 6 by 4 would leave
+points of the corridor up to 26 um from a site, and one of 10 by 6 would take
+about 2 % of the cells.
+
+Bound
+~~~~~
+
+The distance is Manhattan, between cell centres, because a metal change
+routes it in x and y. Where the grid is full no point is more than
+9.44 + 12.94 = 22.38 um from a site (half a column and half the widest gap
+between rows). The dropped sites in the memory rows leave the margins and
+the middle gap there up to about 24.5 um from a site, and the far ends of the
+pin channels, where only hold buffers and the memory clock gates stand, up to
+39.0 um, midway between two memory-row sites at the die edge. The check
+measures to the legalised spare cells, which stand up to about 2.5 um from
+their site, so the bounds add that spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To the nearest spare of
+     - Bound
+   * - Every standard cell but those beside the memories
+     - each kind, ``sch_clk`` flops included
+     - 27 um
+   * - Every standard cell in a pin channel or on a memory's halo
+     - each kind
+     - 42 um
+   * - Every ``cfg_clk`` flop
+     - a ``cfg_clk`` spare flop
+     - 25 um
+
+Tap, fill and decap cells do not count as standard cells here. With 20 um of
+M2 to M4 a net adds about 5 fF; at the 180 ps of setup slack at SS that
+release 1.1 keeps, a two-gate change across 27 um fits in the cycle. The
+``cfg_clk`` bound is measured over every ``cfg_clk`` flop, wherever placement
+put it, including those below the register region.
+
+Stage and check
+~~~~~~~~~~~~~~~
+
+A later metal-only change clears ``dont_touch`` on the spares that it uses
+before it reconnects them, and its ``[frozen]`` table keeps the base layers
+of release 1.2.
+
+``flow/spares.tcl`` runs after global placement, after the scan chains are
+stitched and the port buffers moved, in the same step. It finds the core,
+the memories, their halos, the pin channels' blockages and the clock nets by
+query, drops the sites that the rules above drop,
+creates the groups with names that begin with ``spare``, ties their inputs,
+sets ``dont_touch``, joins the flops' clock pins to the clock nets, and
+writes ``spares.rpt`` with each group's site and cells. Detailed placement
+legalises them with the rest.
+
+``scripts/check_spares.tcl`` reads a placed or routed DEF and fails unless
+every planned group is present with every cell of its mix, every spare input
+is on a tie net of its own group, every spare output is open, every spare
+flop's clock pin is on a clock tree of its clock, and the largest distances
+are within the bounds above. It runs in CI on the placed DEF and in
+``make signoff`` on the routed one, and it is seen to fail on a group
+removed and on an input left floating.
+
 Checks
 ------
 
@@ -303,13 +588,14 @@ global placement, in CI, and fails on any of the following.
        that feeds the other domain, every scan flop in exactly one chain,
        lengths within one flop in a domain and within 1.5 times overall,
        domains by port index in order of chain count, only the four
-       asynchronous reset flops unscanned
+       asynchronous reset flops unscanned, and every spare flop off the
+       chains with ``D``, ``SI`` and ``SE`` on a tie low and ``QN`` open
    * - Port buffers
      - every ``scan_in`` and ``scan_out`` pin on a net with one buffer and
        nothing else
    * - Scan enable
-     - every scan flop's ``SE`` reached from ``scan_en`` through buffers or
-       inverter pairs, at most 64 loads on the port's own net
+     - every chained flop's ``SE`` reached from ``scan_en`` through buffers
+       or inverter pairs, at most 64 loads on the port's own net
    * - Constraints
      - no unconstrained endpoint, no SDC object that matches nothing, every
        cell type with a Liberty view, each chain's ``scan_in`` and
