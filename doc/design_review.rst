@@ -335,3 +335,127 @@ found no fault there.
      - Sections rewritten; insertion delays taken again from the release 1.1
        views
      - release 1.1 record
+
+Spare cells and port buffers
+----------------------------
+
+Release 1.2 adds spare cells to the base layers and moves the port buffers
+to the pins (:doc:`floorplan`, Port buffers and Spare cells). The plan of
+both was given, with the requirements, to a reviewer with no part in it, who
+read it against the flow scripts, the project's own checks, the views and
+sign-off's help, and looked for failures between the parts. Draft scripts
+and one draft layout run existed while the review went on, and the reviewer
+read them as well. The cases below were found, and the plan, flow and checks
+changed as stated. DR-49 was found on the first layout with spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - The spare flops are scan flops on no chain: the floorplan check
+       (every scan flop on a chain, every ``SE`` reached from ``scan_en``)
+       and the scan flush would both fail
+     - serious
+     - Both checks count a spare flop apart when it is named ``spare*``,
+       its ``D``, ``SI`` and ``SE`` are on a tie low and ``QN`` is open
+     - ``make layout-check``, ``make scan-flush``; bad case
+       ``floorplan_spare_on_scan_en.sed`` in ``make check-floorplan-cases``
+   * - DR-36
+     - The buffer inserted on ``scan_mode`` is removed by timing repair
+       after the tree, since case analysis holds its net constant
+     - moderate
+     - That buffer is ``dont_touch``
+     - ``make port-buffers-check`` on the routed DEF
+   * - DR-37
+     - ``reg_wdata[31:30]`` are unread inputs with no net, so "a port with no
+       buffer fails" fails on them
+     - moderate
+     - The check lists ports that connect no cell and passes them; sign-off's
+       structure check rules on unread inputs
+     - ``make port-buffers-check``
+   * - DR-38
+     - A 5 um port buffer bound leaves 2.9 um for legalisation, since each
+       buffer starts 2.1 um from its pin; a draft run reached 4.8 um
+     - moderate
+     - Bound of 6 um, derived in the plan
+     - ``make port-buffers-check``; bad case ``port_buffer_moved.tcl`` in
+       ``make port-buffers-case``
+   * - DR-39
+     - The spare distance bounds came from site centres, while the check
+       measures to the legalised cells, and the far ends of the pin channels
+       lie 39.0 um from a site, over the 38 um bound
+     - moderate
+     - Bounds of 27 and 42 um, from the site geometry and the group spread
+     - ``make spares-check``; bad cases in ``make spares-case``
+   * - DR-40
+     - The hand-off SDC's reference could be a spare flop, which a metal
+       change may rewire
+     - minor
+     - The reference search leaves out ``spare*`` flops, and the views step
+       fails if it ever picks one
+     - ``make views`` (reference step)
+   * - DR-41
+     - The integration notes and README said that every flop is scanned; the
+       spare cells' faults cannot be observed
+     - minor
+     - Integration notes (Scan) list the spare cells, their state and their
+       place outside the fault list; the README counts chained and spare
+       flops apart
+     - release 1.2 record
+   * - DR-42
+     - The ``scan_en`` port buffer stood 44 um from its pin, untreated by the
+       plan
+     - minor
+     - It is moved to its pin like the others and checked
+     - ``make port-buffers-check`` (``scan_en/mode``)
+   * - DR-43
+     - Sign-off's equivalence and structure checks and CI's equivalence run
+       had not seen a netlist with spare flops and open outputs
+     - minor
+     - Run before the release run
+     - ``signoff run --only equiv,rtl,structure,crossings,frozen,placement,clocks``
+       and ``make equiv`` on the routed netlist of run ``layout-12``
+   * - DR-44
+     - Every repair warns about the spare tie cells, and an ordinary tie
+       merged by the stitch's repair could be taken for a spare
+     - minor
+     - The plan states the expected warning (118 tie low cells) and that the
+       spares are created after the stitch's repair
+     - ``make spares-check`` (mix of every group)
+   * - DR-45
+     - Moving the buffers changes every boundary net, so hold at the ports
+       and every model arc move, the listed ``cpu_req_valid`` arc included
+     - minor
+     - Port figures and the arc comparison taken again
+     - ``make views``; release 1.2 record
+   * - DR-46
+     - Some ``cfg_clk`` flops lie below the register region; the plan named
+       a ``BUFx4`` for the scan ports, which repair resizes; the check gave
+       the channel bound to the memory halos without the plan saying so
+     - minor
+     - The ``cfg_clk`` bound is measured over every ``cfg_clk`` flop; plan
+       text corrected
+     - ``make spares-check``
+   * - DR-47
+     - A later metal change finds the spares ``dont_touch`` and must keep
+       the base layers
+     - minor
+     - Stated in the plan for that change
+     - none in this release
+   * - DR-48
+     - The 714 LVT spares lower the SLVT share
+     - minor
+     - The share is reported with and without them
+     - ``scripts/check_slvt_share.tcl``
+   * - DR-49
+     - The post-route ECO ran without the dont-use list, which no database
+       keeps, and its hold repair took the barred ``HB1xp67``
+     - moderate
+     - ``flow/eco.tcl`` sets the dont-use list before it repairs
+     - run ``layout-12``: no ``HB1xp67`` in the routed DEF

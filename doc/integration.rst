@@ -761,3 +761,15 @@ pattern generator must mask the flops that receive a crossing.
 
 ``make scan-flush`` traces the chains in the final DEF and shifts a pattern
 through each of them in the routed netlist.
+
+From release 1.2 the block also holds 714 spare cells in 36 groups
+(``spare_g*``, :doc:`floorplan`, Spare cells), 92 of them scan flops. The
+spare flops are off the chains, with ``D``, ``SI`` and ``SE`` tied low and
+``QN`` open, and are clocked from the trees (72 on ``sch_clk``, 20 on
+``cfg_clk``). They load 0 at every edge in every mode. The spare gates have
+their inputs tied low and their outputs open. None of their faults can be
+observed, so the pattern generator should leave every ``spare_g*`` cell out
+of the fault list; the chained flops and their counts above are unchanged.
+A metal change that uses a spare cell clears its ``dont_touch`` and takes it
+off the tie net; a spare flop that it uses is either linked into a chain of
+its clock in metal or listed as unscanned.
