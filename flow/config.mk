@@ -39,7 +39,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # PLACEMENT
 # The placer raises any target under 0.65 to a uniform 0.65 in this floorplan, so this value takes no effect.
 export PLACE_DENSITY = 0.58
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 # CLOCK TREE AND REPAIR
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl

@@ -3,6 +3,8 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The dont-use list lives in no database: without it, repair took the barred HB1xp67 for hold.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
