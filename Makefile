@@ -19,10 +19,10 @@ clean:
 
 # CONTINUOUS INTEGRATION
 # Sign-off's front checks, the flow through global placement with the floorplan check, equivalence of the
-# placed netlist, the early sign-off run on the placed DEF and the memory clock probe. Every step runs; the
-# summary line counts them.
+# placed netlist, the early sign-off run on the placed DEF, the memory clock probe, and the spare cell and
+# port buffer checks on the placed DEF with their bad cases. Every step runs; the summary line counts them.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := front flow equiv early withdrawn slvt memory_clock
+CI_STEPS := front flow equiv early withdrawn slvt memory_clock spares port_buffers check_cases
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -34,10 +34,55 @@ ci:
 	-tclsh scripts/check_withdrawn_macro.tcl $(SYNTH_DIR)/$(TOP).v $(PLACED_DEF); echo $$? > $(CI_DIR)/withdrawn.status
 	-tclsh scripts/check_slvt_share.tcl $(PLACED_DEF); echo $$? > $(CI_DIR)/slvt.status
 	-$(MAKE) memory-clock; echo $$? > $(CI_DIR)/memory_clock.status
+	-$(MAKE) spares-check CHECKED_DEF=$(PLACED_DEF); echo $$? > $(CI_DIR)/spares.status
+	-$(MAKE) port-buffers-check CHECKED_DEF=$(PLACED_DEF); echo $$? > $(CI_DIR)/port_buffers.status
+	-$(MAKE) spares-case port-buffers-case CHECKED_DEF=$(PLACED_DEF); echo $$? > $(CI_DIR)/check_cases.status
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 	    if [ "$$(cat $(CI_DIR)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed+1)); \
 	    else failed=$$((failed+1)); echo "ci: $$step failed"; fi; done; \
 	    echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
+
+# SPARE CELLS AND PORT BUFFERS
+# Both checks read the routed DEF, or the placed one in CI. Each must fail on its bad cases.
+CHECKED_DEF ?= $(FINAL_DIR)/$(TOP).def
+CHECKS_DIR := $(BUILD)/checks
+CASE_ENV = CASE_LEFS='$(PICTURE_LEFS)' CASE_DEF=$(CHECKED_DEF)
+
+# check_def SCRIPT, DEF, NAME
+define check_def
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_LEFS='$(PICTURE_LEFS)' CHECK_DEF=$(2) CHECK_REPORT=$(CHECKS_DIR)/$(3).rpt \
+	    openroad -no_init -exit scripts/$(1) > $(CHECKS_DIR)/$(3).log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|spares:|check_)' $(CHECKS_DIR)/$(3).log; exit $$status
+endef
+
+# case_def EDIT, NAME
+define case_def
+	@mkdir -p $(CHECKS_DIR)
+	$(CASE_ENV) CASE_OUT=$(CHECKS_DIR)/$(2).def openroad -no_init -exit tests/cases/$(1) > $(CHECKS_DIR)/$(2)_edit.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/$(2)_edit.log; exit 1; }
+endef
+
+.PHONY: spares-check spares-case port-buffers-check port-buffers-case
+
+spares-check:
+	$(call check_def,check_spares.tcl,$(CHECKED_DEF),spares)
+
+port-buffers-check:
+	$(call check_def,check_port_buffers.tcl,$(CHECKED_DEF),port_buffers)
+
+spares-case:
+	$(call case_def,spares_group_removed.tcl,case_spares_group_removed)
+	! $(MAKE) --no-print-directory spares-check CHECKED_DEF=$(CHECKS_DIR)/case_spares_group_removed.def > /dev/null 2>&1
+	grep '^FAIL sites .*none at (29.41, 37.75)' $(CHECKS_DIR)/spares.rpt
+	$(call case_def,spares_floating_input.tcl,case_spares_floating_input)
+	! $(MAKE) --no-print-directory spares-check CHECKED_DEF=$(CHECKS_DIR)/case_spares_floating_input.def > /dev/null 2>&1
+	grep '^FAIL inputs .* 1 of [0-9]* spare inputs floating: spare_g12_nand2_0/B' $(CHECKS_DIR)/spares.rpt
+
+port-buffers-case:
+	$(call case_def,port_buffer_moved.tcl,case_port_buffer_moved)
+	! $(MAKE) --no-print-directory port-buffers-check CHECKED_DEF=$(CHECKS_DIR)/case_port_buffer_moved.def > /dev/null 2>&1
+	grep '^FAIL distance .*col_\* .*col_wbuf\[0\]' $(CHECKS_DIR)/port_buffers.rpt
 
 # README PICTURE
 # The layout picture, reduced to a small palette for the repository.

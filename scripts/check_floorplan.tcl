@@ -393,11 +393,28 @@ proc reached_ports {net} {
   return $names
 }
 
+# Spare flops stay off the chains, with D, SI and SE on a tie low and QN open.
+proc tied_low {inst pin} {
+  set net [pin_net $inst $pin]
+  if {$net eq "NULL"} { return 0 }
+  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+  expr {[llength $drivers] == 1 && [string match TIELO* [[[lindex $drivers 0] getMaster] getName]]}
+}
+
 set scan_flops {}
+set spare_flops 0
+set loose_spares {}
 set unscanned {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} {
+  if {[string match SDF* $master] && [string match spare* [$inst getName]]} {
+    incr spare_flops
+    set output [pin_net $inst QN]
+    if {![tied_low $inst D] || ![tied_low $inst SI] || ![tied_low $inst SE] ||
+        ($output ne "NULL" && [llength [$output getITerms]] > 1)} {
+      lappend loose_spares [$inst getName]
+    }
+  } elseif {[string match SDF* $master]} {
     dict set scan_flops [$inst getName] 0
   } elseif {![$inst isBlock] && [[$inst getMaster] isSequential] && ![string match ICG* $master]} {
     lappend unscanned "[$inst getName] ($master)"
@@ -406,6 +423,8 @@ foreach inst [$block getInsts] {
 set async [lmap entry $unscanned { expr {[string match *DFFASRHQN* $entry] ? $entry : [continue]} }]
 result [expr {[llength $async] == [llength $unscanned] && [llength $unscanned] == 4}] chains \
   "[dict size $scan_flops] scan flops, [llength $unscanned] left out, all asynchronous reset synchroniser flops"
+result [expr {![llength $loose_spares]}] chains \
+  "$spare_flops spare flops off the chains, [llength $loose_spares] of them not tied low or with QN connected[expr {[llength $loose_spares] ? ": [join [lrange $loose_spares 0 4] {, }]" : ""}]"
 
 set lengths {}
 set chain_domains {}

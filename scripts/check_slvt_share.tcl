@@ -30,12 +30,14 @@ foreach path $argv {
 
     set counted 0
     set slvt 0
+    set spares 0
     set other {}
     foreach {name cell} $pairs {
         if {[regexp $physical_only $cell]} continue
         if {[regexp $standard_cell $cell] || [regexp $macro_cell $cell]} {
             incr counted
             if {[regexp $slvt_cell $cell]} { incr slvt }
+            if {[string match spare* $name]} { incr spares }
         } else {
             dict incr other $cell
         }
@@ -51,6 +53,10 @@ foreach path $argv {
 
     set share [expr {100.0 * $slvt / $counted}]
     puts [format "check_slvt_share: %s: %d of %d instances SLVT (%.1f%%, limit %.1f%%)" $path $slvt $counted $share $limit_percent]
+    if {$spares} {
+        puts [format "check_slvt_share: %s: %.2f%% with the %d spare cells, %.2f%% of the %d instances without them" \
+            $path $share $spares [expr {100.0 * $slvt / ($counted - $spares)}] [expr {$counted - $spares}]]
+    }
     if {$share > $limit_percent} { set failed 1 }
 }
 exit $failed

@@ -106,9 +106,25 @@ foreach input $inputs {
   lappend chains [list $index [llength $members] $inverters $members $parities]
 }
 
+# Spare flops stay off the chains with D, SI and SE on a tie low and QN open.
+proc tied_low {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} { return 0 }
+  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+  expr {[llength $drivers] == 1 && [string match TIELO* [[[lindex $drivers 0] getMaster] getName]]}
+}
+
 set unchained {}
+set spares 0
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst] && ![dict exists $on_chain [$inst getName]]} { lappend unchained [$inst getName] }
+  if {![is_scan_flop $inst] || [dict exists $on_chain [$inst getName]]} continue
+  set output [[$inst findITerm QN] getNet]
+  if {[string match spare* [$inst getName]] && [tied_low $inst D] && [tied_low $inst SI] && [tied_low $inst SE]
+      && ($output eq "NULL" || [llength [$output getITerms]] == 1)} {
+    incr spares
+  } else {
+    lappend unchained [$inst getName]
+  }
 }
 if {[llength $unchained]} {
   lappend problems "[llength $unchained] scan flops on no chain, such as [lindex $unchained 0]"
@@ -175,4 +191,4 @@ foreach probe $probes {
   incr number
 }
 close $include
-puts "scan_flush: [llength $chains] chains over [dict size $on_chain] flops"
+puts "scan_flush: [llength $chains] chains over [dict size $on_chain] flops, $spares spare flops off the chains"

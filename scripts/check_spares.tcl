@@ -1,0 +1,324 @@
+set failures 0
+set report [open $::env(CHECK_REPORT) w]
+
+proc result {ok item text} {
+  global failures report
+  set line [format "%s %-10s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $text]
+  puts $line
+  puts $report $line
+  if {!$ok} { incr failures }
+}
+
+proc um {value} { ord::dbu_to_microns $value }
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach name {CHECK_LEFS CHECK_DEF} {
+  foreach path $::env($name) {
+    if {![file readable $path]} {
+      result 0 inputs "$name: cannot read $path"
+      close $report
+      exit 1
+    }
+  }
+}
+
+# PLAN
+# Sites and mixes of doc/floorplan.rst, Spare cells. A register group lies at x <= 90 um and y >= 70 um.
+set sites {
+  10.52 11.88   67.19 11.88   86.07 11.88  142.73 11.88
+  10.52 37.75   29.41 37.75   48.30 37.75   67.19 37.75   86.07 37.75  104.96 37.75  123.85 37.75  142.73 37.75
+  10.52 55.05   29.41 55.05   48.30 55.05   67.19 55.05   86.07 55.05  104.96 55.05  123.85 55.05  142.73 55.05
+  10.52 72.35   29.41 72.35   48.30 72.35   67.19 72.35   86.07 72.35  104.96 72.35  123.85 72.35  142.73 72.35
+  10.52 98.28   67.19 98.28   86.07 98.28  142.73 98.28
+  72.50 102.00  80.70 102.00 140.00 46.40  140.00 63.70
+}
+set plain_mix {
+  inv INVx1 2  nand2 NAND2x1 2  nor2 NOR2x1 2  xor2 XOR2x2 1  buf BUFx2 1  aoi21 AOI21x1 1  oai21 OAI21x1 1
+  aoi22 AOI22x1 1  oai22 OAI22x1 1  ao22 AO22x1 1  flop SDFHx1 2  tie_logic TIELOx1 1  tie_complex TIELOx1 1
+  tie_flop TIELOx1 1  tie_high TIEHIx1 1
+}
+set register_mix [concat $plain_mix {cfg_flop SDFHx1 2  tie_cfg_flop TIELOx1 1}]
+set site_tolerance 4.0
+set tie_fanout 18
+set bound 27.0
+set channel_bound 42.0
+set cfg_bound 25.0
+
+# DESIGN
+foreach lef $::env(CHECK_LEFS) { read_lef $lef }
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+
+# SPARE CELLS BY GROUP
+set groups {}
+set stray {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare* $name]} continue
+  if {![regexp {^(spare_g\d+)_(\w+)_(\d+)$} $name -> group kind number]} {
+    lappend stray $name
+    continue
+  }
+  dict lappend groups $group [list $kind $inst]
+}
+result [expr {![llength $stray]}] names "[llength $stray] spare cells outside the group names[expr {[llength $stray] ? ": [join [lrange $stray 0 4] {, }]" : ""}]"
+
+# Each planned site must hold exactly one group, whose cells all lie near it.
+set site_groups {}
+set group_site {}
+dict for {group members} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    lassign [centre [lindex $member 1]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+  set nearest ""
+  set best 1e9
+  foreach {site_x site_y} $sites {
+    set distance [expr {abs($x - $site_x) + abs($y - $site_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest "$site_x $site_y"
+    }
+  }
+  set far 0
+  foreach member $members {
+    lassign [centre [lindex $member 1]] cell_x cell_y
+    lassign $nearest site_x site_y
+    if {abs($cell_x - $site_x) + abs($cell_y - $site_y) > $site_tolerance} { incr far }
+  }
+  if {$far} { result 0 sites "$group: $far cells more than $site_tolerance um from its site ($nearest)" }
+  dict lappend site_groups $nearest $group
+  dict set group_site $group $nearest
+}
+set empty {}
+set shared {}
+foreach {site_x site_y} $sites {
+  set key "$site_x $site_y"
+  if {![dict exists $site_groups $key]} {
+    lappend empty "($site_x, $site_y)"
+  } elseif {[llength [dict get $site_groups $key]] > 1} {
+    lappend shared "($site_x, $site_y): [join [dict get $site_groups $key] {, }]"
+  }
+}
+result [expr {![llength $empty]}] sites "[expr {[llength $sites] / 2 - [llength $empty]}] of [expr {[llength $sites] / 2}] planned sites hold a group[expr {[llength $empty] ? ", none at [join $empty {, }]" : ""}]"
+result [expr {![llength $shared]}] sites "[llength $shared] sites with more than one group[expr {[llength $shared] ? ": [join $shared {; }]" : ""}]"
+
+# Each group must hold its mix, the register mix in the register region.
+set registers 0
+set wrong {}
+dict for {group members} $groups {
+  lassign [dict get $group_site $group] site_x site_y
+  set register [expr {$site_x <= 90.0 && $site_y >= 70.0}]
+  incr registers $register
+  set wanted {}
+  foreach {kind cell count} [expr {$register ? $register_mix : $plain_mix}] {
+    dict set wanted $kind [list ${cell}_ASAP7_75t_L $count]
+  }
+  set found {}
+  foreach member $members {
+    lassign $member kind inst
+    dict lappend found $kind [[$inst getMaster] getName]
+  }
+  set errors {}
+  dict for {kind entry} $wanted {
+    lassign $entry cell count
+    set cells [expr {[dict exists $found $kind] ? [dict get $found $kind] : {}}]
+    if {[llength $cells] != $count || [llength [lsearch -all -not -exact $cells $cell]]} {
+      lappend errors "$kind [llength $cells] of $count"
+    }
+  }
+  foreach kind [dict keys $found] {
+    if {![dict exists $wanted $kind]} { lappend errors "unplanned $kind" }
+  }
+  if {[llength $errors]} { lappend wrong "$group: [join $errors {, }]" }
+}
+result [expr {![llength $wrong]}] mix "[expr {[dict size $groups] - [llength $wrong]}] of [dict size $groups] groups hold their mix[expr {[llength $wrong] ? ", not [join [lrange $wrong 0 3] {; }]" : ""}]"
+result [expr {$registers == 10}] mix "$registers register groups, 10 planned"
+
+# TIES AND OUTPUTS
+# Every spare input must be on a tie net of its own group, driven by one of its tie cells, every output
+# but a tie cell's must be open, and every flop's clock must come from its clock port.
+proc clock_source {net {through_gates 0}} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {$through_gates && [string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} { return "" }
+    set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+set floating {}
+set untied {}
+set driven {}
+set clocks {}
+set loads_over {}
+set inputs 0
+dict for {group members} $groups {
+  foreach member $members {
+    lassign $member kind inst
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isOutputSignal]} {
+        set others [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        if {[string match tie_* $kind] && $kind ne "tie_high"} {
+          if {$others > $tie_fanout} { lappend loads_over "$pin ($others)" }
+        } elseif {$others} {
+          lappend driven $pin
+        }
+        continue
+      }
+      incr inputs
+      if {$net eq "NULL"} {
+        lappend floating $pin
+        continue
+      }
+      if {[string match *flop $kind] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set wanted [expr {$kind eq "cfg_flop" ? "cfg_clk" : "sch_clk"}]
+        set source [clock_source $net]
+        if {$source ne $wanted} { lappend clocks "$pin on [expr {$source eq "" ? "no clock" : $source}]" }
+        continue
+      }
+      set drivers [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }]
+      set tie [lindex $drivers 0]
+      if {[llength $drivers] != 1 || [llength [$net getBTerms]]
+          || ![string match TIELO* [[$tie getMaster] getName]] || ![string match ${group}_tie_* [$tie getName]]} {
+        lappend untied $pin
+      }
+    }
+  }
+}
+result [expr {![llength $floating]}] inputs "[llength $floating] of $inputs spare inputs floating[expr {[llength $floating] ? ": [join [lrange $floating 0 4] {, }]" : ""}]"
+result [expr {![llength $untied]}] inputs "[llength $untied] spare inputs not on a tie low of their group[expr {[llength $untied] ? ": [join [lrange $untied 0 4] {, }]" : ""}]"
+result [expr {![llength $driven]}] outputs "[llength $driven] spare outputs connected[expr {[llength $driven] ? ": [join [lrange $driven 0 4] {, }]" : ""}]"
+result [expr {![llength $loads_over]}] ties "[llength $loads_over] tie cells over $tie_fanout loads[expr {[llength $loads_over] ? ": [join [lrange $loads_over 0 4] {, }]" : ""}]"
+result [expr {![llength $clocks]}] clocks "[llength $clocks] spare flops off their clock[expr {[llength $clocks] ? ": [join [lrange $clocks 0 4] {, }]" : ""}]"
+
+# DISTANCES
+# From every standard cell to the nearest spare of each kind, Manhattan between centres; tie low cells
+# are no kind of their own. Cells in a pin channel (the soft blockages) or on a memory and its halo have
+# a bound of their own; after global placement some still lie on a memory until legalisation.
+set kinds {}
+dict for {group members} $groups {
+  foreach member $members {
+    lassign $member kind inst
+    if {[string match tie_* $kind] && $kind ne "tie_high"} continue
+    dict lappend kinds $kind [centre $inst]
+  }
+}
+set channels {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend channels [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+result [expr {[llength $channels] == 4}] channels "[llength $channels] pin channel blockages, 4 planned"
+set halo 2.0
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  set box [$inst getBBox]
+  lappend channels [list [expr {[um [$box xMin]] - $halo}] [expr {[um [$box yMin]] - $halo}] \
+    [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]
+}
+
+proc nearest {points x y} {
+  set best 1e9
+  foreach point $points {
+    lassign $point px py
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best} { set best $distance }
+  }
+  return $best
+}
+
+proc beside_memory {channels x y} {
+  foreach box $channels {
+    lassign $box left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} { return 1 }
+  }
+  return 0
+}
+
+set cells {}
+set cfg_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || [string match spare* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+  lassign [centre $inst] x y
+  lappend cells [list $x $y [beside_memory $channels $x $y] [$inst getName]]
+  if {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [clock_source [$clock getNet] 1] eq "cfg_clk"} { lappend cfg_flops [list $x $y [$inst getName]] }
+  }
+}
+foreach kind [lsort [dict keys $kinds]] {
+  set points [dict get $kinds $kind]
+  if {$kind eq "cfg_flop"} {
+    set worst 0.0
+    set where ""
+    foreach cell $cfg_flops {
+      lassign $cell x y name
+      set distance [nearest $points $x $y]
+      if {$distance > $worst} { set worst $distance; set where $name }
+    }
+    result [expr {$worst <= $cfg_bound}] distance [format "%-9s %3d spares, from %4d cfg_clk flops at most %5.1f um (bound %.0f), %s" \
+      $kind [llength $points] [llength $cfg_flops] $worst $cfg_bound $where]
+    continue
+  }
+  set worst {0.0 0.0}
+  set where {"" ""}
+  foreach cell $cells {
+    lassign $cell x y channel name
+    set distance [nearest $points $x $y]
+    if {$distance > [lindex $worst $channel]} {
+      lset worst $channel $distance
+      lset where $channel $name
+    }
+  }
+  result [expr {[lindex $worst 0] <= $bound && [lindex $worst 1] <= $channel_bound}] distance \
+    [format "%-9s %3d spares, at most %5.1f um, %5.1f beside the memories (bound %.0f and %.0f), %s" \
+      $kind [llength $points] [lindex $worst 0] [lindex $worst 1] $bound $channel_bound [lindex $where 0]]
+}
+if {![llength $cfg_flops]} { result 0 distance "no cfg_clk flop found" }
+foreach kind {inv nand2 nor2 xor2 buf aoi21 oai21 aoi22 oai22 ao22 flop cfg_flop tie_high} {
+  if {![dict exists $kinds $kind]} { result 0 distance "no spare $kind" }
+}
+
+# SUMMARY
+set area 0.0
+set count 0
+dict for {group members} $groups {
+  foreach member $members {
+    set master [[lindex $member 1] getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr count
+  }
+}
+set placed [llength $cells]
+puts $report [format "spares: %d groups, %d cells, %.1f um2; %d other standard cells" [dict size $groups] $count $area $placed]
+puts [format "spares: %d groups, %d cells, %.1f um2; %d other standard cells" [dict size $groups] $count $area $placed]
+close $report
+puts "check_spares: $failures failed"
+exit [expr {$failures ? 1 : 0}]
