@@ -226,8 +226,74 @@ obstructions on [join $below {, }], supply pins on M8 and M9"
 }
 
 # HAND-OFF CONSTRAINTS
-# The source constraints are read on the routed database at the slow and fast corners together, so
-# that the helper picks one reference register whose clock is near the mean at both.
+# The source constraints are read on the routed database at the slow and fast corners together. The
+# reference is the ungated register whose clock arrives nearest the mean at both corners, so that no clock
+# gate's delay or enable stands between the chip's tree and the budgets. Registers on one clock leaf arrive
+# within a few ps of each other: the leaves are ranked by one register each, and the best leaves searched.
+
+# The clock port that reaches a register's clock pin through buffers and inverters alone.
+proc ungated_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} { return "" }
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} { set net [$term getNet] }
+    }
+  }
+  return ""
+}
+
+proc clock_arrivals {pin clock corners} {
+  set arrivals {}
+  foreach corner $corners {
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.e]+):(\[-0-9.e]+)" $text -> early late]} { return {} }
+    lappend arrivals [expr {($early + $late) / 2}]
+  }
+  return $arrivals
+}
+
+proc off_mean {arrivals means} {
+  set off 0.0
+  foreach arrival $arrivals mean $means { set off [expr {max($off, abs($arrival - $mean))}] }
+  return $off
+}
+
+proc ungated_reference {clock corners} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+    # A spare flop may be rewired by a metal change.
+    if {[string match spare* [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [ungated_source $iterm] ne $clock} continue
+    dict lappend leaves [[$iterm getNet] getName] "[$inst getName]/CLK"
+  }
+  if {![dict size $leaves]} { return {} }
+  set means [lmap corner $corners { mean_clock_arrival $clock $corner }]
+  set ranked {}
+  dict for {leaf pins} $leaves {
+    set arrivals [clock_arrivals [get_pins [lindex $pins 0]] $clock $corners]
+    if {[llength $arrivals]} { lappend ranked [list [off_mean $arrivals $means] $leaf] }
+  }
+  set best {}
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 4] {
+    foreach name [dict get $leaves [lindex $entry 1]] {
+      set arrivals [clock_arrivals [get_pins $name] $clock $corners]
+      if {[llength $arrivals]} { lappend best [list [off_mean $arrivals $means] $name] }
+    }
+  }
+  if {![llength $best]} { return {} }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $best]] 0] off name
+  list $name $off [dict size $leaves] [llength [concat {*}[dict values $leaves]]]
+}
+
 if {$step eq "reference"} {
   need VIEW_DB VIEW_SDC VIEW_NAME VIEW_CORNERS VIEW_COMMIT
   readable [list $::env(VIEW_DB) $::env(VIEW_SDC)]
@@ -244,9 +310,13 @@ if {$step eq "reference"} {
 
   set references {}
   foreach clock [lmap clock [all_clocks] { get_name $clock }] {
-    set words [at_mean_arrival $clock]
-    if {[llength $words] != 4} { fail "the helper gives no reference pin for $clock: $words" }
-    set pin [lindex $words 3]
+    set choice [ungated_reference $clock $::env(VIEW_CORNERS)]
+    if {![llength $choice]} { fail "no ungated register of $clock has a clock arrival" }
+    lassign $choice name off leaves registers
+    if {[string match spare* $name]} { fail "the reference of $clock is a spare flop, $name" }
+    set pin [get_pins $name]
+    puts [format "write_views: %s reference %s, %.2f ps from the mean, among %d ungated registers on %d leaves" \
+      $clock $name $off $registers $leaves]
     set latency {}
     foreach corner $::env(VIEW_CORNERS) {
       with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
