@@ -31,7 +31,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard $(BUILD)/kit/macros.mk) tools/layout.mk \
     flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pin_order.tcl flow/pdn.tcl \
     flow/fastroute.tcl
-GLOBAL_PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan flow/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan flow/global_place_post.tcl flow/scan_stitch.tcl \
+    flow/port_buffers.tcl flow/spares.tcl
 PLACE_INPUTS = $(LAYOUT_STAMPS)/global_place
 CTS_INPUTS = $(LAYOUT_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/repair.tcl
 ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts
@@ -137,6 +138,10 @@ check-floorplan-cases: global_place
 	! $(CHECK_ENV) CHECK_DEF=$(LAYOUT_DIR)/swapped_request_pins.def CHECK_CONFIG=flow/config.mk \
 	    CHECK_REPORT=$(LAYOUT_DIR)/case_swapped_request_pins.rpt openroad -no_init -exit scripts/check_floorplan.tcl > /dev/null 2>&1
 	grep '^FAIL pin_order' $(LAYOUT_DIR)/case_swapped_request_pins.rpt
+	sed -f tests/cases/floorplan_spare_on_scan_en.sed $(PLACED_DEF) > $(LAYOUT_DIR)/spare_on_scan_en.def
+	! $(CHECK_ENV) CHECK_DEF=$(LAYOUT_DIR)/spare_on_scan_en.def CHECK_CONFIG=flow/config.mk \
+	    CHECK_REPORT=$(LAYOUT_DIR)/case_spare_on_scan_en.rpt openroad -no_init -exit scripts/check_floorplan.tcl > /dev/null 2>&1
+	grep '^FAIL chains .*spare flops off the chains, 1 of them' $(LAYOUT_DIR)/case_spare_on_scan_en.rpt
 
 # The overflow check after global routing must stop on a route with M6 cut to a tenth of its tracks.
 check-global-route-case: route

@@ -4,7 +4,8 @@ SIGNOFF_STEPS_DIR := $(BUILD)/signoff-steps
 SIGNOFF_RUN_ARGS ?= -j 4
 # SIGNOFF_MODE = --release for a release run, in which nothing may be open.
 SIGNOFF_MODE ?=
-SIGNOFF_STEPS := build signoff views scan_flush reset_xcheck memory_clock slvt_share floorplan withdrawn_macro model
+SIGNOFF_STEPS := build signoff views scan_flush reset_xcheck memory_clock slvt_share floorplan withdrawn_macro model \
+    spares port_buffers
 
 # SCAN FLUSH
 # Chains are traced in the final DEF and shifted through the final netlist in Verilator, with cell
@@ -45,7 +46,7 @@ reset-xcheck-case:
 	    $(XCHECK_DIR)-case/open_output.v > $(XCHECK_DIR)-case/run.log 2>&1
 	grep 'dfi_address_p0 is unknown' $(XCHECK_DIR)-case/run.log
 
-signoff-cases: scan-flush-case reset-xcheck-case views-case memory-clock-case
+signoff-cases: scan-flush-case reset-xcheck-case views-case memory-clock-case spares-case port-buffers-case
 
 # Every step runs, and the summary counts them. Only a SIGNOFF PASS verdict passes the sign-off step, so
 # an OPEN verdict with pending rows fails it too.
@@ -67,6 +68,8 @@ signoff:
 	-tclsh scripts/check_withdrawn_macro.tcl $(SYNTH_DIR)/$(TOP).v $(PLACED_DEF) $(FINAL_DIR)/$(TOP).def; \
 	    echo $$? > $(SIGNOFF_STEPS_DIR)/withdrawn_macro.status
 	-$(MAKE) model; echo $$? > $(SIGNOFF_STEPS_DIR)/model.status
+	-$(MAKE) spares-check; echo $$? > $(SIGNOFF_STEPS_DIR)/spares.status
+	-$(MAKE) port-buffers-check; echo $$? > $(SIGNOFF_STEPS_DIR)/port_buffers.status
 	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
 	    if [ "$$(cat $(SIGNOFF_STEPS_DIR)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed+1)); \
 	    else failed=$$((failed+1)); echo "signoff: $$step failed"; fi; done; \
