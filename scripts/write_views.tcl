@@ -308,15 +308,27 @@ if {$step eq "reference"} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
 
+  # Where no ungated register lies that near the mean, as on cfg_clk, whose registers mostly sit behind
+  # clock gates, the register nearest the mean is taken, gated or not.
+  set nearness 0.5
   set references {}
   foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     set choice [ungated_reference $clock $::env(VIEW_CORNERS)]
-    if {![llength $choice]} { fail "no ungated register of $clock has a clock arrival" }
     lassign $choice name off leaves registers
-    if {[string match spare* $name]} { fail "the reference of $clock is a spare flop, $name" }
-    set pin [get_pins $name]
-    puts [format "write_views: %s reference %s, %.2f ps from the mean, among %d ungated registers on %d leaves" \
-      $clock $name $off $registers $leaves]
+    if {[llength $choice]} {
+      puts [format "write_views: %s nearest ungated register %s, %.2f ps from the mean, among %d on %d leaves" \
+        $clock $name $off $registers $leaves]
+    }
+    if {![llength $choice] || $off > $nearness} {
+      set words [at_mean_arrival $clock]
+      if {[llength $words] != 4} { fail "the helper gives no reference pin for $clock: $words" }
+      set pin [lindex $words 3]
+      puts "write_views: $clock reference [get_full_name $pin], the register nearest the mean, since no ungated one lies within $nearness ps"
+    } else {
+      set pin [get_pins $name]
+      puts "write_views: $clock reference [get_full_name $pin], ungated"
+    }
+    if {[string match spare* [get_full_name $pin]]} { fail "the reference of $clock is a spare flop, [get_full_name $pin]" }
     set latency {}
     foreach corner $::env(VIEW_CORNERS) {
       with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
