@@ -63,13 +63,23 @@ define case_def
 	    || { tail -20 $(CHECKS_DIR)/$(2)_edit.log; exit 1; }
 endef
 
-.PHONY: spares-check spares-case port-buffers-check port-buffers-case
+.PHONY: spares-check spares-case spares-leakage port-buffers-check port-buffers-case
 
 spares-check:
 	$(call check_def,check_spares.tcl,$(CHECKED_DEF),spares)
 
 port-buffers-check:
 	$(call check_def,check_port_buffers.tcl,$(CHECKED_DEF),port_buffers)
+
+# Leakage of the spare cells at TT, the corner of sign-off's power figure.
+LEAKAGE_LIBS = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_*.lib* \
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_*.lib*)) $(BUILD)/kit/lib/fakeregfile_64x64.lib
+
+spares-leakage:
+	@mkdir -p $(CHECKS_DIR)
+	LEAKAGE_LEFS='$(PICTURE_LEFS)' LEAKAGE_LIBS='$(LEAKAGE_LIBS)' LEAKAGE_DEF=$(CHECKED_DEF) \
+	    openroad -no_init -exit scripts/spare_leakage.tcl > $(CHECKS_DIR)/spare_leakage.log 2>&1; status=$$?; \
+	    grep '^spare leakage' $(CHECKS_DIR)/spare_leakage.log; exit $$status
 
 spares-case:
 	$(call case_def,spares_group_removed.tcl,case_spares_group_removed)
