@@ -93,11 +93,12 @@ proc handoff::write {source target references header} {
     if {[regexp {^source\s+\S*sdc\.tcl$} $body]} {
       set helper_seen 1
       lappend output {*}$comments "# PORT TIMING REFERENCE" \
-        "# Port delays count from the clock pin of one register whose clock arrives nearest the mean of its" \
-        "# clock's registers at every corner. Its arrival after the clock port is given below."
+        "# Port delays count from the clock pin of one register of each clock, near the mean arrival of the" \
+        "# clock's registers at every corner: an ungated register where one lies within 0.5 ps of the mean," \
+        "# else the register nearest it. Its arrival after the clock port is given below."
       dict for {clock reference} $references {
         set times [lmap {corner time} [dict get $reference latency] { format "%.1f ps at %s" $time $corner }]
-        lappend output "# $clock: [dict get $reference pin], [join $times {, }]"
+        lappend output "# $clock: [dict get $reference pin] ([dict get $reference kind]), [join $times {, }]"
       }
       lappend output "set_propagated_clock \[all_clocks\]"
       set comments {}

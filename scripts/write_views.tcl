@@ -323,9 +323,11 @@ if {$step eq "reference"} {
       set words [at_mean_arrival $clock]
       if {[llength $words] != 4} { fail "the helper gives no reference pin for $clock: $words" }
       set pin [lindex $words 3]
+      set kind "nearest the mean"
       puts "write_views: $clock reference [get_full_name $pin], the register nearest the mean, since no ungated one lies within $nearness ps"
     } else {
       set pin [get_pins $name]
+      set kind "ungated"
       puts "write_views: $clock reference [get_full_name $pin], ungated"
     }
     if {[string match spare* [get_full_name $pin]]} { fail "the reference of $clock is a spare flop, [get_full_name $pin]" }
@@ -337,7 +339,7 @@ if {$step eq "reference"} {
       }
       dict set latency $corner [expr {($early + $late) / 2}]
     }
-    dict set references $clock [list pin [get_full_name $pin] latency $latency]
+    dict set references $clock [list pin [get_full_name $pin] latency $latency kind $kind]
   }
 
   source [file join [file dirname [info script]] handoff_sdc.tcl]
