@@ -53,7 +53,7 @@ $(call views_run,arcs_$(1)_model,VIEW_STEP=arcs VIEW_KIND=model VIEW_NAME=$(1) V
     VIEW_LIBS='$(call views_libs,$(1))' VIEW_MODEL=$(VIEWS_DIR)/$(TOP)_$(1).lib VIEW_PINS=$(VIEWS_DIR)/$(TOP).pin_order.txt,$(VIEWS_LAYPNR))
 endef
 
-.PHONY: views views-case pin-table
+.PHONY: views views-case pin-table port-settle
 
 # Reads whatever layout has written last, and never starts the flow itself.
 views:
@@ -123,6 +123,13 @@ views-case:
 	! $(VIEWS_CASE_ENV) VIEW_STEP=arcs_summary VIEW_CORNERS=FF VIEW_TOLERANCE=$(VIEWS_ARC_TOLERANCE) \
 	    tclsh scripts/write_views.tcl > $(VIEWS_CASE_DIR)/arcs_summary.log 2>&1
 	grep 'differ from the routed block' $(VIEWS_CASE_DIR)/arcs_summary.log
+
+# The latest change of each output group at SS, on the routed netlist with the views' parasitics.
+port-settle:
+	test -r $(VIEWS_DIR)/$(TOP)_SS.spef || { echo "port-settle: run make views first"; exit 1; }
+	SETTLE_LIBS='$(call views_libs,SS)' SETTLE_NETLIST=$(VIEWS_DIR)/$(TOP).v SETTLE_SPEF=$(VIEWS_DIR)/$(TOP)_SS.spef \
+	    SETTLE_SDC=$(VIEWS_DIR)/logs/model.sdc $(subst scripts/write_views.tcl,scripts/port_settle.tcl,$(VIEWS_LAYPNR)) \
+	    > $(VIEWS_DIR)/logs/port_settle.log 2>&1; status=$$?; grep '^port settle' $(VIEWS_DIR)/logs/port_settle.log; exit $$status
 
 # The pin tables of the integration notes, from the routed DEF of the run named by RUN.
 pin-table:
