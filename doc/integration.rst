@@ -63,9 +63,9 @@ Hand-off views
 ``make views`` writes the views under ``build/views/`` from the final routed
 database and checks them. It reads whatever layout wrote last and never starts
 the flow. The views are generated and are not committed. The figures on this
-page come from ``make views`` in the release 1.1 run, from a clean checkout of
-commit f569f2a (``runs/release-1.1.rst``). In that run the comparison of the
-timing models with the routed block failed on one arc (below).
+page come from ``make views`` in the release 1.2 run, from a clean checkout
+(``runs/release-1.2.rst``). In that run the comparison of the timing models
+with the routed block failed on one arc (below), as in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -118,12 +118,25 @@ port budgets and exceptions. Two things differ:
 
 - The source counts every port delay from the register nearest the mean clock
   arrival, which a sign-off helper finds in the layout. The hand-off SDC names
-  that register's clock pin in ``-reference_pin`` and states its arrival after
+  one register's clock pin in ``-reference_pin`` and states its arrival after
   the clock port at SS and FF. The register is picked with both corners
   loaded, so that it lies near the mean at both.
 - The crossing bounds are written by clock, as ``-from [all_registers -clock
   cfg_clk] -to [all_registers -clock sch_clk]`` and the reverse, in place of a
   list of every register.
+
+The hand-off reference of ``sch_clk`` is an ungated register: its clock pin
+is reached from the clock port through the tree's buffers alone, so no clock
+gate's delay, enable or later change stands between the chip's tree and the
+port budgets. Of the 3,834 ungated ``sch_clk`` registers on 108 leaves,
+``g_bank[10].u_bank.act_count[2]`` lies nearest the mean, within 0.44 ps of it
+at SS and FF (225.2 and 130.1 ps after the clock pin). Release 1.1's reference,
+``g_bank[6].u_bank.row[17]``, sat behind the open-row clock gate. Most
+``cfg_clk`` registers sit behind clock gates, and the nearest of its 96
+ungated registers lies 14.9 ps from the mean, so ``cfg_clk`` keeps the
+register nearest the mean, ``u_registers.committed[89]``. The views step
+takes an ungated register wherever one lies within 0.5 ps of the mean, never
+takes a spare flop, and says in each hand-off SDC which kind it took.
 
 Each hand-off SDC is read back alone in a fresh session with only the views,
 the kit's Liberty, the netlist and one corner's SPEF. ``make views`` fails if
@@ -131,7 +144,7 @@ its worst setup or hold slack, overall or for either capture clock, differs from
 that of the source constraints by more than 1 ps. The two differ slightly
 because the source picks its register at each corner alone.
 
-.. list-table:: Worst slack (ps), source constraints against the hand-off SDC, release 1.1
+.. list-table:: Worst slack (ps), source constraints against the hand-off SDC, release 1.2
    :header-rows: 1
 
    * - Mode
@@ -142,44 +155,44 @@ because the source picks its register at each corner alone.
      - Hold, hand-off
    * - func
      - SS
-     - 171.84
-     - 171.84
-     - 26.85
-     - 26.96
+     - 182.70
+     - 182.70
+     - 24.70
+     - 24.70
    * - func
      - FF
-     - 395.39
-     - 395.10
-     - 8.22
-     - 8.22
+     - 395.76
+     - 396.14
+     - 7.73
+     - 7.34
    * - shift
      - SS
-     - 782.22
-     - 782.22
-     - 26.85
-     - 26.96
+     - 834.72
+     - 834.72
+     - 24.70
+     - 24.70
    * - shift
      - FF
-     - 997.13
-     - 997.13
-     - 8.22
-     - 8.22
+     - 1020.26
+     - 1020.26
+     - 7.73
+     - 7.34
    * - capture
      - SS
-     - 782.22
-     - 782.22
-     - 26.85
-     - 26.96
+     - 834.72
+     - 834.72
+     - 24.70
+     - 24.70
    * - capture
      - FF
-     - 997.13
-     - 997.13
-     - 8.22
-     - 8.22
+     - 1020.26
+     - 1020.26
+     - 7.73
+     - 7.34
 
 These slacks come from our own extraction, which reads slightly differently
-from sign-off's (+180.1 ps setup at SS and +7.7 ps hold at FF in the release
-1.1 sign-off run).
+from sign-off's (+188.9 ps setup at SS and +7.4 ps hold at FF in sign-off run
+08 on the same layout).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -192,7 +205,7 @@ delay differs by more than 2 ps, or if either side has an arc that the other
 lacks. The reset ports are left out, because their bound is a
 ``set_max_delay`` from the port, which a setup arc to the clock cannot carry.
 
-.. list-table:: Largest difference, model less routed block (ps), release 1.1
+.. list-table:: Largest difference, model less routed block (ps), release 1.2
    :header-rows: 1
 
    * - Corner
@@ -202,28 +215,31 @@ lacks. The reset ports are left out, because their bound is a
      - Clock to output, early (104)
    * - SS
      - -0.01
-     - +4.74 (``cpu_req_valid``)
-     - +0.56
-     - -0.30
+     - +1.73 (``cpu_req_valid``)
+     - +0.51
+     - -0.35
    * - TT
-     - +0.01
-     - +3.10 (``cpu_req_valid``)
-     - +0.36
-     - -0.23
+     - -0.01
+     - +3.09 (``cpu_req_valid``)
+     - +0.37
+     - -0.25
    * - FF
      - +0.01
      - +2.35 (``cpu_req_valid``)
-     - +0.34
-     - -0.21
+     - +0.25
+     - -0.13
 
-The hold arc of ``cpu_req_valid`` is the one arc outside the tolerance, at
-every corner, and ``make views`` fails on it. The model asks for more hold
-than the routed block needs (137.43 against 132.69 ps at SS): the model
-writer finds a data path 4.7 ps faster than the routed block's fastest,
-which runs through an AO32 cell that takes the port on two of its inputs.
-The model is the safe side of the routed block there, and a chip that meets
-it meets the block. Every other arc lies within 0.56 ps. The cause inside
-the model writer was not found, and the item stands in ``signoff/pending``.
+The hold arc of ``cpu_req_valid`` is the one arc outside the tolerance, at TT
+and FF, and ``make views`` fails on it. The model asks for more hold than the
+routed block needs (99.61 against 96.52 ps at TT): the model writer finds a
+data path faster than the routed block's fastest, which runs through an AO32
+cell that the port's buffer drives. In release 1.1 the same arc lay 4.74,
+3.10 and 2.35 ps above at SS, TT and FF. The port's buffer drives the same
+two cells as in release 1.1, now from the pin, and the SS figure came inside
+the tolerance while TT and FF did not move. The model
+is the safe side of the routed block there, and a chip that meets it meets
+the block. Every other arc lies within 0.51 ps. The cause inside the model
+writer was not found, and the item stands in ``signoff/pending``.
 
 The setup and hold arcs already contain the block's 5% derates. The
 clock-to-output and clock tree arcs do not. The chip level must derate them
@@ -273,6 +289,10 @@ The order of every edge is kept in ``flow/pin_order.tcl``. The flow places the
 pins from it, and the floorplan check (``make layout-check``) fails when the
 placed DEF holds an edge in any other order. Buses run from bit 0. The tables
 give the order as routed.
+
+Release 1.2 keeps every pin of release 1.1 (sign-off's comparison with
+release 1.0 finds no change), so the tables below still come from release
+1.1's routed DEF.
 
 .. pin-table-begin
 
@@ -557,7 +577,8 @@ block's own grid and that of the chip grid up to the block's pins add, so the
 limit is shared between them. The block's figure is sign-off's, with 1.5 mW
 for each memory and the sustained workload's activity. Release 1.1 gates the
 memory clocks, which takes the block from 56.2 mW to 22.3 mW and its drop from
-1.87% to 0.61%, so the chip grid's share grows from 0.13% to 1.39%.
+1.87% to 0.61%, so the chip grid's share grows from 0.13% to 1.39%. Release
+1.2 keeps both (22.28 mW, 0.61%).
 
 .. list-table::
    :header-rows: 1
@@ -565,16 +586,19 @@ memory clocks, which takes the block from 56.2 mW to 22.3 mW and its drop from
    * - Share of the 2% (14.0 mV of 0.70 V)
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - Block's own grid, sign-off
      - 1.87% (13.1 mV)
+     - 0.61% (4.2 mV)
      - 0.61% (4.2 mV)
    * - Left to the chip grid at the block's supply pins
      - 0.13% (0.9 mV)
      - 1.39% (9.8 mV)
+     - 1.39% (9.8 mV)
 
 The split must still be agreed between the two levels before the chip grid
 is designed. A chip grid sized for release 1.0's share of 0.13% leaves
-margin with release 1.1.
+margin with releases 1.1 and 1.2.
 
 Clocks and resets
 -----------------
@@ -588,34 +612,36 @@ Clocks and resets
 The four copies must be balanced at the top. The insertion delay from each
 clock pin to the block's flops and memories, with the 5% derates, is:
 
-.. list-table:: Clock insertion delay (ps), earliest to latest, release 1.1
+.. list-table:: Clock insertion delay (ps), earliest to latest, release 1.2
    :header-rows: 1
 
    * - Corner
-     - ``sch_clk``, 10,010 flops
+     - ``sch_clk``, 10,082 flops
      - ``sch_clk``, 16 memory clock pins
-     - ``cfg_clk``, 733 flops
+     - ``cfg_clk``, 753 flops
    * - SS
-     - 125.3 to 262.4
-     - 124.9 to 180.7
-     - 97.8 to 140.5
+     - 130.4 to 255.6
+     - 130.3 to 177.9
+     - 94.2 to 135.5
    * - TT
-     - 92.2 to 192.3
-     - 92.2 to 132.7
-     - 74.1 to 104.3
+     - 95.8 to 183.8
+     - 95.8 to 134.8
+     - 71.5 to 101.5
    * - FF
-     - 73.4 to 153.5
-     - 73.4 to 106.5
-     - 60.4 to 83.9
+     - 76.2 to 143.5
+     - 76.2 to 111.2
+     - 58.5 to 82.7
 
-The memory clock pins now sit behind their clock gates, which is why their
-latest arrival rose from 157.6 to 180.7 ps at SS (release 1.0: flops 118.4
-to 236.5, memories 118.4 to 157.6, ``cfg_clk`` 108.7 to 137.6 ps).
+The flop counts include the 72 and 20 spare flops on the trees. The memory
+clock pins sit behind their clock gates, which is why their latest arrival
+rose from 157.6 ps in release 1.0 to 180.7 ps at SS in release 1.1 and is
+177.9 ps now (release 1.0: flops 118.4 to 236.5, ``cfg_clk`` 108.7 to
+137.6 ps; release 1.1: flops 125.3 to 262.4, ``cfg_clk`` 97.8 to 140.5 ps).
 
 The port budgets count from the mean arrival at the registers, which the
-hand-off SDC takes as 224.5 ps at SS and 130.4 ps at FF after the ``sch_clk``
-pin, and 144.4 and 82.4 ps after the ``cfg_clk`` pin (release 1.0: 222.2,
-129.7, 148.6 and 86.1 ps). The chip tree should
+hand-off SDC takes as 225.2 ps at SS and 130.1 ps at FF after the ``sch_clk``
+pin, and 144.9 and 82.8 ps after the ``cfg_clk`` pin (release 1.1: 224.5,
+130.4, 144.4 and 82.4 ps; release 1.0: 222.2, 129.7, 148.6 and 86.1 ps). The chip tree should
 clock the PHY and the fabric registers that face a copy at that time after the
 copy's clock pin. Any other offset comes out of the outside budget.
 
@@ -646,39 +672,48 @@ latest change.
      - FF
    * - ``*_req_valid``, ``*_req_desc`` (setup, hold)
      - 500 ps
-     - 169.8, 137.4
-     - 76.3, 90.4
+     - 171.8, 128.5
+     - 79.3, 85.5
    * - ``*_req_ready``
      - 500 ps
-     - 332.6 to 595.9
-     - 187.4 to 319.9
+     - 349.6 to 593.2
+     - 196.5 to 313.2
    * - ``dfi_cs_p0``, ``dfi_address_p0``
      - 625 ps
-     - 291.7 to 535.0
-     - 166.3 to 306.9
+     - 307.1 to 540.1
+     - 173.1 to 305.4
    * - ``col_*``
      - 550 ps
-     - 289.5 to 529.1
-     - 165.5 to 302.9
+     - 308.2 to 532.9
+     - 174.0 to 301.2
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (setup, hold)
      - 4 ns
-     - -10.0, 78.0
-     - -13.5, 52.8
+     - -2.3, 61.4
+     - -9.5, 46.4
    * - ``reg_ack``, ``reg_rdata``
      - 4 ns
-     - 223.3 to 493.0
-     - 126.9 to 258.6
+     - 223.3 to 479.2
+     - 127.4 to 252.9
 
-These figures are those of the release 1.1 models (``make views``, the models
+These figures are those of the release 1.2 models (``make views``, the models
 placed alone in a wrapper). The request hold figure is the model's
-``cpu_req_valid`` arc, 4.7 ps above the routed block's (see Timing models).
-As the PHY sees them, the DFI outputs are stable 535.0 ps after the edge at
-the block's pin at SS, and at FF they change no earlier than 166.3 ps after an
-edge. Of the 1,250 ps cycle, 675.0 ps at SS then remain for the wire and the
-PHY's own setup after the 40 ps uncertainty (710.3 ps in release 1.0). The
-column report is stable 529.1 ps after the edge at SS, which leaves the data
-path 680.9 ps. The register port's outputs settle within 493.0 ps at SS, well
-inside the 6 ns of the ``cfg_clk`` period that the block keeps.
+``cpu_req_valid`` arc, 3.1 ps above the routed block's at TT (see Timing
+models). With every port buffer at its pin, the request inputs need
+102.2 to 128.5 ps of hold at SS, against 94.8 to 137.4 ps in release 1.1.
+
+As the PHY sees them, the DFI outputs are stable 540.1 ps after the edge at
+the block's pin at SS, and at FF they change no earlier than 173.1 ps after
+an edge. Of the 1,250 ps cycle, 669.9 ps at SS then remain for the wire and
+the PHY's own setup after the 40 ps uncertainty (675.0 ps in release 1.1,
+710.3 ps in release 1.0). The latest change of every output group comes from
+the last stage of a reset synchroniser, whose output changes only when a
+reset is released. Without those paths the
+DFI outputs settle within 381.6 ps, the column report within 517.1 ps, the
+ready outputs within 417.7 ps and the register port within 374.4 ps
+(``make port-settle``, on the routed netlist with the views' SS parasitics).
+The column report is stable 532.9 ps after the edge at SS, which leaves the
+data path 677.1 ps. The register port's outputs settle within 479.2 ps at SS,
+well inside the 6 ns of the ``cfg_clk`` period that the block keeps.
 
 Hold margin at the chip level
 -----------------------------
@@ -730,7 +765,7 @@ and both clocks are driven at 10 ns from their own pins in the test modes.
 ``scan_mode`` = 1 also passes the raw reset ports to every flop, and the tester
 changes them only between clock pulses. The chains are balanced within each
 clock domain, and a chain may invert because the kit's scan flip-flop has only
-an inverted output. In the release 1.1 block, as in release 1.0, they are:
+an inverted output. In release 1.2, as in releases 1.0 and 1.1, they are:
 
 .. list-table::
    :header-rows: 1

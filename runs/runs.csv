@@ -35,3 +35,5 @@ signoff-07,2026-12-21,4a9b1ec,signoff,180.1,0,7.7,0,0,50024,7950.8,"SIGNOFF PASS
 release-1.1,2026-12-21,f569f2a,signoff,180.1,0,7.7,0,0,50024,7950.8,"make signoff SIGNOFF_MODE=--release from a clean checkout: SIGNOFF PASS (30 checks, release mode, record and frozen included) and 9 of 10 steps; the views step failed on the model hold arc of cpu_req_valid (+4.74 ps at SS, tolerance 2 ps); power 22.28 mW, IR 0.61 %; netlists, DEF and GDS identical to layout-11"
 drc-seeds-1.1,2026-12-21,252f9c1,drc,,,,,0,,,"DRC check alone with seeds 2 to 16 on the release 1.1 GDS: 0 violations in every draw; 24,490 to 27,029 stock markers in 13 to 16 rules, not judged"
 release-1.1-repeat,2026-12-21,3804d48,signoff,180.1,0,7.7,0,0,50024,7950.8,"release run repeated at a later commit with signoff/pending: SIGNOFF PASS (30 checks, release mode) and 9 of 10 steps, the same model arc failing; DEF and GDS identical to release-1.1"
+layout-12,2026-12-21,a95a87f,final,182.7,0,8.2,0,0,51246,8100.6,"release 1.1 netlist with 36 spare groups (714 cells) and every port buffer within 6 um of its pin; corridor spare rows at 37.75/55.05/72.35 um after one gcell edge at capacity beside a group; 2380 hold buffers; ECO given the dont-use list"
+signoff-08,2026-12-21,eb1e9a1,signoff,188.9,0,7.4,0,0,51246,8100.6,"SIGNOFF PASS (29 checks) on layout-12 with --record: power 22.28 mW, hold at FF +7.4 ps, IR 0.61 %, frozen ports, pins, pin order and outline of release 1.0 unchanged; DRC on 39 of 192 windows"

@@ -24,16 +24,16 @@ lyrebird_sch,bench_rotation_bl32_banks_without_columns,0
 lyrebird_sch,bench_rotation_bl32_cycles_per_column,5.997
 lyrebird_sch,bench_single_port_rate_cpu_descriptors_per_cycle,1
 lyrebird_sch,bench_single_port_rate_gpu_descriptors_per_cycle,1
-lyrebird_sch,cell_area_um2,7950.79
+lyrebird_sch,cell_area_um2,8100.59
 lyrebird_sch,core_area_um2,16317.9
 lyrebird_sch,die_area_um2,16882.2
 lyrebird_sch,excepted_endpoints,17982
 lyrebird_sch,exceptions,26
-lyrebird_sch,hold_slack_ns,0.007711
+lyrebird_sch,hold_slack_ns,0.007439
 lyrebird_sch,max_delays_ns,18.25
 lyrebird_sch,period_ns,1.25
-lyrebird_sch,power_mw,22.2755
-lyrebird_sch,setup_slack_ns,0.180075
+lyrebird_sch,power_mw,22.2806
+lyrebird_sch,setup_slack_ns,0.188912
 lyrebird_sch,synth_cells,45005
 lyrebird_sch,timed_endpoints,66922
-lyrebird_sch,wire_length_um,350779
+lyrebird_sch,wire_length_um,353228
