@@ -618,6 +618,18 @@ of 20 in control logic (release 1.0: 28 and 17), with 99.9 % of the lines
 and 98.9 % of the branches covered. The three survivors are among those
 listed below.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 keeps the RTL and the testbench of release 1.1 and changes only
+the layout (spare cells and port buffers). Sign-off's bench, mutant and
+coverage checks on it gave every figure of release 1.1: all twelve runs
+pass with the same figures, 28 of 30 and 19 of 20 mutants caught, and
+99.9 % of the lines and 98.9 % of the branches covered. Its gate-level
+simulation, equivalence and LVS passed with the spare cells in the routed
+netlist. The spare cell and port buffer checks are layout checks, described
+in :doc:`floorplan`.
+
 Open points
 -----------
 
