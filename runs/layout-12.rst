@@ -101,7 +101,38 @@ release 1.1 end at the window flops' data inputs and 112 more at the ingress
 flops. The tree has 511 leaf buffers against 459, and the 92 spare flops
 hang on 41 of them, one of which drives spare flops alone. After the tree, hold repair found 867
 ends under its 8 ps margin, against 608 in release 1.1, and the worst at
--44.2 ps (-46.0 ps in release 1.1). The increase was not traced further.
+-44.2 ps (-46.0 ps in release 1.1).
+
+Three more trials from the same commit, each in a folder of its own, split
+the two changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Hold buffers (data, scan)
+     - Flow setup at SS (ps)
+   * - Release 1.1 (layout 11)
+     - 1,812 (979, 779)
+     - +180.1
+   * - Spares alone, port buffers left where placement put them
+     - 1,740 (972, 741)
+     - +171.0
+   * - Port buffers at the pins alone, no spares
+     - 2,114 (1,236, 863)
+     - +119.7
+   * - Both (layout 12)
+     - 2,380 (1,640, 683)
+     - +182.7
+   * - Both, with an incremental global placement around the moved buffers
+       before the spares are made
+     - 2,393
+     - +139.5
+
+The spares do not add hold buffers; moving the port buffers does, and more
+with the spares beside them. The incremental placement did not help and was
+dropped. Why the moved buffers cost hold padding on paths inside the block,
+most of them into the window flops, was not traced further.
 
 Not checked here
 ----------------
