@@ -419,8 +419,9 @@ changed as stated. DR-49 was found on the first layout with spares.
        had not seen a netlist with spare flops and open outputs
      - minor
      - Run before the release run
-     - ``signoff run --only equiv,rtl,structure,crossings,frozen,placement,clocks``
-       and ``make equiv`` on the routed netlist of run ``layout-12``
+     - CI's ``make equiv`` on the placed DEF with the spares; sign-off's
+       ``equiv``, ``rtl``, ``structure``, ``lvs`` and ``gatesim`` in run
+       ``signoff-08`` and the release 1.2 run
    * - DR-44
      - Every repair warns about the spare tie cells, and an ordinary tie
        merged by the stitch's repair could be taken for a spare
