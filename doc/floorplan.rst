@@ -406,9 +406,9 @@ The gates and tie cells are ``dont_touch`` and their tie nets too, so that no
 repair, tree or ECO step resizes, buffers or removes them. Each repair then
 warns that it leaves the 118 tie low cells as they are, which is expected; a
 different count means a tie cell was lost or merged. The spares are created
-after the stitch's own repair, which merges ordinary tie cells. The flops are not
-``dont_touch``: the tree builder must reach their clock pins (it stops on a
-``dont_touch`` sink).
+after the stitch's own repair, which merges ordinary tie cells. The flops
+are not ``dont_touch``: the tree builder must reach their clock pins (it
+stops on a ``dont_touch`` sink).
 
 Spare flops
 ~~~~~~~~~~~
@@ -531,10 +531,10 @@ of release 1.2.
 ``flow/spares.tcl`` runs after global placement, after the scan chains are
 stitched and the port buffers moved, in the same step. It finds the core,
 the memories, their halos, the pin channels' blockages and the clock nets by
-query, drops the sites that the rules above drop,
-creates the groups with names that begin with ``spare``, ties their inputs,
-sets ``dont_touch``, joins the flops' clock pins to the clock nets, and
-writes ``spares.rpt`` with each group's site and cells. Detailed placement
+query, drops the sites that the rules above drop, creates the groups with
+names that begin with ``spare``, ties their inputs, sets ``dont_touch``,
+joins the flops' clock pins to the clock nets, and writes ``spares.rpt``
+with each group's site and cells. Detailed placement
 legalises them with the rest.
 
 ``scripts/check_spares.tcl`` reads a placed or routed DEF and fails unless
