@@ -1,7 +1,6 @@
 # SPARE CELLS
-# Groups of spare gates and flops for metal-only changes, on a grid of sites over the core. Inputs are tied
-# low within the group, outputs stay open. Gates, tie cells and tie nets are dont_touch. The flops are not,
-# because the tree builder must reach their clock pins; D, SI and SE are tied and they stay off the chains.
+# Gates, tie cells and tie nets are dont_touch. The flops are not, because the tree builder stops on a
+# dont_touch sink.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
@@ -118,7 +117,6 @@ foreach site $sites {
   if {$register} { lappend entries {*}$register_mix }
 
   set cells {}
-  set ties {}
   foreach {kind cell count tie} $entries {
     for {set number 0} {$number < $count} {incr number} { lappend cells $kind $cell $tie }
   }

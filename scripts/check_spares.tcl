@@ -26,8 +26,8 @@ foreach name {CHECK_LEFS CHECK_DEF} {
   }
 }
 
-# PLAN
-# Sites and mixes of doc/floorplan.rst, Spare cells. A register group lies at x <= 90 um and y >= 70 um.
+# PLANNED SITES AND MIXES
+# A register group lies at x <= 90 um and y >= 70 um.
 set sites {
   10.52 11.88   67.19 11.88   86.07 11.88  142.73 11.88
   10.52 37.75   29.41 37.75   48.30 37.75   67.19 37.75   86.07 37.75  104.96 37.75  123.85 37.75  142.73 37.75
