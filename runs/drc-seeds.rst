@@ -57,10 +57,9 @@ above is not measured again for release 1.1.
 Release 1.2
 -----------
 
-We ran six draws (seeds 2 to 7, three side by side, about 5 minutes each) on
-the GDS of layout 12, which is byte for byte that of the release 1.2 run,
-with the same command (``--out build/so-drc12-seedN``). Every draw passed
-with 0 violations beyond the stock classes; each noted between 25,186 and
-27,419 stock markers in 13 to 15 rules, which sign-off does not judge.
-Seeds 8 to 16 were not drawn on release 1.2, and the covered area was not
-measured again.
+We ran the same fifteen draws (seeds 2 to 16, three side by side, about 5
+minutes each) on the GDS of layout 12, which is byte for byte that of the
+release 1.2 run, with the same command (``--out build/so-drc12-seedN``).
+Every draw passed with 0 violations beyond the stock classes; each noted
+between 24,690 and 27,556 stock markers in 13 to 16 rules, which sign-off
+does not judge. The covered area was not measured again.

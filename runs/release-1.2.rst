@@ -373,8 +373,8 @@ synthesised netlist, final netlist, DEF and GDS byte for byte.
 Not run
 -------
 
-- The deck ran on 39 of the die's 192 windows; six more draws (seeds 2 to
-  7) on the same GDS found no violation (``runs/drc-seeds.rst``), and seeds
-  8 to 16 were not drawn.
+- The deck ran on 39 of the die's 192 windows; fifteen more draws (seeds 2
+  to 16) on the same GDS found no violation (``runs/drc-seeds.rst``), and
+  their coverage of the die was not measured again.
 - No metal change used the spare cells; that change is the next job.
 - The chip has not been timed flat with four copies.
