@@ -456,7 +456,10 @@ changed as stated. DR-49 was found on the first layout with spares.
      - ``scripts/check_slvt_share.tcl``
    * - DR-49
      - The post-route ECO ran without the dont-use list, which no database
-       keeps, and its hold repair took the barred ``HB1xp67``
+       keeps, and its hold repair took the barred ``HB1xp67``; release 1.1's
+       ECO had resized one cell to the barred ``HB2xp67``, which stands in
+       that release's layout
      - moderate
      - ``flow/eco.tcl`` sets the dont-use list before it repairs
-     - run ``layout-12``: no ``HB1xp67`` in the routed DEF
+     - run ``layout-12`` and the release 1.2 run: no barred cell in the
+       routed DEF

@@ -37,8 +37,9 @@ Trials
        with ``HB1xp67``, which the dont-use list bars: the ECO ran without
        that list, which no database keeps (DR-49)
    * - ECO with the dont-use list
-     - 5 hold buffers and 1 cell resized, no ``HB1xp67``; this is the
-       release 1.2 layout
+     - 5 hold buffers and 1 cell resized, no barred cell; this is the
+       release 1.2 layout. Release 1.1's routed DEF holds one ``HB2xp67``,
+       the one cell that its ECO resized, so the gap dates from there
 
 The worst setup path moved between trials (an arbiter count path with 50 ps
 of tree skew at +154.9 ps, a shadow register to arbiter path through a full

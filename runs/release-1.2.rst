@@ -37,7 +37,8 @@ arc is within 0.51 ps. The item stands in ``signoff/pending``, and release
      - Result
    * - build (``make kit synth final``)
      - passed; the ECO stage added 5 hold buffers and resized one cell, with
-       the dont-use list
+       the dont-use list, so no barred cell is in the layout (release 1.1's
+       layout holds one ``HB2xp67`` from its ECO, which ran without it)
    * - signoff (release mode)
      - ``SIGNOFF PASS``, 30 checks, the record, ``frozen`` and the goals
        included
