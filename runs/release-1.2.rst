@@ -66,6 +66,14 @@ arc is within 0.51 ps. The item stands in ``signoff/pending``, and release
    * - port buffers (``make port-buffers-check``)
      - 0 failures: every buffer within 4.56 um of its pin (bound 6)
 
+The run was repeated from a clean checkout of cbb346f, which adds only
+records, documents, comments and the DRC draws to e0ab76e: the same verdict
+(``SIGNOFF PASS``, 30 checks; 11 of 12 steps, the views failing on the same
+arc), and a DEF, netlist and GDS identical to e0ab76e's, in 30 minutes. CI
+on the same commit (``.ci/run``, empty home folder, clean clone) gave 10
+passed, 0 failed in 6 minutes 10 seconds. Later commits change documents and
+records only.
+
 Main figures
 ------------
 

@@ -39,3 +39,4 @@ layout-12,2026-12-21,a95a87f,final,182.7,0,8.2,0,0,51246,8100.6,"release 1.1 net
 signoff-08,2026-12-21,eb1e9a1,signoff,188.9,0,7.4,0,0,51246,8100.6,"SIGNOFF PASS (29 checks) on layout-12 with --record: power 22.28 mW, hold at FF +7.4 ps, IR 0.61 %, frozen ports, pins, pin order and outline of release 1.0 unchanged; DRC on 39 of 192 windows"
 release-1.2,2026-12-21,e0ab76e,signoff,188.9,0,7.4,0,0,51246,8100.6,"make signoff SIGNOFF_MODE=--release from a clean checkout: SIGNOFF PASS (30 checks, release mode, record, frozen and goals included) and 11 of 12 steps; the views step failed on the model hold arc of cpu_req_valid (+3.09 ps at TT, +2.35 at FF, +1.73 at SS; tolerance 2 ps); netlists, DEF and GDS identical to layout-12"
 drc-seeds-1.2,2026-12-21,e0ab76e,drc,,,,,0,,,"DRC check alone with seeds 2 to 16 on the release 1.2 GDS: 0 violations in every draw; 24,690 to 27,556 stock markers in 13 to 16 rules, not judged"
+release-1.2-repeat,2026-12-22,cbb346f,signoff,188.9,0,7.4,0,0,51246,8100.6,"release run repeated at a later commit (records, documents, comments): SIGNOFF PASS (30 checks, release mode) and 11 of 12 steps, the same model arc failing; DEF, netlist and GDS identical to release-1.2; CI 10 passed, 0 failed in 6 min"
