@@ -342,6 +342,27 @@ back alone, every hand-off SDC lies within 1.0 ps of the source constraints
 and AND2 as in release 1.1, now from the pin. It fails at TT and FF and
 stays in ``signoff/pending``.
 
+What changed since release 1.1
+-------------------------------
+
+- RTL and testbench: nothing.
+- Flow: a step after global placement (``flow/global_place_post.tcl``)
+  moves every port buffer 1 um inside the core at its pin, with a kept
+  buffer on ``scan_mode`` (``flow/port_buffers.tcl``), and makes the 36
+  spare groups (``flow/spares.tcl``); the corridor's spare rows split it
+  into equal bands after one gcell edge ended at capacity beside a group
+  (``runs/layout-12.rst``). The post-route ECO sets the dont-use list.
+- Checks: ``make spares-check`` and ``make port-buffers-check`` with their
+  bad cases, in CI and in ``make signoff``; the floorplan check and the scan
+  flush accept spare flops only tied off and off the chains; the SLVT check
+  reports the share with and without the spares; ``make spares-leakage`` and
+  ``make port-settle`` give the spare leakage and the outputs' latest change.
+- Views: the hand-off SDC's ``sch_clk`` reference is an ungated register,
+  and each hand-off SDC says which kind of register it took.
+- Documents: the spare cell and port buffer plan (``doc/floorplan.rst``),
+  its review (DR-35 to DR-49), and release 1.2's figures in the integration
+  notes and the README.
+
 For the chip team
 -----------------
 
