@@ -533,10 +533,38 @@ released is acknowledged at the third edge, as any other.
      - DISTINCT
      - RO
      - [8:0] Dq and [24:16] D4 of the last counting window
+   * - 0x14
+     - ID
+     - RO
+     - [3:0] METAL (1), [7:4] MINOR (2), [11:8] MAJOR (1), [19:12] BLOCK
+       (0x01); writes are ignored
 
 Timing defaults suit LPDDR5-6400 at tCK = 1.25 ns, rounded up; the integrator
 programs the device's own values. Registers 0x03 to 0x0A, with CTRL, are the
 *configuration*. The block schedules only with committed values.
+
+Identification
+~~~~~~~~~~~~~~
+
+ID names the block and its release, so that software can tell the releases
+apart. It reads 0x0000_1121 in release 1.2.1: BLOCK 0x01 is this scheduler,
+MAJOR 1, MINOR 2 and METAL 1 give release 1.2.1, and bits 31:20 read 0. The
+value is a constant: every acknowledged read returns it, also while the
+scheduler is in reset and in the first accesses after a ``cfg_clk`` reset, and
+a write to 0x14 changes nothing. Number 0x14 reads 0 in release 1.2 and
+earlier, so a 0 there means release 1.2 or an earlier one.
+
+MAJOR and MINOR count base-layer releases. METAL counts the metal-only
+revisions of a base-layer release, from 0: release 1.2.1 is the first metal
+revision of release 1.2's base layers.
+
+Each field is one hexadecimal digit (BLOCK two), so that the value reads as
+the release in a hexadecimal dump. The encoding keeps few bits at 1, because
+release 1.2.1 is made in metal on release 1.2's spare cells, and each bit at 1
+takes one ``AO22`` of the register block's spare groups (the ten register
+groups hold ten, see the floorplan's spare cells): 0x1121 has four bits at 1.
+BLOCK is 0x01, the smallest code that is not 0, for the same reason. A field
+of four bits allows fifteen revisions of each kind before it is widened.
 
 Commit
 ~~~~~~

@@ -190,14 +190,18 @@ The design review findings are those of :doc:`design_review`.
      - Reset of ``cfg_clk`` alone; DR-11
    * - ``test=registers``
      - Reset values, read back with field masks, unlisted numbers, writes to
-       a read-only register, ``QUANTUM_LENGTH`` below 1,024. Enable, a map
-       change refused while active, uncommitted smaller timings, an
-       ``sch_clk`` reset after which neither becomes active, larger timings
-       committed while active. Disable with requests queued: ready falls,
-       the queues drain, PREab follows, ``STATUS.IDLE`` is set and the bus
-       stays silent for two refresh intervals. A map change accepted while
-       idle, then enable with PREab and REFab first.
-     - Register port, commit, enable and drain; DR-11, DR-14
+       a read-only register, ``QUANTUM_LENGTH`` below 1,024. ``ID`` must
+       return its full value in the first read after both resets and after
+       writes of all ones, all zeros and its inverse, and those writes must
+       leave the configuration as it was. Enable, a map change refused while
+       active, uncommitted smaller timings, an ``sch_clk`` reset after which
+       neither becomes active, larger timings committed while active.
+       Disable with requests queued: ready falls, the queues drain, PREab
+       follows, ``STATUS.IDLE`` is set and the bus stays silent for two
+       refresh intervals. A map change accepted while idle, then enable with
+       PREab and REFab first.
+     - Register port, commit, enable and drain; identification; DR-11,
+       DR-14
    * - ``test=quantum+aged_phase``
      - Quantum length 2,048. Idle, CPU-only and GPU-only counting windows
        give GPU_PRO of 256, 0 and 256 exactly; a window with all 256 ID folds,

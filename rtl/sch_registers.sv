@@ -1,5 +1,12 @@
 // Register-clock block: register map, committed copy, commit and snapshot handshakes.
-module sch_registers (
+// The identification register reads the block code and the release from the parameters below; a
+// release sets them here, and a metal-only revision of a release also sets ID_METAL.
+module sch_registers #(
+  parameter logic [7:0] ID_BLOCK = 8'h01,
+  parameter logic [3:0] ID_MAJOR = 4'd1,
+  parameter logic [3:0] ID_MINOR = 4'd2,
+  parameter logic [3:0] ID_METAL = 4'd1
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -45,6 +52,7 @@ module sch_registers (
   localparam logic [7:0] ADDR_ENTRY_ERRORS = 8'h11;
   localparam logic [7:0] ADDR_PHASE        = 8'h12;
   localparam logic [7:0] ADDR_DISTINCT     = 8'h13;
+  localparam logic [7:0] ADDR_ID           = 8'h14;
 
   localparam logic [15:0] QUANTUM_MIN = 16'd1024;
 
@@ -380,6 +388,7 @@ module sch_registers (
       ADDR_ENTRY_ERRORS: read_value = {16'd0, status_copy.entry_errors};
       ADDR_PHASE:        read_value = {status_copy.cpu_phase, 7'd0, status_copy.gpu_pro};
       ADDR_DISTINCT:     read_value = {7'd0, status_copy.distinct_four, 7'd0, status_copy.distinct_quantum};
+      ADDR_ID:           read_value = {12'd0, ID_BLOCK, ID_MAJOR, ID_MINOR, ID_METAL};
       default:           read_value = read_config(software, port_addr);
     endcase
   end
