@@ -1,0 +1,230 @@
+Metal change: release 1.2.1
+===========================
+
+Release 1.2's base layers are the ones the phone processor's masks take, so
+a change of logic in this block is made in metal, on the spare cells (see the
+floorplan's spare cells), and the base layers stay as they are. Release 1.2.1
+is the first such change: it adds the read-only identification register ID at
+number 0x14 (see the interface's register map and its Identification
+section). It changes no other function, no port, pin, pin order or outline.
+
+This page is the plan of the change and the reasoning behind its patch. The
+patch itself is ``flow/metal/id_register.patch``, and the spares that it
+takes are ``flow/metal/id_register.spares``; both are inputs of the stage.
+
+RTL
+---
+
+``sch_registers`` gets four parameters, ``ID_BLOCK`` (8 bits), ``ID_MAJOR``,
+``ID_MINOR`` and ``ID_METAL`` (4 bits each), 0x01, 1, 2 and 1, and the read mux
+one line: number 0x14 reads ``{12'd0, ID_BLOCK, ID_MAJOR, ID_MINOR,
+ID_METAL}``, 0x0000_1121. A later base-layer release sets the parameters in
+the RTL; a later metal revision sets ``ID_METAL`` in the RTL and makes the
+matching patch.
+
+The new RTL is synthesised as before. That netlist is sign-off's synthesised
+netlist, against which the patched layout is proved equal; the full flow also
+takes it through placement in CI, for the next base-layer release. The
+patched layout is not that netlist placed afresh: it is release 1.2's routed
+database with the patch.
+
+Which registers change
+----------------------
+
+Only the read data register ``u_registers.reg_rdata`` changes its next state.
+In release 1.2 each bit loads ``read_value`` when the read strobe
+``rd = rst_n & access & !port_write`` is 1, holds otherwise, and clears in
+reset. Number 0x14 falls to the default of the read mux, which reads 0. So for
+every bit
+
+.. code-block:: text
+
+   d_new = rd ? (port_addr == 0x14 ? ID : read_value) : hold
+         = d_old | (rd & (port_addr == 0x14) & ID[bit])
+
+A bit where ID is 0 keeps its next state, since ``read_value`` is 0 at 0x14.
+ID has ones in bits 0, 5, 8 and 12, so four flops change. No other register's
+next state depends on the read data.
+
+The patch
+---------
+
+The read mux of release 1.2 decodes the register number in parts. The patch
+takes four of its nets as they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net of release 1.2
+     - Function
+   * - ``_014571_``
+     - ``rd``, the strobe that enables every ``reg_rdata`` flop (reset in it)
+   * - ``_014565_``
+     - ``port_addr[7:4] == 1``
+   * - ``_029012_``
+     - ``port_addr[3:2] == 01``
+   * - ``_014366_``
+     - ``port_addr[1:0] == 00``
+
+The functions were found by evaluating each net's cone over the eight
+``port_addr`` flops, and are what sign-off's equivalence proves. The patch is
+then seven gates of the spare mix:
+
+.. code-block:: text
+
+   id_rd_high_n = NAND2(rd, port_addr[7:4] == 1)
+   id_low_n     = NAND2(port_addr[3:2] == 01, port_addr[1:0] == 00)
+   id_hit       = NOR2(id_rd_high_n, id_low_n)              = rd & (port_addr == 0x14)
+   d_new[b]     = AO22(d_old[b], d_old[b], id_hit, id_hit)  = d_old[b] | id_hit,  b = 0, 5, 8, 12
+
+Each ``AO22`` takes the flop's old next-state net on both A inputs and
+``id_hit`` on both B inputs; the flop's ``D`` moves to the ``AO22``'s output.
+A tie high cell on the second input of each pair would serve as well, and
+was tried first: it put two nets on the neighbouring pins B2 and B1, and the
+route left an end-of-line spacing fault there in one group. With the pairs,
+the two nets of an ``AO22`` meet at one gap between its pins. No cell is
+added, removed, moved or resized; tie cells and fill stay.
+
+Spares
+------
+
+``flow/metal_patch.tcl`` maps each gate onto a spare by query: among the free
+spares of its kind in the ten register groups (the groups with ``cfg_clk``
+flops), the nearest to the cell that the list names beside the gate, by the
+Manhattan distance between cell centres. A spare is free while it is
+``dont_touch``, every input is on a tie net of its group and its output is
+open. The stage stops unless the query finds the spares that
+``flow/metal/id_register.spares`` commits.
+
+Cutting a spare's inputs off its tie net means routing that tie net again. A
+tie net whose wires reach a layer that the plan holds would change that layer,
+so the query takes only spares whose tie nets run on the plan's layers. That
+leaves out the ``AO22`` of groups 20, 21, 29 and 32 and the logic cells of
+groups 21, 22, 24, 30, 32 and 33, whose tie nets reach M4.
+
+.. list-table:: Spares taken
+   :header-rows: 1
+
+   * - Gate
+     - Spare
+     - From its cell (um)
+   * - ``id_rd_high``, ``id_low``, ``id_hit``
+     - ``spare_g23_nand2_0``, ``spare_g23_nand2_1``, ``spare_g23_nor2_0``
+     - 30.1, 31.9, 31.1 from the decode of ``port_addr[3:2]``
+   * - ``id_bit0``
+     - ``spare_g22_ao22_0``
+     - 10.9 from ``reg_rdata[0]``
+   * - ``id_bit5``
+     - ``spare_g28_ao22_0``
+     - 41.3 from ``reg_rdata[5]``
+   * - ``id_bit8``
+     - ``spare_g23_ao22_0``
+     - 15.2 from ``reg_rdata[8]``
+   * - ``id_bit12``
+     - ``spare_g24_ao22_0``
+     - 33.7 from ``reg_rdata[12]``
+
+The nearest ``NAND2`` and ``NOR2`` to the decode, in group 22 at about 10 um,
+are left out because their tie net reaches M4, so the decode sits 30 um away in
+group 23. The spare check lists the spares left by kind and group, and the
+bounds over them.
+
+Masks
+-----
+
+A metal change pays for each mask that it changes, so the plan fixes the
+layers first. The spares' pins are on M1; a connection to them needs a via V1
+and wires on M2 and M3, the lowest pair of routing layers, one horizontal and
+one vertical. The patch's wires are therefore routed on M2 and M3 alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks
+     - Changed or held
+     - Why
+   * - M1
+     - changed
+     - every new V1 via has a pad on M1, on the pin it lands on; no M1 wire is
+       drawn
+   * - V1, M2, V2, M3
+     - changed
+     - the patch's wires and vias
+   * - V3 to V8, M4 to M9
+     - held
+     - no net of the patch has a wire or via there, before or after
+   * - base layers
+     - held
+     - cells, fill, taps and places are release 1.2's
+
+Three kinds of net change:
+
+- New nets (seven) are routed on M2 and M3.
+- Nets that lose a pin are routed again, whole, on M2 and M3: the four old
+  next-state nets, which now end at an ``AO22`` in place of the flop, and the
+  five tie nets that lose the used spares' inputs. The patch stops if such a
+  net has a wire outside the plan's layers, since routing it again would
+  change that layer; this is why the query passes over the tie nets on M4.
+- Nets that only gain a pin keep every wire, and get a branch: the four taps
+  of the decode (``_014571_`` and ``_014565_`` reach M4 to M6).
+
+The router cannot hold wires by itself (it moves neighbours and clock trunks,
+whatever their wire type). So the route runs in a scratch session on the
+patched DEF (``flow/metal_route.tcl``): every net that the patch leaves alone
+becomes special, its wires turned into special wires, which the router only
+avoids. A tapped net keeps its wires as its own special wires, keeps only its
+new pin, and gets a block pin on its wire on M2 or M3 nearest that pin; the
+router runs the branch from the pin to that wire. ``flow/metal_splice.tcl``
+then writes release 1.2's DEF again with only the patch's nets changed: a new
+or rerouted net with its pins and its new wires, a tapped net with its pins,
+its old wires and its branch. Sign-off's ``frozen`` check compares the layers
+that the plan holds with release 1.2's DEF, and its ``routing`` and ``drc``
+checks judge the result.
+
+Timing
+------
+
+The new paths run in ``cfg_clk`` (10 ns) from the ``port_addr``, ``request``,
+``done``, ``reloading`` and reset synchroniser flops through the old decode, the
+three decode gates and an ``AO22`` to four ``reg_rdata`` flops, and the old
+next-state paths of those four flops gain an ``AO22``. Setup has about 9 ns
+to spare. Hold at FF must stay at least 6 ps on every new path; each new path
+has at least three gates and tens of micrometres of wire more than the path it
+sits beside, so no delay is expected to be needed. If one were, it would come
+from a spare buffer or an inverter pair of a register group, never a new cell.
+
+The output ports do not move: ``reg_rdata`` leaves the same flops, so the
+register port's read arcs change only through the flops' new loads and
+wires, which the views measure again.
+
+Sign-off of the change
+----------------------
+
+- ``[frozen]``: start is release 1.2's routed DEF, keep ports, base layers,
+  pins, pin order and outline, and hold the layers V3 to V8 and M4 to M9. Its
+  figures must show 0 cells added, removed, moved or resized.
+- ``equiv`` proves the patched netlist against the new RTL's synthesised
+  netlist, and ``rtl`` against the RTL.
+- The project's own checks run as in release 1.2: the spare check (now with
+  the patch list: each used spare connected as the list says, every other
+  spare free, the spares left by kind and group, and the bounds over them),
+  the scan flush on the patched netlist, the floorplan and scan check on
+  release 1.2's placed DEF, whose base layers these are, the port buffers, the
+  SLVT share, the memory clock probe and the withdrawn memory check.
+
+Start and reproducibility
+-------------------------
+
+The start is release 1.2's routed database. ``make base-1.2`` builds it from
+commit e0ab76e into ``build/release-1.2`` when it is absent, and prints the
+checksums of its DEF, GDS and netlist, which ``runs/release-1.2.1.rst``
+records against the release 1.2 run. ``make metal`` maps, routes and splices
+the patch, and runs the flow's final report and stream on the result.
+
+Hand-off
+--------
+
+The chip team takes again the netlist, the SPEF, the timing models and the
+GDS, whose changed masks are M1, V1, M2, V2 and M3. The LEF, the pins and the
+outline do not change, and neither do the hand-off SDCs unless their clock
+reference moves (the views step checks them again).
