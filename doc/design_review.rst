@@ -463,3 +463,116 @@ changed as stated. DR-49 was found on the first layout with spares.
      - ``flow/eco.tcl`` sets the dont-use list before it repairs
      - run ``layout-12`` and the release 1.2 run: no barred cell in the
        routed DEF
+
+Release 1.2.1 metal change
+--------------------------
+
+Release 1.2.1 adds the identification register in metal on release 1.2's
+spare cells (:doc:`metal_change`). Before the patch landed, its plan, the
+patch and spare lists, and the draft scripts of the stage were given, with
+the requirements and the change's aims, to a reviewer with no part in them,
+who looked for failures between the parts: the equivalence of the patched
+netlist, scan and the read data flops, hold on the new paths, the spare
+check, the mask plan, the start's reproducibility and the hand-off views.
+One trial mapping and route of the patch existed in ``build/`` while the
+review went on, and the reviewer read and ran against it (a stream
+comparison, a sign-off ``frozen`` run, random cases of the next-state
+functions). The cases below were found, and the plan, stage and checks
+changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-50
+     - The plan named M1 among the changed masks, but the streams differ on
+       V1, M2, V2 and M3 alone: each new V1 pad lies on its pin. Nothing
+       guarded M1 or any other layer in the stream
+     - moderate
+     - ``make metal`` compares the streams layer by layer
+       (``scripts/mask_diff.py``) and stops if a layer outside V1 to M3
+       differs; the hand-off names the masks from that comparison. Sign-off's
+       ``frozen`` holds V3 to M9, since it counts V1 pads as M1 changes
+     - ``make metal`` (``build/metal/masks.rpt``); ``make metal-case``
+       (a plan of M2 and M3 alone fails on V1)
+   * - DR-51
+     - Nothing made sure that the rebuilt start is release 1.2: an old build
+       in ``build/`` was taken as it was, its checksums were compared with
+       nothing, and variables given to the calling make on its command line
+       reach the other Makefile through the environment
+     - serious if it happens, unlikely
+     - Release 1.2's checksums are committed and compared on every run; the
+       build unsets every variable that release 1.2's Makefiles assign
+     - ``make base-1.2``; ``make metal-case`` (altered checksums refused);
+       the release run builds the start from an empty folder
+   * - DR-52
+     - The patch's timing script timed ideal clocks in one mode; in
+       OpenROAD it stopped at linking without a technology
+     - minor
+     - Clocks propagated; the script runs in the router's tool, which links
+       the netlist; sign-off's slack check covers every mode and corner
+     - ``make patch-timing`` (worst hold at FF +62.2 ps over the seven gates);
+       sign-off's ``slack``
+   * - DR-53
+     - The spare check printed the distances over the spares left without
+       judging them, and the interface notes promised fifteen metal
+       revisions, which the usable spares of the register groups cannot give
+     - minor
+     - The plan says that the figures over the spares left are for the next
+       change (46 um for the ``AO22``), names the usable spares, and the
+       interface notes no longer promise a count
+     - ``make spares-check`` (``left`` lines)
+   * - DR-54
+     - No bad case connected a free spare's output, the harmful kind
+     - minor
+     - The bad case also drives ``id_hit`` from a free ``XOR2``
+     - ``make metal-spares-case`` (``FAIL outputs``)
+   * - DR-55
+     - CI's spare check on the placed DEF took the patch list by default and
+       failed; CI never ran the metal stage
+     - moderate
+     - CI checks the placed DEF without the list, then runs ``make metal``,
+       the spare check on the patched DEF and its bad cases
+     - ``make ci`` steps ``metal``, ``metal_spares``, ``metal_cases``
+   * - DR-56
+     - The scratch route dropped the tapped nets' old pin vias whole, so the
+       router could not keep cut spacing to them, and its 0 violations
+       proved less than it seemed
+     - minor
+     - Their V1 cuts stand as obstructions in the scratch session; the route
+       still ends with 0 violations
+     - ``make metal`` (router's count); sign-off's ``routing`` and ``drc``
+   * - DR-57
+     - The plan said the register port's read arcs change; by construction
+       only ``D`` moves, and the listed ``cpu_req_valid`` arc carries over
+       untouched
+     - minor
+     - Plan corrected: the models change only through parasitics; the
+       pending row stays
+     - ``make views``; the comparison of the 1.2.1 and 1.2 models in
+       ``runs/release-1.2.1.rst``
+   * - DR-58
+     - The plan said the read strobe's function was found over the
+       ``port_addr`` flops, which are not in its cone
+     - minor
+     - The plan gives its cone; random cases of the four next-state
+       functions agreed with the derivation
+     - sign-off's ``equiv`` and ``rtl``; the bench on the patched netlist
+       (``gatesim``)
+   * - DR-59
+     - Scan: the four flops keep ``SI`` and ``SE``, and the scan mux is inside
+       the flop, so moving ``D`` leaves shifting alone (no fault, to be run)
+     - none
+     - none
+     - ``make scan-flush`` on the patched netlist
+   * - DR-60
+     - A splice that lost a held net's wires would show as more rerouted
+       nets, which nothing bounded
+     - minor
+     - A goal holds ``nets_rerouted`` to the patch's 20
+     - sign-off's ``goals``

@@ -564,7 +564,9 @@ release 1.2.1 is made in metal on release 1.2's spare cells, and each bit at 1
 takes one ``AO22`` of the register block's spare groups (the ten register
 groups hold ten, see the floorplan's spare cells): 0x1121 has four bits at 1.
 BLOCK is 0x01, the smallest code that is not 0, for the same reason. A field
-of four bits allows fifteen revisions of each kind before it is widened.
+of four bits counts to 15, but how many further values can be made in metal
+depends on the spares left by the register block (see the metal change), not
+on the field.
 
 Commit
 ~~~~~~

@@ -66,8 +66,11 @@ takes four of its nets as they are:
    * - ``_014366_``
      - ``port_addr[1:0] == 00``
 
-The functions were found by evaluating each net's cone over the eight
-``port_addr`` flops, and are what sign-off's equivalence proves. The patch is
+The three decode functions were found by evaluating each net's cone over the
+eight ``port_addr`` flops. ``_014571_`` is the net that the ``AO32`` of
+``reg_rdata[0]`` takes as its enable; its cone is ``rst_n & request & !done &
+!reloading & !port_write``, with ``rst_n`` the synchronised register reset
+(the raw port in scan mode). Sign-off's equivalence proves the result. The patch is
 then seven gates of the spare mix:
 
 .. code-block:: text
@@ -127,7 +130,13 @@ groups 21, 22, 24, 30, 32 and 33, whose tie nets reach M4.
 The nearest ``NAND2`` and ``NOR2`` to the decode, in group 22 at about 10 um,
 are left out because their tie net reaches M4, so the decode sits 30 um away in
 group 23. The spare check lists the spares left by kind and group, and the
-bounds over them.
+distance from every cell to the nearest spare left of each kind. These are
+figures for the next change, not bounds: after this patch the nearest free
+``AO22`` lies up to 46 um from a cell of the corridor, against 22.8 um before.
+Under the rule on tie nets, the register groups keep two usable ``AO22``
+(groups 30 and 33) and the ``NAND2`` and ``NOR2`` of groups 20, 28 and 29 with
+one ``NOR2`` of group 23; a later change that needs more would trim a tie net
+to its remaining pins rather than route it again whole.
 
 Masks
 -----
@@ -143,13 +152,14 @@ one vertical. The patch's wires are therefore routed on M2 and M3 alone.
    * - Masks
      - Changed or held
      - Why
-   * - M1
-     - changed
-     - every new V1 via has a pad on M1, on the pin it lands on; no M1 wire is
-       drawn
    * - V1, M2, V2, M3
      - changed
      - the patch's wires and vias
+   * - M1
+     - held
+     - no M1 wire is drawn; each new or removed V1 via has a pad on M1 that
+       lies on the pin it lands on, so the M1 mask does not change, though
+       sign-off's DEF comparison counts those pads as M1 changes
    * - V3 to V8, M4 to M9
      - held
      - no net of the patch has a wire or via there, before or after
@@ -174,12 +184,19 @@ patched DEF (``flow/metal_route.tcl``): every net that the patch leaves alone
 becomes special, its wires turned into special wires, which the router only
 avoids. A tapped net keeps its wires as its own special wires, keeps only its
 new pin, and gets a block pin on its wire on M2 or M3 nearest that pin; the
-router runs the branch from the pin to that wire. ``flow/metal_splice.tcl``
+router runs the branch from the pin to that wire. The tapped nets' old pin
+vias keep their M2 pads, and their V1 cuts stand as obstructions, since their
+pins are off the net in the scratch session and an M1 pad there would read as
+a fault; the router then keeps its spacing to them. ``flow/metal_splice.tcl``
 then writes release 1.2's DEF again with only the patch's nets changed: a new
 or rerouted net with its pins and its new wires, a tapped net with its pins,
 its old wires and its branch. Sign-off's ``frozen`` check compares the layers
-that the plan holds with release 1.2's DEF, and its ``routing`` and ``drc``
-checks judge the result.
+that the plan holds with release 1.2's DEF (M1 aside, as above), a goal holds
+its count of rerouted nets to the patch's 20, and its ``routing`` and ``drc``
+checks judge the result. ``make metal`` also compares the result's stream
+with release 1.2's on every layer and datatype (``scripts/mask_diff.py``),
+and stops if any layer but V1, M2, V2 and M3 differs; that comparison names
+the masks that the chip team takes again.
 
 Timing
 ------
@@ -193,9 +210,11 @@ has at least three gates and tens of micrometres of wire more than the path it
 sits beside, so no delay is expected to be needed. If one were, it would come
 from a spare buffer or an inverter pair of a register group, never a new cell.
 
-The output ports do not move: ``reg_rdata`` leaves the same flops, so the
-register port's read arcs change only through the flops' new loads and
-wires, which the views measure again.
+The output ports do not move: ``reg_rdata`` leaves the same flops, through
+their ``QN`` and an inverter, and only ``D`` moves, so no port arc changes by
+construction. The timing models still change by small amounts, because the
+new and rerouted wires couple into the register block's clock and output
+nets; the views measure them again.
 
 Sign-off of the change
 ----------------------
@@ -216,15 +235,22 @@ Start and reproducibility
 -------------------------
 
 The start is release 1.2's routed database. ``make base-1.2`` builds it from
-commit e0ab76e into ``build/release-1.2`` when it is absent, and prints the
-checksums of its DEF, GDS and netlist, which ``runs/release-1.2.1.rst``
-records against the release 1.2 run. ``make metal`` maps, routes and splices
-the patch, and runs the flow's final report and stream on the result.
+commit e0ab76e into ``build/release-1.2`` when it is absent, with none of the
+calling make's variables (a variable given on the command line would reach
+the other Makefile through the environment), and compares the DEF, GDS and
+netlist with the checksums of the release 1.2 run, committed in
+``flow/metal/release-1.2.sha256``; a build that differs, or an old one left
+in ``build/``, stops the stage. A clone without commit e0ab76e cannot build
+the start, and ``git archive`` then stops. ``make metal`` maps, routes and
+splices the patch, runs the flow's final report and stream on the result,
+and compares the streams. CI runs both, about three minutes.
 
 Hand-off
 --------
 
 The chip team takes again the netlist, the SPEF, the timing models and the
-GDS, whose changed masks are M1, V1, M2, V2 and M3. The LEF, the pins and the
+GDS, whose changed masks are V1, M2, V2 and M3. The LEF, the pins and the
 outline do not change, and neither do the hand-off SDCs unless their clock
-reference moves (the views step checks them again).
+reference moves (the views step checks them again). The views' hold arc of
+``cpu_req_valid``, which release 1.2 left outside its tolerance at TT and FF,
+is not touched by the patch and stays listed as open.

@@ -53,6 +53,95 @@ foreach lef $::env(CHECK_LEFS) { read_lef $lef }
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 
+# METAL PATCH
+# With CHECK_PATCH (a patch list) and CHECK_PATCH_SPARES (the spares it takes), each used spare must be
+# connected as the list says, its unlisted inputs still on its tie net, and every other spare must be as
+# before: inputs tied, output open.
+set used [dict create]
+set moves {}
+if {[info exists ::env(CHECK_PATCH)] && $::env(CHECK_PATCH) ne ""} {
+  foreach name {CHECK_PATCH CHECK_PATCH_SPARES} {
+    if {![file readable $::env($name)]} {
+      result 0 inputs "$name: cannot read $::env($name)"
+      close $report
+      exit 1
+    }
+  }
+  set gate_pins [dict create]
+  set list_file [open $::env(CHECK_PATCH)]
+  foreach line [split [read $list_file] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      layers {}
+      gate {
+        set pins {}
+        foreach pair [lrange $words 5 end] {
+          regexp {^(\w+)=(\S+)$} $pair - pin net
+          lappend pins $pin $net
+        }
+        dict set gate_pins [lindex $words 1] $pins
+      }
+      move { lappend moves [lrange $words 1 3] }
+      default {
+        result 0 patch "unreadable line of $::env(CHECK_PATCH): $line"
+      }
+    }
+  }
+  close $list_file
+  set list_file [open $::env(CHECK_PATCH_SPARES)]
+  foreach line [split [read $list_file] \n] {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line eq ""} continue
+    lassign [regexp -all -inline {\S+} $line] gate kind spare
+    if {![dict exists $gate_pins $gate]} {
+      result 0 patch "$gate of $::env(CHECK_PATCH_SPARES) is not in the patch list"
+      continue
+    }
+    dict set used $spare [list $gate $kind [dict get $gate_pins $gate]]
+  }
+  close $list_file
+  if {[dict size $used] != [dict size $gate_pins]} {
+    result 0 patch "[dict size $gate_pins] gates in the patch list, [dict size $used] spares in the spare list"
+  }
+
+  # Each used spare, pin by pin.
+  set wrong {}
+  dict for {spare entry} $used {
+    lassign $entry gate kind pins
+    set inst [$block findInst $spare]
+    if {$inst eq "NULL" || $inst eq ""} {
+      lappend wrong "$gate: no spare $spare"
+      continue
+    }
+    if {![string match "*[string toupper [string map {nand2 NAND2 nor2 NOR2 ao22 AO22 inv INV xor2 XOR2 buf BUF tiehi TIEHI} $kind]]*" [[$inst getMaster] getName]]} {
+      lappend wrong "$gate: $spare is a [[$inst getMaster] getName], not a $kind"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
+      if {[dict exists $pins $pin]} {
+        if {$net_name ne [dict get $pins $pin]} { lappend wrong "$spare/$pin on $net_name, the list says [dict get $pins $pin]" }
+      } elseif {[$iterm isInputSignal] && ![string match "[lindex [split $spare _] 0]_[lindex [split $spare _] 1]_tie_*" $net_name]} {
+        lappend wrong "$spare/$pin on $net_name, unlisted and so tied"
+      }
+    }
+  }
+  foreach move $moves {
+    lassign $move inst_name pin net_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || $inst eq ""} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    set net [expr {$inst eq "NULL" || $inst eq "" ? "NULL" : [[$inst findITerm $pin] getNet]}]
+    set found [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
+    if {$found ne $net_name} { lappend wrong "$inst_name/$pin on $found, the list says $net_name" }
+  }
+  result [expr {![llength $wrong]}] patch "[dict size $used] used spares and [llength $moves] moved pins as the patch\
+    list says[expr {[llength $wrong] ? ", not [join [lrange $wrong 0 4] {; }]" : ""}]"
+}
+
 # SPARE CELLS BY GROUP
 set groups {}
 set stray {}
@@ -176,6 +265,7 @@ set inputs 0
 dict for {group members} $groups {
   foreach member $members {
     lassign $member kind inst
+    if {[dict exists $used [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
@@ -209,9 +299,10 @@ dict for {group members} $groups {
     }
   }
 }
-result [expr {![llength $floating]}] inputs "[llength $floating] of $inputs spare inputs floating[expr {[llength $floating] ? ": [join [lrange $floating 0 4] {, }]" : ""}]"
-result [expr {![llength $untied]}] inputs "[llength $untied] spare inputs not on a tie low of their group[expr {[llength $untied] ? ": [join [lrange $untied 0 4] {, }]" : ""}]"
-result [expr {![llength $driven]}] outputs "[llength $driven] spare outputs connected[expr {[llength $driven] ? ": [join [lrange $driven 0 4] {, }]" : ""}]"
+set free_note [expr {[dict size $used] ? " (outside the patch)" : ""}]
+result [expr {![llength $floating]}] inputs "[llength $floating] of $inputs spare inputs$free_note floating[expr {[llength $floating] ? ": [join [lrange $floating 0 4] {, }]" : ""}]"
+result [expr {![llength $untied]}] inputs "[llength $untied] spare inputs$free_note not on a tie low of their group[expr {[llength $untied] ? ": [join [lrange $untied 0 4] {, }]" : ""}]"
+result [expr {![llength $driven]}] outputs "[llength $driven] spare outputs$free_note connected[expr {[llength $driven] ? ": [join [lrange $driven 0 4] {, }]" : ""}]"
 result [expr {![llength $loads_over]}] ties "[llength $loads_over] tie cells over $tie_fanout loads[expr {[llength $loads_over] ? ": [join [lrange $loads_over 0 4] {, }]" : ""}]"
 result [expr {![llength $clocks]}] clocks "[llength $clocks] spare flops off their clock[expr {[llength $clocks] ? ": [join [lrange $clocks 0 4] {, }]" : ""}]"
 
@@ -220,11 +311,17 @@ result [expr {![llength $clocks]}] clocks "[llength $clocks] spare flops off the
 # are no kind of their own. Cells in a pin channel (the soft blockages) or on a memory and its halo have
 # a bound of their own; after global placement some still lie on a memory until legalisation.
 set kinds {}
+set kinds_left {}
+set left_by_group {}
 dict for {group members} $groups {
   foreach member $members {
     lassign $member kind inst
     if {[string match tie_* $kind] && $kind ne "tie_high"} continue
     dict lappend kinds $kind [centre $inst]
+    if {![dict exists $used [$inst getName]]} {
+      dict lappend kinds_left $kind [centre $inst]
+      dict lappend left_by_group $group $kind
+    }
   }
 }
 set channels {}
@@ -302,6 +399,43 @@ foreach kind [lsort [dict keys $kinds]] {
       $kind [llength $points] [lindex $worst 0] [lindex $worst 1] $bound $channel_bound [lindex $where 0]]
 }
 if {![llength $cfg_flops]} { result 0 distance "no cfg_clk flop found" }
+
+# SPARES LEFT
+# After a metal change: what is left by kind and group, and the distances over the spares left alone.
+# These are figures for the next change; the bounds above judge the spares as placed.
+if {[dict size $used]} {
+  foreach kind [lsort [dict keys $kinds]] {
+    set all [llength [dict get $kinds $kind]]
+    set left [expr {[dict exists $kinds_left $kind] ? [llength [dict get $kinds_left $kind]] : 0}]
+    set worst 0.0
+    set where ""
+    if {$left} {
+      set points [dict get $kinds_left $kind]
+      set population [expr {$kind eq "cfg_flop" ? $cfg_flops : $cells}]
+      foreach cell $population {
+        lassign $cell x y
+        if {$kind ne "cfg_flop" && [lindex $cell 2]} continue
+        set distance [nearest $points $x $y]
+        if {$distance > $worst} { set worst $distance; set where [lindex $cell end] }
+      }
+    }
+    set line [format "left     %-9s %3d of %3d, at most %5.1f um from a cell%s (bound as placed %.0f), %s" $kind $left $all \
+      $worst [expr {$kind eq "cfg_flop" ? " of cfg_clk" : " outside the memory rows"}] \
+      [expr {$kind eq "cfg_flop" ? $cfg_bound : $bound}] $where]
+    puts $line
+    puts $report $line
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set have {}
+    foreach kind [lsort -unique [dict get $left_by_group $group]] {
+      lappend have "$kind [llength [lsearch -all -exact [dict get $left_by_group $group] $kind]]"
+    }
+    set taken [llength [lmap spare [dict keys $used] { expr {[string match ${group}_* $spare] ? $spare : [continue]} }]]
+    set line [format "left     %-9s %2d taken; %s" $group $taken [join $have {, }]]
+    puts $line
+    puts $report $line
+  }
+}
 foreach kind {inv nand2 nor2 xor2 buf aoi21 oai21 aoi22 oai22 ao22 flop cfg_flop tie_high} {
   if {![dict exists $kinds $kind]} { result 0 distance "no spare $kind" }
 }
