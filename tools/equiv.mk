@@ -4,7 +4,7 @@
 # behind build/ with its inputs in in/.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 # The newest of the routed netlist, the placed DEF and the synthesised netlist, unless EQUIV_NETLIST is given.
-EQUIV_CANDIDATES = $(FINAL_DIR)/$(TOP).v $(PLACED_DEF) $(SYNTH_DIR)/$(TOP).v
+EQUIV_CANDIDATES = $(SIGNED_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).v $(PLACED_DEF) $(SYNTH_DIR)/$(TOP).v
 EQUIV_NETLIST ?= $(shell ls -t $(wildcard $(EQUIV_CANDIDATES)) 2>/dev/null | head -1)
 EQUIV_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \

@@ -23,30 +23,31 @@ XCHECK_NETLIST_SIMULATOR = poppy sim --top reset_xcheck_tb --seed 1 --threads 4 
 .PHONY: scan-flush scan-flush-case reset-xcheck reset-xcheck-case signoff-cases
 
 scan-flush:
-	$(SCAN_ENV) scripts/scan_flush.sh $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(SCAN_DIR)
+	$(SCAN_ENV) scripts/scan_flush.sh $(SIGNED_DIR)/$(TOP).def $(SIGNED_DIR)/$(TOP).v $(SCAN_DIR)
 
 # One scan flop with its enable tied low must break its chain.
 scan-flush-case:
 	mkdir -p $(SCAN_DIR)-case
-	awk -f tests/cases/scan_flush_stuck_enable.awk $(FINAL_DIR)/$(TOP).v > $(SCAN_DIR)-case/stuck_enable.v
-	! $(SCAN_ENV) scripts/scan_flush.sh $(FINAL_DIR)/$(TOP).def $(SCAN_DIR)-case/stuck_enable.v \
+	awk -f tests/cases/scan_flush_stuck_enable.awk $(SIGNED_DIR)/$(TOP).v > $(SCAN_DIR)-case/stuck_enable.v
+	! $(SCAN_ENV) scripts/scan_flush.sh $(SIGNED_DIR)/$(TOP).def $(SCAN_DIR)-case/stuck_enable.v \
 	    $(SCAN_DIR)-case/run > $(SCAN_DIR)-case/run.log 2>&1
 	grep -E '^chain [0-9]+: FAIL' $(SCAN_DIR)-case/run.log
 
 reset-xcheck:
 	XCHECK_SIMULATOR='$(XCHECK_RTL_SIMULATOR)' scripts/reset_xcheck.sh rtl $(XCHECK_DIR)/rtl $(RTL_FILES)
 	XCHECK_SIMULATOR='$(XCHECK_NETLIST_SIMULATOR)' scripts/reset_xcheck.sh netlist $(XCHECK_DIR)/netlist \
-	    $(FINAL_DIR)/$(TOP).v
+	    $(SIGNED_DIR)/$(TOP).v
 
 # An output buffer with an open input must leave dfi_address_p0 unknown after reset.
 reset-xcheck-case:
 	mkdir -p $(XCHECK_DIR)-case
-	awk -f tests/cases/reset_xcheck_open_output.awk $(FINAL_DIR)/$(TOP).v > $(XCHECK_DIR)-case/open_output.v
+	awk -f tests/cases/reset_xcheck_open_output.awk $(SIGNED_DIR)/$(TOP).v > $(XCHECK_DIR)-case/open_output.v
 	! XCHECK_SIMULATOR='$(XCHECK_NETLIST_SIMULATOR)' scripts/reset_xcheck.sh netlist $(XCHECK_DIR)-case/run \
 	    $(XCHECK_DIR)-case/open_output.v > $(XCHECK_DIR)-case/run.log 2>&1
 	grep 'dfi_address_p0 is unknown' $(XCHECK_DIR)-case/run.log
 
-signoff-cases: scan-flush-case reset-xcheck-case views-case memory-clock-case spares-case port-buffers-case
+signoff-cases: scan-flush-case reset-xcheck-case views-case memory-clock-case spares-case metal-spares-case \
+    port-buffers-case
 
 # Every step runs, and the summary counts them. Only a SIGNOFF PASS verdict passes the sign-off step, so
 # an OPEN verdict with pending rows fails it too.
@@ -54,7 +55,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_STEPS_DIR)
 	@rm -f $(SIGNOFF_STEPS_DIR)/*.status
 	@echo "signoff: commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"
-	-$(MAKE) kit synth final; echo $$? > $(SIGNOFF_STEPS_DIR)/build.status
+	-$(MAKE) kit synth metal; echo $$? > $(SIGNOFF_STEPS_DIR)/build.status
 	-signoff run signoff/$(TOP).toml $(SIGNOFF_MODE) $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_STEPS_DIR)/signoff.log 2>&1; \
 	    status=$$?; tail -1 $(SIGNOFF_STEPS_DIR)/signoff.log; \
 	    [ $$status = 0 ] && tail -1 $(SIGNOFF_STEPS_DIR)/signoff.log | grep -q '^SIGNOFF PASS\b'; \
@@ -63,9 +64,9 @@ signoff:
 	-$(MAKE) scan-flush; echo $$? > $(SIGNOFF_STEPS_DIR)/scan_flush.status
 	-$(MAKE) reset-xcheck; echo $$? > $(SIGNOFF_STEPS_DIR)/reset_xcheck.status
 	-$(MAKE) memory-clock; echo $$? > $(SIGNOFF_STEPS_DIR)/memory_clock.status
-	-tclsh scripts/check_slvt_share.tcl $(FINAL_DIR)/$(TOP).def; echo $$? > $(SIGNOFF_STEPS_DIR)/slvt_share.status
-	-$(MAKE) layout-check; echo $$? > $(SIGNOFF_STEPS_DIR)/floorplan.status
-	-tclsh scripts/check_withdrawn_macro.tcl $(SYNTH_DIR)/$(TOP).v $(PLACED_DEF) $(FINAL_DIR)/$(TOP).def; \
+	-tclsh scripts/check_slvt_share.tcl $(SIGNED_DIR)/$(TOP).def; echo $$? > $(SIGNOFF_STEPS_DIR)/slvt_share.status
+	-$(MAKE) base-floorplan-check; echo $$? > $(SIGNOFF_STEPS_DIR)/floorplan.status
+	-tclsh scripts/check_withdrawn_macro.tcl $(SYNTH_DIR)/$(TOP).v $(SIGNED_PLACED_DEF) $(SIGNED_DIR)/$(TOP).def; \
 	    echo $$? > $(SIGNOFF_STEPS_DIR)/withdrawn_macro.status
 	-$(MAKE) model; echo $$? > $(SIGNOFF_STEPS_DIR)/model.status
 	-$(MAKE) spares-check; echo $$? > $(SIGNOFF_STEPS_DIR)/spares.status

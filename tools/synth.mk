@@ -38,7 +38,7 @@ synth-depth-%: $(SYNTH_LIST) $(SYNTH_SOURCES) $(SYNTH_SDC) $(KIT_DIR)/macros.mk
 	cat $(SYNTH_DIR)/depth$*/results.txt $(SYNTH_DIR)/depth$*/domains.txt
 
 # Memory shape and SLVT share of every netlist and layout built so far.
-NETLIST_CHECK_FILES = $(wildcard $(SYNTH_DIR)/$(TOP).v $(PLACED_DEF) $(FINAL_DIR)/$(TOP).def)
+NETLIST_CHECK_FILES = $(wildcard $(SYNTH_DIR)/$(TOP).v $(PLACED_DEF) $(FINAL_DIR)/$(TOP).def $(SIGNED_DIR)/$(TOP).def)
 
 .PHONY: check-netlists
 

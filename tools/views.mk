@@ -1,11 +1,11 @@
 # HAND-OFF VIEWS
-# laypnr reads its own final database and times the views. Each corner's timing model is written in a
+# laypnr reads the signed-off layout's database (release 1.2.1: the metal patch's) and times the views. Each corner's timing model is written in a
 # session of its own, because with several corners loaded the fast model took the slow clock-to-output.
 # The abstract is checked in openroad, beside the kit's technology LEF.
 
 VIEWS_DIR := $(BUILD)/views
-VIEWS_DB := $(LAYOUT_RESULTS)/6_final.odb
-VIEWS_DEF := $(FINAL_DIR)/$(TOP).def
+VIEWS_DB = $(SIGNED_RESULTS)/6_final.odb
+VIEWS_DEF = $(SIGNED_DIR)/$(TOP).def
 VIEWS_CORNERS := SS TT FF
 VIEWS_CHECK_CORNERS := SS FF
 VIEWS_MODES := func shift capture
@@ -57,12 +57,12 @@ endef
 
 # Reads whatever layout has written last, and never starts the flow itself.
 views:
-	test -r $(VIEWS_DB) && test -r $(FINAL_DIR)/$(TOP).gds && test -r $(FINAL_DIR)/$(TOP).v && test -r $(VIEWS_DEF) \
-	    || { echo "views: no final layout under $(LAYOUT_DIR)"; exit 1; }
-	test -r $(LAYOUT_RESULTS)/$(TOP).pins.tcl || { echo "views: the flow wrote no pin placement"; exit 1; }
+	test -r $(VIEWS_DB) && test -r $(SIGNED_DIR)/$(TOP).gds && test -r $(SIGNED_DIR)/$(TOP).v && test -r $(VIEWS_DEF) \
+	    || { echo "views: no final layout in $(SIGNED_DIR)"; exit 1; }
+	test -r $(SIGNED_RESULTS)/$(TOP).pins.tcl || { echo "views: the flow wrote no pin placement"; exit 1; }
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs
-	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(LAYOUT_RESULTS)/$(TOP).pins.tcl $(VIEWS_DIR)/
+	cp $(SIGNED_DIR)/$(TOP).gds $(SIGNED_DIR)/$(TOP).v $(SIGNED_RESULTS)/$(TOP).pins.tcl $(VIEWS_DIR)/
 	$(call views_run,abstract,VIEW_STEP=abstract VIEW_DB=$(VIEWS_DB),$(VIEWS_LAYPNR))
 	$(call views_run,lef,VIEW_STEP=lef VIEW_TECH_LEF=$(VIEWS_TECH_LEF) VIEW_CELL_LEFS='$(VIEWS_CELL_LEFS)' \
 	    VIEW_DEF=$(VIEWS_DEF) VIEW_PIN_ORDER=flow/pin_order.tcl,$(VIEWS_OPENROAD))
@@ -135,3 +135,19 @@ port-settle:
 pin-table:
 	test -n "$(RUN)" || { echo "pin-table: name the layout run, as RUN=layout-07"; exit 1; }
 	PIN_DEF=$(VIEWS_DEF) PIN_RUN=$(RUN) PIN_DOC=doc/integration.rst tclsh scripts/pin_table.tcl
+
+# Worst setup and hold through each gate of the metal patch, at SS and FF, on the routed netlist with the
+# views' parasitics and the functional constraints.
+define patch_timing
+PATCH_CORNER=$(1) PATCH_LIBS='$(call views_libs,$(1))' PATCH_NETLIST=$(VIEWS_DIR)/$(TOP).v \
+    PATCH_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef PATCH_SDC=$(VIEWS_DIR)/logs/model.sdc PATCH_SPARES=$(METAL_SPARES) \
+    $(subst scripts/write_views.tcl,scripts/patch_timing.tcl,$(VIEWS_LAYPNR)) > $(VIEWS_DIR)/logs/patch_timing_$(1).log 2>&1 \
+    || { tail -5 $(VIEWS_DIR)/logs/patch_timing_$(1).log; exit 1; }
+grep '^patch timing' $(VIEWS_DIR)/logs/patch_timing_$(1).log
+
+endef
+
+.PHONY: patch-timing
+patch-timing:
+	test -r $(VIEWS_DIR)/$(TOP)_FF.spef || { echo "patch-timing: run make views first"; exit 1; }
+	$(foreach corner,SS FF,$(call patch_timing,$(corner)))
