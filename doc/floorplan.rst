@@ -290,8 +290,9 @@ Spare cells
 
 Release 1.2 puts spare cells into the base layers, so that a late change of
 logic can be made in metal alone. The spares are placed once, after global
-placement, and are then left alone by every later stage. No change uses them
-yet.
+placement, and are then left alone by every later stage. Release 1.2.1 uses
+seven of them for the identification register (:doc:`metal_change`); the
+integration notes list the spares left.
 
 Likely changes
 ~~~~~~~~~~~~~~

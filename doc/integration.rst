@@ -60,12 +60,52 @@ Keep-out and halo
 Hand-off views
 --------------
 
-``make views`` writes the views under ``build/views/`` from the final routed
-database and checks them. It reads whatever layout wrote last and never starts
-the flow. The views are generated and are not committed. The figures on this
-page come from ``make views`` in the release 1.2 run, from a clean checkout
-(``runs/release-1.2.rst``). In that run the comparison of the timing models
-with the routed block failed on one arc (below), as in release 1.1.
+``make views`` writes the views under ``build/views/`` from the signed-off
+routed database (release 1.2.1: the metal patch's, ``build/metal``) and checks
+them. It never starts the flow. The views are generated and are not
+committed. The figures on this page come from ``make views`` in the release
+1.2 run, from a clean checkout (``runs/release-1.2.rst``), unless they say
+otherwise. In that run the comparison of the timing models with the routed
+block failed on one arc (below), as in release 1.1.
+
+Release 1.2.1 changes the block in metal only. Its views, from the release
+1.2.1 run (``runs/release-1.2.1.rst``), compare with release 1.2's as
+follows, and the chip team takes again what changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - View
+     - Take again
+     - Release 1.2.1 against release 1.2
+   * - Layout (GDS)
+     - yes
+     - masks V1, M2, V2 and M3 changed; every other layer, base layers, M8
+       and M9 included, unchanged (stream comparison of ``make metal``)
+   * - Netlist
+     - yes
+     - seven spare gates connected, four ``reg_rdata`` flops' ``D`` moved;
+       no cell added or removed
+   * - Parasitics
+     - yes
+     - 20 nets changed; the coupling of their neighbours with them
+   * - Timing models
+     - yes
+     - same arcs and tables; values move by at most 0.42 ps at SS (0.28 at
+       TT, 0.20 at FF), almost all on the register port (``reg_rdata``,
+       ``reg_ack``, the ``cfg_clk`` pin), from the new wires' coupling; no
+       port arc changes by construction. The listed ``cpu_req_valid`` hold
+       arc is as in release 1.2: +1.73, +3.09 and +2.35 ps over the routed
+       block at SS, TT and FF
+   * - Constraints
+     - no
+     - the same but for the commit named in the header; the reference
+       registers did not move
+   * - Abstract, pin order
+     - no
+     - the same pins and shapes; the abstract lists the supply pins in
+       another order
 
 .. list-table::
    :header-rows: 1
@@ -747,6 +787,31 @@ and commits the new map with ENABLE = 1.
 A reset of ``sch_clk`` alone in mid-traffic can cut an ACT-1 off its ACT-2, so
 the PHY should reinitialise the device after such a reset.
 
+Identification
+--------------
+
+From release 1.2.1, register 0x14 (ID) tells software which release of the
+block it drives (see the interface's Identification section). A driver reads
+it once at start-up, in any state of the scheduler, with an ordinary read of
+the register port:
+
+.. code-block:: c
+
+   uint32_t id = sch_read(0x14);
+   if (id == 0) {
+       /* release 1.2 or earlier: no identification register */
+   } else {
+       unsigned block = (id >> 12) & 0xff;   /* 0x01: this scheduler */
+       unsigned major = (id >> 8) & 0xf;
+       unsigned minor = (id >> 4) & 0xf;
+       unsigned metal = id & 0xf;            /* 1.2.1 reads 1, 2, 1 */
+   }
+
+Release 1.2.1 reads 0x0000_1121. Writes to 0x14 are acknowledged and change
+nothing, and bits 31:20 read 0. Release 1.1 changed the queue room rule and
+release 1.2 only the layout, so a driver that must tell 1.1 from 1.2 cannot
+do it from this register: both read 0.
+
 Data path
 ---------
 
@@ -808,3 +873,68 @@ of the fault list; the chained flops and their counts above are unchanged.
 A metal change that uses a spare cell clears its ``dont_touch`` and takes it
 off the tie net; a spare flop that it uses is either linked into a chain of
 its clock in metal or listed as unscanned.
+
+Release 1.2.1 uses seven spare gates (``flow/metal/id_register.spares``):
+``spare_g23_nand2_0``, ``spare_g23_nand2_1``, ``spare_g23_nor2_0`` and the
+``AO22`` of groups 22, 23, 24 and 28. They are live logic now and belong in
+the fault list; every other ``spare_g*`` cell stays out of it. No spare flop
+is used, so the chains and their counts are those of release 1.2.
+
+Spares left for the next metal change
+-------------------------------------
+
+After release 1.2.1 the 26 groups outside the register block hold all their
+spares, and the ten register groups (x at most 90 um, y at least 70 um) hold
+the rest below. Cutting a spare off its tie net routes that tie net again, so
+a spare whose tie net reaches M4 costs the M4 and V3 masks as well; the
+"on M2 and M3" column counts the spares whose tie nets stay on the masks that
+release 1.2.1 changed (from its routed DEF). The spare check prints these
+figures by group (``make spares-check``, ``left`` lines).
+
+.. list-table:: Spares left in the register groups after release 1.2.1
+   :header-rows: 1
+
+   * - Kind
+     - Left (of 10 groups' worth)
+     - On M2 and M3
+     - Where
+   * - ``AO22``
+     - 6 of 10
+     - 2
+     - groups 30, 33
+   * - ``AOI21``, ``OAI21``, ``AOI22``, ``OAI22``
+     - 10 of 10 each
+     - 6 each
+     - groups 22, 23, 24, 28, 30, 33
+   * - ``NAND2``
+     - 18 of 20
+     - 6
+     - groups 20, 28, 29
+   * - ``NOR2``
+     - 19 of 20
+     - 7
+     - groups 20, 28, 29, and one in group 23
+   * - ``INV``
+     - 20 of 20
+     - 8
+     - groups 20, 23, 28, 29
+   * - ``XOR2``, ``BUF``
+     - 10 of 10 each
+     - 4 each
+     - groups 20, 23, 28, 29
+   * - ``cfg_clk`` flop
+     - 20 of 20
+     - 2
+     - group 21
+   * - ``sch_clk`` flop
+     - 20 of 20
+     - 0
+     - none: every flop tie net of the register groups reaches M4
+   * - Tie high
+     - 10 of 10
+     - 10
+     - every group (its output is open, with no tie net)
+
+The nearest free ``AO22`` now lies up to 46 um from a cell outside the memory
+rows (22.8 um before the patch); every other kind keeps its distances of
+release 1.2.

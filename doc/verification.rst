@@ -634,6 +634,28 @@ simulation, equivalence and LVS passed with the spare cells in the routed
 netlist. The spare cell and port buffer checks are layout checks, described
 in :doc:`floorplan`.
 
+Release 1.2.1
+~~~~~~~~~~~~~
+
+Release 1.2.1 adds the identification register (:doc:`interface`,
+Identification), so the RTL, the model and the ``registers`` run change;
+every other run is as in release 1.2. The model builds ID from its fields,
+and the run reads it in the first access after both resets, again after
+writes of three patterns, and reads 0x15 among the unlisted numbers. The
+eleven other runs gave byte for byte the logs of release 1.2's bench, and
+every figure is unchanged (2.000 cycles a column, idle latency 5, refill 3,
+overload 2.601, longest wait 2,077). Sign-off's front checks gave 99.9 % of
+the lines (977 of 978) and 98.9 % of the branches (362 of 366), the same
+uncovered points, and 28 of 30 and 19 of 20 mutants with the same three
+survivors; no mutant of the draw fell on the new lines. The registers run
+failed, as it must, on release 1.2's register block (ID read 0) and on a
+model that expected METAL 0. It was not seen to fail on a design that
+accepts a write at 0x14, which would need an edited copy of the RTL.
+
+The patched netlist is release 1.2's with seven spare gates connected
+(:doc:`metal_change`); sign-off's gate-level runs take the bench through it,
+and its equivalence proves it against the new RTL's synthesised netlist.
+
 Open points
 -----------
 

@@ -32,8 +32,8 @@ lyrebird_sch,exceptions,26
 lyrebird_sch,hold_slack_ns,0.007439
 lyrebird_sch,max_delays_ns,18.25
 lyrebird_sch,period_ns,1.25
-lyrebird_sch,power_mw,22.2806
+lyrebird_sch,power_mw,22.2807
 lyrebird_sch,setup_slack_ns,0.188912
-lyrebird_sch,synth_cells,45005
+lyrebird_sch,synth_cells,45225
 lyrebird_sch,timed_endpoints,66922
-lyrebird_sch,wire_length_um,353228
+lyrebird_sch,wire_length_um,353696
