@@ -105,7 +105,7 @@ spares-case:
 	grep '^FAIL sites .*none at (29.41, 37.75)' $(CHECKS_DIR)/spares.rpt
 	$(call case_def,spares_floating_input.tcl,case_spares_floating_input)
 	! $(MAKE) --no-print-directory spares-check CHECKED_DEF=$(CHECKS_DIR)/case_spares_floating_input.def > /dev/null 2>&1
-	grep '^FAIL inputs .* 1 of [0-9]* spare inputs floating: spare_g12_nand2_0/B' $(CHECKS_DIR)/spares.rpt
+	grep '^FAIL inputs .* 1 of [0-9]* spare inputs\( (outside the patch)\)\? floating: spare_g12_nand2_0/B' $(CHECKS_DIR)/spares.rpt
 
 # On the patched DEF: a used spare left on its tie, and spares outside the list connected, by an input and
 # by an output.

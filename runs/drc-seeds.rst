@@ -63,3 +63,23 @@ release 1.2 run, with the same command (``--out build/so-drc12-seedN``).
 Every draw passed with 0 violations beyond the stock classes; each noted
 between 24,690 and 27,556 stock markers in 13 to 16 rules, which sign-off
 does not judge. The covered area was not measured again.
+
+Release 1.2.1
+-------------
+
+The metal patch changes shapes on V1, M2, V2 and M3 in the register block
+only, so the draws were aimed at that area. We ran seeds 2 to 11 (one at a
+time, 2.3 to 3.2 minutes each, beside other runs) on the GDS of run
+``metal-01``, which is byte for byte that of the release 1.2.1 run
+(``--out /var/cache/lyrebird/drc121-seedN``, outside the repository). Every
+draw passed with 0 violations beyond the stock classes; each noted between
+25,186 and 27,419 stock markers in 13 to 15 rules, which sign-off does not
+judge.
+
+We measured how much of the changed area the draws reached: the XOR of the
+two streams on V1, M2, V2 and M3 (29 merged pieces), against each draw's
+windows, each window taken as the span of its clipped M3 in x by that of its
+clipped M2 in y (a throwaway script, not committed). The default draw reached
+53 % of the changed area, and the draws together about 96 %, so some 4 % of
+the patch's shapes had no run of the deck; the router's checker and
+sign-off's ``routing`` check covered all of it.
