@@ -207,8 +207,12 @@ three decode gates and an ``AO22`` to four ``reg_rdata`` flops, and the old
 next-state paths of those four flops gain an ``AO22``. Setup has about 9 ns
 to spare. Hold at FF must stay at least 6 ps on every new path; each new path
 has at least three gates and tens of micrometres of wire more than the path it
-sits beside, so no delay is expected to be needed. If one were, it would come
+sits beside, so no delay was expected to be needed. If one were, it would come
 from a spare buffer or an inverter pair of a register group, never a new cell.
+On the routed result (run ``metal-01``, ``make patch-timing``) the paths
+through the patch's gates keep +62.2 ps of hold at FF and +134.1 ps at SS, the
+least on ``reg_rdata[0]``, and +9.1 ns of setup; no delay was added, and the
+block's worst hold stays +7.4 ps at FF, elsewhere.
 
 The output ports do not move: ``reg_rdata`` leaves the same flops, through
 their ``QN`` and an inverter, and only ``D`` moves, so no port arc changes by

@@ -1,11 +1,14 @@
 Release 1.2.1
 =============
 
-Release 1.2.1 is commit 696554f: release 1.2's base layers (e0ab76e) with a
+Release 1.2.1 is commit 9dc068e: release 1.2's base layers (e0ab76e) with a
 metal patch that adds the read-only identification register ID at number
-0x14 (0x0000_1121; ``doc/interface.rst``, Identification). We cloned the
-repository at that commit into an empty folder beside the locked limits,
-with ``build/`` a link to an empty cache folder, and ran::
+0x14 (0x0000_1121; ``doc/interface.rst``, Identification). The release run
+went first from 696554f; its bad cases showed one fault in a case's pattern,
+fixed in 9dc068e, where the release run and every bad case were run again
+with the same result and the same layout (below). For the first run we
+cloned the repository at 696554f into an empty folder beside the locked
+limits, with ``build/`` a link to an empty cache folder, and ran::
 
     make signoff SIGNOFF_MODE=--release
 
@@ -270,3 +273,30 @@ the patch, which CI uses, so the step stopped and the cases after it in
 ``make signoff-cases`` did not run there. The pattern now takes both
 wordings; the metal spare cases and the port buffer case were then run
 alone. The release run was repeated at the commit with that fix (below).
+
+Repeat at 9dc068e
+-----------------
+
+9dc068e changes only the pattern of one bad case and records. We cloned it
+into another empty folder beside the locked limits, with an empty cache
+folder, and ran ``make signoff SIGNOFF_MODE=--release`` and then every bad
+case. The start was built again from e0ab76e with release 1.2's checksums,
+and the patched DEF, netlist and GDS were byte for byte those of the first
+run. It took 34 minutes 42 seconds::
+
+    SIGNOFF PASS lyrebird_sch: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       17 of 17 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  record       40 of 40 items passed
+    views: TT cpu_req_valid hold: model 99.61, routed 96.52
+    views: FF cpu_req_valid hold: model 84.95, routed 82.60
+    signoff: views failed
+    signoff: 11 passed, 1 failed
+
+Every bad case then failed as it must: ``make signoff-cases`` (scan flush,
+four-state check, views, memory clock, spare cells with the floating input
+and the removed group, the metal spare cases with the used spare on its tie
+and the free spares connected by an input and an output, port buffers),
+``make metal-case``, ``make check-floorplan-cases``, ``make
+check-global-route-case``, ``make model-variants``, ``make
+memory-clock-case`` and ``make clock-gate-groups-case``.

@@ -44,3 +44,4 @@ metal-01,2026-12-22,d130140,metal,182.7,0,7.3,0,0,51246,8100.6,"release 1.2 rebu
 signoff-09,2026-12-22,d130140,signoff,188.9,0,7.4,0,0,51246,8100.6,"SIGNOFF PASS (29 checks) on metal-01 with --record: frozen against release 1.2 (base layers, V3-M9) 0 changes, 20 nets rerouted; equiv against the new RTL netlist; power 22.28 mW; IR 0.61 %"
 release-1.2.1,2026-12-22,696554f,signoff,188.9,0,7.4,0,0,51246,8100.6,"make signoff SIGNOFF_MODE=--release from a clean checkout: release 1.2 rebuilt from e0ab76e with its checksums, metal patch as metal-01; SIGNOFF PASS (30 checks, release mode, frozen against release 1.2, equiv against the new RTL netlist, record, goals) and 11 of 12 steps; views failed on the listed cpu_req_valid arc (+1.73/+3.09/+2.35 ps at SS/TT/FF); 34 min"
 drc-seeds-1.2.1,2026-12-22,696554f,drc,,,,,0,,,"DRC check alone with seeds 2 to 11 on the release 1.2.1 GDS: 0 violations in every draw; with the default draw about 96 % of the patch changed area reached; 25,186 to 27,419 stock markers, not judged"
+release-1.2.1-repeat,2026-12-22,9dc068e,signoff,188.9,0,7.4,0,0,51246,8100.6,"release run repeated at the commit that fixes one bad case pattern: SIGNOFF PASS (30 checks, release mode) and 11 of 12 steps, the same model arc failing; start rebuilt with release 1.2 checksums; patched DEF, netlist and GDS identical to the first run; every bad case failed as it must; 35 min"
