@@ -150,3 +150,25 @@ check-global-route-case: route
 	grep '^Error: .*gcell edges over capacity after repair' $(LAYOUT_DIR)/case_global_route_crowded.log
 
 ci-flow: layout-check
+
+# PLACED TIMING
+# Setup at SS in func after detailed placement, before the tree and timing repair, read by the router's timer.
+placed-timing: place
+	TIMING_DB=$(LAYOUT_RESULTS)/3_place.odb TIMING_LIBS='$(CHECK_LIBS)' TIMING_SDC=constraints/$(TOP)_func.sdc \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TIMING_REPORT=$(LAYOUT_DIR)/placed_timing.rpt \
+	    TIMING_PATHS=$(LAYOUT_DIR)/placed_paths.rpt laypnr -no_init -exit scripts/placed_timing.tcl \
+	    > $(LAYOUT_DIR)/placed_timing.log 2>&1; status=$$?; grep '^placed timing' $(LAYOUT_DIR)/placed_timing.log; \
+	    [ $$status = 0 ] || tail -5 $(LAYOUT_DIR)/placed_timing.log; exit $$status
+
+cts-timing: cts
+	TIMING_DB=$(LAYOUT_RESULTS)/4_cts.odb TIMING_TREE=1 TIMING_LIBS='$(CHECK_LIBS)' TIMING_SDC=constraints/$(TOP)_func.sdc \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TIMING_REPORT=$(LAYOUT_DIR)/cts_timing.rpt \
+	    TIMING_PATHS=$(LAYOUT_DIR)/cts_paths.rpt laypnr -no_init -exit scripts/placed_timing.tcl \
+	    > $(LAYOUT_DIR)/cts_timing.log 2>&1; status=$$?; grep '^placed timing' $(LAYOUT_DIR)/cts_timing.log; \
+	    [ $$status = 0 ] || tail -5 $(LAYOUT_DIR)/cts_timing.log; exit $$status
+
+# The database after the tree and its repair, as DEF for the open tools.
+CTS_DEF := $(LAYOUT_DIR)/cts/$(TOP).def
+
+cts-def: cts
+	$(ORFS) 4_cts.odb.def > /dev/null && mkdir -p $(dir $(CTS_DEF)) && cp $(LAYOUT_RESULTS)/4_cts.odb.def $(CTS_DEF)

@@ -2,7 +2,7 @@
 
 BENCH_DIR = $(BUILD)/bench
 BENCH_TOP = lyrebird_sch_tb
-BENCH_PERIOD = +period_ns=1.25
+BENCH_PERIOD = +period_ns=0.9375
 BENCH_THREADS = 4
 
 # The bench needs the memory model and its fault hook ahead of the RTL, and
