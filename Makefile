@@ -99,6 +99,11 @@ spares-leakage:
 	    openroad -no_init -exit scripts/spare_leakage.tcl > $(CHECKS_DIR)/spare_leakage.log 2>&1; status=$$?; \
 	    grep '^spare leakage' $(CHECKS_DIR)/spare_leakage.log; exit $$status
 
+# Leakage by threshold voltage at TT, the corner of the power goal, of the DEF that CHECKED_DEF names.
+.PHONY: leakage
+leakage:
+	python3 scripts/placed_leakage.py $(CHECKED_DEF) $(LEAKAGE_LIBS)
+
 spares-case:
 	$(call case_def,spares_group_removed.tcl,case_spares_group_removed)
 	! $(MAKE) --no-print-directory spares-check CHECKED_DEF=$(CHECKS_DIR)/case_spares_group_removed.def > /dev/null 2>&1

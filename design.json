@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "sch_clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
     },
     {
       "port": "cfg_clk",

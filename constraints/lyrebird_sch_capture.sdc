@@ -65,9 +65,10 @@ set_false_path -hold -from [get_ports {sch_rst_n cfg_rst_n}]
 # CLOCK DOMAIN CROSSINGS
 set sch_registers [all_registers -clock sch_clk]
 set cfg_registers [all_registers -clock cfg_clk]
-# The synchronisers keep their functional bound of one 1,250 ps sch_clk period in the test modes.
-set_max_delay 1250 -ignore_clock_latency -from $cfg_registers -to $sch_registers
-set_false_path -hold -from $cfg_registers -to $sch_registers
+# The synchronisers keep their functional bound of one 937.5 ps sch_clk period in the test modes, clock
+# gate enables included.
+set_max_delay 937.5 -ignore_clock_latency -from $cfg_registers -to [get_clocks sch_clk]
+set_false_path -hold -from $cfg_registers -to [get_clocks sch_clk]
 # The same bound for the crossings into the cfg_clk domain.
-set_max_delay 1250 -ignore_clock_latency -from $sch_registers -to $cfg_registers
-set_false_path -hold -from $sch_registers -to $cfg_registers
+set_max_delay 937.5 -ignore_clock_latency -from $sch_registers -to [get_clocks cfg_clk]
+set_false_path -hold -from $sch_registers -to [get_clocks cfg_clk]

@@ -1,7 +1,7 @@
 # Times in ps, loads in fF.
 
 # CLOCKS
-set sch_period 1250
+set sch_period 937.5
 set cfg_period 10000
 create_clock -name sch_clk -period $sch_period [get_ports sch_clk]
 create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
@@ -15,6 +15,10 @@ set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::scan_en_free]} {
     # Functional use: no scan shift, and every clock gate follows its own enable.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Setup from scan_en is real only in shift, which the shift mode times at the 10 ns test clock, so
+    # layout does not repair the scan enable tree against the functional period.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # PORT DRIVE AND LOAD
@@ -92,9 +96,11 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 set sch_registers [all_registers -clock sch_clk]
 set cfg_registers [all_registers -clock cfg_clk]
 # Handshake levels and the buses they qualify cross into two-flop synchronisers. One sch_clk period keeps
-# the settling time and the skew between bus bits inside one cycle of the faster clock.
-set_max_delay $sch_period -ignore_clock_latency -from $cfg_registers -to $sch_registers
-set_false_path -hold -from $cfg_registers -to $sch_registers
+# the settling time and the skew between bus bits inside one cycle of the faster clock. The bound ends at
+# every endpoint of the other clock, so that it also covers the clock gate enables that a qualified bus
+# reaches, which are not registers.
+set_max_delay $sch_period -ignore_clock_latency -from $cfg_registers -to [get_clocks sch_clk]
+set_false_path -hold -from $cfg_registers -to [get_clocks sch_clk]
 # The same bound for the acknowledge, the fetch request and the snapshot going the other way.
-set_max_delay $sch_period -ignore_clock_latency -from $sch_registers -to $cfg_registers
-set_false_path -hold -from $sch_registers -to $cfg_registers
+set_max_delay $sch_period -ignore_clock_latency -from $sch_registers -to [get_clocks cfg_clk]
+set_false_path -hold -from $sch_registers -to [get_clocks cfg_clk]
