@@ -46,8 +46,7 @@ reset-xcheck-case:
 	    $(XCHECK_DIR)-case/open_output.v > $(XCHECK_DIR)-case/run.log 2>&1
 	grep 'dfi_address_p0 is unknown' $(XCHECK_DIR)-case/run.log
 
-signoff-cases: scan-flush-case reset-xcheck-case views-case memory-clock-case spares-case metal-spares-case \
-    port-buffers-case
+signoff-cases: scan-flush-case reset-xcheck-case views-case memory-clock-case spares-case port-buffers-case
 
 # Every step runs, and the summary counts them. Only a SIGNOFF PASS verdict passes the sign-off step, so
 # an OPEN verdict with pending rows fails it too.
@@ -55,7 +54,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_STEPS_DIR)
 	@rm -f $(SIGNOFF_STEPS_DIR)/*.status
 	@echo "signoff: commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"
-	-$(MAKE) kit synth metal; echo $$? > $(SIGNOFF_STEPS_DIR)/build.status
+	-$(MAKE) kit synth final; echo $$? > $(SIGNOFF_STEPS_DIR)/build.status
 	-signoff run signoff/$(TOP).toml $(SIGNOFF_MODE) $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_STEPS_DIR)/signoff.log 2>&1; \
 	    status=$$?; tail -1 $(SIGNOFF_STEPS_DIR)/signoff.log; \
 	    [ $$status = 0 ] && tail -1 $(SIGNOFF_STEPS_DIR)/signoff.log | grep -q '^SIGNOFF PASS\b'; \
@@ -65,7 +64,7 @@ signoff:
 	-$(MAKE) reset-xcheck; echo $$? > $(SIGNOFF_STEPS_DIR)/reset_xcheck.status
 	-$(MAKE) memory-clock; echo $$? > $(SIGNOFF_STEPS_DIR)/memory_clock.status
 	-tclsh scripts/check_slvt_share.tcl $(SIGNED_DIR)/$(TOP).def; echo $$? > $(SIGNOFF_STEPS_DIR)/slvt_share.status
-	-$(MAKE) base-floorplan-check; echo $$? > $(SIGNOFF_STEPS_DIR)/floorplan.status
+	-$(MAKE) layout-check; echo $$? > $(SIGNOFF_STEPS_DIR)/floorplan.status
 	-tclsh scripts/check_withdrawn_macro.tcl $(SYNTH_DIR)/$(TOP).v $(SIGNED_PLACED_DEF) $(SIGNED_DIR)/$(TOP).def; \
 	    echo $$? > $(SIGNOFF_STEPS_DIR)/withdrawn_macro.status
 	-$(MAKE) model; echo $$? > $(SIGNOFF_STEPS_DIR)/model.status

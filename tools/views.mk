@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# laypnr reads the signed-off layout's database (release 1.2.1: the metal patch's) and times the views. Each corner's timing model is written in a
+# laypnr reads the signed-off layout's database and times the views. Each corner's timing model is written in a
 # session of its own, because with several corners loaded the fast model took the slow clock-to-output.
 # The abstract is checked in openroad, beside the kit's technology LEF.
 
@@ -135,19 +135,3 @@ port-settle:
 pin-table:
 	test -n "$(RUN)" || { echo "pin-table: name the layout run, as RUN=layout-07"; exit 1; }
 	PIN_DEF=$(VIEWS_DEF) PIN_RUN=$(RUN) PIN_DOC=doc/integration.rst tclsh scripts/pin_table.tcl
-
-# Worst setup and hold through each gate of the metal patch, at SS and FF, on the routed netlist with the
-# views' parasitics and the functional constraints.
-define patch_timing
-PATCH_CORNER=$(1) PATCH_LIBS='$(call views_libs,$(1))' PATCH_NETLIST=$(VIEWS_DIR)/$(TOP).v \
-    PATCH_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef PATCH_SDC=$(VIEWS_DIR)/logs/model.sdc PATCH_SPARES=$(METAL_SPARES) \
-    $(subst scripts/write_views.tcl,scripts/patch_timing.tcl,$(VIEWS_LAYPNR)) > $(VIEWS_DIR)/logs/patch_timing_$(1).log 2>&1 \
-    || { tail -5 $(VIEWS_DIR)/logs/patch_timing_$(1).log; exit 1; }
-grep '^patch timing' $(VIEWS_DIR)/logs/patch_timing_$(1).log
-
-endef
-
-.PHONY: patch-timing
-patch-timing:
-	test -r $(VIEWS_DIR)/$(TOP)_FF.spef || { echo "patch-timing: run make views first"; exit 1; }
-	$(foreach corner,SS FF,$(call patch_timing,$(corner)))
