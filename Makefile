@@ -9,15 +9,14 @@ RTL_FILES := $(shell grep -v '^\s*\#' rtl/files.f 2>/dev/null)
 
 .PHONY: all lint bench model synth floorplan place cts route final views signoff ci-flow clean
 
-# RELEASE LAYOUT
-# Release 1.2.1 is release 1.2's base layers with a metal patch: make metal builds it, and sign-off, the
-# views and the project's checks read it. make final runs the whole flow on the current RTL instead, for
-# the next base-layer release; CI takes that flow through global placement.
-SIGNED_DIR = $(METAL_FINAL_DIR)
-SIGNED_RESULTS = $(METAL_RESULTS)
-SIGNED_PLACED_DEF = $(METAL_BASE_PLACED_DEF)
+# LAYOUT
+# The trial of release 2.0 runs through placement, with its timing after placement and after the tree.
+# make final takes it to GDS; sign-off, the views and the project's checks read that layout.
+SIGNED_DIR = $(FINAL_DIR)
+SIGNED_RESULTS = $(LAYOUT_RESULTS)
+SIGNED_PLACED_DEF = $(PLACED_DEF)
 
-all: metal
+all: placed-timing cts-timing
 
 include $(wildcard tools/*.mk)
 include $(wildcard model/*.mk)
@@ -27,13 +26,11 @@ clean:
 
 # CONTINUOUS INTEGRATION
 # Sign-off's front checks, the flow through global placement with the floorplan check, equivalence of the
-# placed netlist, the early sign-off run on the placed DEF, the memory clock probe, and the spare cell and
-# port buffer checks on the placed DEF with their bad cases. Then release 1.2.1's metal patch on release
-# 1.2's database (built from its commit), and the spare check on the patched DEF with its bad cases.
-# Every step runs; the summary line counts them.
+# placed netlist, the early sign-off run on the placed DEF, the memory clock probe, the spare cell and
+# port buffer checks on the placed DEF with their bad cases, the identification bad case of the bench,
+# and the flow on to detailed placement with its timing report. Every step runs; the summary counts them.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := front flow equiv early withdrawn slvt memory_clock spares port_buffers check_cases metal metal_spares \
-    metal_cases
+CI_STEPS := front flow equiv early withdrawn slvt memory_clock spares port_buffers check_cases id_case placed
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -48,9 +45,8 @@ ci:
 	-$(MAKE) spares-check CHECKED_DEF=$(PLACED_DEF) CHECKED_PATCH=; echo $$? > $(CI_DIR)/spares.status
 	-$(MAKE) port-buffers-check CHECKED_DEF=$(PLACED_DEF); echo $$? > $(CI_DIR)/port_buffers.status
 	-$(MAKE) spares-case port-buffers-case CHECKED_DEF=$(PLACED_DEF) CHECKED_PATCH=; echo $$? > $(CI_DIR)/check_cases.status
-	-$(MAKE) metal; echo $$? > $(CI_DIR)/metal.status
-	-$(MAKE) spares-check; echo $$? > $(CI_DIR)/metal_spares.status
-	-$(MAKE) metal-spares-case; echo $$? > $(CI_DIR)/metal_cases.status
+	-$(MAKE) bench-id-write-case; echo $$? > $(CI_DIR)/id_case.status
+	-$(MAKE) placed-timing; echo $$? > $(CI_DIR)/placed.status
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 	    if [ "$$(cat $(CI_DIR)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed+1)); \
 	    else failed=$$((failed+1)); echo "ci: $$step failed"; fi; done; \
@@ -60,9 +56,9 @@ ci:
 # Both checks read the routed DEF, or the placed one in CI. Each must fail on its bad cases.
 CHECKED_DEF ?= $(SIGNED_DIR)/$(TOP).def
 CHECKS_DIR := $(BUILD)/checks
-# The spare check reads the patch list with the patched DEF; give CHECKED_PATCH= for a DEF without patch.
-CHECKED_PATCH ?= $(METAL_PATCH)
-CHECKED_PATCH_SPARES ?= $(METAL_SPARES)
+# The spare check reads a metal patch's list of used spares when CHECKED_PATCH names one.
+CHECKED_PATCH ?=
+CHECKED_PATCH_SPARES ?=
 CASE_ENV = CASE_LEFS='$(PICTURE_LEFS)' CASE_DEF=$(CHECKED_DEF)
 
 # check_def SCRIPT, DEF, NAME
@@ -81,7 +77,7 @@ define case_def
 	    || { tail -20 $(CHECKS_DIR)/$(2)_edit.log; exit 1; }
 endef
 
-.PHONY: spares-check spares-case spares-leakage port-buffers-check port-buffers-case metal-spares-case
+.PHONY: spares-check spares-case spares-leakage port-buffers-check port-buffers-case
 
 spares-check:
 	$(call check_def,check_spares.tcl,$(CHECKED_DEF),spares)
@@ -112,36 +108,14 @@ spares-case:
 	! $(MAKE) --no-print-directory spares-check CHECKED_DEF=$(CHECKS_DIR)/case_spares_floating_input.def > /dev/null 2>&1
 	grep '^FAIL inputs .* 1 of [0-9]* spare inputs\( (outside the patch)\)\? floating: spare_g12_nand2_0/B' $(CHECKS_DIR)/spares.rpt
 
-# On the patched DEF: a used spare left on its tie, and spares outside the list connected, by an input and
-# by an output.
-metal-spares-case:
-	$(call case_def,spares_used_on_tie.tcl,case_spares_used_on_tie)
-	! $(MAKE) --no-print-directory spares-check CHECKED_DEF=$(CHECKS_DIR)/case_spares_used_on_tie.def > /dev/null 2>&1
-	grep '^FAIL patch .*spare_g22_ao22_0/B1 on spare_g22_tie_complex, the list says id_hit' $(CHECKS_DIR)/spares.rpt
-	$(call case_def,spares_unused_connected.tcl,case_spares_unused_connected)
-	! $(MAKE) --no-print-directory spares-check CHECKED_DEF=$(CHECKS_DIR)/case_spares_unused_connected.def > /dev/null 2>&1
-	grep '^FAIL inputs .*not on a tie low of their group: spare_g25_ao22_0/A1' $(CHECKS_DIR)/spares.rpt
-	grep '^FAIL outputs .*connected: spare_g25_xor2_0/Y' $(CHECKS_DIR)/spares.rpt
-
 port-buffers-case:
 	$(call case_def,port_buffer_moved.tcl,case_port_buffer_moved)
 	! $(MAKE) --no-print-directory port-buffers-check CHECKED_DEF=$(CHECKS_DIR)/case_port_buffer_moved.def > /dev/null 2>&1
 	grep '^FAIL distance .*col_\* .*col_wbuf\[0\]' $(CHECKS_DIR)/port_buffers.rpt
 
-# FLOORPLAN AND SCAN CHECK OF THE BASE LAYERS
-# Release 1.2.1 keeps release 1.2's cells and places, so the check reads release 1.2's DEF after global
-# placement, with its constraints and flow settings, as release 1.2's sign-off did.
-base-floorplan-check: base-1.2
-	@mkdir -p $(CHECKS_DIR)
-	$(CHECK_ENV) CHECK_SDC=$(METAL_BASE_BUILD)/synth/$(TOP).sdc CHECK_DEF=$(METAL_BASE_PLACED_DEF) \
-	    CHECK_CONFIG=$(METAL_BASE_DIR)/source/flow/config.mk CHECK_REPORT=$(CHECKS_DIR)/base_floorplan.rpt \
-	    openroad -no_init -exit scripts/check_floorplan.tcl > $(CHECKS_DIR)/base_floorplan.log 2>&1; \
-	    status=$$?; grep -E '^(FAIL|check_floorplan)' $(CHECKS_DIR)/base_floorplan.log; \
-	    grep -c '^PASS' $(CHECKS_DIR)/base_floorplan.log | sed 's/$$/ items passed/'; exit $$status
-
 # README PICTURE
 # The layout picture, reduced to a small palette for the repository.
-.PHONY: base-floorplan-check doc-picture
+.PHONY: doc-picture
 doc-picture: picture
 	pngquant --quality=40-70 --speed 1 --force -o doc/layout.png $(LAYOUT_DIR)/$(TOP).png
 
@@ -157,3 +131,47 @@ frozen-start:
 	$(MAKE) -C $(FROZEN_DIR)/source kit synth final > $(FROZEN_DIR)/build.log 2>&1 || { tail -20 $(FROZEN_DIR)/build.log; exit 1; }
 	tclsh scripts/frozen_start.tcl $(FROZEN_DIR)/source/build/layout/final/$(TOP).def signoff/release-1.0.def 1.0
 	git diff --stat -- signoff/release-1.0.def
+
+# RELEASES
+# Each release is built again from its commit into build/release-NAME, with the goals it was released
+# with, and its routed DEF, stream and netlist are compared with the checksums in flow/releases/. Release
+# 1.2.1 is release 1.2's base layers with the metal patch, which its own commit builds from release 1.2's.
+# A build already in place is compared again and not rebuilt. The commit's own make reaches the history
+# through GIT_DIR, since release 1.2.1 builds release 1.2 from it. The build runs without this make's
+# variables, also those given on its command line, which would reach the other Makefile through the
+# environment.
+RELEASE_COMMIT_1.0 := ee71ce9
+RELEASE_COMMIT_1.1 := f569f2a
+RELEASE_COMMIT_1.2 := e0ab76e
+RELEASE_COMMIT_1.2.1 := 9dc068e
+RELEASE_GOALS_1.2.1 := kit synth metal
+RELEASE_RESULT_1.2.1 := build/metal/final
+RELEASE_SUMS ?= flow/releases/release-$*.sha256
+RELEASES := 1.0 1.1 1.2 1.2.1
+
+.PHONY: releases $(addprefix release-,$(RELEASES)) release-case
+releases: $(addprefix release-,$(RELEASES))
+
+release-%:
+	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release: no release $*"; exit 1; }
+	@test -r $(RELEASE_SUMS) || { echo "release: no checksums $(RELEASE_SUMS)"; exit 1; }
+	@dir=$(BUILD)/release-$*; result=$$dir/source/$(or $(RELEASE_RESULT_$*),build/layout/final); \
+	if ! test -r $$result/$(TOP).def; then \
+	    rm -rf $$dir && mkdir -p $$dir/source || exit 1; \
+	    git archive $(RELEASE_COMMIT_$*) | tar -x -C $$dir/source || exit 1; \
+	    echo "release: building release $* from $(RELEASE_COMMIT_$*) in $$dir"; \
+	    unset $$(sed -n 's/^\([A-Z_][A-Z0-9_.]*\) *[?:]*=.*/\1/p' $$dir/source/Makefile $$dir/source/tools/*.mk \
+	        | sort -u); \
+	    GIT_DIR=$$(git rev-parse --absolute-git-dir) MAKEFLAGS= MAKEOVERRIDES= \
+	        $(MAKE) -C $$dir/source $(or $(RELEASE_GOALS_$*),kit synth final) > $$dir/build.log 2>&1 \
+	        || { tail -20 $$dir/build.log; exit 1; }; \
+	fi; \
+	grep -v '^#' $(RELEASE_SUMS) > $$dir/expected.sha256; \
+	cd $$result && sha256sum -c $(abspath $(BUILD))/release-$*/expected.sha256 \
+	    || { echo "release: the build in $$dir is not release $*; remove it to build again"; exit 1; }
+
+# The comparison must refuse a build whose checksums differ from the release's.
+release-case: release-1.2
+	! $(MAKE) --no-print-directory release-1.2 RELEASE_SUMS=tests/cases/release_altered.sha256 \
+	    > $(BUILD)/release-case.log 2>&1
+	grep 'is not release 1.2' $(BUILD)/release-case.log

@@ -51,6 +51,12 @@ proc source_flop {net} {
   return ""
 }
 
+# The unit of an instance: its first two levels of hierarchy without indices.
+proc unit_of {name} {
+  set levels [lrange [split [regsub -all {\\?\[[0-9]+\\?\]} $name ""] .] 0 end-1]
+  join [lrange $levels 0 1] .
+}
+
 # Endpoint classes reached from a hold buffer, through at most 5,000 nets.
 proc endpoint_classes {buffer} {
   set classes {}
@@ -70,7 +76,10 @@ proc endpoint_classes {buffer} {
       } elseif {[[$inst getMaster] isSequential]} {
         switch -glob -- $pin {
           SI { dict set classes scan 1 }
-          D  { dict set classes data 1 }
+          D  {
+            dict set classes data 1
+            dict set ::data_units [unit_of [$inst getName]] 1
+          }
           default { dict set classes "other pin" 1 }
         }
       } else {
@@ -84,11 +93,14 @@ proc endpoint_classes {buffer} {
 # COUNT
 set buffers 0
 set counts {}
+set unit_counts {}
 set scan_links {}
 foreach inst [$block getInsts] {
   if {![is_hold_buffer $inst]} continue
   incr buffers
+  set ::data_units {}
   set classes [endpoint_classes $inst]
+  foreach unit [dict keys $::data_units] { dict incr unit_counts $unit }
   set key [expr {[llength $classes] ? [join $classes " + "] : "none"}]
   dict incr counts $key
 }
@@ -127,6 +139,10 @@ foreach channel [list stdout $report] {
   puts $channel [format "hold buffers: %d in %s" $buffers [file tail $::env(HOLD_DEF)]]
   foreach key [lsort [dict keys $counts]] {
     puts $channel [format "  %-28s %6d" $key [dict get $counts $key]]
+  }
+  puts $channel "data endpoints by unit (a buffer counts once for each unit that it reaches):"
+  foreach unit [lsort [dict keys $unit_counts]] {
+    puts $channel [format "  %-28s %6d" $unit [dict get $unit_counts $unit]]
   }
   puts $channel [format "scan links: %d flop to flop, %d with hold buffers (%d on the same clock leaf, %d across leaves)" \
     $links $padded_links $same_leaf $other_leaf]

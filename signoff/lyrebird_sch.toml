@@ -3,28 +3,16 @@ design = "design.json"
 
 [files]
 synth = "build/synth/lyrebird_sch.v"
-def = "build/metal/final/lyrebird_sch.def"
-gds = "build/metal/final/lyrebird_sch.gds"
+def = "build/layout/final/lyrebird_sch.def"
+gds = "build/layout/final/lyrebird_sch.gds"
 
-# RELEASE 1.2 BASE LAYERS
-# Release 1.2.1 is a metal change on release 1.2: its cells, fill and places (the base layers), ports,
-# pin shapes, pin order and outline stay those of release 1.2's routed DEF, which make builds from its
-# commit and compares with the release's checksums, and so do the wires, vias and fill on every layer
-# that the patch's plan holds. The patch changes M2 and M3 and the vias V1 and V2 below them.
+# RELEASE 1.0 OUTLINE AND PINS
+# Release 2.0 drops into release 1.0's place on the chip, so its ports, pin shapes, pin order and outline
+# stay those of release 1.0. The start holds only the outline, rows and pins of release 1.0's routed DEF.
 
 [frozen]
-start = "build/release-1.2/source/build/layout/final/lyrebird_sch.def"
-keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-
-# M1 is not listed: the check counts each new V1 via's pad as a change on M1, although the pads lie on
-# the pins, and the stream of M1 is unchanged (make metal compares the streams layer by layer).
-# The patch changes 20 nets: 7 new, 9 routed again and 4 that gain a branch. A larger count would mean
-# that the splice lost a held net's wires.
-
-[[goal]]
-figure = "nets_rerouted"
-max = 20
+start = "signoff/release-1.0.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # MODES
 
