@@ -152,7 +152,7 @@ RELEASES := 1.0 1.1 1.2 1.2.1
 .PHONY: releases $(addprefix release-,$(RELEASES)) release-case
 releases: $(addprefix release-,$(RELEASES))
 
-release-%:
+$(addprefix release-,$(RELEASES)): release-%:
 	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release: no release $*"; exit 1; }
 	@test -r $(RELEASE_SUMS) || { echo "release: no checksums $(RELEASE_SUMS)"; exit 1; }
 	@dir=$(BUILD)/release-$*; result=$$dir/source/$(or $(RELEASE_RESULT_$*),build/layout/final); \

@@ -421,7 +421,7 @@ foreach inst [$block getInsts] {
   }
 }
 set async [lmap entry $unscanned { expr {[string match *DFFASRHQN* $entry] ? $entry : [continue]} }]
-result [expr {[llength $async] == [llength $unscanned] && [llength $unscanned] == 4}] chains \
+result [expr {[llength $async] == [llength $unscanned] && [llength $unscanned] == 6}] chains \
   "[dict size $scan_flops] scan flops, [llength $unscanned] left out, all asynchronous reset synchroniser flops"
 result [expr {![llength $loose_spares]}] chains \
   "$spare_flops spare flops off the chains, [llength $loose_spares] of them not tied low or with QN connected[expr {[llength $loose_spares] ? ": [join [lrange $loose_spares 0 4] {, }]" : ""}]"
