@@ -576,3 +576,99 @@ changed as stated.
      - minor
      - A goal holds ``nets_rerouted`` to the patch's 20
      - sign-off's ``goals``
+
+Release 2.0 review
+------------------
+
+Release 2.0 moves ``sch_clk`` to 0.9375 ns for LPDDR5X-8533 and keeps
+LPDDR5-6400 at 1.25 ns on the same part. Before the RTL changed, the plan
+(the release 2.0 sections of :doc:`spec` and :doc:`interface`, with the rest
+of the documents) was given with the requirements to a reviewer with no part
+in it, who worked cases through it: the widened counters against their
+comparisons, resets and scan, both timing tables, the internal changes
+against the latency bounds and the column rate, clock gating, the port
+budgets at the new period, and the part's use at 1.25 ns. The reviewer read
+no RTL, bench or flow script. The cases below were found, and the plan
+changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-61
+     - The refresh timer starts at REFab, so each REFab comes at least
+       tRPab + 1 cycles later than tREFI after the one before. With 3,120 at
+       1.25 ns the interval is 3,144 to 3,207 cycles (3.93 to 4.01 us), and
+       the lag adds up until the device is eight refreshes behind, within
+       about 4 ms. The same holds for releases 1.x and for 4,160 at 8533
+     - serious
+     - tREFI is programmed below the device's 3.9 us by the longest wait of a
+       due refresh: 3,051 (6400), 4,073 (8533), reset 3,033, safe on both
+       grades. The interface tells 1.x users to program 3,051
+     - ``refresh``: every REFab interval within tREFI plus the stated wait,
+       and at the 8533 and reset tables the sum of nine intervals within
+       nine times 3.9 us at the run's period
+   * - DR-62
+     - Request inputs: with release 1.2's 171.8 ps of setup at SS from the
+       clock pin and a mean insertion of 225.2 ps, a descriptor bit that
+       arrives 500 ps after the mean keeps 0.5 ps at 0.9375 ns. ``valid``
+       enables all 72 descriptor flip-flops, so its path is the long one
+     - moderate
+     - The port registers load at every edge with ``ready`` = 1, so ``valid``
+       reaches only the valid flip-flop and the handshake logic
+     - placed and post-tree timing of the trial (``runs/trial-01.rst``);
+       every run (nothing changes at the ports)
+   * - DR-63
+     - The wait bound counted refresh as 490 cycles, with 15 ACT commands at
+       tRRD. tRRD runs from ACT-2, so ACT-1 commands are 7 to 8 cycles apart
+       and refresh costs about 520; the acceptance bound then reaches 2,853
+       against a limit of 2,850
+     - moderate
+     - Refresh 520 cycles, an aged wait of about 1,080, a longest wait of
+       2,900 from acceptance
+     - ``overload`` (longest wait), ``rotation+batch_gap`` (aged waits)
+   * - DR-64
+     - The overload bound with refresh took the stall inside tREFI and left
+       out the reopening of the rows, which gives 3.60 and more, not 3.59
+     - minor
+     - Refresh every 3,113 cycles at most, 400 of them without a column:
+       3.62 cycles a column
+     - ``overload``
+   * - DR-65
+     - The registered rank rules, read as flags computed from a next value
+       that depends on this edge's grant, put the same zero test at the
+       end of the loop instead of its start
+     - moderate
+     - The plan states that the counters load from the registered grant, so
+       a flag's next value comes from flip-flops and the ranking reads a
+       flip-flop; an assertion in the arbiter holds each flag to its zero test
+     - the arbiter's assertions in every run; the trial's paths from the
+       counters before and after
+   * - DR-66
+     - The precomputed sums had no stated width. With tWR 63 and
+       ``BL32_EXTRA`` 63 a sum reaches 126, and a 6-bit sum of 60 and 4
+       wraps to 0, so PRE follows WR32 after 3 cycles
+     - minor
+     - Every sum and every counter that loads one is 7 bits wide
+     - ``bank_groups`` (tWR and tRTP at 63 with ``BL32_EXTRA`` 8)
+   * - DR-67
+     - The verification plan still gave a 1.25 ns period and the 1.x
+       overload limits (2.85, 3.14, 2,200, k x 920), which the new reset
+       values exceed on a correct design
+     - moderate
+     - The verification plan takes the new period, tables and limits
+     - every run at 0.9375 ns; sign-off's ``gatesim`` on both netlists
+   * - DR-68
+     - Other documents kept release 1.2's figures: four unscanned
+       synchroniser flops, an 800 MHz clock in the integration notes, the
+       test modes' 1,250 ps crossing bound, the memory clock power at
+       800 MHz
+     - minor
+     - The documents give the release 2.0 figures
+     - the floorplan and scan check (six unscanned flops); ``make
+       scan-flush`` on the 2.0 netlist

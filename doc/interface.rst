@@ -20,7 +20,8 @@ Ports
    * - ``sch_clk``
      - in
      -
-     - Scheduler clock, 1.25 ns (the channel's LPDDR5-6400 command clock)
+     - Scheduler clock, the channel's command clock: 0.9375 ns for
+       LPDDR5X-8533, 1.25 ns for LPDDR5-6400
    * - ``sch_rst_n``
      - in
      - async
@@ -354,9 +355,11 @@ or draining.
 Once it is due, no ACT-1, PRE or column command is issued, and a waiting
 ACT-2 is still sent before PREab. PREab follows as soon as tRAS, tWR, tRTP and
 tPPD allow it on every bank,
-REFab after tRPab, and the next command after tRFCab. With row hits on every
-bank, REFab is at most ``tREFI + max(tRAS, tWR, tRTP) + BL32_EXTRA + tRPab + 8``
-cycles after the previous one. ``tREFI`` = 0 turns refresh off.
+REFab after tRPab, and the next command after tRFCab. The timer starts at
+each REFab, so with row hits on every bank REFab is at most
+``tREFI + max(tRAS, tWR, tRTP) + BL32_EXTRA + tRPab + 8`` cycles after the
+previous one, and ``tREFI`` is programmed that much below the device's
+interval (see `Timing tables`_). ``tREFI`` = 0 turns refresh off.
 
 Enable, disable and drain
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -490,24 +493,24 @@ released is acknowledged at the third edge, as any other.
    * - 0x04
      - TIMING_ACT
      - RW
-     - [5:0] tRCD (15), [13:8] tRAS (34), [21:16] tRC (48), [29:24] tRRD (4)
+     - [5:0] tRCD (20), [13:8] tRAS (45), [22:16] tRC (64), [29:24] tRRD (6)
    * - 0x05
      - TIMING_PRE
      - RW
-     - [5:0] tRP (15), [13:8] tRPab (17), [21:16] tPPD (2), [29:24] tFAW (16)
+     - [5:0] tRP (20), [13:8] tRPab (23), [21:16] tPPD (2), [29:24] tFAW (22)
    * - 0x06
      - TIMING_COL
      - RW
-     - [5:0] tCCD_S (2), [13:8] tCCD_L (4), [21:16] tRTW (12),
+     - [5:0] tCCD_S (2), [13:8] tCCD_L (4), [21:16] tRTW (16),
        [29:24] BL32_EXTRA (4)
    * - 0x07
      - TIMING_WR
      - RW
-     - [5:0] tWR (40), [13:8] tRTP (8), [21:16] tWTR_S (17), [29:24] tWTR_L (20)
+     - [5:0] tWR (52), [13:8] tRTP (10), [21:16] tWTR_S (22), [29:24] tWTR_L (26)
    * - 0x08
      - REFRESH
      - RW
-     - [11:0] tREFI (3120), [24:16] tRFCab (224)
+     - [12:0] tREFI (3033), [24:16] tRFCab (299)
    * - 0x09
      - AGE
      - RW
@@ -536,37 +539,181 @@ released is acknowledged at the third edge, as any other.
    * - 0x14
      - ID
      - RO
-     - [3:0] METAL (1), [7:4] MINOR (2), [11:8] MAJOR (1), [19:12] BLOCK
+     - [3:0] METAL (0), [7:4] MINOR (0), [11:8] MAJOR (2), [19:12] BLOCK
        (0x01); writes are ignored
 
-Timing defaults suit LPDDR5-6400 at tCK = 1.25 ns, rounded up; the integrator
-programs the device's own values. Registers 0x03 to 0x0A, with CTRL, are the
-*configuration*. The block schedules only with committed values.
+Registers 0x03 to 0x0A, with CTRL, are the *configuration*. The block
+schedules only with committed values. The timing fields reset to values that
+are safe on both speed grades (see `Timing tables`_), and the integrator
+programs the device's own values.
+
+Timing tables
+~~~~~~~~~~~~~
+
+The block serves an LPDDR5-6400 channel at tCK = 1.25 ns and an LPDDR5X-8533
+channel at tCK = 0.9375 ns. The table below gives each grade's register values
+in cycles. They come from one set of device times, which are the times that
+the 6400 values of releases 1.x were rounded up from:
+
+- tRCD 18 ns, tRAS 42 ns, tRC 60 ns (tRAS + tRP), tRRD 5 ns, tRP 18 ns,
+  tRPab 21 ns, tFAW 20 ns and tRFCab 280 ns, each divided by tCK and rounded
+  up,
+- tREFI from the device's 3.9 us, less the longest wait of a due refresh (see
+  `Refresh`_): the register holds ``floor(3.9 us / tCK) - (max(tRAS, tWR,
+  tRTP) + BL32_EXTRA + tRPab + 8)``, so that no two REFab commands are more
+  than 3.9 us apart,
+- tPPD, tCCD_S, tCCD_L and ``BL32_EXTRA`` in clock cycles, the same on both
+  grades,
+- the rules that hold a latency, from the write latency WL, the read latency RL,
+  the burst of 2 cycles (BL16) and the clock-to-data offset tWCKDQO of 2.5 ns
+  at most:
+
+  - tWR = WL + 2 + 1 + tWR(34 ns),
+  - tRTP = 2 + tRTP(7.5 ns),
+  - tWTR_S = WL + 2 + 1 + tWTR_S(6.25 ns), tWTR_L = WL + 2 + 1 + tWTR_L(10 ns),
+  - tRTW = RL + 2 + tWCKDQO - WL.
+
+WL and RL are 9 and 17 cycles at 6400. For 8533 they are taken at the same
+time, 11.25 ns and 21.25 ns, rounded up to 12 and 23 cycles. A device with
+other latencies, or other times for its density, is programmed with its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - LPDDR5-6400
+     - LPDDR5X-8533
+     - Reset
+   * - tRCD
+     - 6
+     - 15
+     - 20
+     - 20
+   * - tRAS
+     - 6
+     - 34
+     - 45
+     - 45
+   * - tRC
+     - 7
+     - 48
+     - 64
+     - 64
+   * - tRRD
+     - 6
+     - 4
+     - 6
+     - 6
+   * - tRP
+     - 6
+     - 15
+     - 20
+     - 20
+   * - tRPab
+     - 6
+     - 17
+     - 23
+     - 23
+   * - tPPD
+     - 6
+     - 2
+     - 2
+     - 2
+   * - tFAW
+     - 6
+     - 16
+     - 22
+     - 22
+   * - tCCD_S, tCCD_L
+     - 6, 6
+     - 2, 4
+     - 2, 4
+     - 2, 4
+   * - tRTW
+     - 6
+     - 12
+     - 16
+     - 16
+   * - ``BL32_EXTRA``
+     - 6
+     - 4
+     - 4
+     - 4
+   * - tWR
+     - 6
+     - 40
+     - 52
+     - 52
+   * - tRTP
+     - 6
+     - 8
+     - 10
+     - 10
+   * - tWTR_S, tWTR_L
+     - 6, 6
+     - 17, 20
+     - 22, 26
+     - 22, 26
+   * - tREFI
+     - 13
+     - 3051
+     - 4073
+     - 3033
+   * - tRFCab
+     - 9
+     - 224
+     - 299
+     - 299
+
+The reset values are the 8533 grade's, except tREFI. Each least-distance rule
+of the 8533 grade is at least as long in cycles as the 6400 one, so it also
+holds at 1.25 ns, only more slowly. tREFI is a longest time, so its reset
+value is the 6400 grade's count with the 8533 reset values' longest wait
+(87 cycles): 3,033 cycles, which keeps REFab within 3.9 us at 1.25 ns and
+within 2.93 us at 0.9375 ns. A block left at its reset values therefore
+breaks no rule on either grade. tRC widens from 6 to 7 bits and tREFI from 12
+to 13 bits, because 64 and 4,073 do not fit the old fields. Both still sit in
+their old registers.
+
+Releases 1.x reset tREFI to 3,120, which lets REFab come up to 69 cycles later
+than 3.9 us after the previous one at their other reset values, and later
+still when the intervals add up. A 6400 channel on those releases should
+program 3,051 or less.
 
 Identification
 ~~~~~~~~~~~~~~
 
 ID names the block and its release, so that software can tell the releases
-apart. It reads 0x0000_1121 in release 1.2.1: BLOCK 0x01 is this scheduler,
-MAJOR 1, MINOR 2 and METAL 1 give release 1.2.1, and bits 31:20 read 0. The
+apart. It reads 0x0000_1200 in release 2.0: BLOCK 0x01 is this scheduler,
+MAJOR 2, MINOR 0 and METAL 0 give release 2.0, and bits 31:20 read 0. The
 value is a constant: every acknowledged read returns it, also while the
 scheduler is in reset and in the first accesses after a ``cfg_clk`` reset, and
-a write to 0x14 changes nothing. Number 0x14 reads 0 in release 1.2 and
-earlier, so a 0 there means release 1.2 or an earlier one.
+a write to 0x14 changes nothing.
+
+.. list-table:: ID by release
+   :header-rows: 1
+
+   * - Release
+     - ID
+   * - 1.0, 1.1, 1.2
+     - 0x0000_0000 (number 0x14 is unlisted there)
+   * - 1.2.1
+     - 0x0000_1121
+   * - 2.0
+     - 0x0000_1200
 
 MAJOR and MINOR count base-layer releases. METAL counts the metal-only
 revisions of a base-layer release, from 0: release 1.2.1 is the first metal
 revision of release 1.2's base layers.
 
 Each field is one hexadecimal digit (BLOCK two), so that the value reads as
-the release in a hexadecimal dump. The encoding keeps few bits at 1, because
-release 1.2.1 is made in metal on release 1.2's spare cells, and each bit at 1
-takes one ``AO22`` of the register block's spare groups (the ten register
-groups hold ten, see the floorplan's spare cells): 0x1121 has four bits at 1.
-BLOCK is 0x01, the smallest code that is not 0, for the same reason. A field
-of four bits counts to 15, but how many further values can be made in metal
-depends on the spares left by the register block (see the metal change), not
-on the field.
+the release in a hexadecimal dump. BLOCK is 0x01, the smallest code that is
+not 0, because release 1.2.1 added the register in metal, where each bit at 1
+took one ``AO22`` of the spare cells. From release 2.0 the value is set by the
+register block's parameters. A metal revision of release 2.0 that changes
+METAL needs spare gates for each bit it changes (see the floorplan's spare
+cells).
 
 Commit
 ~~~~~~

@@ -1,10 +1,11 @@
 Lyrebird-SCH specification
 ==========================
 
-Lyrebird-SCH is the request scheduler of one 16-bit LPDDR5-6400 channel of a
-phone application processor. It takes 72-bit request descriptors from a CPU
-port and a GPU port, holds them in 16 per-bank queues, and issues ACT, RD, WR,
-PRE and REF commands on a DFI 5.0 command interface at 800 MHz, reporting
+Lyrebird-SCH is the request scheduler of one 16-bit LPDDR5X-8533 or
+LPDDR5-6400 channel of a phone application processor. It takes 72-bit request
+descriptors from a CPU port and a GPU port, holds them in 16 per-bank queues,
+and issues ACT, RD, WR, PRE and REF commands on a DFI 5.0 command interface at
+the channel's command clock (1066.7 MHz for 8533, 800 MHz for 6400), reporting
 every column command to the data path. Each bank is scheduled first-ready,
 first-come first-served, and the two sources are batched into CPU and GPU
 phases in the way of the perceptual and predictive batch-processing scheme
@@ -233,43 +234,52 @@ more slowly, and the rate stayed there while the load lasted. A batch that close
 since with a larger cap fewer columns are aged when the batch forms.
 
 Overload rate. A turn from read to write costs tRTW less the usual 2-cycle
-column gap (10 cycles), and a turn back costs tWTR_L less 2 (18 cycles). Two
-batches of ``r`` and ``w`` BL16 columns ``tCCD_S`` apart then take
-``2(r + w) + 28`` cycles, or ``2 + 28 / (r + w)`` cycles a column. Under
-overload the read batch runs to ``AGED_BATCH``, and since a third of the
-columns served are writes, ``w`` is about ``r / 2``: at ``r`` = 32 and ``w`` =
-16 that is 2.58 cycles a column. While the read batch fills to its cap the rate
-is at most ``2 + 28 / 33`` = 2.85 cycles a column for any ``w`` of 1 or more,
-and does not depend on ``AGE_CAP``. Refresh takes a further stall of about 285
-cycles in every 3,120 (tWR with ``BL32_EXTRA``, tRPab and tRFCab), which
-makes the bound 3.14 cycles a column over a long run. The peak rate without
-aged requests (2.0 cycles a column) does not depend on the rule.
+column gap, and a turn back costs tWTR_L less 2. At the reset values (tRTW 16,
+tWTR_L 26) that is 14 and 24 cycles. Two batches of ``r`` and ``w`` BL16
+columns ``tCCD_S`` apart then take ``2(r + w) + 38`` cycles, or
+``2 + 38 / (r + w)`` cycles a column. Under overload the read batch runs to
+``AGED_BATCH``, and since a third of the columns served are writes, ``w`` is
+about ``r / 2``: at ``r`` = 32 and ``w`` = 16 that is 2.79 cycles a column.
+While the read batch fills to its cap the rate is at most ``2 + 38 / 33`` =
+3.15 cycles a column for any ``w`` of 1 or more, and does not depend on
+``AGE_CAP``. Refresh comes every 3,113 cycles at most (tREFI 3,033 from the
+last REFab, then tWR with ``BL32_EXTRA``, tRPab and one cycle), and no column
+is issued for about 400 of them (tWR with ``BL32_EXTRA``, tRPab, tRFCab and the
+ACT, ACT-2 and tRCD that reopen a row), which makes the bound 3.62 cycles a
+column over a long run. The peak rate without aged requests (2.0 cycles a
+column) does not depend on the rule. With the 6400 table of releases 1.x
+(turns of 10 and 18 cycles, a stall of 285) the same steps give 2.58, 2.85
+and 3.14.
 
 Wait bound. Take an aged request ``q`` that is the oldest aged request of its
 bank and a row hit, so that its bank offers it as a column candidate, with
 reset timing values and BL32 columns (at most 8 cycles apart). In the worst
 case ``q`` ages just after the pointer has passed its bank in a batch of its
 own direction that holds 17 columns or more. That batch reaches its cap after
-15 more columns (120 cycles), the bus turns (24 cycles), a batch of the other
-direction runs to its cap (256 cycles), and the bus turns back (24 cycles).
-One refresh can fall inside that time, which costs about 370 cycles, because
-after REFab every bank is idle and up to 15 ACT commands at four per tFAW come
-before ``q``'s, with tRCD after its own. In its own batch ``q`` is granted
-before the pointer passes its bank again, after at most 15 columns of other
-banks (120 cycles). So an aged column request waits at most about 920 cycles
-at reset values. Each of the at most three older aged requests of its bank
-adds as much again, and a row miss adds its PRE and ACT once. An urgent aged
-request (``URGENT_AGE_CAP`` below ``AGE_CAP``) that overlaps an older entry
-that has not aged is not eligible until that entry is served or ages, which
-adds up to ``AGE_CAP - URGENT_AGE_CAP`` (96) cycles.
+15 more columns (120 cycles), the bus turns (30 cycles at most, tWTR_L with
+``BL32_EXTRA``), a batch of the other direction runs to its cap (256 cycles),
+and the bus turns back (30 cycles). One refresh can fall inside that time,
+which costs about 520 cycles: 378 for PREab, REFab and tRFCab, then up to 15
+ACT-1 commands come before ``q``'s, at least 7 and at most 8 cycles apart
+(tRRD counts from ACT-2), with tRCD after its own.
+In its own batch ``q`` is granted before the pointer passes its bank again,
+after at most 15 columns of other banks (120 cycles). So an aged column
+request waits at most about 1,080 cycles at reset values. Each of the at most
+three older aged requests of its bank adds as much again, and a row miss adds
+its PRE and ACT once. An urgent aged request (``URGENT_AGE_CAP`` below
+``AGE_CAP``) that overlaps an older entry that has not aged is not eligible
+until that entry is served or ages, which adds up to
+``AGE_CAP - URGENT_AGE_CAP`` (96) cycles.
 
 From acceptance, a request under overload waits for at most the 35 older
 requests of its bank (32 in the queue and 4 in the window, less itself). With
-one column in 16 for each bank at 3.14 cycles a column that is 1,760 cycles,
-and one more batch pair and refresh allow for a bank that waits for the other
-direction. The overload test therefore holds the sustained rate to 2.85
-cycles a column between refreshes (3.14 over a run with refresh) and the
-longest wait from acceptance to the column command to 2,200 cycles.
+one column in 16 for each bank at 3.62 cycles a column that is 2,028 cycles.
+A bank that waits for the other direction adds one batch pair (316 cycles)
+and one refresh (520 cycles). The overload test therefore holds the sustained
+rate to 3.15 cycles a column between refreshes (3.62 over a run with refresh)
+and the longest wait from acceptance to the column command to 2,900 cycles.
+Releases 1.x held 2.85, 3.14 and 2,200 cycles at their reset values, and
+measured 2.601 cycles a column and a longest wait of 2,077.
 
 Quantum controller
 ~~~~~~~~~~~~~~~~~~
@@ -307,7 +317,7 @@ mid-transfer.
 Clocks and resets
 -----------------
 
-- ``sch_clk``, 1.25 ns, runs everything but the register block; ``cfg_clk``,
+- ``sch_clk``, 0.9375 ns, runs everything but the register block; ``cfg_clk``,
   10 ns, asynchronous. In ``shift`` and ``capture`` both run at 10 ns from
   the same ports, with ``scan_mode`` = 1 and ``scan_en`` 1 or 0.
 - Each reset has a synchroniser of two flip-flops with asynchronous assert and
@@ -321,12 +331,22 @@ Clocks and resets
   the port reaches only the clear of the two flip-flops.
 - ``*_req_ready``, ``dfi_cs_p0``, ``dfi_address_p0`` and ``col_valid`` are
   ANDed after their registers with the synchronised ``sch_clk`` reset,
-  ``reg_ack`` with the ``cfg_clk`` one. The gates take a second bypass cell of
-  their own, so that they do not wait for the buffer tree of the synchronous
-  resets.
+  ``reg_ack`` with the ``cfg_clk`` one. From release 2.0 the ``sch_clk`` gates
+  take their reset from an output stage of the synchroniser, one flip-flop for
+  the west outputs and one for the east outputs, placed by the pins, with the
+  same asynchronous clear and a bypass cell each. An output stage releases one
+  cycle after the synchroniser, while the registers that it gates still hold
+  their reset values, so nothing changes at the ports. In release 1.2 the
+  release path from the synchroniser in the middle of the block to the DFI
+  pins took 540 ps at SS from the clock pin, which the 0.9375 ns period does
+  not leave.
 - Crossings are bounded by ``set_max_delay`` of one ``sch_clk`` period with
   ``-ignore_clock_latency``, which keeps the synchroniser's settling time and
-  the qualified buses' skew inside one fast-clock cycle.
+  the qualified buses' skew inside one fast-clock cycle. The bound covers every
+  endpoint of the other clock, clock gate enables included. At 1.25 ns the
+  10 ns ``cfg_clk`` edges fell on ``sch_clk`` edges, so a gate enable that the
+  bound missed was still timed over a whole period. At 0.9375 ns the nearest
+  edges are 312.5 ps apart, which showed the gap.
 - Clock gates (a kit ICG behind ``sch_clock_gate``, test enable on
   ``scan_en``) on window entries, each window's order and overlap tables,
   each bank's open row, refill staging, bitmaps and register groups, and on
@@ -400,7 +420,8 @@ Full scan, with mux-D flip-flops swapped in after the floorplan and stitched
 by location after global placement: 16 chains of balanced length, split
 between ``sch_clk`` and ``cfg_clk`` by the counted netlist, no chain crossing
 domains and none ending on a synchroniser's first stage. The four reset
-synchroniser flip-flops are not scanned. ``scan_en`` gets a buffer tree.
+synchroniser flip-flops and, from release 2.0, the two output stages of the
+``sch_clk`` synchroniser are not scanned. ``scan_en`` gets a buffer tree.
 
 Floorplan
 ---------
@@ -431,8 +452,11 @@ the whole, since it is the only level.
 Timing budgets
 --------------
 
-The period is 1,250 ps, with 40 ps setup and 10 ps hold uncertainty and 5%
-OCV, at SS (0.63 V, 100 C); hold is also checked at FF.
+The period is 937.5 ps, with 40 ps setup and 10 ps hold uncertainty and 5%
+OCV, at SS (0.63 V, 100 C); hold is also checked at SS, TT and FF. The same
+netlist serves a 6400 channel at 1,250 ps with 312.5 ps more on every
+``sch_clk`` path. The port budgets outside the block stay in nanoseconds, so
+the inside share shrinks by 312.5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -442,16 +466,16 @@ OCV, at SS (0.63 V, 100 C); hold is also checked at FF.
      - Inside the block
    * - Request inputs
      - 500 ps
-     - 750 ps, straight into the port registers
+     - 437.5 ps, straight into the port registers
    * - ``*_req_ready``
      - 500 ps
-     - 750 ps, from a register at the west edge
+     - 437.5 ps, from a register at the west edge
    * - ``dfi_*``
      - 625 ps
-     - 625 ps, from registers at the east edge
+     - 312.5 ps, from registers at the east edge
    * - ``col_*``
      - 550 ps
-     - 700 ps, from registers at the east edge
+     - 387.5 ps, from registers at the east edge
    * - Register port
      - 4 ns each way
      - 6 ns of the 10 ns ``cfg_clk`` period
@@ -468,6 +492,48 @@ ordering rules and the issue pipeline are model-checked in two Murphi models
 (:doc:`models`). The self-checking testbench has at most 12 runs, each with a
 DRAM timing checker in bank-group mode; the runs are listed in
 :doc:`verification`.
+
+Release 2.0
+-----------
+
+Release 2.0 serves LPDDR5X-8533 at ``sch_clk`` = 0.9375 ns and LPDDR5-6400 at
+1.25 ns with one netlist, on release 1.0's outline, ports, pins and pin order.
+Its function differs from release 1.2.1 in the timing fields, their reset
+values and the identification register (:doc:`interface`), and in five
+changes inside the block that leave every cycle at the ports as it was:
+
+- **Wider timing rules.** tRC grows to 7 bits and tREFI to 13, with the bank
+  machine's tRC counter, the arbiter's refresh timer, its load value and its
+  zero test. The reset values are those of the interface's timing table.
+- **Output reset stages.** Described under `Clocks and resets`_. The stage
+  flip-flops have the asynchronous clear of the synchroniser and stay out of
+  the scan chains, so the block has six such flip-flops instead of four.
+- **Registered rank rules.** The issue loop reads each rank-level counter
+  (``read_count`` and ``write_count`` of each bank group, tRRD, tFAW, tPPD,
+  tRPab, tRFCab and the refresh timer) through a zero test. Each test moves in
+  front of a flip-flop: the flag is computed from the same registered grant
+  and counter values as the counter's next value and loaded at the same edge,
+  so it equals the old test in every cycle, and the ranking starts from a
+  flip-flop. The terms that follow the last grant (``column_last``,
+  ``act2_valid``, ``preab_valid`` and the like) stay after the flip-flop.
+- **Precomputed sums.** Every rule that ``BL32_EXTRA`` lengthens (tCCD_S,
+  tCCD_L, tRTW, tWTR_S, tWTR_L, tWR and tRTP) is added to ``BL32_EXTRA`` in the
+  shadow copy, loaded from the same transfer at the same edge as the rule
+  itself, and reset to the sum of the reset values. Each sum and every counter
+  that loads one is 7 bits wide, since a rule and ``BL32_EXTRA`` of 63 each
+  give 126. The arbiter and the bank machines then select a rule or its sum
+  after a BL32 command instead of adding in the cycle after the grant.
+- **Request port registers.** The descriptor and its older-entry count load
+  at every edge at which ``ready`` is 1, not only at a transfer. The
+  descriptor's 72 bits then take the input pins straight to their D pins, and
+  ``valid`` drives only the port's valid flip-flop and the handshake logic.
+  A descriptor loaded without a transfer is never read, since the port's
+  valid flip-flop is 0. With release 1.2's arrival at SS, the request inputs
+  would keep 0.5 ps of setup at 0.9375 ns.
+
+The trial that chose them ran the release 1.2.1 RTL through synthesis and
+placement at 0.9375 ns (``runs/trial-01.rst``).
+
 
 RTL freeze
 ----------

@@ -33,7 +33,8 @@ and fewer than eight probes the run fails.
 Clocks and resets
 -----------------
 
-``sch_clk`` runs at the period given by ``+period_ns`` (1.25 ns). ``cfg_clk``
+``sch_clk`` runs at the period given by ``+period_ns`` (0.9375 ns, the
+LPDDR5X-8533 command clock, also the bench's default). ``cfg_clk``
 runs at 10.006 ns from a 3.37 ns offset, so its edges drift through every
 phase of ``sch_clk``. Both resets are asserted just after time 0, so that
 their asynchronous assert acts before the first edge; outputs are judged from
@@ -63,6 +64,13 @@ DRAM checker:
   command.
 - While refresh is on, consecutive REFab commands are at most
   ``tREFI + max(tRAS, tWR, tRTP) + BL32_EXTRA + tRPab + 8`` cycles apart.
+- They are also at least ``tREFI - max(tRAS, tWR, tRTP) - BL32_EXTRA - 8``
+  cycles apart. Refresh falls due every tREFI cycles and REFab follows it
+  after at least tRPab and at most the delay that the upper bound allows, so
+  two REFab commands can come closer than tREFI only by the difference. The
+  floor is checked from the second REFab after the refresh is armed or the
+  timings change, since the interval before it may still run on the old
+  value. It is what catches a tREFI that loses its top bit.
 - Once the scheduler reports ``STATUS.IDLE`` after a disable, no command at
   all is issued.
 
@@ -127,45 +135,60 @@ The design review findings are those of :doc:`design_review`.
      - What it does and checks
      - Rule or finding
    * - ``test=workload``
-     - Row hits over all 16 banks and four groups, reads, BL16, refresh off.
-       Measures 2,000 column intervals after 300 columns of warm-up and prints
-       ``cycles_per_column``, which must be 2.0 or less.
+     - The LPDDR5X-8533 table in full, refresh on at tREFI 4,073. Row hits
+       over all 16 banks and four groups, reads, BL16, 2,600 requests.
+       Measures 1,400 column intervals after 100 columns of warm-up, in a
+       window that starts after the activation refresh and ends before the
+       next refresh can fall due, and prints ``cycles_per_column``, which
+       must be 2.0 or less. A refresh inside the window fails the run, and
+       every bank must have at least 1/32 of the columns. It also prints
+       ``cycles_per_column_with_refresh`` over the whole stream, with no
+       bound.
      - Sustained rate; activity for power
    * - ``test=overload``
      - Both ports offer a request in every cycle: row hits over all 16
        banks with 6% row misses, a third writes, all QoS values, BL16, age
-       caps at reset. After 2,000 cycles it measures cycles per column over
-       6,000 cycles with refresh off (bound 2.85), then over three refresh
-       intervals at the reset ``tREFI`` (bound 3.14), and after a fresh start
-       with ``AGE_CAP`` 255 over 6,000 cycles (bound 2.85). It prints the bus
-       turns per column and the longest run of each direction, and fails when
-       a port misses an offer or when any request waits more than 2,200
-       cycles from transfer to column. The bounds are the specification's
-       (Aged batches), which derives the wait from the 35 older requests a
-       bank can hold at 3.14 cycles a column, plus one batch pair and one
-       refresh.
+       caps and timings at reset. After 2,000 cycles it measures cycles per
+       column over 6,000 cycles with refresh off (bound 3.15), then over
+       three refresh intervals at the reset ``tREFI`` (bound 3.62), and after
+       a fresh start with ``AGE_CAP`` 255 over 6,000 cycles (bound 3.15). It
+       prints the bus turns per column and the longest run of each
+       direction, and fails when a port misses an offer or when any request
+       waits more than 2,900 cycles from transfer to column. The bounds are
+       the specification's (Aged batches), which derives the wait from the 35
+       older requests a bank can hold at 3.62 cycles a column, plus one batch
+       pair and one refresh.
      - DR-23, DR-27, DR-28
    * - ``test=latency+parity``
-     - For every bank, one request to the idle bank (ACT-1 edge minus
+     - The LPDDR5X-8533 table in full, refresh on at tREFI 4,073. First the
+       workload's rate window (``latency_cycles_per_column``, 2.0 or less).
+       Then, for every bank, one request to the idle bank (ACT-1 edge minus
        transfer edge), then three row misses and a fifth request that is
-       refilled from the queue while tRAS holds the misses back. The same
-       case then runs on both banks of each memory at once, with tCCD_L,
-       tCCD_S and tRRD at 1, each memory's requests from one port and the
-       ports alternating by memory. Then 750 requests to each memory in
-       bursts of twelve, the CPU's to bank 2m and the GPU's to 2m+1, 70%
-       with parity errors, whose retires two cycles apart let both banks ask
-       for the read port together. Prints ``idle_bank_latency_cycles`` and
-       ``refill_latency_cycles``, the worst over the port cases; fails above
-       7 or 4. The parity test below follows from its own reset.
-     - Latency and rate
+       refilled from the queue while tRAS holds the misses back. Each case
+       starts with its bank idle and far enough from the next refresh, and is
+       repeated if a PREab falls inside it anyway. The idle-bank latency must
+       be exactly 5 on every bank and the refill latency exactly 3 (or tCCD_L
+       - 2 if that is larger), the specification's figures. The same case then
+       runs on both banks of each memory at once, with tCCD_L, tCCD_S and tRRD
+       at 1, each memory's requests from one port and the ports alternating
+       by memory. Then 750 requests to each memory in bursts of twelve, the
+       CPU's to bank 2m and the GPU's to 2m+1, 70% with parity errors, whose
+       retires two cycles apart let both banks ask for the read port
+       together. Prints ``idle_bank_latency_cycles`` and
+       ``refill_latency_cycles``, the worst over the port cases, and fails
+       above 7 or 4. At least one refresh interval must be held to the
+       floor. The parity test below follows from its own reset.
+     - Latency and rate at LPDDR5X-8533
    * - ``test=random``
      - Random traffic from both ports for 9,000 cycles: four rows and eight
        columns a bank, both directions, all QoS values, 2% parity errors, 10%
-       of requests repeated at the same place from the other port. Refresh
-       every 1,200 cycles. Checks ``DESC_ERRORS`` against the count. Then,
-       from a reset of both domains, the same with 40% BL32 (length fields 1
-       to 3), bank XOR, another address map (columns from bit 4, banks from
-       16, rows from 20) and every timing setting above its default.
+       of requests repeated at the same place from the other port. The
+       LPDDR5-6400 table in full (tREFI 3,051) with ``AGE_CAP`` 90. Checks
+       ``DESC_ERRORS`` against the count. Then, from a reset of both
+       domains, the same with 40% BL32 (length fields 1 to 3), bank XOR,
+       another address map (columns from bit 4, banks from 16, rows from 20),
+       every timing setting above its reset value (tRC 72, beyond the old
+       6-bit field) and refresh every 1,500 cycles.
        ``+seed=1`` or ``+seed=2`` runs one mix alone.
      - Ordering; address map; BL32 ranges; DR-02, DR-07, DR-12
    * - ``test=sch_reset``
@@ -174,7 +197,8 @@ The design review findings are those of :doc:`design_review`.
        a status read during reset (``SCH_IN_RESET``); reset during a commit;
        a three-cycle reset. Descriptors stay offered through each reset, so
        the first transfer after release is checked, and five of the releases
-       come with a register read presented in the first cycle after them.
+       come with a read of ``ID`` presented in the first cycle after them,
+       which must return 0x0000_1200. ``ID`` is also read during the reset.
        Traffic resumes without a commit, and ``SCH_RESET_SEEN`` is set once.
      - Reset of ``sch_clk`` alone; DR-08, DR-09, DR-14
    * - ``test=cfg_reset``
@@ -184,18 +208,22 @@ The design review findings are those of :doc:`design_review`.
        of a new weight, after which map and timings stay in force; a reset
        during a commit of new timings, whose reload must show all or none of
        them. Six more resets over a full turn of the clocks' phase, with the
-       read presented 0, 5, 11, 12, 13 and 0 edges after release. Last, a
+       read presented 0, 5, 11, 12, 13 and 0 edges after release. The first
+       read after every release is of ``ID`` and must return 0x0000_1200.
+       Last, a
        ``cfg_clk`` reset while ``sch_rst_n`` is held: the defaults stay, and
        the scheduler stays inactive after its release.
      - Reset of ``cfg_clk`` alone; DR-11
    * - ``test=registers``
-     - Reset values, read back with field masks, unlisted numbers, writes to
-       a read-only register, ``QUANTUM_LENGTH`` below 1,024. ``ID`` must
-       return its full value in the first read after both resets and after
-       writes of all ones, all zeros and its inverse, and those writes must
-       leave the configuration as it was. Enable, a map change refused while
-       active, uncommitted smaller timings, an ``sch_clk`` reset after which
-       neither becomes active, larger timings committed while active.
+     - Reset values of release 2.0, read back with field masks (tRC in bits
+       22:16, tREFI in 12:0), unlisted numbers, writes to a read-only
+       register, ``QUANTUM_LENGTH`` below 1,024. ``ID`` must read 0x0000_1200
+       in the first read after both resets and after writes of all ones, all
+       zeros, its inverse and release 1.2.1's 0x0000_1121, and those writes
+       must leave the configuration as it was. Enable, a map change refused
+       while active, uncommitted smaller timings, an ``sch_clk`` reset after
+       which neither becomes active, timings above the reset values committed
+       while active.
        Disable with requests queued: ready falls, the queues drain, PREab
        follows, ``STATUS.IDLE`` is set and the bus stays silent for two
        refresh intervals. A map change accepted while idle, then enable with
@@ -216,7 +244,7 @@ The design review findings are those of :doc:`design_review`.
        phase. Then, from its own reset, GPU BL32 reads stream to banks 1 to
        15 with ``WEIGHT`` 0xFF, so that quantum 1 on is a GPU phase
        throughout, and a CPU read to bank 0 comes every 16 cycles for 8,192
-       cycles. Each must be reported within ``AGE_CAP`` + 920 cycles for
+       cycles. Each must be reported within ``AGE_CAP`` + 1,050 cycles for
        itself and for each older read of bank 0 still waiting at its
        transfer.
      - Phase split; DR-06, DR-13, DR-25
@@ -272,26 +300,60 @@ The design review findings are those of :doc:`design_review`.
        tCCD_S + ``BL32_EXTRA``; row misses on all 16 banks at once make
        back-to-back PRE and ACT commands for tPPD, tRRD and tFAW. Then, one
        bank at a time, three row misses under each of five timing sets:
-       every rule at 0 or 1 (twice, each rule taking both values), tRAS 48
-       with tRC 63, tWR and tRTP at 63 with BL32 and ``BL32_EXTRA`` 8, and
-       tRC 63 with refresh every 150 cycles. Each bank command must come no
+       every rule at 0 or 1 (twice, each rule taking both values), tRAS 63
+       with tRC 127 (both at the top of their fields), tWR and tRTP at 63
+       with BL32 and ``BL32_EXTRA`` 8, and tRC 63 with refresh every 150
+       cycles. Each bank command must come no
        later than its own rules allow (see below).
      - DR-01, DR-03, DR-04; timing settings at both ends
    * - ``test=rotation+batch_gap``
      - With ``AGE_CAP`` 1 and ``URGENT_AGE_CAP`` 0, both ports stream reads
        to banks 0 and 4, and four reads of bank 1 arrive once the queues are
        full; then the same with banks 1 and 4 streaming and bank 0 holding
-       the four. The k-th of the four must be reported within k times 920
-       cycles, the specification's wait of an aged request. Then BL32 reads
+       the four. The k-th of the four must be reported within k times 1,050
+       cycles, the specification's wait of an aged request at reset values. Then BL32 reads
        on all 16 banks from the CPU port at reset values, where every bank
        must get columns. Last, from its own reset, age caps 0, writes
        streaming to bank 5 and reads to bank 9: the cycles per column must
-       not exceed (2 x 31 x tCCD_L + tWTR_S + tRTW) / 64 = 4.328, two batches
+       not exceed (2 x 31 x tCCD_L + tWTR_S + tRTW) / 64 = 4.469, two batches
        of 32 columns of one bank with one turn each way, plus 0.05 for a
        batch pair cut by the window ends. Since both banks always offer an
        aged column, no direction may hold more than 33 columns in a row, the
        one that opens a batch and the 32 that it counts.
      - DR-24, DR-26
+
+Timing tables
+~~~~~~~~~~~~~
+
+The runs take their timing fields from the interface's timing tables. A run
+that changes a field for a case says so above, and the checker always holds
+the values that were committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Timing fields
+   * - ``test=workload``
+     - LPDDR5X-8533 in full
+   * - ``test=latency+parity``
+     - LPDDR5X-8533 in full for the rate and the latencies of each bank,
+       then tCCD_L, tCCD_S and tRRD at 1 for the memory pairs; reset values
+       with refresh off for ``parity``
+   * - ``test=random``
+     - LPDDR5-6400 in full for the first mix, all fields above the reset
+       values for the second
+   * - ``test=overload``, ``test=quantum+aged_phase``,
+       ``test=rotation+batch_gap``
+     - Reset values, refresh off or at the reset tREFI
+   * - ``test=sch_reset``, ``test=registers``, ``test=refresh``
+     - Reset values with tREFI 1,000, 900 and 700, so that refresh comes
+       often
+   * - ``test=cfg_reset``
+     - All fields above the reset values
+   * - ``test=ordering+single_port_rate``, ``test=bank_groups``
+     - Reset values, then the cases' own (tRCD 30 and 63, the timing
+       extremes)
 
 Counterexamples of the models
 -----------------------------
@@ -656,6 +718,168 @@ The patched netlist is release 1.2's with seven spare gates connected
 (:doc:`metal_change`); sign-off's gate-level runs take the bench through it,
 and its equivalence proves it against the new RTL's synthesised netlist.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 runs ``sch_clk`` at 0.9375 ns, widens tRC to 7 bits and tREFI
+to 13, resets the timing fields to the values of the interface's timing
+table, and reads ``ID`` as 0x0000_1200. The model follows: its reset values
+and register images carry the new fields, it holds both speed grades'
+tables, and ``ID`` is built from MAJOR 2, MINOR 0 and METAL 0. The bench
+changed in these places:
+
+- The default period is 0.9375 ns. Sign-off and ``make bench`` pass
+  ``+period_ns=0.9375`` as before.
+- ``test=workload`` and ``test=latency+parity`` program the LPDDR5X-8533
+  table in full, with tREFI 4,073, and ``test=random`` programs the
+  LPDDR5-6400 table in full in its first mix. The workload is therefore
+  the power run at the 8533 table. Both 8533 runs measure the rate in a
+  window clear of refresh, and the latency run measures both latencies on
+  each of the 16 banks between refreshes.
+- The idle-bank latency must be exactly 5 on every bank, and the refill
+  latency of a bank alone exactly 3, because the release changes the issue
+  loop inside the block and the specification keeps every cycle at the
+  ports. The bounds of 7 and 4 stay.
+- The DRAM checker holds REFab commands to a floor as well as the upper
+  bound (see above). A tREFI of 4,073 that loses bit 12 refreshes every 64
+  cycles, which the upper bound alone does not see.
+- The overload bounds are the specification's new ones: 3.15 cycles a column
+  between refreshes, 3.62 with refresh, and a wait of 2,900 cycles. The aged
+  wait of ``rotation`` and ``aged_phase`` is 1,050 cycles.
+- Settings that were written as numbers above the old reset values are now
+  derived from the reset values: the second random mix and ``cfg_reset``
+  (every field above reset, tRC 72), the larger timings of ``registers``,
+  and the commit that a ``cfg_clk`` reset cuts off. The phase probes of
+  ``quantum`` are placed from the programmed tRCD and tRP. The timing
+  extremes of ``bank_groups`` take tRAS 63 and tRC 127.
+- ``ID`` must read 0x0000_1200 in the first read after both resets, after
+  each ``sch_clk`` and ``cfg_clk`` release, during an ``sch_clk`` reset, and
+  after writes of four patterns, the last of them release 1.2.1's value.
+
+We ran ``make bench`` with the new bench on the release 1.2.1 RTL and on
+the release 2.0 RTL as it stood when this note was written. On release
+1.2.1's RTL the runs that depend on release 2.0 fail, as they must:
+``workload`` and ``latency+parity`` on the refresh floor (REFab every 322
+cycles, tREFI read as 64), ``random`` and ``bank_groups`` on tRC (ACT-1
+too early for its bank, with tRC 72 and 127 cut to 6 bits), and
+``registers``, ``sch_reset`` and ``cfg_reset`` on ``ID`` (0x0000_1121) and
+the reset values. The other five passed there.
+
+.. list-table:: Figures of release 2.0 beside release 1.2.1
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Release 1.2.1
+     - Release 1.2.1 at 0.9375 ns
+     - Release 2.0
+   * - ``cycles_per_column`` (workload, 8533 table)
+     - 2.0
+     - 2.000
+     - 2.000
+     - 2.000
+   * - ``cycles_per_column_with_refresh``
+     -
+     - not run
+     - not run
+     - 2.145
+   * - ``latency_cycles_per_column`` (8533 table)
+     - 2.0
+     - not run
+     - not run
+     - 2.000
+   * - ``idle_bank_latency_cycles``, every bank
+     - 7 (exactly 5)
+     - 5
+     - 5
+     - 5
+   * - ``refill_latency_cycles`` (at the ports)
+     - 4
+     - 3
+     - 3
+     - 3
+   * - ``refill_worst_cycles`` (probe)
+     - 4
+     - 4
+     - 4
+     - 4
+   * - ``overload_cycles_per_column``
+     - 3.15 (2.85 before)
+     - 2.601
+     - 2.601
+     - 2.776
+   * - ``overload_refresh_cycles_per_column``
+     - 3.62 (3.14 before)
+     - 2.886
+     - 2.862
+     - 3.224
+   * - ``overload_cap_255_cycles_per_column``
+     - 3.15 (2.85 before)
+     - 2.606
+     - 2.574
+     - 2.863
+   * - ``overload_longest_wait_cycles``
+     - 2,900 (2,200 before)
+     - 2,077
+     - 2,123
+     - 2,183
+   * - ``batch_gap_cycles_per_column``
+     - 4.469 + 0.05 (4.328 + 0.05 before)
+     - 4.324
+     - 4.324
+     - 4.476
+   * - ``rotation``, longest wait of the held bank 1 and bank 0
+     - 1,050 for the first (920 before)
+     - 43 and 31
+     - 42 and 30
+     - 58 and 26
+   * - ``aged_phase_bank_0_longest_wait_cycles``
+     - 1,178 a request ahead
+     - 1,842
+     - 1,914
+     - 1,706
+   * - ``single_port_rate`` CPU and GPU, descriptors a cycle
+     - 1.0
+     - 1.000 and 1.000
+     - 1.000 and 1.000
+     - 1.000 and 1.000
+   * - REFab interval at tREFI 4,073 (latency run)
+     - 4,009 to 4,160
+     - not run
+     - not run
+     - 4,101
+
+The column "at 0.9375 ns" is release 1.2.1's RTL and bench at the new
+period, with the 6400 values as reset values. It shows the part of each
+change that comes from the clocks' new phase relation alone, since the
+``cfg_clk`` period stays 10 ns. The overload figures grow with the longer
+turns and refresh of the new reset values (tRTW 16, tWTR_L 26, tRFCab 299),
+and stay inside the new bounds: 2.776 against 3.15, 3.224 against 3.62 and
+2,183 cycles against 2,900. The batch gap bound grows with tWTR_S and tRTW.
+
+Each new check was seen to fail on a bad input:
+
+- The refresh floor, the tRC checks and the ID and reset-value checks on
+  release 1.2.1's RTL, as listed above.
+- ``make bench-id-write-case`` copies the RTL under the build folder and
+  applies ``tests/cases/id_register_written.sed``, which turns ``ID`` into a
+  register that a write to 0x14 loads and that resets to the parameters. The
+  target builds the bench on the copy, runs ``test=registers``, and passes
+  only when that run fails on the ID check after a write while the reads
+  before any write pass. It fails as it must: the four writes read back
+  0x000F_FFFF, 0x0000_0000, 0x000F_FFFF and 0x0000_1121 against
+  0x0000_1200. On release 1.2.1's RTL the target itself fails, since ID is
+  already wrong after reset there.
+- The exact DISTINCT check of ``quantum`` failed (Dq 40 against 41) when a
+  probe, placed from the new tRCD, was accepted within two cycles of a
+  counting window's end. The quantum boundaries are known to the bench only
+  from the first rising ready, so the probe is now offered three cycles
+  after the window ends.
+
+Not run for release 2.0 when this note was written: sign-off's coverage and
+mutant checks, the four-state runs of ``make bench-four-state`` on the new
+RTL, and the gate-level runs.
+
 Open points
 -----------
 
@@ -668,9 +892,14 @@ Open points
   DR-24 and DR-25 on the frozen RTL as the findings describe, and
   ``aged_phase`` passes with waits near 1,445 cycles, which its bound
   allows only because reads of bank 0 pile up.
-- The longest wait under overload, 2,077 cycles in release 1.1 (2,045 in
-  release 1.0), is close to the bound of
-  2,200.
+- The longest wait under overload, 2,183 cycles in release 2.0 (2,077 in
+  release 1.1, 2,045 in release 1.0), is 717 cycles under the bound of
+  2,900 at the new reset values.
+- ``DISTINCT`` is checked exactly, while the bench knows the quantum
+  boundaries only from the first rising ready. A GPU request accepted
+  within a cycle or two of a counting window's end can be counted in
+  either window, so the bench keeps its requests clear of those edges and
+  does not check the boundary cycle itself.
 - Both banks of one memory ask for the read port in one cycle only when a
   queue write that a refill in flight kept from the bypass meets the other
   bank's freeing grant, which needs two frees of one bank within two

@@ -53,16 +53,20 @@ module lyrebird_sch #(
 
   // RESETS
   logic sch_reset_n;
-  logic sch_gate_n;
+  logic west_gate_n;   // request ready outputs
+  logic east_gate_n;   // DFI command and column report outputs
   logic cfg_reset_n;
   logic cfg_gate_n;
 
-  sch_reset_sync u_sch_reset (
+  sch_reset_sync #(
+    .GATES         (2),
+    .OUTPUT_STAGES (1'b1)
+  ) u_sch_reset (
     .clk        (sch_clk),
     .rst_n_in   (sch_rst_n),
     .scan_mode  (scan_mode),
     .rst_n_out  (sch_reset_n),
-    .gate_n_out (sch_gate_n)
+    .gate_n_out ({east_gate_n, west_gate_n})
   );
 
   sch_reset_sync u_cfg_reset (
@@ -86,6 +90,7 @@ module lyrebird_sch #(
   logic        snapshot_ack;
   logic        sch_running;
   config_t     configuration;
+  bl32_sums_t  bl32_sums;
   logic        sched_enable;
   logic        activate;
   logic        sched_idle;
@@ -143,6 +148,7 @@ module lyrebird_sch #(
     .distinct_quantum (distinct_quantum),
     .distinct_four    (distinct_four),
     .configuration    (configuration),
+    .bl32_sums        (bl32_sums),
     .sched_enable     (sched_enable),
     .activate         (activate)
   );
@@ -236,8 +242,8 @@ module lyrebird_sch #(
   );
 
   // Ready falls with the reset even while the clock is stopped.
-  assign cpu_req_ready = cpu_ready_register & sch_gate_n;
-  assign gpu_req_ready = gpu_ready_register & sch_gate_n;
+  assign cpu_req_ready = cpu_ready_register & west_gate_n;
+  assign gpu_req_ready = gpu_ready_register & west_gate_n;
 
   // MAPPERS
   sch_mapper #(
@@ -367,6 +373,7 @@ module lyrebird_sch #(
     .clk             (sch_clk),
     .rst_n           (sch_reset_n),
     .configuration   (configuration),
+    .bl32_sums       (bl32_sums),
     .sched_enable    (sched_enable),
     .activate        (activate),
     .sched_empty     (sched_empty),
@@ -400,9 +407,9 @@ module lyrebird_sch #(
 
   // The address falls with the command valid, so that it reads 0 while
   // dfi_cs_p0 is 0 even with the clock stopped in reset.
-  assign dfi_cs_p0 = dfi_cs_register & sch_gate_n;
-  assign dfi_address_p0 = dfi_address_register & {14{sch_gate_n}};
-  assign col_valid = col_valid_register & sch_gate_n;
+  assign dfi_cs_p0 = dfi_cs_register & east_gate_n;
+  assign dfi_address_p0 = dfi_address_register & {14{east_gate_n}};
+  assign col_valid = col_valid_register & east_gate_n;
 
   // WINDOWS AND BANK MACHINES
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -419,6 +426,7 @@ module lyrebird_sch #(
       .rst_n         (sch_reset_n),
       .scan_en       (scan_en),
       .configuration (configuration),
+      .bl32_sums     (bl32_sums),
       .activate      (activate),
       .grant_valid   (grant_valid),
       .grant_bank    (grant_bank),

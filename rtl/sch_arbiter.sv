@@ -6,6 +6,7 @@ module sch_arbiter
   input  logic                  rst_n,
   // verilator lint_off UNUSEDSIGNAL
   input  config_t               configuration,
+  input  bl32_sums_t            bl32_sums,
   // verilator lint_on UNUSEDSIGNAL
   input  logic                  sched_enable,
   input  logic                  activate,
@@ -50,7 +51,9 @@ module sch_arbiter
   // command from the registered grant, with the rule's value less two, and
   // allow the command at the next edge when they read 0. A command of the
   // last edge blocks the rules that start at it for one more edge, which is
-  // exact for every rule of two cycles or more.
+  // exact for every rule of two cycles or more. Beside each counter a flag is
+  // loaded at the same edge with the zero test of the counter's next value,
+  // so that the ranking starts from a flop.
 
   typedef enum logic [1:0] {
     SEQ_IDLE = 2'd0,  // not active and nothing more to send
@@ -75,8 +78,17 @@ module sch_arbiter
   logic [6:0]       ppd_count;
   logic [6:0]       rpab_count;
   logic [8:0]       rfc_count;
-  logic [11:0]      refi_count;
+  logic [12:0]      refi_count;
   logic [8:0]       activation_count;
+
+  logic [3:0]       read_zero;             // zero tests of the rank counters
+  logic [3:0]       write_zero;
+  logic             rrd_zero;
+  logic             faw_zero;              // of the slot at the pointer
+  logic             ppd_zero;
+  logic             rpab_zero;
+  logic             rfc_zero;
+  logic             refi_zero;
 
   logic [5:0]       grant_col;
   logic [1:0]       grant_length;
@@ -106,17 +118,17 @@ module sch_arbiter
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
-      read_open[g] = read_count[g] == 7'd0 && !column_last;
-      write_open[g] = write_count[g] == 7'd0 && !column_last;
+      read_open[g] = read_zero[g] && !column_last;
+      write_open[g] = write_zero[g] && !column_last;
     end
   end
 
-  assign rrd_open = rrd_count == 7'd0 && !act2_valid;
-  assign faw_open = faw_count[faw_pointer] == 7'd0;
-  assign ppd_open = ppd_count == 7'd0 && !any_pre_last;
-  assign rpab_open = rpab_count == 7'd0 && !preab_valid;
-  assign rfc_open = rfc_count == 9'd0 && !refab_valid;
-  assign refresh_due = configuration.t_refi != 12'd0 && refi_count == 12'd0 && !refab_valid;
+  assign rrd_open = rrd_zero && !act2_valid;
+  assign faw_open = faw_zero;
+  assign ppd_open = ppd_zero && !any_pre_last;
+  assign rpab_open = rpab_zero && !preab_valid;
+  assign rfc_open = rfc_zero && !refab_valid;
+  assign refresh_due = configuration.t_refi != 13'd0 && refi_zero && !refab_valid;
 
   // COMMAND WINDOWS
   logic running;
@@ -443,19 +455,59 @@ module sch_arbiter
     return (value == 7'd0) ? 7'd0 : value - 7'd1;
   endfunction
 
-  logic [6:0] extra;
   logic [6:0] ccd_same;
   logic [6:0] ccd_other;
   logic [6:0] rtw;
   logic [6:0] wtr_same;
   logic [6:0] wtr_other;
 
-  assign extra = grant_bl32 ? {1'b0, configuration.bl32_extra} : 7'd0;
-  assign ccd_same = {1'b0, configuration.t_ccd_l} + extra;
-  assign ccd_other = {1'b0, configuration.t_ccd_s} + extra;
-  assign rtw = {1'b0, configuration.t_rtw} + extra;
-  assign wtr_same = {1'b0, configuration.t_wtr_l} + extra;
-  assign wtr_other = {1'b0, configuration.t_wtr_s} + extra;
+  assign ccd_same = grant_bl32 ? bl32_sums.t_ccd_l : {1'b0, configuration.t_ccd_l};
+  assign ccd_other = grant_bl32 ? bl32_sums.t_ccd_s : {1'b0, configuration.t_ccd_s};
+  assign rtw = grant_bl32 ? bl32_sums.t_rtw : {1'b0, configuration.t_rtw};
+  assign wtr_same = grant_bl32 ? bl32_sums.t_wtr_l : {1'b0, configuration.t_wtr_l};
+  assign wtr_other = grant_bl32 ? bl32_sums.t_wtr_s : {1'b0, configuration.t_wtr_s};
+
+  logic [6:0] read_next [4];
+  logic [6:0] write_next [4];
+  logic [6:0] faw_next [4];
+  logic [1:0] faw_pointer_next;
+  logic [6:0] rrd_next;
+  logic [6:0] ppd_next;
+  logic [6:0] rpab_next;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      logic [6:0] ccd;
+      logic [6:0] wtr;
+      ccd = (grant_bank[3:2] == 2'(g)) ? ccd_same : ccd_other;
+      wtr = (grant_bank[3:2] == 2'(g)) ? wtr_same : wtr_other;
+      if (column_last && grant_command == CMD_WRITE) begin
+        read_next[g] = larger(count_down(read_count[g]), less_two(larger(ccd, wtr)));
+        write_next[g] = larger(count_down(write_count[g]), less_two(ccd));
+      end else if (column_last) begin
+        read_next[g] = larger(count_down(read_count[g]), less_two(ccd));
+        write_next[g] = larger(count_down(write_count[g]), less_two(larger(ccd, rtw)));
+      end else begin
+        read_next[g] = count_down(read_count[g]);
+        write_next[g] = count_down(write_count[g]);
+      end
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      if (act2_valid && faw_pointer == 2'(k)) begin
+        faw_next[k] = less_two({1'b0, configuration.t_faw});
+      end else begin
+        faw_next[k] = count_down(faw_count[k]);
+      end
+    end
+  end
+
+  assign faw_pointer_next = act2_valid ? faw_pointer + 2'd1 : faw_pointer;
+  assign rrd_next = act2_valid ? larger(count_down(rrd_count), less_two({1'b0, configuration.t_rrd}))
+                               : count_down(rrd_count);
+  assign ppd_next = any_pre_last ? larger(count_down(ppd_count), less_two({1'b0, configuration.t_ppd}))
+                                 : count_down(ppd_count);
+  assign rpab_next = preab_valid ? less_two({1'b0, configuration.t_rpab}) : count_down(rpab_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -469,71 +521,66 @@ module sch_arbiter
       rrd_count <= '0;
       ppd_count <= '0;
       rpab_count <= '0;
+      read_zero <= '1;
+      write_zero <= '1;
+      faw_zero <= 1'b1;
+      rrd_zero <= 1'b1;
+      ppd_zero <= 1'b1;
+      rpab_zero <= 1'b1;
     end else begin
       for (int g = 0; g < 4; g++) begin
-        logic [6:0] ccd;
-        logic [6:0] wtr;
-        ccd = (grant_bank[3:2] == 2'(g)) ? ccd_same : ccd_other;
-        wtr = (grant_bank[3:2] == 2'(g)) ? wtr_same : wtr_other;
-        if (column_last && grant_command == CMD_WRITE) begin
-          read_count[g] <= larger(count_down(read_count[g]), less_two(larger(ccd, wtr)));
-          write_count[g] <= larger(count_down(write_count[g]), less_two(ccd));
-        end else if (column_last) begin
-          read_count[g] <= larger(count_down(read_count[g]), less_two(ccd));
-          write_count[g] <= larger(count_down(write_count[g]), less_two(larger(ccd, rtw)));
-        end else begin
-          read_count[g] <= count_down(read_count[g]);
-          write_count[g] <= count_down(write_count[g]);
-        end
+        read_count[g] <= read_next[g];
+        write_count[g] <= write_next[g];
+        faw_count[g] <= faw_next[g];
+        read_zero[g] <= read_next[g] == 7'd0;
+        write_zero[g] <= write_next[g] == 7'd0;
       end
 
       if (column_last) begin
         last_write <= grant_command == CMD_WRITE;
       end
 
-      for (int k = 0; k < 4; k++) begin
-        faw_count[k] <= count_down(faw_count[k]);
-      end
-
-      if (act2_valid) begin
-        rrd_count <= larger(count_down(rrd_count), less_two({1'b0, configuration.t_rrd}));
-        faw_count[faw_pointer] <= less_two({1'b0, configuration.t_faw});
-        faw_pointer <= faw_pointer + 2'd1;
-      end else begin
-        rrd_count <= count_down(rrd_count);
-      end
-
-      if (any_pre_last) begin
-        ppd_count <= larger(count_down(ppd_count), less_two({1'b0, configuration.t_ppd}));
-      end else begin
-        ppd_count <= count_down(ppd_count);
-      end
-
-      if (preab_valid) begin
-        rpab_count <= less_two({1'b0, configuration.t_rpab});
-      end else begin
-        rpab_count <= count_down(rpab_count);
-      end
+      faw_pointer <= faw_pointer_next;
+      rrd_count <= rrd_next;
+      ppd_count <= ppd_next;
+      rpab_count <= rpab_next;
+      faw_zero <= faw_next[faw_pointer_next] == 7'd0;
+      rrd_zero <= rrd_next == 7'd0;
+      ppd_zero <= ppd_next == 7'd0;
+      rpab_zero <= rpab_next == 7'd0;
     end
   end
 
   // REFRESH COUNTERS
   // tRFCab starts at its largest setting after a reset or an activation, for a
   // REFab that another bus owner sent before.
+  logic [8:0]  rfc_next;
+  logic [12:0] refi_next;
+
+  always_comb begin
+    if (activate) begin
+      rfc_next = '1;
+      refi_next = refi_count;
+    end else if (refab_valid) begin
+      rfc_next = (configuration.t_rfcab > 9'd2) ? configuration.t_rfcab - 9'd2 : 9'd0;
+      refi_next = (configuration.t_refi > 13'd2) ? configuration.t_refi - 13'd2 : 13'd0;
+    end else begin
+      rfc_next = (rfc_count == 9'd0) ? 9'd0 : rfc_count - 9'd1;
+      refi_next = (refi_count == 13'd0) ? 13'd0 : refi_count - 13'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rfc_count <= '1;
       refi_count <= '0;
-    end else if (activate) begin
-      rfc_count <= '1;
+      rfc_zero <= 1'b0;
+      refi_zero <= 1'b1;
     end else begin
-      if (refab_valid) begin
-        rfc_count <= (configuration.t_rfcab > 9'd2) ? configuration.t_rfcab - 9'd2 : 9'd0;
-        refi_count <= (configuration.t_refi > 12'd2) ? configuration.t_refi - 12'd2 : 12'd0;
-      end else begin
-        rfc_count <= (rfc_count == 9'd0) ? 9'd0 : rfc_count - 9'd1;
-        refi_count <= (refi_count == 12'd0) ? 12'd0 : refi_count - 12'd1;
-      end
+      rfc_count <= rfc_next;
+      refi_count <= refi_next;
+      rfc_zero <= rfc_next == 9'd0;
+      refi_zero <= refi_next == 13'd0;
     end
   end
 
@@ -616,5 +663,15 @@ module sch_arbiter
       col_error <= reported && grant_command == CMD_RETIRE;
     end
   end
+
+  // FLAG CHECKS
+  // The ranking reads each zero flag in place of its counter, so the two must agree at every edge.
+  zero_flags: assert property (@(posedge clk) disable iff (!rst_n)
+    read_zero == {read_count[3] == 7'd0, read_count[2] == 7'd0, read_count[1] == 7'd0, read_count[0] == 7'd0} &&
+    write_zero == {write_count[3] == 7'd0, write_count[2] == 7'd0, write_count[1] == 7'd0,
+                   write_count[0] == 7'd0} &&
+    faw_zero == (faw_count[faw_pointer] == 7'd0) && rrd_zero == (rrd_count == 7'd0) &&
+    ppd_zero == (ppd_count == 7'd0) && rpab_zero == (rpab_count == 7'd0) &&
+    rfc_zero == (rfc_count == 9'd0) && refi_zero == (refi_count == 13'd0));
 
 endmodule

@@ -9,6 +9,7 @@ module sch_bank
   input  logic              scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input  config_t           configuration,
+  input  bl32_sums_t        bl32_sums,
   // verilator lint_on UNUSEDSIGNAL
   input  logic              activate,
 
@@ -65,7 +66,6 @@ module sch_bank
     return (a > b) ? a : b;
   endfunction
 
-  logic [6:0] extra;
   logic [6:0] ras_load;
   logic [6:0] rcd_load;
   logic [6:0] rc_load;
@@ -74,14 +74,13 @@ module sch_bank
   logic [6:0] wr_load;
   logic [6:0] rtp_load;
 
-  assign extra = grant_bl32 ? {1'b0, configuration.bl32_extra} : 7'd0;
   assign ras_load = less_two({1'b0, configuration.t_ras});
   assign rcd_load = less_two({1'b0, configuration.t_rcd});
-  assign rc_load = less_two({1'b0, configuration.t_rc});
+  assign rc_load = less_two(configuration.t_rc);
   assign rp_load = less_two({1'b0, configuration.t_rp});
   assign rpab_load = less_two({1'b0, configuration.t_rpab});
-  assign wr_load = less_two({1'b0, configuration.t_wr} + extra);
-  assign rtp_load = less_two({1'b0, configuration.t_rtp} + extra);
+  assign wr_load = less_two(grant_bl32 ? bl32_sums.t_wr : {1'b0, configuration.t_wr});
+  assign rtp_load = less_two(grant_bl32 ? bl32_sums.t_rtp : {1'b0, configuration.t_rtp});
 
   // STATE AND COUNTERS
   bank_state_t state;

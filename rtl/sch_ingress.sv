@@ -107,23 +107,19 @@ module sch_ingress #(
   end
 
   // DATA
+  // The port register loads at every edge with ready high, so that valid does not reach the 72 enables.
+  // Its contents count only with port_valid, and every load from it waits for port_valid.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (req_ready) begin
       port_desc <= req_desc;
       port_older <= older_start;
     end
 
-    if (take_skid) begin
-      if (skid_count == 2'd2) begin
-        skid_desc[0] <= skid_desc[1];
-        skid_error[0] <= skid_error[1];
-        skid_older[0] <= skid_older_now[1];
-      end else begin
-        skid_desc[0] <= port_desc[70:0];
-        skid_error[0] <= port_error;
-        skid_older[0] <= port_older_now;
-      end
-    end else if (skid_count == 2'd0) begin
+    if (take_skid && skid_count == 2'd2) begin
+      skid_desc[0] <= skid_desc[1];
+      skid_error[0] <= skid_error[1];
+      skid_older[0] <= skid_older_now[1];
+    end else if ((take_skid || skid_count == 2'd0) && port_valid) begin
       skid_desc[0] <= port_desc[70:0];
       skid_error[0] <= port_error;
       skid_older[0] <= port_older_now;
@@ -131,7 +127,7 @@ module sch_ingress #(
       skid_older[0] <= skid_older_now[0];
     end
 
-    if (skid_left == 2'd1) begin
+    if (skid_left == 2'd1 && port_valid) begin
       skid_desc[1] <= port_desc[70:0];
       skid_error[1] <= port_error;
       skid_older[1] <= port_older_now;
@@ -152,7 +148,9 @@ module sch_ingress #(
   end
 
   always_ff @(posedge clk) begin
-    id_fold <= port_desc[sch_pkg::DESC_ID+8 +: 8] ^ port_desc[sch_pkg::DESC_ID +: 8];
+    if (port_valid) begin
+      id_fold <= port_desc[sch_pkg::DESC_ID+8 +: 8] ^ port_desc[sch_pkg::DESC_ID +: 8];
+    end
   end
 
 endmodule

@@ -42,7 +42,7 @@ package sch_pkg;
     logic        bank_xor;
     logic [5:0]  t_rcd;
     logic [5:0]  t_ras;
-    logic [5:0]  t_rc;
+    logic [6:0]  t_rc;
     logic [5:0]  t_rrd;
     logic [5:0]  t_rp;
     logic [5:0]  t_rpab;
@@ -56,7 +56,7 @@ package sch_pkg;
     logic [5:0]  t_rtp;
     logic [5:0]  t_wtr_s;
     logic [5:0]  t_wtr_l;
-    logic [11:0] t_refi;
+    logic [12:0] t_refi;
     logic [8:0]  t_rfcab;
     logic [7:0]  age_cap;
     logic [7:0]  urgent_age_cap;
@@ -71,30 +71,59 @@ package sch_pkg;
     bank_pos:       6'd11,
     row_pos:        6'd15,
     bank_xor:       1'b0,
-    t_rcd:          6'd15,
-    t_ras:          6'd34,
-    t_rc:           6'd48,
-    t_rrd:          6'd4,
-    t_rp:           6'd15,
-    t_rpab:         6'd17,
+    t_rcd:          6'd20,
+    t_ras:          6'd45,
+    t_rc:           7'd64,
+    t_rrd:          6'd6,
+    t_rp:           6'd20,
+    t_rpab:         6'd23,
     t_ppd:          6'd2,
-    t_faw:          6'd16,
+    t_faw:          6'd22,
     t_ccd_s:        6'd2,
     t_ccd_l:        6'd4,
-    t_rtw:          6'd12,
+    t_rtw:          6'd16,
     bl32_extra:     6'd4,
-    t_wr:           6'd40,
-    t_rtp:          6'd8,
-    t_wtr_s:        6'd17,
-    t_wtr_l:        6'd20,
-    t_refi:         12'd3120,
-    t_rfcab:        9'd224,
+    t_wr:           6'd52,
+    t_rtp:          6'd10,
+    t_wtr_s:        6'd22,
+    t_wtr_l:        6'd26,
+    t_refi:         13'd3033,
+    t_rfcab:        9'd299,
     age_cap:        8'd128,
     urgent_age_cap: 8'd32,
     urgent_qos:     4'd12,
     quantum_length: 16'd4096,
     weight:         8'h10
   };
+
+  // BL32 SUMS
+  // The rules that a BL32 command lengthens, each with BL32_EXTRA added. A rule and BL32_EXTRA of 63 give
+  // 126, so each sum has 7 bits.
+  typedef struct packed {
+    logic [6:0] t_ccd_s;
+    logic [6:0] t_ccd_l;
+    logic [6:0] t_rtw;
+    logic [6:0] t_wtr_s;
+    logic [6:0] t_wtr_l;
+    logic [6:0] t_wr;
+    logic [6:0] t_rtp;
+  } bl32_sums_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic bl32_sums_t bl32_sums_of(config_t rules);
+    bl32_sums_t sums;
+    sums.t_ccd_s = 7'(rules.t_ccd_s) + 7'(rules.bl32_extra);
+    sums.t_ccd_l = 7'(rules.t_ccd_l) + 7'(rules.bl32_extra);
+    sums.t_rtw = 7'(rules.t_rtw) + 7'(rules.bl32_extra);
+    sums.t_wtr_s = 7'(rules.t_wtr_s) + 7'(rules.bl32_extra);
+    sums.t_wtr_l = 7'(rules.t_wtr_l) + 7'(rules.bl32_extra);
+    sums.t_wr = 7'(rules.t_wr) + 7'(rules.bl32_extra);
+    sums.t_rtp = 7'(rules.t_rtp) + 7'(rules.bl32_extra);
+    return sums;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  localparam bl32_sums_t BL32_SUMS_DEFAULT = bl32_sums_of(CONFIG_DEFAULT);
 
   // DRAM COMMANDS
   typedef enum logic [2:0] {

@@ -3,9 +3,9 @@
 // release sets them here, and a metal-only revision of a release also sets ID_METAL.
 module sch_registers #(
   parameter logic [7:0] ID_BLOCK = 8'h01,
-  parameter logic [3:0] ID_MAJOR = 4'd1,
-  parameter logic [3:0] ID_MINOR = 4'd2,
-  parameter logic [3:0] ID_METAL = 4'd1
+  parameter logic [3:0] ID_MAJOR = 4'd2,
+  parameter logic [3:0] ID_MINOR = 4'd0,
+  parameter logic [3:0] ID_METAL = 4'd0
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -78,7 +78,7 @@ module sch_registers #(
       ADDR_TIMING_ACT: begin
         next.t_rcd = data[5:0];
         next.t_ras = data[13:8];
-        next.t_rc = data[21:16];
+        next.t_rc = data[22:16];
         next.t_rrd = data[29:24];
       end
       ADDR_TIMING_PRE: begin
@@ -100,7 +100,7 @@ module sch_registers #(
         next.t_wtr_l = data[29:24];
       end
       ADDR_REFRESH: begin
-        next.t_refi = data[11:0];
+        next.t_refi = data[12:0];
         next.t_rfcab = data[24:16];
       end
       ADDR_AGE: begin
@@ -123,11 +123,11 @@ module sch_registers #(
     case (number)
       ADDR_CTRL:       return {31'd0, current.enable};
       ADDR_ADDR_MAP:   return {7'd0, current.bank_xor, 2'd0, current.row_pos, 2'd0, current.bank_pos, 2'd0, current.col_pos};
-      ADDR_TIMING_ACT: return {2'd0, current.t_rrd, 2'd0, current.t_rc, 2'd0, current.t_ras, 2'd0, current.t_rcd};
+      ADDR_TIMING_ACT: return {2'd0, current.t_rrd, 1'd0, current.t_rc, 2'd0, current.t_ras, 2'd0, current.t_rcd};
       ADDR_TIMING_PRE: return {2'd0, current.t_faw, 2'd0, current.t_ppd, 2'd0, current.t_rpab, 2'd0, current.t_rp};
       ADDR_TIMING_COL: return {2'd0, current.bl32_extra, 2'd0, current.t_rtw, 2'd0, current.t_ccd_l, 2'd0, current.t_ccd_s};
       ADDR_TIMING_WR:  return {2'd0, current.t_wtr_l, 2'd0, current.t_wtr_s, 2'd0, current.t_rtp, 2'd0, current.t_wr};
-      ADDR_REFRESH:    return {7'd0, current.t_rfcab, 4'd0, current.t_refi};
+      ADDR_REFRESH:    return {7'd0, current.t_rfcab, 3'd0, current.t_refi};
       ADDR_AGE:        return {12'd0, current.urgent_qos, current.urgent_age_cap, current.age_cap};
       ADDR_QUANTUM:    return {8'd0, current.weight, current.quantum_length};
       default:         return '0;

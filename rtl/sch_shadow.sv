@@ -1,36 +1,37 @@
 // Scheduler-clock side of the register crossings: shadow configuration, activation and status snapshot.
 module sch_shadow (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // commit and fetch, from and to the register clock domain
-  input  logic              commit_req,
-  input  sch_pkg::config_t  commit_data,
-  output logic              commit_ack,
-  output logic              commit_accepted,
-  output logic              fetch_req,
+  input  logic                  commit_req,
+  input  sch_pkg::config_t      commit_data,
+  output logic                  commit_ack,
+  output logic                  commit_accepted,
+  output logic                  fetch_req,
 
   // status snapshot, to the register clock domain
-  output logic              snapshot_req,
-  output sch_pkg::config_t  snapshot_config,
-  output logic [93:0]       snapshot_status,
-  input  logic              snapshot_ack,
-  output logic              sch_running,
+  output logic                  snapshot_req,
+  output sch_pkg::config_t      snapshot_config,
+  output logic [93:0]           snapshot_status,
+  input  logic                  snapshot_ack,
+  output logic                  sch_running,
 
   // scheduler state and events
-  input  logic              sched_idle,
-  input  logic              sched_empty,
-  input  logic [1:0]        desc_error,   // [0] CPU port, [1] GPU port
-  input  logic [7:0]        entry_error,  // one per memory
-  input  logic [8:0]        gpu_pro,
-  input  logic [15:0]       cpu_phase,
-  input  logic [8:0]        distinct_quantum,
-  input  logic [8:0]        distinct_four,
+  input  logic                  sched_idle,
+  input  logic                  sched_empty,
+  input  logic [1:0]            desc_error,   // [0] CPU port, [1] GPU port
+  input  logic [7:0]            entry_error,  // one per memory
+  input  logic [8:0]            gpu_pro,
+  input  logic [15:0]           cpu_phase,
+  input  logic [8:0]            distinct_quantum,
+  input  logic [8:0]            distinct_four,
 
-  output sch_pkg::config_t  configuration,
-  output logic              sched_enable,
-  output logic              activate
+  output sch_pkg::config_t      configuration,
+  output sch_pkg::bl32_sums_t   bl32_sums,
+  output logic                  sched_enable,
+  output logic                  activate
 );
 
   import sch_pkg::*;
@@ -112,6 +113,8 @@ module sch_shadow (
   end
 
   // SHADOW CONFIGURATION
+  // The BL32 sums load with the rules that they hold, so that the issue loop selects a sum and does
+  // not add.
   assign shadow_enable = !rst_n || load;
 
   sch_clock_gate u_shadow_gate (
@@ -124,8 +127,10 @@ module sch_shadow (
   always_ff @(posedge shadow_clk) begin
     if (!rst_n) begin
       configuration <= CONFIG_DEFAULT;
+      bl32_sums <= BL32_SUMS_DEFAULT;
     end else begin
       configuration <= commit_data;
+      bl32_sums <= bl32_sums_of(commit_data);
     end
   end
 
