@@ -35,7 +35,7 @@ BENCH_RUNS = test=workload test=overload test=latency+parity test=random \
 
 bench-build: $(BENCH_KIT_CELLS)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
 	    --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator $(BENCH_FILES) \
 	    > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
@@ -87,7 +87,7 @@ MEMORY_CLOCK_CASE_FILES = $(patsubst rtl/sch_memory.sv,$(MEMORY_CLOCK_CASE_DIR)/
 # Build folder, then sources
 define memory_clock_build
 	mkdir -p $(1)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
 	    --top-module $(BENCH_TOP) -Mdir $(1)/verilator $(2) \
 	    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 endef
@@ -205,3 +205,30 @@ clock-gate-groups-case:
 	! tclsh scripts/clock_gate_groups.tcl $(SYNTH_DIR)/$(TOP).v $(CLOCK_GATE_CASE_DIR)/missing_gate.log \
 	    > /dev/null 2> $(CLOCK_GATE_CASE_DIR)/missing_gate.err
 	grep 'no activity for clock gate u_shadow.u_shadow_gate.u_icg' $(CLOCK_GATE_CASE_DIR)/missing_gate.err
+
+# ID WRITE CASE
+# A copy of the RTL whose register block loads ID from a write to its number. The registers run must
+# fail on it at the ID check after a write, while the reads of ID before any write pass.
+ID_WRITE_CASE_DIR = $(BUILD)/id_write_case
+ID_WRITE_CASE_FILES = $(patsubst rtl/%,$(ID_WRITE_CASE_DIR)/rtl/%,$(BENCH_FILES))
+
+.PHONY: bench-id-write-case
+
+bench-id-write-case: $(BENCH_KIT_CELLS)
+	rm -rf $(ID_WRITE_CASE_DIR)
+	mkdir -p $(ID_WRITE_CASE_DIR)
+	cp -r rtl $(ID_WRITE_CASE_DIR)/rtl
+	sed -f tests/cases/id_register_written.sed rtl/sch_registers.sv > $(ID_WRITE_CASE_DIR)/rtl/sch_registers.sv
+	grep -q 'read_value = {12.d0, id_written};' $(ID_WRITE_CASE_DIR)/rtl/sch_registers.sv
+	grep -q 'id_written <= reg_wdata' $(ID_WRITE_CASE_DIR)/rtl/sch_registers.sv
+	$(call memory_clock_build,$(ID_WRITE_CASE_DIR),$(ID_WRITE_CASE_FILES))
+	@log=$(ID_WRITE_CASE_DIR)/test-registers.log; \
+	timeout 120 $(ID_WRITE_CASE_DIR)/verilator/V$(BENCH_TOP) +test=registers $(BENCH_PROBE) $(BENCH_PERIOD) \
+	    +verilator+quiet > $$log 2>&1; \
+	grep 'BENCH FAIL.*ID' $$log | head -6; \
+	if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ] && grep -q 'BENCH FAIL.*ID after a write' $$log && \
+	    ! grep -q 'BENCH FAIL.*\(ID after reset\|both resets: first read\)' $$log; then \
+	    echo "pass  the registers run failed on the written ID alone"; \
+	else \
+	    echo "FAIL  the registers run did not fail on the written ID alone ($$log)"; exit 1; \
+	fi
