@@ -45,3 +45,5 @@ signoff-09,2026-12-22,d130140,signoff,188.9,0,7.4,0,0,51246,8100.6,"SIGNOFF PASS
 release-1.2.1,2026-12-22,696554f,signoff,188.9,0,7.4,0,0,51246,8100.6,"make signoff SIGNOFF_MODE=--release from a clean checkout: release 1.2 rebuilt from e0ab76e with its checksums, metal patch as metal-01; SIGNOFF PASS (30 checks, release mode, frozen against release 1.2, equiv against the new RTL netlist, record, goals) and 11 of 12 steps; views failed on the listed cpu_req_valid arc (+1.73/+3.09/+2.35 ps at SS/TT/FF); 34 min"
 drc-seeds-1.2.1,2026-12-22,696554f,drc,,,,,0,,,"DRC check alone with seeds 2 to 11 on the release 1.2.1 GDS: 0 violations in every draw; with the default draw about 96 % of the patch changed area reached; 25,186 to 27,419 stock markers, not judged"
 release-1.2.1-repeat,2026-12-22,9dc068e,signoff,188.9,0,7.4,0,0,51246,8100.6,"release run repeated at the commit that fixes one bad case pattern: SIGNOFF PASS (30 checks, release mode) and 11 of 12 steps, the same model arc failing; start rebuilt with release 1.2 checksums; patched DEF, netlist and GDS identical to the first run; every bad case failed as it must; 35 min"
+trial-01,2026-12-22,792bed0,cts,9.4,0,,,,50103,,"release 1.2.1 RTL at 0.9375 ns with the crossing constraints at every endpoint: placed WNS +17.6 ps, 48452 cells, SLVT 7.39 %; after the tree +9.4 ps, SLVT 1.86 %"
+trial-02,2026-12-22,812f2bb,cts,36.3,0,,,,49845,,"release 2.0 RTL at 0.9375 ns: synthesis 44876 cells, 10811 registers, 8566.9 um2; placed WNS +61.5 ps, 48456 cells, SLVT 7.34 %; after the tree +36.3 ps, SLVT 1.74 %; worst path grant_bl32 to the rank zero flags"
