@@ -116,8 +116,8 @@ Figures
      - +188.9, +841.1
      - +188.9, +840.9
    * - Setup at TT, FF in func (ps)
-     - +363.6, +413.4 (its records said +430.7, +497.3, see
-       ``runs/signoff-09.rst``)
+     - +363.6, +413.4 (its records first said +430.7, +497.3, the
+       register items alone, see ``runs/signoff-09.rst``)
      - +363.6, +413.4
    * - Hold at SS, TT, FF, every mode (ps)
      - +24.1, +14.5, +7.4

@@ -91,7 +91,7 @@ Main figures
      - 0.61 % (4.2 mV); 1.39 %
    * - Setup WNS, func, SS / TT / FF
      - +180.1 / +365.3 / +413.5 ps
-     - +188.9 / +430.7 / +497.3 ps
+     - +188.9 / +363.6 / +413.4 ps (first written as +430.7 / +497.3)
    * - Setup WNS, shift and capture, SS / TT / FF
      - +788.2 / +925.6 / +1000.1 ps
      - +841.1 / +959.2 / +1023.3 ps

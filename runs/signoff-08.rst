@@ -33,7 +33,7 @@ the spare flops and open outputs in the netlist.
      - 0.61 % (4.2 mV)
    * - Setup at SS, TT, FF in func (ps)
      - +180.1, +365.3, +413.5
-     - +188.9, +430.7, +497.3
+     - +188.9, +363.6, +413.4 (first written as +430.7, +497.3)
    * - Setup at SS, TT, FF in shift and capture (ps)
      - +788.2, +925.6, +1000.1
      - +841.1, +959.2, +1023.3

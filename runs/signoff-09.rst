@@ -57,5 +57,10 @@ bench, the new register's reads among it, on the patched netlist.
 Release 1.2's records (``runs/signoff-08.rst``, ``runs/release-1.2.rst``)
 give setup at TT and FF as +430.7 and +497.3 ps; the report of the release
 1.2 run itself, read again here, says +363.6 and +413.4, and so does every
-later run of the same layout. Where the other two figures came from was not
-traced; the records above use the reports.
+later run of the same layout. The two figures are the items
+``setup/func/TT`` and ``setup/func/FF`` of the register paths, whose worst
+path runs from ``cpu_req_valid`` to the request port's descriptor register.
+The check's own figure is the lowest of those items and of the output items,
+and its worst path at TT and FF ends at a DFI output
+(``u_sch_reset.stages[1]`` to ``dfi_address_p0[8]``). Both records now give
+the check's figures and keep the first ones in parentheses.
