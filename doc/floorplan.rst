@@ -252,9 +252,10 @@ Scan
 ----
 
 After the floorplan every flop is replaced by the scan flop of the same drive
-strength (DFFHQNx1 to x3 by SDFHx1 to x3), with ``SE`` on ``scan_en``. The four
-flops of the reset synchronisers have an asynchronous reset, have no scan
-twin, and stay unscanned.
+strength (DFFHQNx1 to x3 by SDFHx1 to x3), with ``SE`` on ``scan_en``. The flops
+of the reset synchronisers have an asynchronous reset, have no scan twin,
+and stay unscanned: four in releases 1.x, and six from release 2.0, which
+adds the two output stages of the ``sch_clk`` synchroniser.
 
 After global placement the flops are stitched into the 16 chains. Each clock
 domain gets a share of the chains by its flop count (largest remainder, at
@@ -588,8 +589,8 @@ global placement, in CI, and fails on any of the following.
        domain and ending on neither a synchroniser's first stage nor a flop
        that feeds the other domain, every scan flop in exactly one chain,
        lengths within one flop in a domain and within 1.5 times overall,
-       domains by port index in order of chain count, only the four
-       asynchronous reset flops unscanned, and every spare flop off the
+       domains by port index in order of chain count, only the six
+       asynchronous reset flops unscanned (four before release 2.0), and every spare flop off the
        chains with ``D``, ``SI`` and ``SE`` on a tie low and ``QN`` open
    * - Port buffers
      - every ``scan_in`` and ``scan_out`` pin on a net with one buffer and

@@ -10,6 +10,27 @@ and closes the chip around them.
 
 Figures that rest on the memories' typical-only timing view are estimates.
 
+The hand-off views and the figures below are those of release 1.2.1, the
+latest release, at the 1,250 ps cycle of an LPDDR5-6400 channel. Release 2.0
+keeps the outline, ports, pins and pin order, and changes what an integrator
+sees in these ways:
+
+- ``sch_clk`` runs at 1066.7 MHz (937.5 ps) on an LPDDR5X-8533 channel and at
+  800 MHz on an LPDDR5-6400 channel, from one netlist. Every port budget
+  outside the block stays in nanoseconds.
+- The timing registers hold wider tRC and tREFI fields and reset to the 8533
+  table (:doc:`interface`, Timing tables). A 6400 channel programs its own
+  table before COMMIT, as every channel does for its device.
+- The reset gating of ``*_req_ready``, ``dfi_*`` and ``col_valid`` takes its
+  reset from an output stage of the ``sch_clk`` synchroniser by the pins, not
+  from the synchroniser in the middle of the block (:doc:`spec`, Clocks and
+  resets). The ports change at the same cycles, and six flip-flops instead of
+  four are left out of the scan chains.
+- The ID register reads 0x0000_1200.
+
+Port and insertion figures of release 2.0 are given at its sign-off. Its
+trial layout is recorded in ``runs/trial-01.rst`` and later trial records.
+
 Outline and placement
 ---------------------
 
@@ -643,8 +664,9 @@ margin with releases 1.1 and 1.2.
 Clocks and resets
 -----------------
 
-- ``sch_clk`` is the channel's 800 MHz command clock, the clock with which the
-  PHY samples ``dfi_*`` (DFI frequency ratio 1:1). Its pin is at the middle of
+- ``sch_clk`` is the channel's command clock, the clock with which the PHY
+  samples ``dfi_*`` (DFI frequency ratio 1:1): 800 MHz in releases 1.x, and
+  1066.7 MHz (LPDDR5X-8533) or 800 MHz (LPDDR5-6400) from release 2.0. Its pin is at the middle of
   the south edge, where the block's tree has its root.
 - ``cfg_clk`` is the 100 MHz register clock, asynchronous to ``sch_clk``. Its
   pin is on the north edge.
@@ -807,8 +829,19 @@ the register port:
        unsigned metal = id & 0xf;            /* 1.2.1 reads 1, 2, 1 */
    }
 
-Release 1.2.1 reads 0x0000_1121. Writes to 0x14 are acknowledged and change
-nothing, and bits 31:20 read 0. Release 1.1 changed the queue room rule and
+.. list-table:: ID register by release
+   :header-rows: 1
+
+   * - Release
+     - ID (0x14)
+   * - 1.0, 1.1, 1.2
+     - 0x0000_0000 (no register at 0x14)
+   * - 1.2.1
+     - 0x0000_1121
+   * - 2.0
+     - 0x0000_1200
+
+Writes to 0x14 are acknowledged and change nothing, and bits 31:20 read 0. Release 1.1 changed the queue room rule and
 release 1.2 only the layout, so a driver that must tell 1.1 from 1.2 cannot
 do it from this register: both read 0.
 
@@ -855,8 +888,8 @@ an inverted output. In release 1.2, as in releases 1.0 and 1.1, they are:
 No chain crosses between the domains, and none ends on a synchroniser's first
 stage or on a flop that feeds the other domain. In capture (``scan_en`` = 0)
 every flop takes its functional input, and the paths between the two domains
-keep their bound of one 1,250 ps ``sch_clk`` period with no hold check, as in
-functional mode. A capture should therefore pulse one clock at a time, or the
+keep their bound of one ``sch_clk`` period (1,250 ps in releases 1.x, 937.5 ps
+from release 2.0) with no hold check, as in functional mode. A capture should therefore pulse one clock at a time, or the
 pattern generator must mask the flops that receive a crossing.
 
 ``make scan-flush`` traces the chains in the final DEF and shifts a pattern
