@@ -547,6 +547,76 @@ are within the bounds above. It runs in CI on the placed DEF and in
 ``make signoff`` on the routed one, and it is seen to fail on a group
 removed and on an input left floating.
 
+Closure plan for release 2.0
+----------------------------
+
+Release 2.0 keeps this floorplan: outline, pins, memory places, pin
+channels, spare sites and port buffers as in release 1.2. The trial netlist
+at 0.9375 ns routes on it with 0 router violations and leaves +52.0 ps of
+setup at SS, +87.2 ps on the outputs and +7.7 ps of hold at FF at sign-off,
+with 25.40 mW and 0.68 % of IR drop (``runs/trial-03.rst``). The closure
+therefore needs no new channel or outline, and works on the paths, the hold
+buffers and the spares' tie nets.
+
+Paths left
+~~~~~~~~~~
+
+The worst setup paths run in the issue loop, from the arbiter's registered
+grant state (``act2_valid``, ``grant_bl32``) to the grant registers, the
+rank zero flags and the bank precharge counters. The same family was worst
+at placement (+61.5 ps), after the tree (+36.3 ps) and after routing
+(+52.0 ps at sign-off), so the tree costs it about 25 ps of skew. If the
+closure run leaves less than 20 ps on them, ``grant_bl32`` is copied once
+for the west and once for the east banks, which halves its fan-out of 16
+bank machines and four group counters. At TT and FF the worst paths are
+the request inputs, at +219.0 and +260.1 ps, and at SS the outputs keep
++87.2 ps from the output stages by the pins, so the port paths need nothing
+further.
+
+Over the memories, M6 keeps only a tenth of its capacity for global routing
+(``flow/fastroute.tcl``), because the nets that reach a memory's pins from
+its far side cross it on M6 alone.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Release 1.1 had 1,812 hold buffers, release 1.2 2,380 and the trial 2,044
+(``runs/trial-01.rst``, ``runs/trial-03.rst``). The increase in release 1.2
+came from the window entries (987 against 395) and the request ports (531
+against 362). In the trial, 857 buffers sit on 702 scan links, every one
+between flops on different clock leaves, and 1,184 on data paths: 306 into
+the window entries, 394 into the request ports, 205 into the quantum
+controller's history and divisor, and 279 into the register block and the
+shadow copy. We plan three changes, each to be judged by the count that
+``scripts/hold_buffers.tcl`` gives on the routed layout:
+
+- **Chain order by arrival.** The chains are already taken leaf by leaf
+  after the tree. The leaves of a chain will follow their clock arrival from
+  latest to earliest instead of the chain's old course, so that every link
+  between leaves launches on a later or equal edge than it captures on. The
+  longer shift wires cost nothing at the 10 ns shift period. This is aimed
+  at most of the 857 scan buffers.
+- **Shift registers on one leaf.** The quantum history and the window's
+  slot-to-slot moves are flop-to-flop paths with little logic. Clustering
+  each such group onto one leaf before the tree removes the skew that their
+  buffers pay for.
+- **Request ports.** The 394 port buffers pad the input hold that the port
+  budget and the mean insertion leave. They stay, and are counted apart,
+  unless the chip's clock plan moves the launch at the fabric.
+
+Spare tie nets
+~~~~~~~~~~~~~~
+
+A spare whose tie net reaches M4 costs the M4 and V3 masks when a metal
+change cuts it loose, and release 1.2.1 found only two ``AO22`` and no
+``sch_clk`` flop in the register groups whose tie net stays on M2 and M3. In
+release 2.0 each group will have one tie cell for every two or three spares,
+placed in the same row and abutting them, in place of one tie net of each
+kind for the whole group. Each tie net then spans a few microns and is
+routed on M2 and M3. The cost is about 200 more ``TIELOx1`` cells. The spare
+check's ``left`` lines count, by group, the spares whose tie net stays on
+M2 and M3, and the goal is every spare.
+
 Checks
 ------
 

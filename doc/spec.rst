@@ -534,6 +534,34 @@ changes inside the block that leave every cycle at the ports as it was:
 The trial that chose them ran the release 1.2.1 RTL through synthesis and
 placement at 0.9375 ns (``runs/trial-01.rst``).
 
+Closure plan
+~~~~~~~~~~~~
+
+The release 2.0 RTL meets 0.9375 ns on release 1.2's floorplan through
+routing, with +52.0 ps of setup at SS and 25.40 mW at TT
+(``runs/trial-03.rst``). Closure keeps the clock tree of BUFx12 from the
+south-edge root with its skew bound, since the worst paths start and end on
+leaves of the same depth, and keeps the floorplan. The paths left, the hold
+buffers and the spares' tie nets are planned in :doc:`floorplan` (Closure
+plan for release 2.0).
+
+Threshold voltages are used as follows, within the limit of 28 % SLVT
+instances:
+
+- Synthesis maps to LVT alone. Flip-flops, clock gates and clock buffers are
+  LVT as built.
+- Timing repair may swap any cell to SLVT, flip-flops included. Placement
+  repair reached 7.34 % in the trial, and the repair after the tree brought
+  the share back to 1.74 % (1.71 % routed, 867 of 50,693 instances).
+- Every run reports the share (``scripts/check_slvt_share.tcl``, in CI on
+  the placed design). A share above 10 % at any stage is read as a sign of
+  a path that the RTL should shorten, not spent.
+
+At TT an SLVT cell of the trial leaks about 7.4 nW against 0.82 nW for an
+LVT cell (``make leakage``: 0.0064 mW for 867 SLVT and 0.0409 mW for 49,818
+LVT cells). At the 28 % limit the cells would leak about 0.1 mW more, which
+is small against the 4.6 mW that the trial leaves under 30 mW.
+
 
 RTL freeze
 ----------
