@@ -23,8 +23,8 @@ memory needs a via, so the reserve there protects nothing. Over the standard
 cells the detailed router then had to fit the extra M6 wires, and it ended
 with 0 violations.
 
-All figures are from the RTL of 812f2bb with the constraints of 792bed0 and
-the routing reserve above, on 8 threads. The main checkout, rebuilt from the
+All figures are from commit 9b08005 (the RTL of 812f2bb, the constraints of
+792bed0 and the routing reserve above), on 8 threads. The main checkout, rebuilt from the
 same files, gave the same routed DEF (same checksum). Sign-off ran with
 ``--only slack,electrical,power,ir`` on the routed layout.
 
@@ -146,5 +146,17 @@ inputs, 2 at both and 1 at another pin. All 857 scan buffers sit on 702 of the
 nets. The plan to bring them down is in ``doc/floorplan.rst`` (Closure
 plan).
 
+``make views`` on this layout stopped at its own comparison of the hand-off
+SDC with the source constraints::
+
+    views: func FF setup: source 156.80, hand-off 166.57
+
+The hand-off SDC reads 9.8 ps more setup at FF in ``func`` than the source
+constraints, against a tolerance of 1.0 ps; SS and the test modes agree. The
+worst FF setup path is a request input, whose budget the hand-off SDC counts
+from the reference register's arrival. The cause was not traced, and the
+models' arcs were written but not compared. This is left to the closure of
+release 2.0, since the views are written from the signed-off layout.
+
 Not run on this layout: the bench and gate-level runs other than sign-off's
-power workload, equivalence, DRC, LVS and the views.
+power workload, equivalence, DRC and LVS.
