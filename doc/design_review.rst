@@ -611,8 +611,9 @@ changed as stated.
        due refresh: 3,051 (6400), 4,073 (8533), reset 3,033, safe on both
        grades. The interface tells 1.x users to program 3,051
      - ``refresh``: every REFab interval within tREFI plus the stated wait,
-       and at the 8533 and reset tables the sum of nine intervals within
-       nine times 3.9 us at the run's period
+       and the sum of any nine intervals within nine times 3.9 us, at the
+       run's period for the 8533 table (37,440 cycles) and at 1.25 ns for the
+       reset values (28,080 cycles), since they must hold on both grades
    * - DR-62
      - Request inputs: with release 1.2's 171.8 ps of setup at SS from the
        clock pin and a mean insertion of 225.2 ps, a descriptor bit that

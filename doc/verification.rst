@@ -236,9 +236,10 @@ The design review findings are those of :doc:`design_review`.
        one with weight 0 and one whose weight is chosen for a CPU phase of 100
        to 300 cycles are checked against the arithmetic. ``DISTINCT`` must
        match the folds exactly and ``CPU_PHASE`` must follow from
-       ``GPU_PRO``. A last window holds only eight row misses to one bank, so
+       ``GPU_PRO``. A last window holds only six row misses to one bank, so
        that CPU + GPU lies between 1,024 and 2,047 and every bit of the
-       divisor counts. Five probes, each a CPU and a GPU row hit to a freshly
+       divisor counts, and the run fails when the sum falls outside that
+       range. Five probes, each a CPU and a GPU row hit to a freshly
        opened bank, check which source the running phase serves first: on
        either side of a quantum boundary, and on either side of the short CPU
        phase. Then, from its own reset, GPU BL32 reads stream to banks 1 to
@@ -284,8 +285,18 @@ The design review findings are those of :doc:`design_review`.
        every 700 cycles; at least four refreshes under the load, each within
        the interval bound. Then seven lone requests to idle banks whose ACT-1
        is swept across the edge at which refresh falls due, as in C2 (see
-       below).
-     - DR-03, DR-10; C2
+       below). Last, each from its own reset, the LPDDR5X-8533 table in full
+       and the reset values, each under BL32 writes to all 16 banks every 8
+       cycles, so that a write recovery runs whenever refresh falls due.
+       The run takes the REFab times from the activation REFab on until ten
+       intervals are known. Any nine intervals in a row must add up to no
+       more than nine times 3.9 us: 37,440 cycles at the run's 0.9375 ns for
+       the 8533 table, and 28,080 cycles for the reset values, which must
+       also hold at the LPDDR5-6400 clock of 1.25 ns. It prints
+       ``refresh_8533_nine_intervals_cycles`` and
+       ``refresh_reset_nine_intervals_cycles``, the largest sum of each, and
+       fails when fewer than nine intervals were measured.
+     - DR-03, DR-10, DR-61; C2
    * - ``parity`` (in ``test=latency+parity``)
      - Descriptor parity errors on the bypass and queued paths from both
        ports, one with a flipped ID bit, and two entry errors at refill (a
@@ -348,7 +359,8 @@ the values that were committed.
      - Reset values, refresh off or at the reset tREFI
    * - ``test=sch_reset``, ``test=registers``, ``test=refresh``
      - Reset values with tREFI 1,000, 900 and 700, so that refresh comes
-       often
+       often. ``test=refresh`` then runs the LPDDR5X-8533 table in full and
+       the reset values as they are
    * - ``test=cfg_reset``
      - All fields above the reset values
    * - ``test=ordering+single_port_rate``, ``test=bank_groups``
@@ -782,7 +794,7 @@ the reset values. The other five passed there.
      -
      - not run
      - not run
-     - 2.145
+     - 2.146
    * - ``latency_cycles_per_column`` (8533 table)
      - 2.0
      - not run
@@ -807,22 +819,22 @@ the reset values. The other five passed there.
      - 3.15 (2.85 before)
      - 2.601
      - 2.601
-     - 2.776
+     - 2.786
    * - ``overload_refresh_cycles_per_column``
      - 3.62 (3.14 before)
      - 2.886
      - 2.862
-     - 3.224
+     - 3.221
    * - ``overload_cap_255_cycles_per_column``
      - 3.15 (2.85 before)
      - 2.606
      - 2.574
-     - 2.863
+     - 2.876
    * - ``overload_longest_wait_cycles``
      - 2,900 (2,200 before)
      - 2,077
      - 2,123
-     - 2,183
+     - 2,349
    * - ``batch_gap_cycles_per_column``
      - 4.469 + 0.05 (4.328 + 0.05 before)
      - 4.324
@@ -837,7 +849,7 @@ the reset values. The other five passed there.
      - 1,178 a request ahead
      - 1,842
      - 1,914
-     - 1,706
+     - 1,662
    * - ``single_port_rate`` CPU and GPU, descriptors a cycle
      - 1.0
      - 1.000 and 1.000
@@ -847,15 +859,30 @@ the reset values. The other five passed there.
      - 4,009 to 4,160
      - not run
      - not run
-     - 4,101
+     - 4,105
+   * - ``refresh_8533_nine_intervals_cycles``
+     - 37,440
+     - not run
+     - not run
+     - 37,302
+   * - ``refresh_reset_nine_intervals_cycles``
+     - 28,080
+     - not run
+     - not run
+     - 27,936
 
 The column "at 0.9375 ns" is release 1.2.1's RTL and bench at the new
 period, with the 6400 values as reset values. It shows the part of each
 change that comes from the clocks' new phase relation alone, since the
 ``cfg_clk`` period stays 10 ns. The overload figures grow with the longer
 turns and refresh of the new reset values (tRTW 16, tWTR_L 26, tRFCab 299),
-and stay inside the new bounds: 2.776 against 3.15, 3.224 against 3.62 and
-2,183 cycles against 2,900. The batch gap bound grows with tWTR_S and tRTW.
+and stay inside the new bounds: 2.786 against 3.15, 3.221 against 3.62 and
+2,349 cycles against 2,900. The batch gap bound grows with tWTR_S and tRTW.
+The release 2.0 column is the current bench (see `Release 2.0
+bench changes`_). The bench as first written for the release gave 2.776,
+3.224, 2.863 and 2,183 cycles under overload, 1,706 for ``aged_phase`` and
+4,101 for the REFab interval, on draws that Verilator made in another
+order.
 
 Each new check was seen to fail on a bad input:
 
@@ -876,9 +903,114 @@ Each new check was seen to fail on a bad input:
   from the first rising ready, so the probe is now offered three cycles
   after the window ends.
 
-Not run for release 2.0 when this note was written: sign-off's coverage and
-mutant checks, the four-state runs of ``make bench-four-state`` on the new
-RTL, and the gate-level runs.
+Release 2.0 bench changes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the first release 2.0 bench we changed it in three places, on the
+release 2.0 RTL, which did not change:
+
+- **Refresh span (DR-61).** The checker held each REFab interval to tREFI
+  plus the longest wait of a due refresh, which lets the lag add up from
+  one interval to the next. ``test=refresh`` now also runs the LPDDR5X-8533
+  table and the reset values under BL32 writes, measures ten intervals of
+  each from the activation REFab on, and holds any nine in a row to nine
+  times 3.9 us (see `Runs`_). The run fails when fewer than nine intervals
+  were measured. The reset values are held at 1.25 ns, the slower of the
+  two grades, because the interface states that they keep REFab within
+  3.9 us there.
+- **Quantum window.** The last counting window of ``quantum`` was meant to
+  hold CPU + GPU between 1,024 and 2,047, so that bit 10 of the divisor
+  counts. With the new tRP and tRCD its eight row misses gave 2,403 to
+  2,487, and sign-off's mutant with that bit stuck at 0 survived. The
+  window now holds six row misses (1,342 to 1,412), and the run fails when
+  the sum leaves that range.
+- **Random draws.** Four calls drew several random values in one argument
+  list, whose order of evaluation Verilator and the four-state simulator
+  choose differently, so the two simulators ran different traffic in
+  ``overload``, ``random``, ``sch_reset``, ``cfg_reset``, ``registers`` and
+  ``latency+parity``. Each value is now drawn in a statement of its own.
+  Every line of the twelve logs is then the same in both simulators, except
+  the padding of one text field in the ``quantum`` probe lines. The
+  figures of ``overload`` and ``aged_phase`` moved as the table above
+  shows.
+
+Runs we made on the current bench at 0.9375 ns, with 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make bench`` (Verilator)
+     - All twelve runs pass. 4.6 s for the target with the build up to date,
+       4.9 s for the twelve runs timed one by one, of which ``refresh`` takes
+       1.1 s (92 us simulated) and ``ordering+single_port_rate`` 0.7 s
+   * - ``make bench-four-state``
+     - All twelve runs pass, in 9 s. Every figure equals Verilator's
+   * - Sign-off, ``--only bench,coverage,mutants``
+     - Bench passes with 3.7 s of simulation for the twelve runs, against
+       its limit of 40 s. Lines 99.901 % (1,007 of 1,008), branches
+       98.942 % (374 of 378). Mutants 28 of 30 caught (bar 26) and 18 of 20
+       in control logic (bar 14), with three and one more proved
+       equivalent
+
+Coverage misses the default arm of the register read decode
+(``sch_registers.sv`` line 115, a line and a branch), the arm of the
+tRFCab load for a setting of 2 or less (``sch_arbiter.sv`` line 565), the
+quantum controller's branch for a stopped scheduler (``sch_quantum.sv``
+line 326), and the saturation of ``ENTRY_ERRORS`` (``sch_shadow.sv`` line
+191). Both figures lie just above the bars of 99.9 % and 98.9 %, so one more
+uncovered line or branch drops below them.
+
+Our three sign-off runs with the refresh span gave 3.7, 5.2 and 3.7 s of
+simulation on a machine shared with the layout flow. The span took the
+``refresh`` run from 0.2 s to about 1.0 s. The bench stays far inside its
+limit, so we propose no shortening.
+
+The four survivors are listed under `Open points`_. The divisor bit is now
+caught in ``quantum+aged_phase``, where GPU_PRO reads 21 against the
+model's 53 to 58. With the old window bit 10 of the sum was 0, so the
+mutant left GPU_PRO at 76.
+
+Each new check was seen to fail on a bad input. Each case is a
+``sed`` script applied to a copy of the model or the bench in the build
+folder (``build/bench/refresh_case_NAME`` or ``build/bench/quantum_case``),
+with the bench built on the copy as ``make bench`` builds it and run by
+hand with ``+refill_probe +period_ns=0.9375``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Case
+     - Run
+     - Result
+   * - ``tests/cases/refresh_span_trefi_4160.sed``, the 8533 table with
+       tREFI 4,160 (3.9 us at 0.9375 ns, as releases 1.x would program it)
+     - ``test=refresh``
+     - Intervals of 4,232 to 4,238 cycles, each within the checker's bound
+       of tREFI + 87. ``BENCH FAIL cycle 66145: refresh_8533: nine REFab
+       intervals in a row take 38094 cycles, above 37440 (9 x 3.9 us at
+       0.9375 ns)``
+   * - ``tests/cases/refresh_span_reset_trefi_3120.sed``, reset values with
+       releases 1.x's tREFI of 3,120
+     - ``test=refresh``
+     - ``BENCH FAIL cycle 98857: refresh_reset: nine REFab intervals in a
+       row take 28728 cycles, above 28080 (9 x 3.9 us at 1.2500 ns)``
+   * - ``tests/cases/refresh_span_refresh_off.sed``, the 8533 table with
+       tREFI 0
+     - ``test=refresh``
+     - ``BENCH FAIL cycle 24392: refresh_8533: 0 REFab intervals measured,
+       the check needs 9``
+   * - ``tests/cases/quantum_eight_row_misses.sed``, the former eight row
+       misses
+     - ``test=quantum``
+     - ``BENCH FAIL cycle 15499: quantum 7: CPU + GPU of its window lies in
+       2403..2487, not within 1024..2047``
+
+In each refresh case the other table's check passed, so each bound fails
+on its own. Not run for release 2.0: the gate-level runs, which sign-off
+runs outside these three checks.
 
 Open points
 -----------
@@ -892,9 +1024,16 @@ Open points
   DR-24 and DR-25 on the frozen RTL as the findings describe, and
   ``aged_phase`` passes with waits near 1,445 cycles, which its bound
   allows only because reads of bank 0 pile up.
-- The longest wait under overload, 2,183 cycles in release 2.0 (2,077 in
-  release 1.1, 2,045 in release 1.0), is 717 cycles under the bound of
+- The longest wait under overload, 2,349 cycles in release 2.0 (2,077 in
+  release 1.1, 2,045 in release 1.0), is 551 cycles under the bound of
   2,900 at the new reset values.
+- Under the refresh span's load each REFab came 71 to 77 cycles after
+  tREFI ran out, of the 87 that the interface allows, so the 8533 sum lies
+  138 cycles under its bound. A design that waited the full 87 cycles at
+  every refresh would give exactly 37,440 and pass, as the interface
+  intends. The reset values are held to the 1.25 ns bound in cycles while
+  the run clocks at 0.9375 ns, which is the same test, since the block
+  counts cycles.
 - ``DISTINCT`` is checked exactly, while the bench knows the quantum
   boundaries only from the first rising ready. A GPU request accepted
   within a cycle or two of a counting window's end can be counted in
@@ -904,28 +1043,30 @@ Open points
   queue write that a refill in flight kept from the bypass meets the other
   bank's freeing grant, which needs two frees of one bank within two
   cycles, so retires. No run without parity errors showed it, and the
-  parity case of ``test=latency+parity`` did 98 times.
+  parity case of ``test=latency+parity`` did 60 times in release 2.0 (98
+  in release 1.0).
 - The refill probe is not part of sign-off's bench, so sign-off's runs do
   not check the refill bound inside the queues.
-- Mutants that survive the default draw on both RTLs, and why no test at
-  the ports reaches them:
+- Mutants that survive sign-off's default draw on the release 2.0 RTL, and
+  why no test at the ports reaches them. We read each in the mutated RTL
+  that sign-off writes:
 
-  - ``act_next`` bit 6 forced in an ACT counter load of bank 9, and
-    ``a > b`` stuck at 0 in a PRE counter load of bank 13. The tRP and
-    tRPab loads of the first, and the RD and WR loads of the second, are
-    exercised by the timing sets of ``test=bank_groups`` without a failure,
-    so we take both to be the loads at ACT-2. There the compared counter has
-    already run out, because ACT-1 waits for it.
-  - The ACT counter preset at activation (bank 10) runs out long before the
-    first PREab, which comes 511 cycles later.
-  - A bank that never leaves its precharging state (bank 8) still shows as
-    idle to its window, which is all that reads the state.
-  - The ``sch_clk`` reset synchroniser releasing one edge early. After the
-    release the scheduler waits for the fetch from the ``cfg_clk`` domain,
-    so ready rises 40 or more cycles later, and the earlier release moves
-    that edge by at most one ``cfg_clk`` period. The specification gives
-    the third edge after release as the earliest transfer and no upper
-    bound, so no exact check is possible.
+  - ``act_next`` bit 6 forced in the ACT counter load at ACT-2 of bank 9,
+    and ``a > b`` stuck at 0 in the PRE counter load at ACT-2 of bank 13.
+    Both loads take the larger of the running count and the new rule, and
+    at ACT-2 the running count is always 0: ACT-1 waits for tRC, tRP and
+    tRPab, a PRE or PREab waits for tRAS, tWR and tRTP, and nothing loads
+    either counter between them. The larger value is then always the rule.
+  - The ACT counter preset at activation or reset (bank 10) loads 8 instead
+    of 0. It runs out long before the first ACT-1, which follows PREab and
+    REFab at least 511 cycles later.
+  - ``scan_mode`` stuck at 0 at the bypass cell of the ``reg_ack`` gate of
+    the ``cfg_clk`` synchroniser. The gate then follows the synchroniser in
+    scan mode too. With ``scan_mode`` = 0 nothing changes, and in scan mode
+    the difference lasts the two edges after a release of ``cfg_rst_n``,
+    before which ``reg_ack`` cannot rise. Only a reset with ``cfg_clk``
+    stopped in scan mode would show it, and :doc:`interface` states nothing
+    about ``reg_ack`` there.
 - Not checked: saturation of ``DESC_ERRORS`` and ``ENTRY_ERRORS``, a commit
   written while ``BUSY`` = 1, the boundary at which a new
   ``QUANTUM_LENGTH`` takes effect, ``col_*`` fields while ``col_valid`` = 0

@@ -1,0 +1,1 @@
+s/localparam int QUANTUM_ROW_MISSES = 6;/localparam int QUANTUM_ROW_MISSES = 8;/
