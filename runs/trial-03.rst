@@ -154,8 +154,13 @@ SDC with the source constraints::
 The hand-off SDC reads 9.8 ps more setup at FF in ``func`` than the source
 constraints, against a tolerance of 1.0 ps; SS and the test modes agree. The
 worst FF setup path is a request input, whose budget the hand-off SDC counts
-from the reference register's arrival. The cause was not traced, and the
-models' arcs were written but not compared. This is left to the closure of
+from one register's clock pin (``-reference_pin``), while the source
+constraints count it from the mean arrival that their helper computes. In
+release 1.2 no port path was the worst at FF, so the check could not see a
+difference there, and at SS the worst is still a register path. How the
+timer takes the reference pin's arrival under the 5% derates is the likely
+cause, which was not checked. The models' arcs were written but not
+compared. This is left to the closure of
 release 2.0, since the views are written from the signed-off layout.
 
 Not run on this layout: the bench and gate-level runs other than sign-off's
