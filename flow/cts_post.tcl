@@ -101,6 +101,5 @@ foreach entry $::memory_clock_gates {
     [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $y] [$branch getName]]
 }
 
-source [file join [file dirname [info script]] leaf_groups.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
 source [file join [file dirname [info script]] repair.tcl]
