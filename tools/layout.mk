@@ -34,8 +34,7 @@ FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard $(BUILD)/kit/macro
 GLOBAL_PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan flow/global_place_post.tcl flow/scan_stitch.tcl \
     flow/port_buffers.tcl flow/spares.tcl
 PLACE_INPUTS = $(LAYOUT_STAMPS)/global_place
-CTS_INPUTS = $(LAYOUT_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/leaf_groups.tcl flow/scan_reorder.tcl \
-    flow/repair.tcl
+CTS_INPUTS = $(LAYOUT_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/repair.tcl
 ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts
 ECO_INPUTS = $(LAYOUT_STAMPS)/route flow/eco.tcl $(wildcard constraints/*.sdc)
 FINAL_INPUTS = $(LAYOUT_STAMPS)/eco flow/final_report.tcl scripts/gds_fixed_time.tcl
