@@ -562,6 +562,67 @@ LVT cell (``make leakage``: 0.0064 mW for 867 SLVT and 0.0409 mW for 49,818
 LVT cells). At the 28 % limit the cells would leak about 0.1 mW more, which
 is small against the 4.6 mW that the trial leaves under 30 mW.
 
+The 6400 grade at 1.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is constrained and closed at 0.9375 ns only. We take that to
+cover the same netlist at 1.25 ns for the reasons below. The bench figures
+are from the twelve runs at both periods at commit 7101af1 (run record
+"Bench at both grades"), the power figures from trial 03.
+
+- Setup. Every ``sch_clk`` path gains 312.5 ps, and the port budgets outside
+  the block stay in nanoseconds (`Timing budgets`_), so setup at 0.9375 ns
+  covers 1.25 ns, clock gate enables and memory inputs included.
+- Hold does not depend on the period, since launch and capture are the same
+  edge. The ports' minimum delays are 0 ns, and the crossings have no hold
+  check.
+- Exceptions. The constraints hold no multicycle path, and every bound in
+  them is a time: one ``sch_clk`` period of 937.5 ps on the crossings in all
+  three modes, 1,000 ps and 6,000 ps from the reset ports (the interface's
+  1 ns and 6 ns of assertion before an edge), and 10 ns in the test modes.
+  Settling and skew within one cycle need 1,250 ps at 1.25 ns, so the
+  crossing bound is the tighter one. The setup false path from ``scan_en``
+  in the layout's copy rests on the shift mode at 10 ns, which is the same
+  on both grades. No exception rests on the period.
+- Power and IR drop. The workload runs the same cycles at both periods, so
+  dynamic power falls by a quarter. Of trial 03's 25.40 mW at TT, the
+  cells' 10.33 mW would become about 7.8 mW, with the memories kept at their
+  stated 1.5 mW each, so about 22.8 mW in all (an estimate, not run). Static
+  IR drop falls with the current, so the 0.61 % and 0.68 % of trial 03 bound
+  it.
+
+Timing sign-off does not cover what the block counts in cycles, since the
+same count lasts a third longer at 1.25 ns:
+
+- tREFI is a longest time. The 8533 table's 4,073 cycles last 5.09 us at
+  1.25 ns. At that period the refresh run held nine intervals of that table
+  (37,300 cycles) to nine times 3.9 us (28,080 cycles) and failed, as it must
+  (run record "Bench at both grades", The refresh failure). A 6400 channel
+  programs its own table (tREFI 3,051) or keeps the reset value (3,033).
+  The reset values gave 27,938 cycles in the same run, and sign-off's bench
+  at 0.9375 ns already holds them to the 1.25 ns bound in cycles.
+- The 6400 table's 3,051 plus its longest wait of 69 cycles is 3,120 cycles,
+  which is exactly 3.9 us. Only the checker's bound on each interval in
+  ``random`` holds it; no run measures its span under BL32 writes.
+- Every least-distance rule of the reset values is at least as long in cycles
+  as the 6400 one, so they break no rule at 1.25 ns (tRFCab 299 cycles is
+  374 ns against 280 ns). The activation floor of 512 cycles is 640 ns.
+- The latency bounds (7 and 4 cycles), the overload bounds (3.15 and 3.62
+  cycles a column, a wait of 2,900 cycles) and the aged waits are stated and
+  measured in cycles. At 1.25 ns the bench gave the same latencies and
+  overload figures within 1 %, with the reset values. In time the longest
+  wait is then 3.6 us instead of 2.7 us. Overload with the 6400 table was not
+  run.
+- The register port's handshakes take ``sch_clk`` cycles on the scheduler
+  side, so the first acknowledge after a reset, BUSY and the snapshot age
+  depend in part on the period. ``cfg_reset``, ``registers`` and
+  ``sch_reset`` check the acknowledge edges exactly, and gave the same edges
+  at 1.25 ns, on the RTL only.
+- A quantum of 4,096 cycles lasts 5.12 us at 1.25 ns, against 3.84 us.
+
+Not run at 1.25 ns: sign-off, static timing, power, IR drop and the
+gate-level runs.
+
 
 RTL freeze
 ----------

@@ -150,3 +150,30 @@ and the request ports:
 
 What was not run: sign-off's power and IR drop, the bench on the trial
 netlists, equivalence and the views.
+
+REFab failure of the workload run
+---------------------------------
+
+Release 1.2.1's RTL with its own bench (commit 9dc068e; c09b04f, named above,
+adds only a run record) passes at ``+period_ns=0.9375`` in RTL simulation,
+built under the build folder as its ``make bench`` does: all twelve runs in
+Verilator, and the workload run in the four-state simulator at 0.9375 ns and
+1.25 ns. The failing check waits after the enabling commit for the first REFab
+and reports ``no REFab within 4000 cycles of activation``. It counts
+``sch_clk`` edges, so its bound is in cycles. That bench's workload run turns
+refresh off (tREFI 0) and keeps the 6400 values otherwise, so its only REFab
+is the one of activation, which the block issues at least 512 of its own
+cycles after activation, whatever the period. Neither the 3,120 of releases
+1.x nor the 3,051 that the interface asks of their users plays a part here.
+With a display added in a copy of the bench under the build folder, the REFab
+came 397 cycles after the wait began at 0.9375 ns and 432 at 1.25 ns (cycles
+1,282 and 1,096), because the commit's BUSY polls run on ``cfg_clk`` and cover
+more ``sch_clk`` edges at the shorter period. The RTL is therefore 3,600
+cycles inside the bound, and the period cannot explain the failure. On the
+final netlist the block did not activate, or did not issue the activation
+REFab, within 4,000 cycles of the end of the commit, which is a difference
+between that netlist's simulation and the RTL. The netlist run was not
+repeated, no netlist was simulated here, and its cause is still not traced.
+Sign-off's power check ran the workload of the release 2.0 bench, which has
+the same activation wait, on the trial 03 netlist and reported 25.40 mW (Trial
+03).
