@@ -50,3 +50,5 @@ trial-02,2026-12-22,812f2bb,cts,36.3,0,,,,49845,,"release 2.0 RTL at 0.9375 ns: 
 trial-03,2026-12-22,9b08005,signoff,52.0,0,7.7,0,0,50693,,"release 2.0 RTL routed at 0.9375 ns with M6 keeping a tenth for global routing (one edge over a memory was over a fifth): 0 router violations; sign-off slack, electrical, power and ir passed: setup SS +52.0 ps, output +87.2, hold FF +7.7; power 25.40 mW at TT; IR 0.61/0.68 %; SLVT 1.71 %; 2,044 hold buffers"
 releases-rebuild,2026-12-22,4027a5d,release,,,,,,,,"releases 1.0, 1.1, 1.2 and 1.2.1 built again from their commits on an empty build folder: every compared file equal to flow/releases; release-case refused the altered checksums"
 ci-b397a41,2026-12-22,b397a41,ci,61.5,0,,,,48456,,"make ci through .ci/run from a fresh clone with an empty home folder: 12 passed, 0 failed, 405 s"
+closure-01,2026-12-22,af4ef48,route,19.2,0,8.2,0,0,,,"chains in clock tree order and shift-register groups gathered on shared leaves: 1,519 hold buffers (61 scan), flow setup SS +19.2 ps; the groups were taken out"
+closure-02,2026-12-22,cc551b5,signoff,47.6,0,9.0,0,0,,8103.4,"chains in clock tree order: links across leaves 6,877 to 567, routed hold buffers 2,044 to 1,461 (scan 857 to 57); whole sign-off passed but record (release 1.2.1's figures); power 25.41 mW; scan flush passed"
