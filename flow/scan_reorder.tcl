@@ -73,7 +73,8 @@ while {[set input [$block findBTerm "scan_in\[$chain_index\]"]] ne "NULL"} {
       }
     }
     if {$next eq "" && $tail eq "" && $through ne ""} {
-      # A buffer that placement repair put on a long link: it goes when the link is rewired.
+      # A buffer that placement repair put on a long link goes when the link is rewired, unless it
+      # also drives logic (repair buffers a flop output for its functional loads and the next scan input).
       lappend link_buffers $through
       set net [output_net $through]
       continue
@@ -238,10 +239,15 @@ foreach chain $new_chains {
   foreach flop [dict get $chain flops] { [$flop findITerm SI] disconnect }
   [dict get $chain tail] disconnect
 }
+set kept_buffers 0
 foreach buffer $link_buffers {
   set output [output_net $buffer]
+  if {$output ne "NULL" && ([llength [load_iterms $output]] || [llength [$output getBTerms]])} {
+    incr kept_buffers
+    continue
+  }
   odb::dbInst_destroy $buffer
-  if {$output ne "NULL" && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} { odb::dbNet_destroy $output }
+  if {$output ne "NULL"} { odb::dbNet_destroy $output }
 }
 foreach chain $new_chains {
   set net [dict get $chain head]
@@ -254,4 +260,5 @@ foreach chain $new_chains {
     [llength [dict get $chain flops]]]
 }
 puts "scan order: [llength $new_chains] chains in [dict size $domains] domains, links across clock leaves\
-  $links_before before and $links_after after, [llength $link_buffers] link buffers removed"
+  $links_before before and $links_after after, [expr {[llength $link_buffers] - $kept_buffers}] link buffers removed,\
+  $kept_buffers kept for their other loads"

@@ -169,11 +169,33 @@ With a display added in a copy of the bench under the build folder, the REFab
 came 397 cycles after the wait began at 0.9375 ns and 432 at 1.25 ns (cycles
 1,282 and 1,096), because the commit's BUSY polls run on ``cfg_clk`` and cover
 more ``sch_clk`` edges at the shorter period. The RTL is therefore 3,600
-cycles inside the bound, and the period cannot explain the failure. On the
-final netlist the block did not activate, or did not issue the activation
-REFab, within 4,000 cycles of the end of the commit, which is a difference
-between that netlist's simulation and the RTL. The netlist run was not
-repeated, no netlist was simulated here, and its cause is still not traced.
+cycles inside the bound, and the period cannot explain the failure.
+
+We rebuilt trial 01 from commit 792bed0 (44,757 synthesised cells, routed
+setup +42.3 ps at SS and hold +8.2 ps at FF, as above) and ran the workload of release 1.2.1's
+bench on both of its netlists in Verilator at ``+period_ns=0.9375``, with
+the kit cells modelled from their Liberty functions and no delays, as
+sign-off runs netlists. The synthesised netlist passes from zeros, from ones
+and from three random starts. The final netlist fails from each of these
+starts at cycle 4,885, 4,000 cycles after the commit ended at cycle
+885, and issues no DFI command in the whole run (``commands: 0 column, 0
+REFab, 0 PREab``). The commit did reach the block, since ``sched_enable``
+rose and ``activate`` pulsed at cycle 750, but the arbiter's
+``activation_count`` stayed at 0, so the PREab that waits for a count of 63
+never came. The count's activate and reset term is cell ``_050045_``, and in
+the final netlist its input ``net3890`` has no driver. After placement,
+``u_shadow.activate`` drove that net through the repair buffer
+``load_slew3906``, which also carried the scan link to
+``u_shadow.snapshot_config[62]``. The chain reordering at the start of the
+tree stage found no chain flop on the buffer's input net, took it for a link
+buffer and removed it with the old link (``scan order: 16 chains, ... 2 link
+buffers removed``). The net has its driver in the placed database and none
+from the tree stage on. The fault is therefore in the layout and not in the
+simulation, and trial 01's figures describe a block that never activates.
+The reordering script now keeps such a buffer when its output still drives
+anything once the old links are cut (commit after 83cfd49). Equivalence of
+the final netlist, which was not run on trial 01, would have caught it; it
+passes on closure 02, whose one removed link buffer drove the link alone.
 Sign-off's power check ran the workload of the release 2.0 bench, which has
 the same activation wait, on the trial 03 netlist and reported 25.40 mW (Trial
 03).
