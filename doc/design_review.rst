@@ -673,3 +673,184 @@ changed as stated.
      - The documents give the release 2.0 figures
      - the floorplan and scan check (six unscanned flops); ``make
        scan-flush`` on the 2.0 netlist
+
+Review of the closure plan for release 2.0
+------------------------------------------
+
+The closure plan for release 2.0 (:doc:`floorplan`, Closure plan for release
+2.0, and the threshold voltage plan in :doc:`spec`, Closure plan) was given
+with the requirements to a reviewer with no part in it, who read it against
+the flow scripts it changes, the project's checks, the views, the machine's
+notes and sign-off's help, and looked for failures between its parts. A
+first edit of the chain reorder existed while the review went on and was
+read as well. Cases were worked on trial 03's routed layout (commit
+9b08005). Timing figures that the rows call read were taken by OpenROAD from
+that layout's routed DEF and the flow's SPEF with the committed constraints,
+one corner a session, and are not sign-off's. No flow or sign-off step was
+run. The chains' single clock domain (no lockup needed), the scan flush's
+reading of chain lengths and inversions from the layout, capture mode, the
+spares' distance from the port buffer band, the density of the added tie
+cells (under 8 um\ :sup:`2`), the ECO's dont-use list and frozen pins, and
+the leakage figure of the threshold voltage plan held. The cases below were
+found, and the fixes are proposed with the run that is to cover each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-69
+     - Chain order by arrival, read at FF in ``func`` with ``scan_en`` free
+       as the tree-stage repair sees it: 278 of the 702 padded scan links
+       already launch at a later or equal clock edge than they capture at
+       (47 by 5 ps or more, none by 15 ps), and 132 unpadded links between
+       leaves launch earlier and keep 8.1 ps or more. Hold on a link between
+       leaves is set by the 5 % derates on the clock path below the common
+       buffer, up to about 13 ps for a pair joined only at the root
+       (arrivals 77 to 136 ps), with 10 ps of uncertainty. Links on one leaf
+       keep 10.2 ps at least and 18.2 ps on average. The sign of the
+       arrival difference does not decide the padding, so the aim at most
+       of the 857 scan buffers has no ground
+     - moderate
+     - The reorder walks down the clock tree, so that a chain takes whole
+       leaves and passes from a leaf to its sibling under one buffer, and
+       cuts each domain's flops into its chains again. Links across leaves
+       fell from 6,877 to 567. No per-link estimate was made
+     - closure 02: 57 scan hold buffers on 24 links against 857 on 702
+       (``scripts/hold_buffers.tcl``); sign-off's hold in ``shift``, +9.0 ps
+       at FF
+   * - DR-70
+     - The plan orders by clock arrival without naming the corner or edge.
+       The timer's worst arrival at a clock pin in the flow's two-corner
+       session (``sta::vertex_worst_arrival_path max``, as the first edit
+       takes it) is the falling edge at SS, 468.75 ps plus the slow
+       insertion. Hold binds at FF: the padded links keep 13.4 ps at FF and
+       38.0 ps at SS (read), and 150 of the 1,088 links between leaves
+       change their launch and capture order between SS and FF
+     - moderate
+     - Not changed. The walk ranks siblings by their mean worst arrival,
+       which is the slow one; with siblings adjacent the order decides few
+       links, and the routed result was taken as the measure
+     - closure 02 (57 scan hold buffers); the corner of the ranking was not
+       compared
+   * - DR-71
+     - Chain ends. Each chain keeps its old last flop, so its last link
+       launches from the chain's earliest leaf. In trial 03 the kept last
+       flop arrives 1.5 to 10.6 ps after the earliest flop of its chain at
+       FF, the range in which links were padded. Ordering from the latest
+       leaf also puts each chain's latest flop behind ``scan_in``, whose
+       budget counts from the mean arrival with a minimum delay of 0. The
+       first flop then arrives up to 18 ps later than now (133.5 against
+       115.5 ps in one chain), and the scan input paths need that much more
+       hold
+     - minor
+     - Not changed. Each chain ends on one of its domain's old last flops,
+       the one nearest the end of its part of the walk
+     - the scan flush and sign-off's ``crossings`` on closure 02; which of
+       the 24 padded links are last links was not traced
+   * - DR-72
+     - The post-route ECO reads the ``shift`` constraints with ``scan_en``
+       held at 1 and the ``func`` ones with it held at 0. An ICG whose SE
+       is held at 1 passes no rising edge in OpenSTA, so flops behind clock
+       gates have no hold check in ``shift``: read with the ``shift``
+       constraints at FF, 7,005 of trial 03's 10,789 scan links, 676 of the
+       702 padded ones among them, have none. The reordered links are
+       padded at the tree stage on placement parasitics, and one that
+       routing takes under the margin is then seen by sign-off alone. An
+       SLVT swap of a flop in the ECO's setup repair takes about 4 ps off
+       its clock to ``QN`` at FF on such a link
+     - serious
+     - The ECO adds a fast scene of the flow's constraints, which leave
+       ``scan_en`` free, as the tree-stage repair reads them. The count of
+       timed ``SI`` endpoints and the bad case were not made
+     - the ECO report's ``scan_fast`` line (hold +9.11 ps on closure 02);
+       sign-off's hold in ``shift``
+   * - DR-73
+     - Shift registers on one leaf. The window has no slot-to-slot moves:
+       each slot's payload is written only on insert, behind its own clock
+       gate. In trial 03 the window's padded hold paths (281 endpoints) run
+       from ``g_slot[i].stored``, behind slot gate i, to
+       ``candidate_fields`` on an ungated leaf, and the quantum
+       controller's 205 padded endpoints run from ``bitmap``, behind
+       ``u_bitmap_gate``, to ``history``, behind ``u_history_gate``. The
+       launch and capture flops of each pair hang behind different clock
+       gates and can never share a leaf. Every padded history endpoint
+       takes its worst hold path from ``bitmap``, none from the rotation on
+       one gate, and a rotation group with its shift at the quantum's close
+       holds 64 flops against the largest leaf of 32
+     - serious
+     - The item was tried on flops behind one gate and dropped: it moved
+       699 flops and raised the hold buffers from 1,461 to 1,519 and cost
+       20 ps of setup. Delaying the slot and bitmap gates' clocks was not
+       tried
+     - closure 01 and 02 records
+   * - DR-74
+     - Tie nets of the spare flops. In trial 03, 42 of the 46 flop tie nets
+       (32 of 36 for ``sch_clk``, 10 of 10 for ``cfg_clk``) have M4 wires,
+       though each has 7 pins and its tie cell stands within 2.3 um of the
+       flops, while all 36 tie nets of the AOI, OAI and AO22 cells
+       (19 pins) stay on M2 and M3. Each of the 71 M4 pieces, 0.47 um long
+       at most, lies over a spare flop of its own net. ``SDFHx1`` has ``D``,
+       ``SI`` and ``SE`` as M2 shapes inside the cell, and the router joins
+       them over M3 and M4. One tie cell for two or three spares keeps a
+       flop's three pins on one net, so the flops, the kind that release
+       1.2.1 missed, keep their M4 wires
+     - moderate
+     - Give each spare flop's ``D``, the pin a change cuts, a tie cell of
+       its own, and ``SI`` with ``SE`` another. The goal counts tied pins
+       whose net stays on M2 and M3, by kind
+     - the spare check's layer count on the routed DEF, and its bad case of
+       a tie net with an M4 wire
+   * - DR-75
+     - ``scripts/check_spares.tcl`` expects exactly one ``TIELOx1`` of each
+       tie kind in a group, and ``flow/spares.tcl`` makes one tie net of
+       each kind. With one tie cell for two or three of the 15 tied spares
+       of a group (17 in a register group), a group holds 6 to 8 tie cells
+       (7 to 9), 226 to 298 in all against 118. The mix item then fails
+       every group in CI. The check reads no routing layer, and its
+       ``left`` lines, printed only with a patch list, count spares by kind,
+       so the plan's goal has no measure. The repairs' expected warning
+       about 118 tie cells also changes
+     - moderate
+     - The mix gives each tie kind's count, tie names carry an index, a new
+       item reads each tie net's layers from the routed DEF, and the plan
+       gives 108 to 180 more tie cells instead of about 200
+     - the spare check on the placed and routed DEFs, with a bad case for
+       a tie net on M4 beside the existing ones
+   * - DR-76
+     - The views of trial 03 stopped at the hand-off comparison (``func``
+       at FF, source 156.80 ps, hand-off 166.57 ps), and the closure plan
+       has no item for it, though the hand-off is a deliverable. The
+       figures point away from the reference pin. Sign-off reads +170.7 ps
+       as the lowest FF item and +260.1 ps on the request input, and, read
+       on the same layout, the worst request input keeps 259.4 ps with the
+       source constraints, 259.1 ps with the hand-off's reference register
+       (``g_bank[4].u_window.aged[1]``) and 259.8 ps with the register that
+       ``at_mean_arrival`` picks at FF. The views' own source session lies
+       13.9 ps under sign-off
+     - moderate
+     - Add the views to the closure plan. Their summary first holds the
+       source constraints' figures to sign-off's in every mode and corner
+       within the 1.0 ps tolerance, then compares the hand-off SDC, and the
+       run record gives the cause found
+     - ``make views`` on the closure layout, with sign-off's
+       ``setup_slack_func_FF`` beside its figures
+   * - DR-77
+     - The floorplan and scan check judges the chains (one domain, no
+       synchroniser first stage or crossing launch at the end, lengths
+       within one flop) on the placed DEF, before the tree. The reorder
+       then cuts each domain's flops into new chains with other last
+       flops, and only the scan flush reads them again, which checks that
+       each chain shifts and that every scan flop is on one
+     - minor
+     - ``make routed-check`` judges every item of the floorplan check but
+       the utilisation and the pin channels on the routed DEF, in ``make
+       signoff``
+     - ``make routed-check`` on closure 02 (120 items pass); its bad case,
+       a spare flop's enable on ``scan_en`` (``make routed-check-case``).
+       A chain that ends on a synchroniser's first stage was not made a
+       case

@@ -23,6 +23,11 @@ foreach mode $modes {
   read_sdc -mode $mode $constraints/lyrebird_sch_$mode.sdc
 }
 
+# In shift mode scan_en holds the clock gates' test enables at 1, and the timer then sees no clock edge
+# behind them, so most scan links have no hold check there. The flow's own copy of the constraints
+# leaves scan_en free and times them.
+read_sdc -mode scan $::env(SCH_SDC_FILE)
+
 proc corner_libraries {tag} {
   lmap lib [get_libs *] {
     set file [get_property $lib filename]
@@ -47,6 +52,7 @@ foreach mode [lrange $modes 1 end] {
   define_scene ${mode}_slow -mode $mode -liberty [corner_libraries SS] -spef routed
   define_scene ${mode}_fast -mode $mode -liberty [corner_libraries FF] -spef routed
 }
+define_scene scan_fast -mode scan -liberty [corner_libraries FF] -spef routed
 set scenes [lmap scene [get_scenes] { $scene name }]
 
 # FIGURES

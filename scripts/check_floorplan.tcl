@@ -2,8 +2,18 @@
 set failures 0
 set report [open $::env(CHECK_REPORT) w]
 
+# On the routed layout only the items that CHECK_ITEMS names are judged, since filler cells take the
+# utilisation and the pin channels there.
+set judged [expr {[info exists ::env(CHECK_ITEMS)] ? $::env(CHECK_ITEMS) : ""}]
+
 proc result {ok item text} {
-  global failures report
+  global failures report judged
+  if {[llength $judged] && $item ni $judged} {
+    set line [format "SKIP %-18s %s (not judged on this layout)" $item $text]
+    puts $line
+    puts $report $line
+    return
+  }
   set line [format "%s %-18s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $text]
   puts $line
   puts $report $line
