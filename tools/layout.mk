@@ -51,7 +51,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: global_place eco picture layout-check check-floorplan-cases check-global-route-case ci-flow
+.PHONY: global_place eco picture layout-check routed-check routed-check-case check-floorplan-cases check-global-route-case ci-flow
 
 floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(ORFS) do-yosys do-1_synth do-floorplan)
@@ -116,6 +116,27 @@ layout-check: global_place
 	    openroad -no_init -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|check_floorplan)' $(LAYOUT_DIR)/check_floorplan.log; \
 	    grep -c '^PASS' $(LAYOUT_DIR)/check_floorplan.log | sed 's/$$/ items passed/'; exit $$status
+
+# The chains are cut again after the tree, so the routed layout is held to the same items but the
+# utilisation and the pin channels, which its filler cells take.
+ROUTED_CHECK_ITEMS := libraries layers outline memories orientation spacing pins pin_order chains port_buffers \
+    scan_en constraints supplies
+
+routed-check:
+	$(CHECK_ENV) CHECK_DEF=$(SIGNED_DIR)/$(TOP).def CHECK_CONFIG=flow/config.mk CHECK_ITEMS='$(ROUTED_CHECK_ITEMS)' \
+	    CHECK_REPORT=$(LAYOUT_DIR)/check_routed.rpt openroad -no_init -exit scripts/check_floorplan.tcl \
+	    > $(LAYOUT_DIR)/check_routed.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|check_floorplan)' $(LAYOUT_DIR)/check_routed.log; \
+	    grep -c '^PASS' $(LAYOUT_DIR)/check_routed.log | sed 's/$$/ items passed/'; \
+	    grep -c '^SKIP' $(LAYOUT_DIR)/check_routed.log | sed 's/$$/ items not judged/'; exit $$status
+
+# The routed check must still judge the chains.
+routed-check-case:
+	sed -f tests/cases/floorplan_spare_on_scan_en.sed $(SIGNED_DIR)/$(TOP).def > $(LAYOUT_DIR)/routed_spare_on_scan_en.def
+	! $(CHECK_ENV) CHECK_DEF=$(LAYOUT_DIR)/routed_spare_on_scan_en.def CHECK_CONFIG=flow/config.mk \
+	    CHECK_ITEMS='$(ROUTED_CHECK_ITEMS)' CHECK_REPORT=$(LAYOUT_DIR)/case_routed_spare_on_scan_en.rpt \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > /dev/null 2>&1
+	grep '^FAIL chains .*spare flops off the chains, 1 of them' $(LAYOUT_DIR)/case_routed_spare_on_scan_en.rpt
 
 # The floorplan check must fail on each bad case, on the item that the case breaks.
 check-floorplan-cases: global_place

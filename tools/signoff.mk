@@ -4,8 +4,8 @@ SIGNOFF_STEPS_DIR := $(BUILD)/signoff-steps
 SIGNOFF_RUN_ARGS ?= -j 4
 # SIGNOFF_MODE = --release for a release run, in which nothing may be open.
 SIGNOFF_MODE ?=
-SIGNOFF_STEPS := build signoff views scan_flush reset_xcheck memory_clock slvt_share floorplan withdrawn_macro model \
-    spares port_buffers
+SIGNOFF_STEPS := build signoff views scan_flush reset_xcheck memory_clock slvt_share floorplan routed withdrawn_macro \
+    model spares port_buffers
 
 # SCAN FLUSH
 # Chains are traced in the final DEF and shifted through the final netlist in Verilator, with cell
@@ -46,7 +46,8 @@ reset-xcheck-case:
 	    $(XCHECK_DIR)-case/open_output.v > $(XCHECK_DIR)-case/run.log 2>&1
 	grep 'dfi_address_p0 is unknown' $(XCHECK_DIR)-case/run.log
 
-signoff-cases: scan-flush-case reset-xcheck-case views-case memory-clock-case spares-case port-buffers-case
+signoff-cases: scan-flush-case reset-xcheck-case views-case memory-clock-case spares-case port-buffers-case \
+    routed-check-case
 
 # Every step runs, and the summary counts them. Only a SIGNOFF PASS verdict passes the sign-off step, so
 # an OPEN verdict with pending rows fails it too.
@@ -65,6 +66,7 @@ signoff:
 	-$(MAKE) memory-clock; echo $$? > $(SIGNOFF_STEPS_DIR)/memory_clock.status
 	-tclsh scripts/check_slvt_share.tcl $(SIGNED_DIR)/$(TOP).def; echo $$? > $(SIGNOFF_STEPS_DIR)/slvt_share.status
 	-$(MAKE) layout-check; echo $$? > $(SIGNOFF_STEPS_DIR)/floorplan.status
+	-$(MAKE) routed-check; echo $$? > $(SIGNOFF_STEPS_DIR)/routed.status
 	-tclsh scripts/check_withdrawn_macro.tcl $(SYNTH_DIR)/$(TOP).v $(SIGNED_PLACED_DEF) $(SIGNED_DIR)/$(TOP).def; \
 	    echo $$? > $(SIGNOFF_STEPS_DIR)/withdrawn_macro.status
 	-$(MAKE) model; echo $$? > $(SIGNOFF_STEPS_DIR)/model.status
