@@ -107,6 +107,12 @@ spares-case:
 	$(call case_def,spares_floating_input.tcl,case_spares_floating_input)
 	! $(MAKE) --no-print-directory spares-check CHECKED_DEF=$(CHECKS_DIR)/case_spares_floating_input.def > /dev/null 2>&1
 	grep '^FAIL inputs .* 1 of [0-9]* spare inputs\( (outside the patch)\)\? floating: spare_g12_nand2_0/B' $(CHECKS_DIR)/spares.rpt
+	$(call case_def,spares_tie_shared.tcl,case_spares_tie_shared)
+	! $(MAKE) --no-print-directory spares-check CHECKED_DEF=$(CHECKS_DIR)/case_spares_tie_shared.def > /dev/null 2>&1
+	grep '^FAIL ties .*tie low cells with more than 3 spares: spare_g12_tie_low_0 (15)' $(CHECKS_DIR)/spares.rpt
+	$(call case_def,spares_tie_on_m4.tcl,case_spares_tie_on_m4)
+	! $(MAKE) --no-print-directory spares-check CHECKED_DEF=$(CHECKS_DIR)/case_spares_tie_on_m4.def > /dev/null 2>&1
+	grep '^FAIL layers .*spare_g12_tie_0 (M4)' $(CHECKS_DIR)/spares.rpt
 
 port-buffers-case:
 	$(call case_def,port_buffer_moved.tcl,case_port_buffer_moved)

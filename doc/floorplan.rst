@@ -608,14 +608,32 @@ Spare tie nets
 ~~~~~~~~~~~~~~
 
 A spare whose tie net reaches M4 costs the M4 and V3 masks when a metal
-change cuts it loose, and release 1.2.1 found only two ``AO22`` and no
-``sch_clk`` flop in the register groups whose tie net stays on M2 and M3. In
-release 2.0 each group will have one tie cell for every two or three spares,
-placed in the same row and abutting them, in place of one tie net of each
-kind for the whole group. Each tie net then spans a few microns and is
-routed on M2 and M3. The cost is about 200 more ``TIELOx1`` cells. The spare
-check's ``left`` lines count, by group, the spares whose tie net stays on
-M2 and M3, and the goal is every spare.
+change cuts it loose. With one tie net of each kind per group, as in release
+1.2.1, the trial 03 layout kept 424 of the 596 spares on tie nets within M2
+and M3. From release 2.0 every spare sits next to a ``TIELOx1`` of its own
+row, and each tie cell serves at most three spares:
+
+- The flops are placed in pairs, each flop between two tie cells and each
+  with a gate on either side (gate, tie, flop, tie, gate, tie, flop, tie,
+  gate). ``D`` and ``SE`` take the tie cell to the left of the flop and
+  ``SI`` the one to its right. ``D`` and ``SI`` are M2 pins on one track,
+  and the router joined them over M4 whenever they shared a tie net.
+- The other gates are placed in pairs around a tie cell, and an odd gate
+  joins the narrowest pair.
+
+A group holds 9 tie low cells (11 in a register group), 344 in all against
+118 before. The clusters are laid out in three rows around the group's site,
+on the site grid, and are fixed there, because legalisation and the
+mirroring pass of detailed placement split them apart. The other cells are
+legalised around them.
+
+The spare check fails on a tie cell with more than three spares, on a tie
+net whose pins span more than 5 um (half perimeter), and, in a routed DEF,
+on a tie net with a wire or via above M3. Its ``ties`` lines count by group
+the spares whose tie nets stay on M2 and M3, and after a metal change the
+``left`` lines give the same count for the spares left. On the layout routed
+from commit 7101af1 with this arrangement, all 596 spares keep their tie
+nets on M2 and M3, with no router violation.
 
 Checks
 ------

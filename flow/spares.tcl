@@ -9,22 +9,22 @@ proc um {value} { ord::dbu_to_microns $value }
 proc dbu {value} { ord::microns_to_dbu $value }
 
 # GROUP MIX
-# Each entry: kind, cell, count, tie net of the inputs.
+# Each entry: kind, cell, count.
 set mix {
-  inv    INVx1_ASAP7_75t_L   2 logic
-  nand2  NAND2x1_ASAP7_75t_L 2 logic
-  nor2   NOR2x1_ASAP7_75t_L  2 logic
-  xor2   XOR2x2_ASAP7_75t_L  1 logic
-  buf    BUFx2_ASAP7_75t_L   1 logic
-  aoi21  AOI21x1_ASAP7_75t_L 1 complex
-  oai21  OAI21x1_ASAP7_75t_L 1 complex
-  aoi22  AOI22x1_ASAP7_75t_L 1 complex
-  oai22  OAI22x1_ASAP7_75t_L 1 complex
-  ao22   AO22x1_ASAP7_75t_L  1 complex
-  flop   SDFHx1_ASAP7_75t_L  2 flop
+  flop   SDFHx1_ASAP7_75t_L  2
+  inv    INVx1_ASAP7_75t_L   2
+  nand2  NAND2x1_ASAP7_75t_L 2
+  nor2   NOR2x1_ASAP7_75t_L  2
+  xor2   XOR2x2_ASAP7_75t_L  1
+  buf    BUFx2_ASAP7_75t_L   1
+  aoi21  AOI21x1_ASAP7_75t_L 1
+  oai21  OAI21x1_ASAP7_75t_L 1
+  aoi22  AOI22x1_ASAP7_75t_L 1
+  oai22  OAI22x1_ASAP7_75t_L 1
+  ao22   AO22x1_ASAP7_75t_L  1
 }
 set register_mix {
-  cfg_flop SDFHx1_ASAP7_75t_L 2 cfg_flop
+  cfg_flop SDFHx1_ASAP7_75t_L 2
 }
 set tie_low TIELOx1_ASAP7_75t_L
 set tie_high TIEHIx1_ASAP7_75t_L
@@ -103,76 +103,180 @@ proc new_net {block name} {
 }
 
 # GROUPS
-# The cells of a group are laid out in three rows from the site, and legalised later with the rest.
-set row_height [[$db findMaster $tie_low] getHeight]
+# Every spare sits next to a tie cell of its own row that serves at most three spares, so that each tie
+# net spans a few microns and routes on M2 and M3; cutting a spare loose then changes no mask above M3.
+# A flop sits between two tie cells: D and SE on the one at its left, SI on the one at its right, because
+# D and SI are M2 pins on one track, which the router joined over M4 when they shared a net. Flops go in
+# pairs with a gate on either side of each, the other gates in pairs, and an odd gate joins the narrowest
+# pair. A gate takes the nearest tie cell, the left one of two.
+# The clusters are laid out in three rows around the site, on the site grid, and fixed there, since
+# legalisation and the mirroring pass split them; the other cells are legalised around them.
+set tie_master [$db findMaster $tie_low]
+set high_master [$db findMaster $tie_high]
+set row_height [$tie_master getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+
+proc width {cells} {
+  set total 0
+  foreach cell $cells { incr total [[lindex $cell 1] getWidth] }
+  return $total
+}
+
+proc narrowest {lists} {
+  set best 0
+  for {set number 1} {$number < [llength $lists]} {incr number} {
+    if {[width [lindex $lists $number]] < [width [lindex $lists $best]]} { set best $number }
+  }
+  return $best
+}
+
+# Fixed cells, memories with their halos and hard blockages, which the clusters step over.
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+  set box [$inst getBBox]
+  set margin [expr {[$inst isBlock] ? $halo : 0}]
+  lappend obstacles [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc free_x {obstacles x y width height} {
+  foreach box $obstacles {
+    lassign $box left bottom right top
+    if {$y + $height <= $bottom || $y >= $top || $x + $width <= $left || $x >= $right} continue
+    return [free_x $obstacles $right $y $width $height]
+  }
+  return $x
+}
+
+proc in_row {block x y width} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width} { return 1 }
+  }
+  return 0
+}
+
 set report [open $::env(REPORTS_DIR)/spares.rpt w]
 set created 0
+set ties 0
 set index 0
 foreach site $sites {
   lassign $site site_x site_y
   set group [format "spare_g%02d" $index]
   lassign $register_region left bottom right top
   set register [expr {[um $site_x] <= $right && [um $site_y] >= $bottom}]
-  set entries $mix
-  if {$register} { lappend entries {*}$register_mix }
+  set entries [expr {$register ? [concat $register_mix $mix] : $mix}]
 
-  set cells {}
-  foreach {kind cell count tie} $entries {
-    for {set number 0} {$number < $count} {incr number} { lappend cells $kind $cell $tie }
-  }
-  foreach tie [lsort -unique [lmap {kind cell tie} $cells { set tie }]] {
-    lappend cells tie_$tie $tie_low ""
-  }
-  lappend cells tie_high $tie_high ""
-
-  set offsets {0 0 0}
-  set slot 0
-  set names {}
-  set tie_nets {}
-  set pending {}
-  set untouched {}
-  foreach {kind cell tie} $cells {
+  set flops {}
+  set gates {}
+  foreach {kind cell count} $entries {
     set master [$db findMaster $cell]
     if {$master eq "NULL"} { error "spares: no cell $cell" }
-    set name "${group}_${kind}_[llength [lsearch -all $names ${group}_${kind}_*]]"
-    set inst [odb::dbInst_create $block $master $name]
-    lappend names $name
-
-    set row [expr {$slot % 3}]
-    set x [expr {$site_x - [dbu 2.0] + [lindex $offsets $row]}]
-    set y [expr {$site_y + ($row - 1) * $row_height - $row_height / 2}]
-    lset offsets $row [expr {[lindex $offsets $row] + [$master getWidth]}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr slot
-
-    if {$kind eq "tie_high"} {
-      lappend untouched $inst
-      continue
+    for {set number 0} {$number < $count} {incr number} {
+      set spare [list ${group}_${kind}_$number $master $kind]
+      if {[string match *flop $kind]} { lappend flops $spare } else { lappend gates $spare }
     }
-    if {[string match tie_* $kind]} {
-      set net [new_net $block "${group}_tie_[string range $kind 4 end]"]
-      dict set tie_nets [string range $kind 4 end] $net
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { $iterm connect $net }
-      }
-      lappend untouched $inst $net
-      continue
-    }
-    dict lappend pending $tie $inst
-    if {![string match *flop $kind]} { lappend untouched $inst }
   }
 
-  # Inputs to the tie nets, flops' clocks to their clock nets.
-  dict for {tie insts} $pending {
-    set net [dict get $tie_nets $tie]
-    foreach inst $insts {
-      foreach iterm [$inst getITerms] {
+  # Clusters
+  set tie_count 0
+  set clusters {}
+  foreach {first second} $flops {
+    set cluster [list [lindex $gates 0]]
+    set gates [lrange $gates 1 end]
+    foreach flop [list $first $second] {
+      lappend cluster [list ${group}_tie_low_$tie_count $tie_master tie_low] $flop
+      lappend cluster [list ${group}_tie_low_[incr tie_count] $tie_master tie_low] [lindex $gates 0]
+      set gates [lrange $gates 1 end]
+      incr tie_count
+    }
+    lappend clusters $cluster
+  }
+  set first_pair [llength $clusters]
+  foreach {first second} $gates {
+    if {$second eq ""} {
+      set pair [expr {$first_pair + [narrowest [lrange $clusters $first_pair end]]}]
+      lset clusters $pair [concat [lindex $clusters $pair] [list $first]]
+      continue
+    }
+    lappend clusters [list $first [list ${group}_tie_low_$tie_count $tie_master tie_low] $second]
+    incr tie_count
+  }
+
+  # Rows below, at and above the site
+  set rows {{} {} {}}
+  foreach cluster [concat $clusters [list [list [list ${group}_tie_high_0 $high_master tie_high]]]] {
+    set row [narrowest $rows]
+    lset rows $row [concat [lindex $rows $row] $cluster]
+  }
+
+  set site_row [expr {[$core yMin] + ($site_y - [$core yMin]) / $row_height * $row_height}]
+  set names {}
+  set untouched {}
+  for {set row 0} {$row < 3} {incr row} {
+    set y [expr {$site_row + ($row - 1) * $row_height}]
+    set orient [expr {[dict exists $row_orients $y] ? [dict get $row_orients $y] : "R0"}]
+    set x [expr {$site_x - [width [lindex $rows $row]] / 2}]
+    set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+    foreach cell [lindex $rows $row] {
+      lassign $cell name master kind
+      set free [free_x $obstacles $x $y [$master getWidth] $row_height]
+      set x [expr {$x + ($free - $x + $site_width - 1) / $site_width * $site_width}]
+      if {![in_row $block $x $y [$master getWidth]]} { error "spares: $name runs off its row at [um $x] [um $y]" }
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr x [$master getWidth]
+      lappend names $name
+      if {![string match *flop $kind]} { lappend untouched $inst }
+    }
+  }
+
+  # Tie nets, clocks
+  set tie_nets {}
+  foreach cluster $clusters {
+    foreach cell $cluster {
+      lassign $cell name master kind
+      if {$kind ne "tie_low"} continue
+      set tie [$block findInst $name]
+      set net [new_net $block ${group}_tie_[string range $name [string length ${group}_tie_low_] end]]
+      dict set tie_nets $name $net
+      lappend untouched $net
+      foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+      }
+    }
+    for {set position 0} {$position < [llength $cluster]} {incr position} {
+      lassign [lindex $cluster $position] name master kind
+      if {$kind eq "tie_low"} continue
+      set left_tie ""
+      set right_tie ""
+      for {set step 1} {$step < [llength $cluster]} {incr step} {
+        lassign [lindex $cluster [expr {$position - $step}]] other - other_kind
+        if {$left_tie eq "" && $position >= $step && $other_kind eq "tie_low"} { set left_tie $other }
+        lassign [lindex $cluster [expr {$position + $step}]] other - other_kind
+        if {$right_tie eq "" && $other_kind eq "tie_low"} { set right_tie $other }
+      }
+      foreach iterm [[$block findInst $name] getITerms] {
         if {![$iterm isInputSignal]} continue
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-          $iterm connect [dict get $clock_nets [expr {$tie eq "cfg_flop" ? "cfg_clk" : "sch_clk"}]]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "CLK"} {
+          $iterm connect [dict get $clock_nets [expr {$kind eq "cfg_flop" ? "cfg_clk" : "sch_clk"}]]
+        } elseif {[string match *flop $kind]} {
+          $iterm connect [dict get $tie_nets [expr {$pin eq "SI" ? $right_tie : $left_tie}]]
         } else {
-          $iterm connect $net
+          $iterm connect [dict get $tie_nets [expr {$left_tie ne "" ? $left_tie : $right_tie}]]
         }
       }
     }
@@ -184,8 +288,9 @@ foreach site $sites {
   puts $report [format "%s  %7.2f %7.2f  %-8s  %2d cells  %s" $group [um $site_x] [um $site_y] \
     [expr {$register ? "register" : "plain"}] [llength $names] [join $names { }]]
   incr created [llength $names]
+  incr ties $tie_count
   incr index
 }
 close $report
 global_connect
-puts "spares: $index groups, $created cells, $dropped grid sites dropped on memories, halos and pin channels"
+puts "spares: $index groups, $created cells, $ties tie low cells, $dropped grid sites dropped on memories, halos and pin channels"

@@ -38,12 +38,13 @@ set sites {
 }
 set plain_mix {
   inv INVx1 2  nand2 NAND2x1 2  nor2 NOR2x1 2  xor2 XOR2x2 1  buf BUFx2 1  aoi21 AOI21x1 1  oai21 OAI21x1 1
-  aoi22 AOI22x1 1  oai22 OAI22x1 1  ao22 AO22x1 1  flop SDFHx1 2  tie_logic TIELOx1 1  tie_complex TIELOx1 1
-  tie_flop TIELOx1 1  tie_high TIEHIx1 1
+  aoi22 AOI22x1 1  oai22 OAI22x1 1  ao22 AO22x1 1  flop SDFHx1 2  tie_low TIELOx1 9  tie_high TIEHIx1 1
 }
-set register_mix [concat $plain_mix {cfg_flop SDFHx1 2  tie_cfg_flop TIELOx1 1}]
+set register_mix [concat $plain_mix {cfg_flop SDFHx1 2  tie_low TIELOx1 11}]
 set site_tolerance 4.0
-set tie_fanout 18
+set tie_spares 3       ;# spares on one tie net
+set tie_span 5.0       ;# half perimeter of a tie net's pins, um
+set tie_top_layer M3
 set bound 27.0
 set channel_bound 42.0
 set cfg_bound 25.0
@@ -260,7 +261,6 @@ set floating {}
 set untied {}
 set driven {}
 set clocks {}
-set loads_over {}
 set inputs 0
 dict for {group members} $groups {
   foreach member $members {
@@ -272,11 +272,7 @@ dict for {group members} $groups {
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
       if {[$iterm isOutputSignal]} {
         set others [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-        if {[string match tie_* $kind] && $kind ne "tie_high"} {
-          if {$others > $tie_fanout} { lappend loads_over "$pin ($others)" }
-        } elseif {$others} {
-          lappend driven $pin
-        }
+        if {$others && ![string match tie_* $kind]} { lappend driven $pin }
         continue
       }
       incr inputs
@@ -303,8 +299,140 @@ set free_note [expr {[dict size $used] ? " (outside the patch)" : ""}]
 result [expr {![llength $floating]}] inputs "[llength $floating] of $inputs spare inputs$free_note floating[expr {[llength $floating] ? ": [join [lrange $floating 0 4] {, }]" : ""}]"
 result [expr {![llength $untied]}] inputs "[llength $untied] spare inputs$free_note not on a tie low of their group[expr {[llength $untied] ? ": [join [lrange $untied 0 4] {, }]" : ""}]"
 result [expr {![llength $driven]}] outputs "[llength $driven] spare outputs$free_note connected[expr {[llength $driven] ? ": [join [lrange $driven 0 4] {, }]" : ""}]"
-result [expr {![llength $loads_over]}] ties "[llength $loads_over] tie cells over $tie_fanout loads[expr {[llength $loads_over] ? ": [join [lrange $loads_over 0 4] {, }]" : ""}]"
 result [expr {![llength $clocks]}] clocks "[llength $clocks] spare flops off their clock[expr {[llength $clocks] ? ": [join [lrange $clocks 0 4] {, }]" : ""}]"
+
+# TIE NETS
+# Cutting a spare loose routes its tie net again, so a tie net must stay short, serve at most three
+# spares and, once routed, use no layer above M3. A DEF without routing is judged on its pins alone.
+set top_level [[[[ord::get_db] getTech] findLayer $tie_top_layer] getRoutingLevel]
+
+proc wire_top {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} { return 0 }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set top 0
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } else {
+      set layer [$decoder getLayer]
+    }
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} { set top [$layer getRoutingLevel] }
+  }
+  return $top
+}
+
+set signal_nets 0
+set wired_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+  incr signal_nets
+  if {[$net getWire] ne "NULL"} { incr wired_nets }
+}
+set routed [expr {$wired_nets > $signal_nets / 2}]
+
+set crowded {}
+set long {}
+set high {}
+set unrouted {}
+set longest 0.0
+set tie_cells 0
+set spare_count 0
+set short_count 0
+set low_count 0
+set low_spares {}
+set group_lines {}
+dict for {group members} $groups {
+  set net_state {}
+  set group_ties 0
+  foreach member $members {
+    lassign $member kind inst
+    if {![string match tie_* $kind] || $kind eq "tie_high"} continue
+    incr group_ties
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+    }
+    if {$net eq ""} continue
+    set loads {}
+    set box ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} { dict set loads [[$iterm getInst] getName] 1 }
+      set pin [$iterm getBBox]
+      if {$box eq ""} {
+        set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+      } else {
+        lassign $box left bottom right top
+        set box [list [expr {min($left, [$pin xMin])}] [expr {min($bottom, [$pin yMin])}] \
+          [expr {max($right, [$pin xMax])}] [expr {max($top, [$pin yMax])}]]
+      }
+    }
+    lassign $box left bottom right top
+    set span [expr {[um [expr {$right - $left}]] + [um [expr {$top - $bottom}]]}]
+    if {$span > $longest} { set longest $span }
+    set short [expr {[dict size $loads] <= $tie_spares && $span <= $tie_span}]
+    if {[dict size $loads] > $tie_spares} { lappend crowded "[$inst getName] ([dict size $loads])" }
+    if {$span > $tie_span} { lappend long [format "%s (%.1f um)" [$net getName] $span] }
+    set top [wire_top $net]
+    set low [expr {$top > 0 && $top <= $top_level}]
+    if {$top > $top_level} { lappend high "[$net getName] (M$top)" }
+    if {$routed && !$top} { lappend unrouted [$net getName] }
+    dict set net_state [$net getName] [list $short $low]
+  }
+
+  # Spares by their tie nets; a tie high has none.
+  set spares 0
+  set short 0
+  set low 0
+  foreach member $members {
+    lassign $member kind inst
+    if {[string match tie_* $kind] && $kind ne "tie_high"} continue
+    if {[dict exists $used [$inst getName]]} continue
+    set state {1 1}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+      set net [$iterm getNet]
+      set name [expr {$net eq "NULL" ? "" : [$net getName]}]
+      if {[dict exists $net_state $name]} {
+        lassign [dict get $net_state $name] net_short net_low
+        set state [list [expr {[lindex $state 0] && $net_short}] [expr {[lindex $state 1] && $net_low}]]
+      } else {
+        set state {0 0}
+      }
+    }
+    incr spares
+    incr short [lindex $state 0]
+    incr low [lindex $state 1]
+    if {[lindex $state 1]} { dict lappend low_spares $group $kind }
+  }
+  incr tie_cells $group_ties
+  incr spare_count $spares
+  incr short_count $short
+  incr low_count $low
+  set layers [expr {$routed ? "$low on M2 and M3" : "layers not routed"}]
+  lappend group_lines [format "ties     %-9s %2d tie low cells, %2d spares: %2d on short tie nets, %s" \
+    $group $group_ties $spares $short $layers]
+}
+foreach line [lsort $group_lines] {
+  puts $line
+  puts $report $line
+}
+result [expr {![llength $crowded]}] ties "[llength $crowded] of $tie_cells tie low cells with more than $tie_spares spares[expr {[llength $crowded] ? ": [join [lrange $crowded 0 4] {, }]" : ""}]"
+result [expr {![llength $long]}] ties [format "%d tie nets over %.1f um, longest %.1f um%s" [llength $long] $tie_span $longest \
+  [expr {[llength $long] ? ": [join [lrange $long 0 4] {, }]" : ""}]]
+set high_note "[llength $high] tie nets above $tie_top_layer[expr {[llength $high] ? ": [join [lrange $high 0 4] {, }]" : ""}]"
+if {$routed} {
+  result [expr {![llength $high] && ![llength $unrouted]}] layers "$low_count of $spare_count spares$free_note on tie nets\
+    within M2 and M3, $high_note, [llength $unrouted] unrouted[expr {[llength $unrouted] ? ": [join [lrange $unrouted 0 4] {, }]" : ""}]"
+} elseif {[llength $high]} {
+  result 0 layers "$high_note in a DEF without routing"
+}
+set line "spares: $short_count of $spare_count spares$free_note on short tie nets, [expr {$routed ? "$low_count on M2 and M3" : "tie net layers not judged, the DEF is not routed"}]"
+puts $line
+puts $report $line
 
 # DISTANCES
 # From every standard cell to the nearest spare of each kind, Manhattan between centres; tie low cells
@@ -431,7 +559,9 @@ if {[dict size $used]} {
       lappend have "$kind [llength [lsearch -all -exact [dict get $left_by_group $group] $kind]]"
     }
     set taken [llength [lmap spare [dict keys $used] { expr {[string match ${group}_* $spare] ? $spare : [continue]} }]]
-    set line [format "left     %-9s %2d taken; %s" $group $taken [join $have {, }]]
+    set low [expr {[dict exists $low_spares $group] ? [llength [dict get $low_spares $group]] : 0}]
+    set line [format "left     %-9s %2d taken; %s; %s" $group $taken [join $have {, }] \
+      [expr {$routed ? "$low on M2 and M3" : "layers not routed"}]]
     puts $line
     puts $report $line
   }
