@@ -33,3 +33,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock tree: [llength $::memory_clock_gates] memory clock gates taken off their nets"
+
+# PORT BUFFERS STAY AT THEIR PINS
+# Repair after the tree moves cells off the supply rails that sag most, and took a column report buffer
+# 17 um away from its pin. Each port's own buffer is fixed where detailed placement left it.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus FIRM
+  incr port_buffers
+}
+puts "clock tree: $port_buffers port buffers fixed in place"
