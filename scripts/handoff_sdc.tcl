@@ -95,7 +95,9 @@ proc handoff::write {source target references header} {
       lappend output {*}$comments "# PORT TIMING REFERENCE" \
         "# Port delays count from the clock pin of one register of each clock, near the mean arrival of the" \
         "# clock's registers at every corner: an ungated register where one lies within 0.5 ps of the mean," \
-        "# else the register nearest it. Its arrival after the clock port is given below."
+        "# else the register nearest it. Its arrival after the clock port is given below. The slacks equal" \
+        "# sign-off's in a timer that, as OpenSTA does, gives this pin no credit for the clock path that it" \
+        "# shares with a port's register."
       dict for {clock reference} $references {
         set times [lmap {corner time} [dict get $reference latency] { format "%.1f ps at %s" $time $corner }]
         lappend output "# $clock: [dict get $reference pin] ([dict get $reference kind]), [join $times {, }]"

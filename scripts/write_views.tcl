@@ -63,6 +63,21 @@ proc worst_slack {side {clock ""}} {
   return [format %.2f [get_property $path slack]]
 }
 
+# The worst path from the inputs or to the outputs that the clock captures, or "" where none.
+proc port_slack {side direction clock} {
+  if {$direction eq "in"} {
+    set path [worst_path [list -path_delay $side -from [all_inputs] -to [get_clocks $clock]]]
+  } else {
+    set path ""
+    foreach candidate [find_timing_paths -path_delay $side -to [all_outputs] -group_path_count 1] {
+      if {[get_name [get_property $candidate endpoint_clock]] ne $clock} continue
+      if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} { set path $candidate }
+    }
+  }
+  if {$path eq ""} { return "" }
+  return [format %.2f [get_property $path slack]]
+}
+
 # ABSTRACT AND PIN ORDER
 if {$step eq "abstract"} {
   need VIEW_DB
@@ -363,9 +378,16 @@ if {$step eq "slack"} {
   read_netlist
   if {$helper} { set ::clock_tree_built 1 }
   if {[catch {read_sdc $::env(VIEW_SDC)} message]} { fail "$::env(VIEW_SDC) does not read: $message" }
+
+  # Port paths get figures of their own, because a register path is the worst at most corners and
+  # would hide a difference in the port budgets.
   set figures [list setup [worst_slack max] hold [worst_slack min]]
   foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     lappend figures setup_$clock [worst_slack max $clock] hold_$clock [worst_slack min $clock]
+    foreach direction {in out} {
+      lappend figures setup_${direction}_$clock [port_slack max $direction $clock] \
+        hold_${direction}_$clock [port_slack min $direction $clock]
+    }
   }
   write_text [file join $out logs slack_$::env(VIEW_NAME).txt] "$figures\n"
   puts "write_views: $::env(VIEW_NAME) $figures"
@@ -503,9 +525,14 @@ if {$step eq "arcs"} {
     lappend budgets $command $clock $ports
   }
   if {![llength $budgets]} { fail "$::env(VIEW_SDC) sets no port delay to take the clocks from" }
+
+  # The crossing exceptions are left out of the wrapper too. There all_registers finds the model itself,
+  # clocked by both clocks, so they would cut every hold path from its outputs.
   set plain [file join $out logs arcs_${corner}_$kind.sdc]
   write_text $plain [join [lmap line [split $sdc \n] {
-    expr {[regexp {^\s*set_(input|output)_delay\M} $line] ? [continue] : $line}
+    if {[regexp {^\s*set_(input|output)_delay\M} $line]} continue
+    if {$kind eq "model" && [regexp {\[all_registers\M} $line]} continue
+    set line
   }] \n]
 
   if {$kind eq "model"} {
