@@ -2,6 +2,11 @@
 # laypnr reads the signed-off layout's database and times the views. Each corner's timing model is written in a
 # session of its own, because with several corners loaded the fast model took the slow clock-to-output.
 # The abstract is checked in openroad, beside the kit's technology LEF.
+# The hand-off SDCs are compared with the source constraints one corner a session, as sign-off reads them, and in
+# sta, the timer that sign-off runs. laypnr gives a -reference_pin output delay credit for the clock path that the
+# pin shares with the launching register, which OpenSTA does not, so its slack moved by up to 10 ps with the
+# register that the helper chose. The shift mode stays in laypnr, because OpenSTA passes no rising edge through a
+# clock gate whose scan enable is held at 1 and would leave most registers unclocked.
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_DB = $(SIGNED_RESULTS)/6_final.odb
@@ -25,6 +30,7 @@ views_libs = $(filter-out %FAKE.lib,$(wildcard $(VIEWS_LIB_DIR)/asap7sc7p5t_*_LV
 
 VIEWS_LAYPNR = laypnr -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/write_views.tcl
 VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/write_views.tcl
+VIEWS_STA = sta -no_init -no_splash -exit -threads $(VIEWS_THREADS) scripts/write_views.tcl
 VIEWS_ENV = VIEW_OUT=$(VIEWS_DIR) VIEW_TOP=$(TOP) VIEW_COMMIT=$(VIEWS_COMMIT)
 VIEWS_NETLIST_ENV = VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v
 
@@ -36,13 +42,14 @@ $(VIEWS_ENV) $(2) $(3) > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS_D
 endef
 
 # views_slack MODE, CORNER: the source constraints with their helper, then the hand-off SDC alone.
+views_timer = $(if $(filter shift,$(1)),$(VIEWS_LAYPNR),$(VIEWS_STA))
 define views_slack
 $(call views_run,slack_$(1)_$(2)_source,VIEW_STEP=slack VIEW_NAME=$(1)_$(2)_source VIEW_HELPER=1 \
     VIEW_SDC=constraints/$(TOP)_$(1).sdc VIEW_LIBS='$(call views_libs,$(2))' VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
-    $(VIEWS_NETLIST_ENV),$(VIEWS_LAYPNR))
+    $(VIEWS_NETLIST_ENV),$(call views_timer,$(1)))
 $(call views_run,slack_$(1)_$(2)_handoff,VIEW_STEP=slack VIEW_NAME=$(1)_$(2)_handoff \
     VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$(1).sdc VIEW_LIBS='$(call views_libs,$(2))' VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
-    $(VIEWS_NETLIST_ENV),$(VIEWS_LAYPNR))
+    $(VIEWS_NETLIST_ENV),$(call views_timer,$(1)))
 endef
 
 # views_arcs CORNER: the routed block's port timing, then the model's in a wrapper.
@@ -110,7 +117,7 @@ views-case:
 	sed -f tests/cases/views_sdc_from_clock_port.sed $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEWS_CASE_DIR)/$(TOP)_func.sdc
 	$(VIEWS_CASE_ENV) VIEW_STEP=slack VIEW_NAME=func_SS_handoff VIEW_SDC=$(VIEWS_CASE_DIR)/$(TOP)_func.sdc \
 	    VIEW_LIBS='$(call views_libs,SS)' VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_SS.spef $(VIEWS_NETLIST_ENV) \
-	    $(VIEWS_LAYPNR) > $(VIEWS_CASE_DIR)/slack.log 2>&1
+	    $(VIEWS_STA) > $(VIEWS_CASE_DIR)/slack.log 2>&1
 	cp $(VIEWS_DIR)/logs/slack_func_SS_source.txt $(VIEWS_CASE_DIR)/logs/
 	! $(VIEWS_CASE_ENV) VIEW_STEP=summary VIEW_MODES=func VIEW_CHECK_CORNERS=SS VIEW_TOLERANCE=$(VIEWS_SLACK_TOLERANCE) \
 	    tclsh scripts/write_views.tcl > $(VIEWS_CASE_DIR)/summary.log 2>&1
