@@ -800,11 +800,11 @@ found, and the fixes are proposed with the run that is to cover each.
        flop's three pins on one net, so the flops, the kind that release
        1.2.1 missed, keep their M4 wires
      - moderate
-     - Give each spare flop's ``D``, the pin a change cuts, a tie cell of
-       its own, and ``SI`` with ``SE`` another. The goal counts tied pins
-       whose net stays on M2 and M3, by kind
-     - the spare check's layer count on the routed DEF, and its bad case of
-       a tie net with an M4 wire
+     - Each spare flop sits between two tie cells, ``D`` and ``SE`` on the
+       left one and ``SI`` on the right one, so that ``D`` and ``SI`` never
+       share a net; the groups are fixed in place
+     - the spare check on the routed DEF (596 of 596 spares on M2 and M3);
+       its bad case of a tie net rerouted on M4
    * - DR-75
      - ``scripts/check_spares.tcl`` expects exactly one ``TIELOx1`` of each
        tie kind in a group, and ``flow/spares.tcl`` makes one tie net of
@@ -816,11 +816,13 @@ found, and the fixes are proposed with the run that is to cover each.
        so the plan's goal has no measure. The repairs' expected warning
        about 118 tie cells also changes
      - moderate
-     - The mix gives each tie kind's count, tie names carry an index, a new
-       item reads each tie net's layers from the routed DEF, and the plan
-       gives 108 to 180 more tie cells instead of about 200
-     - the spare check on the placed and routed DEFs, with a bad case for
-       a tie net on M4 beside the existing ones
+     - The mix gives 9 tie cells a group (11 in a register group), tie
+       names carry an index, and the check fails on a tie with more than
+       three spares, a tie net over 5 um, and, routed, a tie net above M3.
+       344 tie cells in all, 226 more
+     - ``make spares-check`` on the placed DEF in CI and on the routed one
+       in ``make signoff``; the bad cases ``spares_tie_shared`` and
+       ``spares_tie_on_m4``
    * - DR-76
      - The views of trial 03 stopped at the hand-off comparison (``func``
        at FF, source 156.80 ps, hand-off 166.57 ps), and the closure plan
@@ -833,12 +835,13 @@ found, and the fixes are proposed with the run that is to cover each.
        ``at_mean_arrival`` picks at FF. The views' own source session lies
        13.9 ps under sign-off
      - moderate
-     - Add the views to the closure plan. Their summary first holds the
-       source constraints' figures to sign-off's in every mode and corner
-       within the 1.0 ps tolerance, then compares the hand-off SDC, and the
-       run record gives the cause found
-     - ``make views`` on the closure layout, with sign-off's
-       ``setup_slack_func_FF`` beside its figures
+     - The cause lay in the router's timer, which credits a
+       ``-reference_pin`` output delay with the clock path that the pin
+       shares with the launch register; sign-off's timer gives none. The
+       comparison of ``func`` and ``capture`` runs in OpenSTA, one corner a
+       session, and also compares port paths. The source figures were not
+       held to sign-off's by the check
+     - ``runs/views-sdc.rst``; ``make views`` on the release layout
    * - DR-77
      - The floorplan and scan check judges the chains (one domain, no
        synchroniser first stage or crossing launch at the end, lengths

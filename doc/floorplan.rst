@@ -382,31 +382,31 @@ AO22 with an inverter on the select serves as one.
      - 6
    * - Tie low
      - ``TIELOx1``
-     - 3 (4 in register groups)
+     - 9 (11 in register groups)
      - the sources of all the above
    * - Tie high
      - ``TIEHIx1``
      - 1, output open
      - a spare constant 1
 
-A group is 19 cells and 2.23 um\ :sup:`2`; a register group is 22 cells and
-3.00 um\ :sup:`2`. Its cells are placed together, within about 4 um of its
-site, and legalised with the rest.
+A group is 25 cells and about 2.49 um\ :sup:`2`; a register group is 29
+cells and about 3.31 um\ :sup:`2`. Its cells are laid out in three rows
+around its site, on the site grid and clear of taps and memory halos, and
+fixed there; the other cells are legalised around them.
 
 Inputs and outputs
 ~~~~~~~~~~~~~~~~~~
 
-Every spare input is tied to a ``TIELOx1`` of its group, and every spare
-output is left unconnected. Each tie cell drives at most 18 pins, all within
-its group: one for the inverters, NAND2, NOR2, XOR2 and the buffer (13 pins),
-one for the AOI, OAI and AO22 cells (18), and one for each clock's flops
-(6). A metal change that uses a spare cuts its pins off the tie net and
-connects them; the tie net of the flops stays apart from the logic cells' net.
-The tie high cell gives a change a constant 1 without a new base layer.
+Every spare input is tied to a ``TIELOx1`` beside it in its row, and every
+spare output is left unconnected. A tie cell serves at most three spares, so
+its net spans a few microns and is routed on M2 and M3 (Spare tie nets, below).
+A metal change that uses a spare cuts its pins off the tie net and connects
+them. The tie high cell gives a change a constant 1 without a new base
+layer.
 
 The gates and tie cells are ``dont_touch`` and their tie nets too, so that no
 repair, tree or ECO step resizes, buffers or removes them. Each repair then
-warns that it leaves the 118 tie low cells as they are, which is expected; a
+warns that it leaves the 344 tie low cells as they are, which is expected; a
 different count means a tie cell was lost or merged. The spares are created
 after the stitch's own repair, which merges ordinary tie cells. The flops
 are not ``dont_touch``: the tree builder must reach their clock pins (it
