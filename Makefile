@@ -10,13 +10,12 @@ RTL_FILES := $(shell grep -v '^\s*\#' rtl/files.f 2>/dev/null)
 .PHONY: all lint bench model synth floorplan place cts route final views signoff ci-flow clean
 
 # LAYOUT
-# The trial of release 2.0 runs through placement, with its timing after placement and after the tree.
-# make final takes it to GDS; sign-off, the views and the project's checks read that layout.
+# make final takes the RTL to GDS; sign-off, the views and the project's checks read that layout.
 SIGNED_DIR = $(FINAL_DIR)
 SIGNED_RESULTS = $(LAYOUT_RESULTS)
 SIGNED_PLACED_DEF = $(PLACED_DEF)
 
-all: placed-timing cts-timing
+all: final
 
 include $(wildcard tools/*.mk)
 include $(wildcard model/*.mk)
