@@ -193,7 +193,7 @@ buffers removed``). The net has its driver in the placed database and none
 from the tree stage on. The fault is therefore in the layout and not in the
 simulation, and trial 01's figures describe a block that never activates.
 The reordering script now keeps such a buffer when its output still drives
-anything once the old links are cut (commit after 83cfd49). Equivalence of
+anything once the old links are cut (commit 600c7e9). Equivalence of
 the final netlist, which was not run on trial 01, would have caught it; it
 passes on closure 02, whose one removed link buffer drove the link alone.
 Sign-off's power check ran the workload of the release 2.0 bench, which has
