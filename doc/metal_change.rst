@@ -8,6 +8,11 @@ is the first such change: it adds the read-only identification register ID at
 number 0x14 (see the interface's register map and its Identification
 section). It changes no other function, no port, pin, pin order or outline.
 
+The files and commands named on this page are those of the release 1.2.1
+commit (9dc068e). Release 2.0 has new base layers and spare groups with a tie
+cell for every two or three spares (see the floorplan's Spare tie nets), so a
+metal change on release 2.0 takes the stage up again with its own patch.
+
 This page is the plan of the change and the reasoning behind its patch. The
 patch itself is ``flow/metal/id_register.patch``, and the spares that it
 takes are ``flow/metal/id_register.spares``; both are inputs of the stage.
