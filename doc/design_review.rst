@@ -838,9 +838,10 @@ found, and the fixes are proposed with the run that is to cover each.
      - The cause lay in the router's timer, which credits a
        ``-reference_pin`` output delay with the clock path that the pin
        shares with the launch register; sign-off's timer gives none. The
-       comparison of ``func`` and ``capture`` runs in OpenSTA, one corner a
-       session, and also compares port paths. The source figures were not
-       held to sign-off's by the check
+       comparison runs in OpenSTA, one corner a session, compares port paths
+       too, and takes as reference the register nearest the source's own in
+       early and late arrival at SS and FF. The source figures were not held
+       to sign-off's by the check
      - ``runs/views-sdc.rst``; ``make views`` on the release layout
    * - DR-77
      - The floorplan and scan check judges the chains (one domain, no

@@ -154,3 +154,182 @@ Not checked
 - The ``cpu_req_valid`` hold difference of releases 1.2 and 1.2.1 (3.09 ps
   at TT) does not appear on this layout, and its cause was not traced.
 - The documents still describe the comparison in the router at SS and FF.
+
+Release candidate: port hold at SS and the shift mode
+------------------------------------------------------
+
+On the release candidate layout, ``make views`` failed its comparison again,
+in seven port figures::
+
+    views: func SS hold_in_sch_clk: source 27.27, hand-off 28.52
+    views: func SS hold_out_sch_clk: source 86.25, hand-off 85.0
+    views: shift SS hold_out_sch_clk: source 62.68, hand-off 56.35
+    views: shift FF setup_out_cfg_clk: source 4875.03, hand-off 4871.07
+    views: shift FF hold_out_cfg_clk: source 56.08, hand-off 52.45
+    views: capture SS hold_in_sch_clk: source 27.27, hand-off 28.52
+    views: capture SS hold_out_sch_clk: source 86.25, hand-off 85.0
+
+The figures below come from ``make views`` and our own timing sessions
+(``report_checks -format full_clock_expanded``) on that layout's
+``6_final.odb``, in a worktree at commit dbf41f9 with the changes described
+here, on 4 threads.
+
+Cause
+~~~~~
+
+There were two causes, one for ``func`` and ``capture`` and one for ``shift``.
+
+In sta, ``at_mean_arrival`` takes at each corner alone the register nearest
+the mean of the early and late arrivals. The hold checks count from the early
+arrival of that register, and the setup checks from the late one. The hand-off
+reference was chosen by the mean alone. At SS, the two registers lie 0.24 ps
+apart in the mean but 1.26 ps apart in the early arrival, because their early
+to late spread differs (36.6 against 34.6 ps)::
+
+    source:   g_bank[7].u_window.candidate_fields[16]$_DFF_P_/CLK   204.840
+              slack (input hold)   27.265     (output hold)   86.253
+    hand-off: u_quantum.length[10]$_SDFFE_PP1P_/CLK              206.097
+              slack (input hold)   28.523     (output hold)   84.996
+
+Among the registers that lie within 0.25 ps of the mean at SS, half of this
+spread ranges from 16.8 to 19.5 ps on ``sch_clk``, so no choice by the mean
+alone can hold 1 ps. The source also takes a different register at FF
+(``g_bank[10].u_window.candidate_fields[16]``).
+
+In ``shift`` the comparison still ran in the router's timer, which credits the
+reference pin with the clock path that it shares with the launching register.
+The register chosen by ``at_mean_arrival`` in the router sits behind a clock
+gate, because the router passes the clock through gates whose scan enable is
+held at 1::
+
+    shift SS, dfi_address_p0[0] hold, reference and credit
+    source:   g_bank[14].u_window.g_slot[1].stored[2]$_DFF_P_/CLK    -12.004   slack 62.681
+    hand-off: u_quantum.length[10]$_SDFFE_PP1P_/CLK                   -5.836   slack 56.349
+    shift FF, scan_out[15] hold, reference and credit
+    source:   u_registers.reg_rdata[29]$_SDFFE_PP0P_/CLK               -7.088   slack 56.084
+    hand-off: u_registers.software[149]$_SDFFE_PP0P_/CLK               -3.764   slack 52.446
+
+In sta, the hand-off's ``cfg_clk`` reference ``u_registers.software[149]``
+got only a falling edge in ``shift`` (``(cfg_clk v) r ---:--- f 5142.51``).
+Its ``cfg_clk`` port budgets were lost there ("No paths found"), as the
+earlier record noted for ``u_registers.software[65]``.
+
+Fix
+~~~
+
+- ``tools/views.mk`` compares ``shift`` in sta as well. As in sign-off, the
+  registers behind clock gates are unclocked in that mode, in both SDCs.
+- The source sessions now run before the hand-off SDCs are written. Each one
+  records the reference that ``at_mean_arrival`` gives at its corner, and the
+  early and late arrival of every register that gets a rising edge in that
+  session (``logs/arrivals_<mode>_<corner>_source.txt``).
+- ``scripts/write_views.tcl`` chooses the hand-off reference of each mode in
+  plain Tcl from these records. It takes the register whose early and late
+  arrivals lie nearest those of the source's reference at both SS and FF,
+  ungated where one lies within 0.5 ps, and never a spare flop. The search on
+  the routed database in the router is gone.
+- ``scripts/handoff_sdc.tcl`` states this rule in the hand-off SDC and lists
+  the early and late arrival of each reference at each corner.
+
+The source constraints are unchanged.
+
+.. list-table:: Hand-off references chosen, largest offset from the source's reference in early or late arrival
+   :header-rows: 1
+
+   * - Mode
+     - ``sch_clk``
+     - ``cfg_clk``
+   * - func, capture
+     - ``g_bank[0].u_window.candidate_fields[1]``, ungated, 0.60 ps
+     - ``u_registers.software[147]``, behind a clock gate, 0.49 ps
+   * - shift
+     - ``g_memory[7].u_queue.write_pointer[8]``, ungated, 0.96 ps
+     - ``u_registers.u_sync.q[3]``, ungated, 0.37 ps
+
+No ungated ``cfg_clk`` register lies within 1.84 ps of the source's
+reference in ``func``.
+
+Results
+~~~~~~~
+
+.. list-table:: Largest difference among the port figures, source against hand-off, in ps (before: shift in the router)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Before
+     - After
+   * - func SS
+     - hold_in_sch_clk 27.27, 28.52
+     - setup_in_sch_clk 152.87, 152.28
+   * - func FF
+     - setup_in_sch_clk 266.33, 267.04
+     - hold_in_sch_clk 11.82, 11.21
+   * - shift SS
+     - hold_out_sch_clk 62.68, 56.35
+     - hold_out_sch_clk 88.54, 89.40
+   * - shift FF
+     - setup_out_cfg_clk 4875.03, 4871.07
+     - hold_in_sch_clk 11.40, 10.74
+   * - capture SS
+     - hold_in_sch_clk 27.27, 28.52
+     - setup_in_cfg_clk 4824.99, 4824.50
+   * - capture FF
+     - hold_out_cfg_clk 61.10, 61.72
+     - hold_in_sch_clk 11.82, 11.21
+
+Every figure now lies within 0.86 ps. The worst setup and hold slacks are
+equal in both SDCs, except func FF setup (163.42 against 163.03 ps) and hold
+at SS (func and capture 27.27 against 27.75 ps, shift 24.97 against 24.12 ps),
+where a port path is the worst. ``shift`` reads lower in sta than in the
+router (hold 24.97 against 27.89 ps at SS). Only 3923 of the 10152 ``sch_clk``
+registers and 116 of the 759 ``cfg_clk`` registers get a rising edge there,
+which moves the ``sch_clk`` mean, and with it the reference, 2.2 ps earlier at
+SS.
+
+.. list-table:: Model arcs against the routed block, largest difference in ps (tolerance 2.0)
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Late
+     - Early
+     - ``cpu_req_valid`` hold (model, routed)
+   * - SS
+     - +0.01
+     - +0.00
+     - +0.50
+     - -0.32
+     - 139.89, 139.89
+   * - TT
+     - +0.00
+     - -0.00
+     - +0.31
+     - -0.29
+     - 107.78, 107.78
+   * - FF
+     - +0.01
+     - -0.00
+     - +0.32
+     - -0.20
+     - 88.21, 88.21
+
+Every bad case of ``make views-case`` failed as it must, and the hand-off SDC
+with budgets from the clock port differs in 13 figures. The views run took
+14.2 minutes, against about 7.5 before, because ``shift`` adds four sessions
+in sta and each source session takes about 15 s longer to record its arrivals.
+
+Not checked
+~~~~~~~~~~~
+
+- Sign-off was not run on this layout.
+- One reference serves both corners, while the source takes a different
+  register at each. The best register for ``shift`` on ``sch_clk`` is 0.96 ps
+  off, and 0.86 ps of it shows in the figures, so another layout can exceed
+  the 1.0 ps tolerance. The reference step prints the offset.
+- In ``shift``, OpenSTA passes only the falling edge through a clock gate
+  whose scan enable is held at 1, so the shift paths of the registers behind
+  clock gates are not timed, here or in sign-off.
+- TT stays out of the comparison.
+- The documents still describe the reference choice by the mean, and the
+  comparison of ``shift`` in the router.

@@ -93,13 +93,15 @@ proc handoff::write {source target references header} {
     if {[regexp {^source\s+\S*sdc\.tcl$} $body]} {
       set helper_seen 1
       lappend output {*}$comments "# PORT TIMING REFERENCE" \
-        "# Port delays count from the clock pin of one register of each clock, near the mean arrival of the" \
-        "# clock's registers at every corner: an ungated register where one lies within 0.5 ps of the mean," \
-        "# else the register nearest it. Its arrival after the clock port is given below. The slacks equal" \
-        "# sign-off's in a timer that, as OpenSTA does, gives this pin no credit for the clock path that it" \
-        "# shares with a port's register."
+        "# Port delays count from the clock pin of one register of each clock. At each corner the source" \
+        "# constraints count from the register nearest the mean arrival of the clock's registers, and this one" \
+        "# arrives nearest that register at every corner, in early arrival for hold and in late arrival for" \
+        "# setup. It is an ungated register where one lies within 0.5 ps, else the nearest register. Its" \
+        "# arrival after the clock port, early to late, is given below. The slacks equal sign-off's in a" \
+        "# timer that, as OpenSTA does, gives this pin no credit for the clock path that it shares with a" \
+        "# port's register."
       dict for {clock reference} $references {
-        set times [lmap {corner time} [dict get $reference latency] { format "%.1f ps at %s" $time $corner }]
+        set times [lmap {corner time} [dict get $reference latency] { format "%.1f to %.1f ps at %s" {*}$time $corner }]
         lappend output "# $clock: [dict get $reference pin] ([dict get $reference kind]), [join $times {, }]"
       }
       lappend output "set_propagated_clock \[all_clocks\]"

@@ -241,129 +241,112 @@ obstructions on [join $below {, }], supply pins on M8 and M9"
 }
 
 # HAND-OFF CONSTRAINTS
-# The source constraints are read on the routed database at the slow and fast corners together. The
-# reference is the ungated register whose clock arrives nearest the mean at both corners, so that no clock
-# gate's delay or enable stands between the chip's tree and the budgets. Registers on one clock leaf arrive
-# within a few ps of each other: the leaves are ranked by one register each, and the best leaves searched.
-
-# The clock port that reaches a register's clock pin through buffers and inverters alone.
-proc ungated_source {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} { set driver [$term getInst] }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} { return "" }
-    foreach term [$driver getITerms] {
-      if {[$term isInputSignal]} { set net [$term getNet] }
-    }
-  }
-  return ""
-}
-
-proc clock_arrivals {pin clock corners} {
-  set arrivals {}
-  foreach corner $corners {
-    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.e]+):(\[-0-9.e]+)" $text -> early late]} { return {} }
-    lappend arrivals [expr {($early + $late) / 2}]
-  }
-  return $arrivals
-}
-
-proc off_mean {arrivals means} {
-  set off 0.0
-  foreach arrival $arrivals mean $means { set off [expr {max($off, abs($arrival - $mean))}] }
-  return $off
-}
-
-proc ungated_reference {clock corners} {
-  set block [ord::get_db_block]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {[$inst isBlock] || ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
-    # A spare flop may be rewired by a metal change.
-    if {[string match spare* [$inst getName]]} continue
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL" || [ungated_source $iterm] ne $clock} continue
-    dict lappend leaves [[$iterm getNet] getName] "[$inst getName]/CLK"
-  }
-  if {![dict size $leaves]} { return {} }
-  set means [lmap corner $corners { mean_clock_arrival $clock $corner }]
-  set ranked {}
-  dict for {leaf pins} $leaves {
-    set arrivals [clock_arrivals [get_pins [lindex $pins 0]] $clock $corners]
-    if {[llength $arrivals]} { lappend ranked [list [off_mean $arrivals $means] $leaf] }
-  }
-  set best {}
-  foreach entry [lrange [lsort -real -index 0 $ranked] 0 4] {
-    foreach name [dict get $leaves [lindex $entry 1]] {
-      set arrivals [clock_arrivals [get_pins $name] $clock $corners]
-      if {[llength $arrivals]} { lappend best [list [off_mean $arrivals $means] $name] }
-    }
-  }
-  if {![llength $best]} { return {} }
-  lassign [lindex [lsort -real -index 0 [lsort -index 1 $best]] 0] off name
-  list $name $off [dict size $leaves] [llength [concat {*}[dict values $leaves]]]
-}
-
+# The source constraints take, at each corner alone, the register nearest the mean arrival of the clock's
+# registers. Hold counts from its early arrival and setup from its late one, and registers with the same
+# mean differ in these by a few ps. The hand-off reference is therefore the register whose early and late
+# arrivals lie nearest that register's at every checked corner, as recorded by the source sessions in sta.
+# An ungated one is taken where it lies within 0.5 ps, so that no clock gate's delay or enable stands
+# between the chip's tree and the budgets, else the nearest of all.
 if {$step eq "reference"} {
-  need VIEW_DB VIEW_SDC VIEW_NAME VIEW_CORNERS VIEW_COMMIT
-  readable [list $::env(VIEW_DB) $::env(VIEW_SDC)]
-  read_db $::env(VIEW_DB)
-  define_corners {*}$::env(VIEW_CORNERS)
-  foreach corner $::env(VIEW_CORNERS) {
-    need VIEW_LIBS_$corner VIEW_SPEF_$corner
-    readable [concat $::env(VIEW_LIBS_$corner) $::env(VIEW_SPEF_$corner)]
-    foreach lib $::env(VIEW_LIBS_$corner) { read_liberty -corner $corner $lib }
+  need VIEW_SDC VIEW_NAME VIEW_CORNERS VIEW_COMMIT
+  set mode $::env(VIEW_NAME)
+  set corners $::env(VIEW_CORNERS)
+  foreach corner $corners {
+    set path [file join $out logs arrivals_${mode}_${corner}_source.txt]
+    readable [list $::env(VIEW_SDC) $path]
+    set arrivals($corner) [string trim [read_text $path]]
   }
-  foreach corner $::env(VIEW_CORNERS) { read_spef -corner $corner $::env(VIEW_SPEF_$corner) }
-  set ::clock_tree_built 1
-  read_sdc $::env(VIEW_SDC)
 
-  # Where no ungated register lies that near the mean, as on cfg_clk, whose registers mostly sit behind
-  # clock gates, the register nearest the mean is taken, gated or not.
   set nearness 0.5
   set references {}
-  foreach clock [lmap clock [all_clocks] { get_name $clock }] {
-    set choice [ungated_reference $clock $::env(VIEW_CORNERS)]
-    lassign $choice name off leaves registers
-    if {[llength $choice]} {
-      puts [format "write_views: %s nearest ungated register %s, %.2f ps from the mean, among %d on %d leaves" \
-        $clock $name $off $registers $leaves]
-    }
-    if {![llength $choice] || $off > $nearness} {
-      set words [at_mean_arrival $clock]
-      if {[llength $words] != 4} { fail "the helper gives no reference pin for $clock: $words" }
-      set pin [lindex $words 3]
-      set kind "nearest the mean"
-      puts "write_views: $clock reference [get_full_name $pin], the register nearest the mean, since no ungated one lies within $nearness ps"
-    } else {
-      set pin [get_pins $name]
-      set kind "ungated"
-      puts "write_views: $clock reference [get_full_name $pin], ungated"
-    }
-    if {[string match spare* [get_full_name $pin]]} { fail "the reference of $clock is a spare flop, [get_full_name $pin]" }
-    set latency {}
-    foreach corner $::env(VIEW_CORNERS) {
-      with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-      if {![regexp "\\($clock \\^\\) r (\[-0-9.e]+):(\[-0-9.e]+)" $text -> early late]} {
-        fail "no $clock arrival at [get_full_name $pin] at $corner"
+  set first [lindex $corners 0]
+  foreach clock [dict keys $arrivals($first)] {
+    set ranked {}
+    dict for {name times} [dict get $arrivals($first) $clock registers] {
+      # A spare flop may be rewired by a metal change.
+      if {[string match spare* $name]} continue
+      set off 0.0
+      set latency {}
+      foreach corner $corners {
+        if {![dict exists $arrivals($corner) $clock registers $name]} { set off ""; break }
+        lassign [dict get $arrivals($corner) $clock registers $name] early late ungated
+        lassign [dict get $arrivals($corner) $clock reference] target target_early target_late
+        set off [expr {max($off, abs($early - $target_early), abs($late - $target_late))}]
+        dict set latency $corner [list $early $late]
       }
-      dict set latency $corner [expr {($early + $late) / 2}]
+      if {$off ne ""} { lappend ranked [list $off $name $ungated $latency] }
     }
-    dict set references $clock [list pin [get_full_name $pin] latency $latency kind $kind]
+    if {![llength $ranked]} { fail "no register of $clock is clocked at every corner of $mode" }
+    set ranked [lsort -real -index 0 [lsort -index 1 $ranked]]
+    set targets [join [lmap corner $corners { format "%s at %s" [lindex [dict get $arrivals($corner) $clock reference] 0] $corner }] {, }]
+    puts "write_views: $clock source references $targets"
+    set choice [lindex $ranked 0]
+    foreach entry $ranked {
+      if {[lindex $entry 2]} {
+        puts [format "write_views: %s nearest ungated register %s, %.2f ps off" $clock [lindex $entry 1] [lindex $entry 0]]
+        if {[lindex $entry 0] <= $nearness} { set choice $entry }
+        break
+      }
+    }
+    lassign $choice off name ungated latency
+    set kind [expr {$ungated ? "ungated" : "behind a clock gate"}]
+    puts [format "write_views: %s reference %s, %s, %.2f ps off in early or late arrival" $clock $name $kind $off]
+    dict set references $clock [list pin $name latency $latency kind $kind]
   }
 
   source [file join [file dirname [info script]] handoff_sdc.tcl]
-  set target [file join $out ${top}_$::env(VIEW_NAME).sdc]
-  set header [list "# The $::env(VIEW_NAME) mode of $top, written by scripts/write_views.tcl from [file tail $::env(VIEW_SDC)]" \
+  set target [file join $out ${top}_$mode.sdc]
+  set header [list "# The $mode mode of $top, written by scripts/write_views.tcl from [file tail $::env(VIEW_SDC)]" \
     "# on the routed database, commit $::env(VIEW_COMMIT). It reads alone, with the netlist and its parasitics."]
   if {[catch {handoff::write $::env(VIEW_SDC) $target $references $header} message]} { fail $message }
   puts "write_views: [file tail $target], [file size $target] bytes"
   exit 0
+}
+
+# Registers that the clock reaches from its port through buffers and inverters alone.
+proc ungated_clock_pins {clock} {
+  set ungated {}
+  set nets [get_nets [get_full_name [get_property [get_clocks $clock] sources]]]
+  while {[llength $nets]} {
+    set outputs {}
+    foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[regexp {^(BUF|INV|CKINV)} [get_property $cell ref_name]]} {
+        lappend outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+      } else {
+        dict set ungated [get_full_name $load] 1
+      }
+    }
+    set nets [expr {[llength $outputs] ? [get_nets -of_objects $outputs] : {}}]
+  }
+  return $ungated
+}
+
+# The reference that at_mean_arrival gives each clock, and the arrival, early and late, of every register that
+# the clock reaches with a rising edge in this session.
+proc record_arrivals {path} {
+  set record {}
+  foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+    set words [at_mean_arrival $clock]
+    if {[llength $words] != 4} { fail "the helper gives no reference pin for $clock: $words" }
+    set pin [lindex $words 3]
+    set reference [list [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    set ungated [ungated_clock_pins $clock]
+    set registers {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} continue
+      set name [get_full_name $pin]
+      dict set registers $name [list $early $late [dict exists $ungated $name]]
+    }
+    puts [format "write_views: %s source reference %s, %.2f to %.2f ps, mean of the registers %.2f ps, %d registers with a rising edge" \
+      $clock {*}$reference [mean_clock_arrival $clock] [dict size $registers]]
+    dict set record $clock [list reference $reference registers $registers]
+  }
+  write_text $path "$record\n"
 }
 
 # SLACK OF ONE MODE AND CORNER
@@ -378,6 +361,7 @@ if {$step eq "slack"} {
   read_netlist
   if {$helper} { set ::clock_tree_built 1 }
   if {[catch {read_sdc $::env(VIEW_SDC)} message]} { fail "$::env(VIEW_SDC) does not read: $message" }
+  if {$helper} { record_arrivals [file join $out logs arrivals_$::env(VIEW_NAME).txt] }
 
   # Port paths get figures of their own, because a register path is the worst at most corners and
   # would hide a difference in the port budgets.
