@@ -5,8 +5,11 @@
 # The hand-off SDCs are compared with the source constraints one corner a session, as sign-off reads them, and in
 # sta, the timer that sign-off runs. laypnr gives a -reference_pin output delay credit for the clock path that the
 # pin shares with the launching register, which OpenSTA does not, so its slack moved by up to 10 ps with the
-# register that the helper chose. The shift mode stays in laypnr, because OpenSTA passes no rising edge through a
-# clock gate whose scan enable is held at 1 and would leave most registers unclocked.
+# register that the helper chose. The shift mode is compared in sta too. There OpenSTA passes no rising edge
+# through a clock gate whose scan enable is held at 1, so the registers behind clock gates are unclocked in both
+# SDCs there, and the comparison in shift covers the ungated registers only. The source sessions run first and
+# record the reference of each corner with the arrivals of every register, from which the hand-off reference is
+# chosen.
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_DB = $(SIGNED_RESULTS)/6_final.odb
@@ -41,15 +44,11 @@ $(VIEWS_ENV) $(2) $(3) > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS_D
 
 endef
 
-# views_slack MODE, CORNER: the source constraints with their helper, then the hand-off SDC alone.
-views_timer = $(if $(filter shift,$(1)),$(VIEWS_LAYPNR),$(VIEWS_STA))
+# views_slack MODE, CORNER, KIND: the source constraints with their helper, or the hand-off SDC alone.
+views_sdc = $(if $(filter source,$(3)),VIEW_HELPER=1 VIEW_SDC=constraints/$(TOP)_$(1).sdc,VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$(1).sdc)
 define views_slack
-$(call views_run,slack_$(1)_$(2)_source,VIEW_STEP=slack VIEW_NAME=$(1)_$(2)_source VIEW_HELPER=1 \
-    VIEW_SDC=constraints/$(TOP)_$(1).sdc VIEW_LIBS='$(call views_libs,$(2))' VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
-    $(VIEWS_NETLIST_ENV),$(call views_timer,$(1)))
-$(call views_run,slack_$(1)_$(2)_handoff,VIEW_STEP=slack VIEW_NAME=$(1)_$(2)_handoff \
-    VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$(1).sdc VIEW_LIBS='$(call views_libs,$(2))' VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
-    $(VIEWS_NETLIST_ENV),$(call views_timer,$(1)))
+$(call views_run,slack_$(1)_$(2)_$(3),VIEW_STEP=slack VIEW_NAME=$(1)_$(2)_$(3) $(call views_sdc,$(1),$(2),$(3)) \
+    VIEW_LIBS='$(call views_libs,$(2))' VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_NETLIST_ENV),$(VIEWS_STA))
 endef
 
 # views_arcs CORNER: the routed block's port timing, then the model's in a wrapper.
@@ -75,15 +74,14 @@ views:
 	    VIEW_DEF=$(VIEWS_DEF) VIEW_PIN_ORDER=flow/pin_order.tcl,$(VIEWS_OPENROAD))
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_run,extract_$(corner),VIEW_STEP=extract VIEW_NAME=$(corner) \
 	    VIEW_DB=$(VIEWS_DB) VIEW_RULES=$(VIEWS_RULES),$(VIEWS_LAYPNR)))
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(call views_slack,$(mode),$(corner),source)))
 	$(foreach mode,$(VIEWS_MODES),$(call views_run,reference_$(mode),VIEW_STEP=reference VIEW_NAME=$(mode) \
-	    VIEW_DB=$(VIEWS_DB) VIEW_SDC=constraints/$(TOP)_$(mode).sdc VIEW_CORNERS='$(VIEWS_CHECK_CORNERS)' \
-	    $(foreach corner,$(VIEWS_CHECK_CORNERS),VIEW_LIBS_$(corner)='$(call views_libs,$(corner))' \
-	    VIEW_SPEF_$(corner)=$(VIEWS_DIR)/$(TOP)_$(corner).spef),$(VIEWS_LAYPNR)))
+	    VIEW_SDC=constraints/$(TOP)_$(mode).sdc VIEW_CORNERS='$(VIEWS_CHECK_CORNERS)',tclsh scripts/write_views.tcl))
 	grep -v '^\s*set_driving_cell' $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEWS_DIR)/logs/model.sdc
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_run,model_$(corner),VIEW_STEP=model VIEW_NAME=$(corner) \
 	    VIEW_DB=$(VIEWS_DB) VIEW_LIBS='$(call views_libs,$(corner))' VIEW_SDC=$(VIEWS_DIR)/logs/model.sdc \
 	    VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$(corner).spef,$(VIEWS_LAYPNR)))
-	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(call views_slack,$(mode),$(corner))))
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(call views_slack,$(mode),$(corner),handoff)))
 	$(VIEWS_ENV) VIEW_STEP=summary VIEW_MODES='$(VIEWS_MODES)' VIEW_CHECK_CORNERS='$(VIEWS_CHECK_CORNERS)' \
 	    VIEW_TOLERANCE=$(VIEWS_SLACK_TOLERANCE) tclsh scripts/write_views.tcl
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_arcs,$(corner)))
