@@ -10,26 +10,32 @@ and closes the chip around them.
 
 Figures that rest on the memories' typical-only timing view are estimates.
 
-The hand-off views and the figures below are those of release 1.2.1, the
-latest release, at the 1,250 ps cycle of an LPDDR5-6400 channel. Release 2.0
-keeps the outline, ports, pins and pin order, and changes what an integrator
-sees in these ways:
+These notes describe release 2.0. Its figures come from the layout of run
+closure 03 at commit a702b66 (run record "Closure 03: the release 2.0
+layout") and from the sign-off of that layout, unless they name another run.
+The release run itself follows in the release 2.0 run record. Release 2.0
+keeps the outline, ports, pins and pin order of release 1.2.1, and changes
+what an integrator sees in these ways:
 
 - ``sch_clk`` runs at 1066.7 MHz (937.5 ps) on an LPDDR5X-8533 channel and at
-  800 MHz on an LPDDR5-6400 channel, from one netlist. Every port budget
-  outside the block stays in nanoseconds.
-- The timing registers hold wider tRC and tREFI fields and reset to the 8533
-  table (:doc:`interface`, Timing tables). A 6400 channel programs its own
-  table before COMMIT, as every channel does for its device.
+  800 MHz (1,250 ps) on an LPDDR5-6400 channel, from one netlist. Every port
+  budget outside the block stays in nanoseconds.
+- The timing registers hold wider tRC and tREFI fields. Each grade has its
+  own table, and the reset values are the 8533 table's but for tREFI (see
+  Timing tables below).
 - The reset gating of ``*_req_ready``, ``dfi_*`` and ``col_valid`` takes its
   reset from an output stage of the ``sch_clk`` synchroniser by the pins, not
   from the synchroniser in the middle of the block (:doc:`spec`, Clocks and
-  resets). The ports change at the same cycles, and six flip-flops instead of
-  four are left out of the scan chains.
+  resets). The ports change at the same cycles as before.
+- Six flip-flops instead of four are left out of the scan chains: the two
+  output stages join the four synchroniser flops.
+- The chains are cut again after the clock tree, in the order of the tree, so
+  their membership and lengths differ from release 1.2.1's.
+- The spare groups hold more tie cells, so that every spare keeps its tie net
+  on M2 and M3. None of the spares is used.
 - The ID register reads 0x0000_1200.
-
-Port and insertion figures of release 2.0 are given at its sign-off. Its
-trial layout is recorded in ``runs/trial-01.rst`` and later trial records.
+- The clock insertion delays, the mean arrivals that the port budgets count
+  from and the hold margins are new (below).
 
 Outline and placement
 ---------------------
@@ -80,6 +86,10 @@ Keep-out and halo
 
 Hand-off views
 --------------
+
+The figures in this section and its subsections are those of releases 1.2
+and 1.2.1 until the views of release 2.0 are recorded from its release run.
+The list of views and what each leaves out hold for release 2.0 as well.
 
 ``make views`` writes the views under ``build/views/`` from the signed-off
 routed database (release 1.2.1: the metal patch's, ``build/metal``) and checks
@@ -173,6 +183,9 @@ follows, and the chip team takes again what changed:
 Constraints
 ~~~~~~~~~~~
 
+The register names, arrivals and slacks below are release 1.2's until the
+release 2.0 views are recorded.
+
 The hand-off SDC of each mode follows its file in ``constraints/`` section by
 section, with the same comments, clocks, case analysis, drive, load, derates,
 port budgets and exceptions. Two things differ:
@@ -258,6 +271,9 @@ from sign-off's (+188.9 ps setup at SS and +7.4 ps hold at FF in sign-off run
 Timing models
 ~~~~~~~~~~~~~
 
+The differences below are release 1.2's until the release 2.0 views are
+recorded.
+
 Each model is compared with the routed block at its corner. Every port is
 timed against its clock port with no delay outside, once on the routed netlist
 with its SPEF and once on the model placed alone in a wrapper, with the same
@@ -310,6 +326,9 @@ like the arcs of any cell, and the comparison above was made that way, with
 Abstract
 ~~~~~~~~
 
+The pin count below is release 1.2's, which release 2.0 keeps, until the
+release 2.0 views are recorded.
+
 The abstract is read in OpenROAD beside the kit's technology LEF alone, and then
 compared with the routed DEF. ``make views`` fails unless its size equals the
 die, every pin of the DEF has the same shapes on the same layers, every signal
@@ -319,6 +338,9 @@ above, all 316 pins (314 signals and the two supplies) matched.
 
 Bad cases
 ~~~~~~~~~
+
+The failures below are those seen on release 1.2's views, until the release
+2.0 views are recorded.
 
 ``make views-case`` runs each check of the views on a bad input kept in
 ``tests/cases/``, and each must fail:
@@ -351,9 +373,9 @@ pins from it, and the floorplan check (``make layout-check``) fails when the
 placed DEF holds an edge in any other order. Buses run from bit 0. The tables
 give the order as routed.
 
-Release 1.2 keeps every pin of release 1.1 (sign-off's comparison with
-release 1.0 finds no change), so the tables below still come from release
-1.1's routed DEF.
+Releases 1.2 to 2.0 keep every pin of release 1.1 (sign-off's comparison
+with release 1.0 finds no change, on the closure 03 layout too), so the
+tables below still come from release 1.1's routed DEF.
 
 .. pin-table-begin
 
@@ -638,74 +660,97 @@ block's own grid and that of the chip grid up to the block's pins add, so the
 limit is shared between them. The block's figure is sign-off's, with 1.5 mW
 for each memory and the sustained workload's activity. Release 1.1 gates the
 memory clocks, which takes the block from 56.2 mW to 22.3 mW and its drop from
-1.87% to 0.61%, so the chip grid's share grows from 0.13% to 1.39%. Release
-1.2 keeps both (22.28 mW, 0.61%).
+1.87% to 0.61%. Release 2.0 at 0.9375 ns draws 25.22 mW at TT and drops
+0.63% on VDD and 0.73% on VSS at sign-off of closure 03, so the chip grid's
+share is 1.27%.
 
 .. list-table::
    :header-rows: 1
 
    * - Share of the 2% (14.0 mV of 0.70 V)
      - Release 1.0
-     - Release 1.1
-     - Release 1.2
+     - Releases 1.1 to 1.2.1
+     - Release 2.0
    * - Block's own grid, sign-off
      - 1.87% (13.1 mV)
      - 0.61% (4.2 mV)
-     - 0.61% (4.2 mV)
+     - 0.73% (5.1 mV)
    * - Left to the chip grid at the block's supply pins
      - 0.13% (0.9 mV)
      - 1.39% (9.8 mV)
-     - 1.39% (9.8 mV)
+     - 1.27% (8.9 mV)
 
-The split must still be agreed between the two levels before the chip grid
-is designed. A chip grid sized for release 1.0's share of 0.13% leaves
-margin with releases 1.1 and 1.2.
+At 1.25 ns the same workload draws less current and the drop is smaller
+(an estimate, not run: :doc:`spec`, The 6400 grade at 1.25 ns). The split
+must still be agreed between the two levels before the chip grid is
+designed. A chip grid sized for release 1.0's share of 0.13% leaves margin
+with every later release.
 
 Clocks and resets
 -----------------
 
 - ``sch_clk`` is the channel's command clock, the clock with which the PHY
-  samples ``dfi_*`` (DFI frequency ratio 1:1): 800 MHz in releases 1.x, and
-  1066.7 MHz (LPDDR5X-8533) or 800 MHz (LPDDR5-6400) from release 2.0. Its pin is at the middle of
-  the south edge, where the block's tree has its root.
+  samples ``dfi_*`` (DFI frequency ratio 1:1): 1066.7 MHz on an LPDDR5X-8533
+  channel and 800 MHz on an LPDDR5-6400 channel (800 MHz in releases 1.x).
+  Its pin is at the middle of the south edge, where the block's tree has its
+  root.
 - ``cfg_clk`` is the 100 MHz register clock, asynchronous to ``sch_clk``. Its
   pin is on the north edge.
 
 The four copies must be balanced at the top. The insertion delay from each
 clock pin to the block's flops and memories, with the 5% derates, is:
 
-.. list-table:: Clock insertion delay (ps), earliest to latest, release 1.2
+.. list-table:: Clock insertion delay (ps), earliest to latest, release 2.0
    :header-rows: 1
 
    * - Corner
-     - ``sch_clk``, 10,082 flops
+     - ``sch_clk``, 10,144 flops
      - ``sch_clk``, 16 memory clock pins
-     - ``cfg_clk``, 753 flops
+     - ``cfg_clk``, 759 flops
    * - SS
-     - 130.4 to 255.6
-     - 130.3 to 177.9
-     - 94.2 to 135.5
+     - 185.2 to 260.6
+     - 146.5 to 178.3
+     - 130.5 to 164.6
    * - TT
-     - 95.8 to 183.8
-     - 95.8 to 134.8
-     - 71.5 to 101.5
+     - 135.2 to 189.8
+     - 107.0 to 130.3
+     - 95.4 to 120.5
    * - FF
-     - 76.2 to 143.5
-     - 76.2 to 111.2
-     - 58.5 to 82.7
+     - 107.0 to 151.3
+     - 83.9 to 103.9
+     - 74.9 to 95.7
 
-The flop counts include the 72 and 20 spare flops on the trees. The memory
-clock pins sit behind their clock gates, which is why their latest arrival
-rose from 157.6 ps in release 1.0 to 180.7 ps at SS in release 1.1 and is
-177.9 ps now (release 1.0: flops 118.4 to 236.5, ``cfg_clk`` 108.7 to
-137.6 ps; release 1.1: flops 125.3 to 262.4, ``cfg_clk`` 97.8 to 140.5 ps).
+The table was measured with ``scripts/clock_insertion.tcl`` on the closure
+03 layout (commit a702b66), one ``openroad`` session a corner on 4 threads,
+with the inputs named in ``INSERTION_LEFS``, ``INSERTION_DEF``,
+``INSERTION_LIBS``, ``INSERTION_SPEF`` and ``INSERTION_SDC``. Each session
+reads the routed DEF, the kit's LVT and SLVT Liberty of its corner with the
+memory's view, sign-off's parasitics of that corner and the ``func``
+constraints with the clock tree taken as built, and takes the earliest and
+latest arrival over every register clock pin and every memory clock pin of
+each clock. The flop
+counts include the 72 and 20 spare flops on the trees and the six
+synchroniser flops. The memory clock pins sit behind their own clock gates,
+fed from two levels below the root, so they are clocked ahead of the flops.
+Release 1.2's tree, which release 1.2.1 keeps, gave 130.4 to 255.6 ps to the
+flops, 130.3 to 177.9 ps to the memories and 94.2 to 135.5 ps on ``cfg_clk``
+at SS.
 
-The port budgets count from the mean arrival at the registers, which the
-hand-off SDC takes as 225.2 ps at SS and 130.1 ps at FF after the ``sch_clk``
-pin, and 144.9 and 82.8 ps after the ``cfg_clk`` pin (release 1.1: 224.5,
-130.4, 144.4 and 82.4 ps; release 1.0: 222.2, 129.7, 148.6 and 86.1 ps). The chip tree should
-clock the PHY and the fabric registers that face a copy at that time after the
-copy's clock pin. Any other offset comes out of the outside budget.
+The port budgets count from the mean arrival at the registers. At sign-off of
+the closure 03 layout it is 223.4, 164.1 and 130.3 ps after the ``sch_clk``
+pin at SS, TT and FF, and 147.4, 107.9 and 85.3 ps after the ``cfg_clk`` pin
+(release 1.2: 225.2 and 130.1 ps, 144.9 and 82.8 ps at SS and FF). Sign-off
+finds every port register within 14.7 ps of the mean at SS on ``sch_clk``
+and within 4.5 ps on ``cfg_clk``. The chip tree should clock the PHY and the
+fabric registers that face a copy at that time after the copy's clock pin.
+Any other offset comes out of the outside budget.
+
+The hand-off SDC states the same offset through a reference register, whose
+clock pin it names in ``-reference_pin``: an ungated register wherever one
+lies within 0.5 ps of the mean, else the register nearest the mean, with its
+arrival after the clock pin at SS and FF in the SDC's comments. The views
+step picks the register on the layout it is given, so the release 2.0
+references and their arrivals are to be recorded here from the release run.
 
 Both resets assert asynchronously and are released through synchronisers in
 their own domains. To take effect at a given rising edge, ``sch_rst_n`` must
@@ -719,63 +764,63 @@ figures.
 Port timing
 -----------
 
-The figures are those of the models at the block's pins, counted from the
-clock at the block's clock pin, with the 5% derates and without uncertainty.
-Inputs give the setup and hold that the pin needs, outputs the earliest and
-latest change.
+The block's share of each port budget is what is left of the cycle after the
+budget outside and 40 ps of uncertainty, counted from the mean arrival
+(:doc:`spec`, Timing budgets). At 0.9375 ns the outputs settle at SS as
+follows (``make port-settle`` in run closure 03, on the routed netlist with
+the views' SS parasitics, whose mean arrivals are 223.3 ps on ``sch_clk`` and
+148.6 ps on ``cfg_clk``):
 
-.. list-table::
+.. list-table:: Latest output change at SS (ps), closure 03
    :header-rows: 1
-   :widths: 28 16 28 28
+   :widths: 22 26 18 16 18
 
-   * - Ports
-     - Outside budget
-     - SS
-     - FF
-   * - ``*_req_valid``, ``*_req_desc`` (setup, hold)
-     - 500 ps
-     - 171.8, 128.5
-     - 79.3, 85.5
-   * - ``*_req_ready``
-     - 500 ps
-     - 349.6 to 593.2
-     - 196.5 to 313.2
+   * - Outputs
+     - After the clock pin
+     - After the mean arrival
+     - The block keeps
+     - Left for the wire and receiver
    * - ``dfi_cs_p0``, ``dfi_address_p0``
-     - 625 ps
-     - 307.1 to 540.1
-     - 173.1 to 305.4
+     - 422.8 (382.9 without the reset paths)
+     - 199.5
+     - 272.5
+     - 698.0
    * - ``col_*``
-     - 550 ps
-     - 308.2 to 532.9
-     - 174.0 to 301.2
-   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (setup, hold)
-     - 4 ns
-     - -2.3, 61.4
-     - -9.5, 46.4
+     - 468.1
+     - 244.8
+     - 347.5
+     - 652.7
+   * - ``*_req_ready``
+     - 488.9
+     - 265.6
+     - 397.5
+     - 631.9
    * - ``reg_ack``, ``reg_rdata``
-     - 4 ns
-     - 223.3 to 479.2
-     - 127.4 to 252.9
+     - 416.2 (397.1 without the reset paths)
+     - 267.6
+     - 5,960
+     - 9,692.4
 
-These figures are those of the release 1.2 models (``make views``, the models
-placed alone in a wrapper). The request hold figure is the model's
-``cpu_req_valid`` arc, 3.1 ps above the routed block's at TT (see Timing
-models). With every port buffer at its pin, the request inputs need
-102.2 to 128.5 ps of hold at SS, against 94.8 to 137.4 ps in release 1.1.
+The last column is the cycle less the change after the mean arrival and the
+40 ps of uncertainty, which is what the wire and the receiver's setup can
+take if the receiver is clocked at the mean arrival. For the DFI command
+that leaves the wire and the PHY 698.0 ps of the 937.5 ps cycle, 73.0 ps
+more than the 625 ps budget, and the column report leaves the data path
+652.7 ps against its 550 ps. The latest DFI and register port changes come
+from the last stage of a reset synchroniser
+(``u_sch_reset.g_staged.output_stages[1]`` and ``u_cfg_reset.stages[1]``),
+whose output changes only when a reset is released. The request inputs keep
+152.9 ps of setup at SS against their 397.5 ps (closure 03, source
+constraints in the views' comparison), so their paths inside take 244.6 ps.
 
-As the PHY sees them, the DFI outputs are stable 540.1 ps after the edge at
-the block's pin at SS, and at FF they change no earlier than 173.1 ps after
-an edge. Of the 1,250 ps cycle, 669.9 ps at SS then remain for the wire and
-the PHY's own setup after the 40 ps uncertainty (675.0 ps in release 1.1,
-710.3 ps in release 1.0). The latest change of every output group comes from
-the last stage of a reset synchroniser, whose output changes only when a
-reset is released. Without those paths the
-DFI outputs settle within 381.6 ps, the column report within 517.1 ps, the
-ready outputs within 417.7 ps and the register port within 374.4 ps
-(``make port-settle``, on the routed netlist with the views' SS parasitics).
-The column report is stable 532.9 ps after the edge at SS, which leaves the
-data path 677.1 ps. The register port's outputs settle within 479.2 ps at SS,
-well inside the 6 ns of the ``cfg_clk`` period that the block keeps.
+On an LPDDR5-6400 channel the cycle is 312.5 ps longer while the outside
+budgets stay in nanoseconds, so the last two columns gain 312.5 ps on every
+``sch_clk`` row. The block was not
+timed at 1.25 ns (:doc:`spec`, The 6400 grade at 1.25 ns).
+
+The setup, hold and clock-to-output figures of each port at SS, TT and FF
+come from the release 2.0 timing models and are to be filled in from the
+release run. Release 1.2's model figures no longer apply.
 
 Hold margin at the chip level
 -----------------------------
@@ -786,8 +831,24 @@ across a hierarchy, hold inside a block reads 4 to 6 ps worse than in the
 block's own timing, so that margin is kept inside the block rather than left
 to the top. The flow repairs hold with 8 ps of margin after the clock tree, at
 global routing and in the post-route ECO, because its own hold figure lies
-within about 2 ps of sign-off's. The figure of the signed-off layout is in
-the README. The chip has not yet been timed flat with four copies.
+within about 2 ps of sign-off's.
+
+.. list-table:: Worst hold slack at sign-off (ps), closure 03
+   :header-rows: 1
+
+   * - Corner
+     - ``func``, ``shift``, ``capture``
+   * - SS
+     - +27.7
+   * - TT
+     - +16.1
+   * - FF
+     - +9.0
+
+The three modes give the same figure at each corner. The worst hold path at
+FF is a scan input within the register block
+(``u_registers.software[148]`` to ``u_registers.software[144]``). The chip
+has not yet been timed flat with four copies.
 
 Bus ownership and start-up
 --------------------------
@@ -797,8 +858,9 @@ active, and again once software has cleared ``CTRL.ENABLE`` and
 ``STATUS.IDLE`` reads 1. A start-up runs:
 
 1. PHY initialisation, training, mode registers and ZQ, by the PHY.
-2. Software programs ADDR_MAP, the TIMING registers, REFRESH, AGE and QUANTUM
-   for the device, then writes CTRL.ENABLE = 1 and COMMIT = 1, and polls
+2. Software programs ADDR_MAP, the TIMING registers and REFRESH from the
+   table of the channel's grade (Timing tables, below), AGE and QUANTUM, then
+   writes CTRL.ENABLE = 1 and COMMIT = 1, and polls
    COMMIT.BUSY.
 3. The block sends PREab and REFab, then traffic, and refreshes by itself from
    then on.
@@ -809,13 +871,47 @@ and commits the new map with ENABLE = 1.
 A reset of ``sch_clk`` alone in mid-traffic can cut an ACT-1 off its ACT-2, so
 the PHY should reinitialise the device after such a reset.
 
+Timing tables
+-------------
+
+The TIMING registers and REFRESH hold DRAM rules in ``sch_clk`` cycles, so
+each grade has a table of its own (:doc:`interface`, Register port, Timing
+tables):
+
+- An LPDDR5X-8533 channel at 0.9375 ns programs the LPDDR5X-8533 column,
+  with tREFI 4,073.
+- An LPDDR5-6400 channel at 1.25 ns programs the LPDDR5-6400 column, with
+  tREFI 3,051.
+
+Both tables are derived there from one set of device times. A device with
+other latencies or times is programmed with its own values, by the same
+rules.
+
+The registers reset to the 8533 table, except tREFI, which resets to 3,033.
+Every least distance of the 8533 table is at least as long in cycles as the
+6400 one, and 3,033 keeps REFab within 3.9 us on both grades, so a block left
+at its reset values breaks no DRAM rule on either grade. On a 6400 channel it
+then runs with the longer 8533 distances, so the driver should still program
+the 6400 table.
+
+The 8533 tREFI must not be used at 1.25 ns. Its 4,073 cycles last 5.09 us
+there, and REFab then comes later than 3.9 us after the previous one. The
+bench's refresh run at 1.25 ns with the 8533 table took 37,300 cycles for
+nine intervals against 28,080 and failed, as it must (run record "Bench at
+both grades", commit 7101af1). The same run with the reset values took
+27,938 cycles. The 6400 table itself runs only in the bench's ``random``
+run, where the checker holds each REFab interval to tREFI + 69 cycles, and
+no sign-off, static timing, power or gate-level run was made at 1.25 ns
+(:doc:`spec`, The 6400 grade at 1.25 ns).
+
 Identification
 --------------
 
 From release 1.2.1, register 0x14 (ID) tells software which release of the
-block it drives (see the interface's Identification section). A driver reads
-it once at start-up, in any state of the scheduler, with an ordinary read of
-the register port:
+block it drives (:doc:`interface`, Identification). Release 2.0 reads
+0x0000_1200, set by the register block's parameters rather than by spare
+gates as in release 1.2.1. A driver reads it once at start-up, in any state
+of the scheduler, with an ordinary read of the register port:
 
 .. code-block:: c
 
@@ -826,7 +922,7 @@ the register port:
        unsigned block = (id >> 12) & 0xff;   /* 0x01: this scheduler */
        unsigned major = (id >> 8) & 0xf;
        unsigned minor = (id >> 4) & 0xf;
-       unsigned metal = id & 0xf;            /* 1.2.1 reads 1, 2, 1 */
+       unsigned metal = id & 0xf;            /* 2.0 reads 2, 0, 0 */
    }
 
 .. list-table:: ID register by release
@@ -841,9 +937,12 @@ the register port:
    * - 2.0
      - 0x0000_1200
 
-Writes to 0x14 are acknowledged and change nothing, and bits 31:20 read 0. Release 1.1 changed the queue room rule and
-release 1.2 only the layout, so a driver that must tell 1.1 from 1.2 cannot
-do it from this register: both read 0.
+Writes to 0x14 are acknowledged and change nothing, and bits 31:20 read 0.
+Release 1.1 changed the queue room rule and release 1.2 only the layout, so a
+driver that must tell 1.1 from 1.2 cannot do it from this register, since
+both read 0. Nor can a driver tell the grade from it, because both grades
+run the same netlist. The driver must know the channel's grade to pick the
+timing table.
 
 Data path
 ---------
@@ -863,111 +962,169 @@ and both clocks are driven at 10 ns from their own pins in the test modes.
 ``scan_mode`` = 1 also passes the raw reset ports to every flop, and the tester
 changes them only between clock pulses. The chains are balanced within each
 clock domain, and a chain may invert because the kit's scan flip-flop has only
-an inverted output. In release 1.2, as in releases 1.0 and 1.1, they are:
+an inverted output. In release 2.0 they are:
 
-.. list-table::
+.. list-table:: Scan chains, closure 03
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
      - Output against input
-   * - 0, 3, 6, 9, 12
+   * - 0 to 3, 5 to 8, 10 to 13
      - ``sch_clk``
-     - 666
-     - true
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
-     - ``sch_clk``
-     - 667
+     - 671
      - inverted
+   * - 4, 9, 14
+     - ``sch_clk``
+     - 672
+     - true
    * - 15
      - ``cfg_clk``
-     - 731
+     - 737
      - inverted
+
+After the clock tree each domain's flops are taken again in the order of a
+walk down its tree, whole leaves in turn, and cut into the domain's chains
+again with lengths within one flop (``flow/scan_reorder.tcl``). Each chain
+keeps one of the domain's old last flops. The order and the membership of
+every chain therefore differ from release 1.2.1's, which had chains of 666
+and 667 flops on ``sch_clk`` and 731 on ``cfg_clk``, and the pattern
+generator must read the chains from the release 2.0 netlist.
+
+The counts come from the routed floorplan check (``make routed-check``) and
+the chain trace of ``scripts/scan_flush.tcl``, both on the closure 03 DEF.
+The trace finds 10,805 chained flops, and the inverters that hold repair put on
+chains 10 to 12 come in pairs (8, 4 and 4), so each chain's polarity follows
+from its flop count. ``make scan-flush`` also shifts a pattern through each
+chain in the routed netlist. That simulation last ran on the closure 02
+layout, where it passed, and runs on the release 2.0 layout in the release
+run.
+
+Six flip-flops are not scanned. They are the flops of the asynchronous reset
+synchronisers (``DFFASRHQNx1``), for which the kit has no scan twin:
+
+.. list-table:: Unscanned flip-flops
+   :header-rows: 1
+
+   * - Flop
+     - Clock
+     - Role
+   * - ``u_sch_reset.stages[0]``, ``u_sch_reset.stages[1]``
+     - ``sch_clk``
+     - synchroniser, in the middle of the block
+   * - ``u_sch_reset.g_staged.output_stages[0]``
+     - ``sch_clk``
+     - output stage for the west outputs (``*_req_ready``)
+   * - ``u_sch_reset.g_staged.output_stages[1]``
+     - ``sch_clk``
+     - output stage for the east outputs (``dfi_cs_p0``,
+       ``dfi_address_p0``, ``col_valid``)
+   * - ``u_cfg_reset.stages[0]``, ``u_cfg_reset.stages[1]``
+     - ``cfg_clk``
+     - synchroniser of the register block
+
+In the test modes ``scan_mode`` passes the raw reset port around each of them
+(:doc:`spec`, Clocks and resets), so the logic that they reset is controlled
+from the ``sch_rst_n`` and ``cfg_rst_n`` pins.
 
 No chain crosses between the domains, and none ends on a synchroniser's first
 stage or on a flop that feeds the other domain. In capture (``scan_en`` = 0)
 every flop takes its functional input, and the paths between the two domains
-keep their bound of one ``sch_clk`` period (1,250 ps in releases 1.x, 937.5 ps
-from release 2.0) with no hold check, as in functional mode. A capture should therefore pulse one clock at a time, or the
-pattern generator must mask the flops that receive a crossing.
+keep their bound of one ``sch_clk`` period (937.5 ps) with no hold check, as
+in functional mode. A capture should therefore pulse one clock at a time, or
+the pattern generator must mask the flops that receive a crossing.
 
-``make scan-flush`` traces the chains in the final DEF and shifts a pattern
-through each of them in the routed netlist.
+The block also holds 940 spare cells in 36 groups (``spare_g*``,
+:doc:`floorplan`, Spare cells): 596 spares, 92 of them scan flops, and 344
+tie low cells. The spare flops are off the chains, with ``D``, ``SI`` and
+``SE`` tied low and ``QN`` open, and are clocked from the trees (72 on
+``sch_clk``, 20 on ``cfg_clk``). They load 0 at every edge in every mode. The
+spare gates have their inputs tied low and their outputs open. None of their
+faults can be observed, so the pattern generator should leave every
+``spare_g*`` cell out of the fault list. A metal change that uses a spare
+cell clears its ``dont_touch`` and takes it off the tie net. A spare flop
+that it uses is either linked into a chain of its clock in metal or listed as
+unscanned.
 
-From release 1.2 the block also holds 714 spare cells in 36 groups
-(``spare_g*``, :doc:`floorplan`, Spare cells), 92 of them scan flops. The
-spare flops are off the chains, with ``D``, ``SI`` and ``SE`` tied low and
-``QN`` open, and are clocked from the trees (72 on ``sch_clk``, 20 on
-``cfg_clk``). They load 0 at every edge in every mode. The spare gates have
-their inputs tied low and their outputs open. None of their faults can be
-observed, so the pattern generator should leave every ``spare_g*`` cell out
-of the fault list; the chained flops and their counts above are unchanged.
-A metal change that uses a spare cell clears its ``dont_touch`` and takes it
-off the tie net; a spare flop that it uses is either linked into a chain of
-its clock in metal or listed as unscanned.
-
-Release 1.2.1 uses seven spare gates (``flow/metal/id_register.spares``):
-``spare_g23_nand2_0``, ``spare_g23_nand2_1``, ``spare_g23_nor2_0`` and the
-``AO22`` of groups 22, 23, 24 and 28. They are live logic now and belong in
-the fault list; every other ``spare_g*`` cell stays out of it. No spare flop
-is used, so the chains and their counts are those of release 1.2.
+Release 2.0 builds the ID register in its RTL and uses no spare cell. The
+seven gates that release 1.2.1 used are spares again, and every ``spare_g*``
+cell stays out of the fault list.
 
 Spares left for the next metal change
 -------------------------------------
 
-After release 1.2.1 the 26 groups outside the register block hold all their
-spares, and the ten register groups (x at most 90 um, y at least 70 um) hold
-the rest below. Cutting a spare off its tie net routes that tie net again, so
-a spare whose tie net reaches M4 costs the M4 and V3 masks as well; the
-"on M2 and M3" column counts the spares whose tie nets stay on the masks that
-release 1.2.1 changed (from its routed DEF). The spare check prints these
-figures by group (``make spares-check``, ``left`` lines).
+Release 2.0 uses none of its spares, so every group holds its whole mix: 26
+groups of 25 cells and ten register groups (x at most 90 um, y at least
+70 um) of 29, with two ``cfg_clk`` flops and two more tie cells each
+(:doc:`floorplan`, One group). Every spare sits beside a ``TIELOx1`` of its
+own row, and no tie cell serves more than three spares. Cutting a spare off
+its tie net routes that net again, and a tie net that reached M4 would cost
+the M4 and V3 masks as well. In release 2.0 every tie net stays within M2
+and M3, with 1.9 um for the longest. The trial 03 layout, with one tie net of
+each kind per group as in release 1.2.1, kept 424 of its 596 spares there.
+The spare check prints these figures by group (``make spares-check``,
+``ties`` lines, and ``left`` lines after a metal change).
 
-.. list-table:: Spares left in the register groups after release 1.2.1
+.. list-table:: Spares in release 2.0, closure 03
    :header-rows: 1
 
    * - Kind
-     - Left (of 10 groups' worth)
-     - On M2 and M3
-     - Where
-   * - ``AO22``
-     - 6 of 10
-     - 2
-     - groups 30, 33
-   * - ``AOI21``, ``OAI21``, ``AOI22``, ``OAI22``
-     - 10 of 10 each
-     - 6 each
-     - groups 22, 23, 24, 28, 30, 33
-   * - ``NAND2``
-     - 18 of 20
-     - 6
-     - groups 20, 28, 29
-   * - ``NOR2``
-     - 19 of 20
-     - 7
-     - groups 20, 28, 29, and one in group 23
+     - Spares
+     - Tie nets on M2 and M3
+     - Largest distance to the nearest, elsewhere and beside the memories (um)
    * - ``INV``
-     - 20 of 20
-     - 8
-     - groups 20, 23, 28, 29
-   * - ``XOR2``, ``BUF``
-     - 10 of 10 each
-     - 4 each
-     - groups 20, 23, 28, 29
-   * - ``cfg_clk`` flop
-     - 20 of 20
-     - 2
-     - group 21
+     - 72
+     - 72
+     - 22.5, 35.1
+   * - ``NAND2``
+     - 72
+     - 72
+     - 21.1, 33.7
+   * - ``NOR2``
+     - 72
+     - 72
+     - 22.5, 35.7
+   * - ``AOI21``, ``OAI21``
+     - 36 each
+     - 36 each
+     - 22.5, 35.4
+   * - ``AOI22``, ``OAI22``
+     - 36 each
+     - 36 each
+     - 23.1, 36.0
+   * - ``XOR2``
+     - 36
+     - 36
+     - 23.5, 36.1
+   * - ``AO22``
+     - 36
+     - 36
+     - 22.8, 36.2
+   * - ``BUF``
+     - 36
+     - 36
+     - 22.9, 35.5
    * - ``sch_clk`` flop
-     - 20 of 20
-     - 0
-     - none: every flop tie net of the register groups reaches M4
+     - 72
+     - 72
+     - 21.6, 34.0
+   * - ``cfg_clk`` flop
+     - 20, in the register groups
+     - 20
+     - 21.6 from any ``cfg_clk`` flop
    * - Tie high
-     - 10 of 10
-     - 10
-     - every group (its output is open, with no tie net)
+     - 36
+     - 36 (output open, no tie net)
+     - 23.5, 36.4
+   * - Tie low
+     - 344, the sources of the tie nets
+     -
+     -
 
-The nearest free ``AO22`` now lies up to 46 um from a cell outside the memory
-rows (22.8 um before the patch); every other kind keeps its distances of
-release 1.2.
+The distances are the spare check's largest, from a standard cell to the
+nearest spare of the kind, given apart for the cells in a pin channel or on
+a memory halo (bounds 27 and 42 um, and 25 um from every ``cfg_clk`` flop to
+a ``cfg_clk`` spare flop). The table
+comes from ``make spares-check`` on the routed DEF of closure 03, which
+passed with 596 of 596 spares on M2 and M3, as in that run's record.
