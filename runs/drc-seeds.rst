@@ -83,3 +83,40 @@ clipped M2 in y (a throwaway script, not committed). The default draw reached
 53 % of the changed area, and the draws together about 96 %, so some 4 % of
 the patch's shapes had no run of the deck; the router's checker and
 sign-off's ``routing`` check covered all of it.
+
+Release 2.0
+-----------
+
+Release 2.0 has new base layers, so the draws were spread over the whole
+die again. We ran seeds 2 to 11 (three side by side, 2.8 to 7.8 minutes
+each) on the GDS of run ``closure-03`` (commit a702b66, SHA-256 4ac589f3...),
+which the release run rebuilt byte for byte (``runs/release-2.0.rst``), with
+the same command (``--out /var/cache/lyrebird/drc20-seedN``, outside the
+repository). Every draw passed with 0 violations beyond the stock classes;
+each noted between 25,438 and 27,404 stock markers in 13 to 16 rules, which
+sign-off does not judge.
+
+.. list-table:: Die area covered, release 2.0
+   :header-rows: 1
+
+   * - Draws
+     - Windows run
+     - Die area covered
+   * - default seed (sign-off's own sample)
+     - 39
+     - 21 %
+   * - and seeds 2 to 4
+     - 156
+     - 45 %
+   * - and seeds 5 to 7
+     - 273
+     - 54 %
+   * - and seeds 8 to 11
+     - 429
+     - 62 %
+
+The area is measured as before, with one change: each window's place is the
+smallest box that holds ten or more shapes of one layer in its clipped GDS,
+since the stream of every window also keeps the die's outline shapes. The
+count is a scratch script's, not committed, and about 38 % of the die has had
+no run of the deck in this release.
