@@ -90,6 +90,24 @@ Worst paths at sign-off::
 gives the issue loop +63.1 ps from ``grant_bl32`` on closure 02, more than
 the 20 ps below which the plan copies it, so it is not copied.
 
+M6 congestion
+-------------
+
+``make congestion-map`` routes the routed DEF globally again in OpenROAD
+with the flow's layers and reserves (a quarter, M6 a tenth) and draws M6's
+routing congestion by gcell (``scripts/congestion_map.tcl``)::
+
+    congestion map: M6, 51724 gcells, mean 48.7 %, 1942 at 90 % or more, 0 over 100 %
+
+.. image:: closure-03-m6.png
+   :alt: M6 congestion over the die, highest over the middle of the core
+         and over the memories' pin columns
+
+No gcell is over its capacity. The crowded band lies over the middle of the
+core, where the window and arbiter sit between the memory rows, and over
+the columns of the memories' pins. This is a second global route, not the
+flow's own, which also ended without overflow.
+
 Port settle at SS (``make port-settle``, latest change at the port after the
 clock port's edge, and after the mean register arrival of 223.3 ps for
 ``sch_clk`` and 148.6 ps for ``cfg_clk`` at SS, beside what the block keeps
