@@ -51,7 +51,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: global_place eco picture layout-check routed-check routed-check-case check-floorplan-cases check-global-route-case ci-flow
+.PHONY: global_place eco picture congestion-map layout-check routed-check routed-check-case check-floorplan-cases check-global-route-case ci-flow
 
 floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(ORFS) do-yosys do-1_synth do-floorplan)
@@ -105,6 +105,17 @@ picture:
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 	@echo "layout: picture in $(LAYOUT_DIR)/$(TOP).png"
+
+# CONGESTION MAP
+# One layer's routing congestion on the routed DEF, from a new global route in openroad.
+MAP_LAYER ?= M6
+
+congestion-map:
+	MAP_LEFS='$(PICTURE_LEFS)' MAP_DEF=$(SIGNED_DIR)/$(TOP).def MAP_LAYER=$(MAP_LAYER) \
+	    MAP_PNG=$(abspath $(LAYOUT_DIR))/congestion_$(MAP_LAYER).png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -exit -threads 4 scripts/congestion_map.tcl > $(LAYOUT_DIR)/congestion_map.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/congestion_map.log; exit 1; }
+	@grep '^congestion map' $(LAYOUT_DIR)/congestion_map.log
 
 # CHECKS AFTER GLOBAL PLACEMENT
 CHECK_LIBS = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib* \
