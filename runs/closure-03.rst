@@ -104,7 +104,7 @@ routing congestion by gcell (``scripts/congestion_map.tcl``)::
          and over the memories' pin columns
 
 No gcell is over its capacity. The crowded band lies over the middle of the
-core, where the window and arbiter sit between the memory rows, and over
+core between the memory rows, and over
 the columns of the memories' pins. This is a second global route, not the
 flow's own, which also ended without overflow.
 
