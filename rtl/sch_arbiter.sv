@@ -665,8 +665,10 @@ module sch_arbiter
   end
 
   // FLAG CHECKS
-  // The ranking reads each zero flag in place of its counter, so the two must agree at every edge.
-  zero_flags: assert property (@(posedge clk) disable iff (!rst_n)
+  // The ranking reads each zero flag in place of its counter, so the two must agree at every edge. Before
+  // the first reset the flags are unknown in a four-state simulation, and the check waits for them.
+  zero_flags: assert property (@(posedge clk) disable iff (!rst_n || $isunknown({read_zero, write_zero,
+    faw_zero, rrd_zero, ppd_zero, rpab_zero, rfc_zero, refi_zero}))
     read_zero == {read_count[3] == 7'd0, read_count[2] == 7'd0, read_count[1] == 7'd0, read_count[0] == 7'd0} &&
     write_zero == {write_count[3] == 7'd0, write_count[2] == 7'd0, write_count[1] == 7'd0,
                    write_count[0] == 7'd0} &&
