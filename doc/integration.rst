@@ -87,56 +87,43 @@ Keep-out and halo
 Hand-off views
 --------------
 
-The figures in this section and its subsections are those of releases 1.2
-and 1.2.1 until the views of release 2.0 are recorded from its release run.
-The list of views and what each leaves out hold for release 2.0 as well.
-
 ``make views`` writes the views under ``build/views/`` from the signed-off
-routed database (release 1.2.1: the metal patch's, ``build/metal``) and checks
-them. It never starts the flow. The views are generated and are not
-committed. The figures on this page come from ``make views`` in the release
-1.2 run, from a clean checkout (``runs/release-1.2.rst``), unless they say
-otherwise. In that run the comparison of the timing models with the routed
-block failed on one arc (below), as in release 1.1.
+routed database and checks them. It never starts the flow. The views are
+generated and are not committed. The figures in this section come from ``make
+views`` in the release run, which rebuilt the closure 03 layout and passed
+every check of the views (run record "Release 2.0"), unless they say
+otherwise.
 
-Release 1.2.1 changes the block in metal only. Its views, from the release
-1.2.1 run (``runs/release-1.2.1.rst``), compare with release 1.2's as
-follows, and the chip team takes again what changed:
+Release 2.0 is a new layout on new base layers, so the chip team takes every
+view again when it moves from release 1.2.1:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 22 14 64
 
    * - View
      - Take again
-     - Release 1.2.1 against release 1.2
+     - Release 2.0 against release 1.2.1
    * - Layout (GDS)
      - yes
-     - masks V1, M2, V2 and M3 changed; every other layer, base layers, M8
-       and M9 included, unchanged (stream comparison of ``make metal``)
+     - every layer changed, base layers included
    * - Netlist
      - yes
-     - seven spare gates connected, four ``reg_rdata`` flops' ``D`` moved;
-       no cell added or removed
+     - synthesized, placed and routed again, with new scan chains and the ID
+       register in the RTL
    * - Parasitics
      - yes
-     - 20 nets changed; the coupling of their neighbours with them
+     - extracted from the new layout
    * - Timing models
      - yes
-     - same arcs and tables; values move by at most 0.42 ps at SS (0.28 at
-       TT, 0.20 at FF), almost all on the register port (``reg_rdata``,
-       ``reg_ack``, the ``cfg_clk`` pin), from the new wires' coupling; no
-       port arc changes by construction. The listed ``cpu_req_valid`` hold
-       arc is as in release 1.2: +1.73, +3.09 and +2.35 ps over the routed
-       block at SS, TT and FF
+     - the same ports, with the values of the new layout
    * - Constraints
-     - no
-     - the same but for the commit named in the header; the reference
-       registers did not move
+     - yes
+     - ``sch_clk`` at 937.5 ps, and new reference registers (below)
    * - Abstract, pin order
-     - no
-     - the same pins and shapes; the abstract lists the supply pins in
-       another order
+     - yes
+     - the same outline, pins and pin order (Pin order, below), taken again
+       with the other views of the release
 
 .. list-table::
    :header-rows: 1
@@ -183,43 +170,95 @@ follows, and the chip team takes again what changed:
 Constraints
 ~~~~~~~~~~~
 
-The register names, arrivals and slacks below are release 1.2's until the
-release 2.0 views are recorded.
-
 The hand-off SDC of each mode follows its file in ``constraints/`` section by
 section, with the same comments, clocks, case analysis, drive, load, derates,
 port budgets and exceptions. Two things differ:
 
 - The source counts every port delay from the register nearest the mean clock
-  arrival, which a sign-off helper finds in the layout. The hand-off SDC names
-  one register's clock pin in ``-reference_pin`` and states its arrival after
-  the clock port at SS and FF. The register is picked with both corners
-  loaded, so that it lies near the mean at both.
+  arrival, which a sign-off helper finds in the layout at each corner alone.
+  The hand-off SDC names one register's clock pin for each clock in
+  ``-reference_pin``, and its comments give that register's early and late
+  arrival after the clock port at SS and FF.
 - The crossing bounds are written by clock, as ``-from [all_registers -clock
-  cfg_clk] -to [all_registers -clock sch_clk]`` and the reverse, in place of a
-  list of every register.
+  cfg_clk] -to [get_clocks sch_clk]`` and the reverse, in place of a list of
+  every register.
 
-The hand-off reference of ``sch_clk`` is an ungated register: its clock pin
-is reached from the clock port through the tree's buffers alone, so no clock
-gate's delay, enable or later change stands between the chip's tree and the
-port budgets. Of the 3,834 ungated ``sch_clk`` registers on 108 leaves,
-``g_bank[10].u_bank.act_count[2]`` lies nearest the mean, within 0.44 ps of it
-at SS and FF (225.2 and 130.1 ps after the clock pin). Release 1.1's reference,
-``g_bank[6].u_bank.row[17]``, sat behind the open-row clock gate. Most
-``cfg_clk`` registers sit behind clock gates, and the nearest of its 96
-ungated registers lies 14.9 ps from the mean, so ``cfg_clk`` keeps the
-register nearest the mean, ``u_registers.committed[89]``. The views step
-takes an ungated register wherever one lies within 0.5 ps of the mean, never
-takes a spare flop, and says in each hand-off SDC which kind it took.
+Setup counts from the reference's late arrival and hold from its early one.
+The views step therefore takes the register whose early and late arrivals lie
+nearest those of the source's own reference at both SS and FF. It takes an
+ungated register wherever one lies within 0.5 ps, and never a spare flop,
+which a metal change may rewire. An ungated register is reached from the
+clock port through the tree's buffers and inverters alone, so no clock gate's
+delay, enable or later change stands between the chip's tree and the port
+budgets. The release run chose:
 
-Each hand-off SDC is read back alone in a fresh session with only the views,
-the kit's Liberty, the netlist and one corner's SPEF. ``make views`` fails if
-its worst setup or hold slack, overall or for either capture clock, differs from
-that of the source constraints by more than 1 ps. The two differ slightly
-because the source picks its register at each corner alone.
-
-.. list-table:: Worst slack (ps), source constraints against the hand-off SDC, release 1.2
+.. list-table:: Hand-off reference registers, release run
    :header-rows: 1
+   :widths: 12 10 34 14 10 10 10
+
+   * - Mode
+     - Clock
+     - Register (clock pin ``CLK``)
+     - Kind
+     - Arrival at SS (ps)
+     - Arrival at FF (ps)
+     - Off the source's reference (ps)
+   * - func, capture
+     - ``sch_clk``
+     - ``g_bank[0].u_window.candidate_fields[1]$_DFF_P_``
+     - ungated
+     - 205.3 to 242.0
+     - 119.4 to 139.3
+     - 0.60
+   * - func, capture
+     - ``cfg_clk``
+     - ``u_registers.software[147]$_SDFFE_PP0P_``
+     - behind a clock gate
+     - 136.6 to 161.0
+     - 79.2 to 92.2
+     - 0.49
+   * - shift
+     - ``sch_clk``
+     - ``g_memory[7].u_queue.write_pointer[8]$_SDFFE_PP0P_``
+     - ungated
+     - 201.7 to 239.9
+     - 118.9 to 140.1
+     - 0.96
+   * - shift
+     - ``cfg_clk``
+     - ``u_registers.u_sync.q[3]$_SDFF_PP0_``
+     - ungated
+     - 134.6 to 156.2
+     - 80.0 to 92.3
+     - 0.37
+
+The source takes a different register at each corner. In ``func`` these are
+``g_bank[7].u_window.candidate_fields[16]`` at SS and
+``g_bank[10].u_window.candidate_fields[16]`` at FF on ``sch_clk``, whose
+registers arrive at 223.14 and 129.83 ps on average, so one register can only
+come near both. The ``sch_clk`` references are the nearest registers of all,
+and both happen to be ungated. On ``cfg_clk`` in ``func`` and ``capture``,
+the nearest ungated register (``u_registers.port_wdata[22]``) lies 1.84 ps
+off, so the nearest register is taken, which sits behind a clock gate.
+
+Each hand-off SDC is read back alone in OpenSTA, the timer that sign-off
+runs, with only the netlist, the kit's Liberty and one corner's SPEF, in a
+fresh session for each mode and corner. The source constraints are timed in
+the same way with their helper. ``make views`` fails if the two differ by
+more than 1 ps in any of these figures: the worst setup and hold slack
+overall, for each capture clock, and from the inputs and to the outputs of
+each clock. TT is not compared.
+
+In ``shift``, OpenSTA passes no rising edge through a clock gate whose scan
+enable is held at 1. Only the ungated registers are clocked there, 3,923 of
+the 10,152 on ``sch_clk`` and 116 of the 759 on ``cfg_clk``, in both SDCs, so
+the ``shift`` comparison covers those registers alone. Sign-off times
+``shift`` in the same way, and the shift paths of the registers behind clock
+gates are timed by neither.
+
+.. list-table:: Worst slack (ps), source constraints against the hand-off SDC, release run
+   :header-rows: 1
+   :widths: 10 8 11 11 11 11 38
 
    * - Mode
      - Corner
@@ -227,62 +266,71 @@ because the source picks its register at each corner alone.
      - Setup, hand-off
      - Hold, source
      - Hold, hand-off
+     - Largest port figure difference (source, hand-off)
    * - func
      - SS
-     - 182.70
-     - 182.70
-     - 24.70
-     - 24.70
+     - 41.00
+     - 41.00
+     - 27.27
+     - 27.75
+     - 0.59, ``sch_clk`` input setup (152.87, 152.28)
    * - func
      - FF
-     - 395.76
-     - 396.14
-     - 7.73
-     - 7.34
+     - 163.42
+     - 163.03
+     - 9.26
+     - 9.26
+     - 0.61, ``sch_clk`` input hold (11.82, 11.21)
    * - shift
      - SS
-     - 834.72
-     - 834.72
-     - 24.70
-     - 24.70
+     - 732.45
+     - 732.45
+     - 24.97
+     - 24.12
+     - 0.86, ``sch_clk`` output hold (88.54, 89.40)
    * - shift
      - FF
-     - 1020.26
-     - 1020.26
-     - 7.73
-     - 7.34
+     - 830.14
+     - 830.14
+     - 10.35
+     - 10.35
+     - 0.66, ``sch_clk`` input hold (11.40, 10.74)
    * - capture
      - SS
-     - 834.72
-     - 834.72
-     - 24.70
-     - 24.70
+     - 499.12
+     - 499.12
+     - 27.27
+     - 27.75
+     - 0.49, ``cfg_clk`` input setup (4,824.99, 4,824.50)
    * - capture
      - FF
-     - 1020.26
-     - 1020.26
-     - 7.73
-     - 7.34
+     - 705.52
+     - 705.52
+     - 9.26
+     - 9.26
+     - 0.61, ``sch_clk`` input hold (11.82, 11.21)
 
-These slacks come from our own extraction, which reads slightly differently
-from sign-off's (+188.9 ps setup at SS and +7.4 ps hold at FF in sign-off run
-08 on the same layout).
+Every figure lies within 0.86 ps. The worst slacks differ only where a port
+path is the worst one, in ``func`` setup at FF and in hold at SS. These
+slacks come from our own extraction, which reads slightly differently from
+sign-off's (+46.7 ps setup and +9.0 ps hold, the worst over its corners, in
+the release run's sign-off of the same layout).
 
 Timing models
 ~~~~~~~~~~~~~
 
-The differences below are release 1.2's until the release 2.0 views are
-recorded.
-
 Each model is compared with the routed block at its corner. Every port is
 timed against its clock port with no delay outside, once on the routed netlist
 with its SPEF and once on the model placed alone in a wrapper, with the same
-SDC. ``make views`` fails if a setup or hold requirement or a clock-to-output
-delay differs by more than 2 ps, or if either side has an arc that the other
-lacks. The reset ports are left out, because their bound is a
-``set_max_delay`` from the port, which a setup arc to the clock cannot carry.
+SDC. The wrapper's SDC leaves out the crossing exceptions, because there
+``all_registers`` finds the model itself and their hold false paths would
+cut every early arc of the outputs. ``make views`` fails if a setup or hold
+requirement or a clock-to-output delay differs by more than 2 ps, or if either
+side has an arc that the other lacks. The reset ports are left out, because
+their bound is a ``set_max_delay`` from the port, which a setup arc to the
+clock cannot carry.
 
-.. list-table:: Largest difference, model less routed block (ps), release 1.2
+.. list-table:: Largest difference, model less routed block (ps), release run
    :header-rows: 1
 
    * - Corner
@@ -290,33 +338,31 @@ lacks. The reset ports are left out, because their bound is a
      - Hold (202 inputs)
      - Clock to output, late (104)
      - Clock to output, early (104)
+     - ``cpu_req_valid`` hold (model, routed)
    * - SS
-     - -0.01
-     - +1.73 (``cpu_req_valid``)
-     - +0.51
-     - -0.35
+     - +0.01
+     - +0.00
+     - +0.50 (``reg_rdata[14]``)
+     - -0.32 (``col_wbuf[5]``)
+     - 139.89, 139.89
    * - TT
-     - -0.01
-     - +3.09 (``cpu_req_valid``)
-     - +0.37
-     - -0.25
+     - +0.00
+     - -0.00
+     - +0.31 (``reg_rdata[8]``)
+     - -0.29 (``col_id[8]``)
+     - 107.78, 107.78
    * - FF
      - +0.01
-     - +2.35 (``cpu_req_valid``)
-     - +0.25
-     - -0.13
+     - -0.00
+     - +0.32 (``scan_out[9]``)
+     - -0.20 (``col_id[9]``)
+     - 88.21, 88.21
 
-The hold arc of ``cpu_req_valid`` is the one arc outside the tolerance, at TT
-and FF, and ``make views`` fails on it. The model asks for more hold than the
-routed block needs (99.61 against 96.52 ps at TT): the model writer finds a
-data path faster than the routed block's fastest, which runs through an AO32
-cell that the port's buffer drives. In release 1.1 the same arc lay 4.74,
-3.10 and 2.35 ps above at SS, TT and FF. The port's buffer drives the same
-two cells as in release 1.1, now from the pin, and the SS figure came inside
-the tolerance while TT and FF did not move. The model
-is the safe side of the routed block there, and a chip that meets it meets
-the block. Every other arc lies within 0.51 ps. The cause inside the model
-writer was not found, and the item stands in ``signoff/pending``.
+Every arc of the three models, 622 in each, lies within 0.50 ps of the
+routed block. The hold arc of ``cpu_req_valid``, which in releases 1.1 to
+1.2.1 lay up to 4.74 ps above the routed block and failed the check, now
+equals the routed block's at every corner. The cause of the earlier
+difference was not traced, and the item is no longer pending.
 
 The setup and hold arcs already contain the block's 5% derates. The
 clock-to-output and clock tree arcs do not. The chip level must derate them
@@ -326,24 +372,21 @@ like the arcs of any cell, and the comparison above was made that way, with
 Abstract
 ~~~~~~~~
 
-The pin count below is release 1.2's, which release 2.0 keeps, until the
-release 2.0 views are recorded.
-
 The abstract is read in OpenROAD beside the kit's technology LEF alone, and then
 compared with the routed DEF. ``make views`` fails unless its size equals the
 die, every pin of the DEF has the same shapes on the same layers, every signal
 pin lies on the edge and layer that ``flow/pin_order.tcl`` gives it, M1 to M7
-are obstructed, and M8 and M9 carry only the supply pins. On the database
-above, all 316 pins (314 signals and the two supplies) matched.
+are obstructed, and M8 and M9 carry only the supply pins. In the release run
+the abstract measured 153.252 x 110.160 um, as routed, and all 316 pins
+matched: 314 signals (148 on the west edge, 53 on the east, 77 on the north
+and 36 on the south) and the two supplies.
 
 Bad cases
 ~~~~~~~~~
 
-The failures below are those seen on release 1.2's views, until the release
-2.0 views are recorded.
-
 ``make views-case`` runs each check of the views on a bad input kept in
-``tests/cases/``, and each must fail:
+``tests/cases/``, and each must fail. On the views of the release run, each
+did:
 
 .. list-table::
    :header-rows: 1
@@ -353,17 +396,18 @@ The failures below are those seen on release 1.2's views, until the release
      - Seen to fail with
    * - ``views_driving_cell.sdc``
      - the model SDC sets no driving cell
-     - the SDC sets a driving cell
+     - the SDC sets a driving cell (``BUFx4_ASAP7_75t_L`` on every input)
    * - ``views_lef_pin_layer.sed``, the first M4 pin moved to M5
      - abstract against the routed DEF
      - ``col_bank[0]`` shapes differ, and it is on M5 where the pin order
        gives M4
    * - ``views_sdc_from_clock_port.sed``, budgets counted from the clock port
      - hand-off SDC against the source
-     - setup 35.08 against 171.84 ps and hold -179.78 against 26.85 ps at SS
+     - 13 figures beyond 1 ps, among them setup -167.78 against 41.00 ps and
+       hold -177.57 against 27.27 ps at SS
    * - ``views_model_slow_as_fast.sed``, the SS model handed over as FF
      - model against the routed block
-     - 590 arcs beyond 2 ps
+     - 607 arcs beyond 2 ps
 
 Pin order
 ---------
@@ -745,12 +789,10 @@ and within 4.5 ps on ``cfg_clk``. The chip tree should clock the PHY and the
 fabric registers that face a copy at that time after the copy's clock pin.
 Any other offset comes out of the outside budget.
 
-The hand-off SDC states the same offset through a reference register, whose
-clock pin it names in ``-reference_pin``: an ungated register wherever one
-lies within 0.5 ps of the mean, else the register nearest the mean, with its
-arrival after the clock pin at SS and FF in the SDC's comments. The views
-step picks the register on the layout it is given, so the release 2.0
-references and their arrivals are to be recorded here from the release run.
+The hand-off SDC states the same offset through a reference register of each
+clock, whose clock pin it names in ``-reference_pin``, with its early and late
+arrival after the clock pin at SS and FF in the SDC's comments. The release
+2.0 references and their arrivals are listed under Constraints, above.
 
 Both resets assert asynchronously and are released through synchronisers in
 their own domains. To take effect at a given rising edge, ``sch_rst_n`` must
@@ -818,9 +860,114 @@ budgets stay in nanoseconds, so the last two columns gain 312.5 ps on every
 ``sch_clk`` row. The block was not
 timed at 1.25 ns (:doc:`spec`, The 6400 grade at 1.25 ns).
 
-The setup, hold and clock-to-output figures of each port at SS, TT and FF
-come from the release 2.0 timing models and are to be filled in from the
-release run. Release 1.2's model figures no longer apply.
+The release 2.0 timing models give the ports the figures below, read from
+the arc logs that ``make views`` wrote in the release run
+(``build/views/logs/arcs_SS_model.txt`` and ``arcs_FF_model.txt``). There
+each model is timed in its wrapper against its clock pin, with the 10 fF
+load, the 0.95 and 1.05 derates and no uncertainty. Setup and hold are
+counted before and after the rising edge at the clock pin, and a negative
+setup lets the data arrive after that edge. The routed block gives the same
+figures within 0.50 ps (Timing models, above). ``scan_en`` and ``scan_mode``
+have no arcs, because the models are written from the ``func`` SDC, which
+holds both at 0.
+
+.. list-table:: Input requirements of the timing models (ps), largest of each group, release run
+   :header-rows: 1
+
+   * - Inputs
+     - Clock
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``cpu_req_valid``
+     - ``sch_clk``
+     - 12.75
+     - 139.89
+     - -4.35
+     - 88.21
+   * - ``cpu_req_desc``
+     - ``sch_clk``
+     - -35.80
+     - 118.96
+     - -33.04
+     - 80.92
+   * - ``gpu_req_valid``
+     - ``sch_clk``
+     - -25.36
+     - 119.52
+     - -23.87
+     - 77.87
+   * - ``gpu_req_desc``
+     - ``sch_clk``
+     - -31.55
+     - 130.27
+     - -30.52
+     - 85.38
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``cfg_clk``
+     - 11.22
+     - 54.96
+     - -4.90
+     - 43.78
+   * - ``scan_in[0]`` to ``[14]``
+     - ``sch_clk``
+     - -32.47
+     - 154.80
+     - -20.89
+     - 92.72
+   * - ``scan_in[15]``
+     - ``cfg_clk``
+     - -14.25
+     - 70.32
+     - -13.56
+     - 46.58
+
+.. list-table:: Output changes of the timing models after the clock pin (ps), release run
+   :header-rows: 1
+
+   * - Outputs
+     - Clock
+     - Earliest, SS
+     - Latest, SS
+     - Earliest, FF
+     - Latest, FF
+   * - ``cpu_req_ready``, ``gpu_req_ready``
+     - ``sch_clk``
+     - 360.85
+     - 489.22
+     - 201.68
+     - 282.35
+   * - ``dfi_cs_p0``, ``dfi_address_p0``
+     - ``sch_clk``
+     - 286.50
+     - 422.98
+     - 165.86
+     - 241.17
+   * - ``col_*``
+     - ``sch_clk``
+     - 290.72
+     - 468.55
+     - 168.35
+     - 257.73
+   * - ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``
+     - 257.87
+     - 416.64
+     - 147.09
+     - 219.69
+   * - ``scan_out[0]`` to ``[14]``
+     - ``sch_clk``
+     - 294.98
+     - 412.10
+     - 168.05
+     - 230.13
+   * - ``scan_out[15]``
+     - ``cfg_clk``
+     - 248.24
+     - 285.58
+     - 143.43
+     - 163.47
 
 Hold margin at the chip level
 -----------------------------
