@@ -677,8 +677,8 @@ changed as stated.
 Review of the closure plan for release 2.0
 ------------------------------------------
 
-The closure plan for release 2.0 (:doc:`floorplan`, Closure plan for release
-2.0, and the threshold voltage plan in :doc:`spec`, Closure plan) was given
+The closure plan for release 2.0 (now :doc:`floorplan`, Closure for release
+2.0, as built, and the threshold voltage plan in :doc:`spec`, Closure plan) was given
 with the requirements to a reviewer with no part in it, who read it against
 the flow scripts it changes, the project's checks, the views, the machine's
 notes and sign-off's help, and looked for failures between its parts. A

@@ -547,62 +547,60 @@ are within the bounds above. It runs in CI on the placed DEF and in
 ``make signoff`` on the routed one, and it is seen to fail on a group
 removed and on an input left floating.
 
-Closure plan for release 2.0
-----------------------------
+Closure for release 2.0
+-----------------------
 
 Release 2.0 keeps this floorplan: outline, pins, memory places, pin
 channels, spare sites and port buffers as in release 1.2. The trial netlist
-at 0.9375 ns routes on it with 0 router violations and leaves +52.0 ps of
-setup at SS, +87.2 ps on the outputs and +7.7 ps of hold at FF at sign-off,
-with 25.40 mW and 0.68 % of IR drop (``runs/trial-03.rst``). The closure
-therefore needs no new channel or outline, and works on the paths, the hold
-buffers and the spares' tie nets.
+at 0.9375 ns routed on it with 0 router violations (``runs/trial-03.rst``),
+so the closure needed no new channel or outline and worked on the paths,
+the hold buffers and the spares' tie nets. The release layout is run
+``closure-03``, and the review of the plan is DR-69 to DR-77 in
+:doc:`design_review`.
 
-Paths left
-~~~~~~~~~~
+Paths
+~~~~~
 
-The worst setup paths run in the issue loop, from the arbiter's registered
-grant state (``act2_valid``, ``grant_bl32``) to the grant registers, the
-rank zero flags and the bank precharge counters. The same family was worst
-at placement (+61.5 ps), after the tree (+36.3 ps) and after routing
-(+52.0 ps at sign-off), so the tree costs it about 25 ps of skew. If the
-closure run leaves less than 20 ps on them, ``grant_bl32`` is copied once
-for the west and once for the east banks, which halves its fan-out of 16
-bank machines and four group counters. At TT and FF the worst paths are
-the request inputs, at +219.0 and +260.1 ps, and at SS the outputs keep
-+87.2 ps from the output stages by the pins, so the port paths need nothing
-further.
+The issue loop, from the arbiter's registered grant state (``act2_valid``,
+``grant_bl32``) to the grant registers, the rank zero flags and the bank
+precharge counters, was the worst family in the trial. The plan was to
+copy ``grant_bl32`` once for the west and once for the east banks if the
+closure layout left it less than 20 ps. It keeps +63.1 ps at SS
+(``scripts/path_slack.tcl``), so it is not copied. The worst setup path at
+sign-off is now ``u_quantum.gpu_held[0]`` to ``gpu_total[26]`` at +46.7 ps,
+and the outputs keep +73.2 ps.
 
 Over the memories, M6 keeps only a tenth of its capacity for global routing
 (``flow/fastroute.tcl``), because the nets that reach a memory's pins from
-its far side cross it on M6 alone.
+its far side cross it on M6 alone. M6 carries 22.8 % of its tracks over the
+standard cells and 28.8 % over the memories, and no gcell is over capacity
+(``make congestion-map``).
 
 Hold buffers
 ~~~~~~~~~~~~
 
-Release 1.1 had 1,812 hold buffers, release 1.2 2,380 and the trial 2,044
-(``runs/trial-01.rst``, ``runs/trial-03.rst``). The increase in release 1.2
-came from the window entries (987 against 395) and the request ports (531
-against 362). In the trial, 857 buffers sit on 702 scan links, every one
-between flops on different clock leaves, and 1,184 on data paths: 306 into
-the window entries, 394 into the request ports, 205 into the quantum
-controller's history and divisor, and 279 into the register block and the
-shadow copy. We plan three changes, each to be judged by the count that
-``scripts/hold_buffers.tcl`` gives on the routed layout:
+Release 1.1 had 1,812 hold buffers, release 1.2 2,380 and the trial 2,044,
+857 of them on scan links between clock leaves. Release 2.0 has 1,085, as
+``scripts/hold_buffers.tcl`` counts them on the routed layout:
 
-- **Chain order by arrival.** The chains are already taken leaf by leaf
-  after the tree. The leaves of a chain will follow their clock arrival from
-  latest to earliest instead of the chain's old course, so that every link
-  between leaves launches on a later or equal edge than it captures on. The
-  longer shift wires cost nothing at the 10 ns shift period. This is aimed
-  at most of the 857 scan buffers.
-- **Shift registers on one leaf.** The quantum history and the window's
-  slot-to-slot moves are flop-to-flop paths with little logic. Clustering
-  each such group onto one leaf before the tree removes the skew that their
-  buffers pay for.
-- **Request ports.** The 394 port buffers pad the input hold that the port
-  budget and the mean insertion leave. They stay, and are counted apart,
-  unless the chip's clock plan moves the launch at the fabric.
+- **Chain order down the clock tree.** After the tree is built,
+  ``flow/scan_reorder.tcl`` takes each domain's flops in the order of a walk
+  down its clock tree, whole leaves one after another and siblings next to
+  each other, and cuts them into the domain's chains again. Links across
+  leaves fell from 6,877 to 567, and the scan buffers from 857 to 62. A
+  repair buffer on a link that also drives logic is kept.
+- **Shift registers on one leaf** was tried and dropped
+  (``runs/closure-01.rst``). The window's candidate fields load from slots
+  behind other clock gates, and the quantum history's worst hold paths run
+  between leaves of its own gated sub-tree, so moving flops between leaves
+  raised the count and cost 20 ps of setup.
+- **Request ports.** 433 buffers pad the input hold that the port budget
+  and the mean insertion leave. They stay, unless the chip's clock plan
+  moves the launch at the fabric.
+
+The port buffers are fixed where detailed placement leaves them before the
+tree's repair, which otherwise moves cells off the supply rails that sag
+most and took a column report buffer 23 um from its pin.
 
 Spare tie nets
 ~~~~~~~~~~~~~~

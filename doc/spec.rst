@@ -537,13 +537,13 @@ placement at 0.9375 ns (``runs/trial-01.rst``).
 Closure plan
 ~~~~~~~~~~~~
 
-The release 2.0 RTL meets 0.9375 ns on release 1.2's floorplan through
-routing, with +52.0 ps of setup at SS and 25.40 mW at TT
-(``runs/trial-03.rst``). Closure keeps the clock tree of BUFx12 from the
-south-edge root with its skew bound, since the worst paths start and end on
-leaves of the same depth, and keeps the floorplan. The paths left, the hold
-buffers and the spares' tie nets are planned in :doc:`floorplan` (Closure
-plan for release 2.0).
+The release 2.0 RTL meets 0.9375 ns on release 1.2's floorplan, with
++46.7 ps of setup at SS, +9.0 ps of hold at FF and 25.22 mW at TT in the
+release run (``runs/release-2.0.rst``). Closure kept the clock tree of
+BUFx12 from the south-edge root with its skew bound, since the worst paths
+start and end on leaves of the same depth, and kept the floorplan. The
+paths, the hold buffers and the spares' tie nets are described in
+:doc:`floorplan` (Closure for release 2.0).
 
 Threshold voltages are used as follows, within the limit of 28 % SLVT
 instances:
@@ -552,7 +552,8 @@ instances:
   LVT as built.
 - Timing repair may swap any cell to SLVT, flip-flops included. Placement
   repair reached 7.34 % in the trial, and the repair after the tree brought
-  the share back to 1.74 % (1.71 % routed, 867 of 50,693 instances).
+  the share back to 1.74 % (1.71 % routed, 867 of 50,693 instances). The
+  release layout has 1.52 % (756 of 49,774 with the spares).
 - Every run reports the share (``scripts/check_slvt_share.tcl``, in CI on
   the placed design). A share above 10 % at any stage is read as a sign of
   a path that the RTL should shorten, not spent.
@@ -560,7 +561,8 @@ instances:
 At TT an SLVT cell of the trial leaks about 7.4 nW against 0.82 nW for an
 LVT cell (``make leakage``: 0.0064 mW for 867 SLVT and 0.0409 mW for 49,818
 LVT cells). At the 28 % limit the cells would leak about 0.1 mW more, which
-is small against the 4.6 mW that the trial leaves under 30 mW.
+is small against the 4.6 mW that the trial leaves under 30 mW. On the
+release layout the SLVT cells leak 0.0054 mW and the LVT cells 0.0401 mW.
 
 The 6400 grade at 1.25 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
