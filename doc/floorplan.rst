@@ -565,8 +565,8 @@ The issue loop, from the arbiter's registered grant state (``act2_valid``,
 ``grant_bl32``) to the grant registers, the rank zero flags and the bank
 precharge counters, was the worst family in the trial. The plan was to
 copy ``grant_bl32`` once for the west and once for the east banks if the
-closure layout left it less than 20 ps. It keeps +63.1 ps at SS
-(``scripts/path_slack.tcl``), so it is not copied. The worst setup path at
+closure layout left it less than 20 ps. It keeps +63.2 ps at SS on the
+release layout (``scripts/path_slack.tcl``), so it is not copied. The worst setup path at
 sign-off is now ``u_quantum.gpu_held[0]`` to ``gpu_total[26]`` at +46.7 ps,
 and the outputs keep +73.2 ps.
 

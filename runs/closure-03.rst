@@ -86,8 +86,9 @@ Worst paths at sign-off::
     output SS  +73.2  u_sch_reset.g_staged.output_stages[1] -> dfi_cs_p0
     hold FF     +9.0  u_registers.software[148] -> u_registers.software[144] (scan input)
 
-``scripts/path_slack.tcl`` on the routed DEF with sign-off's SS parasitics
-gives the issue loop +63.1 ps from ``grant_bl32`` on closure 02, more than
+``scripts/path_slack.tcl`` on the routed DEF with the release run's SS
+parasitics gives the issue loop +63.2 ps from ``grant_bl32`` and +67.5 ps
+from ``act2_valid`` (+63.1 ps from ``grant_bl32`` on closure 02), more than
 the 20 ps below which the plan copies it, so it is not copied.
 
 M6 congestion
