@@ -55,3 +55,4 @@ closure-02,2026-12-22,cc551b5,signoff,47.6,0,9.0,0,0,,8103.4,"chains in clock tr
 closure-03,2026-12-22,a702b66,signoff,46.7,0,9.0,0,0,49774,8070.8,"release 2.0 layout: spares beside tie cells of their own (596 of 596 tie nets on M2 and M3), port buffers fixed before the tree's repair; whole sign-off passed with --record: output setup +73.2 ps, power 25.22 mW, IR 0.73 %; 1,085 hold buffers (62 scan); SLVT 1.52 %"
 ci-28d932a,2026-12-22,28d932a,ci,61.1,0,,,,48682,,"make ci through .ci/run from a fresh clone with an empty home folder, beside a release run: 12 passed, 0 failed, 550 s"
 release-2.0,2026-12-22,2ddd24e,release,46.7,0,9.0,0,0,49774,8070.8,"make signoff SIGNOFF_MODE=--release from a clean checkout of 2ddd24e: SIGNOFF PASS (30 checks, lock and record among them), 13 of 13 own steps; layout byte for byte that of closure-03; 49 min 23 s. The first run at 4cdd3b4 failed the four-state reset check (assertion before the first reset) and the models (rumur not installed)"
+ci-44b3e47,2026-12-22,44b3e47,ci,61.1,0,,,,48682,,"make ci through .ci/run from a fresh clone with an empty home folder: 12 passed, 0 failed, 464 s"
