@@ -17,8 +17,50 @@ SIGNED_PLACED_DEF = $(PLACED_DEF)
 
 all: final
 
+# LIBERTY FOR OUR OWN TIMING
+# The kit's clock gates pass only the falling edge in OpenSTA while their test enable is held at 1, which
+# leaves every gated register unclocked in shift. Our own timing sessions read copies whose gate arcs keep
+# the rising edge; the flow times with scan_en free and reads the kit's files as installed.
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+GATE_LIB_DIR := $(BUILD)/kit/lib/gate
+GATE_LIBS := $(foreach flavour,LVT SLVT,$(foreach corner,SS TT FF,$(GATE_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+
+$(GATE_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib scripts/liberty_gate_arcs.py
+	mkdir -p $(@D)
+	python3 scripts/liberty_gate_arcs.py $< $@
+
+.PHONY: gate-libs
+gate-libs: $(GATE_LIBS)
+
+# The corner's LVT and SLVT libraries with the gate copies, and the memory (typical only).
+timing_libs = $(filter-out %FAKE.lib %_SEQ_LVT_$(1)_nldm_220123.lib %_SEQ_SLVT_$(1)_nldm_220123.lib,$(wildcard \
+    $(KIT_LIB_DIR)/asap7sc7p5t_*_LVT_$(1)_nldm_*.lib* $(KIT_LIB_DIR)/asap7sc7p5t_*_SLVT_$(1)_nldm_*.lib*)) \
+    $(filter %_$(1)_nldm_220123.lib,$(GATE_LIBS)) $(BUILD)/kit/lib/fakeregfile_64x64.lib
+
 include $(wildcard tools/*.mk)
 include $(wildcard model/*.mk)
+
+# CLOCK INSERTION
+# One session a corner on the views' netlist and parasitics, with the func constraints and their helper.
+INSERTION_DIR := $(BUILD)/insertion
+INSERTION_CORNERS := SS TT FF
+
+define insertion_run
+INSERTION_TOP=$(TOP) INSERTION_CORNER=$(1) INSERTION_NETLIST=$(VIEWS_DIR)/$(TOP).v \
+    INSERTION_LEFS='$(VIEWS_TECH_LEF) $(VIEWS_CELL_LEFS)' INSERTION_LIBS='$(call timing_libs,$(1))' \
+    INSERTION_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef INSERTION_SDC=constraints/$(TOP)_func.sdc \
+    INSERTION_OUT=$(INSERTION_DIR)/insertion_$(1).txt \
+    openroad -no_init -no_splash -exit -threads 4 scripts/clock_insertion.tcl > $(INSERTION_DIR)/insertion_$(1).log 2>&1 \
+    || { grep '^clock insertion' $(INSERTION_DIR)/insertion_$(1).log; tail -3 $(INSERTION_DIR)/insertion_$(1).log; exit 1; }
+
+endef
+
+.PHONY: clock-insertion
+clock-insertion: $(GATE_LIBS)
+	test -r $(VIEWS_DIR)/$(TOP).v || { echo "clock-insertion: run make views first"; exit 1; }
+	mkdir -p $(INSERTION_DIR)
+	$(foreach corner,$(INSERTION_CORNERS),$(call insertion_run,$(corner)))
+	cat $(foreach corner,$(INSERTION_CORNERS),$(INSERTION_DIR)/insertion_$(corner).txt)
 
 clean:
 	rm -rf $(BUILD)/*
