@@ -65,6 +65,7 @@ proc handoff::write {source target references header} {
       return $::reference($clock)
     }
     proc mean_clock_arrival {args} { error "mean_clock_arrival has no hand-off form" }
+    proc budget_reference {clock} { at_mean_arrival $clock }
   }
 
   set file [open $source]
@@ -93,18 +94,22 @@ proc handoff::write {source target references header} {
     if {[regexp {^source\s+\S*sdc\.tcl$} $body]} {
       set helper_seen 1
       lappend output {*}$comments "# PORT TIMING REFERENCE" \
-        "# Port delays count from the clock pin of one register of each clock. At each corner the source" \
-        "# constraints count from the register nearest the mean arrival of the clock's registers, and this one" \
-        "# arrives nearest that register at every corner, in early arrival for hold and in late arrival for" \
-        "# setup. It is an ungated register where one lies within 0.5 ps, else the nearest register. Its" \
-        "# arrival after the clock port, early to late, is given below. The slacks equal sign-off's in a" \
-        "# timer that, as OpenSTA does, gives this pin no credit for the clock path that it shares with a" \
-        "# port's register."
+        "# Port delays count from the clock pin of the register that the source constraints take at this" \
+        "# corner, the one nearest the mean arrival of the clock's registers. Each -max delay counts from its" \
+        "# late arrival and each -min delay from its early arrival, given below after the clock port. The" \
+        "# slacks equal sign-off's in a timer that, as OpenSTA does, gives this pin no credit for the clock" \
+        "# path that it shares with a port's register."
       dict for {clock reference} $references {
         set times [lmap {corner time} [dict get $reference latency] { format "%.1f to %.1f ps at %s" {*}$time $corner }]
         lappend output "# $clock: [dict get $reference pin] ([dict get $reference kind]), [join $times {, }]"
       }
       lappend output "set_propagated_clock \[all_clocks\]"
+      set comments {}
+      continue
+    }
+
+    # The constraints' guard against a spare reference is settled by the reference pins too.
+    if {[regexp {^proc\s+budget_reference\M} $body]} {
       set comments {}
       continue
     }

@@ -40,6 +40,11 @@ file mkdir $out [file join $out logs]
 proc read_netlist {} {
   need VIEW_NETLIST VIEW_LIBS VIEW_SPEF
   readable [concat $::env(VIEW_NETLIST) $::env(VIEW_LIBS) $::env(VIEW_SPEF)]
+  # In openroad the helper knows the memories from their LEF and leaves them out of the mean, as at sign-off.
+  if {[info exists ::env(VIEW_LEFS)]} {
+    readable $::env(VIEW_LEFS)
+    foreach lef $::env(VIEW_LEFS) { read_lef $lef }
+  }
   foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
   read_verilog $::env(VIEW_NETLIST)
   link_design $::env(VIEW_TOP)
@@ -242,11 +247,10 @@ obstructions on [join $below {, }], supply pins on M8 and M9"
 
 # HAND-OFF CONSTRAINTS
 # The source constraints take, at each corner alone, the register nearest the mean arrival of the clock's
-# registers. Hold counts from its early arrival and setup from its late one, and registers with the same
-# mean differ in these by a few ps. The hand-off reference is therefore the register whose early and late
-# arrivals lie nearest that register's at every checked corner, as recorded by the source sessions in sta.
-# An ungated one is taken where it lies within 0.5 ps, so that no clock gate's delay or enable stands
-# between the chip's tree and the budgets, else the nearest of all.
+# registers, and count every -max port delay from its late arrival and every -min one from its early
+# arrival. Registers with the same mean differ in these by a few ps, so no one register stands for the
+# source's three in both: the hand-off SDC of each corner names that corner's own register. The spread
+# of single registers against all three is printed for the record.
 if {$step eq "reference"} {
   need VIEW_SDC VIEW_NAME VIEW_CORNERS VIEW_COMMIT
   set mode $::env(VIEW_NAME)
@@ -257,49 +261,47 @@ if {$step eq "reference"} {
     set arrivals($corner) [string trim [read_text $path]]
   }
 
-  set nearness 0.5
-  set references {}
   set first [lindex $corners 0]
   foreach clock [dict keys $arrivals($first)] {
-    set ranked {}
+    set offsets {}
     dict for {name times} [dict get $arrivals($first) $clock registers] {
-      # A spare flop may be rewired by a metal change.
       if {[string match spare* $name]} continue
       set off 0.0
-      set latency {}
       foreach corner $corners {
         if {![dict exists $arrivals($corner) $clock registers $name]} { set off ""; break }
-        lassign [dict get $arrivals($corner) $clock registers $name] early late ungated
+        lassign [dict get $arrivals($corner) $clock registers $name] early late
         lassign [dict get $arrivals($corner) $clock reference] target target_early target_late
         set off [expr {max($off, abs($early - $target_early), abs($late - $target_late))}]
-        dict set latency $corner [list $early $late]
       }
-      if {$off ne ""} { lappend ranked [list $off $name $ungated $latency] }
+      if {$off ne ""} { lappend offsets $off }
     }
-    if {![llength $ranked]} { fail "no register of $clock is clocked at every corner of $mode" }
-    set ranked [lsort -real -index 0 [lsort -index 1 $ranked]]
-    set targets [join [lmap corner $corners { format "%s at %s" [lindex [dict get $arrivals($corner) $clock reference] 0] $corner }] {, }]
-    puts "write_views: $clock source references $targets"
-    set choice [lindex $ranked 0]
-    foreach entry $ranked {
-      if {[lindex $entry 2]} {
-        puts [format "write_views: %s nearest ungated register %s, %.2f ps off" $clock [lindex $entry 1] [lindex $entry 0]]
-        if {[lindex $entry 0] <= $nearness} { set choice $entry }
-        break
-      }
-    }
-    lassign $choice off name ungated latency
-    set kind [expr {$ungated ? "ungated" : "behind a clock gate"}]
-    puts [format "write_views: %s reference %s, %s, %.2f ps off in early or late arrival" $clock $name $kind $off]
-    dict set references $clock [list pin $name latency $latency kind $kind]
+    set spread [lmap limit {0.25 0.5 1.0 2.0} {
+      set count 0
+      foreach off $offsets { if {$off <= $limit} { incr count } }
+      string cat "$count within $limit ps"
+    }]
+    puts [format "write_views: %s, one register for every corner: nearest %.2f ps off the source's references, %s of %d" \
+      $clock [tcl::mathfunc::min {*}$offsets] [join $spread {, }] [llength $offsets]]
   }
 
   source [file join [file dirname [info script]] handoff_sdc.tcl]
-  set target [file join $out ${top}_$mode.sdc]
-  set header [list "# The $mode mode of $top, written by scripts/write_views.tcl from [file tail $::env(VIEW_SDC)]" \
-    "# on the routed database, commit $::env(VIEW_COMMIT). It reads alone, with the netlist and its parasitics."]
-  if {[catch {handoff::write $::env(VIEW_SDC) $target $references $header} message]} { fail $message }
-  puts "write_views: [file tail $target], [file size $target] bytes"
+  foreach corner $corners {
+    set references {}
+    dict for {clock record} $arrivals($corner) {
+      set name [lindex [dict get $record reference] 0]
+      if {[string match spare* $name]} { fail "the $clock reference of $mode at $corner is a spare flop, $name" }
+      if {![dict exists $record registers $name]} { fail "the $clock reference of $mode at $corner has no recorded arrival" }
+      lassign [dict get $record registers $name] early late ungated
+      set kind [expr {$ungated ? "ungated" : "behind a clock gate"}]
+      dict set references $clock [list pin $name latency [list $corner [list $early $late]] kind $kind]
+      puts [format "write_views: %s %s reference %s, %s, %.2f to %.2f ps" $corner $clock $name $kind $early $late]
+    }
+    set target [file join $out ${top}_${mode}_$corner.sdc]
+    set header [list "# The $mode mode of $top at $corner, written by scripts/write_views.tcl from [file tail $::env(VIEW_SDC)]" \
+      "# on the routed database, commit $::env(VIEW_COMMIT). It reads alone, with the netlist and its parasitics."]
+    if {[catch {handoff::write $::env(VIEW_SDC) $target $references $header} message]} { fail $message }
+    puts "write_views: [file tail $target], [file size $target] bytes"
+  }
   exit 0
 }
 
@@ -322,20 +324,23 @@ proc ungated_clock_pins {clock} {
   return $ungated
 }
 
-# The reference that at_mean_arrival gives each clock, and the arrival, early and late, of every register that
+# The reference that the source constraints give each clock, and the arrival, early and late, of every register that
 # the clock reaches with a rising edge in this session.
 proc record_arrivals {path} {
   set record {}
   foreach clock [lmap clock [all_clocks] { get_name $clock }] {
-    set words [at_mean_arrival $clock]
-    if {[llength $words] != 4} { fail "the helper gives no reference pin for $clock: $words" }
+    set words [budget_reference $clock]
+    if {[llength $words] != 4} { fail "the source constraints give no reference pin for $clock: $words" }
     set pin [lindex $words 3]
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+      fail "the source constraints count the $clock port budgets from a spare flop, [get_full_name $pin]"
+    }
     set reference [list [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
     set ungated [ungated_clock_pins $clock]
     set registers {}
     foreach pin [all_registers -clock $clock -clock_pins] {
       set cell [get_cells -of_objects $pin]
-      if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+      if {[string match fakeregfile* [get_property $cell ref_name]] || [string match ICG* [get_property $cell ref_name]]} continue
       set early [get_property $pin arrival_min_rise]
       set late [get_property $pin arrival_max_rise]
       if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} continue
@@ -347,6 +352,39 @@ proc record_arrivals {path} {
     dict set record $clock [list reference $reference registers $registers]
   }
   write_text $path "$record\n"
+}
+
+# Register clock pins that see a rising edge of a clock. A pin that sees none, or only a falling edge
+# through a clock gate, is left untimed by the whole session.
+proc clocked_registers {} {
+  set record {}
+  foreach clock [lmap clock [all_clocks] { get_name $clock }] { dict set record $clock {flops 0 memories 0} }
+  set unclocked {}
+  # all_registers gives one clock pin of each memory, so the memories' clock pins are taken from the cells.
+  set memories [get_cells -quiet -filter "ref_name =~ fakeregfile*" *]
+  set pins [get_pins -quiet -of_objects $memories -filter "is_clock == 1"]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend pins $pin }
+  }
+  foreach pin $pins {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    if {![llength $clocks] || ![string is double -strict $early] || ![string is double -strict $late]
+        || abs($early) > 1e6 || abs($late) > 1e6} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    set kind [expr {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]] ? "memories" : "flops"}]
+    foreach clock $clocks { dict with record $clock { incr $kind } }
+  }
+  puts "write_views: $::env(VIEW_NAME) register clock pins with a rising clock edge: $record"
+  dict set record unclocked [llength $unclocked]
+  if {[llength $unclocked]} {
+    foreach pin [lrange $unclocked 0 4] { puts "write_views: no rising clock edge at $pin" }
+    fail "[llength $unclocked] register clock pins see no rising clock edge in $::env(VIEW_NAME)"
+  }
+  return $record
 }
 
 # SLACK OF ONE MODE AND CORNER
@@ -361,6 +399,22 @@ if {$step eq "slack"} {
   read_netlist
   if {$helper} { set ::clock_tree_built 1 }
   if {[catch {read_sdc $::env(VIEW_SDC)} message]} { fail "$::env(VIEW_SDC) does not read: $message" }
+
+  # Bad cases: the helper made to pick a spare flop, with and without the constraints' own guard.
+  if {$helper && [info exists ::env(VIEW_SPARE_CASE)]} {
+    rename at_mean_arrival {}
+    proc at_mean_arrival {clock} {
+      foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} { return [list -clock $clock -reference_pin $pin] }
+      }
+      fail "no spare flop on $clock"
+    }
+    if {$::env(VIEW_SPARE_CASE) eq "unguarded"} {
+      rename budget_reference {}
+      proc budget_reference {clock} { at_mean_arrival $clock }
+    }
+  }
+  write_text [file join $out logs clocked_$::env(VIEW_NAME).txt] "[clocked_registers]\n"
   if {$helper} { record_arrivals [file join $out logs arrivals_$::env(VIEW_NAME).txt] }
 
   # Port paths get figures of their own, because a register path is the worst at most corners and
@@ -393,20 +447,58 @@ if {$step eq "summary"} {
         if {![file readable $path]} { fail "no slack figures for $mode at $corner ($kind)" }
         set figures($kind) [string trim [read_text $path]]
       }
-      puts [format "  %-8s %-6s %12s %12s %12s %12s" $mode $corner [dict get $figures(source) setup] \
-        [dict get $figures(handoff) setup] [dict get $figures(source) hold] [dict get $figures(handoff) hold]]
+      set largest {0.0 -}
       dict for {key value} $figures(source) {
         set other [expr {[dict exists $figures(handoff) $key] ? [dict get $figures(handoff) $key] : "missing"}]
         if {$value eq "" && $other eq ""} continue
         if {![string is double -strict $value] || ![string is double -strict $other] || abs($value - $other) > $tolerance} {
           lappend differences "$mode $corner $key: source $value, hand-off $other"
+        } elseif {abs($value - $other) > [lindex $largest 0]} {
+          set largest [list [expr {abs($value - $other)}] $key]
+        }
+      }
+      set note [expr {[lindex $largest 0] > 0 ? [format "largest difference %.2f ps (%s)" {*}$largest] : "every figure equal"}]
+      puts [format "  %-8s %-6s %12s %12s %12s %12s   %s" $mode $corner [dict get $figures(source) setup] \
+        [dict get $figures(handoff) setup] [dict get $figures(source) hold] [dict get $figures(handoff) hold] $note]
+    }
+  }
+
+  # Registers clocked in each session, beside the clock sinks of sign-off's own run where one lies in VIEW_SIGNOFF.
+  puts "views: register clock pins with a rising clock edge (flops, memories), and sign-off's clock sinks"
+  puts [format "  %-8s %-6s %-8s %16s %16s %10s" mode corner clock source hand-off sign-off]
+  foreach mode $::env(VIEW_MODES) {
+    foreach corner $::env(VIEW_CHECK_CORNERS) {
+      foreach kind {source handoff} {
+        set path [file join $out logs clocked_${mode}_${corner}_$kind.txt]
+        if {![file readable $path]} { fail "no register count for $mode at $corner ($kind)" }
+        set clocked($kind) [string trim [read_text $path]]
+      }
+      set sinks {}
+      set report [file join [expr {[info exists ::env(VIEW_SIGNOFF)] ? $::env(VIEW_SIGNOFF) : ""}] $mode $corner sta.tsv]
+      if {[info exists ::env(VIEW_SIGNOFF)] && [file readable $report]} {
+        foreach line [split [read_text $report] \n] {
+          if {[lindex [split $line \t] 0] eq "sink"} { dict incr sinks [lindex [split $line \t] 1] }
+        }
+      }
+      foreach clock [dict keys [dict remove $clocked(source) unclocked]] {
+        set counts {}
+        foreach kind {source handoff} {
+          if {![dict exists $clocked($kind) $clock]} { fail "$mode $corner: $kind session has no count for $clock" }
+          lappend counts [format "%d, %d" [dict get $clocked($kind) $clock flops] [dict get $clocked($kind) $clock memories]]
+        }
+        set signoff [expr {[dict exists $sinks $clock] ? [dict get $sinks $clock] : "no run"}]
+        puts [format "  %-8s %-6s %-8s %16s %16s %10s" $mode $corner $clock {*}$counts $signoff]
+        if {[lindex $counts 0] ne [lindex $counts 1]} { lappend differences "$mode $corner $clock: the two sessions clock different registers" }
+        if {$signoff ne "no run" && [dict get $clocked(source) $clock flops] != $signoff} {
+          lappend differences "$mode $corner $clock: [dict get $clocked(source) $clock flops] flops clocked, sign-off lists $signoff sinks"
         }
       }
     }
   }
+
   if {[llength $differences]} {
     foreach difference $differences { puts "views: $difference" }
-    fail "[llength $differences] slack figures of the hand-off SDC differ from the source by more than $tolerance ps"
+    fail "[llength $differences] figures of the hand-off SDC differ from the source by more than $tolerance ps or in the registers clocked"
   }
   puts "views: every mode, corner and capture clock within $tolerance ps"
   exit 0
@@ -557,9 +649,14 @@ if {$step eq "arcs"} {
   write_text [file join $out logs arcs_${corner}_$kind.txt] "$figures\n"
   puts "write_views: $corner $kind, [dict size $figures] ports timed"
 
-  # Clock insertion delay of the routed block, early and late, to the flops and to the memories' clock pins.
+  # Clock insertion of the routed block as the model's clock tree arcs count it: from the clock pin with
+  # no driving cell, without derates, to every register and memory clock pin, the clock gates left out.
   if {$kind eq "routed"} {
     need VIEW_MEMORY
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    set_timing_derate -cell_delay -early 1.0 [get_lib_cells */$::env(VIEW_MEMORY)]
+    set_timing_derate -cell_delay -late 1.0 [get_lib_cells */$::env(VIEW_MEMORY)]
     set memory_pins {}
     foreach cell [get_cells -filter "ref_name == $::env(VIEW_MEMORY)" *] {
       foreach pin [get_pins -of_objects $cell] {
@@ -568,15 +665,16 @@ if {$step eq "arcs"} {
     }
     set lines {}
     foreach clock [lmap clock [all_clocks] { get_name $clock }] {
-      set groups [list flops [all_registers -clock $clock -clock_pins]]
-      set reached [lmap pin $memory_pins { expr {$clock in [lmap other [get_property $pin clocks] { get_name $other }] ? $pin : [continue]} }]
-      if {[llength $reached]} { lappend groups memories $reached }
-      foreach {group pins} $groups {
-        set times [concat {*}[lmap pin $pins { list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] }]]
-        set line [format "%s %s %s %d %.1f %.1f" $corner $clock $group [llength $pins] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-        lappend lines $line
-        puts "write_views: insertion $line"
+      set sinks {}
+      foreach pin [all_registers -clock $clock -clock_pins] { dict set sinks [get_full_name $pin] $pin }
+      foreach pin $memory_pins {
+        if {$clock in [lmap other [get_property $pin clocks] { get_name $other }]} { dict set sinks [get_full_name $pin] $pin }
       }
+      set early [lmap pin [dict values $sinks] { get_property $pin arrival_min_rise }]
+      set late [lmap pin [dict values $sinks] { get_property $pin arrival_max_rise }]
+      set line [format "%s %s %d %.2f %.2f" $corner $clock [dict size $sinks] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+      lappend lines $line
+      puts "write_views: insertion without derates $line"
     }
     write_text [file join $out logs insertion_$corner.txt] "[join $lines \n]\n"
   }
@@ -624,6 +722,30 @@ if {$step eq "arcs_summary"} {
       lassign [dict get $worst $arc] difference port model routed
       puts [format "  %-6s %-6s %6d %+10.2f  %s (%.2f, %.2f)" $corner $arc [llength [dict get $count $corner,$arc]] \
         $difference $port $model $routed]
+    }
+  }
+  # Clock tree arcs of each model at 0 ps on the clock pin, against the routed block's insertion
+  puts [format "  %-6s %-8s %-20s %8s %8s" corner clock arc model routed]
+  foreach corner $::env(VIEW_CORNERS) {
+    set path [file join $out logs insertion_$corner.txt]
+    if {![file readable $path]} { fail "no clock insertion of the routed block at $corner" }
+    set model [read_text [file join $out ${top}_$corner.lib]]
+    foreach line [split [string trim [read_text $path]] \n] {
+      lassign $line -> clock count early late
+      set at [string first "pin(\"$clock\")" $model]
+      set next [string first "pin(" $model [expr {$at + 1}]]
+      foreach {type routed} [list min_clock_tree_path $early max_clock_tree_path $late] {
+        set arc [string first "timing_type : $type;" $model $at]
+        if {$at < 0 || $arc < 0 || ($next >= 0 && $arc > $next)
+            || ![regexp {cell_rise\(\w+\)\s*\{\s*values\("([-0-9.]+)} [string range $model $arc [expr {$arc + 200}]] -> value]} {
+          lappend failures "$corner $clock: the model has no $type arc"
+          continue
+        }
+        puts [format "  %-6s %-8s %-20s %8.2f %8.2f" $corner $clock $type $value $routed]
+        if {abs($value - $routed) > $tolerance} {
+          lappend failures [format "%s %s %s: model %.2f, routed %.2f" $corner $clock $type $value $routed]
+        }
+      }
     }
   }
   if {[llength $failures]} {
