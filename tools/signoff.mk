@@ -4,8 +4,8 @@ SIGNOFF_STEPS_DIR := $(BUILD)/signoff-steps
 SIGNOFF_RUN_ARGS ?= -j 4
 # SIGNOFF_MODE = --release for a release run, in which nothing may be open.
 SIGNOFF_MODE ?=
-SIGNOFF_STEPS := build signoff views scan_flush reset_xcheck memory_clock slvt_share floorplan routed withdrawn_macro \
-    model spares port_buffers
+SIGNOFF_STEPS := build signoff views views_case clock_insertion scan_flush reset_xcheck memory_clock slvt_share floorplan \
+    routed withdrawn_macro model spares port_buffers
 
 # SCAN FLUSH
 # Chains are traced in the final DEF and shifted through the final netlist in Verilator, with cell
@@ -61,6 +61,8 @@ signoff:
 	    [ $$status = 0 ] && tail -1 $(SIGNOFF_STEPS_DIR)/signoff.log | grep -q '^SIGNOFF PASS\b'; \
 	    echo $$? > $(SIGNOFF_STEPS_DIR)/signoff.status
 	-$(MAKE) views; echo $$? > $(SIGNOFF_STEPS_DIR)/views.status
+	-$(MAKE) views-case; echo $$? > $(SIGNOFF_STEPS_DIR)/views_case.status
+	-$(MAKE) clock-insertion; echo $$? > $(SIGNOFF_STEPS_DIR)/clock_insertion.status
 	-$(MAKE) scan-flush; echo $$? > $(SIGNOFF_STEPS_DIR)/scan_flush.status
 	-$(MAKE) reset-xcheck; echo $$? > $(SIGNOFF_STEPS_DIR)/reset_xcheck.status
 	-$(MAKE) memory-clock; echo $$? > $(SIGNOFF_STEPS_DIR)/memory_clock.status
