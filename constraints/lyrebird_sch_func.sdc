@@ -33,8 +33,30 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
 source /opt/signoff/sdc.tcl
-set sch_outside [at_mean_arrival sch_clk]
-set cfg_outside [at_mean_arrival cfg_clk]
+
+# A spare flop may be rewired by a metal change, so it never serves as the port budgets' reference.
+# Where the helper picks one, the register that arrives nearest it stands in.
+proc budget_reference {clock} {
+    set words [at_mean_arrival $clock]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} { return $words }
+    set chosen [lindex $words $at+1]
+    if {![string match spare_* [get_full_name [get_cells -of_objects $chosen]]]} { return $words }
+    set target [expr {[get_property $chosen arrival_min_rise] + [get_property $chosen arrival_max_rise]}]
+    set ranked {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match spare_* [get_full_name $cell]] || [string match fakeregfile* [get_property $cell ref_name]]} continue
+        set sum [expr {[get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]}]
+        if {[string is double -strict $sum] && abs($sum) < 1e6} {
+            lappend ranked [list [expr {abs($sum - $target)}] [get_full_name $pin] $pin]
+        }
+    }
+    if {![llength $ranked]} { error "budget_reference: $clock reaches no register but spare flops" }
+    list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+set sch_outside [budget_reference sch_clk]
+set cfg_outside [budget_reference cfg_clk]
 
 # REQUEST PORTS (sch_clk, west)
 set request_in [get_ports {cpu_req_valid cpu_req_desc[*] gpu_req_valid gpu_req_desc[*]}]
