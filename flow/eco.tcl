@@ -23,9 +23,9 @@ foreach mode $modes {
   read_sdc -mode $mode $constraints/lyrebird_sch_$mode.sdc
 }
 
-# In shift mode scan_en holds the clock gates' test enables at 1, and the timer then sees no clock edge
-# behind them, so most scan links have no hold check there. The flow's own copy of the constraints
-# leaves scan_en free and times them.
+# In shift mode scan_en holds the clock gates' test enables at 1. This timer still passes the rising edge
+# through the kit's gates there (OpenSTA does not), so the shift scenes clock every register. The scan scene
+# reads the flow's own copy of the constraints, which leaves scan_en free, as the tree's repair did.
 read_sdc -mode scan $::env(SCH_SDC_FILE)
 
 proc corner_libraries {tag} {
