@@ -47,9 +47,10 @@ proc budget_reference {clock} {
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[string match spare_* [get_full_name $cell]] || [string match fakeregfile* [get_property $cell ref_name]]} continue
-        set sum [expr {[get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]}]
-        if {[string is double -strict $sum] && abs($sum) < 1e6} {
-            lappend ranked [list [expr {abs($sum - $target)}] [get_full_name $pin] $pin]
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {[string is double -strict $early] && [string is double -strict $late] && abs($early) < 1e6 && abs($late) < 1e6} {
+            lappend ranked [list [expr {abs($early + $late - $target)}] [get_full_name $pin] $pin]
         }
     }
     if {![llength $ranked]} { error "budget_reference: $clock reaches no register but spare flops" }
