@@ -858,3 +858,150 @@ found, and the fixes are proposed with the run that is to cover each.
        a spare flop's enable on ``scan_en`` (``make routed-check-case``).
        A chain that ends on a synchroniser's first stage was not made a
        case
+
+Review of the release 2.0.1 hand-off plan
+-----------------------------------------
+
+Release 2.0.1 corrects release 2.0's hand-off on the same layout: our own
+timing sessions clock every register in ``shift``, the clock insertion delay
+is given once, and the views are compared at SS, TT and FF. A fresh review
+of the plan, with the requirements, looked for faults between our sessions,
+sign-off's, the flow's and the views. The rows give the finding, what was
+done and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-78
+     - The shift count of clocked registers by ``all_registers -rise_clock
+       CLK -edge_triggered`` cannot fail. In sta on the release 2.0 netlist
+       with sign-off's SS parasitics and the kit's Liberty as installed, it
+       returns all 10,152 ``sch_clk`` and 759 ``cfg_clk`` register clock
+       pins in ``shift``, while only 3,923 and 116 of them have a rising
+       arrival. The memories' 8 ``wclk`` pins carry only setup and hold
+       checks, so ``all_registers`` lists just the 8 ``rclk`` pins, and a
+       ``wclk`` without a rising edge would go unseen
+     - serious
+     - A pin counts as clocked only where its early and late rising
+       arrivals are finite. The 16 memory clock pins are taken from the
+       memory cells and counted apart. Each session writes its counts, and
+       the summary sets them beside sign-off's clock sinks and fails on any
+       difference
+     - ``make views`` on the release layout: 10,144 flops and 16 memory
+       pins on ``sch_clk``, 759 flops on ``cfg_clk``, in every mode and
+       corner, as sign-off's sinks. ``make views-case``: ``shift`` at SS
+       with the kit's Liberty fails on 6,880 pins
+   * - DR-79
+     - The ECO times ``shift`` with ``scan_en`` held at 1 on the kit's
+       Liberty (scenes ``shift_slow``, ``shift_fast``, ``capture_slow``,
+       ``capture_fast`` of ``flow/eco.tcl``), and its comment says that
+       the timer sees no clock edge behind a held gate. How many registers
+       it clocks there was never counted
+     - moderate
+     - The router's timer was probed on the release database with the
+       ``shift`` constraints and the kit's Liberty: all 10,911 register
+       clock pins get a rising edge, so the ECO's ``shift`` scenes time
+       every register. The comment in ``flow/eco.tcl`` now says so. The
+       flow keeps the kit's files
+     - The probe (10,911 of 10,911, hold +27.89 ps at SS); ``make final``
+       after the comment change gives release 2.0's checksums
+   * - DR-80
+     - ``at_mean_arrival`` leaves the memories in the mean in sta, since the
+       helper finds the macros only through an OpenROAD database. The
+       views' source sessions in sta counted the 8 memory ``rclk`` pins in
+       the ``sch_clk`` mean and took other registers than sign-off would
+       on the same parasitics
+     - moderate
+     - The comparison sessions and the clock insertion table run in
+       openroad with the technology, cell and memory LEFs, so the helper
+       leaves the memories out as at sign-off
+     - A source session on sign-off's SS parasitics in openroad picks
+       ``g_bank[5].u_window.g_slot[1].stored[16]`` and
+       ``u_registers.software[15]``, mean 223.45 and 147.44 ps, setup
+       +46.70 and hold +27.69 ps, as sign-off's release run
+   * - DR-81
+     - The three clock insertion figures differ in definition and in the
+       clock port's drive, not in their pins. The views' 131.4 ps low end
+       is a memory ``rclk`` pin inside the flop group, and that session has
+       no driving cell. Without the ``BUFx4`` driver the ``sch_clk`` mean
+       lies 15.7 ps earlier. The models are written without the driver, so
+       their clock tree arcs cannot carry the budgets' mean
+     - moderate
+     - One table (``make clock-insertion``) gives each clock, corner and
+       kind of sink from the bare pin, derated and without derates, and
+       behind ``BUFx4``, with the budgets' mean and the mean from the bare
+       pin. The models' clock tree arcs at 0 ps equal the "without derates"
+       figures, and ``make views`` fails beyond 2 ps
+     - ``make clock-insertion`` and ``make views`` on the release layout
+       (run record "Clock insertion of release 2.0")
+   * - DR-82
+     - The reference margin rule fails the release layout in ``func``. No
+       ``sch_clk`` register lies within 0.60 ps of the source's reference at
+       SS and FF alone, and TT can only add to it, because one register
+       must match the early and the late arrival of three different
+       registers
+     - serious
+     - The pass rule stays the 1.0 ps tolerance on the compared figures.
+       Since every ``-max`` delay counts from the late arrival and every
+       ``-min`` delay from the early one, the hand-off names one register
+       for each, nearest over SS, TT and FF. The step prints the candidates
+       within 0.25 to 2.0 ps and fails if the nearest lies 1.0 ps or more
+       off. No rule can promise more margin, since the source itself takes
+       a different register at each corner
+     - ``make views`` on the release layout, every mode at SS, TT and FF
+   * - DR-83
+     - No sign-off reference is a spare flop. The spare reference
+       (``spare_g20_cfg_flop_1``) came from the views' ``shift`` session at
+       SS, where only 116 ``cfg_clk`` registers were clocked and 20 of them
+       were spares. A reference pin is no timing exception, so it needs no
+       proof or assertion
+     - moderate
+     - The Liberty copies remove the cause. The constraints still guard
+       against it: where the helper returns a spare flop, the register
+       arriving nearest it stands in. The views step fails if a source
+       reference is a spare
+     - ``make views``: no source reference is a spare in any mode or
+       corner. ``make views-case``: the helper made to return a spare fails
+       without the guard and passes with it
+   * - DR-84
+     - An edit of the source constraints reruns synthesis, the layout and
+       the ECO. The helper has two forms, for synthesis and the router and
+       for sta and openroad, and the hand-off writer runs the constraints
+       in a child interpreter, where a procedure of their own would have
+       its queries written into the hand-off SDC
+     - serious
+     - The guard calls ``at_mean_arrival`` and only acts on a spare, so it
+       returns the helper's words unchanged in every timer, and sign-off
+       still records its pick. The hand-off writer skips the procedure and
+       answers it with the reference pins
+     - ``make kit synth final`` with the new constraints gives release
+       2.0's checksums (DEF d6d27b6e..., GDS 4ac589f3..., netlist
+       635aee94...); ``make release-2.0`` still matches
+   * - DR-85
+     - The ``shift`` hand-off SDC loses budgets in an integrator's OpenSTA
+       run with the kit's Liberty. Its ``cfg_clk`` reference sits behind a
+       clock gate, where that Liberty passes no rising edge in ``shift``,
+       so every ``cfg_clk`` budget of the file reports no paths
+     - moderate
+     - The integration notes (Constraints) state what such a run leaves
+       out, by count and by budget, and how to time ``shift`` in full with
+       a copy of the Liberty that ``scripts/liberty_gate_arcs.py`` writes
+     - ``shift`` hand-off SDC at SS with the kit's Liberty in ``make
+       views-case``
+   * - DR-86
+     - ``scripts/clock_insertion.tcl`` and ``scripts/path_slack.tcl`` have
+       no make target, and their Liberty files are given by hand, so a run
+       with the kit's files gives 3,923 ``sch_clk`` registers in
+       ``shift`` without a message
+     - minor
+     - ``make clock-insertion`` runs the table with the views' Liberty
+       list, fails on an unclocked pin and is a step of ``make signoff``.
+       ``scripts/path_slack.tcl`` serves one ``func`` path measure by hand
+       (the issue loop) and keeps its manual inputs
+     - ``make clock-insertion`` in the release run

@@ -10,12 +10,13 @@ and closes the chip around them.
 
 Figures that rest on the memories' typical-only timing view are estimates.
 
-These notes describe release 2.0. Its figures come from the layout of run
-closure 03 at commit a702b66 (run record "Closure 03: the release 2.0
-layout") and from the sign-off of that layout, unless they name another run.
-The release run itself follows in the release 2.0 run record. Release 2.0
-keeps the outline, ports, pins and pin order of release 1.2.1, and changes
-what an integrator sees in these ways:
+These notes describe release 2.0.1, which is release 2.0's layout with a
+corrected hand-off. Its figures come from the layout of run closure 03 at
+commit a702b66 (run record "Closure 03: the release 2.0 layout") and from
+the sign-off of that layout, unless they name another run. The release runs
+follow in the release 2.0 and 2.0.1 run records. Release 2.0 keeps the
+outline, ports, pins and pin order of release 1.2.1, and changes what an
+integrator sees in these ways:
 
 - ``sch_clk`` runs at 1066.7 MHz (937.5 ps) on an LPDDR5X-8533 channel and at
   800 MHz (1,250 ps) on an LPDDR5-6400 channel, from one netlist. Every port
@@ -36,6 +37,21 @@ what an integrator sees in these ways:
 - The ID register reads 0x0000_1200.
 - The clock insertion delays, the mean arrivals that the port budgets count
   from and the hold margins are new (below).
+
+Release 2.0.1 changes none of the layout, netlist, parasitics, abstract or
+pins. It changes the hand-off constraints and these notes:
+
+- The hand-off SDC comes in one file for each mode and corner, which names
+  the register that the source constraints count from at that corner, so
+  that its port figures equal the source's (Constraints, below).
+- Release 2.0's notes said that sign-off times ``shift`` as OpenSTA does
+  with the kit's Liberty, so that the registers behind clock gates had no
+  shift timing. That was wrong. Sign-off clocks every register in
+  ``shift``, and so do our own timing sessions now (Constraints, below).
+- The clock insertion delay is given in one table, from the bare clock pin
+  as the timing models carry it (Clocks and resets, below). Release 2.0's
+  notes took it behind the constraints' ``BUFx4`` driver, and the views
+  printed a third figure.
 
 Outline and placement
 ---------------------
@@ -90,12 +106,17 @@ Hand-off views
 ``make views`` writes the views under ``build/views/`` from the signed-off
 routed database and checks them. It never starts the flow. The views are
 generated and are not committed. The figures in this section come from ``make
-views`` in the release run, which rebuilt the closure 03 layout and passed
-every check of the views (run record "Release 2.0"), unless they say
+views`` in the release 2.0.1 run, which rebuilt the closure 03 layout and
+passed every check of the views (run record "Release 2.0.1"), unless they say
 otherwise.
 
-Release 2.0 is a new layout on new base layers, so the chip team takes every
-view again when it moves from release 1.2.1:
+From release 2.0 to release 2.0.1 the chip team takes the constraints again,
+now one file for each mode and corner. The layout, netlist, parasitics,
+timing models, abstract and pin order are byte for byte those of release
+2.0.
+
+Release 2.0 is a new layout on new base layers, so the chip team took every
+view again when it moved from release 1.2.1:
 
 .. list-table::
    :header-rows: 1
@@ -153,12 +174,13 @@ view again when it moves from release 1.2.1:
      - Antenna values, and all detail below M8
    * - Timing models
      - ``lyrebird_sch_<corner>.lib`` (SS, TT, FF)
-     - ``make views``, one session a corner, from the ``func`` hand-off SDC
-       without its driving cells
+     - ``make views``, one session a corner, from that corner's ``func``
+       hand-off SDC without its driving cells
      - Clock uncertainty, the exceptions that use ``-to`` or ``-through``
        (the crossing bounds stay inside the block), and the reset bounds
    * - Constraints
-     - ``lyrebird_sch_<mode>.sdc`` (func, shift, capture)
+     - ``lyrebird_sch_<mode>_<corner>.sdc`` (func, shift, capture at SS, TT,
+       FF)
      - ``make views``, by ``scripts/write_views.tcl`` from ``constraints/``
      - Nothing of the source. Port delays count from a named register's clock
        pin
@@ -172,149 +194,173 @@ Constraints
 
 The hand-off SDC of each mode follows its file in ``constraints/`` section by
 section, with the same comments, clocks, case analysis, drive, load, derates,
-port budgets and exceptions. Two things differ:
+port budgets and exceptions. There is one file for each mode and corner,
+``lyrebird_sch_<mode>_<corner>.sdc``, and the chip's timer should read the
+file of the corner that it loads with the model and the parasitics. Two
+things differ from the source:
 
-- The source counts every port delay from the register nearest the mean clock
-  arrival, which a sign-off helper finds in the layout at each corner alone.
-  The hand-off SDC names one register's clock pin for each clock in
-  ``-reference_pin``, and its comments give that register's early and late
-  arrival after the clock port at SS and FF.
+- The source counts every port delay from the register nearest the mean
+  clock arrival, which a sign-off helper finds in the layout at each corner
+  alone. Each hand-off file names that corner's register in
+  ``-reference_pin``, and its comments give the register's early and late
+  arrival after the clock port.
 - The crossing bounds are written by clock, as ``-from [all_registers -clock
   cfg_clk] -to [get_clocks sch_clk]`` and the reverse, in place of a list of
   every register.
 
-Setup counts from the reference's late arrival and hold from its early one.
-The views step therefore takes the register whose early and late arrivals lie
-nearest those of the source's own reference at both SS and FF. It takes an
-ungated register wherever one lies within 0.5 ps, and never a spare flop,
-which a metal change may rewire. An ungated register is reached from the
-clock port through the tree's buffers and inverters alone, so no clock gate's
-delay, enable or later change stands between the chip's tree and the port
-budgets. The release run chose:
+Every ``-max`` port delay counts from the reference's late arrival and every
+``-min`` one from its early arrival. The helper takes a different register at
+each corner, and registers with the same mean differ in their early and late
+arrivals by a few picoseconds, so no single register can stand for all three.
+On the release layout the nearest one lies 1.38 ps from the three ``sch_clk``
+references (none of 10,072 within 1.0 ps, 603 within 2.0 ps) and 0.49 ps
+from the ``cfg_clk`` ones (75 of 739 within 1.0 ps). A file for each corner
+removes that offset. A spare flop, which a metal change may rewire, is never
+a reference: where the helper returns one, the constraints take the register
+that arrives nearest it, and ``make views`` fails if a source reference is a
+spare. The release run's references, the same in every mode, are:
 
-.. list-table:: Hand-off reference registers, release run
+.. list-table:: Hand-off reference registers (clock pin ``CLK``), release run
    :header-rows: 1
-   :widths: 12 10 34 14 10 10 10
+   :widths: 8 10 42 16 12 12
 
-   * - Mode
+   * - Corner
      - Clock
-     - Register (clock pin ``CLK``)
+     - Register
      - Kind
-     - Arrival at SS (ps)
-     - Arrival at FF (ps)
-     - Off the source's reference (ps)
-   * - func, capture
+     - Arrival (ps)
+     - Mean of the registers (ps)
+   * - SS
      - ``sch_clk``
-     - ``g_bank[0].u_window.candidate_fields[1]$_DFF_P_``
+     - ``u_cpu_ingress.port_desc[65]$_DFFE_PP_``
      - ungated
-     - 205.3 to 242.0
-     - 119.4 to 139.3
-     - 0.60
-   * - func, capture
+     - 205.93 to 240.44
+     - 223.19
+   * - SS
      - ``cfg_clk``
-     - ``u_registers.software[147]$_SDFFE_PP0P_``
+     - ``u_registers.software[34]$_SDFFE_PP0P_``
      - behind a clock gate
-     - 136.6 to 161.0
-     - 79.2 to 92.2
-     - 0.49
-   * - shift
+     - 136.22 to 160.50
+     - 148.36
+   * - TT
      - ``sch_clk``
-     - ``g_memory[7].u_queue.write_pointer[8]$_SDFFE_PP0P_``
+     - ``g_bank[14].u_window.age_left[0][0]$_DFF_P_``
      - ungated
-     - 201.7 to 239.9
-     - 118.9 to 140.1
-     - 0.96
-   * - shift
+     - 149.94 to 177.55
+     - 163.74
+   * - TT
      - ``cfg_clk``
-     - ``u_registers.u_sync.q[3]$_SDFF_PP0_``
+     - ``u_registers.software[162]$_SDFFE_PP0P_``
+     - behind a clock gate
+     - 99.99 to 117.06
+     - 108.53
+   * - FF
+     - ``sch_clk``
+     - ``g_bank[12].u_window.g_slot[0].stored[34]$_DFF_P_``
+     - behind a clock gate
+     - 119.97 to 139.74
+     - 129.86
+   * - FF
+     - ``cfg_clk``
+     - ``u_registers.reg_rdata[8]$_SDFFE_PP0P_``
      - ungated
-     - 134.6 to 156.2
-     - 80.0 to 92.3
-     - 0.37
+     - 79.61 to 91.75
+     - 85.68
 
-The source takes a different register at each corner. In ``func`` these are
-``g_bank[7].u_window.candidate_fields[16]`` at SS and
-``g_bank[10].u_window.candidate_fields[16]`` at FF on ``sch_clk``, whose
-registers arrive at 223.14 and 129.83 ps on average, so one register can only
-come near both. The ``sch_clk`` references are the nearest registers of all,
-and both happen to be ungated. On ``cfg_clk`` in ``func`` and ``capture``,
-the nearest ungated register (``u_registers.port_wdata[22]``) lies 1.84 ps
-off, so the nearest register is taken, which sits behind a clock gate.
+These come from the hand-off parasitics. Sign-off extracts its own, whose
+figures differ slightly, and there it takes other registers near the same
+means (223.45, 164.10 and 130.28 ps on ``sch_clk``, 147.44, 107.94 and 85.28
+ps on ``cfg_clk``).
 
 Each hand-off SDC is read back alone in OpenSTA, the timer that sign-off
-runs, with only the netlist, the kit's Liberty and one corner's SPEF, in a
-fresh session for each mode and corner. The source constraints are timed in
-the same way with their helper. ``make views`` fails if the two differ by
-more than 1 ps in any of these figures: the worst setup and hold slack
-overall, for each capture clock, and from the inputs and to the outputs of
-each clock. TT is not compared.
+runs, with only the netlist, the Liberty and one corner's SPEF, in a fresh
+session for each mode and corner, and the source constraints are timed in the
+same way with their helper. ``make views`` fails if the two differ by more
+than 1 ps in any of these figures: the worst setup and hold slack overall,
+for each capture clock, and from the inputs and to the outputs of each clock.
+In the release run every figure was equal, in every mode at SS, TT and FF:
 
-In ``shift``, OpenSTA passes no rising edge through a clock gate whose scan
-enable is held at 1. Only the ungated registers are clocked there, 3,923 of
-the 10,152 on ``sch_clk`` and 116 of the 759 on ``cfg_clk``, in both SDCs, so
-the ``shift`` comparison covers those registers alone. Sign-off times
-``shift`` in the same way, and the shift paths of the registers behind clock
-gates are timed by neither.
-
-.. list-table:: Worst slack (ps), source constraints against the hand-off SDC, release run
+.. list-table:: Worst slack (ps), source constraints and hand-off SDC alike, release run
    :header-rows: 1
-   :widths: 10 8 11 11 11 11 38
 
    * - Mode
-     - Corner
-     - Setup, source
-     - Setup, hand-off
-     - Hold, source
-     - Hold, hand-off
-     - Largest port figure difference (source, hand-off)
-   * - func
-     - SS
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``func``
      - 41.00
-     - 41.00
-     - 27.27
-     - 27.75
-     - 0.59, ``sch_clk`` input setup (152.87, 152.28)
-   * - func
-     - FF
-     - 163.42
-     - 163.03
+     - 131.82
+     - 163.48
+     - 27.89
+     - 16.39
      - 9.26
-     - 9.26
-     - 0.61, ``sch_clk`` input hold (11.82, 11.21)
-   * - shift
-     - SS
-     - 732.45
-     - 732.45
-     - 24.97
-     - 24.12
-     - 0.86, ``sch_clk`` output hold (88.54, 89.40)
-   * - shift
-     - FF
-     - 830.14
-     - 830.14
-     - 10.35
-     - 10.35
-     - 0.66, ``sch_clk`` input hold (11.40, 10.74)
-   * - capture
-     - SS
+   * - ``shift``
      - 499.12
+     - 632.34
+     - 705.52
+     - 27.89
+     - 16.39
+     - 9.26
+   * - ``capture``
      - 499.12
-     - 27.27
-     - 27.75
-     - 0.49, ``cfg_clk`` input setup (4,824.99, 4,824.50)
-   * - capture
-     - FF
+     - 632.34
      - 705.52
-     - 705.52
+     - 27.89
+     - 16.39
      - 9.26
-     - 9.26
-     - 0.61, ``sch_clk`` input hold (11.82, 11.21)
 
-Every figure lies within 0.86 ps. The worst slacks differ only where a port
-path is the worst one, in ``func`` setup at FF and in hold at SS. These
-slacks come from our own extraction, which reads slightly differently from
-sign-off's (+46.7 ps setup and +9.0 ps hold, the worst over its corners, in
-the release run's sign-off of the same layout).
+These slacks come from our own extraction, which reads slightly differently
+from sign-off's (+46.7 ps setup and +9.0 ps hold, the worst over its corners,
+in the release run's sign-off of the same layout).
+
+Test mode timing and the kit's Liberty
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``shift``, ``scan_en`` holds the test enable of every clock gate at 1, so
+each gate passes the clock. The kit's Liberty gives each ICG cell a falling
+CLK to GCLK arc under the condition ``(ENA) + (!ENA * SE)`` beside an
+unconditional arc that carries both edges, and OpenSTA turns the
+unconditional arc off once that condition holds. Read with the kit's files as
+installed, a held gate therefore passes only the falling edge, and the
+registers behind it get no rising edge in ``shift``. ``func`` and ``capture``
+are not affected, since there the condition follows the gate's enable.
+
+Sign-off reads a copy of the sequential Liberty without that condition, and
+its ``shift`` run clocks every register: 10,144 ``sch_clk`` flops and 759
+``cfg_clk`` flops as clock sinks at SS, TT and FF, the same as in ``func``.
+Release 2.0's notes stated the opposite, that sign-off and our sessions timed
+only the ungated registers in ``shift``. Sign-off never did. Our own sessions
+did, and now read copies of the kit's sequential Liberty without the
+condition, which ``scripts/liberty_gate_arcs.py`` writes into the build
+folder. Each session counts the register and memory clock pins that get a
+rising edge, fails on any that get none, and ``make views`` sets the counts
+beside sign-off's sinks: 10,144 flops and 16 memory clock pins on
+``sch_clk`` and 759 flops on ``cfg_clk`` in every mode and corner, in both
+SDCs.
+
+A chip team that reads the ``shift`` hand-off SDC in OpenSTA with the kit's
+Liberty as installed loses the following, and no message says so:
+
+- the shift paths into and out of the 6,221 ``sch_clk`` and 643 ``cfg_clk``
+  flops behind clock gates and into the 16 memory clock pins, since only the
+  3,923 and 116 ungated flops are clocked;
+- every port budget whose reference register sits behind a clock gate,
+  which at SS and TT are all the ``cfg_clk`` budgets (``scan_in[15]``,
+  ``scan_out[15]`` and the register port) and at FF all the ``sch_clk``
+  budgets, and the ports whose own register sits behind one. Their paths
+  are reported as "No paths found". At SS such a reading finds paths at 150
+  of the 162 ``sch_clk`` inputs and 60 of the 70 outputs that have them with
+  the copy below, and at no ``cfg_clk`` budget (41 inputs and 34 outputs);
+  at FF it finds none of the ``sch_clk`` budgets and every ``cfg_clk`` one.
+
+To time ``shift`` in full, delete the ``when : "(ENA) + (!ENA * SE)";``
+line, and the ``sdf_cond`` beside it, from the falling CLK to GCLK arc of
+every ICG cell in a copy of the kit's sequential Liberty, and read that copy.
+``scripts/liberty_gate_arcs.py KIT_LIBERTY COPY`` does exactly this. The
+delays of the arcs are unchanged.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -364,6 +410,11 @@ routed block. The hold arc of ``cpu_req_valid``, which in releases 1.1 to
 equals the routed block's at every corner. The cause of the earlier
 difference was not traced, and the item is no longer pending.
 
+The clock tree arcs carry the insertion delay from the bare clock pin
+without derates (Clocks and resets, below). At 0 ps on the pin each equals
+the routed block's within 0.05 ps at every corner, and ``make views`` fails
+beyond 2 ps.
+
 The setup and hold arcs already contain the block's 5% derates. The
 clock-to-output and clock tree arcs do not. The chip level must derate them
 like the arcs of any cell, and the comparison above was made that way, with
@@ -385,8 +436,9 @@ Bad cases
 ~~~~~~~~~
 
 ``make views-case`` runs each check of the views on a bad input kept in
-``tests/cases/``, and each must fail. On the views of the release run, each
-did:
+``tests/cases/``, and each must fail, but for the spare flop case, which
+runs once without the constraints' guard, where it must fail, and once with
+it, where it must pass. On the views of the release run, each did:
 
 .. list-table::
    :header-rows: 1
@@ -404,10 +456,21 @@ did:
    * - ``views_sdc_from_clock_port.sed``, budgets counted from the clock port
      - hand-off SDC against the source
      - 13 figures beyond 1 ps, among them setup -167.78 against 41.00 ps and
-       hold -177.57 against 27.27 ps at SS
+       hold -177.57 against 27.89 ps at SS
    * - ``views_model_slow_as_fast.sed``, the SS model handed over as FF
      - model against the routed block
-     - 607 arcs beyond 2 ps
+     - 611 figures beyond 2 ps, 607 port arcs and the four clock tree arcs
+   * - the source constraints in ``shift`` at SS, read with the kit's
+       Liberty as installed
+     - every register clock pin gets a rising edge
+     - 6,880 clock pins without a rising edge: the 6,221 and 643 flops behind clock gates and the 16 memory clock pins
+   * - the ``shift`` hand-off SDC at SS, read with the kit's Liberty
+     - every register clock pin gets a rising edge
+     - the same 6,880 clock pins
+   * - the reference helper made to return a spare flop, without the
+       constraints' guard
+     - no source reference is a spare flop
+     - the ``sch_clk`` budgets count from ``spare_g00_flop_0``. With the guard the constraints take the register that arrives nearest it, and the case passes
 
 Pin order
 ---------
@@ -741,58 +804,277 @@ Clocks and resets
 - ``cfg_clk`` is the 100 MHz register clock, asynchronous to ``sch_clk``. Its
   pin is on the north edge.
 
-The four copies must be balanced at the top. The insertion delay from each
-clock pin to the block's flops and memories, with the 5% derates, is:
+The four copies must be balanced at the top. The insertion delay of each
+clock is counted from the bare clock pin, with no driving cell and a 0 ps
+transition there, to every register and memory clock pin. The clock gates'
+own pins are no sinks, and neither tree inverts. "Derated" applies the
+constraints' 0.95 early and 1.05 late, as the chip level applies them to the
+models' arcs. "Behind ``BUFx4``" puts the source constraints' driving cell in
+front of the pin, as sign-off and the port budgets do.
 
-.. list-table:: Clock insertion delay (ps), earliest to latest, release 2.0
+.. list-table:: Clock insertion delay (ps), earliest to latest, release 2.0.1 (same layout as release 2.0)
+   :header-rows: 1
+   :widths: 8 10 26 8 16 16 16
+
+   * - Corner
+     - Clock
+     - Sinks
+     - Pins
+     - From the pin, derated
+     - From the pin, without derates
+     - Behind ``BUFx4``, derated
+   * - SS
+     - ``sch_clk``
+     - all
+     - 10,160
+     - 131.4 to 243.7
+     - 138.3 to 232.1
+     - 145.8 to 260.3
+   * - SS
+     - ``sch_clk``
+     - ungated flops
+     - 3,851
+     - 181.0 to 232.8
+     - 190.5 to 221.8
+     - 195.4 to 249.4
+   * - SS
+     - ``sch_clk``
+     - flops behind a clock gate
+     - 6,221
+     - 171.1 to 243.7
+     - 180.1 to 232.1
+     - 185.5 to 260.3
+   * - SS
+     - ``sch_clk``
+     - spare flops
+     - 72
+     - 181.9 to 232.2
+     - 191.4 to 221.1
+     - 196.3 to 248.8
+   * - SS
+     - ``sch_clk``
+     - memory clock pins
+     - 16
+     - 131.4 to 158.8
+     - 138.3 to 151.3
+     - 145.8 to 175.4
+   * - SS
+     - ``cfg_clk``
+     - all
+     - 759
+     - 115.0 to 146.8
+     - 121.0 to 139.8
+     - 131.6 to 165.8
+   * - SS
+     - ``cfg_clk``
+     - ungated flops
+     - 96
+     - 116.6 to 139.6
+     - 122.8 to 133.0
+     - 133.3 to 158.7
+   * - SS
+     - ``cfg_clk``
+     - flops behind a clock gate
+     - 643
+     - 115.0 to 146.8
+     - 121.0 to 139.8
+     - 131.6 to 165.8
+   * - SS
+     - ``cfg_clk``
+     - spare flops
+     - 20
+     - 116.8 to 139.2
+     - 122.9 to 132.5
+     - 133.4 to 158.2
+   * - TT
+     - ``sch_clk``
+     - all
+     - 10,160
+     - 97.3 to 179.1
+     - 102.4 to 170.5
+     - 106.8 to 189.9
+   * - TT
+     - ``sch_clk``
+     - ungated flops
+     - 3,851
+     - 134.5 to 171.4
+     - 141.6 to 163.2
+     - 143.9 to 182.2
+   * - TT
+     - ``sch_clk``
+     - flops behind a clock gate
+     - 6,221
+     - 125.8 to 179.1
+     - 132.4 to 170.5
+     - 135.2 to 189.9
+   * - TT
+     - ``sch_clk``
+     - spare flops
+     - 72
+     - 135.3 to 170.5
+     - 142.4 to 162.4
+     - 144.8 to 181.3
+   * - TT
+     - ``sch_clk``
+     - memory clock pins
+     - 16
+     - 97.3 to 116.9
+     - 102.4 to 111.4
+     - 106.8 to 127.8
+   * - TT
+     - ``cfg_clk``
+     - all
+     - 759
+     - 85.3 to 108.4
+     - 89.8 to 103.3
+     - 96.0 to 120.6
+   * - TT
+     - ``cfg_clk``
+     - ungated flops
+     - 96
+     - 87.8 to 105.0
+     - 92.4 to 100.0
+     - 98.5 to 117.3
+   * - TT
+     - ``cfg_clk``
+     - flops behind a clock gate
+     - 643
+     - 85.3 to 108.4
+     - 89.8 to 103.3
+     - 96.0 to 120.6
+   * - TT
+     - ``cfg_clk``
+     - spare flops
+     - 20
+     - 87.7 to 104.7
+     - 92.3 to 99.7
+     - 98.5 to 116.9
+   * - FF
+     - ``sch_clk``
+     - all
+     - 10,160
+     - 77.3 to 143.8
+     - 81.3 to 137.0
+     - 83.7 to 151.2
+   * - FF
+     - ``sch_clk``
+     - ungated flops
+     - 3,851
+     - 108.2 to 137.4
+     - 113.9 to 130.8
+     - 114.6 to 144.8
+   * - FF
+     - ``sch_clk``
+     - flops behind a clock gate
+     - 6,221
+     - 100.4 to 143.8
+     - 105.7 to 137.0
+     - 106.8 to 151.2
+   * - FF
+     - ``sch_clk``
+     - spare flops
+     - 72
+     - 109.2 to 136.6
+     - 115.0 to 130.1
+     - 115.6 to 143.9
+   * - FF
+     - ``sch_clk``
+     - memory clock pins
+     - 16
+     - 77.3 to 95.4
+     - 81.3 to 90.8
+     - 83.7 to 102.7
+   * - FF
+     - ``cfg_clk``
+     - all
+     - 759
+     - 68.1 to 87.4
+     - 71.7 to 83.3
+     - 75.3 to 95.7
+   * - FF
+     - ``cfg_clk``
+     - ungated flops
+     - 96
+     - 71.0 to 85.0
+     - 74.7 to 80.9
+     - 78.2 to 93.2
+   * - FF
+     - ``cfg_clk``
+     - flops behind a clock gate
+     - 643
+     - 68.1 to 87.4
+     - 71.7 to 83.3
+     - 75.3 to 95.7
+   * - FF
+     - ``cfg_clk``
+     - spare flops
+     - 20
+     - 70.9 to 84.7
+     - 74.6 to 80.6
+     - 78.2 to 92.9
+
+.. list-table:: Mean clock arrival at the flops (ps), release 2.0.1
    :header-rows: 1
 
    * - Corner
-     - ``sch_clk``, 10,144 flops
-     - ``sch_clk``, 16 memory clock pins
-     - ``cfg_clk``, 759 flops
+     - ``sch_clk``, behind ``BUFx4`` (the budgets' mean)
+     - ``sch_clk``, from the pin
+     - ``cfg_clk``, behind ``BUFx4``
+     - ``cfg_clk``, from the pin
    * - SS
-     - 185.2 to 260.6
-     - 146.5 to 178.3
-     - 130.5 to 164.6
+     - 223.2
+     - 207.7
+     - 148.4
+     - 130.6
    * - TT
-     - 135.2 to 189.8
-     - 107.0 to 130.3
-     - 95.4 to 120.5
+     - 163.7
+     - 153.6
+     - 108.5
+     - 97.0
    * - FF
-     - 107.0 to 151.3
-     - 83.9 to 103.9
-     - 74.9 to 95.7
+     - 129.9
+     - 123.0
+     - 85.7
+     - 77.9
 
-The table was measured with ``scripts/clock_insertion.tcl`` on the closure
-03 layout (commit a702b66), one ``openroad`` session a corner on 4 threads,
-with the inputs named in ``INSERTION_LEFS``, ``INSERTION_DEF``,
-``INSERTION_LIBS``, ``INSERTION_SPEF`` and ``INSERTION_SDC``. Each session
-reads the routed DEF, the kit's LVT and SLVT Liberty of its corner with the
-memory's view, sign-off's parasitics of that corner and the ``func``
-constraints with the clock tree taken as built, and takes the earliest and
-latest arrival over every register clock pin and every memory clock pin of
-each clock. The flop
-counts include the 72 and 20 spare flops on the trees and the six
-synchroniser flops. The memory clock pins sit behind their own clock gates,
-fed from two levels below the root, so they are clocked ahead of the flops.
-Release 1.2's tree, which release 1.2.1 keeps, gave 130.4 to 255.6 ps to the
-flops, 130.3 to 177.9 ps to the memories and 94.2 to 135.5 ps on ``cfg_clk``
-at SS.
+The table was written by ``make clock-insertion`` (``scripts/clock_insertion.tcl``)
+after ``make views`` on the release layout, one OpenROAD session a corner on
+the hand-off netlist and parasitics, with the ``func`` constraints. Spare
+flops are a kind of their own, and the six synchroniser flops are among the
+ungated ones. The memory clock pins sit behind their own clock gates, fed
+from two levels below the root, so they are clocked ahead of the flops.
 
-The port budgets count from the mean arrival at the registers. At sign-off of
-the closure 03 layout it is 223.4, 164.1 and 130.3 ps after the ``sch_clk``
-pin at SS, TT and FF, and 147.4, 107.9 and 85.3 ps after the ``cfg_clk`` pin
-(release 1.2: 225.2 and 130.1 ps, 144.9 and 82.8 ps at SS and FF). Sign-off
-finds every port register within 14.7 ps of the mean at SS on ``sch_clk``
-and within 4.5 ps on ``cfg_clk``. The chip tree should clock the PHY and the
-fabric registers that face a copy at that time after the copy's clock pin.
-Any other offset comes out of the outside budget.
+The "all" rows without derates are what the timing models carry: the first
+entry (0 ps) of ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
+clock pin equals them within 0.05 ps, and ``make views`` fails beyond 2 ps.
+The chip's timer reads the later entries at the transition of its own clock
+driver and adds that driver's delay ahead of the pin.
 
-The hand-off SDC states the same offset through a reference register of each
-clock, whose clock pin it names in ``-reference_pin``, with its early and late
-arrival after the clock pin at SS and FF in the SDC's comments. The release
-2.0 references and their arrivals are listed under Constraints, above.
+Release 2.0's notes gave 185.2 to 260.6 ps to the ``sch_clk`` flops at SS,
+taken behind ``BUFx4`` with derates on sign-off's parasitics (the table's
+last column counts the same way), and the views printed 131.4 to 243.7 ps,
+the "all" row from the pin, whose low end is a memory clock pin. Sign-off's
+own clock sinks give each flop one figure midway between its early and late
+arrival, behind ``BUFx4``: 200.6 to 240.8 ps at SS in the release run. The
+figures differ in what they count, not in the tree (run record "Clock
+insertion of release 2.0").
+
+The port budgets count from the mean arrival at the flops, midway between
+early and late, with ``BUFx4`` in front of each clock pin. From the bare pin
+the same mean is 15.5 ps earlier on ``sch_clk`` and 17.8 ps earlier on
+``cfg_clk`` at SS, which is the driver's delay and the slower tree behind its
+transition. Sign-off, on its own parasitics, finds the budgets' mean at
+223.45, 164.10 and 130.28 ps on ``sch_clk`` and 147.44, 107.94 and 85.28 ps on
+``cfg_clk`` at SS, TT and FF, and every port register within 14.7 ps of the
+mean at SS on ``sch_clk`` and within 4.5 ps on ``cfg_clk``. The chip tree
+should clock the PHY and the fabric registers that face a copy at that mean
+after the edge leaves a ``BUFx4``-like driver ahead of the copy's clock pin,
+or at the mean from the pin plus its own driver's share, from the models'
+table. Any other offset comes out of the outside budget.
+
+The hand-off SDC states the same offset through the reference register of
+each clock and corner, whose clock pin it names in ``-reference_pin``, with
+its early and late arrival in the SDC's comments (Constraints, above).
 
 Both resets assert asynchronously and are released through synchronisers in
 their own domains. To take effect at a given rising edge, ``sch_rst_n`` must

@@ -333,3 +333,17 @@ Not checked
 - TT stays out of the comparison.
 - The documents still describe the reference choice by the mean, and the
   comparison of ``shift`` in the router.
+
+Correction for release 2.0.1
+----------------------------
+
+The ``shift`` statements of this record were wrong about sign-off. It said
+that sign-off, like our sessions, clocks only the ungated registers in
+``shift``, so that the registers behind clock gates are timed by neither.
+Sign-off reads a copy of the sequential Liberty without the clock gates'
+condition on the falling arc, and its ``shift`` run of the release layout
+clocks 10,144 ``sch_clk`` and 759 ``cfg_clk`` flops at SS, TT and FF. Only
+our sessions, with the kit's files as installed, clocked 3,923 and 116. The
+views now read Liberty copies without that condition, compare every mode at
+SS, TT and FF, and write one hand-off SDC a corner (run record "Hand-off
+2.0.1: shift clocked in full, one SDC a corner").
