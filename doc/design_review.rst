@@ -947,14 +947,17 @@ done and the run that shows it.
        must match the early and the late arrival of three different
        registers
      - serious
-     - The pass rule stays the 1.0 ps tolerance on the compared figures.
-       Since every ``-max`` delay counts from the late arrival and every
-       ``-min`` delay from the early one, the hand-off names one register
-       for each, nearest over SS, TT and FF. The step prints the candidates
-       within 0.25 to 2.0 ps and fails if the nearest lies 1.0 ps or more
-       off. No rule can promise more margin, since the source itself takes
-       a different register at each corner
-     - ``make views`` on the release layout, every mode at SS, TT and FF
+     - The pass rule stays the 1.0 ps tolerance on the compared figures. No
+       rule for one register can hold a margin under it, since the source
+       takes a different register at each corner and the best single one
+       lies 1.38 ps off on ``sch_clk`` (none of 10,072 within 1.0 ps). One
+       register for the ``-max`` and one for the ``-min`` delays came to
+       0.71 and 0.63 ps, but OpenSTA keeps one reference pin for a port's
+       delays. The hand-off SDC is therefore written for each mode and
+       corner, with that corner's source reference. The reference step
+       prints the single-register spread
+     - ``make views`` on the release layout: every figure equal in every
+       mode at SS, TT and FF
    * - DR-83
      - No sign-off reference is a spare flop. The spare reference
        (``spare_g20_cfg_flop_1``) came from the views' ``shift`` session at
