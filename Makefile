@@ -160,6 +160,31 @@ port-buffers-case:
 	! $(MAKE) --no-print-directory port-buffers-check CHECKED_DEF=$(CHECKS_DIR)/case_port_buffer_moved.def > /dev/null 2>&1
 	grep '^FAIL distance .*col_\* .*col_wbuf\[0\]' $(CHECKS_DIR)/port_buffers.rpt
 
+# DRC DRAWS
+# Sign-off's DRC deck runs on 39 of the die's 192 windows a draw. More seeds reach more of the die, and the
+# share of the die that the draws have checked, the default one of the sign-off run included, must reach
+# DRC_COVERAGE per cent. The bad case is the default draw alone.
+DRC_SEEDS ?= $(shell seq 2 27)
+DRC_DRAWS_DIR ?= $(BUILD)/drc-draws
+DRC_COVERAGE ?= 90
+DRC_COVERAGE_RUN = python3 scripts/drc_coverage.py --def $(FINAL_DIR)/$(TOP).def
+
+.PHONY: drc-draws drc-coverage-case
+drc-draws:
+	mkdir -p $(DRC_DRAWS_DIR)
+	printf '%s\n' $(DRC_SEEDS) | xargs -P 2 -I {} sh -c 'signoff run signoff/$(TOP).toml --only drc --seed {} -j 2 \
+	    --out $(DRC_DRAWS_DIR)/seed{} > $(DRC_DRAWS_DIR)/seed{}.log 2>&1 || { tail -5 $(DRC_DRAWS_DIR)/seed{}.log; exit 255; }'
+	$(DRC_COVERAGE_RUN) --threshold $(DRC_COVERAGE) default=$(BUILD)/signoff/$(TOP) \
+	    $(addprefix $(DRC_DRAWS_DIR)/seed,$(DRC_SEEDS))
+
+drc-coverage-case:
+	rm -rf $(BUILD)/drc-coverage-case && mkdir -p $(BUILD)/drc-coverage-case/empty
+	! $(DRC_COVERAGE_RUN) default=$(BUILD)/signoff/$(TOP) > $(BUILD)/drc-coverage-case/default.log 2>&1
+	grep '^FAIL 39 of 192 windows, .* under 90%' $(BUILD)/drc-coverage-case/default.log
+	! $(DRC_COVERAGE_RUN) --threshold 0 default=$(BUILD)/signoff/$(TOP) $(BUILD)/drc-coverage-case/empty \
+	    > $(BUILD)/drc-coverage-case/empty.log 2>&1
+	grep '^ERROR empty: no window streams' $(BUILD)/drc-coverage-case/empty.log
+
 # README PICTURE
 # The layout picture, reduced to a small palette for the repository.
 .PHONY: doc-picture

@@ -120,3 +120,219 @@ smallest box that holds ten or more shapes of one layer in its clipped GDS,
 since the stream of every window also keeps the die's outline shapes. The
 count is a scratch script's, not committed, and about 38 % of the die has had
 no run of the deck in this release.
+
+Release 2.0.1
+-------------
+
+The draws of release 2.0 left part of the die without a run of the deck, so
+we ran more seeds on the same stream until 90 % of the die had been
+checked. The stream is byte for byte release 2.0's (SHA-256
+``4ac589f3427402fc864bf6e4e0cb41e79465d40670cc006628e652d18de6bf6b``), and
+the report of every draw names it. Release 2.0.1 keeps release 2.0's
+layout, so this is its stream too. We ran seeds 12 to 27, two side by side
+with two cores each::
+
+    signoff run signoff/lyrebird_sch.toml --only drc --seed N -j 2 --out /var/cache/lyrebird/drc201-seedN
+
+Every draw passed with 0 violations beyond the stock classes::
+
+    PASS  drc          3 of 3 items passed, 610 s
+            note: the deck ran on 39 of the die's 192 windows; --seed draws others
+            note: 27283 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The sixteen draws noted between 24,400 and 28,611 stock markers in 13 to 16
+rules, which sign-off does not judge. Each took 10.2 to 12.5 minutes beside
+other jobs on the machine, and all sixteen took 104 minutes. Seed 27 had
+already started when seed 26 brought the total to 90 %.
+
+How a draw is placed
+~~~~~~~~~~~~~~~~~~~~
+
+The window streams (``drc/window*.gds``) show how the draws are placed.
+Sign-off cuts the die into 16 columns by 12 rows, so its windows of 10 um
+are 9.578 by 9.180 um. The stream of a window holds every wire that comes
+within 0.6 um of the window, uncut, and the cells near it, whole.
+A draw is 39 different windows, but the draws are far from uniform. Over
+the default draw and seeds 2 to 27, windows with many placed instances
+(every component of the routed DEF, fill and taps included) were drawn much
+more often:
+
+.. list-table:: How often a window was drawn, release 2.0 stream, 27 draws
+   :header-rows: 1
+
+   * - Placed instances in the window
+     - Windows
+     - Draws that ran it
+     - Unchecked after seed 27
+   * - under 350
+     - 58
+     - 5.4 %
+     - 19
+   * - 350 to 549
+     - 24
+     - 22.5 %
+     - 0
+   * - 550 or more
+     - 110
+     - 27.7 %
+     - 0
+
+A uniform draw would run each window in 20.3 % of draws, and eleven such
+draws would check about 92 % of the die. The windows with under 350
+instances lie in the memory rows at the north and south edges, over the
+memories and the pin channels, and hold few logic cells (0 to 162 each,
+against 178 to 564 in every other window).
+
+The leveling seen in earlier releases therefore has two causes. The scratch
+count of release 2.0, which took each window's place from shapes in its
+stream, came out low. Placed on sign-off's grid, the default draw and seeds
+2 to 11 checked 79.7 % of the die, not 62 %:
+
+.. list-table:: Release 2.0 draws counted again
+   :header-rows: 1
+
+   * - Draws
+     - Scratch count
+     - Grid count
+   * - default seed
+     - 21 %
+     - 20.3 %
+   * - and seeds 2 to 4
+     - 45 %
+     - 53.6 %
+   * - and seeds 5 to 7
+     - 54 %
+     - 68.2 %
+   * - and seeds 8 to 11
+     - 62 %
+     - 79.7 %
+
+The rest of the leveling is real. Once the dense windows have all been run,
+a new seed mostly draws them again and adds 0 to 4 windows. The 79 % of
+release 1.0 was not counted again.
+
+The count
+~~~~~~~~~
+
+``scripts/drc_coverage.py`` now makes the count. It reads the die from the
+routed DEF (``--def``) or from the stream's boundary (``--gds``), cuts it
+as sign-off does, and places every window stream of a draw on exactly one
+window by the innermost edges of its wires (M2 to M9 and V1 to V8), which
+must all lie within 0.6 um of that window. A window counts as checked when
+its stream is placed and its marker database reads. The 0.6 um margin is
+not counted, and all windows have the same area, so a share is a count of
+windows over 192. The script prints each draw's share, the windows it adds
+and the total, with a map of the windows checked, and exits with 1 when
+the total is under ``--threshold`` (90 % by default) or when any of these
+is found:
+
+- a draw folder without window streams
+- a window stream or marker database that cannot be read
+- a stream that fits no window, or more than one
+- a draw whose own report gives another count of windows, or another
+  number of windows run
+- draws of different streams, or a DEF or GDS other than the one they read
+
+We ran it on all 27 draws::
+
+    $PYTHON_EXE scripts/drc_coverage.py --def build/layout/final/lyrebird_sch.def \
+        default=/var/cache/lyrebird/rel20b/signoff/lyrebird_sch \
+        /var/cache/lyrebird/drc20-seed{2..11} /var/cache/lyrebird/drc201-seed{12..27}
+
+    PASS 173 of 192 windows, 90.1% of the die, threshold 90%
+
+.. list-table:: Die checked after each draw, release 2.0 stream
+   :header-rows: 1
+
+   * - Draws
+     - Windows added
+     - Die checked
+   * - default seed and seeds 2 to 11
+     - 153
+     - 79.7 %
+   * - seed 12
+     - 4
+     - 81.8 %
+   * - seed 13
+     - 2
+     - 82.8 %
+   * - seed 14
+     - 0
+     - 82.8 %
+   * - seed 15
+     - 4
+     - 84.9 %
+   * - seed 16
+     - 2
+     - 85.9 %
+   * - seed 17
+     - 1
+     - 86.5 %
+   * - seed 18
+     - 2
+     - 87.5 %
+   * - seed 19
+     - 1
+     - 88.0 %
+   * - seeds 20 and 21
+     - 0
+     - 88.0 %
+   * - seed 22
+     - 1
+     - 88.5 %
+   * - seed 23
+     - 2
+     - 89.6 %
+   * - seeds 24 and 25
+     - 0
+     - 89.6 %
+   * - seed 26
+     - 1
+     - 90.1 %
+   * - seed 27
+     - 0
+     - 90.1 %
+
+The count must fail on too small a sample. With the default draw alone it
+exits with 1::
+
+    $PYTHON_EXE scripts/drc_coverage.py --def build/layout/final/lyrebird_sch.def \
+        default=/var/cache/lyrebird/rel20b/signoff/lyrebird_sch
+
+    FAIL 39 of 192 windows, 20.3% of the die, under 90%
+
+After a sign-off run the default draw is also in ``build/signoff/lyrebird_sch``,
+which serves the same way. An empty folder given as a draw fails with
+``ERROR empty: no window streams``, whatever the threshold. ``make
+drc-draws`` runs seeds 2 to 27 into ``build/drc-draws`` and the count, and
+``make drc-coverage-case`` runs both bad cases; the case passed on the
+sign-off run of this stream in the build folder.
+
+What stays unchecked
+~~~~~~~~~~~~~~~~~~~~
+
+Nineteen windows, 9.9 % of the die, have had no run of the deck on this
+stream. All lie in the memory rows (y from 0 to 27.5 um and from 82.6 to
+110.2 um), over the two pin channels and the edges of the memories that
+face each other across them (x from 28.7 to 57.5 um and from 95.8 to
+124.5 um). The script's map, north row first::
+
+    11 ###..#####.#####
+    10 ####..#####..###
+     9 ###.#######.####
+     8 ################
+     7 ################
+     6 ################
+     5 ################
+     4 ################
+     3 ################
+     2 ###..###########
+     1 ####.#####...###
+     0 ####.#####...###
+
+Windows like these are drawn in about one draw in twenty, and these
+nineteen were not drawn in 27, so checking them all would take many more
+seeds. Sign-off's ``routing`` check, which the release
+2.0 run passed, runs the router's checker with the technology LEF's rules
+over the whole die, but it leaves the deck's own rules, among them spacing
+between supply wires, to the drc check.
