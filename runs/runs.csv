@@ -56,3 +56,7 @@ closure-03,2026-12-22,a702b66,signoff,46.7,0,9.0,0,0,49774,8070.8,"release 2.0 l
 ci-28d932a,2026-12-22,28d932a,ci,61.1,0,,,,48682,,"make ci through .ci/run from a fresh clone with an empty home folder, beside a release run: 12 passed, 0 failed, 550 s"
 release-2.0,2026-12-22,2ddd24e,release,46.7,0,9.0,0,0,49774,8070.8,"make signoff SIGNOFF_MODE=--release from a clean checkout of 2ddd24e: SIGNOFF PASS (30 checks, lock and record among them), 13 of 13 own steps; layout byte for byte that of closure-03; 49 min 23 s. The first run at 4cdd3b4 failed the four-state reset check (assertion before the first reset) and the models (rumur not installed)"
 ci-44b3e47,2026-12-22,44b3e47,ci,61.1,0,,,,48682,,"make ci through .ci/run from a fresh clone with an empty home folder: 12 passed, 0 failed, 464 s"
+handoff-2.0.1,2026-12-23,139a306,views,46.7,0,9.0,0,0,49774,8070.8,"hand-off views on release 2.0's layout with the gate Liberty copies: 10,144 and 759 flops and 16 memory clock pins clocked in every session of every mode and corner, as sign-off's sinks; one hand-off SDC a mode and corner, every compared figure equal at SS, TT and FF; models byte for byte release 2.0's, clock tree arcs within 0.02 ps"
+drc-draws-2.0.1,2026-12-23,819a977,drc,,,,,0,49774,,"seeds 12 to 27 of sign-off's DRC deck on release 2.0's stream, two side by side: each 0 violations beyond the stock classes; with the default draw and seeds 2 to 11, 173 of 192 windows checked (90.1 % of the die)"
+releases-2026-12-23,2026-12-23,819a977,release,,,,,,,,"make releases on an empty build folder: releases 1.0, 1.1, 1.2, 1.2.1 and 2.0 rebuilt from their commits and matched their checksums, 10 min"
+release-2.0.1,2026-12-23,819a977,release,46.7,0,9.0,0,0,49774,8070.8,"make signoff SIGNOFF_MODE=--release from a clean checkout of 819a977: SIGNOFF PASS (30 checks, lock and record among them), 15 of 15 own steps; layout byte for byte that of release 2.0; 48 min 59 s; make release-2.0.1 matched in 116 s"
