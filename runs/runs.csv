@@ -60,3 +60,4 @@ handoff-2.0.1,2026-12-23,139a306,views,46.7,0,9.0,0,0,49774,8070.8,"hand-off vie
 drc-draws-2.0.1,2026-12-23,819a977,drc,,,,,0,49774,,"seeds 12 to 27 of sign-off's DRC deck on release 2.0's stream, two side by side: each 0 violations beyond the stock classes; with the default draw and seeds 2 to 11, 173 of 192 windows checked (90.1 % of the die)"
 releases-2026-12-23,2026-12-23,819a977,release,,,,,,,,"make releases on an empty build folder: releases 1.0, 1.1, 1.2, 1.2.1 and 2.0 rebuilt from their commits and matched their checksums, 10 min"
 release-2.0.1,2026-12-23,819a977,release,46.7,0,9.0,0,0,49774,8070.8,"make signoff SIGNOFF_MODE=--release from a clean checkout of 819a977: SIGNOFF PASS (30 checks, lock and record among them), 15 of 15 own steps; layout byte for byte that of release 2.0; 48 min 59 s; make release-2.0.1 matched in 116 s"
+ci-e821ed3,2026-12-23,e821ed3,ci,61.1,0,,,,48682,,"make ci through .ci/run from a fresh clone with an empty home folder: 12 passed, 0 failed, 503 s"
