@@ -18,6 +18,11 @@ FINAL_DIR := $(LAYOUT_DIR)/final
 # platform's list, so that repair can size the scan flops.
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
+# Repair after the tree and on global routes changes only the cells of failing paths, and pads only the
+# ends that miss the hold margin.
+REPAIR_SETUP_ARGS := -few_cells
+REPAIR_HOLD_ARGS := -hold_missed_only
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) \
     WORK_HOME=$(LAYOUT_WORK) \
@@ -26,7 +31,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SDC_FILE=$(abspath $(LAYOUT_SDC)) \
     NUM_CORES=$(LAYOUT_THREADS) \
     DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
-    SKIP_REPORT_METRICS=1
+    SKIP_REPORT_METRICS=1 \
+    REPAIR_SETUP_ARGS='$(REPAIR_SETUP_ARGS)' \
+    REPAIR_HOLD_ARGS='$(REPAIR_HOLD_ARGS)'
 
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard $(BUILD)/kit/macros.mk) tools/layout.mk \
     flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pin_order.tcl flow/pdn.tcl \
@@ -34,9 +41,11 @@ FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard $(BUILD)/kit/macro
 GLOBAL_PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan flow/global_place_post.tcl flow/scan_stitch.tcl \
     flow/port_buffers.tcl flow/spares.tcl
 PLACE_INPUTS = $(LAYOUT_STAMPS)/global_place
-CTS_INPUTS = $(LAYOUT_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/repair.tcl
-ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts
-ECO_INPUTS = $(LAYOUT_STAMPS)/route flow/eco.tcl $(wildcard constraints/*.sdc)
+CTS_INPUTS = $(LAYOUT_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/repair.tcl \
+    flow/hold_repair.tcl
+ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts flow/global_route_post.tcl flow/global_route_repair.tcl \
+    flow/global_route_check.tcl flow/hold_repair.tcl
+ECO_INPUTS = $(LAYOUT_STAMPS)/route flow/eco.tcl flow/hold_repair.tcl $(wildcard constraints/*.sdc)
 FINAL_INPUTS = $(LAYOUT_STAMPS)/eco flow/final_report.tcl scripts/gds_fixed_time.tcl
 
 # run_stage NAME, INPUTS, COMMANDS
@@ -51,7 +60,8 @@ define run_stage
 	fi
 endef
 
-.PHONY: global_place eco picture congestion-map layout-check routed-check routed-check-case check-floorplan-cases check-global-route-case ci-flow
+.PHONY: global_place eco picture congestion-map layout-check routed-check routed-check-case check-floorplan-cases \
+    check-floorplan-release-case check-global-route-case ci-flow
 
 floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(ORFS) do-yosys do-1_synth do-floorplan)
@@ -174,6 +184,23 @@ check-floorplan-cases: global_place
 	! $(CHECK_ENV) CHECK_DEF=$(LAYOUT_DIR)/spare_on_scan_en.def CHECK_CONFIG=flow/config.mk \
 	    CHECK_REPORT=$(LAYOUT_DIR)/case_spare_on_scan_en.rpt openroad -no_init -exit scripts/check_floorplan.tcl > /dev/null 2>&1
 	grep '^FAIL chains .*spare flops off the chains, 1 of them' $(LAYOUT_DIR)/case_spare_on_scan_en.rpt
+	sed -f tests/cases/floorplan_channel_without_tap.sed $(PLACED_DEF) > $(LAYOUT_DIR)/channel_without_tap.def
+	! $(CHECK_ENV) CHECK_DEF=$(LAYOUT_DIR)/channel_without_tap.def CHECK_CONFIG=flow/config.mk \
+	    CHECK_REPORT=$(LAYOUT_DIR)/case_channel_without_tap.rpt openroad -no_init -exit scripts/check_floorplan.tcl > /dev/null 2>&1
+	grep '^FAIL spacing .*channel, [0-9]* row segments, 1 without a tap: y 1.08' $(LAYOUT_DIR)/case_channel_without_tap.rpt
+
+# Release 2.0.1's placed layout must fail the check on its outline, whose die exceeds release 3.0's limit,
+# and on its utilisation. It is read with its own settings and constraints.
+RELEASE_CASE_SOURCE := $(BUILD)/release-2.0.1/source
+
+check-floorplan-release-case: release-2.0.1
+	@mkdir -p $(LAYOUT_DIR)
+	! $(CHECK_ENV) CHECK_DEF=$(RELEASE_CASE_SOURCE)/build/layout/placed/$(TOP).def \
+	    CHECK_CONFIG=$(RELEASE_CASE_SOURCE)/flow/config.mk CHECK_SDC=$(RELEASE_CASE_SOURCE)/build/synth/$(TOP).sdc \
+	    CHECK_REPORT=$(LAYOUT_DIR)/case_release_2.0.1.rpt openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl \
+	    > $(LAYOUT_DIR)/case_release_2.0.1.log 2>&1
+	grep '^FAIL outline .*um2, at most 15000' $(LAYOUT_DIR)/case_release_2.0.1.rpt
+	grep '^FAIL utilisation' $(LAYOUT_DIR)/case_release_2.0.1.rpt
 
 # The overflow check after global routing must stop on a route with M6 cut to a tenth of its tracks.
 check-global-route-case: route
