@@ -26,9 +26,9 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# 151.092 x 108.000 um core, 1.4:1, from the frozen netlist's area at 52 % utilisation.
-export DIE_AREA = 0 0 153.252 110.160
-export CORE_AREA = 1.080 1.080 152.172 109.080
+# 142.128 x 101.520 um core, 1.4:1, the largest on whole sites and rows whose die stays within 15,000 um2.
+export DIE_AREA = 0 0 144.288 103.680
+export CORE_AREA = 1.080 1.080 143.208 102.600
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
@@ -37,7 +37,8 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
-# The placer raises any target under 0.65 to a uniform 0.65 in this floorplan, so this value takes no effect.
+# The placer raises any target under the free area's utilisation to that figure (0.71 in this floorplan),
+# so this value takes no effect.
 export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
@@ -55,7 +56,9 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_check.tcl
+# The stock repair on global routes is replaced by the hook's own (global_route_repair.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -128,7 +128,10 @@ if {$setup_misses} {
   repair_timing -setup -setup_margin $setup_margin {*}$setup_options -verbose
 }
 if {$hold_misses} {
+  source [file join [file dirname [info script]] hold_repair.tcl]
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options -verbose
+  set_dont_use $hold_cells
+  unset_dont_use $buffer_cells
 }
 
 # Unchanged cells are locked, so that legalisation moves only new and resized ones.

@@ -27,7 +27,7 @@ set site_width 0.054
 set row_height 0.270
 
 # COLUMNS
-set pin_channel 20.0    ;# two memories' pins, hold buffers, 16 um rows inside the 2 um halos
+set pin_channel 10.0    ;# two memories' pins on M3, M5 and M7, and the memory clock gates
 set middle_gap 30.0     ;# 77 register port pins on M5 and the register block
 set margin [expr {($core_width - 4 * $memory_width - 2 * $pin_channel - $middle_gap) / 2.0}]
 if {$margin < 16.0} {

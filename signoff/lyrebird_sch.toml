@@ -6,13 +6,13 @@ synth = "build/synth/lyrebird_sch.v"
 def = "build/layout/final/lyrebird_sch.def"
 gds = "build/layout/final/lyrebird_sch.gds"
 
-# RELEASE 1.0 OUTLINE AND PINS
-# Release 2.0 drops into release 1.0's place on the chip, so its ports, pin shapes, pin order and outline
-# stay those of release 1.0. The start holds only the outline, rows and pins of release 1.0's routed DEF.
+# RELEASE 1.0 PORTS AND PIN ORDER
+# Release 3.0 is the same block on a smaller outline, so its die, core and pin positions are new and are
+# not compared. Its ports and the order of the pins along each edge stay those of release 1.0.
 
 [frozen]
 start = "signoff/release-1.0.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["ports", "pin_order"]
 
 # MODES
 
