@@ -144,7 +144,7 @@ leakage:
 spares-case:
 	$(call case_def,spares_group_removed.tcl,case_spares_group_removed)
 	! $(MAKE) --no-print-directory spares-check CHECKED_DEF=$(CHECKS_DIR)/case_spares_group_removed.def > /dev/null 2>&1
-	grep '^FAIL sites .*none at (29.41, 37.75)' $(CHECKS_DIR)/spares.rpt
+	grep '^FAIL sites .*none at (134.32, 14.21)' $(CHECKS_DIR)/spares.rpt
 	$(call case_def,spares_floating_input.tcl,case_spares_floating_input)
 	! $(MAKE) --no-print-directory spares-check CHECKED_DEF=$(CHECKS_DIR)/case_spares_floating_input.def > /dev/null 2>&1
 	grep '^FAIL inputs .* 1 of [0-9]* spare inputs\( (outside the patch)\)\? floating: spare_g12_nand2_0/B' $(CHECKS_DIR)/spares.rpt
@@ -154,11 +154,34 @@ spares-case:
 	$(call case_def,spares_tie_on_m4.tcl,case_spares_tie_on_m4)
 	! $(MAKE) --no-print-directory spares-check CHECKED_DEF=$(CHECKS_DIR)/case_spares_tie_on_m4.def > /dev/null 2>&1
 	grep '^FAIL layers .*spare_g12_tie_0 (M4)' $(CHECKS_DIR)/spares.rpt
+	$(call case_def,spares_group_moved.tcl,case_spares_group_moved)
+	! $(MAKE) --no-print-directory spares-check CHECKED_DEF=$(CHECKS_DIR)/case_spares_group_moved.def > /dev/null 2>&1
+	grep '^FAIL sites .*none at (68.04, 95.60)' $(CHECKS_DIR)/spares.rpt
 
 port-buffers-case:
 	$(call case_def,port_buffer_moved.tcl,case_port_buffer_moved)
 	! $(MAKE) --no-print-directory port-buffers-check CHECKED_DEF=$(CHECKS_DIR)/case_port_buffer_moved.def > /dev/null 2>&1
 	grep '^FAIL distance .*col_\* .*col_wbuf\[0\]' $(CHECKS_DIR)/port_buffers.rpt
+
+# AREA BY CLASS
+# Standard cell area of the routed DEF by what put each cell there, against the synthesised netlist. The
+# bad case renames one synthesised gate, which then fits no class.
+AREA_ENV = AREA_LEFS='$(PICTURE_LEFS)' AREA_NETLIST=$(SYNTH_DIR)/$(TOP).v
+
+.PHONY: area-classes area-classes-case
+area-classes:
+	@mkdir -p $(LAYOUT_DIR) && rm -f $(LAYOUT_DIR)/area_classes.rpt
+	$(AREA_ENV) AREA_DEF=$(FINAL_DIR)/$(TOP).def AREA_REPORT=$(LAYOUT_DIR)/area_classes.rpt \
+	    openroad -no_init -exit -threads 4 scripts/area_classes.tcl > $(LAYOUT_DIR)/area_classes.log 2>&1; status=$$?; \
+	    grep '^area classes' $(LAYOUT_DIR)/area_classes.log; [ $$status != 0 ] || cat $(LAYOUT_DIR)/area_classes.rpt; \
+	    exit $$status
+
+area-classes-case:
+	@mkdir -p $(LAYOUT_DIR)
+	sed -f tests/cases/area_classes_stray_gate.sed $(FINAL_DIR)/$(TOP).def > $(LAYOUT_DIR)/area_classes_stray_gate.def
+	! $(AREA_ENV) AREA_DEF=$(LAYOUT_DIR)/area_classes_stray_gate.def AREA_REPORT=$(LAYOUT_DIR)/case_area_classes.rpt \
+	    openroad -no_init -exit -threads 4 scripts/area_classes.tcl > $(LAYOUT_DIR)/case_area_classes.log 2>&1
+	grep '^area classes: 1 cells fit no class, such as stray_gate (OAI21x1_ASAP7_75t_L)' $(LAYOUT_DIR)/case_area_classes.log
 
 # DRC DRAWS
 # Sign-off's DRC deck runs on 39 of the die's 192 windows a draw. More seeds reach more of the die, and the

@@ -312,7 +312,7 @@ Likely changes
        (AO22, or AOI22 and an inverter), two ``cfg_clk`` flops for a status
        bit that comes from ``sch_clk`` through a synchroniser
    * - A bank state machine or timing counter term
-     - the 16 bank machines, spread over the corridor from x 30 to 150 um
+     - the 16 bank machines, spread along the corridor
      - a NAND2 or NOR2 term, an AOI21 or OAI21 into the next-state logic, a
        ``sch_clk`` flop for a new state bit
    * - A picker or arbiter term
@@ -406,7 +406,7 @@ layer.
 
 The gates and tie cells are ``dont_touch`` and their tie nets too, so that no
 repair, tree or ECO step resizes, buffers or removes them. Each repair then
-warns that it leaves the 344 tie low cells as they are, which is expected; a
+warns that it leaves the 310 tie low cells as they are, which is expected; a
 different count means a tie cell was lost or merged. The spares are created
 after the stitch's own repair, which merges ordinary tie cells. The flops
 are not ``dont_touch``: the tree builder must reach their clock pins (it
@@ -435,71 +435,126 @@ off the chains, and says so.
 Groups and sites
 ~~~~~~~~~~~~~~~~
 
-Groups stand on a grid of 8 columns over the core, x every 18.89 um from
-10.52 um, and five rows: one in each memory row (y 11.88 and 98.28 um) and
-three that split the corridor into equal bands (y 37.75, 55.05 and
-72.35 um). The corridor rows keep the groups away from the corridor's edges,
-where the nets into the memory rows converge; a first placement with rows
-every 21.6 um put a group 2.4 um above the south halo and left one gcell edge
-there at its capacity after global routing. A site that falls on a memory,
-its 2 um halo or a pin channel is dropped, because the channels are kept for
-hold buffers, and the memory rows keep only the sites of the west and east
-margins and of the middle gap. Four groups are added where the likely
-changes sit: two in the north middle gap below the register port pins, at
-(72.5, 102.0) and (80.7, 102.0) um, and two by the DFI pins at
-(140.0, 46.4) and (140.0, 63.7) um, between the grid's east sites.
+From release 3.0 the sites are derived from the core and the memory rows
+that ``flow/spares.tcl`` finds in the database, so the grid follows the
+outline. On release 3.0's core (142.128 x 101.520 um from 1.080, 1.080) the
+memory rows fill y 1.11 to 29.11 and 74.54 to 102.54 um, and the corridor
+between them is 45.43 um high.
 
-.. list-table::
+- **Columns.** Eight columns split the core width, x every 17.77 um from
+  9.96 um.
+- **Corridor rows.** Two rows split the corridor into equal bands of
+  22.72 um, at y 40.47 and 63.19 um. Each lies 9.36 um from the halo of its
+  memory row, which keeps the groups away from the corridor's edges, where
+  the nets into the memory rows converge. On the old outline a group 2.4 um
+  above the south halo left one gcell edge at its capacity after global
+  routing.
+- **Memory rows.** One row in each memory row, a third of the way from
+  the core edge to the nearest corridor row (y 14.21 and 89.46 um). The
+  core edge then lies as far from the site, 13.13 um, as the middle of the
+  band above it.
+- **Dropped and moved sites.** A site that falls on a memory, its 2 um halo
+  or a pin channel is dropped, because the channels are kept for hold
+  buffers. A site within 3 um of a halo (half a register group's width and
+  a margin) is moved along its row until it is 3 um clear, by at most a
+  quarter of a column, since the group would otherwise step over the memory
+  into the pin channel. Farther sites are dropped. In the memory rows this
+  drops the columns at x 45.49 and 98.79 um, which lie in the pin channels,
+  and moves those at 27.73 and 116.56 um, 0.67 um outside the halos, to
+  25.40 and 118.88 um. The margins and the middle gap keep two sites each.
+- **Added sites.** Four groups stand where the likely changes sit: two side
+  by side at the middle of the north middle gap, 4.1 um either side of
+  x 72.14 and 7 um below the north core edge, under the register port pins,
+  and two in the east column by the DFI pins, splitting the gap between its
+  corridor sites into thirds.
+
+.. list-table:: Release 3.0 sites
    :header-rows: 1
 
    * - Row, y (um)
      - Sites, x (um)
      - Groups
-   * - 98.28 (north memory row)
-     - 10.52, 67.19, 86.07, 142.73
-     - 4
-   * - 72.35, 55.05, 37.75 (corridor)
-     - 10.52 to 142.73, all eight
-     - 24
-   * - 11.88 (south memory row)
-     - 10.52, 67.19, 86.07, 142.73
-     - 4
+   * - 89.46 (north memory row)
+     - 9.96, 25.40, 63.26, 81.03, 118.88, 134.32
+     - 6
+   * - 63.19, 40.47 (corridor)
+     - 9.96 to 134.32, all eight
+     - 16
+   * - 14.21 (south memory row)
+     - 9.96, 25.40, 63.26, 81.03, 118.88, 134.32
+     - 6
    * - Added
-     - (72.5, 102.0), (80.7, 102.0), (140.0, 46.4), (140.0, 63.7)
+     - (68.04, 95.60), (76.24, 95.60), (134.32, 48.04), (134.32, 55.61)
      - 4
 
-That is 36 groups. The register groups are those that lie where the
-``cfg_clk`` logic is, x at most 90 um and y at least 70 um: the sites at
-y 72.35 from x 10.52 to 86.07, those at y 98.28 at x 10.52, 67.19 and 86.07,
-and the two added in the middle gap, 10 groups. Every group has its two
-``sch_clk`` flops; the register groups have two ``cfg_clk`` flops as well.
+That is 32 groups. The register groups are those that lie where the
+``cfg_clk`` logic is, west of the north middle gap's east edge (x at most
+87.16 um) and north of the corridor's middle (y at least 51.83 um): the
+sites at y 63.19 from x 9.96 to 81.03, the four at y 89.46 west of the gap's
+east edge, and the two register port sites, 11 groups. Every group has its
+two ``sch_clk`` flops, and the register groups have two ``cfg_clk`` flops as
+well.
 
-No site lies within 6 um of a pin edge, so the groups stay out of the port
+No site lies within 7 um of a core edge, so the groups stay out of the port
 buffer band (see Port buffers) and out of the scan port buffers 1 um inside
-the core; none lies in a pin channel or on a halo.
+the core.
+
+Releases 1.0 to 2.0.1 placed the sites by absolute coordinates on the old
+153.252 x 110.160 um die: x every 18.89 um from 10.52 um, rows at y 11.88,
+37.75, 55.05, 72.35 and 98.28 um, added sites at (72.5, 102.0),
+(80.7, 102.0), (140.0, 46.4) and (140.0, 63.7) um, and register groups at x
+at most 90 um and y at least 70 um. That gave 36 groups and 940 cells in
+release 2.0.1. A global placement on release 3.0's outline with those
+figures gave 40 groups and 1,044 cells, with groups cut apart by the halos
+(seven tie nets longer than 5 um, up to 14.5 um) and cells up to 28.4 um
+from the nearest AOI22, OAI21 and OAI22.
 
 Count and area
 ~~~~~~~~~~~~~~
 
-26 groups of 19 and 10 of 22 give 714 cells, 1.4 % of the 50,024 placed cells
-of release 1.1, and 88.0 um\ :sup:`2`, 0.5 % of the core. The share follows
-from the grid: one group within about 20 um of most cells, and two or three
-within 30 um for a change of several gates. A grid of 6 by 4 would leave
-points of the corridor up to 26 um from a site, and one of 10 by 6 would take
-about 2 % of the cells.
+21 groups of 25 cells and 11 of 29 give 844 cells and 88.8 um\ :sup:`2`,
+0.6 % of the core, with 310 tie low cells. After global placement that is
+1.7 % of the 48,502 standard cells (taps, fill and decap cells left out),
+and on the routed layout 1.7 % of 50,370, within the 1 to 2 % of the
+specification. All 534 tied spares keep their tie nets on M2 and M3 on the
+routed layout.
 
 Bound
 ~~~~~
 
 The distance is Manhattan, between cell centres, because a metal change
-routes it in x and y. Where the grid is full no point is more than
-9.44 + 12.94 = 22.38 um from a site (half a column and half the widest gap
-between rows). The dropped sites in the memory rows leave the margins and
-the middle gap there up to about 24.5 um from a site, and the far ends of the
-pin channels, where only hold buffers and the memory clock gates stand, up to
-39.0 um, midway between two memory-row sites at the die edge. The check
-measures to the legalised spare cells, which stand up to about 2.5 um from
-their site, so the bounds add that spread.
+routes it in x and y. The worst distance from a cell to a site follows from
+the grid:
+
+- In the corridor, half a column and half a band, 8.88 + 11.36 = 20.24 um.
+- In the margins and the middle gap, half a column and the distance from
+  the memory-row site to the core edge or to the middle of the band above,
+  8.88 + 13.13 = 22.01 um.
+- At the far ends of the pin channels, where only hold buffers and the
+  memory clock gates stand, about 31.8 um, from the channel's core end to
+  the nearest memory-row site.
+
+The check measures to the legalised spare cells, which stand up to about
+2.5 um from their site, so the bounds add that spread: 22.0 + 2.5 = 24.5 um
+against 27 um, and 31.8 + 2.5 = 34.3 um against 42 um. We kept release
+2.0.1's bounds, which the grid meets. The spare check measured the worst
+distances below on release 3.0's layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Any cell, worst kind
+     - Beside the memories
+     - ``cfg_clk`` flops
+   * - After global placement
+     - 23.1 um (tie high)
+     - 25.3 um
+     - 19.6 um
+   * - Routed
+     - 23.0 um (tie high)
+     - 29.9 um
+     - 19.7 um
 
 .. list-table::
    :header-rows: 1
@@ -517,11 +572,17 @@ their site, so the bounds add that spread.
      - a ``cfg_clk`` spare flop
      - 25 um
 
+The column and row counts are the smallest that meet these bounds. Seven
+columns leave one site in each margin of a memory row, and the margin's
+corner by the halo 28.7 um from it. Three corridor rows would bring the
+worst distance from 22.0 to 20.6 um for eight more groups (40 groups and
+1,044 cells, 2.1 % of the standard cells after global placement).
+
 Tap, fill and decap cells do not count as standard cells here. With 20 um of
-M2 to M4 a net adds about 5 fF; at the 180 ps of setup slack at SS that
-release 1.1 keeps, a two-gate change across 27 um fits in the cycle. The
-``cfg_clk`` bound is measured over every ``cfg_clk`` flop, wherever placement
-put it, including those below the register region.
+M2 to M4 a net adds about 5 fF, so a two-gate change across 27 um fits in
+the cycle where the path keeps the setup slack of release 2.0.1. The
+``cfg_clk`` bound is measured over every ``cfg_clk`` flop, wherever
+placement put it, including those below the register region.
 
 Stage and check
 ~~~~~~~~~~~~~~~
@@ -532,20 +593,23 @@ of release 1.2.
 
 ``flow/spares.tcl`` runs after global placement, after the scan chains are
 stitched and the port buffers moved, in the same step. It finds the core,
-the memories, their halos, the pin channels' blockages and the clock nets by
-query, drops the sites that the rules above drop, creates the groups with
-names that begin with ``spare``, ties their inputs, sets ``dont_touch``,
-joins the flops' clock pins to the clock nets, and writes ``spares.rpt``
-with each group's site and cells. Detailed placement
-legalises them with the rest.
+the memories, their halos, the pin channels' blockages, the north middle
+gap and the clock nets by query, derives the sites as above, creates the
+groups with names that begin with ``spare``, ties their inputs, sets
+``dont_touch``, joins the flops' clock pins to the clock nets, and writes
+``spares.rpt`` with each group's site and cells. Detailed placement
+legalises the other cells around them.
 
 ``scripts/check_spares.tcl`` reads a placed or routed DEF and fails unless
-every planned group is present with every cell of its mix, every spare input
-is on a tie net of its own group, every spare output is open, every spare
-flop's clock pin is on a clock tree of its clock, and the largest distances
-are within the bounds above. It runs in CI on the placed DEF and in
+every planned group is present on its site with every cell of its mix, every
+spare input is on a tie net of its own group, every spare output is open,
+every spare flop's clock pin is on a clock tree of its clock, and the
+largest distances are within the bounds above. Its planned sites are the
+list that ``flow/spares.tcl`` reports for release 3.0's outline, so a new
+outline needs the list written again. It runs in CI on the placed DEF and in
 ``make signoff`` on the routed one, and it is seen to fail on a group
-removed and on an input left floating.
+removed, a group moved onto another site, an input left floating, a shared
+tie cell and a tie net on M4 (``make spares-case``).
 
 Closure for release 2.0
 -----------------------
@@ -647,9 +711,10 @@ global placement, in CI, and fails on any of the following.
    * - Layers
      - signal routing and signal pins on M1 to M7, ``MAX_ROUTING_LAYER`` M7
    * - Outline
-     - core width over height 1.4 within 0.02
+     - core width over height 1.4 within 0.02, die at most 15,000 um\ :sup:`2`
    * - Utilisation
-     - cells, taps and memories over the core, 45 % to 65 %
+     - cells, taps and memories over the core, 64 % to 72 % (release 3.0
+       places at 68 %)
    * - Memories
      - eight ``fakeregfile_64x64`` and no ``fakeregfile_128x64``, fixed, inside
        the core, x on the site grid, four within one row of each of the north
@@ -657,8 +722,9 @@ global placement, in CI, and fails on any of the following.
    * - Orientation
      - north row R0 or MY, south row MX or R180
    * - Spacing
-     - at least 14 um between neighbours in a row, middle gap of the north row
-       wider than the other two
+     - at least 10 um between neighbours in a row, a tap or end cap on every
+       row of a pin channel, middle gap of the north row wider than the other
+       two
    * - Keep-outs
      - a soft blockage on every memory's pin edge, cells in the pin channels at
        most 10 % of their area, cells on the memories and halos at most 3 % of

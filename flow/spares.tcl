@@ -30,15 +30,13 @@ set tie_low TIELOx1_ASAP7_75t_L
 set tie_high TIEHIx1_ASAP7_75t_L
 
 # SITES
-# Eight columns over the core. Rows: one in each memory row, and three that split the corridor into equal
+# Eight columns over the core. Rows: one in each memory row, and two that split the corridor into equal
 # bands, which keeps the groups out of the corridor's edges, where the nets into the memory rows converge.
-# Sites on a memory, its halo or a pin channel are dropped. Four more stand where the likely changes sit:
-# the register port in the north middle gap and the DFI pins.
+# A memory-row site stands a third of the way from the core edge to the nearest corridor row, so that the
+# core edge is no further from it than the middle of the band above.
 set columns 8
-set row_heights {11.88 37.75 55.05 72.35 98.28}
+set corridor_rows 2
 set halo [dbu 2.0]
-set added {{72.5 102.0} {80.7 102.0} {140.0 46.4} {140.0 63.7}}
-set register_region {0.0 70.0 90.0 1000.0}
 
 set keepouts {}
 foreach inst [$block getInsts] {
@@ -56,35 +54,109 @@ if {[llength $keepouts] < 12} {
   error "spares: [llength $keepouts] memories and pin channels found, expected 8 and 4"
 }
 
-proc kept_out {keepouts x y} {
+# Memory rows and the north middle gap
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set south_top [$core yMin]
+set north_bottom [$core yMax]
+set north_row {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] < $core_middle} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    lappend north_row [list [$box xMin] [$box xMax]]
+  }
+}
+set north_row [lsort -integer -index 0 $north_row]
+set gap_left 0
+set gap_right 0
+foreach west [lrange $north_row 0 end-1] east [lrange $north_row 1 end] {
+  if {[lindex $east 0] - [lindex $west 1] > $gap_right - $gap_left} {
+    set gap_left [lindex $west 1]
+    set gap_right [lindex $east 0]
+  }
+}
+if {$south_top == [$core yMin] || $north_bottom == [$core yMax] || $gap_right == 0} {
+  error "spares: memory rows or the north middle gap not found"
+}
+
+set band [expr {($north_bottom - $south_top) / double($corridor_rows)}]
+set corridor {}
+for {set row 0} {$row < $corridor_rows} {incr row} {
+  lappend corridor [expr {round($south_top + ($row + 0.5) * $band)}]
+}
+set row_heights [concat \
+  [expr {round([$core yMin] + ([lindex $corridor 0] - [$core yMin]) / 3.0)}] \
+  $corridor \
+  [expr {round([$core yMax] - ([$core yMax] - [lindex $corridor end]) / 3.0)}]]
+
+# A site whose group would reach a keep-out is moved clear of it along its row, by at most a quarter of
+# a column. The group would otherwise step over the memory into the pin channel. Farther sites are dropped.
+set clearance [dbu 3.0]   ;# half a register group's width and a margin
+set pitch_x [expr {([$core xMax] - [$core xMin]) / double($columns)}]
+
+proc kept_out {keepouts x y margin} {
   foreach box $keepouts {
     lassign $box left bottom right top
-    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} { return 1 }
+    if {$x >= $left - $margin && $x <= $right + $margin && $y >= $bottom - $margin && $y <= $top + $margin} {
+      return 1
+    }
   }
   return 0
 }
 
-set pitch_x [expr {([$core xMax] - [$core xMin]) / double($columns)}]
 set sites {}
 set dropped 0
-foreach row_y $row_heights {
+set moved 0
+foreach y $row_heights {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {round([$core xMin] + ($column + 0.5) * $pitch_x)}]
-    set y [dbu $row_y]
-    if {[kept_out $keepouts $x $y]} {
-      incr dropped
-      continue
+    if {[kept_out $keepouts $x $y $clearance]} {
+      set best ""
+      foreach box $keepouts {
+        lassign $box left bottom right top
+        foreach candidate [list [expr {$left - $clearance - 1}] [expr {$right + $clearance + 1}]] {
+          if {abs($candidate - $x) > $pitch_x / 4 || [kept_out $keepouts $candidate $y $clearance]} continue
+          if {$best eq "" || abs($candidate - $x) < abs($best - $x)} { set best $candidate }
+        }
+      }
+      if {$best eq ""} {
+        incr dropped
+        continue
+      }
+      set x $best
+      incr moved
     }
     lappend sites [list $x $y]
   }
 }
+
+# Four more stand where the likely changes sit: two side by side at the middle of the north middle gap,
+# below the register port pins and clear of the port buffers, and two in the east column by the DFI pins,
+# a third and two thirds of the way between its corridor sites.
+set gap_middle [expr {($gap_left + $gap_right) / 2}]
+set port_y [expr {[$core yMax] - [dbu 7.0]}]
+set east_x [expr {round([$core xMin] + ($columns - 0.5) * $pitch_x)}]
+set corridor_gap [expr {[lindex $corridor 1] - [lindex $corridor 0]}]
+set added [list \
+  [list [expr {$gap_middle - [dbu 4.1]}] $port_y] \
+  [list [expr {$gap_middle + [dbu 4.1]}] $port_y] \
+  [list $east_x [expr {[lindex $corridor 0] + round($corridor_gap / 3.0)}]] \
+  [list $east_x [expr {[lindex $corridor 0] + round(2 * $corridor_gap / 3.0)}]]]
 foreach site $added {
   lassign $site x y
-  if {[kept_out $keepouts [dbu $x] [dbu $y]]} {
-    error "spares: the added site $x $y lies on a memory, a halo or a pin channel"
+  if {[kept_out $keepouts $x $y $clearance]} {
+    error "spares: the added site [um $x] [um $y] lies on a memory, a halo or a pin channel"
   }
-  lappend sites [list [dbu $x] [dbu $y]]
+  lappend sites $site
 }
+
+# Register groups take the cfg_clk flops: the sites north of the corridor's middle and west of the
+# north middle gap's east edge, which covers the north-west quarter and the gap.
+set register_right $gap_right
+set register_bottom [expr {($south_top + $north_bottom) / 2}]
 
 # CLOCKS
 set clock_nets {}
@@ -173,8 +245,7 @@ set index 0
 foreach site $sites {
   lassign $site site_x site_y
   set group [format "spare_g%02d" $index]
-  lassign $register_region left bottom right top
-  set register [expr {[um $site_x] <= $right && [um $site_y] >= $bottom}]
+  set register [expr {$site_x <= $register_right && $site_y >= $register_bottom}]
   set entries [expr {$register ? [concat $register_mix $mix] : $mix}]
 
   set flops {}
@@ -293,4 +364,4 @@ foreach site $sites {
 }
 close $report
 global_connect
-puts "spares: $index groups, $created cells, $ties tie low cells, $dropped grid sites dropped on memories, halos and pin channels"
+puts "spares: $index groups, $created cells, $ties tie low cells, $dropped grid sites dropped on memories, halos and pin channels, $moved moved clear of them"

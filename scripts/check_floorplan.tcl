@@ -86,8 +86,15 @@ set high [lmap layer [dict keys $pin_layers] { expr {[lsearch $layers $layer] > 
 result [expr {![llength $high]}] layers "signal pins on [join [lsort [dict keys $pin_layers]] {, }]"
 
 # OUTLINE AND UTILISATION
+# The core keeps the specification's 1.4:1, long west to east, on whole sites and rows.
 set ratio [expr {$core_width / $core_height}]
 result [expr {abs($ratio - 1.4) <= 0.02}] outline [format "core %.3f x %.3f um, %.3f:1 west-east" $core_width $core_height $ratio]
+
+# The die must stay within the specification's release 3.0 area limit.
+set die_area [expr {($die_right - $die_left) * ($die_top - $die_bottom)}]
+result [expr {$die_area <= 15000.0}] outline [format "die %.3f x %.3f um, %.1f um2, at most 15000" \
+  [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $die_area]
+
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
@@ -101,9 +108,12 @@ foreach inst [$block getInsts] {
     incr cells
   }
 }
+
+# Release 3.0 places at 68 % and routes at about 70 %. The window leaves 4 points either side, so that a
+# change of netlist or outline shows before routing. Release 2.0.1's larger outline places at 60 %.
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-result [expr {$utilisation >= 45.0 && $utilisation <= 65.0}] utilisation \
-  [format "%.1f %% (%d cells, %.0f um2, memories %.0f um2), 45 to 65 %%" $utilisation $cells $cell_area $macro_area]
+result [expr {$utilisation >= 64.0 && $utilisation <= 72.0}] utilisation \
+  [format "%.1f %% (%d cells, %.0f um2, memories %.0f um2), 64 to 72 %%" $utilisation $cells $cell_area $macro_area]
 
 # MEMORIES
 set memories {}
@@ -127,15 +137,16 @@ foreach inst $memories {
   set site [expr {($left - $core_left) / 0.054}]
   result [expr {abs($site - round($site)) < 0.01}] memories [format "%s at x %.3f, on the site grid" $name $left]
   if {$core_top - $top < 0.27} {
-    lappend north [list $left $right $name]
+    lappend north [list $left $right $name $bottom $top]
     result [expr {$orient in {R0 MY}}] orientation "$name north row, $orient, read data toward the corridor"
   } elseif {$bottom - $core_bottom < 0.27} {
-    lappend south [list $left $right $name]
+    lappend south [list $left $right $name $bottom $top]
     result [expr {$orient in {MX R180}}] orientation "$name south row, $orient, read data toward the corridor"
   } else {
     result 0 memories "$name is flush with neither the north nor the south core edge"
   }
 }
+# Facing memories keep at least the 10 um pin channel, which leaves rows of 5.94 um between the 2 um halos.
 set gaps {}
 foreach row [list north south] {
   set placed [lsort -real -index 0 [set $row]]
@@ -144,10 +155,11 @@ foreach row [list north south] {
   foreach left [lrange $placed 0 end-1] right [lrange $placed 1 end] {
     set gap [expr {[lindex $right 0] - [lindex $left 1]}]
     lappend row_gaps $gap
-    result [expr {$gap >= 14.0}] spacing [format "%s to %s %.2f um, at least 14" [lindex $left 2] [lindex $right 2] $gap]
+    result [expr {$gap >= 9.999}] spacing [format "%s to %s %.2f um, at least 10" [lindex $left 2] [lindex $right 2] $gap]
   }
   dict set gaps $row $row_gaps
 }
+
 set north_gaps [dict get $gaps north]
 if {[llength $north_gaps] == 3} {
   lassign $north_gaps first middle last
@@ -155,6 +167,43 @@ if {[llength $north_gaps] == 3} {
   set placed [lsort -real -index 0 $north]
   set gap_left [lindex $placed 1 1]
   set gap_right [lindex $placed 2 0]
+}
+
+# Rows this short are tapped only by the end caps at their ends, so every row segment of a channel must
+# hold one.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]] && [$inst isPlaced]} {
+    lassign [box $inst] left bottom right top
+    dict lappend taps [format %.3f $bottom] [list $left $right]
+  }
+}
+foreach row [list north south] {
+  set placed [lsort -real -index 0 [set $row]]
+  if {[llength $placed] != 4} continue
+  foreach {left right} $placed {
+    set gap_start [lindex $left 1]
+    set gap_end [lindex $right 0]
+    set segments 0
+    set untapped {}
+    foreach site_row [$block getRows] {
+      lassign [box $site_row] x1 y1 x2 y2
+      if {$x1 < $gap_start - 0.01 || $x2 > $gap_end + 0.01} continue
+      if {$y2 < [lindex $left 3] - 2.5 || $y1 > [lindex $left 4] + 2.5} continue
+      incr segments
+      set tapped 0
+      set key [format %.3f $y1]
+      if {[dict exists $taps $key]} {
+        foreach tap [dict get $taps $key] {
+          if {[lindex $tap 0] >= $x1 - 0.001 && [lindex $tap 1] <= $x2 + 0.001} { set tapped 1; break }
+        }
+      }
+      if {!$tapped} { lappend untapped [format "y %.2f" $y1] }
+    }
+    result [expr {$segments > 0 && ![llength $untapped]}] spacing \
+      [format "%s to %s channel, %d row segments, %d without a tap%s" [lindex $left 2] [lindex $right 2] \
+        $segments [llength $untapped] [expr {[llength $untapped] ? ": [join [lrange $untapped 0 4] {, }]" : ""}]]
+  }
 }
 
 # KEEP-OUTS
@@ -179,6 +228,8 @@ foreach inst $memories {
   result $covered keep-outs "[$inst getName] pin edge at x [format %.2f $pin_x] faces a soft blockage"
 }
 # Global placement leaves some overflow, so a few cells may still lie on a memory until legalisation.
+# In the pin channels the end caps alone take about 2 %. At 10 % a channel still has 137 of its 165 um2
+# of rows for the hold buffers of the memory inputs, which need up to 58 um2.
 set on_memories 0.0
 set in_channels 0.0
 foreach inst [$block getInsts] {
@@ -220,8 +271,9 @@ set expected {
   cpu_req_* west gpu_req_* west dfi_* east col_* east reg_* north cfg_clk north cfg_rst_n north
   sch_clk south sch_rst_n south scan_* south
 }
-set corridor_bottom [expr {$core_bottom + 28.0}]
-set corridor_top [expr {$core_top - 28.0}]
+# West and east pins stay between the memory rows, so that no request detours around a memory.
+set corridor_bottom [expr {[llength $south] ? [tcl::mathfunc::max {*}[lmap entry $south { lindex $entry 4 }]] : $core_bottom}]
+set corridor_top [expr {[llength $north] ? [tcl::mathfunc::min {*}[lmap entry $north { lindex $entry 3 }]] : $core_top}]
 set wrong {}
 set counted 0
 foreach bterm [$block getBTerms] {
@@ -245,7 +297,7 @@ foreach bterm [$block getBTerms] {
     result [expr {$edge eq "south" && abs($position - $middle) < 1.0}] pins [format "sch_clk at x %.2f, middle of the south edge %.2f" $position $middle]
   }
 }
-result [expr {![llength $wrong]}] pins "$counted signal pins by interface[expr {[llength $wrong] ? ": [join [lrange $wrong 0 9] {; }]" : ""}]"
+result [expr {![llength $wrong]}] pins "$counted signal pins by interface, corridor y [format {%.2f to %.2f} $corridor_bottom $corridor_top][expr {[llength $wrong] ? ": [join [lrange $wrong 0 9] {; }]" : ""}]"
 
 # PIN ORDER
 # Each edge must hold the committed order, read along the edge as the order is written.

@@ -27,15 +27,18 @@ foreach name {CHECK_LEFS CHECK_DEF} {
 }
 
 # PLANNED SITES AND MIXES
-# A register group lies at x <= 90 um and y >= 70 um.
+# The sites from flow/spares.tcl's report on release 3.0's 142.128 x 101.520 um core.
+# A register group lies west of the north middle gap's east edge and north of the corridor's middle.
 set sites {
-  10.52 11.88   67.19 11.88   86.07 11.88  142.73 11.88
-  10.52 37.75   29.41 37.75   48.30 37.75   67.19 37.75   86.07 37.75  104.96 37.75  123.85 37.75  142.73 37.75
-  10.52 55.05   29.41 55.05   48.30 55.05   67.19 55.05   86.07 55.05  104.96 55.05  123.85 55.05  142.73 55.05
-  10.52 72.35   29.41 72.35   48.30 72.35   67.19 72.35   86.07 72.35  104.96 72.35  123.85 72.35  142.73 72.35
-  10.52 98.28   67.19 98.28   86.07 98.28  142.73 98.28
-  72.50 102.00  80.70 102.00 140.00 46.40  140.00 63.70
+    9.96 14.21   25.40 14.21   63.26 14.21   81.03 14.21  118.88 14.21  134.32 14.21
+    9.96 40.47   27.73 40.47   45.49 40.47   63.26 40.47   81.03 40.47   98.79 40.47  116.56 40.47  134.32 40.47
+    9.96 63.19   27.73 63.19   45.49 63.19   63.26 63.19   81.03 63.19   98.79 63.19  116.56 63.19  134.32 63.19
+    9.96 89.46   25.40 89.46   63.26 89.46   81.03 89.46  118.88 89.46  134.32 89.46
+   68.04 95.60   76.24 95.60  134.32 48.04  134.32 55.61
 }
+set register_right 87.16
+set register_bottom 51.83
+set register_groups 11
 set plain_mix {
   inv INVx1 2  nand2 NAND2x1 2  nor2 NOR2x1 2  xor2 XOR2x2 1  buf BUFx2 1  aoi21 AOI21x1 1  oai21 OAI21x1 1
   aoi22 AOI22x1 1  oai22 OAI22x1 1  ao22 AO22x1 1  flop SDFHx1 2  tie_low TIELOx1 9  tie_high TIEHIx1 1
@@ -207,7 +210,7 @@ set registers 0
 set wrong {}
 dict for {group members} $groups {
   lassign [dict get $group_site $group] site_x site_y
-  set register [expr {$site_x <= 90.0 && $site_y >= 70.0}]
+  set register [expr {$site_x <= $register_right && $site_y >= $register_bottom}]
   incr registers $register
   set wanted {}
   foreach {kind cell count} [expr {$register ? $register_mix : $plain_mix}] {
@@ -232,7 +235,7 @@ dict for {group members} $groups {
   if {[llength $errors]} { lappend wrong "$group: [join $errors {, }]" }
 }
 result [expr {![llength $wrong]}] mix "[expr {[dict size $groups] - [llength $wrong]}] of [dict size $groups] groups hold their mix[expr {[llength $wrong] ? ", not [join [lrange $wrong 0 3] {; }]" : ""}]"
-result [expr {$registers == 10}] mix "$registers register groups, 10 planned"
+result [expr {$registers == $register_groups}] mix "$registers register groups, $register_groups planned"
 
 # TIES AND OUTPUTS
 # Every spare input must be on a tie net of its own group, driven by one of its tie cells, every output

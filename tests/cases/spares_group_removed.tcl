@@ -1,4 +1,4 @@
-# One planned group, at (29.41, 37.75) um, taken out of the layout.
+# One planned group, at (134.32, 14.21) um, taken out of the layout.
 foreach lef $::env(CASE_LEFS) { read_lef $lef }
 read_def $::env(CASE_DEF)
 foreach inst [[ord::get_db_block] getInsts] {
