@@ -1008,3 +1008,100 @@ done and the run that shows it.
        ``scripts/path_slack.tcl`` serves one ``func`` path measure by hand
        (the issue loop) and keeps its manual inputs
      - ``make clock-insertion`` in the release run
+
+Review of the release 3.0 floorplan plan
+----------------------------------------
+
+Release 3.0 puts release 2.0.1's block on a 1.4:1 outline of at most
+15,000 um\ :sup:`2`. A fresh review of the floorplan plan, with the
+requirements, worked cases through it on the first trial layouts of the new
+outline (routed DEF and flow reports, read with short scripts; no flow or
+sign-off step was run for the review). The outline, die, corridor and
+post-route utilisation arithmetic, the tap distance (at most 24.95 um from a
+cell to a tap of its row, bound 30 um), the port buffer distances (at most
+4.76 um, bound 6 um) and the ``cfg_clk`` spare reach (at most 19.98 um, bound
+25 um) held. The register port and IR drop were not worked through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - DR-87
+     - The outline cannot meet the specification's 52 % starting
+       utilisation: the synthesised cells and memories (8,479 um\ :sup:`2`)
+       are 58.8 % of the new core, and 52 % needs a die of about
+       16,870 um\ :sup:`2`. The floorplan check's 45 to 65 % window and its
+       14 um memory spacing fail on the placed layout (68.1 %, 10 um
+       channels)
+     - serious
+     - Release 3.0's limit is the die of at most 15,000 um\ :sup:`2`, which
+       the locked limits state together with the 70 % start. The README
+       and the floorplan notes say that release 3.0 starts from about 70 %
+       of the core after routing, and why. The check is restated: die at
+       most 15,000 um\ :sup:`2`, utilisation 64 to 72 %, memories at least
+       10 um apart with every channel row tapped
+     - ``make layout-check`` passes on release 3.0 (68.1 %); ``make
+       check-floorplan-release-case``: release 2.0.1's placed DEF fails on
+       the die (16,882.2 um\ :sup:`2`) and on utilisation (60.2 %)
+   * - DR-88
+     - The spare grid kept release 1.0's absolute rows and sites. On the
+       new outline four groups split across a memory halo into a pin
+       channel, seven tie nets spanned over 13 um (rule 5 um), cells stood
+       up to 28.35 um from an AOI22 (bound 27 um), and one site stood 3.2 um
+       from the east core edge, beside a port buffer
+     - serious
+     - ``flow/spares.tcl`` derives the grid from the core and memory rows
+       found in the database: eight columns, two corridor rows, one row in
+       each memory row, sites within 3 um of a keep-out moved along their
+       row, the register port and DFI sites placed from the middle gap and
+       the east column. 32 groups, 844 cells
+     - ``make spares-check`` on the placed and routed layouts: 0 failures,
+       534 of 534 tied spares on M2 and M3, worst reach 23.0 um (27),
+       29.9 um beside the memories (42), 19.7 um for ``cfg_clk`` (25);
+       ``make spares-case`` with a new case of a moved group
+   * - DR-89
+     - The reason for 10 um channels, that no memory input needs hold
+       buffers, fails on the first trial: 41 delay cells drove memory
+       inputs there, and the layout had 1,094 hold cells, over release
+       2.0.1's 1,085. The memory clock buffers stand beside the root, 40 um
+       nearer the south row, so the north memories are clocked later
+     - serious
+     - The channels keep 5.94 um of tapped rows under a soft blockage for
+       such cells. Hold repair pads only missed ends, with delay cells
+       (``runs/area-02.rst``). The buffers stay by the root, because the
+       north memories at 110 ps are still 25 ps ahead of the median flop,
+       and the cells that this costs fit in the channels
+     - ``scripts/hold_buffers.tcl`` on release 3.0's routed layout: 604
+       hold cells, 67 on memory inputs
+   * - DR-90
+     - The overflow check after repair cleared the markers and routed
+       incrementally, and an incremental route stores no congestion
+       markers, so its "no overflow" line measured nothing
+     - serious
+     - The check routes the repaired design again in full, counts that
+       route's markers and writes its guides
+     - ``make check-global-route-case`` fails on M6 cut to a tenth (5,779
+       edges); release 3.0's flow passes with 0
+   * - DR-91
+     - M6 is compared with a figure that is in no run record (33.5 %);
+       release 2.0's recorded map has a mean of 48.7 %, 1,942 gcells at
+       90 % or more and none over 100 %
+     - moderate
+     - Release 3.0 is compared with release 2.0's map, by the same script
+     - ``make congestion-map`` on release 3.0's routed layout: mean
+       52.0 %, 2,986 gcells at 90 % or more, none over 100 %
+       (``runs/area-03.rst``)
+   * - DR-92
+     - The plan overstated the channel's tracks (480 where 460 remain
+       beside the straps) and its nets (416 where the 128 write mask pins
+       are tied inside the channel, about 290 leave it), and its area
+       classes did not add up (58 um\ :sup:`2` missing)
+     - minor
+     - The figures are corrected in the floorplan notes, and the area table
+       comes from ``make area-classes``, which fails on a cell that fits no
+       class
+     - ``make area-classes`` and ``make area-classes-case``

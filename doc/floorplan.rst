@@ -7,37 +7,158 @@ entering on the west edge and DFI commands leaving on the east edge. The eight
 south core edges, so that nothing lies across the west-east flow. The logic
 fills the corridor between the rows and the space between the memories.
 
+Release 3.0 is the same block on a smaller outline, for a chip slot of less
+area: the die is at most 15,000 um\ :sup:`2`, against release 1.0's
+16,882 um\ :sup:`2`, which releases 1.0 to 2.0.1 keep. The arrangement of
+memories, pins, grid and clock is that of release 2.0.1. The pin channels
+are narrower, and the sections below give both releases' figures.
+
 Outline
 -------
 
-The core is sized from the synthesised netlist at 52 % utilisation, counting
-the standard cells and the memory outlines.
+Release 1.0 sized the core from the synthesised netlist at the
+specification's 52 % starting utilisation, counting the standard cells and
+the memory outlines. Release 3.0 takes the largest 1.4:1 core on whole sites
+and rows whose die stays within 15,000 um\ :sup:`2`, so it starts from the
+area that the routed layout needs rather than from a utilisation.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
-   * - Standard cells in the frozen netlist (43,943 cells)
+     - Releases 1.0 to 2.0.1
+     - Release 3.0
+   * - Standard cells in the frozen netlist (44,868 cells from release 2.0)
+     - 6,606 um\ :sup:`2` (release 1.0's 43,943 cells)
      - 6,606 um\ :sup:`2`
    * - Memories, 8 x 8.36 x 28.00 um
      - 1,873 um\ :sup:`2`
-   * - Core at 52 %
-     - 16,305 um\ :sup:`2`
+     - 1,873 um\ :sup:`2`
    * - Core, on whole sites (0.054 um) and rows (0.270 um)
      - 151.092 x 108.000 um, 1.40:1
+     - 142.128 x 101.520 um (2,632 sites, 376 rows), 1.40:1
    * - Core to die
      - 1.080 um on every side
+     - 1.080 um on every side
    * - Die
-     - 153.252 x 110.160 um
-   * - Utilisation of the frozen core
+     - 153.252 x 110.160 um, 16,882 um\ :sup:`2`
+     - 144.288 x 103.680 um, 14,960 um\ :sup:`2`
+   * - Synthesised cells and memories over the core
      - 52.0 %
+     - 58.8 %
+   * - Cells, taps and memories over the core after global placement
+     - 60.2 %
+     - 68.1 %
+   * - Cells and memories over the core after routing
+     - 61.5 %
+     - 69.5 %
 
-The scan flop is 0.073 um\ :sup:`2` larger than the flop it replaces, which adds
-about 780 um\ :sup:`2` for 10,700 flops. With taps, repair buffers and the clock
-tree the placed design reaches about 62 %, which the channels below are sized
-for. The numbers are frozen at RTL freeze and recomputed from the netlist
-until then.
+The next larger 1.4:1 core, one row higher, gives a die of
+15,038 um\ :sup:`2`. The specification's 52 % start would need a die of
+about 16,870 um\ :sup:`2`, so release 3.0 cannot meet it. Release 3.0 starts
+from about 70 % of the core after routing instead, because release 2.0.1's
+routed layout showed where its room went: the pin channels held almost no
+cells, and the rest of the core was filled at about the density that release
+3.0 places at throughout.
+
+Where the area goes
+-------------------
+
+The table gives the standard cell area of the routed layouts by what made
+each cell (``make area-classes``, ``scripts/area_classes.tcl``). Fill and
+decap cells are left out. A resized cell keeps its synthesised name and
+counts in the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 2.0.1, cells
+     - um\ :sup:`2`
+     - Release 3.0, cells
+     - um\ :sup:`2`
+   * - Logic from synthesis
+     - 31,229
+     - 3,288.3
+     - 30,399
+     - 3,184.9
+   * - Logic from synthesis, resized
+     - 1,565
+     - 160.6
+     - 3,199
+     - 332.2
+   * - Registers (scan flops)
+     - 10,811
+     - 3,951.9
+     - 10,811
+     - 3,950.8
+   * - Clock gates
+     - 128
+     - 34.5
+     - 128
+     - 34.5
+   * - Clock tree buffers
+     - 613
+     - 143.0
+     - 708
+     - 165.2
+   * - Repair buffers
+     - 2,549
+     - 255.1
+     - 2,298
+     - 198.7
+   * - Hold buffers
+     - 1,085
+     - 92.2
+     - 604
+     - 52.5
+   * - Port buffers
+     - 310
+     - 23.8
+     - 310
+     - 23.6
+   * - Spare cells
+     - 940
+     - 97.9
+     - 844
+     - 88.8
+   * - Taps, end caps and ties
+     - 3,775
+     - 117.9
+     - 3,805
+     - 118.8
+   * - Standard cells
+     - 53,005
+     - 8,165.3
+     - 53,106
+     - 8,150.1
+   * - Rows outside the memory halos
+     -
+     - 13,313.3
+     -
+     - 11,424.2
+   * - Rows under the pin channels' soft blockages
+     -
+     - 1,784.2
+     -
+     - 665.3
+   * - Cells over the rows open to global placement
+     -
+     - 70.8 %
+     -
+     - 75.8 %
+
+Scan flops are half the cell area and are fixed by the netlist. The logic
+grows by 68 um\ :sup:`2` in release 3.0, because more cells are resized,
+most of them to a faster threshold voltage of the same footprint (the
+resized cells grew by 2.3 um\ :sup:`2` in all, against 11.3 in release
+2.0.1). What release 3.0 saves is in the hold buffers, the repair buffers and
+the spares, 106 um\ :sup:`2` together, against 22 um\ :sup:`2` more for the
+clock tree and its four memory clock buffers. The outline itself comes from
+the pin channels: release 2.0.1's four channels kept 1,784 um\ :sup:`2` of
+rows for hold buffers and held 2 to 13 um\ :sup:`2` of cells in each 4 um of
+their width, because the memories are clocked ahead of the flops that drive
+them (see Clock tree). Release 3.0's channels keep 665 um\ :sup:`2`.
 
 Memories
 --------
@@ -53,49 +174,69 @@ port and register block use it in the north row.
    :header-rows: 1
 
    * - Column
-     - Width (um)
+     - Release 2.0.1 (um)
+     - Release 3.0 (um)
      - Reason
    * - West margin
      - 23.81
-     - at least a 2 um halo and a row of 14 um, which still gets taps
+     - 29.32
+     - what the others leave; at least a 2 um halo and 14 um of rows
    * - Memory 0 (north MY, south R180)
+     - 8.36
      - 8.36
      -
    * - Pin channel
      - 20.00
-     - rows of 16 um inside the halos for the pins of two memories
+     - 10.00
+     - two memories' pins out to the corridor, and their clock gates
    * - Memory 1 (north R0, south MX)
+     - 8.36
      - 8.36
      -
    * - Middle gap
      - 30.00
+     - 30.00
      - 77 register port pins at 0.192 um (14.8 um) and the register block
    * - Memory 2 (north MY, south R180)
+     - 8.36
      - 8.36
      -
    * - Pin channel
      - 20.00
+     - 10.00
      -
    * - Memory 3 (north R0, south MX)
+     - 8.36
      - 8.36
      -
    * - East margin
      - 23.81
+     - 29.33
      -
 
 The memory script finds the memories by cell name, sorts them by instance name
 and places the first four in the north row. The south row sits on the south
 core edge and the north row on the highest row that keeps it inside the core,
-so the corridor between them is 51.9 um high. Memories are placed with
-``place_macro``, which puts their M4 pins on the routing tracks. The south row
-therefore sits 0.032 um above the core edge.
+so the corridor between them is 45.4 um high (51.9 um in release 2.0.1).
+Memories are placed with ``place_macro``, which puts their M4 pins on the
+routing tracks. The south row therefore sits 0.032 um above the core edge.
 
-Each memory input needs 50 ps of hold at every corner. A soft placement
-blockage covers each pin channel for the height of the memories, so that
-global placement leaves it free and hold buffers can be placed there later.
-At up to five BUFx2 (0.073 um\ :sup:`2`) for each of about 80 timed inputs, a
-channel needs 58 um\ :sup:`2` of its 448 um\ :sup:`2` of rows. Rows are cut
-2 um around every memory.
+A pin channel carries the pins of two memories to the corridor. Of each
+memory's 208 signal pins, the 64 write mask pins are tied to constants by tie
+cells inside the channel, so about 290 nets leave each channel's mouth on the
+vertical layers M3, M5 and M7. At the kit's pitches (0.036, 0.048 and
+0.064 um) 10 um give 642 tracks, 613 beside the M5 and M7 straps, and 460 with
+a quarter held back for global routing. Rows are cut 2 um around every
+memory, which leaves 5.94 um of rows in a channel. The tap command puts an
+end cap, which is a tap cell, at both ends of every row, so these short rows
+are tapped, and the floorplan check counts the row segments of each channel
+without a tap.
+
+Each memory input needs 50 ps of hold at every corner, and the memory clock
+gates are placed in the channels (see Clock tree). A soft placement blockage
+covers each pin channel for the height of the memories, so that global
+placement leaves it free and the gates and hold buffers can be placed there
+later. Release 3.0's routed layout has 67 hold buffers on memory inputs.
 
 Pins
 ----
@@ -227,26 +368,38 @@ taken off the clock net before the tree is built, and the flow stops if a
 memory clock pin is not on a gate of its own.
 
 After the tree, each gate is placed in the pin channel 3 um from its memory
-clock pin, and its clock pin is fed from the net two levels below the clock
-port on the path to the leaf nearest the pin. The memory is then clocked ahead
-of the flops that drive its inputs, which need 50 ps of hold. Those flops are
-clocked from the tree and from the refill staging gates, never from the memory
-gates. The synthesised gate is ICGx1, which gives 240 ps of slew at SS on a
-memory clock pin (25 fF and its wire) and clocks the memory 90 ps later than
-the flops. The flow swaps each memory gate for ICGx5, which gives 55 ps at SS
-and about the delay of the BUFx12 that fed both pins of a memory in release
-1.0. The 16 gate clock pins load the depth-2 nets in place of the eight buffer
-inputs of release 1.0. Memory pins hung straight on a leaf net, with 15 to
-34 um of wire and 50 fF of pins added to a leaf of about 36 flops, gave the
-flops on those eight leaves up to 80 ps of clock slew at TT, against the kit's
-limit of 60 ps.
+clock pin. The synthesised gate is ICGx1, which gives 240 ps of slew at SS on
+a memory clock pin (25 fF and its wire) and clocks the memory 90 ps later
+than the flops. The flow swaps each memory gate for ICGx5, which gives 55 ps
+at SS. Memory pins hung straight on a leaf net, with 15 to 34 um of wire and
+50 fF of pins added to a leaf of about 36 flops, gave the flops on those
+eight leaves up to 80 ps of clock slew at TT, against the kit's limit of
+60 ps.
+
+The memory must be clocked ahead of the flops that drive its inputs, which
+need 50 ps of hold there. Those flops are clocked from the tree and from the
+refill staging gates, never from the memory gates. Up to release 2.0.1 each
+gate's clock pin was hung on the net two levels below the clock port, on the
+path to the leaf nearest the pin. On release 3.0's outline the tree builder
+made another topology, in which that rule put six memories on one net of
+80 fF: its slew and delay made every gated branch below it up to 50 ps late,
+and hold repair needed twice release 2.0.1's buffers (``runs/area-01.rst``).
+From release 3.0 the four gates of each pin channel share a BUFx12 of their
+own, fed from the net below the root buffer and placed beside it, so that
+the memories are clocked at the same point of the tree whatever its shape.
+The tree nets then carry no memory load. The memories are clocked at 98 to
+111 ps at FF, and the flops at a median of 133 to 138 ps (estimated
+parasitics after the tree).
 
 Each scan chain is then taken leaf by leaf (see Scan). The constraints are
 read again so that port budgets count from the mean clock arrival, and timing
 is repaired at the slow and fast corners with a hold margin of 8 ps. The
 block keeps 6 ps of hold at sign-off for chip-level timing, and the flow's
 figure lies within about 2 ps of sign-off's. After routing, an ECO repairs
-what is left on the extracted layout with the same margins.
+what is left on the extracted layout with the same margins. From release 3.0
+setup repair after the tree and on global routes changes only the cells of
+failing paths, and hold repair pads only the ends that miss the margin, with
+the kit's delay cells HB3xp67 and HB4xp67 (see Closure for release 3.0).
 
 Scan
 ----
