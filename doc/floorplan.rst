@@ -351,8 +351,13 @@ there alone. With a quarter, single gcell edges beside the memory pin
 columns ended over capacity after repair.
 
 The static drop is judged at 2 % of the supply on each rail, with 1.5 mW for
-each memory. Sign-off reads 1.87 % on this grid in release 1.0 (56.2 mW) and
-0.61 % in release 1.1 (22.3 mW), see :doc:`integration`.
+each memory. Sign-off reads 1.87 % on this grid in release 1.0 (56.2 mW),
+0.61 % in release 1.1 (22.3 mW) and 0.73 % in release 2.0.1 (25.2 mW), see
+:doc:`integration`. Release 3.0 keeps the grid's layers, widths and
+pitches on a core 9 um narrower and 6.5 um lower between the memory rows.
+At 25.3 mW sign-off reads 0.91 % on VDD and 1.13 % on VSS (7.9 mV), worst
+at a clock leaf buffer in the south row's east pin channel, beside memory 2.
+We have not traced the rise from release 2.0.1's 0.73 % to its causes.
 
 Clock tree
 ----------
@@ -849,6 +854,74 @@ the spares whose tie nets stay on M2 and M3, and after a metal change the
 ``left`` lines give the same count for the spares left. On the layout routed
 from commit 7101af1 with this arrangement, all 596 spares keep their tie
 nets on M2 and M3, with no router violation.
+
+Closure for release 3.0
+-----------------------
+
+Release 3.0 keeps release 2.0.1's netlist and arrangement on the smaller
+core (Outline, Memories), and the review of its plan is DR-87 to DR-92 in
+:doc:`design_review`. Each trial was judged at placement and global route
+before it was routed (``runs/area-01.rst``, ``runs/area-02.rst``). The first
+floorplan that passed them routed with 0 router violations and signed off
+(``runs/area-03.rst``), so no second floorplan was drawn.
+
+Two changes to the flow, not to the floorplan, brought the hold cells from
+2,288 in the first trial to 604, against release 2.0.1's 1,085:
+
+- **Memory clock.** The memory clock gates hang on a buffer of their own per
+  pin channel, fed from the net below the root buffer (see Clock tree).
+  Hung on a tree net as before, they slowed every gated branch below it.
+- **Repair.** Setup repair after the tree and on global routes changes only
+  the cells of failing paths, where the stock repair resized 1,318 cells on
+  paths that met and made the paths beside them faster. Hold repair pads
+  only the ends under the 8 ps margin, with the delay cells HB3xp67 and
+  HB4xp67, which give more delay for their area than buffers. The delay
+  cells are barred outside hold repair, because port buffering otherwise
+  takes them for input buffers.
+
+The check after repair on global routes now routes the whole design again
+and counts its congestion markers, because an incremental route stores none
+and so proved nothing.
+
+.. list-table:: Release 3.0 against release 2.0.1, at sign-off unless named
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0.1
+     - Release 3.0
+   * - Die
+     - 16,882 um\ :sup:`2`
+     - 14,960 um\ :sup:`2`
+   * - Setup at SS in ``func``, outputs
+     - +46.7 ps, +73.2 ps
+     - +44.6 ps, +92.7 ps
+   * - Issue loop at SS from ``grant_bl32``, from ``act2_valid``
+       (``scripts/path_slack.tcl``)
+     - +63.2 ps, +67.5 ps
+     - +62.1 ps, +142.7 ps
+   * - Hold at SS, TT and FF
+     - +27.7, +16.1, +9.0 ps
+     - +18.1, +10.7, +7.1 ps
+   * - Hold cells (on memory inputs)
+     - 1,085
+     - 604 (67)
+   * - Repair buffers, resized cells
+     - 2,549, 1,565
+     - 2,298, 3,199
+   * - M6 gcells at 90 % or more, mean M6 use
+     - 1,942, 48.7 %
+     - 2,986, 52.0 %
+   * - Static IR drop, worst rail
+     - 0.73 %
+     - 1.13 %
+   * - Spares, tied spares with tie nets on M2 and M3
+     - 940, 596 of 596
+     - 844, 534 of 534
+
+The worst setup path is now inside the window, from a slot's stored fields
+to the candidate fields, and the worst hold path is a scan link into the
+window. The issue loop keeps more than the 20 ps below which the plan copies
+``grant_bl32``, so it is not copied.
 
 Checks
 ------

@@ -61,3 +61,6 @@ drc-draws-2.0.1,2026-12-23,819a977,drc,,,,,0,49774,,"seeds 12 to 27 of sign-off'
 releases-2026-12-23,2026-12-23,819a977,release,,,,,,,,"make releases on an empty build folder: releases 1.0, 1.1, 1.2, 1.2.1 and 2.0 rebuilt from their commits and matched their checksums, 10 min"
 release-2.0.1,2026-12-23,819a977,release,46.7,0,9.0,0,0,49774,8070.8,"make signoff SIGNOFF_MODE=--release from a clean checkout of 819a977: SIGNOFF PASS (30 checks, lock and record among them), 15 of 15 own steps; layout byte for byte that of release 2.0; 48 min 59 s; make release-2.0.1 matched in 116 s"
 ci-e821ed3,2026-12-23,e821ed3,ci,61.1,0,,,,48682,,"make ci through .ci/run from a fresh clone with an empty home folder: 12 passed, 0 failed, 503 s"
+area-01,2026-12-23,20a8faf,route,16.6,0,6.8,0,0,,,"release 2.0.1's flow on the release 3.0 outline (core 142.128 x 101.520 um, die 14,960 um2, 10 um pin channels; outline and hooks landed in 2b26c63): placed WNS +39.5 ps, +11.0 after the tree; 0 router violations; flow ECO setup +16.6 ps SS, hold +6.8 ps FF; 2,288 hold buffers, six memories' clock gates on one depth-2 tree net; a BUFx12 per pin channel below the root buffer took the count to 1,326"
+area-02,2026-12-23,20a8faf,route,28.8,0,8.3,0,0,,,"repair policy runs on the release 3.0 outline (landed in 2b26c63): own repair on global routes sizing failing paths only, hold padded with HB3xp67 and HB4xp67 at missed ends only: 1,326 to 392-604 hold cells; overflow check routes in full; with the 32-group spare grid 604 hold cells, flow ECO setup +28.8 ps SS, hold +8.3 ps FF, 0 router violations"
+area-03,2026-12-23,eabde75,signoff,44.6,0,7.1,0,0,49846,8054.8,"release 3.0 layout, make signoff SIGNOFF_MODE=--record: SIGNOFF PASS (29 checks, frozen and goals among them), die 14,960 um2, hold SS/TT/FF +18.1/+10.7/+7.1 ps, 604 hold cells, 25.30 mW, IR 1.13 %, SLVT 6.06 %, 534 of 534 tie nets on M2 and M3; 14 of 15 own steps, the models failed because rumur was not installed on this machine and passed alone once it was; M6 congestion mean 52.0 %, 2,986 gcells at 90 % or more"
