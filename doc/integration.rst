@@ -10,48 +10,85 @@ and closes the chip around them.
 
 Figures that rest on the memories' typical-only timing view are estimates.
 
-These notes describe release 2.0.1, which is release 2.0's layout with a
-corrected hand-off. Its figures come from the layout of run closure 03 at
-commit a702b66 (run record "Closure 03: the release 2.0 layout") and from
-the sign-off of that layout, unless they name another run. The release runs
-follow in the release 2.0 and 2.0.1 run records. Release 2.0 keeps the
-outline, ports, pins and pin order of release 1.2.1, and changes what an
-integrator sees in these ways:
+These notes describe release 3.0, release 2.0.1's block on a smaller
+outline for a chip with four channel slots of less area. Its figures come
+from the release 3.0 layout (run record "Area 03: release 3.0's layout and
+its sign-off") and from the sign-off and views of that layout, unless they
+name another run. The release run, which builds the same layout again, is
+recorded in the run record "Release 3.0". Release 2.0.1 stays the release
+for a chip on release 1.0's outline, and its own notes are those of its
+commit.
 
-- ``sch_clk`` runs at 1066.7 MHz (937.5 ps) on an LPDDR5X-8533 channel and at
-  800 MHz (1,250 ps) on an LPDDR5-6400 channel, from one netlist. Every port
-  budget outside the block stays in nanoseconds.
-- The timing registers hold wider tRC and tREFI fields. Each grade has its
-  own table, and the reset values are the 8533 table's but for tREFI (see
-  Timing tables below).
-- The reset gating of ``*_req_ready``, ``dfi_*`` and ``col_valid`` takes its
-  reset from an output stage of the ``sch_clk`` synchroniser by the pins, not
-  from the synchroniser in the middle of the block (:doc:`spec`, Clocks and
-  resets). The ports change at the same cycles as before.
-- Six flip-flops instead of four are left out of the scan chains: the two
-  output stages join the four synchroniser flops.
-- The chains are cut again after the clock tree, in the order of the tree, so
-  their membership and lengths differ from release 1.2.1's.
-- The spare groups hold more tie cells, so that every spare keeps its tie net
-  on M2 and M3. None of the spares is used.
-- The ID register reads 0x0000_1200.
-- The clock insertion delays, the mean arrivals that the port budgets count
-  from and the hold margins are new (below).
+Moving from release 2.0.1 to release 3.0
+----------------------------------------
 
-Release 2.0.1 changes none of the layout, netlist, parasitics, abstract or
-pins. It changes the hand-off constraints and these notes:
+The RTL, the netlist before layout, the function, the registers, the ID
+value, the clocks, the port budgets, the ports, the edge of every port and
+the order of the pins along each edge are release 2.0.1's. A chip team
+changes the following:
 
-- The hand-off SDC comes in one file for each mode and corner, which names
-  the register that the source constraints count from at that corner, so
-  that its port figures equal the source's (Constraints, below).
-- Release 2.0's notes said that sign-off times ``shift`` as OpenSTA does
-  with the kit's Liberty, so that the registers behind clock gates had no
-  shift timing. That was wrong. Sign-off clocks every register in
-  ``shift``, and so do our own timing sessions now (Constraints, below).
-- The clock insertion delay is given in one table, from the bare clock pin
-  as the timing models carry it (Clocks and resets, below). Release 2.0's
-  notes took it behind the constraints' ``BUFx4`` driver, and the views
-  printed a third figure.
+- The slot. The outline is 144.288 x 103.680 um (14,960 um\ :sup:`2`)
+  instead of 153.252 x 110.160 um, still 1.4:1 and long west to east.
+- The pin positions. Every pin keeps its edge, layer, pitch and place in the
+  order, but moves with the smaller outline (Pin order, below). The west and
+  east pins stay centred on the corridor between the memory rows, which is
+  45.4 um high instead of 51.9 um.
+- Every view, because the layout is new: GDS, netlist, parasitics, timing
+  models, constraints, abstract and pin placement.
+- The chip tree's target. The budgets' mean clock arrival falls from 223.2
+  to 197.3 ps on ``sch_clk`` and from 148.4 to 131.8 ps on ``cfg_clk`` at SS
+  (Clocks and resets, below).
+- The scan patterns, since the chains hold the same counts of flops but in
+  a new order.
+- The hold budget at the boundary. The block keeps +7.1 ps of hold at FF
+  instead of +9.0 ps, still above the 6 ps goal (Hold margin at the chip
+  level, below).
+- The IR split. The block's own grid takes 1.13 % of the supply instead of
+  0.73 %, which leaves 0.87 % to the chip grid instead of 1.27 % (Supply
+  pins and IR drop, below).
+- The spare list for a metal change: 844 spare cells in 32 groups instead
+  of 940 in 36.
+
+The ID register reads 0x0000_1200 in both releases, so software cannot tell
+them apart (Identification, below).
+
+.. list-table:: Figures that change, at sign-off unless named
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0.1
+     - Release 3.0
+   * - Die
+     - 153.252 x 110.160 um
+     - 144.288 x 103.680 um
+   * - Setup at SS in ``func``, outputs
+     - +46.7 ps, +73.2 ps
+     - +44.6 ps, +92.7 ps
+   * - Hold at SS, TT and FF in every mode
+     - +27.7, +16.1, +9.0 ps
+     - +18.1, +10.7, +7.1 ps
+   * - ``sch_clk`` insertion from the pin at SS, without derates
+     - 138.3 to 232.1 ps
+     - 132.5 to 204.2 ps
+   * - Budgets' mean arrival at SS, ``sch_clk`` and ``cfg_clk``
+     - 223.2 ps, 148.4 ps
+     - 197.3 ps, 131.8 ps
+   * - Latest DFI, column report and ready change after the clock pin at SS
+     - 422.8, 468.1, 488.9 ps
+     - 359.9, 454.2, 422.2 ps
+   * - Power on the workload at TT (estimate)
+     - 25.22 mW
+     - 25.30 mW
+   * - Static IR drop, VDD and VSS
+     - 0.63 %, 0.73 %
+     - 0.91 %, 1.13 %
+   * - Spare cells, tied spares
+     - 940 in 36 groups, 596
+     - 844 in 32 groups, 534
+
+The hand-off keeps release 2.0.1's form: one constraints file for each mode
+and corner, every register clocked in ``shift`` in our own sessions and in
+sign-off's, and one clock insertion table from the bare clock pin.
 
 Outline and placement
 ---------------------
@@ -62,9 +99,9 @@ Outline and placement
    * - Item
      - Value
    * - Outline (die)
-     - 153.252 x 110.160 um, origin at the lower left corner
+     - 144.288 x 103.680 um, origin at the lower left corner
    * - Core
-     - 1.080 um inside the outline on every side
+     - 142.128 x 101.520 um, 1.080 um inside the outline on every side
    * - Signal pins
      - on the outline, M4 on the west and east edges, M5 on the north and
        south edges, 0.192 um (four tracks) apart
@@ -106,17 +143,13 @@ Hand-off views
 ``make views`` writes the views under ``build/views/`` from the signed-off
 routed database and checks them. It never starts the flow. The views are
 generated and are not committed. The figures in this section come from ``make
-views`` in the release 2.0.1 run, which rebuilt the closure 03 layout and
-passed every check of the views (run record "Release 2.0.1"), unless they say
-otherwise.
+views`` on the release 3.0 layout in its sign-off run, where every check
+of the views passed (run record "Area 03: release 3.0's layout and its
+sign-off"), unless they say otherwise. The
+release run builds the same layout byte for byte and writes the views
+again.
 
-From release 2.0 to release 2.0.1 the chip team takes the constraints again,
-now one file for each mode and corner. The layout, netlist, parasitics,
-timing models, abstract and pin order are byte for byte those of release
-2.0.
-
-Release 2.0 is a new layout on new base layers, so the chip team took every
-view again when it moved from release 1.2.1:
+From release 2.0.1 to release 3.0 the chip team takes every view again:
 
 .. list-table::
    :header-rows: 1
@@ -124,14 +157,14 @@ view again when it moved from release 1.2.1:
 
    * - View
      - Take again
-     - Release 2.0 against release 1.2.1
+     - Release 3.0 against release 2.0.1
    * - Layout (GDS)
      - yes
-     - every layer changed, base layers included
+     - a new outline, placement and routing on new base layers
    * - Netlist
      - yes
-     - synthesized, placed and routed again, with new scan chains and the ID
-       register in the RTL
+     - the same synthesised netlist, placed and routed again, with new
+       clock tree, repair, hold cells, spares and chain order
    * - Parasitics
      - yes
      - extracted from the new layout
@@ -140,11 +173,10 @@ view again when it moved from release 1.2.1:
      - the same ports, with the values of the new layout
    * - Constraints
      - yes
-     - ``sch_clk`` at 937.5 ps, and new reference registers (below)
+     - the same budgets and exceptions, with new reference registers (below)
    * - Abstract, pin order
      - yes
-     - the same outline, pins and pin order (Pin order, below), taken again
-       with the other views of the release
+     - a new outline and new pin positions, the same pin order
 
 .. list-table::
    :header-rows: 1
@@ -211,16 +243,17 @@ things differ from the source:
 Every ``-max`` port delay counts from the reference's late arrival and every
 ``-min`` one from its early arrival. The helper takes a different register at
 each corner, and registers with the same mean differ in their early and late
-arrivals by a few picoseconds, so no single register can stand for all three.
-On the release layout the nearest one lies 1.38 ps from the three ``sch_clk``
-references (none of 10,072 within 1.0 ps, 603 within 2.0 ps) and 0.49 ps
-from the ``cfg_clk`` ones (75 of 739 within 1.0 ps). A file for each corner
-removes that offset. A spare flop, which a metal change may rewire, is never
-a reference: where the helper returns one, the constraints take the register
-that arrives nearest it, and ``make views`` fails if a source reference is a
-spare. The release run's references, the same in every mode, are:
+arrivals by a few picoseconds, so one register stands for all three only
+approximately. On the release 3.0 layout the nearest one lies 0.66 ps from
+the three ``sch_clk`` references (30 of 10,072 within 1.0 ps, 674 within
+2.0 ps) and 0.68 ps from the ``cfg_clk`` ones (5 of 739 within 1.0 ps). On
+release 2.0.1's layout none came within 1.0 ps on ``sch_clk``, and the picks
+move with every layout. A file for each corner removes the offset. A spare
+flop, which a metal change may rewire, is never a reference: where the
+helper returns one, the constraints take the register that arrives nearest
+it, and ``make views`` fails if a source reference is a spare. The references of the release 3.0 layout, the same in every mode, are:
 
-.. list-table:: Hand-off reference registers (clock pin ``CLK``), release run
+.. list-table:: Hand-off reference registers (clock pin ``CLK``), release 3.0 layout
    :header-rows: 1
    :widths: 8 10 42 16 12 12
 
@@ -232,45 +265,45 @@ spare. The release run's references, the same in every mode, are:
      - Mean of the registers (ps)
    * - SS
      - ``sch_clk``
-     - ``u_cpu_ingress.port_desc[65]$_DFFE_PP_``
-     - ungated
-     - 205.93 to 240.44
-     - 223.19
+     - ``g_bank[11].u_window.g_slot[3].stored[53]$_DFF_P_``
+     - behind a clock gate
+     - 180.85 to 213.78
+     - 197.31
    * - SS
      - ``cfg_clk``
-     - ``u_registers.software[34]$_SDFFE_PP0P_``
+     - ``u_registers.software[100]$_SDFFE_PP1P_``
      - behind a clock gate
-     - 136.22 to 160.50
-     - 148.36
+     - 120.25 to 145.46
+     - 131.76
    * - TT
      - ``sch_clk``
-     - ``g_bank[14].u_window.age_left[0][0]$_DFF_P_``
-     - ungated
-     - 149.94 to 177.55
-     - 163.74
+     - ``g_bank[1].u_window.g_slot[3].stored[45]$_DFF_P_``
+     - behind a clock gate
+     - 133.73 to 156.50
+     - 145.11
    * - TT
      - ``cfg_clk``
-     - ``u_registers.software[162]$_SDFFE_PP0P_``
+     - ``u_registers.committed[29]$_SDFF_PP0_``
      - behind a clock gate
-     - 99.99 to 117.06
-     - 108.53
+     - 87.17 to 103.86
+     - 95.50
    * - FF
      - ``sch_clk``
-     - ``g_bank[12].u_window.g_slot[0].stored[34]$_DFF_P_``
-     - behind a clock gate
-     - 119.97 to 139.74
-     - 129.86
+     - ``g_bank[7].u_window.candidate_fields[54]$_DFF_P_``
+     - ungated
+     - 106.16 to 124.60
+     - 115.38
    * - FF
      - ``cfg_clk``
-     - ``u_registers.reg_rdata[8]$_SDFFE_PP0P_``
-     - ungated
-     - 79.61 to 91.75
-     - 85.68
+     - ``u_registers.committed[24]$_SDFF_PP0_``
+     - behind a clock gate
+     - 69.46 to 82.42
+     - 75.93
 
 These come from the hand-off parasitics. Sign-off extracts its own, whose
 figures differ slightly, and there it takes other registers near the same
-means (223.45, 164.10 and 130.28 ps on ``sch_clk``, 147.44, 107.94 and 85.28
-ps on ``cfg_clk``).
+means (its clock check gives 197.7, 145.4 and 115.8 ps on ``sch_clk``, and
+131.0, 95.1 and 75.6 ps on ``cfg_clk``).
 
 Each hand-off SDC is read back alone in OpenSTA, the timer that sign-off
 runs, with only the netlist, the Liberty and one corner's SPEF, in a fresh
@@ -278,9 +311,9 @@ session for each mode and corner, and the source constraints are timed in the
 same way with their helper. ``make views`` fails if the two differ by more
 than 1 ps in any of these figures: the worst setup and hold slack overall,
 for each capture clock, and from the inputs and to the outputs of each clock.
-In the release run every figure was equal, in every mode at SS, TT and FF:
+On the release 3.0 layout every figure was equal, in every mode at SS, TT and FF:
 
-.. list-table:: Worst slack (ps), source constraints and hand-off SDC alike, release run
+.. list-table:: Worst slack (ps), source constraints and hand-off SDC alike, release 3.0 layout
    :header-rows: 1
 
    * - Mode
@@ -291,30 +324,32 @@ In the release run every figure was equal, in every mode at SS, TT and FF:
      - Hold TT
      - Hold FF
    * - ``func``
-     - 41.00
-     - 131.82
-     - 163.48
-     - 27.89
-     - 16.39
-     - 9.26
+     - 32.06
+     - 150.41
+     - 175.83
+     - 17.20
+     - 10.09
+     - 6.20
    * - ``shift``
-     - 499.12
-     - 632.34
-     - 705.52
-     - 27.89
-     - 16.39
-     - 9.26
+     - 412.61
+     - 571.11
+     - 658.86
+     - 17.20
+     - 10.09
+     - 6.20
    * - ``capture``
-     - 499.12
-     - 632.34
-     - 705.52
-     - 27.89
-     - 16.39
-     - 9.26
+     - 412.61
+     - 571.11
+     - 658.86
+     - 17.20
+     - 10.09
+     - 6.20
 
-These slacks come from our own extraction, which reads slightly differently
-from sign-off's (+46.7 ps setup and +9.0 ps hold, the worst over its corners,
-in the release run's sign-off of the same layout).
+These slacks come from our own extraction, which reads differently from
+sign-off's (+44.6 ps setup and +7.1 ps hold, the worst over its corners, in
+the sign-off of the same layout). Our ``func`` setup at SS is 12.5 ps
+lower than sign-off's, where release 2.0.1's was 5.7 ps lower; we have not
+traced the difference.
 
 Test mode timing and the kit's Liberty
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,16 +364,14 @@ registers behind it get no rising edge in ``shift``. ``func`` and ``capture``
 are not affected, since there the condition follows the gate's enable.
 
 Sign-off reads a copy of the sequential Liberty without that condition, and
-its ``shift`` run clocks every register: 10,144 ``sch_clk`` flops and 759
+its ``shift`` run clocks every register: 10,136 ``sch_clk`` flops and 761
 ``cfg_clk`` flops as clock sinks at SS, TT and FF, the same as in ``func``.
-Release 2.0's notes stated the opposite, that sign-off and our sessions timed
-only the ungated registers in ``shift``. Sign-off never did. Our own sessions
-did, and now read copies of the kit's sequential Liberty without the
+Our own sessions read copies of the kit's sequential Liberty without the
 condition, which ``scripts/liberty_gate_arcs.py`` writes into the build
 folder. Each session counts the register and memory clock pins that get a
 rising edge, fails on any that get none, and ``make views`` sets the counts
-beside sign-off's sinks: 10,144 flops and 16 memory clock pins on
-``sch_clk`` and 759 flops on ``cfg_clk`` in every mode and corner, in both
+beside sign-off's sinks: 10,136 flops and 16 memory clock pins on
+``sch_clk`` and 761 flops on ``cfg_clk`` in every mode and corner, in both
 SDCs.
 
 A chip team that reads the ``shift`` hand-off SDC in OpenSTA with the kit's
@@ -346,15 +379,13 @@ Liberty as installed loses the following, and no message says so:
 
 - the shift paths into and out of the 6,221 ``sch_clk`` and 643 ``cfg_clk``
   flops behind clock gates and into the 16 memory clock pins, since only the
-  3,923 and 116 ungated flops are clocked;
+  3,915 and 118 ungated flops, spare flops among them, are clocked;
 - every port budget whose reference register sits behind a clock gate,
-  which at SS and TT are all the ``cfg_clk`` budgets (``scan_in[15]``,
-  ``scan_out[15]`` and the register port) and at FF all the ``sch_clk``
-  budgets, and the ports whose own register sits behind one. Their paths
-  are reported as "No paths found". At SS such a reading finds paths at 150
-  of the 162 ``sch_clk`` inputs and 60 of the 70 outputs that have them with
-  the copy below, and at no ``cfg_clk`` budget (41 inputs and 34 outputs);
-  at FF it finds none of the ``sch_clk`` budgets and every ``cfg_clk`` one.
+  which on the release 3.0 layout are the ``sch_clk`` budgets at SS and TT
+  and the ``cfg_clk`` budgets at every corner (Constraints, above), and the
+  ports whose own register sits behind one. Their paths are reported as "No
+  paths found". How many ports such a reading still times was counted on
+  release 2.0.1's layout and not again on release 3.0's.
 
 To time ``shift`` in full, delete the ``when : "(ENA) + (!ENA * SE)";``
 line, and the ``sdf_cond`` beside it, from the falling CLK to GCLK arc of
@@ -376,7 +407,7 @@ side has an arc that the other lacks. The reset ports are left out, because
 their bound is a ``set_max_delay`` from the port, which a setup arc to the
 clock cannot carry.
 
-.. list-table:: Largest difference, model less routed block (ps), release run
+.. list-table:: Largest difference, model less routed block (ps), release 3.0 layout
    :header-rows: 1
 
    * - Corner
@@ -384,35 +415,28 @@ clock cannot carry.
      - Hold (202 inputs)
      - Clock to output, late (104)
      - Clock to output, early (104)
-     - ``cpu_req_valid`` hold (model, routed)
    * - SS
-     - +0.01
+     - -0.01 (``reg_addr[5]``)
      - +0.00
-     - +0.50 (``reg_rdata[14]``)
-     - -0.32 (``col_wbuf[5]``)
-     - 139.89, 139.89
+     - +0.42 (``scan_out[7]``)
+     - -0.28 (``gpu_req_ready``)
    * - TT
+     - +0.01 (``gpu_req_desc[61]``)
      - +0.00
-     - -0.00
-     - +0.31 (``reg_rdata[8]``)
-     - -0.29 (``col_id[8]``)
-     - 107.78, 107.78
+     - +0.30 (``reg_rdata[2]``)
+     - -0.18 (``cpu_req_ready``)
    * - FF
-     - +0.01
+     - +0.01 (``reg_addr[1]``)
      - -0.00
-     - +0.32 (``scan_out[9]``)
-     - -0.20 (``col_id[9]``)
-     - 88.21, 88.21
+     - +0.25 (``reg_rdata[2]``)
+     - -0.12 (``col_bank[1]``)
 
-Every arc of the three models, 622 in each, lies within 0.50 ps of the
-routed block. The hold arc of ``cpu_req_valid``, which in releases 1.1 to
-1.2.1 lay up to 4.74 ps above the routed block and failed the check, now
-equals the routed block's at every corner. The cause of the earlier
-difference was not traced, and the item is no longer pending.
+Every arc of the three models, 622 in each, lies within 0.42 ps of the
+routed block.
 
 The clock tree arcs carry the insertion delay from the bare clock pin
 without derates (Clocks and resets, below). At 0 ps on the pin each equals
-the routed block's within 0.05 ps at every corner, and ``make views`` fails
+the routed block's within 0.01 ps at every corner, and ``make views`` fails
 beyond 2 ps.
 
 The setup and hold arcs already contain the block's 5% derates. The
@@ -427,8 +451,8 @@ The abstract is read in OpenROAD beside the kit's technology LEF alone, and then
 compared with the routed DEF. ``make views`` fails unless its size equals the
 die, every pin of the DEF has the same shapes on the same layers, every signal
 pin lies on the edge and layer that ``flow/pin_order.tcl`` gives it, M1 to M7
-are obstructed, and M8 and M9 carry only the supply pins. In the release run
-the abstract measured 153.252 x 110.160 um, as routed, and all 316 pins
+are obstructed, and M8 and M9 carry only the supply pins. On the release 3.0
+layout the abstract measured 144.288 x 103.680 um, as routed, and all 316 pins
 matched: 314 signals (148 on the west edge, 53 on the east, 77 on the north
 and 36 on the south) and the two supplies.
 
@@ -438,7 +462,7 @@ Bad cases
 ``make views-case`` runs each check of the views on a bad input kept in
 ``tests/cases/``, and each must fail, but for the spare flop case, which
 runs once without the constraints' guard, where it must fail, and once with
-it, where it must pass. On the views of the release run, each did:
+it, where it must pass. On the views of the release 3.0 layout, each did:
 
 .. list-table::
    :header-rows: 1
@@ -455,11 +479,11 @@ it, where it must pass. On the views of the release run, each did:
        gives M4
    * - ``views_sdc_from_clock_port.sed``, budgets counted from the clock port
      - hand-off SDC against the source
-     - 13 figures beyond 1 ps, among them setup -167.78 against 41.00 ps and
-       hold -177.57 against 27.89 ps at SS
+     - 13 figures beyond 1 ps, among them setup -125.01 against 32.06 ps and
+       hold -163.65 against 17.20 ps at SS
    * - ``views_model_slow_as_fast.sed``, the SS model handed over as FF
      - model against the routed block
-     - 611 figures beyond 2 ps, 607 port arcs and the four clock tree arcs
+     - 602 model arcs beyond 2 ps, among them the four clock tree arcs
    * - the source constraints in ``shift`` at SS, read with the kit's
        Liberty as installed
      - every register clock pin gets a rising edge
@@ -480,14 +504,16 @@ pins from it, and the floorplan check (``make layout-check``) fails when the
 placed DEF holds an edge in any other order. Buses run from bit 0. The tables
 give the order as routed.
 
-Releases 1.2 to 2.0 keep every pin of release 1.1 (sign-off's comparison
-with release 1.0 finds no change, on the closure 03 layout too), so the
-tables below still come from release 1.1's routed DEF.
+Release 3.0 keeps the order, edges, layers and pitch of every pin of
+releases 1.1 to 2.0.1 (sign-off's comparison of ports and pin order with
+release 1.0 finds no change), and places them on the new outline. The
+positions below are release 3.0's. Release 2.0.1's are those of release
+1.1, in the notes of its commit.
 
 .. pin-table-begin
 
-The tables are written by ``scripts/pin_table.tcl`` (``make pin-table RUN=release-1.1``)
-from the routed DEF of run ``release-1.1`` (commit f569f2a). Positions are pin centres in um
+The tables are written by ``scripts/pin_table.tcl`` (``make pin-table RUN=area-03``)
+from the routed DEF of run ``area-03`` (commit eabde75). Positions are pin centres in um
 from the die's lower left corner, along y on the west and east edges and along x on the north and
 south edges. The pitch is the distance from the pin before.
 
@@ -507,37 +533,37 @@ West edge, north to south
      - ``cpu_req_valid``
      - input
      - M4
-     - 69.180
+     - 65.964
      -
    * - 1
      - ``cpu_req_ready``
      - output
      - M4
-     - 68.988
+     - 65.772
      - 0.192
    * - 2 to 73
      - ``cpu_req_desc[0] to [71]``
      - input
      - M4
-     - 68.796 to 55.164
+     - 65.580 to 51.948
      - 0.192
    * - 74
      - ``gpu_req_valid``
      - input
      - M4
-     - 54.972
+     - 51.756
      - 0.192
    * - 75
      - ``gpu_req_ready``
      - output
      - M4
-     - 54.780
+     - 51.564
      - 0.192
    * - 76 to 147
      - ``gpu_req_desc[0] to [71]``
      - input
      - M4
-     - 54.588 to 40.956
+     - 51.372 to 37.740
      - 0.192
 
 East edge, north to south
@@ -556,67 +582,67 @@ East edge, north to south
      - ``dfi_cs_p0``
      - output
      - M4
-     - 60.060
+     - 56.844
      -
    * - 1 to 14
      - ``dfi_address_p0[0] to [13]``
      - output
      - M4
-     - 59.868 to 57.372
+     - 56.652 to 54.156
      - 0.192
    * - 15
      - ``col_valid``
      - output
      - M4
-     - 57.180
+     - 53.964
      - 0.192
    * - 16
      - ``col_write``
      - output
      - M4
-     - 56.988
+     - 53.772
      - 0.192
    * - 17 to 20
      - ``col_bank[0] to [3]``
      - output
      - M4
-     - 56.796 to 56.220
+     - 53.580 to 53.004
      - 0.192
    * - 21 to 22
      - ``col_length[0] to [1]``
      - output
      - M4
-     - 56.028 to 55.836
+     - 52.812 to 52.620
      - 0.192
    * - 23 to 38
      - ``col_id[0] to [15]``
      - output
      - M4
-     - 55.644 to 52.764
+     - 52.428 to 49.548
      - 0.192
    * - 39 to 46
      - ``col_wbuf[0] to [7]``
      - output
      - M4
-     - 52.572 to 51.228
+     - 49.356 to 48.012
      - 0.192
    * - 47 to 50
      - ``col_qos[0] to [3]``
      - output
      - M4
-     - 51.036 to 50.460
+     - 47.820 to 47.244
      - 0.192
    * - 51
      - ``col_source``
      - output
      - M4
-     - 50.268
+     - 47.052
      - 0.192
    * - 52
      - ``col_error``
      - output
      - M4
-     - 50.076
+     - 46.860
      - 0.192
 
 North edge, west to east
@@ -635,49 +661,49 @@ North edge, west to east
      - ``reg_req``
      - input
      - M5
-     - 68.556
+     - 64.092
      -
    * - 1
      - ``reg_write``
      - input
      - M5
-     - 68.748
+     - 64.284
      - 0.192
    * - 2 to 9
      - ``reg_addr[0] to [7]``
      - input
      - M5
-     - 68.940 to 70.284
+     - 64.476 to 65.820
      - 0.192
    * - 10 to 41
      - ``reg_wdata[0] to [31]``
      - input
      - M5
-     - 70.476 to 76.428
+     - 66.012 to 71.964
      - 0.192
    * - 42
      - ``cfg_clk``
      - input
      - M5
-     - 76.620
+     - 72.156
      - 0.192
    * - 43
      - ``cfg_rst_n``
      - input
      - M5
-     - 76.812
+     - 72.348
      - 0.192
    * - 44
      - ``reg_ack``
      - output
      - M5
-     - 77.004
+     - 72.540
      - 0.192
    * - 45 to 76
      - ``reg_rdata[0] to [31]``
      - output
      - M5
-     - 77.196 to 83.148
+     - 72.732 to 78.684
      - 0.192
 
 South edge, west to east
@@ -696,37 +722,37 @@ South edge, west to east
      - ``scan_in[0] to [15]``
      - input
      - M5
-     - 73.164 to 76.044
+     - 68.700 to 71.580
      - 0.192
    * - 16
      - ``scan_mode``
      - input
      - M5
-     - 76.236
+     - 71.772
      - 0.192
    * - 17
      - ``scan_en``
      - input
      - M5
-     - 76.428
+     - 71.964
      - 0.192
    * - 18
      - ``sch_clk``
      - input
      - M5
-     - 76.620
+     - 72.156
      - 0.192
    * - 19
      - ``sch_rst_n``
      - input
      - M5
-     - 76.812
+     - 72.348
      - 0.192
    * - 20 to 35
      - ``scan_out[0] to [15]``
      - output
      - M5
-     - 77.004 to 79.884
+     - 72.540 to 75.420
      - 0.192
 
 .. pin-table-end
@@ -736,7 +762,8 @@ Supply pins and IR drop
 
 The supply pins are the block's M8 and M9 mesh, 1.6 um wide at a pitch of
 21.6 um on both layers. M9 straps run north to south from y = 1.071 to
-109.089 um, and M8 straps run west to east from x = 1.080 to 152.172 um.
+102.609 um, and M8 straps run west to east from x = 1.080 to 143.208 um.
+Release 3.0 keeps the straps' number and offsets; only their lengths change.
 
 .. list-table::
    :header-rows: 1
@@ -767,9 +794,13 @@ block's own grid and that of the chip grid up to the block's pins add, so the
 limit is shared between them. The block's figure is sign-off's, with 1.5 mW
 for each memory and the sustained workload's activity. Release 1.1 gates the
 memory clocks, which takes the block from 56.2 mW to 22.3 mW and its drop from
-1.87% to 0.61%. Release 2.0 at 0.9375 ns draws 25.22 mW at TT and drops
-0.63% on VDD and 0.73% on VSS at sign-off of closure 03, so the chip grid's
-share is 1.27%.
+1.87% to 0.61%. Releases 2.0 and 2.0.1 at 0.9375 ns draw 25.22 mW at TT and
+drop 0.73% on the worse rail. Release 3.0 draws 25.30 mW and drops 0.91% on
+VDD (6.4 mV) and 1.13% on VSS (7.9 mV), worst at a clock leaf buffer
+(``clkbuf_leaf_19_sch_clk``) in the south row's east pin channel, so the
+chip grid's share falls to 0.87%. Sign-off computes the drop with ideal
+supplies at the seven M9 pin shapes of each net. The rise at nearly the same
+power was not traced.
 
 .. list-table::
    :header-rows: 1
@@ -777,15 +808,18 @@ share is 1.27%.
    * - Share of the 2% (14.0 mV of 0.70 V)
      - Release 1.0
      - Releases 1.1 to 1.2.1
-     - Release 2.0
+     - Releases 2.0, 2.0.1
+     - Release 3.0
    * - Block's own grid, sign-off
      - 1.87% (13.1 mV)
      - 0.61% (4.2 mV)
      - 0.73% (5.1 mV)
+     - 1.13% (7.9 mV)
    * - Left to the chip grid at the block's supply pins
      - 0.13% (0.9 mV)
      - 1.39% (9.8 mV)
      - 1.27% (8.9 mV)
+     - 0.87% (6.1 mV)
 
 At 1.25 ns the same workload draws less current and the drop is smaller
 (an estimate, not run: :doc:`spec`, The 6400 grade at 1.25 ns). The split
@@ -812,7 +846,7 @@ constraints' 0.95 early and 1.05 late, as the chip level applies them to the
 models' arcs. "Behind ``BUFx4``" puts the source constraints' driving cell in
 front of the pin, as sign-off and the port budgets do.
 
-.. list-table:: Clock insertion delay (ps), earliest to latest, release 2.0.1 (same layout as release 2.0)
+.. list-table:: Clock insertion delay (ps), earliest to latest, release 3.0 layout
    :header-rows: 1
    :widths: 8 10 26 8 16 16 16
 
@@ -826,194 +860,194 @@ front of the pin, as sign-off and the port budgets do.
    * - SS
      - ``sch_clk``
      - all
-     - 10,160
-     - 131.4 to 243.7
-     - 138.3 to 232.1
-     - 145.8 to 260.3
+     - 10,152
+     - 125.9 to 214.4
+     - 132.5 to 204.2
+     - 141.0 to 232.5
    * - SS
      - ``sch_clk``
      - ungated flops
      - 3,851
-     - 181.0 to 232.8
-     - 190.5 to 221.8
-     - 195.4 to 249.4
+     - 153.6 to 198.4
+     - 161.7 to 189.0
+     - 168.7 to 216.5
    * - SS
      - ``sch_clk``
      - flops behind a clock gate
      - 6,221
-     - 171.1 to 243.7
-     - 180.1 to 232.1
-     - 185.5 to 260.3
+     - 160.6 to 214.4
+     - 169.1 to 204.2
+     - 175.8 to 232.5
    * - SS
      - ``sch_clk``
      - spare flops
-     - 72
-     - 181.9 to 232.2
-     - 191.4 to 221.1
-     - 196.3 to 248.8
+     - 64
+     - 154.4 to 197.6
+     - 162.5 to 188.2
+     - 169.5 to 215.7
    * - SS
      - ``sch_clk``
      - memory clock pins
      - 16
-     - 131.4 to 158.8
-     - 138.3 to 151.3
-     - 145.8 to 175.4
+     - 125.9 to 161.8
+     - 132.5 to 154.1
+     - 141.0 to 179.9
    * - SS
      - ``cfg_clk``
      - all
-     - 759
-     - 115.0 to 146.8
-     - 121.0 to 139.8
-     - 131.6 to 165.8
+     - 761
+     - 67.3 to 120.2
+     - 70.8 to 114.5
+     - 101.4 to 152.5
    * - SS
      - ``cfg_clk``
      - ungated flops
      - 96
-     - 116.6 to 139.6
-     - 122.8 to 133.0
-     - 133.3 to 158.7
+     - 67.3 to 86.5
+     - 70.8 to 82.4
+     - 101.4 to 127.0
    * - SS
      - ``cfg_clk``
      - flops behind a clock gate
      - 643
-     - 115.0 to 146.8
-     - 121.0 to 139.8
-     - 131.6 to 165.8
+     - 89.7 to 120.2
+     - 94.4 to 114.5
+     - 115.6 to 152.5
    * - SS
      - ``cfg_clk``
      - spare flops
-     - 20
-     - 116.8 to 139.2
-     - 122.9 to 132.5
-     - 133.4 to 158.2
+     - 22
+     - 67.5 to 85.5
+     - 71.1 to 81.4
+     - 101.6 to 125.9
    * - TT
      - ``sch_clk``
      - all
-     - 10,160
-     - 97.3 to 179.1
-     - 102.4 to 170.5
-     - 106.8 to 189.9
+     - 10,152
+     - 91.4 to 159.8
+     - 96.2 to 152.2
+     - 101.4 to 171.8
    * - TT
      - ``sch_clk``
      - ungated flops
      - 3,851
-     - 134.5 to 171.4
-     - 141.6 to 163.2
-     - 143.9 to 182.2
+     - 111.9 to 146.4
+     - 117.8 to 139.4
+     - 121.9 to 158.3
    * - TT
      - ``sch_clk``
      - flops behind a clock gate
      - 6,221
-     - 125.8 to 179.1
-     - 132.4 to 170.5
-     - 135.2 to 189.9
+     - 117.6 to 159.8
+     - 123.8 to 152.2
+     - 127.7 to 171.8
    * - TT
      - ``sch_clk``
      - spare flops
-     - 72
-     - 135.3 to 170.5
-     - 142.4 to 162.4
-     - 144.8 to 181.3
+     - 64
+     - 112.3 to 145.7
+     - 118.3 to 138.8
+     - 122.4 to 157.7
    * - TT
      - ``sch_clk``
      - memory clock pins
      - 16
-     - 97.3 to 116.9
-     - 102.4 to 111.4
-     - 106.8 to 127.8
+     - 91.4 to 120.9
+     - 96.2 to 115.2
+     - 101.4 to 132.9
    * - TT
      - ``cfg_clk``
      - all
-     - 759
-     - 85.3 to 108.4
-     - 89.8 to 103.3
-     - 96.0 to 120.6
+     - 761
+     - 52.6 to 91.6
+     - 55.4 to 87.2
+     - 73.0 to 110.9
    * - TT
      - ``cfg_clk``
      - ungated flops
      - 96
-     - 87.8 to 105.0
-     - 92.4 to 100.0
-     - 98.5 to 117.3
+     - 52.6 to 69.7
+     - 55.4 to 66.4
+     - 73.0 to 93.1
    * - TT
      - ``cfg_clk``
      - flops behind a clock gate
      - 643
-     - 85.3 to 108.4
-     - 89.8 to 103.3
-     - 96.0 to 120.6
+     - 68.5 to 91.6
+     - 72.1 to 87.2
+     - 84.2 to 110.9
    * - TT
      - ``cfg_clk``
      - spare flops
-     - 20
-     - 87.7 to 104.7
-     - 92.3 to 99.7
-     - 98.5 to 116.9
+     - 22
+     - 52.6 to 68.5
+     - 55.4 to 65.2
+     - 73.0 to 91.9
    * - FF
      - ``sch_clk``
      - all
-     - 10,160
-     - 77.3 to 143.8
-     - 81.3 to 137.0
-     - 83.7 to 151.2
+     - 10,152
+     - 72.2 to 129.3
+     - 76.0 to 123.1
+     - 79.2 to 137.6
    * - FF
      - ``sch_clk``
      - ungated flops
      - 3,851
-     - 108.2 to 137.4
-     - 113.9 to 130.8
-     - 114.6 to 144.8
+     - 88.4 to 119.5
+     - 93.1 to 113.9
+     - 95.4 to 127.8
    * - FF
      - ``sch_clk``
      - flops behind a clock gate
      - 6,221
-     - 100.4 to 143.8
-     - 105.7 to 137.0
-     - 106.8 to 151.2
+     - 93.1 to 129.3
+     - 98.0 to 123.1
+     - 100.1 to 137.6
    * - FF
      - ``sch_clk``
      - spare flops
-     - 72
-     - 109.2 to 136.6
-     - 115.0 to 130.1
-     - 115.6 to 143.9
+     - 64
+     - 88.9 to 118.6
+     - 93.6 to 113.0
+     - 95.9 to 126.9
    * - FF
      - ``sch_clk``
      - memory clock pins
      - 16
-     - 77.3 to 95.4
-     - 81.3 to 90.8
-     - 83.7 to 102.7
+     - 72.2 to 98.3
+     - 76.0 to 93.6
+     - 79.2 to 106.5
    * - FF
      - ``cfg_clk``
      - all
-     - 759
-     - 68.1 to 87.4
-     - 71.7 to 83.3
-     - 75.3 to 95.7
+     - 761
+     - 43.9 to 75.6
+     - 46.2 to 72.0
+     - 57.0 to 88.5
    * - FF
      - ``cfg_clk``
      - ungated flops
      - 96
-     - 71.0 to 85.0
-     - 74.7 to 80.9
-     - 78.2 to 93.2
+     - 44.1 to 60.0
+     - 46.4 to 57.1
+     - 57.2 to 75.1
    * - FF
      - ``cfg_clk``
      - flops behind a clock gate
      - 643
-     - 68.1 to 87.4
-     - 71.7 to 83.3
-     - 75.3 to 95.7
+     - 56.3 to 75.6
+     - 59.3 to 72.0
+     - 67.0 to 88.5
    * - FF
      - ``cfg_clk``
      - spare flops
-     - 20
-     - 70.9 to 84.7
-     - 74.6 to 80.6
-     - 78.2 to 92.9
+     - 22
+     - 43.9 to 58.5
+     - 46.2 to 55.7
+     - 57.0 to 73.6
 
-.. list-table:: Mean clock arrival at the flops (ps), release 2.0.1
+.. list-table:: Mean clock arrival at the flops (ps), release 3.0 layout
    :header-rows: 1
 
    * - Corner
@@ -1022,51 +1056,43 @@ front of the pin, as sign-off and the port budgets do.
      - ``cfg_clk``, behind ``BUFx4``
      - ``cfg_clk``, from the pin
    * - SS
-     - 223.2
-     - 207.7
-     - 148.4
-     - 130.6
+     - 197.3
+     - 180.7
+     - 131.8
+     - 101.4
    * - TT
-     - 163.7
-     - 153.6
-     - 108.5
-     - 97.0
+     - 145.1
+     - 134.1
+     - 95.5
+     - 77.4
    * - FF
-     - 129.9
-     - 123.0
-     - 85.7
-     - 77.9
+     - 115.4
+     - 107.8
+     - 75.9
+     - 63.9
 
 The table was written by ``make clock-insertion`` (``scripts/clock_insertion.tcl``)
-after ``make views`` on the release layout, one OpenROAD session a corner on
+after ``make views`` on the release 3.0 layout, one OpenROAD session a corner on
 the hand-off netlist and parasitics, with the ``func`` constraints. Spare
 flops are a kind of their own, and the six synchroniser flops are among the
-ungated ones. The memory clock pins sit behind their own clock gates, fed
-from two levels below the root, so they are clocked ahead of the flops.
+ungated ones. The memory clock pins sit behind their own clock gates, which
+hang on one buffer for each pin channel below the root buffer, so they are
+clocked ahead of the flops (:doc:`floorplan`, Clock tree).
 
 The "all" rows without derates are what the timing models carry: the first
 entry (0 ps) of ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
-clock pin equals them within 0.05 ps, and ``make views`` fails beyond 2 ps.
+clock pin equals them within 0.01 ps, and ``make views`` fails beyond 2 ps.
 The chip's timer reads the later entries at the transition of its own clock
 driver and adds that driver's delay ahead of the pin.
 
-Release 2.0's notes gave 185.2 to 260.6 ps to the ``sch_clk`` flops at SS,
-taken behind ``BUFx4`` with derates on sign-off's parasitics (the table's
-last column counts the same way), and the views printed 131.4 to 243.7 ps,
-the "all" row from the pin, whose low end is a memory clock pin. Sign-off's
-own clock sinks give each flop one figure midway between its early and late
-arrival, behind ``BUFx4``: 200.6 to 240.8 ps at SS in the release run. The
-figures differ in what they count, not in the tree (run record "Clock
-insertion of release 2.0").
-
 The port budgets count from the mean arrival at the flops, midway between
 early and late, with ``BUFx4`` in front of each clock pin. From the bare pin
-the same mean is 15.5 ps earlier on ``sch_clk`` and 17.8 ps earlier on
+the same mean is 16.6 ps earlier on ``sch_clk`` and 30.4 ps earlier on
 ``cfg_clk`` at SS, which is the driver's delay and the slower tree behind its
 transition. Sign-off, on its own parasitics, finds the budgets' mean at
-223.45, 164.10 and 130.28 ps on ``sch_clk`` and 147.44, 107.94 and 85.28 ps on
-``cfg_clk`` at SS, TT and FF, and every port register within 14.7 ps of the
-mean at SS on ``sch_clk`` and within 4.5 ps on ``cfg_clk``. The chip tree
+197.7, 145.4 and 115.8 ps on ``sch_clk`` and 131.0, 95.1 and 75.6 ps on
+``cfg_clk`` at SS, TT and FF, and every port register within 11.2 ps of the
+mean at SS on ``sch_clk`` and within 19.5 ps on ``cfg_clk``. The chip tree
 should clock the PHY and the fabric registers that face a copy at that mean
 after the edge leaves a ``BUFx4``-like driver ahead of the copy's clock pin,
 or at the mean from the pin plus its own driver's share, from the models'
@@ -1091,11 +1117,11 @@ Port timing
 The block's share of each port budget is what is left of the cycle after the
 budget outside and 40 ps of uncertainty, counted from the mean arrival
 (:doc:`spec`, Timing budgets). At 0.9375 ns the outputs settle at SS as
-follows (``make port-settle`` in run closure 03, on the routed netlist with
-the views' SS parasitics, whose mean arrivals are 223.3 ps on ``sch_clk`` and
-148.6 ps on ``cfg_clk``):
+follows (``make port-settle`` on the release 3.0 layout, on the routed
+netlist with the views' SS parasitics, whose mean arrivals are 197.3 ps on
+``sch_clk`` and 131.8 ps on ``cfg_clk``):
 
-.. list-table:: Latest output change at SS (ps), closure 03
+.. list-table:: Latest output change at SS (ps), release 3.0 layout
    :header-rows: 1
    :widths: 22 26 18 16 18
 
@@ -1105,55 +1131,55 @@ the views' SS parasitics, whose mean arrivals are 223.3 ps on ``sch_clk`` and
      - The block keeps
      - Left for the wire and receiver
    * - ``dfi_cs_p0``, ``dfi_address_p0``
-     - 422.8 (382.9 without the reset paths)
-     - 199.5
+     - 359.9 (350.8 without the reset paths)
+     - 162.6
      - 272.5
-     - 698.0
+     - 734.9
    * - ``col_*``
-     - 468.1
-     - 244.8
+     - 454.2
+     - 256.9
      - 347.5
-     - 652.7
+     - 640.6
    * - ``*_req_ready``
-     - 488.9
-     - 265.6
+     - 422.2
+     - 224.9
      - 397.5
-     - 631.9
+     - 672.6
    * - ``reg_ack``, ``reg_rdata``
-     - 416.2 (397.1 without the reset paths)
-     - 267.6
+     - 351.8 (332.6 without the reset paths)
+     - 220.0
      - 5,960
-     - 9,692.4
+     - 9,740.0
 
 The last column is the cycle less the change after the mean arrival and the
 40 ps of uncertainty, which is what the wire and the receiver's setup can
 take if the receiver is clocked at the mean arrival. For the DFI command
-that leaves the wire and the PHY 698.0 ps of the 937.5 ps cycle, 73.0 ps
+that leaves the wire and the PHY 734.9 ps of the 937.5 ps cycle, 109.9 ps
 more than the 625 ps budget, and the column report leaves the data path
-652.7 ps against its 550 ps. The latest DFI and register port changes come
+640.6 ps against its 550 ps. The latest DFI and register port changes come
 from the last stage of a reset synchroniser
 (``u_sch_reset.g_staged.output_stages[1]`` and ``u_cfg_reset.stages[1]``),
 whose output changes only when a reset is released. The request inputs keep
-152.9 ps of setup at SS against their 397.5 ps (closure 03, source
-constraints in the views' comparison), so their paths inside take 244.6 ps.
+146.0 ps of setup at SS against their 397.5 ps (source constraints in the
+views' comparison), so their paths inside take 251.5 ps.
 
 On an LPDDR5-6400 channel the cycle is 312.5 ps longer while the outside
 budgets stay in nanoseconds, so the last two columns gain 312.5 ps on every
 ``sch_clk`` row. The block was not
 timed at 1.25 ns (:doc:`spec`, The 6400 grade at 1.25 ns).
 
-The release 2.0 timing models give the ports the figures below, read from
-the arc logs that ``make views`` wrote in the release run
+The release 3.0 timing models give the ports the figures below, read from
+the arc logs that ``make views`` wrote on the release 3.0 layout
 (``build/views/logs/arcs_SS_model.txt`` and ``arcs_FF_model.txt``). There
 each model is timed in its wrapper against its clock pin, with the 10 fF
 load, the 0.95 and 1.05 derates and no uncertainty. Setup and hold are
 counted before and after the rising edge at the clock pin, and a negative
 setup lets the data arrive after that edge. The routed block gives the same
-figures within 0.50 ps (Timing models, above). ``scan_en`` and ``scan_mode``
+figures within 0.42 ps (Timing models, above). ``scan_en`` and ``scan_mode``
 have no arcs, because the models are written from the ``func`` SDC, which
 holds both at 0.
 
-.. list-table:: Input requirements of the timing models (ps), largest of each group, release run
+.. list-table:: Input requirements of the timing models (ps), largest of each group, release 3.0 layout
    :header-rows: 1
 
    * - Inputs
@@ -1164,48 +1190,48 @@ holds both at 0.
      - Hold, FF
    * - ``cpu_req_valid``
      - ``sch_clk``
-     - 12.75
-     - 139.89
-     - -4.35
-     - 88.21
+     - 48.22
+     - 89.02
+     - 12.10
+     - 63.93
    * - ``cpu_req_desc``
      - ``sch_clk``
-     - -35.80
-     - 118.96
-     - -33.04
-     - 80.92
+     - 38.28
+     - 107.47
+     - 1.74
+     - 76.37
    * - ``gpu_req_valid``
      - ``sch_clk``
-     - -25.36
-     - 119.52
-     - -23.87
-     - 77.87
+     - -18.15
+     - 109.66
+     - -20.42
+     - 74.32
    * - ``gpu_req_desc``
      - ``sch_clk``
-     - -31.55
-     - 130.27
-     - -30.52
-     - 85.38
+     - 40.54
+     - 104.47
+     - 1.88
+     - 75.88
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``cfg_clk``
-     - 11.22
-     - 54.96
-     - -4.90
-     - 43.78
+     - 63.94
+     - 37.53
+     - 20.95
+     - 36.25
    * - ``scan_in[0]`` to ``[14]``
      - ``sch_clk``
-     - -32.47
-     - 154.80
-     - -20.89
-     - 92.72
+     - -14.25
+     - 139.63
+     - -14.06
+     - 83.75
    * - ``scan_in[15]``
      - ``cfg_clk``
-     - -14.25
-     - 70.32
-     - -13.56
-     - 46.58
+     - 28.80
+     - 26.75
+     - 12.15
+     - 21.04
 
-.. list-table:: Output changes of the timing models after the clock pin (ps), release run
+.. list-table:: Output changes of the timing models after the clock pin (ps), release 3.0 layout
    :header-rows: 1
 
    * - Outputs
@@ -1216,40 +1242,40 @@ holds both at 0.
      - Latest, FF
    * - ``cpu_req_ready``, ``gpu_req_ready``
      - ``sch_clk``
-     - 360.85
-     - 489.22
-     - 201.68
-     - 282.35
+     - 321.23
+     - 422.60
+     - 182.80
+     - 236.69
    * - ``dfi_cs_p0``, ``dfi_address_p0``
      - ``sch_clk``
-     - 286.50
-     - 422.98
-     - 165.86
-     - 241.17
+     - 260.80
+     - 360.10
+     - 150.95
+     - 212.26
    * - ``col_*``
      - ``sch_clk``
-     - 290.72
-     - 468.55
-     - 168.35
-     - 257.73
+     - 270.67
+     - 454.35
+     - 155.54
+     - 243.19
    * - ``reg_ack``, ``reg_rdata``
      - ``cfg_clk``
-     - 257.87
-     - 416.64
-     - 147.09
-     - 219.69
+     - 208.99
+     - 351.76
+     - 118.20
+     - 184.01
    * - ``scan_out[0]`` to ``[14]``
      - ``sch_clk``
-     - 294.98
-     - 412.10
-     - 168.05
-     - 230.13
+     - 266.37
+     - 417.41
+     - 148.01
+     - 226.12
    * - ``scan_out[15]``
      - ``cfg_clk``
-     - 248.24
-     - 285.58
-     - 143.43
-     - 163.47
+     - 248.81
+     - 289.04
+     - 142.62
+     - 163.57
 
 Hold margin at the chip level
 -----------------------------
@@ -1262,22 +1288,24 @@ to the top. The flow repairs hold with 8 ps of margin after the clock tree, at
 global routing and in the post-route ECO, because its own hold figure lies
 within about 2 ps of sign-off's.
 
-.. list-table:: Worst hold slack at sign-off (ps), closure 03
+.. list-table:: Worst hold slack at sign-off (ps), release 3.0 layout
    :header-rows: 1
 
    * - Corner
      - ``func``, ``shift``, ``capture``
    * - SS
-     - +27.7
+     - +18.1
    * - TT
-     - +16.1
+     - +10.7
    * - FF
-     - +9.0
+     - +7.1
 
 The three modes give the same figure at each corner. The worst hold path at
-FF is a scan input within the register block
-(``u_registers.software[148]`` to ``u_registers.software[144]``). The chip
-has not yet been timed flat with four copies.
+FF is a scan input into a window slot
+(``scan_in[4]`` to ``g_bank[3].u_window.g_slot[1].stored[17]``, pin ``SI``).
+Release 2.0.1 kept +9.0 ps at FF, so a chip team that budgeted the block's
+hold from release 2.0.1 has 1.9 ps less inside the block. The chip has not
+yet been timed flat with four copies.
 
 Bus ownership and start-up
 --------------------------
@@ -1337,8 +1365,8 @@ Identification
 --------------
 
 From release 1.2.1, register 0x14 (ID) tells software which release of the
-block it drives (:doc:`interface`, Identification). Release 2.0 reads
-0x0000_1200, set by the register block's parameters rather than by spare
+block it drives (:doc:`interface`, Identification). Releases 2.0, 2.0.1
+and 3.0 read 0x0000_1200, set by the register block's parameters rather than by spare
 gates as in release 1.2.1. A driver reads it once at start-up, in any state
 of the scheduler, with an ordinary read of the register port:
 
@@ -1363,13 +1391,14 @@ of the scheduler, with an ordinary read of the register port:
      - 0x0000_0000 (no register at 0x14)
    * - 1.2.1
      - 0x0000_1121
-   * - 2.0
+   * - 2.0, 2.0.1, 3.0
      - 0x0000_1200
 
 Writes to 0x14 are acknowledged and change nothing, and bits 31:20 read 0.
 Release 1.1 changed the queue room rule and release 1.2 only the layout, so a
 driver that must tell 1.1 from 1.2 cannot do it from this register, since
-both read 0. Nor can a driver tell the grade from it, because both grades
+both read 0, nor 2.0.1 from 3.0, which share the RTL. Nor can a driver
+tell the grade from it, because both grades
 run the same netlist. The driver must know the channel's grade to pick the
 timing table.
 
@@ -1391,9 +1420,9 @@ and both clocks are driven at 10 ns from their own pins in the test modes.
 ``scan_mode`` = 1 also passes the raw reset ports to every flop, and the tester
 changes them only between clock pulses. The chains are balanced within each
 clock domain, and a chain may invert because the kit's scan flip-flop has only
-an inverted output. In release 2.0 they are:
+an inverted output. In release 3.0 they are:
 
-.. list-table:: Scan chains, closure 03
+.. list-table:: Scan chains, release 3.0 layout
    :header-rows: 1
 
    * - Chains
@@ -1416,19 +1445,16 @@ an inverted output. In release 2.0 they are:
 After the clock tree each domain's flops are taken again in the order of a
 walk down its tree, whole leaves in turn, and cut into the domain's chains
 again with lengths within one flop (``flow/scan_reorder.tcl``). Each chain
-keeps one of the domain's old last flops. The order and the membership of
-every chain therefore differ from release 1.2.1's, which had chains of 666
-and 667 flops on ``sch_clk`` and 731 on ``cfg_clk``, and the pattern
-generator must read the chains from the release 2.0 netlist.
+keeps one of the domain's old last flops. The lengths are release 2.0.1's,
+but the order and the membership of every chain follow release 3.0's
+tree, so the pattern generator must read the chains from the release 3.0
+netlist.
 
-The counts come from the routed floorplan check (``make routed-check``) and
-the chain trace of ``scripts/scan_flush.tcl``, both on the closure 03 DEF.
-The trace finds 10,805 chained flops, and the inverters that hold repair put on
-chains 10 to 12 come in pairs (8, 4 and 4), so each chain's polarity follows
-from its flop count. ``make scan-flush`` also shifts a pattern through each
-chain in the routed netlist. That simulation last ran on the closure 02
-layout, where it passed, and runs on the release 2.0 layout in the release
-run.
+The counts come from the flow's chain report and the chain trace of
+``scripts/scan_flush.tcl`` on the release 3.0 layout, which finds 10,805
+chained flops and 86 spare flops off the chains. ``make scan-flush`` shifts
+a pattern through each chain in the routed netlist, and passed on this
+layout.
 
 Six flip-flops are not scanned. They are the flops of the asynchronous reset
 synchronisers (``DFFASRHQNx1``), for which the kit has no scan twin:
@@ -1464,11 +1490,11 @@ keep their bound of one ``sch_clk`` period (937.5 ps) with no hold check, as
 in functional mode. A capture should therefore pulse one clock at a time, or
 the pattern generator must mask the flops that receive a crossing.
 
-The block also holds 940 spare cells in 36 groups (``spare_g*``,
-:doc:`floorplan`, Spare cells): 596 spares, 92 of them scan flops, and 344
+The block also holds 844 spare cells in 32 groups (``spare_g*``,
+:doc:`floorplan`, Spare cells): 534 spares, 86 of them scan flops, and 310
 tie low cells. The spare flops are off the chains, with ``D``, ``SI`` and
-``SE`` tied low and ``QN`` open, and are clocked from the trees (72 on
-``sch_clk``, 20 on ``cfg_clk``). They load 0 at every edge in every mode. The
+``SE`` tied low and ``QN`` open, and are clocked from the trees (64 on
+``sch_clk``, 22 on ``cfg_clk``). They load 0 at every edge in every mode. The
 spare gates have their inputs tied low and their outputs open. None of their
 faults can be observed, so the pattern generator should leave every
 ``spare_g*`` cell out of the fault list. A metal change that uses a spare
@@ -1476,26 +1502,23 @@ cell clears its ``dont_touch`` and takes it off the tie net. A spare flop
 that it uses is either linked into a chain of its clock in metal or listed as
 unscanned.
 
-Release 2.0 builds the ID register in its RTL and uses no spare cell. The
-seven gates that release 1.2.1 used are spares again, and every ``spare_g*``
-cell stays out of the fault list.
+Releases 2.0 to 3.0 build the ID register in the RTL and use no spare cell,
+and every ``spare_g*`` cell stays out of the fault list.
 
 Spares left for the next metal change
 -------------------------------------
 
-Release 2.0 uses none of its spares, so every group holds its whole mix: 26
-groups of 25 cells and ten register groups (x at most 90 um, y at least
-70 um) of 29, with two ``cfg_clk`` flops and two more tie cells each
-(:doc:`floorplan`, One group). Every spare sits beside a ``TIELOx1`` of its
-own row, and no tie cell serves more than three spares. Cutting a spare off
-its tie net routes that net again, and a tie net that reached M4 would cost
-the M4 and V3 masks as well. In release 2.0 every tie net stays within M2
-and M3, with 1.9 um for the longest. The trial 03 layout, with one tie net of
-each kind per group as in release 1.2.1, kept 424 of its 596 spares there.
-The spare check prints these figures by group (``make spares-check``,
-``ties`` lines, and ``left`` lines after a metal change).
+Release 3.0 uses none of its spares, so every group holds its whole mix: 21
+groups of 25 cells and 11 register groups of 29, with two ``cfg_clk`` flops
+and two more tie cells each (:doc:`floorplan`, One group, and Groups and
+sites). Every spare sits beside a ``TIELOx1`` of its own row, and no tie
+cell serves more than three spares. Cutting a spare off its tie net routes
+that net again, and a tie net that reached M4 would cost the M4 and V3 masks
+as well. In release 3.0 every tie net stays within M2 and M3, with 2.1 um
+for the longest. The spare check prints these figures by group (``make
+spares-check``, ``ties`` lines, and ``left`` lines after a metal change).
 
-.. list-table:: Spares in release 2.0, closure 03
+.. list-table:: Spares in release 3.0
    :header-rows: 1
 
    * - Kind
@@ -1503,51 +1526,51 @@ The spare check prints these figures by group (``make spares-check``,
      - Tie nets on M2 and M3
      - Largest distance to the nearest, elsewhere and beside the memories (um)
    * - ``INV``
-     - 72
-     - 72
-     - 22.5, 35.1
+     - 64
+     - 64
+     - 21.5, 28.4
    * - ``NAND2``
-     - 72
-     - 72
-     - 21.1, 33.7
+     - 64
+     - 64
+     - 20.2, 27.6
    * - ``NOR2``
-     - 72
-     - 72
-     - 22.5, 35.7
+     - 64
+     - 64
+     - 22.2, 29.6
    * - ``AOI21``, ``OAI21``
-     - 36 each
-     - 36 each
-     - 22.5, 35.4
+     - 32 each
+     - 32 each
+     - 21.8, 29.3
    * - ``AOI22``, ``OAI22``
-     - 36 each
-     - 36 each
-     - 23.1, 36.0
+     - 32 each
+     - 32 each
+     - 22.6, 29.9
    * - ``XOR2``
-     - 36
-     - 36
-     - 23.5, 36.1
+     - 32
+     - 32
+     - 21.8, 29.6
    * - ``AO22``
-     - 36
-     - 36
-     - 22.8, 36.2
+     - 32
+     - 32
+     - 22.0, 28.9
    * - ``BUF``
-     - 36
-     - 36
-     - 22.9, 35.5
+     - 32
+     - 32
+     - 21.9, 29.3
    * - ``sch_clk`` flop
-     - 72
-     - 72
-     - 21.6, 34.0
+     - 64
+     - 64
+     - 20.7, 27.8
    * - ``cfg_clk`` flop
-     - 20, in the register groups
-     - 20
-     - 21.6 from any ``cfg_clk`` flop
+     - 22, in the register groups
+     - 22
+     - 19.7 from any ``cfg_clk`` flop
    * - Tie high
-     - 36
-     - 36 (output open, no tie net)
-     - 23.5, 36.4
+     - 32
+     - 32 (output open, no tie net)
+     - 23.0, 29.7
    * - Tie low
-     - 344, the sources of the tie nets
+     - 310, the sources of the tie nets
      -
      -
 
@@ -1555,5 +1578,5 @@ The distances are the spare check's largest, from a standard cell to the
 nearest spare of the kind, given apart for the cells in a pin channel or on
 a memory halo (bounds 27 and 42 um, and 25 um from every ``cfg_clk`` flop to
 a ``cfg_clk`` spare flop). The table
-comes from ``make spares-check`` on the routed DEF of closure 03, which
-passed with 596 of 596 spares on M2 and M3, as in that run's record.
+comes from ``make spares-check`` on the routed DEF of the release 3.0
+layout, which passed with 534 of 534 spares on M2 and M3.
