@@ -184,10 +184,10 @@ area-classes-case:
 	grep '^area classes: 1 cells fit no class, such as stray_gate (OAI21x1_ASAP7_75t_L)' $(LAYOUT_DIR)/case_area_classes.log
 
 # DRC DRAWS
-# Sign-off's DRC deck runs on 39 of the die's 192 windows a draw. More seeds reach more of the die, and the
+# Sign-off's DRC deck runs on 36 of the die's 165 windows a draw (39 of 192 on release 1.0's outline). More seeds reach more of the die, and the
 # share of the die that the draws have checked, the default one of the sign-off run included, must reach
 # DRC_COVERAGE per cent. The bad case is the default draw alone.
-DRC_SEEDS ?= $(shell seq 2 27)
+DRC_SEEDS ?= $(shell seq 2 33)
 DRC_DRAWS_DIR ?= $(BUILD)/drc-draws
 DRC_COVERAGE ?= 90
 DRC_COVERAGE_RUN = python3 scripts/drc_coverage.py --def $(FINAL_DIR)/$(TOP).def
@@ -241,10 +241,11 @@ RELEASE_COMMIT_1.2 := e0ab76e
 RELEASE_COMMIT_1.2.1 := 9dc068e
 RELEASE_COMMIT_2.0 := 2ddd24e
 RELEASE_COMMIT_2.0.1 := 819a977
+RELEASE_COMMIT_3.0 := 2fad31e
 RELEASE_GOALS_1.2.1 := kit synth metal
 RELEASE_RESULT_1.2.1 := build/metal/final
 RELEASE_SUMS ?= flow/releases/release-$*.sha256
-RELEASES := 1.0 1.1 1.2 1.2.1 2.0 2.0.1
+RELEASES := 1.0 1.1 1.2 1.2.1 2.0 2.0.1 3.0
 
 .PHONY: releases $(addprefix release-,$(RELEASES)) release-case
 releases: $(addprefix release-,$(RELEASES))

@@ -336,3 +336,43 @@ seeds. Sign-off's ``routing`` check, which the release
 2.0 run passed, runs the router's checker with the technology LEF's rules
 over the whole die, but it leaves the deck's own rules, among them spacing
 between supply wires, to the drc check.
+
+Release 3.0
+-----------
+
+Release 3.0's die is smaller, and sign-off cuts it into 165 windows of
+10 um, of which the deck runs on 36 a draw. We ran seeds 2 to 33 on the
+GDS of run ``area-03``, which the release run built byte for byte (stream
+``fc921d18``), with the same command, two to five side by side (``make
+drc-draws`` runs seeds 2 to 33 two at a time). Every draw passed with 0
+violations beyond the stock classes, each noting between 24,223 and 27,606
+stock markers, which sign-off does not judge. Beside three other jobs a
+draw took 19 to 22 minutes.
+
+The count over the default draw of the record run and the 32 seeds::
+
+    $PYTHON_EXE scripts/drc_coverage.py --def build/layout/final/lyrebird_sch.def \
+        --threshold 90 default=build/signoff/lyrebird_sch build/drc-draws/seed2 ... seed33
+
+    windows checked (#) and not (.), north row first
+      10 ####..###.#.###
+       9 ###.###########
+       8 ###.#####.#.###
+       7 ###############
+       6 ###############
+       5 ###############
+       4 ###############
+       3 ###############
+       2 ###.###########
+       1 ###########.###
+       0 ###.#####...###
+    PASS 151 of 165 windows, 91.5% of the die, threshold 90%
+
+Seeds 2 to 27, the list of release 2.0.1, reached 148 windows (89.7 %),
+under the threshold, so seeds 28 to 33 were added. With the default draw
+alone the count fails as it must (36 of 165 windows, 21.8 %). The 14
+windows left lie, as on release 2.0.1's die, in the memory rows over the
+pin channels and the memories' facing edges, which the draw picks rarely.
+The router's checker, which sign-off's ``routing`` check runs and which
+passed in the release run, covers them with the technology LEF's rules but
+not the deck's own.
