@@ -64,3 +64,7 @@ ci-e821ed3,2026-12-23,e821ed3,ci,61.1,0,,,,48682,,"make ci through .ci/run from 
 area-01,2026-12-23,20a8faf,route,16.6,0,6.8,0,0,,,"release 2.0.1's flow on the release 3.0 outline (core 142.128 x 101.520 um, die 14,960 um2, 10 um pin channels; outline and hooks landed in 2b26c63): placed WNS +39.5 ps, +11.0 after the tree; 0 router violations; flow ECO setup +16.6 ps SS, hold +6.8 ps FF; 2,288 hold buffers, six memories' clock gates on one depth-2 tree net; a BUFx12 per pin channel below the root buffer took the count to 1,326"
 area-02,2026-12-23,20a8faf,route,28.8,0,8.3,0,0,,,"repair policy runs on the release 3.0 outline (landed in 2b26c63): own repair on global routes sizing failing paths only, hold padded with HB3xp67 and HB4xp67 at missed ends only: 1,326 to 392-604 hold cells; overflow check routes in full; with the 32-group spare grid 604 hold cells, flow ECO setup +28.8 ps SS, hold +8.3 ps FF, 0 router violations"
 area-03,2026-12-23,eabde75,signoff,44.6,0,7.1,0,0,49846,8054.8,"release 3.0 layout, make signoff SIGNOFF_MODE=--record: SIGNOFF PASS (29 checks, frozen and goals among them), die 14,960 um2, hold SS/TT/FF +18.1/+10.7/+7.1 ps, 604 hold cells, 25.30 mW, IR 1.13 %, SLVT 6.06 %, 534 of 534 tie nets on M2 and M3; 14 of 15 own steps, the models failed because rumur was not installed on this machine and passed alone once it was; M6 congestion mean 52.0 %, 2,986 gcells at 90 % or more"
+drc-draws-3.0,2026-12-23,2fad31e,drc,,,,,0,49846,,"seeds 2 to 33 of sign-off's DRC deck on release 3.0's stream (fc921d18), two to five side by side: each 0 violations beyond the stock classes; with the default draw 151 of 165 windows checked (91.5 % of the die); seeds 2 to 27 alone 89.7 %"
+release-3.0,2026-12-23,2fad31e,release,44.6,0,7.1,0,0,49846,8054.8,"make signoff SIGNOFF_MODE=--release from a clean checkout of 2fad31e: SIGNOFF PASS (30 checks, lock, frozen, equiv, goals and record among them), 15 of 15 own steps; layout byte for byte that of area-03; 76 min 54 s beside DRC draws; make release-3.0 matched in 204 s"
+releases-2026-12-23b,2026-12-23,833533a,release,,,,,,,,"make releases on an empty build folder: releases 1.0, 1.1, 1.2, 1.2.1, 2.0 and 2.0.1 rebuilt from their commits and matched their checksums, release 3.0 compared again, 25 min beside CI"
+ci-833533a,2026-12-23,833533a,ci,46.2,0,,,,48502,,"make ci through .ci/run from a fresh clone with an empty home folder, beside make releases: 12 passed, 0 failed, 894 s"
