@@ -311,7 +311,8 @@ session for each mode and corner, and the source constraints are timed in the
 same way with their helper. ``make views`` fails if the two differ by more
 than 1 ps in any of these figures: the worst setup and hold slack overall,
 for each capture clock, and from the inputs and to the outputs of each clock.
-On the release 3.0 layout every figure was equal, in every mode at SS, TT and FF:
+On the release 3.0 layout every figure was equal, in every mode at SS, TT
+and FF:
 
 .. list-table:: Worst slack (ps), source constraints and hand-off SDC alike, release 3.0 layout
    :header-rows: 1
@@ -825,7 +826,8 @@ At 1.25 ns the same workload draws less current and the drop is smaller
 (an estimate, not run: :doc:`spec`, The 6400 grade at 1.25 ns). The split
 must still be agreed between the two levels before the chip grid is
 designed. A chip grid sized for release 1.0's share of 0.13% leaves margin
-with every later release.
+with every later release. One designed to release 2.0.1's share of 1.27%
+drops 0.40% more than release 3.0 leaves it.
 
 Clocks and resets
 -----------------
@@ -1071,17 +1073,22 @@ front of the pin, as sign-off and the port budgets do.
      - 75.9
      - 63.9
 
-The table was written by ``make clock-insertion`` (``scripts/clock_insertion.tcl``)
-after ``make views`` on the release 3.0 layout, one OpenROAD session a corner on
-the hand-off netlist and parasitics, with the ``func`` constraints. Spare
-flops are a kind of their own, and the six synchroniser flops are among the
-ungated ones. The memory clock pins sit behind their own clock gates, which
-hang on one buffer for each pin channel below the root buffer, so they are
+The table was written by ``make clock-insertion``
+(``scripts/clock_insertion.tcl``, ``build/insertion/insertion_*.txt``) after
+``make views`` in the sign-off run of the release 3.0 layout, one OpenROAD
+session a corner on the hand-off netlist and parasitics, with the ``func``
+constraints. Spare flops are a kind of their own, and the six synchroniser
+flops are among the ungated ones. The memory clock pins sit behind their own
+clock gates. From release 3.0 the gates of each pin channel hang on a
+``BUFx12`` of their own (``memory_clock_buffer_N``), fed from the net below
+the root buffer and placed beside it, not on a tree net, so the memories are
 clocked ahead of the flops (:doc:`floorplan`, Clock tree).
 
 The "all" rows without derates are what the timing models carry: the first
 entry (0 ps) of ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
-clock pin equals them within 0.01 ps, and ``make views`` fails beyond 2 ps.
+clock pin equals the routed block's insertion, as the views' arc session
+measures it, within 0.01 ps, and the table's rows within 0.1 ps. ``make
+views`` fails beyond 2 ps.
 The chip's timer reads the later entries at the transition of its own clock
 driver and adds that driver's delay ahead of the pin.
 
@@ -1089,14 +1096,15 @@ The port budgets count from the mean arrival at the flops, midway between
 early and late, with ``BUFx4`` in front of each clock pin. From the bare pin
 the same mean is 16.6 ps earlier on ``sch_clk`` and 30.4 ps earlier on
 ``cfg_clk`` at SS, which is the driver's delay and the slower tree behind its
-transition. Sign-off, on its own parasitics, finds the budgets' mean at
+transition. Sign-off's clock check, on its own parasitics, puts the mean at
 197.7, 145.4 and 115.8 ps on ``sch_clk`` and 131.0, 95.1 and 75.6 ps on
-``cfg_clk`` at SS, TT and FF, and every port register within 11.2 ps of the
-mean at SS on ``sch_clk`` and within 19.5 ps on ``cfg_clk``. The chip tree
-should clock the PHY and the fabric registers that face a copy at that mean
-after the edge leaves a ``BUFx4``-like driver ahead of the copy's clock pin,
-or at the mean from the pin plus its own driver's share, from the models'
-table. Any other offset comes out of the outside budget.
+``cfg_clk`` at SS, TT and FF, within 0.8 ps of the table, and every port
+register within 11.2 ps of the mean at SS on ``sch_clk`` and within 19.5 ps
+on ``cfg_clk`` (limits 46.9 ps and 0.5 ns). The chip tree should clock the
+PHY and the fabric registers that face a copy at that mean after the edge
+leaves a ``BUFx4``-like driver ahead of the copy's clock pin, or at the
+mean from the pin plus its own driver's share, from the models' table. Any
+other offset comes out of the outside budget.
 
 The hand-off SDC states the same offset through the reference register of
 each clock and corner, whose clock pin it names in ``-reference_pin``, with
@@ -1159,9 +1167,19 @@ more than the 625 ps budget, and the column report leaves the data path
 640.6 ps against its 550 ps. The latest DFI and register port changes come
 from the last stage of a reset synchroniser
 (``u_sch_reset.g_staged.output_stages[1]`` and ``u_cfg_reset.stages[1]``),
-whose output changes only when a reset is released. The request inputs keep
-146.0 ps of setup at SS against their 397.5 ps (source constraints in the
-views' comparison), so their paths inside take 251.5 ps.
+whose output changes only when a reset is released. The ``sch_clk`` inputs
+keep at least 146.0 ps of setup at SS against the request ports' 397.5 ps
+(source constraints in the views' comparison), so the request paths inside
+take at most 251.5 ps. Sign-off reads +149.8 ps at ``cpu_req_valid``, its
+worst input.
+
+The settle times run from the bare clock pin and the mean from behind
+``BUFx4``. The two offsets nearly cancel, because the budgets' ``-max``
+delays start at the reference's late arrival, 16.5 ps after the mean at SS,
+and ``BUFx4`` moves the mean by 16.6 ps. The column "The block keeps" less
+"After the mean arrival" therefore follows sign-off's output setup slack:
++109.9, +90.6 and +172.6 ps here against +106.3 (``dfi_cs_p0``), +92.7
+(``col_id[13]``) and +173.3 ps (``cpu_req_ready``) at sign-off.
 
 On an LPDDR5-6400 channel the cycle is 312.5 ps longer while the outside
 budgets stay in nanoseconds, so the last two columns gain 312.5 ps on every
@@ -1300,12 +1318,15 @@ within about 2 ps of sign-off's.
    * - FF
      - +7.1
 
-The three modes give the same figure at each corner. The worst hold path at
-FF is a scan input into a window slot
-(``scan_in[4]`` to ``g_bank[3].u_window.g_slot[1].stored[17]``, pin ``SI``).
-Release 2.0.1 kept +9.0 ps at FF, so a chip team that budgeted the block's
-hold from release 2.0.1 has 1.9 ps less inside the block. The chip has not
-yet been timed flat with four copies.
+The three modes give the same figure at each corner, and the worst hold
+path is the same at every corner: the scan input ``scan_in[4]`` into a
+window slot (``g_bank[3].u_window.g_slot[1].stored[17]``, pin ``SI``). Its
+slack therefore also rests on the early arrival that the chip gives
+``scan_in[4]`` against its budget. The outputs keep +38.3 ps of hold at FF
+(``scan_out[7]``). Our own extraction reads +6.20 ps at FF (Constraints,
+above). Release 2.0.1 kept +9.0 ps at FF, so a chip team that budgeted the
+block's hold from release 2.0.1 has 1.9 ps less inside the block. The chip
+has not yet been timed flat with four copies.
 
 Bus ownership and start-up
 --------------------------
@@ -1366,9 +1387,10 @@ Identification
 
 From release 1.2.1, register 0x14 (ID) tells software which release of the
 block it drives (:doc:`interface`, Identification). Releases 2.0, 2.0.1
-and 3.0 read 0x0000_1200, set by the register block's parameters rather than by spare
-gates as in release 1.2.1. A driver reads it once at start-up, in any state
-of the scheduler, with an ordinary read of the register port:
+and 3.0 read 0x0000_1200, set by the register block's parameters rather
+than by spare gates as in release 1.2.1. A driver reads it once at
+start-up, in any state of the scheduler, with an ordinary read of the
+register port:
 
 .. code-block:: c
 
@@ -1379,7 +1401,7 @@ of the scheduler, with an ordinary read of the register port:
        unsigned block = (id >> 12) & 0xff;   /* 0x01: this scheduler */
        unsigned major = (id >> 8) & 0xf;
        unsigned minor = (id >> 4) & 0xf;
-       unsigned metal = id & 0xf;            /* 2.0 reads 2, 0, 0 */
+       unsigned metal = id & 0xf;            /* 2.0 to 3.0 read 2, 0, 0 */
    }
 
 .. list-table:: ID register by release
@@ -1397,10 +1419,10 @@ of the scheduler, with an ordinary read of the register port:
 Writes to 0x14 are acknowledged and change nothing, and bits 31:20 read 0.
 Release 1.1 changed the queue room rule and release 1.2 only the layout, so a
 driver that must tell 1.1 from 1.2 cannot do it from this register, since
-both read 0, nor 2.0.1 from 3.0, which share the RTL. Nor can a driver
-tell the grade from it, because both grades
-run the same netlist. The driver must know the channel's grade to pick the
-timing table.
+both read 0. Releases 2.0, 2.0.1 and 3.0 share the RTL and read the same
+value, which does no harm because their function is the same. Nor can a
+driver tell the grade from it, because both grades run the same netlist.
+The driver must know the channel's grade to pick the timing table.
 
 Data path
 ---------
@@ -1450,11 +1472,13 @@ but the order and the membership of every chain follow release 3.0's
 tree, so the pattern generator must read the chains from the release 3.0
 netlist.
 
-The counts come from the flow's chain report and the chain trace of
-``scripts/scan_flush.tcl`` on the release 3.0 layout, which finds 10,805
-chained flops and 86 spare flops off the chains. ``make scan-flush`` shifts
-a pattern through each chain in the routed netlist, and passed on this
-layout.
+The counts come from the flow's chain report (``scan_chains.rpt``) and the
+chain trace of ``scripts/scan_flush.tcl`` on the release 3.0 layout, which
+finds 10,805 chained flops and 86 spare flops off the chains. No chain holds
+an inverter from repair, so each chain's polarity follows from its flop
+count. ``make scan-flush`` shifts a pattern through each chain in the routed
+netlist, and passed on all 16 chains in the sign-off run of this layout
+(run record "Area 03: release 3.0's layout and its sign-off").
 
 Six flip-flops are not scanned. They are the flops of the asynchronous reset
 synchronisers (``DFFASRHQNx1``), for which the kit has no scan twin:
@@ -1577,6 +1601,9 @@ spares-check``, ``ties`` lines, and ``left`` lines after a metal change).
 The distances are the spare check's largest, from a standard cell to the
 nearest spare of the kind, given apart for the cells in a pin channel or on
 a memory halo (bounds 27 and 42 um, and 25 um from every ``cfg_clk`` flop to
-a ``cfg_clk`` spare flop). The table
-comes from ``make spares-check`` on the routed DEF of the release 3.0
-layout, which passed with 534 of 534 spares on M2 and M3.
+a ``cfg_clk`` spare flop). The table comes from the ``distance`` and
+``layers`` lines of ``make spares-check`` (``scripts/check_spares.tcl``) on
+the routed DEF of the release 3.0 layout, run as a step of that layout's
+sign-off run (run record "Area 03: release 3.0's layout and its
+sign-off"). It passed every item, with 534 of 534 spares on tie nets within
+M2 and M3.
