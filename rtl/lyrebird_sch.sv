@@ -89,6 +89,9 @@ module lyrebird_sch #(
   logic [93:0] snapshot_status;
   logic        snapshot_ack;
   logic        sch_running;
+  logic        restart_req;
+  logic        restart_ack;
+  logic        cfg_running;
   config_t     configuration;
   bl32_sums_t  bl32_sums;
   logic        sched_enable;
@@ -122,7 +125,10 @@ module lyrebird_sch #(
     .snapshot_config (snapshot_config),
     .snapshot_status (snapshot_status),
     .snapshot_ack    (snapshot_ack),
-    .sch_running     (sch_running)
+    .sch_running     (sch_running),
+    .restart_req     (restart_req),
+    .restart_ack     (restart_ack),
+    .cfg_running     (cfg_running)
   );
 
   sch_shadow u_shadow (
@@ -134,6 +140,9 @@ module lyrebird_sch #(
     .commit_ack       (commit_ack),
     .commit_accepted  (commit_accepted),
     .fetch_req        (fetch_req),
+    .restart_req      (restart_req),
+    .restart_ack      (restart_ack),
+    .cfg_running      (cfg_running),
     .snapshot_req     (snapshot_req),
     .snapshot_config  (snapshot_config),
     .snapshot_status  (snapshot_status),

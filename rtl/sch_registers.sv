@@ -31,7 +31,12 @@ module sch_registers #(
   input  sch_pkg::config_t  snapshot_config,
   input  logic [93:0]       snapshot_status,
   output logic              snapshot_ack,
-  input  logic              sch_running
+  input  logic              sch_running,
+
+  // restart of the scheduler clock domain
+  input  logic              restart_req,
+  output logic              restart_ack,
+  output logic              cfg_running
 );
 
   import sch_pkg::*;
@@ -139,14 +144,15 @@ module sch_registers #(
   logic       fetch_req_sync;
   logic       snapshot_req_sync;
   logic       sch_running_sync;
+  logic       restart_req_sync;
   logic [1:0] settle;
   logic       settled;
 
-  sch_synchronizer #(.WIDTH(4)) u_sync (
+  sch_synchronizer #(.WIDTH(5)) u_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({commit_ack, fetch_req, snapshot_req, sch_running}),
-    .q     ({commit_ack_sync, fetch_req_sync, snapshot_req_sync, sch_running_sync})
+    .d     ({commit_ack, fetch_req, snapshot_req, sch_running, restart_req}),
+    .q     ({commit_ack_sync, fetch_req_sync, snapshot_req_sync, sch_running_sync, restart_req_sync})
   );
 
   // The synchronisers restart from zero, so the other side's levels are
@@ -160,6 +166,19 @@ module sch_registers #(
   end
 
   assign settled = settle == 2'd3;
+
+  // RESTART ANSWER
+  // cfg_running rises at the edge whose synchroniser samples are the first that this side acts on.
+  // A scheduler side that sees it low after its own reset knows that those samples follow its reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_running <= 1'b0;
+      restart_ack <= 1'b0;
+    end else begin
+      cfg_running <= cfg_running || settle != 2'd0;
+      restart_ack <= restart_req_sync;
+    end
+  end
 
   // STATUS SNAPSHOT
   // A snapshot whose request was already high when this side left reset may

@@ -11,6 +11,11 @@ module sch_shadow (
   output logic                  commit_accepted,
   output logic                  fetch_req,
 
+  // restart after a reset of this side
+  output logic                  restart_req,
+  input  logic                  restart_ack,
+  input  logic                  cfg_running,
+
   // status snapshot, to the register clock domain
   output logic                  snapshot_req,
   output sch_pkg::config_t      snapshot_config,
@@ -39,14 +44,16 @@ module sch_shadow (
   // CROSSING INPUTS
   logic       commit_req_sync;
   logic       snapshot_ack_sync;
+  logic       restart_ack_sync;
+  logic       cfg_running_sync;
   logic [1:0] settle;
   logic       settled;
 
-  sch_synchronizer #(.WIDTH(2)) u_sync (
+  sch_synchronizer #(.WIDTH(4)) u_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({commit_req, snapshot_ack}),
-    .q     ({commit_req_sync, snapshot_ack_sync})
+    .d     ({commit_req, snapshot_ack, restart_ack, cfg_running}),
+    .q     ({commit_req_sync, snapshot_ack_sync, restart_ack_sync, cfg_running_sync})
   );
 
   // The synchronisers restart from zero, so the other side's levels are
@@ -69,6 +76,27 @@ module sch_shadow (
     end
   end
 
+  // RESTART
+  // The register side can still hold levels from before this side's reset in its synchronisers and
+  // act on them, so commit_accepted and the snapshot register keep their values until it has
+  // answered a request raised after the reset. Its answer is not needed when it is seen in reset or
+  // not yet settled, because its synchronisers then start from this side's levels after the reset.
+  logic restarted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_req <= 1'b0;
+      restarted <= 1'b0;
+    end else if (settled && !restarted) begin
+      if (!cfg_running_sync || (restart_req && restart_ack_sync)) begin
+        restart_req <= 1'b0;
+        restarted <= 1'b1;
+      end else if (!restart_ack_sync) begin
+        restart_req <= 1'b1;
+      end
+    end
+  end
+
   // COMMIT ACCEPTANCE
   // A request that was already high when this side left reset may belong to a
   // transfer acknowledged before the reset. It is acknowledged as refused, and
@@ -76,6 +104,7 @@ module sch_shadow (
   logic request_seen_low;
   logic map_differs;
   logic accept;
+  logic answer;
   logic load;
   logic configured;
   logic shadow_enable;
@@ -96,19 +125,25 @@ module sch_shadow (
   // Before the first transfer there is no active map to protect.
   assign accept = request_seen_low
                && (!configured || !map_differs || (!sched_enable && sched_idle && sched_empty));
-  assign load = settled && commit_req_sync && !commit_ack && accept;
+  assign answer = settled && restarted && commit_req_sync && !commit_ack;
+  assign load = answer && accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_ack <= 1'b0;
-      commit_accepted <= 1'b0;
       configured <= 1'b0;
-    end else if (settled && commit_req_sync && !commit_ack) begin
+    end else if (answer) begin
       commit_ack <= 1'b1;
-      commit_accepted <= accept;
       configured <= configured || accept;
     end else if (settled && !commit_req_sync && commit_ack) begin
       commit_ack <= 1'b0;
+    end
+  end
+
+  // No reset: the register side may sample the flag under an acknowledge from before the reset.
+  always_ff @(posedge clk) begin
+    if (rst_n && answer) begin
+      commit_accepted <= accept;
     end
   end
 
@@ -210,7 +245,7 @@ module sch_shadow (
     configured:       configured
   };
 
-  assign snapshot_load = settled && !snapshot_req && !snapshot_ack_sync;
+  assign snapshot_load = settled && restarted && !snapshot_req && !snapshot_ack_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
