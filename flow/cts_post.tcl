@@ -57,7 +57,8 @@ foreach entry $::memory_clock_gates {
 
 # MEMORY CLOCK BUFFERS
 # The gates of the two memories that face each other across a pin channel share a BUFx12 of their own,
-# which is fed from the tree two levels below the clock port, on the path to the leaf nearest the channel.
+# which is fed from the tree net one level below the clock port (memory_clock_depth), on the path to the
+# leaf nearest the channel.
 # The memory is then clocked ahead of the flops that drive its inputs, which need 50 ps of hold there.
 # Hanging the gates on that tree net directly put six memories on one net in a smaller floorplan, and the
 # load delayed every gated branch below it by up to 50 ps.
