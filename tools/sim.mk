@@ -208,7 +208,8 @@ clock-gate-groups-case:
 
 # ID WRITE CASE
 # A copy of the RTL whose register block loads ID from a write to its number. The registers run must
-# fail on it at the ID check after a write, while the reads of ID before any write pass.
+# fail on it at the ID check after a write, while the reads of ID before any write pass. The bench is
+# held at release 2.0.1's form and expects release 2.0's ID, so the copy reads that value too.
 ID_WRITE_CASE_DIR = $(BUILD)/id_write_case
 ID_WRITE_CASE_FILES = $(patsubst rtl/%,$(ID_WRITE_CASE_DIR)/rtl/%,$(BENCH_FILES))
 
@@ -218,7 +219,10 @@ bench-id-write-case: $(BENCH_KIT_CELLS)
 	rm -rf $(ID_WRITE_CASE_DIR)
 	mkdir -p $(ID_WRITE_CASE_DIR)
 	cp -r rtl $(ID_WRITE_CASE_DIR)/rtl
-	sed -f tests/cases/id_register_written.sed rtl/sch_registers.sv > $(ID_WRITE_CASE_DIR)/rtl/sch_registers.sv
+	sed -f tests/cases/id_register_written.sed -f tests/cases/id_release_2.0.sed rtl/sch_registers.sv \
+	    > $(ID_WRITE_CASE_DIR)/rtl/sch_registers.sv
+	grep -q "ID_MAJOR = 4'd2," $(ID_WRITE_CASE_DIR)/rtl/sch_registers.sv
+	grep -q "ID_MINOR = 4'd0," $(ID_WRITE_CASE_DIR)/rtl/sch_registers.sv
 	grep -q 'read_value = {12.d0, id_written};' $(ID_WRITE_CASE_DIR)/rtl/sch_registers.sv
 	grep -q 'id_written <= reg_wdata' $(ID_WRITE_CASE_DIR)/rtl/sch_registers.sv
 	$(call memory_clock_build,$(ID_WRITE_CASE_DIR),$(ID_WRITE_CASE_FILES))
@@ -232,3 +236,113 @@ bench-id-write-case: $(BENCH_KIT_CELLS)
 	else \
 	    echo "FAIL  the registers run did not fail on the written ID alone ($$log)"; exit 1; \
 	fi
+
+# CROSSING RESET CHECK
+# A testbench of its own resets sch_clk alone at swept offsets from a commit acknowledge and from a
+# snapshot request, and checks commit_accepted, snapshot_config and snapshot_status at every cfg_clk
+# edge that samples them. The case builds the same test on release 3.0's RTL, which must fail it.
+CROSSING_DIR = $(BUILD)/crossing
+CROSSING_CASE_DIR = $(BUILD)/crossing_case
+CROSSING_CASE_COMMIT = $(RELEASE_COMMIT_3.0)
+CROSSING_TOP = crossing_reset_tb
+CROSSING_MODELS = models/fakeregfile_fault_pkg.sv models/fakeregfile_64x64.sv tb/cell_models.sv $(BENCH_KIT_CELLS)
+
+# Build folder, then RTL files
+define crossing_build
+	mkdir -p $(1)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	    --top-module $(CROSSING_TOP) -Mdir $(1)/verilator $(CROSSING_MODELS) $(2) tests/crossing_reset_tb.sv \
+	    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# A log is complete when the simulator exited 0 and it holds one summary line for each of the three
+# monitors, each with samples and changes seen. A complete log passes on CROSSING PASS as its last line
+# with no violation or mismatch line, and fails on CROSSING FAIL with a count. Anything else is incomplete.
+CROSSING_VERDICT = verdict() { \
+    log=$$1; status=$$2; \
+    summary='^CROSSING MONITOR (commit_accepted|snapshot_config|snapshot_status) samples [1-9][0-9]* changes [1-9][0-9]* violations [0-9]+$$'; \
+    summaries=$$(grep -Ec "$$summary" $$log); \
+    monitors=$$(grep -E "$$summary" $$log | cut -d' ' -f3 | sort -u | wc -l); \
+    last=$$(grep -v '^- ' $$log | tail -1); \
+    if [ "$$status" != 0 ] || [ "$$summaries" != 3 ] || [ "$$monitors" != 3 ]; then \
+        echo incomplete; \
+    elif [ "$$last" = "CROSSING PASS" ] && ! grep -Eq '^CROSSING (VIOLATION|MISMATCH|WATCHDOG)' $$log; then \
+        echo pass; \
+    elif echo "$$last" | grep -Eq '^CROSSING FAIL \([1-9][0-9]* violations\)$$'; then \
+        echo fail; \
+    else \
+        echo incomplete; \
+    fi; }
+
+CROSSING_RUN = timeout 300 $(1)/verilator/V$(CROSSING_TOP) +verilator+quiet > $(1)/crossing.log 2>&1
+
+.PHONY: crossing-reset crossing-reset-case
+
+crossing-reset: $(BENCH_KIT_CELLS)
+	$(call crossing_build,$(CROSSING_DIR),$(RTL_FILES))
+	@$(CROSSING_VERDICT); \
+	log=$(CROSSING_DIR)/crossing.log; \
+	$(call CROSSING_RUN,$(CROSSING_DIR)); \
+	status=$$?; \
+	result=$$(verdict $$log $$status); \
+	grep -E '^(CROSSING (MONITOR|CONSISTENCY)|commit sweep|snapshot sweep)' $$log; \
+	grep -E '^CROSSING (VIOLATION|MISMATCH|WATCHDOG)' $$log | head -6; \
+	if [ $$result = pass ]; then \
+	    echo "pass  no sample of a crossing bus changed under its qualifier"; \
+	else \
+	    echo "FAIL  crossing-reset ($$result, $$log)"; exit 1; \
+	fi
+
+# Every RTL file of the commit, by the commit's own file list, into the case folder.
+crossing-reset-case: $(BENCH_KIT_CELLS)
+	rm -rf $(CROSSING_CASE_DIR)/rtl
+	mkdir -p $(CROSSING_CASE_DIR)/rtl
+	git show $(CROSSING_CASE_COMMIT):rtl/files.f > $(CROSSING_CASE_DIR)/rtl/files.f
+	for file in $$(grep -v '^\s*#' $(CROSSING_CASE_DIR)/rtl/files.f); do \
+	    git show $(CROSSING_CASE_COMMIT):$$file > $(CROSSING_CASE_DIR)/$$file || exit 1; \
+	done
+	$(call crossing_build,$(CROSSING_CASE_DIR),$$(grep -v '^\s*#' $(CROSSING_CASE_DIR)/rtl/files.f | sed 's|^|$(CROSSING_CASE_DIR)/|'))
+	@$(CROSSING_VERDICT); \
+	log=$(CROSSING_CASE_DIR)/crossing.log; \
+	$(call CROSSING_RUN,$(CROSSING_CASE_DIR)); \
+	status=$$?; \
+	result=$$(verdict $$log $$status); \
+	grep -E '^CROSSING (MONITOR|CONSISTENCY)' $$log; \
+	flagged=0; \
+	for monitor in commit_accepted snapshot_config snapshot_status; do \
+	    count=$$(grep -c "^CROSSING VIOLATION $$monitor " $$log); \
+	    echo "$$monitor: $$count violation lines"; \
+	    [ $$count -gt 0 ] && flagged=$$((flagged + 1)); \
+	done; \
+	if [ $$result = fail ] && [ $$flagged = 3 ] && ! grep -q '^CROSSING WATCHDOG' $$log; then \
+	    echo "pass  the test failed $(CROSSING_CASE_COMMIT) on every monitor"; \
+	else \
+	    echo "FAIL  the test did not fail $(CROSSING_CASE_COMMIT) on every monitor ($$result, $$log)"; exit 1; \
+	fi
+
+# FIRST ACKNOWLEDGE AFTER BOTH RESETS
+# A read presented as cfg_rst_n is released, with sch_rst_n released 0 to 7 cfg_clk cycles later in
+# steps of 0.1 ns. Every first acknowledge must fall on the edges that the interface gives, 8 to 14.
+# The case asks for a range that leaves out edge 14, which the sweep must then fail.
+FIRST_ACK_DIR = $(BUILD)/first_ack
+FIRST_ACK_RUN = $(FIRST_ACK_DIR)/verilator/Vfirst_ack_sweep_tb +step_ns=0.1 +steps=701 +verilator+quiet
+
+.PHONY: first-ack-sweep first-ack-sweep-case
+
+$(FIRST_ACK_DIR)/verilator/Vfirst_ack_sweep_tb: $(BENCH_KIT_CELLS) tests/first_ack_sweep_tb.sv $(RTL_FILES)
+	mkdir -p $(FIRST_ACK_DIR)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	    --top-module first_ack_sweep_tb -Mdir $(FIRST_ACK_DIR)/verilator $(CROSSING_MODELS) $(RTL_FILES) \
+	    tests/first_ack_sweep_tb.sv > $(FIRST_ACK_DIR)/build.log 2>&1 || { tail -20 $(FIRST_ACK_DIR)/build.log; exit 1; }
+
+first-ack-sweep: $(FIRST_ACK_DIR)/verilator/Vfirst_ack_sweep_tb
+	timeout 120 $(FIRST_ACK_RUN) > $(FIRST_ACK_DIR)/sweep.log 2>&1
+	@grep -o 'edge [0-9]*' $(FIRST_ACK_DIR)/sweep.log | sort | uniq -c
+	grep '^first acknowledge after both resets' $(FIRST_ACK_DIR)/sweep.log
+	test "$$(grep -v '^- ' $(FIRST_ACK_DIR)/sweep.log | tail -1)" = "SWEEP PASS"
+	test "$$(grep -c 'first acknowledge at edge' $(FIRST_ACK_DIR)/sweep.log)" = 701
+
+first-ack-sweep-case: $(FIRST_ACK_DIR)/verilator/Vfirst_ack_sweep_tb
+	timeout 120 $(FIRST_ACK_RUN) +last=13 > $(FIRST_ACK_DIR)/case.log 2>&1
+	grep -q '^FAIL edge 14 outside 8 to 13' $(FIRST_ACK_DIR)/case.log
+	grep -v '^- ' $(FIRST_ACK_DIR)/case.log | tail -1 | grep -q '^SWEEP FAIL'
