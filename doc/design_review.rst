@@ -148,8 +148,8 @@ and each is fixed in :doc:`interface`.
      - Four BL32 reads in four groups spaced by tCCD_S = 2 overlapped their
        data on the bus
      - serious
-     - Every rule that starts at a BL32 command is longer by BL32_EXTRA; no
-       command in the gap between its halves
+     - Every rule that starts at a BL32 command is longer by BL32_EXTRA,
+       which keeps the gap between its halves
      - DRAM checker (BL32 rules); ``bank_groups`` (BL32 spacing)
    * - DR-19
      - A write whose row bit flipped in the queue was still issued and
@@ -207,7 +207,7 @@ RTL.
        about 15 cycles a column for as long as the load lasts
      - serious
      - Aged batches: after a turn for an aged column the other direction is
-       held back for up to 32 columns
+       held back for the column that opens the batch and up to 32 more
      - ``overload`` (rate and longest wait); issue model (batch rule and its
        broken variant)
    * - DR-24
@@ -241,7 +241,8 @@ RTL.
        255); the stated rate counted 32 cycles of turn where 28 are lost
      - moderate
      - The batch stays open while any column of its direction is offered,
-       up to 32; rate derived as 2 + 28 / (r + w), with refresh stated apart
+       up to the opening column and 32 more; rate derived as 2 + 28 / (r + w),
+       with refresh stated apart
      - ``overload`` at reset caps and at ``AGE_CAP`` = 255
    * - DR-28
      - The wait bound left out the refresh's ACT ordering, a start inside a
@@ -638,7 +639,8 @@ changed as stated.
        out the reopening of the rows, which gives 3.60 and more, not 3.59
      - minor
      - Refresh every 3,113 cycles at most, 400 of them without a column:
-       3.62 cycles a column
+       3.58 cycles a column with batches of 33 columns, under the test's
+       bound of 3.62
      - ``overload``
    * - DR-65
      - The registered rank rules, read as flags computed from a next value

@@ -163,8 +163,9 @@ positions (register ``ADDR_MAP``); address bits above 39 read as 0::
 
 The bank number is {bank group[1:0], bank[1:0]}. A BL16 request covers its
 column. A BL32 request covers the aligned pair of columns ``{column & ~1,
-column | 1}``, and the block never places another column command in the gap
-between its two halves.
+column | 1}``. The gap between its two halves is kept by ``BL32_EXTRA``,
+which is programmed from the timing tables, and the block has no other rule
+for it.
 
 Ordering
 ~~~~~~~~
@@ -303,7 +304,10 @@ After a BL32 command every rule that starts at it (tCCD_L, tCCD_S, tWTR_L,
 tWTR_S, tRTW, tWR, tRTP) is longer by ``BL32_EXTRA`` cycles. Settings of 2 and
 more are kept exactly: with nothing else in the way, a command follows in the
 first cycle that all its rules allow. A rule set to 0 or 1 acts as 2.
-Two commands to one bank are always at least 3 cycles apart.
+After a BL32 command each of those rules acts as the larger of 2 and its
+setting plus ``BL32_EXTRA``. Two commands to one bank are always at least
+3 cycles apart, except ACT-1 and its own ACT-2. ACT-2 counts as a command to
+its bank.
 
 Scheduling as seen at the ports
 -------------------------------
@@ -325,20 +329,21 @@ Scheduling as seen at the ports
   issued until the bus has turned (tRTW or tWTR). The first column command
   issued under that rule opens a batch in its direction. While the batch is
   open no column command of the other direction is issued. The batch closes
-  after ``AGED_BATCH`` (32) column commands, or at the first cycle in which no
-  bank offers a column request of its direction and none of its column
-  commands was issued in the two cycles before. A reset closes it.
+  after the column that opens it and ``AGED_BATCH`` (32) more, or at the first
+  cycle in which no bank offers a column request of its direction and none of
+  its column commands was issued in the two cycles before. A reset closes it.
 - Across banks the block takes a column command first, then a waiting ACT-2,
-  then a retired request, then PRE and ACT-1. Within each class an aged request
-  comes first, then, among requests that are not aged, one of the phase's
-  source. Ties go round-robin in two steps: to the first bank group with a
-  request after the group of the last grant, and within that group to the
-  first bank with a request after the group's own last grant (bank group =
-  bank number / 4).
+  then PRE and ACT-1. Within each class an aged request comes first, then,
+  among requests that are not aged, one of the phase's source. Ties go
+  round-robin in two steps: to the first bank group with a request after the
+  group of the last grant, and within that group to the first bank with a
+  request after the group's own last grant (bank group = bank number / 4).
 - A request with a parity error is retired: it gets no DRAM command, and is
   reported on ``col_*`` with ``col_error`` = 1 in a cycle that carries no
   column command (``dfi_cs_p0`` = 0 in that cycle). Its fields on ``col_*`` are
   those stored and can be wrong. The data path must transfer no data for it.
+  A retire is no DRAM command. It does not count for the 3-cycle rule, and its
+  cycle within the class order is free.
 
 Column report
 ~~~~~~~~~~~~~
@@ -359,15 +364,20 @@ REFab after tRPab, and the next command after tRFCab. The timer starts at
 each REFab, so with row hits on every bank REFab is at most
 ``tREFI + max(tRAS, tWR, tRTP) + BL32_EXTRA + tRPab + 8`` cycles after the
 previous one, and ``tREFI`` is programmed that much below the device's
-interval (see `Timing tables`_). ``tREFI`` = 0 turns refresh off.
+interval (see `Timing tables`_). ``tREFI`` = 0 turns refresh off as soon as it
+is committed, although a refresh that has already fallen due is completed.
+The interval started at the last REFab runs on, and refresh falls due at its
+end once ``tREFI`` is nonzero again.
 
 Enable, disable and drain
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The scheduler is *active* while the committed ``CTRL.ENABLE`` is 1 and its
-configuration has been fetched. On becoming active every bank is taken as
-unknown: the first commands are PREab and then REFab. PREab is not issued
-before 511 cycles nor REFab before 512 cycles after activation, which covers
+configuration has been fetched. Activation is the edge at which both
+``ready`` outputs rise. On becoming active every bank is taken as unknown: the
+first commands are PREab and then REFab. The activation PREab and REFab are
+sent also with ``tREFI`` = 0. PREab is not issued before 511 cycles nor REFab
+before 512 cycles after activation, which covers
 any command that another bus owner sent before (every tRAS, tWR, tRTP and
 tRFCab setting). Traffic is accepted from activation on, and a reset of
 ``sch_clk`` counts as the same restart.
@@ -457,9 +467,11 @@ edge itself.
    * - ``cfg_rst_n`` while ``sch_rst_n`` stays asserted until edge 6 or later
      - 8
 
-A release of ``sch_rst_n`` between those two cases gives either figure. A reset
-of ``sch_clk`` alone leaves the register port as it is, during the reset and
-after it, so an access presented in the first cycle after ``sch_rst_n`` is
+A release of ``sch_rst_n`` between those two cases gives a first edge from 8
+to 14 (``make first-ack-sweep`` gave 8, 9, 12 or 14 over releases 0 to 70 ns
+after ``cfg_rst_n``). A reset of ``sch_clk`` alone leaves the register port as
+it is, during the reset and after it, so an access presented in the first
+cycle after ``sch_rst_n`` is
 released is acknowledged at the third edge, as any other.
 
 .. list-table:: Registers
@@ -484,7 +496,8 @@ released is acknowledged at the third edge, as any other.
      - RO
      - [0] SCH_RESET_SEEN and [1] CFG_RESET_SEEN (sticky, cleared by the read
        that returns them), [2] SCH_IN_RESET, [3] CONFIGURED, [4] ACTIVE,
-       [5] IDLE
+       [5] IDLE (1 while the block issues nothing, from reset to activation
+       and after a drain's PREab)
    * - 0x03
      - ADDR_MAP
      - RW
@@ -531,7 +544,9 @@ released is acknowledged at the third edge, as any other.
    * - 0x12
      - PHASE
      - RO
-     - [8:0] GPU_PRO of the running quantum, [31:16] its CPU_PHASE
+     - [8:0] GPU_PRO of the running quantum, [31:16] its CPU_PHASE. Reads
+       GPU_PRO 128 and CPU_PHASE 0 after a reset of ``sch_clk`` until
+       activation
    * - 0x13
      - DISTINCT
      - RO
@@ -725,12 +740,14 @@ the committed copy after its own reset. A commit written while BUSY = 1 has no
 effect, so software polls BUSY before it commits. A commit that is still
 waiting when the scheduler is reset reads back REFUSED = 1 and must be
 written again, because the scheduler cannot tell it from a transfer that it
-acknowledged before the reset.
+acknowledged before the reset. A commit written while the scheduler is in
+reset is refused the same way.
 A commit is refused as a whole (REFUSED = 1, nothing changes) when its
 ADDR_MAP differs from the active map and the scheduler is active or not idle.
-Accepted timing values take effect for every counter loaded after the copy;
-a counter that is already running keeps its value. Register writes between
-commits change nothing in the scheduler.
+Accepted timing values take effect for every counter loaded after the copy,
+and a counter that is already running keeps its value. The refresh interval
+also runs on when ``tREFI`` = 0 turns refresh off (see `Refresh`_). Register
+writes between commits change nothing in the scheduler.
 
 Before the scheduler's first accepted transfer there is no active map, so
 that transfer is never refused. A ``QUANTUM_LENGTH`` committed in the last 64
@@ -768,7 +785,7 @@ restarts with PREab and REFab as above. An ACT-1 whose ACT-2 the reset cut off
 is never completed: the ACT-1 alone opens no row, and the PREab that follows
 activation closes every bank, but tAAD was broken, so the PHY should treat a
 scheduler reset in mid-traffic as a reason to reinitialise the device.
-SCH_RESET_SEEN is set.
+DESC_ERRORS, ENTRY_ERRORS and DISTINCT restart from 0. SCH_RESET_SEEN is set.
 
 **Reset of ``cfg_clk`` alone.** The scheduler keeps running on its shadow
 copy. ``reg_ack`` falls at once. After release, the registers and the committed
@@ -782,9 +799,9 @@ all, and the reload shows which. CFG_RESET_SEEN is set.
 
 **Both resets.** Defaults everywhere; the scheduler fetches the defaults, with
 ENABLE = 0, so it stays inactive until software commits ENABLE = 1. Both
-sticky bits read 1 after power-up. SCH_RESET_SEEN is set whenever the
-scheduler asks for the committed copy, so it also reads 1 after a ``cfg_clk``
-reset that happens while such a fetch is still waiting.
+sticky bits read 1 after power-up. SCH_RESET_SEEN is set once, when the
+register block first sees the scheduler's request for the committed copy, and
+again after a ``cfg_clk`` reset while that request is still up.
 
 Scan
 ----

@@ -214,13 +214,14 @@ open while a column candidate of its direction, aged or not, is present, or
 one of its column commands was granted at one of the last two edges, because
 a bank shows its next candidate only three cycles after its grant. Every
 column command granted while the batch is open counts, and the batch closes
-with its ``AGED_BATCH``-th (32nd) column, or at the first edge at which none of
-its direction is offered. A batch that closes at an edge no longer restricts
-that edge. Here "present" means the bank's registered candidate at that edge,
-whether or not it passes the bus timing rules or refresh is due. A reset
-closes the batch and sets the last direction to read. During a refresh no
-column candidate is offered, so no batch outlasts one. The batch state is an
-open flag, a direction, a 5-bit count and two bits of recent grants.
+after the column that opens it and ``AGED_BATCH`` (32) more, or at the first
+edge at which none of its direction is offered. A batch that closes at an edge
+no longer restricts that edge. Here "present" means the bank's registered
+candidate at that edge, whether or not it passes the bus timing rules or
+refresh is due. A reset closes the batch and sets the last direction to read.
+During a refresh no column candidate is offered, so no batch outlasts one. The
+batch state is an open flag, a direction, a 5-bit count and two bits of recent
+grants.
 
 A rule that turned the bus for every aged column of the other direction
 collapsed under overload. With both ports valid every cycle and a third of the
@@ -238,30 +239,31 @@ column gap, and a turn back costs tWTR_L less 2. At the reset values (tRTW 16,
 tWTR_L 26) that is 14 and 24 cycles. Two batches of ``r`` and ``w`` BL16
 columns ``tCCD_S`` apart then take ``2(r + w) + 38`` cycles, or
 ``2 + 38 / (r + w)`` cycles a column. Under overload the read batch runs to
-``AGED_BATCH``, and since a third of the columns served are writes, ``w`` is
-about ``r / 2``: at ``r`` = 32 and ``w`` = 16 that is 2.79 cycles a column.
-While the read batch fills to its cap the rate is at most ``2 + 38 / 33`` =
-3.15 cycles a column for any ``w`` of 1 or more, and does not depend on
-``AGE_CAP``. Refresh comes every 3,113 cycles at most (tREFI 3,033 from the
-last REFab, then tWR with ``BL32_EXTRA``, tRPab and one cycle), and no column
-is issued for about 400 of them (tWR with ``BL32_EXTRA``, tRPab, tRFCab and the
-ACT, ACT-2 and tRCD that reopen a row), which makes the bound 3.62 cycles a
-column over a long run. The peak rate without aged requests (2.0 cycles a
+its cap of 33 columns, and since a third of the columns served are writes,
+``w`` is about ``r / 2``: at ``r`` = 33 and ``w`` = 16.5 that is 2.77 cycles
+a column. While the read batch fills to its cap the rate is at most
+``2 + 38 / 34`` = 3.12 cycles a column for any ``w`` of 1 or more, and does
+not depend on ``AGE_CAP``. Refresh comes every 3,113 cycles at most (tREFI
+3,033 from the last REFab, then tWR with ``BL32_EXTRA``, tRPab and one cycle),
+and no column is issued for about 400 of them (tWR with ``BL32_EXTRA``, tRPab,
+tRFCab and the ACT, ACT-2 and tRCD that reopen a row), which makes 3.58 cycles
+a column over a long run. The peak rate without aged requests (2.0 cycles a
 column) does not depend on the rule. With the 6400 table of releases 1.x
-(turns of 10 and 18 cycles, a stall of 285) the same steps give 2.58, 2.85
-and 3.14.
+(turns of 10 and 18 cycles, a stall of 285) the same steps give 2.57, 2.82
+and 3.11.
 
 Wait bound. Take an aged request ``q`` that is the oldest aged request of its
 bank and a row hit, so that its bank offers it as a column candidate, with
 reset timing values and BL32 columns (at most 8 cycles apart). In the worst
 case ``q`` ages just after the pointer has passed its bank in a batch of its
-own direction that holds 17 columns or more. That batch reaches its cap after
-15 more columns (120 cycles), the bus turns (30 cycles at most, tWTR_L with
-``BL32_EXTRA``), a batch of the other direction runs to its cap (256 cycles),
-and the bus turns back (30 cycles). One refresh can fall inside that time,
-which costs about 520 cycles: 378 for PREab, REFab and tRFCab, then up to 15
-ACT-1 commands come before ``q``'s, at least 7 and at most 8 cycles apart
-(tRRD counts from ACT-2), with tRCD after its own.
+own direction that holds 18 columns or more. That batch reaches its cap after
+15 more columns (120 cycles), the bus turns to the column that opens a batch
+of the other direction (30 cycles at most, tWTR_L with ``BL32_EXTRA``), that
+batch runs 32 more columns to its cap (256 cycles), and the bus turns back
+(30 cycles). One refresh can fall inside that time, which costs about 520
+cycles: 378 for PREab, REFab and tRFCab, then up to 15 ACT-1 commands come
+before ``q``'s, at least 7 and at most 8 cycles apart (tRRD counts from
+ACT-2), with tRCD after its own.
 In its own batch ``q`` is granted before the pointer passes its bank again,
 after at most 15 columns of other banks (120 cycles). So an aged column
 request waits at most about 1,080 cycles at reset values. Each of the at most
@@ -273,11 +275,12 @@ until that entry is served or ages, which adds up to
 
 From acceptance, a request under overload waits for at most the 35 older
 requests of its bank (32 in the queue and 4 in the window, less itself). With
-one column in 16 for each bank at 3.62 cycles a column that is 2,028 cycles.
+one column in 16 for each bank at 3.58 cycles a column that is 2,005 cycles.
 A bank that waits for the other direction adds one batch pair (316 cycles)
-and one refresh (520 cycles). The overload test therefore holds the sustained
-rate to 3.15 cycles a column between refreshes (3.62 over a run with refresh)
-and the longest wait from acceptance to the column command to 2,900 cycles.
+and one refresh (520 cycles), which gives 2,841 cycles. The overload test
+holds the sustained rate to 3.15 cycles a column between refreshes (3.62 over
+a run with refresh) and the longest wait from acceptance to the column
+command to 2,900 cycles, each a little above the figure derived here.
 Releases 1.x held 2.85, 3.14 and 2,200 cycles at their reset values, and
 measured 2.601 cycles a column and a longest wait of 2,077.
 

@@ -156,7 +156,7 @@ The design review findings are those of :doc:`design_review`.
        direction, and fails when a port misses an offer or when any request
        waits more than 2,900 cycles from transfer to column. The bounds are
        the specification's (Aged batches), which derives the wait from the 35
-       older requests a bank can hold at 3.62 cycles a column, plus one batch
+       older requests a bank can hold at 3.58 cycles a column, plus one batch
        pair and one refresh.
      - DR-23, DR-27, DR-28
    * - ``test=latency+parity``
@@ -326,11 +326,12 @@ The design review findings are those of :doc:`design_review`.
        on all 16 banks from the CPU port at reset values, where every bank
        must get columns. Last, from its own reset, age caps 0, writes
        streaming to bank 5 and reads to bank 9: the cycles per column must
-       not exceed (2 x 31 x tCCD_L + tWTR_S + tRTW) / 64 = 4.469, two batches
-       of 32 columns of one bank with one turn each way, plus 0.05 for a
-       batch pair cut by the window ends. Since both banks always offer an
-       aged column, no direction may hold more than 33 columns in a row, the
-       one that opens a batch and the 32 that it counts.
+       not exceed (2 x 31 x tCCD_L + tWTR_S + tRTW) / 64 = 4.469, the rate of
+       batches of 32 columns of one bank with one turn each way, plus 0.05 for
+       a batch pair cut by the window ends. The block's batches of 33 columns
+       run at 4.455. Since both banks always offer an aged column, no
+       direction may hold more than 33 columns in a row, the one that opens a
+       batch and the 32 that it counts.
      - DR-24, DR-26
 
 Timing tables
@@ -568,8 +569,8 @@ without ``rotation``: 28.3 s for the twelve runs, 99.9% of the RTL's lines
 
 Under overload on the frozen RTL the bus turned for two columns in three, at
 10.5 cycles a column where the specification estimated 15. With batches the
-direction runs reach 33 columns: the 32 of a batch and one granted outside
-it before the turn holds, which the rule allows.
+direction runs reach 33 columns, which are the column that opens a batch and
+the 32 that the batch counts.
 
 Each new check was seen to fail once:
 

@@ -22,7 +22,7 @@ const
   T_REFI: 12;
   T_AAD: 8;
   AGE_CAP: 3;
-  AGED_BATCH: 2;       -- columns in an aged batch at most
+  AGED_BATCH: 2;       -- columns an aged batch counts after its first
 
   WINDOW_DEPTH: 2;
   REQUESTS: 2;         -- requests offered over one run
