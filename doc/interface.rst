@@ -700,8 +700,8 @@ Identification
 ~~~~~~~~~~~~~~
 
 ID names the block and its release, so that software can tell the releases
-apart. It reads 0x0000_1200 in release 2.0: BLOCK 0x01 is this scheduler,
-MAJOR 2, MINOR 0 and METAL 0 give release 2.0, and bits 31:20 read 0. The
+apart. It reads 0x0000_1310 in release 3.1: BLOCK 0x01 is this scheduler,
+MAJOR 3, MINOR 1 and METAL 0 give release 3.1, and bits 31:20 read 0. The
 value is a constant: every acknowledged read returns it, also while the
 scheduler is in reset and in the first accesses after a ``cfg_clk`` reset, and
 a write to 0x14 changes nothing.
@@ -715,8 +715,10 @@ a write to 0x14 changes nothing.
      - 0x0000_0000 (number 0x14 is unlisted there)
    * - 1.2.1
      - 0x0000_1121
-   * - 2.0
-     - 0x0000_1200
+   * - 2.0, 2.0.1, 3.0
+     - 0x0000_1200 (releases 2.0.1 and 3.0 kept release 2.0's value)
+   * - 3.1
+     - 0x0000_1310
 
 MAJOR and MINOR count base-layer releases. METAL counts the metal-only
 revisions of a base-layer release, from 0: release 1.2.1 is the first metal
@@ -726,7 +728,7 @@ Each field is one hexadecimal digit (BLOCK two), so that the value reads as
 the release in a hexadecimal dump. BLOCK is 0x01, the smallest code that is
 not 0, because release 1.2.1 added the register in metal, where each bit at 1
 took one ``AO22`` of the spare cells. From release 2.0 the value is set by the
-register block's parameters. A metal revision of release 2.0 that changes
+register block's parameters. A metal revision of release 3.1 that changes
 METAL needs spare gates for each bit it changes (see the floorplan's spare
 cells).
 
@@ -779,8 +781,12 @@ rising edge after release.
 
 **Reset of ``sch_clk`` alone.** Ready falls at once and every queued request
 is dropped without a report. The bank states become unknown. Once released,
-the scheduler fetches the committed copy from the ``cfg_clk`` domain, and ready
-stays low until that is done and the copy has ENABLE = 1. Activation then
+the scheduler exchanges a restart request with the ``cfg_clk`` domain (about
+30 ns at the nominal clocks, see the specification's Registers and crossings),
+so that the register block never samples a flag or snapshot that the reset
+changed. It then fetches the committed copy, and ready stays low until that is
+done and the copy has ENABLE = 1. Until the first snapshot after the exchange,
+the status registers show the last one from before the reset. Activation then
 restarts with PREab and REFab as above. An ACT-1 whose ACT-2 the reset cut off
 is never completed: the ACT-1 alone opens no row, and the PREab that follows
 activation closes every bank, but tAAD was broken, so the PHY should treat a

@@ -317,6 +317,42 @@ is a qualified crossing. Each side follows the other's level after its own
 reset, which keeps the handshakes consistent when either side is reset
 mid-transfer.
 
+A reset of ``sch_clk`` alone can be shorter than a ``cfg_clk`` cycle. The
+``cfg_clk`` side may then never see the ``sch_clk`` levels fall, and its
+synchronisers can show an acknowledge or a snapshot request from before the
+reset for up to three of its edges, at which it samples ``commit_accepted`` or
+the snapshot register. The ``sch_clk`` side therefore changes neither of them
+after a reset until the ``cfg_clk`` side has answered a restart request:
+
+- ``commit_accepted`` has no reset, so the reset itself does not change it.
+- After release, the ``sch_clk`` side raises ``restart_req`` once it sees
+  ``restart_ack`` low, and the ``cfg_clk`` side returns ``restart_req``
+  through its synchroniser as ``restart_ack``. ``restart_req`` rises after the
+  reset, so by the edge at which ``restart_ack`` rises every synchroniser on
+  the ``cfg_clk`` side holds ``sch_clk`` levels from after the reset. The
+  ``sch_clk`` side acknowledges no transfer and loads no snapshot before it
+  has seen ``restart_ack`` high, and then drops ``restart_req``.
+- The exchange is skipped when the ``sch_clk`` side sees ``cfg_running`` low
+  after release. ``cfg_running`` is 0 in a ``cfg_clk`` reset and rises at the
+  edge whose synchroniser samples are the first that the ``cfg_clk`` side acts
+  on, so those samples follow the ``sch_clk`` reset. After both resets the
+  first snapshot is then taken without waiting, which sets the first
+  acknowledge edges in the interface.
+
+The exchange takes up to three ``cfg_clk`` edges and three ``sch_clk`` cycles
+after the ``sch_clk`` side has settled, about 30 ns at the nominal clocks. The
+fetch after the reset is acknowledged after it, and until the first snapshot
+after it is captured the status registers show the one from before the reset.
+The crossing test (``make crossing-reset``) resets ``sch_clk`` at swept offsets
+across commit acknowledges and the snapshot loop and checks every sample of
+the three buses against its qualifier.
+
+The transfer register (``cfg_clk`` to ``sch_clk``) has no reset. It is written
+only once the ``cfg_clk`` side has settled, three of its cycles after a reset
+of its own, while the ``sch_clk`` side sees a dropped request within two of
+its cycles, so the shadow copy never loads a transfer register that is
+changing. That rests on the ratio of the two clocks.
+
 Clocks and resets
 -----------------
 
