@@ -176,7 +176,7 @@ module sch_registers #(
       restart_ack <= 1'b0;
     end else begin
       cfg_running <= cfg_running || settle != 2'd0;
-      restart_ack <= restart_req_sync;
+      restart_ack <= settled && restart_req_sync;
     end
   end
 

@@ -85,12 +85,18 @@ module sch_shadow (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      restart_req <= 1'b0;
       restarted <= 1'b0;
     end else if (settled && !restarted) begin
+      restarted <= !cfg_running_sync || (restart_req && restart_ack_sync);
+    end
+  end
+
+  // No reset: a request that a reset cut short could still be answered later, and that answer would
+  // be taken for the next request's. Held through the reset, a request stays up until its answer.
+  always_ff @(posedge clk) begin
+    if (rst_n && settled && !restarted) begin
       if (!cfg_running_sync || (restart_req && restart_ack_sync)) begin
         restart_req <= 1'b0;
-        restarted <= 1'b1;
       end else if (!restart_ack_sync) begin
         restart_req <= 1'b1;
       end
