@@ -25,7 +25,15 @@ module crossing_reset_tb;
   localparam real COMMIT_RESET        = 5.0;
   localparam int  SNAPSHOT_STEPS      = 240;    // 0 to 60 ns after snapshot_req rises, a whole loop
   localparam real SNAPSHOT_RESET      = 3.0;
-  localparam real WATCHDOG            = 400_000.0;
+  localparam int  CHAIN_OFFSETS       = 48;     // reset A 0 to 11.75 ns after restart_req rises
+  localparam int  CHAIN_DELAYS        = 15;     // reset B 0 to 14 ns after restarted rises
+  localparam real CHAIN_DELAY_STEP    = 1.0;
+  localparam real CHAIN_RESET_FIRST   = 4.7;
+  localparam real CHAIN_RESET_A       = 13.5;
+  localparam real CHAIN_RESET_B       = 3.7;
+  localparam real ANCHOR_LIMIT        = 500.0;
+  localparam real QUIET_WINDOW        = 2000.0; // about 34 captures in the normal loop
+  localparam real WATCHDOG            = 10_000_000.0;
   localparam int  ACTIVE_LIMIT        = 4000;   // sch_clk cycles from release to activation
   localparam int  BUSY_POLLS          = 40;
 
@@ -114,11 +122,33 @@ module crossing_reset_tb;
   int      samples [MONITORS] = '{0, 0, 0};
   int      violations [MONITORS] = '{0, 0, 0};
   int      mismatches = 0;
+  int      loop_faults = 0;
   string   point = "bring-up";
 
   function automatic void mismatch(string message);
     mismatches++;
     $display("CROSSING MISMATCH %s at %0.3f ns: %s", point, $realtime, message);
+  endfunction
+
+  function automatic void loop_fault(string message);
+    loop_faults++;
+    $display("CROSSING LOOP %s at %0.3f ns: %s", point, $realtime, message);
+  endfunction
+
+  function automatic int violation_total();
+    int total;
+    total = 0;
+    for (int monitor = 0; monitor < MONITORS; monitor++)
+      total += violations[monitor];
+    return total;
+  endfunction
+
+  function automatic int sample_total();
+    int total;
+    total = 0;
+    for (int monitor = 0; monitor < MONITORS; monitor++)
+      total += samples[monitor];
+    return total;
   endfunction
 
   // CROSSING MONITORS
@@ -313,8 +343,12 @@ module crossing_reset_tb;
     bit [7:0] weight_new;
     real      offset;
     int       refused_points;
+    int       violations_start;
+    int       samples_start;
     cfg_period = period;
     refused_points = 0;
+    violations_start = violation_total();
+    samples_start = sample_total();
     for (int step = 0; step <= COMMIT_STEPS; step++) begin
       offset = step * STEP;
       weight_new = weight_committed == WEIGHT_OTHER ? WEIGHT_DEFAULT : WEIGHT_OTHER;
@@ -335,7 +369,8 @@ module crossing_reset_tb;
       refused_points += refused;
       check_consistent(weight_new, refused);
     end
-    $display("commit sweep at cfg_clk %0.3f ns: %0d points, %0d refused", period, COMMIT_STEPS + 1, refused_points);
+    $display("commit sweep at cfg_clk %0.3f ns: %0d points, %0d samples, %0d violations, %0d refused", period,
+             COMMIT_STEPS + 1, sample_total() - samples_start, violation_total() - violations_start, refused_points);
   endtask
 
   // SWEEP B: SNAPSHOT CUT BY A RESET
@@ -343,7 +378,11 @@ module crossing_reset_tb;
   task automatic sweep_snapshot(real period);
     bit  refused;
     real offset;
+    int  violations_start;
+    int  samples_start;
     cfg_period = period;
+    violations_start = violation_total();
+    samples_start = sample_total();
     for (int step = 0; step <= SNAPSHOT_STEPS; step++) begin
       offset = step * STEP;
       point = $sformatf("snapshot sweep at cfg_clk %0.3f ns, reset %0.2f ns after snapshot_req", period, offset);
@@ -356,19 +395,129 @@ module crossing_reset_tb;
       wait_not_busy(refused);
       check_consistent(weight_committed, refused);
     end
-    $display("snapshot sweep at cfg_clk %0.3f ns: %0d points", period, SNAPSHOT_STEPS + 1);
+    $display("snapshot sweep at cfg_clk %0.3f ns: %0d points, %0d samples, %0d violations", period, SNAPSHOT_STEPS + 1,
+             sample_total() - samples_start, violation_total() - violations_start);
+  endtask
+
+  // SWEEP C: CHAINED RESETS
+  // Reset 0 starts a restart exchange and reset A cuts it at an offset from restart_req. A request
+  // that a reset clears after the register side has sampled it is still answered later, and the
+  // scheduler side can take that answer for its next request's. Reset B is timed from restarted, so
+  // that it falls on the fetch that follows the exchange after A. It is kept short because the
+  // scheduler side must settle again before a late answer arrives.
+
+  // Release 3.0 has no restart exchange and resumes as soon as its synchronisers have settled, so the
+  // sweep is timed from the settled flag when the bench is built on that RTL.
+`ifdef NO_RESTART_EXCHANGE
+  `define RESTART_REQUEST dut.u_shadow.settled
+  `define RESTARTED dut.u_shadow.settled
+`else
+  `define RESTART_REQUEST dut.u_shadow.restart_req
+  `define RESTARTED dut.u_shadow.restarted
+`endif
+
+  int captures = 0;
+  int normal_captures = 0;
+
+  always @(posedge cfg_clk)
+    if (dut.u_registers.capture)
+      captures++;
+
+  task automatic reset_scheduler(real width);
+    sch_rst_n = 0;
+    #(width);
+    sch_rst_n = 1;
+  endtask
+
+  task automatic count_captures(output int count);
+    int start;
+    start = captures;
+    #(QUIET_WINDOW);
+    count = captures - start;
+  endtask
+
+  task automatic sweep_chain(real period);
+    bit  refused;
+    real offset;
+    real delay;
+    int  count;
+    int  fewest;
+    int  most;
+    int  faults_before;
+    int  violations_start;
+    int  samples_start;
+    int  failing_points;
+
+    sch_period = period;
+    cfg_period = 10.0;
+    fewest = normal_captures;
+    most = normal_captures;
+    violations_start = violation_total();
+    samples_start = sample_total();
+    failing_points = 0;
+
+    for (int step_a = 0; step_a < CHAIN_OFFSETS; step_a++)
+      for (int step_b = 0; step_b < CHAIN_DELAYS; step_b++) begin
+        offset = step_a * STEP;
+        delay = step_b * CHAIN_DELAY_STEP;
+        point = $sformatf("chain sweep at sch_clk %0.4f ns, reset A %0.2f ns after restart_req, reset B %0.2f ns after restarted",
+                          period, offset, delay);
+        faults_before = violation_total() + mismatches + loop_faults;
+
+        @(negedge cfg_clk);
+        reset_scheduler(CHAIN_RESET_FIRST);
+        fork
+          @(posedge `RESTART_REQUEST);
+          #(ANCHOR_LIMIT);
+        join_any
+        disable fork;
+        if (!`RESTART_REQUEST)
+          mismatch($sformatf("restart_req did not rise within %0.0f ns of reset 0", ANCHOR_LIMIT));
+
+        #(offset);
+        reset_scheduler(CHAIN_RESET_A);
+        fork
+          @(posedge `RESTARTED);
+          #(ANCHOR_LIMIT);
+        join_any
+        disable fork;
+        if (!`RESTARTED)
+          mismatch($sformatf("restarted did not rise within %0.0f ns of reset A", ANCHOR_LIMIT));
+
+        #(delay);
+        reset_scheduler(CHAIN_RESET_B);
+        wait_active();
+        wait_not_busy(refused);
+        check_consistent(weight_committed, refused);
+
+        // A chain could leave the snapshot loop capturing on every other cfg_clk edge, each time from
+        // a register loaded a few ns before, with no sample changing under its qualifier.
+        count_captures(count);
+        fewest = count < fewest ? count : fewest;
+        most = count > most ? count : most;
+        if (count > normal_captures + normal_captures / 2 || count < normal_captures / 2)
+          loop_fault($sformatf("%0d snapshot captures in %0.0f ns, %0d after bring-up", count, QUIET_WINDOW,
+                               normal_captures));
+        if (violation_total() + mismatches + loop_faults != faults_before)
+          failing_points++;
+      end
+
+    $display("chain sweep at sch_clk %0.4f ns: %0d points, %0d samples, %0d violations, %0d failing points, %0d to %0d captures in %0.0f ns against %0d after bring-up",
+             period, CHAIN_OFFSETS * CHAIN_DELAYS, sample_total() - samples_start, violation_total() - violations_start,
+             failing_points, fewest, most, QUIET_WINDOW, normal_captures);
   endtask
 
   // VERDICT
   function automatic void report(string ending);
     int total;
-    total = mismatches;
+    total = mismatches + loop_faults;
     for (int monitor = 0; monitor < MONITORS; monitor++) begin
       total += violations[monitor];
       $display("CROSSING MONITOR %s samples %0d changes %0d violations %0d", bus_name[monitor], samples[monitor],
                changes[monitor], violations[monitor]);
     end
     $display("CROSSING CONSISTENCY mismatches %0d", mismatches);
+    $display("CROSSING SNAPSHOT LOOP faults %0d", loop_faults);
     for (int monitor = 0; monitor < MONITORS; monitor++)
       if (samples[monitor] == 0 || changes[monitor] == 0) begin
         total++;
@@ -392,9 +541,15 @@ module crossing_reset_tb;
 
   initial begin
     bring_up();
+    point = "bring-up, normal snapshot loop";
+    count_captures(normal_captures);
+    if (normal_captures == 0)
+      loop_fault("no snapshot captured");
     sweep_commit(10.0);
     sweep_commit(10.006);
     sweep_snapshot(10.006);
+    sweep_chain(0.9375);
+    sweep_chain(1.25);
     report("");
     $finish;
   end

@@ -131,12 +131,68 @@ module first_ack_sweep_tb;
     repeat (3) @(posedge cfg_clk);
   endtask
 
+  // A reset of cfg_clk alone with the scheduler running, and a 3 ns reset of sch_clk at a swept time in
+  // the reload that follows.
+  int reload_first_allowed = 8;
+  int reload_last_allowed = 18;
+  int reload_steps = 121;
+  int reload_earliest = 1000;
+  int reload_latest = 0;
+
+  task automatic reload_point(int step);
+    int  edges;
+    real delay;
+    delay = step * 1.0;
+    cfg_rst_n = 0;
+    reg_req = 0;
+    repeat (4) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1;
+    reg_req = 1;
+    fork
+      begin
+        #(delay);
+        sch_rst_n = 0;
+        #3;
+        sch_rst_n = 1;
+      end
+    join_none
+    edges = 0;
+    while (!reg_ack && edges < 100) begin
+      @(posedge cfg_clk);
+      #0.1;
+      edges++;
+    end
+    wait fork;
+    if (!reg_ack) begin
+      $display("FAIL sch_rst_n pulsed %.2f ns after cfg_rst_n: no acknowledge in 100 edges", delay);
+      failures++;
+    end else begin
+      $display("sch_rst_n pulsed %6.2f ns after cfg_rst_n: first acknowledge at edge %0d", delay, edges);
+      if (edges < reload_first_allowed || edges > reload_last_allowed) begin
+        $display("FAIL edge %0d outside %0d to %0d", edges, reload_first_allowed, reload_last_allowed);
+        failures++;
+      end
+      reload_earliest = edges < reload_earliest ? edges : reload_earliest;
+      reload_latest = edges > reload_latest ? edges : reload_latest;
+    end
+    @(negedge cfg_clk);
+    reg_req = 0;
+    repeat (20) @(posedge cfg_clk);
+  endtask
+
   initial begin
+    void'($value$plusargs("reload_last=%d", reload_last_allowed));
+    void'($value$plusargs("reload_steps=%d", reload_steps));
     #200;
     for (int step = 0; step < steps; step++)
       point(step);
     $display("first acknowledge after both resets: edges %0d to %0d over %0d releases of sch_rst_n", earliest, latest,
              steps);
+    for (int step = 0; step < reload_steps; step++)
+      reload_point(step);
+    $display("first acknowledge after cfg_rst_n with sch_rst_n pulsed in the reload: edges %0d to %0d over %0d pulses",
+             reload_earliest, reload_latest, reload_steps);
     if (failures == 0)
       $display("SWEEP PASS");
     else
