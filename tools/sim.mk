@@ -239,34 +239,53 @@ bench-id-write-case: $(BENCH_KIT_CELLS)
 
 # CROSSING RESET CHECK
 # A testbench of its own resets sch_clk alone at swept offsets from a commit acknowledge and from a
-# snapshot request, and checks commit_accepted, snapshot_config and snapshot_status at every cfg_clk
-# edge that samples them. The case builds the same test on release 3.0's RTL, which must fail it.
+# snapshot request, and in chains of three resets across the restart exchange, and checks
+# commit_accepted, snapshot_config and snapshot_status at every cfg_clk edge that samples them. The
+# cases build the same test on release 3.0's RTL and on the first form of the restart exchange, which
+# must each fail it.
 CROSSING_DIR = $(BUILD)/crossing
 CROSSING_CASE_DIR = $(BUILD)/crossing_case
 CROSSING_CASE_COMMIT = $(RELEASE_COMMIT_3.0)
+CROSSING_CHAIN_CASE_DIR = $(BUILD)/crossing_chain_case
+CROSSING_CHAIN_CASE_COMMIT = 88aa151
 CROSSING_TOP = crossing_reset_tb
 CROSSING_MODELS = models/fakeregfile_fault_pkg.sv models/fakeregfile_64x64.sv tb/cell_models.sv $(BENCH_KIT_CELLS)
 
-# Build folder, then RTL files
+# Build folder, then RTL files, then any further options
 define crossing_build
 	mkdir -p $(1)
-	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) $(3) \
 	    --top-module $(CROSSING_TOP) -Mdir $(1)/verilator $(CROSSING_MODELS) $(2) tests/crossing_reset_tb.sv \
 	    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 endef
 
+# Case folder, then commit. The RTL files are those of the commit's own file list.
+define crossing_sources
+	rm -rf $(1)/rtl
+	mkdir -p $(1)/rtl
+	git show $(2):rtl/files.f > $(1)/rtl/files.f
+	for file in $$(grep -v '^\s*#' $(1)/rtl/files.f); do \
+	    git show $(2):$$file > $(1)/$$file || exit 1; \
+	done
+endef
+
+# RTL files of a case folder
+crossing_case_files = $$(grep -v '^\s*\#' $(1)/rtl/files.f | sed 's|^|$(1)/|')
+
 # A log is complete when the simulator exited 0 and it holds one summary line for each of the three
-# monitors, each with samples and changes seen. A complete log passes on CROSSING PASS as its last line
-# with no violation or mismatch line, and fails on CROSSING FAIL with a count. Anything else is incomplete.
+# monitors, each with samples and changes seen, and a summary line for each of the five sweeps. A
+# complete log passes on CROSSING PASS as its last line with no violation, mismatch or loop line, and
+# fails on CROSSING FAIL with a count. Anything else is incomplete.
 CROSSING_VERDICT = verdict() { \
     log=$$1; status=$$2; \
     summary='^CROSSING MONITOR (commit_accepted|snapshot_config|snapshot_status) samples [1-9][0-9]* changes [1-9][0-9]* violations [0-9]+$$'; \
     summaries=$$(grep -Ec "$$summary" $$log); \
     monitors=$$(grep -E "$$summary" $$log | cut -d' ' -f3 | sort -u | wc -l); \
+    sweeps=$$(grep -Ec '^(commit|snapshot|chain) sweep at [a-z_]+ [0-9.]+ ns: [1-9][0-9]* points, [1-9][0-9]* samples, [0-9]+ violations' $$log); \
     last=$$(grep -v '^- ' $$log | tail -1); \
-    if [ "$$status" != 0 ] || [ "$$summaries" != 3 ] || [ "$$monitors" != 3 ]; then \
+    if [ "$$status" != 0 ] || [ "$$summaries" != 3 ] || [ "$$monitors" != 3 ] || [ "$$sweeps" != 5 ]; then \
         echo incomplete; \
-    elif [ "$$last" = "CROSSING PASS" ] && ! grep -Eq '^CROSSING (VIOLATION|MISMATCH|WATCHDOG)' $$log; then \
+    elif [ "$$last" = "CROSSING PASS" ] && ! grep -Eq '^CROSSING (VIOLATION|MISMATCH|LOOP|WATCHDOG) ' $$log; then \
         echo pass; \
     elif echo "$$last" | grep -Eq '^CROSSING FAIL \([1-9][0-9]* violations\)$$'; then \
         echo fail; \
@@ -275,8 +294,9 @@ CROSSING_VERDICT = verdict() { \
     fi; }
 
 CROSSING_RUN = timeout 300 $(1)/verilator/V$(CROSSING_TOP) +verilator+quiet > $(1)/crossing.log 2>&1
+CROSSING_SUMMARY = '^(CROSSING (MONITOR|CONSISTENCY|SNAPSHOT LOOP)|(commit|snapshot|chain) sweep at [a-z_]+ [0-9.]+ ns: )'
 
-.PHONY: crossing-reset crossing-reset-case
+.PHONY: crossing-reset crossing-reset-case crossing-reset-chain-case
 
 crossing-reset: $(BENCH_KIT_CELLS)
 	$(call crossing_build,$(CROSSING_DIR),$(RTL_FILES))
@@ -285,29 +305,24 @@ crossing-reset: $(BENCH_KIT_CELLS)
 	$(call CROSSING_RUN,$(CROSSING_DIR)); \
 	status=$$?; \
 	result=$$(verdict $$log $$status); \
-	grep -E '^(CROSSING (MONITOR|CONSISTENCY)|commit sweep|snapshot sweep)' $$log; \
-	grep -E '^CROSSING (VIOLATION|MISMATCH|WATCHDOG)' $$log | head -6; \
+	grep -E $(CROSSING_SUMMARY) $$log; \
+	grep -E '^CROSSING (VIOLATION|MISMATCH|LOOP|WATCHDOG) ' $$log | head -6; \
 	if [ $$result = pass ]; then \
 	    echo "pass  no sample of a crossing bus changed under its qualifier"; \
 	else \
 	    echo "FAIL  crossing-reset ($$result, $$log)"; exit 1; \
 	fi
 
-# Every RTL file of the commit, by the commit's own file list, into the case folder.
+# Release 3.0 has no restart exchange, so its chain sweep is timed from the settled flag.
 crossing-reset-case: $(BENCH_KIT_CELLS)
-	rm -rf $(CROSSING_CASE_DIR)/rtl
-	mkdir -p $(CROSSING_CASE_DIR)/rtl
-	git show $(CROSSING_CASE_COMMIT):rtl/files.f > $(CROSSING_CASE_DIR)/rtl/files.f
-	for file in $$(grep -v '^\s*#' $(CROSSING_CASE_DIR)/rtl/files.f); do \
-	    git show $(CROSSING_CASE_COMMIT):$$file > $(CROSSING_CASE_DIR)/$$file || exit 1; \
-	done
-	$(call crossing_build,$(CROSSING_CASE_DIR),$$(grep -v '^\s*#' $(CROSSING_CASE_DIR)/rtl/files.f | sed 's|^|$(CROSSING_CASE_DIR)/|'))
+	$(call crossing_sources,$(CROSSING_CASE_DIR),$(CROSSING_CASE_COMMIT))
+	$(call crossing_build,$(CROSSING_CASE_DIR),$(call crossing_case_files,$(CROSSING_CASE_DIR)),+define+NO_RESTART_EXCHANGE)
 	@$(CROSSING_VERDICT); \
 	log=$(CROSSING_CASE_DIR)/crossing.log; \
 	$(call CROSSING_RUN,$(CROSSING_CASE_DIR)); \
 	status=$$?; \
 	result=$$(verdict $$log $$status); \
-	grep -E '^CROSSING (MONITOR|CONSISTENCY)' $$log; \
+	grep -E $(CROSSING_SUMMARY) $$log; \
 	flagged=0; \
 	for monitor in commit_accepted snapshot_config snapshot_status; do \
 	    count=$$(grep -c "^CROSSING VIOLATION $$monitor " $$log); \
@@ -320,9 +335,31 @@ crossing-reset-case: $(BENCH_KIT_CELLS)
 	    echo "FAIL  the test did not fail $(CROSSING_CASE_COMMIT) on every monitor ($$result, $$log)"; exit 1; \
 	fi
 
-# FIRST ACKNOWLEDGE AFTER BOTH RESETS
+# The first form of the restart exchange cleared restart_req in a reset and passes the single resets.
+# The case passes only when the chain sweep itself records a violation.
+crossing-reset-chain-case: $(BENCH_KIT_CELLS)
+	$(call crossing_sources,$(CROSSING_CHAIN_CASE_DIR),$(CROSSING_CHAIN_CASE_COMMIT))
+	$(call crossing_build,$(CROSSING_CHAIN_CASE_DIR),$(call crossing_case_files,$(CROSSING_CHAIN_CASE_DIR)))
+	@$(CROSSING_VERDICT); \
+	log=$(CROSSING_CHAIN_CASE_DIR)/crossing.log; \
+	$(call CROSSING_RUN,$(CROSSING_CHAIN_CASE_DIR)); \
+	status=$$?; \
+	result=$$(verdict $$log $$status); \
+	grep -E $(CROSSING_SUMMARY) $$log; \
+	for sweep in commit snapshot chain; do \
+	    echo "$$sweep sweep: $$(grep -c "^CROSSING VIOLATION [a-z_]* $$sweep sweep " $$log) violation lines, $$(grep -c "^CROSSING LOOP $$sweep sweep " $$log) loop lines"; \
+	done; \
+	chained=$$(grep -c '^CROSSING VIOLATION [a-z_]* chain sweep ' $$log); \
+	if [ $$result = fail ] && [ $$chained -gt 0 ] && ! grep -q '^CROSSING WATCHDOG' $$log; then \
+	    echo "pass  the chain sweep failed $(CROSSING_CHAIN_CASE_COMMIT) with $$chained violations"; \
+	else \
+	    echo "FAIL  the chain sweep did not fail $(CROSSING_CHAIN_CASE_COMMIT) ($$result, $$log)"; exit 1; \
+	fi
+
+# FIRST ACKNOWLEDGE AFTER A RESET
 # A read presented as cfg_rst_n is released, with sch_rst_n released 0 to 7 cfg_clk cycles later in
-# steps of 0.1 ns. Every first acknowledge must fall on the edges that the interface gives, 8 to 14.
+# steps of 0.1 ns, then with cfg_rst_n alone and a 3 ns sch_rst_n pulse 0 to 120 ns into the reload.
+# Every first acknowledge must fall on the edges that the interface gives, 8 to 14 and 8 to 18.
 # The case asks for a range that leaves out edge 14, which the sweep must then fail.
 FIRST_ACK_DIR = $(BUILD)/first_ack
 FIRST_ACK_RUN = $(FIRST_ACK_DIR)/verilator/Vfirst_ack_sweep_tb +step_ns=0.1 +steps=701 +verilator+quiet
@@ -337,10 +374,11 @@ $(FIRST_ACK_DIR)/verilator/Vfirst_ack_sweep_tb: $(BENCH_KIT_CELLS) tests/first_a
 
 first-ack-sweep: $(FIRST_ACK_DIR)/verilator/Vfirst_ack_sweep_tb
 	timeout 120 $(FIRST_ACK_RUN) > $(FIRST_ACK_DIR)/sweep.log 2>&1
-	@grep -o 'edge [0-9]*' $(FIRST_ACK_DIR)/sweep.log | sort | uniq -c
-	grep '^first acknowledge after both resets' $(FIRST_ACK_DIR)/sweep.log
+	@grep -o 'after cfg_rst_n: first acknowledge at edge [0-9]*' $(FIRST_ACK_DIR)/sweep.log | sort | uniq -c
+	grep '^first acknowledge after' $(FIRST_ACK_DIR)/sweep.log
 	test "$$(grep -v '^- ' $(FIRST_ACK_DIR)/sweep.log | tail -1)" = "SWEEP PASS"
-	test "$$(grep -c 'first acknowledge at edge' $(FIRST_ACK_DIR)/sweep.log)" = 701
+	test "$$(grep -Ec '^sch_rst_n +[0-9.]+ ns after cfg_rst_n: first acknowledge at edge' $(FIRST_ACK_DIR)/sweep.log)" = 701
+	test "$$(grep -c '^sch_rst_n pulsed .* after cfg_rst_n: first acknowledge at edge' $(FIRST_ACK_DIR)/sweep.log)" = 121
 
 first-ack-sweep-case: $(FIRST_ACK_DIR)/verilator/Vfirst_ack_sweep_tb
 	timeout 120 $(FIRST_ACK_RUN) +last=13 > $(FIRST_ACK_DIR)/case.log 2>&1
