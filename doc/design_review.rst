@@ -1107,3 +1107,66 @@ cell to a tap of its row, bound 30 um), the port buffer distances (at most
        comes from ``make area-classes``, which fails on a cell that fits no
        class
      - ``make area-classes`` and ``make area-classes-case``
+
+Release 3.1 crossing repair
+---------------------------
+
+Release 3.1 adds a restart exchange to the register crossings after a
+reset of ``sch_clk`` alone (:doc:`spec`, Registers and crossings). DR-93 is
+the fault that the change mends. The change was then reviewed as above,
+given the requirements, the interface and the specification's text and RTL
+of the exchange, and DR-94 to DR-96 are its findings. The review's
+random runs (resets of both domains, synchronisers that resolve at random)
+found no other fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-93
+     - A reset of ``sch_clk`` 27 ns after a commit's acknowledge cleared
+       ``commit_accepted`` 0.92 ns before the ``cfg_clk`` side sampled it
+       under the acknowledge from before the reset; a short reset let the
+       request be acknowledged again as refused under the old acknowledge;
+       the first snapshot after a 3 ns reset was captured from 85 ps after
+       its load
+     - serious
+     - ``commit_accepted`` has no reset, and the ``sch_clk`` side changes it
+       and the snapshot register only after the restart exchange, or when it
+       sees ``cfg_running`` low
+     - ``make crossing-reset`` (commit and snapshot sweeps);
+       ``make crossing-reset-case`` fails release 3.0's RTL on every monitor
+   * - DR-94
+     - Reset A 0.25 ns after the first restart request, 13.5 ns wide, then a
+       3.7 ns reset B 8 ns after the exchange: each request's answer came
+       from the one before it, and after B the fetch was acknowledged again
+       and the snapshot reloaded while the ``cfg_clk`` side sampled levels
+       from before B (55 of 2,928 sweep points at 0.9375 ns)
+     - serious
+     - ``restart_req`` keeps its value through the reset, so a request stays
+       up until its own answer; ``restart_ack`` answers only once the
+       ``cfg_clk`` side has settled
+     - ``make crossing-reset`` (chain sweep);
+       ``make crossing-reset-chain-case`` fails the first form of the
+       exchange (commit 88aa151)
+   * - DR-95
+     - ``sch_rst_n`` released 31 ns after ``cfg_rst_n`` at 1.25 ns: the
+       exchange runs, and the first acknowledge comes at edge 12, where the
+       interface said 8 or 14 (release 3.0 gave 9 there)
+     - minor
+     - The interface gives a first edge from 8 to 14 for releases between
+       the tabled cases
+     - ``make first-ack-sweep`` (701 releases, edges 8, 9, 12 and 14)
+   * - DR-96
+     - A 3 ns reset of ``sch_clk`` during the reload after a reset of
+       ``cfg_clk`` alone delays the first acknowledge to edge 18, where the
+       interface said that such a reset leaves the register port as it is
+       (release 3.0: up to 15)
+     - minor
+     - The interface gives a first edge from 8 to 18 for that case
+     - ``make first-ack-sweep`` (121 pulses, edges 8 to 18)

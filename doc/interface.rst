@@ -469,9 +469,12 @@ edge itself.
 
 A release of ``sch_rst_n`` between those two cases gives a first edge from 8
 to 14 (``make first-ack-sweep`` gave 8, 9, 12 or 14 over releases 0 to 70 ns
-after ``cfg_rst_n``). A reset of ``sch_clk`` alone leaves the register port as
-it is, during the reset and after it, so an access presented in the first
-cycle after ``sch_rst_n`` is
+after ``cfg_rst_n``). A reset of ``sch_clk`` alone during the reload that
+follows a reset of ``cfg_clk`` alone gives a first edge from 8 to 18, and
+the defaults are kept where the register block sees the scheduler in reset
+(see `Resets`_). Otherwise a reset of ``sch_clk`` alone leaves the register port as it is,
+during the reset and after it, so an access presented in the first cycle
+after ``sch_rst_n`` is
 released is acknowledged at the third edge, as any other.
 
 .. list-table:: Registers
@@ -782,7 +785,7 @@ rising edge after release.
 **Reset of ``sch_clk`` alone.** Ready falls at once and every queued request
 is dropped without a report. The bank states become unknown. Once released,
 the scheduler exchanges a restart request with the ``cfg_clk`` domain (about
-30 ns at the nominal clocks, see the specification's Registers and crossings),
+three to four ``cfg_clk`` cycles, see the specification's Registers and crossings),
 so that the register block never samples a flag or snapshot that the reset
 changed. It then fetches the committed copy, and ready stays low until that is
 done and the copy has ENABLE = 1. Until the first snapshot after the exchange,

@@ -326,26 +326,35 @@ after a reset until the ``cfg_clk`` side has answered a restart request:
 
 - ``commit_accepted`` has no reset, so the reset itself does not change it.
 - After release, the ``sch_clk`` side raises ``restart_req`` once it sees
-  ``restart_ack`` low, and the ``cfg_clk`` side returns ``restart_req``
-  through its synchroniser as ``restart_ack``. ``restart_req`` rises after the
-  reset, so by the edge at which ``restart_ack`` rises every synchroniser on
-  the ``cfg_clk`` side holds ``sch_clk`` levels from after the reset. The
+  ``restart_ack`` low, and the settled ``cfg_clk`` side returns
+  ``restart_req`` through its synchroniser as ``restart_ack``. The
   ``sch_clk`` side acknowledges no transfer and loads no snapshot before it
   has seen ``restart_ack`` high, and then drops ``restart_req``.
+- ``restart_req`` has no reset either. A request that a reset cut short could
+  still reach ``restart_ack`` two or three ``cfg_clk`` edges later, after the
+  next request had been raised, and be taken for its answer. Held through
+  the reset, a request stays up until its own answer is seen, and while it
+  is up every other ``sch_clk`` level stays at its reset value. The answer
+  therefore comes from a synchroniser sample taken after the last reset, at
+  which every other synchroniser on the ``cfg_clk`` side also sampled levels
+  from after it.
 - The exchange is skipped when the ``sch_clk`` side sees ``cfg_running`` low
   after release. ``cfg_running`` is 0 in a ``cfg_clk`` reset and rises at the
   edge whose synchroniser samples are the first that the ``cfg_clk`` side acts
-  on, so those samples follow the ``sch_clk`` reset. After both resets the
-  first snapshot is then taken without waiting, which sets the first
-  acknowledge edges in the interface.
+  on, so those samples follow the ``sch_clk`` reset. When both resets end
+  together the first snapshot is then taken without waiting.
 
-The exchange takes up to three ``cfg_clk`` edges and three ``sch_clk`` cycles
-after the ``sch_clk`` side has settled, about 30 ns at the nominal clocks. The
-fetch after the reset is acknowledged after it, and until the first snapshot
-after it is captured the status registers show the one from before the reset.
-The crossing test (``make crossing-reset``) resets ``sch_clk`` at swept offsets
-across commit acknowledges and the snapshot loop and checks every sample of
-the three buses against its qualifier.
+The snapshot register can still load at the edge at which a reset takes
+effect, on an enable decided before it. That load leaves the request low, and
+the ``cfg_clk`` side had already seen it low, so nothing samples it.
+
+The exchange takes about three to four ``cfg_clk`` cycles from the release of
+``sch_rst_n``. The fetch after the reset is acknowledged after it, and until
+the first snapshot after it is captured the status registers show the one
+from before the reset. The crossing test (``make crossing-reset``) resets
+``sch_clk`` at swept offsets across commit acknowledges and the snapshot
+loop, and in chains of resets during and after the exchange, and checks every
+sample of the three buses against its qualifier.
 
 The transfer register (``cfg_clk`` to ``sch_clk``) has no reset. It is written
 only once the ``cfg_clk`` side has settled, three of its cycles after a reset

@@ -1013,6 +1013,39 @@ In each refresh case the other table's check passed, so each bound fails
 on its own. Not run for release 2.0: the gate-level runs, which sign-off
 runs outside these three checks.
 
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 mends the register crossings after a reset of ``sch_clk`` alone
+(see :doc:`spec`, Registers and crossings) and reads ``ID`` as 0x0000_1310.
+The bench stays at its release 2.0.1 form. Its model builds ``ID`` from
+MAJOR 2, MINOR 0 and METAL 0, so ``test=sch_reset``, ``test=cfg_reset`` and
+``test=registers`` fail on their reads of ``ID`` and on nothing else, and the
+other nine runs pass. With release 2.0's ``ID`` in a scratch copy of the RTL
+all twelve runs pass, with the first acknowledge edges of the tables in
+:doc:`interface`, and so do sign-off's coverage and mutant checks (run record
+"Sign-off 10"). The identification bad case (``make bench-id-write-case``)
+gives its copy of the register block release 2.0's ``ID`` for the same
+reason.
+
+Two tests of our own stand beside the bench:
+
+- ``tests/crossing_reset_tb.sv`` (``make crossing-reset``) resets ``sch_clk``
+  alone at 250 ps steps across commit acknowledges and across the snapshot
+  loop, and watches ``commit_accepted``, ``snapshot_config`` and
+  ``snapshot_status``. A sample fails when its bus changed after the edge
+  before its qualifier's high stretch began at the register side's
+  synchroniser output. After each point the test reads REFUSED and compares
+  it and the running configuration with the committed copy. It fails on
+  release 3.0's RTL on every monitor (``make crossing-reset-case``).
+- ``tests/first_ack_sweep_tb.sv`` (``make first-ack-sweep``) presents a read
+  as ``cfg_rst_n`` is released and releases ``sch_rst_n`` 0 to 70 ns later in
+  0.1 ns steps. Every first acknowledge must fall on edges 8 to 14; the case
+  narrows the range to 13 and must fail.
+
+Both are zero-delay, two-state simulations, so they judge the order of
+events at the crossings and not metastable windows.
+
 Open points
 -----------
 
