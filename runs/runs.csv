@@ -68,3 +68,9 @@ drc-draws-3.0,2026-12-23,2fad31e,drc,,,,,0,49846,,"seeds 2 to 33 of sign-off's D
 release-3.0,2026-12-23,2fad31e,release,44.6,0,7.1,0,0,49846,8054.8,"make signoff SIGNOFF_MODE=--release from a clean checkout of 2fad31e: SIGNOFF PASS (30 checks, lock, frozen, equiv, goals and record among them), 15 of 15 own steps; layout byte for byte that of area-03; 76 min 54 s beside DRC draws; make release-3.0 matched in 204 s"
 releases-2026-12-23b,2026-12-23,833533a,release,,,,,,,,"make releases on an empty build folder: releases 1.0, 1.1, 1.2, 1.2.1, 2.0 and 2.0.1 rebuilt from their commits and matched their checksums, release 3.0 compared again, 25 min beside CI"
 ci-833533a,2026-12-23,833533a,ci,46.2,0,,,,48502,,"make ci through .ci/run from a fresh clone with an empty home folder, beside make releases: 12 passed, 0 failed, 894 s"
+crossing-01,2026-12-24,0f9538c,rtl,,,,,,,,"make crossing-reset: 2,003 reset points (commit and snapshot sweeps, chains of resets at 0.9375 and 1.25 ns), 0 violations over 3,468 commit_accepted and 54,979 snapshot samples; release 3.0's RTL 2,438 violations, the first form of the exchange (88aa151) 72 in the chain sweep; bench 12 of 12 with release 2.0's ID"
+signoff-10a,2026-12-24,3afd2a2,signoff,60.6,0,6.6,0,0,,8023.8,"first form of the crossing repair with ID 0x0000_1310, make signoff SIGNOFF_MODE=--record: SIGNOFF FAIL, 25 passed, bench, gatesim, coverage and mutants failed on the held bench's reads of ID alone; 25.29 mW; layout not kept after the review found DR-94"
+signoff-10b,2026-12-24,e3fa40d,global route,,,,3,,,,"second form: the check after repair found 3 gcell edges one track over over memory 6 (tightest area 121 %); sign-off ran on the stale layout and equiv and rtl failed on restart_req and restart_ack; stopped"
+route-trials-3.1,2026-12-24,dae6f9e,global route,24.4,0,8.1,0,0,,,"M6 region adjustment in the macro hook 3 edges, before global routing 19 to 33, M6 5 % kept back 3, 100 router iterations 3, M6 nothing kept back 0; that layout routed with 0 violations (post-route ECO's report: setup +24.4 ps SS, hold +8.1 ps FF)"
+signoff-10,2026-12-24,b35f80d,signoff,33.4,0,7.8,0,0,49150,7984.6,"release 3.1 layout, make signoff SIGNOFF_MODE=--record: SIGNOFF OPEN, 25 passed, bench, gatesim, coverage and mutants open on the held bench's reads of ID; hold SS/TT/FF +21.1/+12.8/+7.8 ps, 473 hold cells, 25.33 mW, IR 0.59 %, SLVT 6.73 %; 13 of 15 own steps, the spare check failed on one tie net with an M4 jog; scratch copy with release 2.0's ID passed design, bench, coverage and mutants"
+release-3.1,2026-12-24,f4ddae4,release,33.4,0,7.8,0,0,49150,7984.6,"release 3.1 is f4ddae4, whose build inputs are b35f80d's; make release-3.1 built it from its commit and matched flow/releases/release-3.1.sha256 in 130 s"
