@@ -344,11 +344,14 @@ pitch of 0.078 um and those between M8 and M9 one of 0.114 um, because the
 default arrays break the kit's cut spacing. Signals route on M2 to M7.
 
 Global routing keeps a quarter of each layer back for pin access and vias,
-as the platform does, but only a fifth of M6. Over a memory M2 to M4 are
-blocked and M6 is the only layer that runs west to east, so the nets that
-cross a memory row between its middle gap and a pin channel meet the reserve
-there alone. With a quarter, single gcell edges beside the memory pin
-columns ended over capacity after repair.
+as the platform does, but none of M6, which carries no cell pin. Over a
+memory M2 to M4 are blocked and M6 is the only layer that runs west to east,
+so the nets that cross a memory row between its middle gap and a pin channel
+meet the reserve there alone. With a quarter, single gcell edges beside the
+memory pin columns ended over capacity after repair. With a tenth, a gcell
+row over a memory held 8 of its 8.9 M6 tracks, and release 3.1's netlist
+ended one track over on three edges over memory 6 (run record "Sign-off
+10").
 
 The static drop is judged at 2 % of the supply on each rail, with 1.5 mW for
 each memory. Sign-off reads 1.87 % on this grid in release 1.0 (56.2 mW),
@@ -792,8 +795,8 @@ release layout (``scripts/path_slack.tcl``), so it is not copied. The worst setu
 sign-off is now ``u_quantum.gpu_held[0]`` to ``gpu_total[26]`` at +46.7 ps,
 and the outputs keep +73.2 ps.
 
-Over the memories, M6 keeps only a tenth of its capacity for global routing
-(``flow/fastroute.tcl``), because the nets that reach a memory's pins from
+Over the memories, M6 kept only a tenth of its capacity for global routing
+in release 2.0 (``flow/fastroute.tcl``), because the nets that reach a memory's pins from
 its far side cross it on M6 alone. M6 carries 22.8 % of its tracks over the
 standard cells and 28.8 % over the memories, and no gcell is over capacity
 (``make congestion-map``).
