@@ -344,6 +344,11 @@ after a reset until the ``cfg_clk`` side has answered a restart request:
   on, so those samples follow the ``sch_clk`` reset. When both resets end
   together the first snapshot is then taken without waiting.
 
+The fetch request carries no bus. The ``cfg_clk`` side answers it with a
+transfer of its own committed copy, which the ``sch_clk`` side acknowledges
+only after the exchange, so a fetch level seen from before a reset at most
+starts that transfer early.
+
 The snapshot register can still load at the edge at which a reset takes
 effect, on an enable decided before it. That load leaves the request low, and
 the ``cfg_clk`` side had already seen it low, so nothing samples it.
