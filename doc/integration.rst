@@ -10,14 +10,108 @@ and closes the chip around them.
 
 Figures that rest on the memories' typical-only timing view are estimates.
 
-These notes describe release 3.0, release 2.0.1's block on a smaller
-outline for a chip with four channel slots of less area. Its figures come
-from the release 3.0 layout (run record "Area 03: release 3.0's layout and
-its sign-off") and from the sign-off and views of that layout, unless they
-name another run. The release run, which builds the same layout again, is
-recorded in the run record "Release 3.0". Release 2.0.1 stays the release
-for a chip on release 1.0's outline, and its own notes are those of its
-commit.
+These notes describe release 3.1. It is release 3.0's block with the
+register crossings mended for a reset of ``sch_clk`` alone, laid out again on
+release 3.0's outline with every pin in the same place. Its figures come from
+the release 3.1 layout and from the sign-off and views of that layout in the
+run record "Sign-off 10", unless they name another run.
+
+Release 3.1 is not signed off. The sign-off verdict is open, because the
+testbench is held at its release 2.0.1 form and expects release 2.0's ID.
+Three of its runs fail at that read, on the RTL and in the gate-level
+simulation, and the coverage and mutant checks stop there. The spare check
+fails on one tie net that reaches M4 (Spares left for the next metal change,
+below). Every other check of the sign-off command and every other step of
+the run passed.
+
+Release 2.0.1 stays the release for a chip on release 1.0's outline.
+The notes of releases 2.0.1 and 3.0 are those of their commits.
+
+Moving from release 3.0 to release 3.1
+--------------------------------------
+
+The outline, the ports, the pins and their positions, layers and order, the
+clocks, the port budgets and the constraints' source are release 3.0's.
+Apart from the ID value, the function changes only after a reset of
+``sch_clk`` alone. Three new levels cross between the clock domains inside
+the block (``restart_req``, ``restart_ack`` and ``cfg_running``), each
+through a two-flop synchroniser, so a chip-level crossing check will find
+them (:doc:`spec`, Registers and crossings). A chip team changes the
+following:
+
+- The ID value in software. Register 0x14 reads 0x0000_1310 instead of
+  0x0000_1200, so a driver that checks the value must accept the new one
+  (Identification, below).
+- The wait after a reset of ``sch_clk`` alone. The restart exchange delays
+  activation by about three to four ``cfg_clk`` cycles against release 3.0,
+  and status reads show the snapshot from before the reset for that much
+  longer (Clocks and resets, below).
+- The first register access after resets. With both resets released apart
+  the first acknowledge still comes at ``cfg_clk`` edge 8 to 14. With
+  ``sch_clk`` reset during the reload that follows a reset of ``cfg_clk``
+  alone, it comes at edge 8 to 18 instead of 8 to 15 (:doc:`interface`,
+  Register port, and ``make first-ack-sweep`` in the run record "Crossing 01:
+  register crossings after a reset of sch_clk alone"). A host that waits for
+  ``reg_ack`` needs no change, but a fixed wait must allow 18 edges.
+- Every view, because the layout is new: GDS, netlist, parasitics, timing
+  models, constraints and abstract. The abstract changes only because it is
+  written from the new layout, and its outline and pins are release 3.0's
+  (Hand-off views and Pin order, below).
+- The chip tree's target. The budgets' mean clock arrival moves from 197.3 to
+  205.8 ps on ``sch_clk`` and from 131.8 to 129.6 ps on ``cfg_clk`` at SS
+  (Clocks and resets, below).
+- The scan patterns. The chains hold six more ``sch_clk`` flops and four
+  more ``cfg_clk`` flops than in release 3.0, in a new order (Scan, below).
+- The hold budget at the boundary. The block keeps +7.8 ps of hold at FF
+  instead of +7.1 ps (Hold margin at the chip level, below).
+- The IR split. The block's own grid takes 0.59 % of the supply instead of
+  1.13 %, which leaves 1.41 % to the chip grid instead of 0.87 % (Supply pins
+  and IR drop, below).
+- The spare list for a metal change. The 844 spare cells in 32 groups are
+  the same, but two spares of group 13 now sit on a tie net that reaches M4,
+  so using either of them also costs the M4 and V3 masks (Spares left for
+  the next metal change, below).
+
+.. list-table:: Figures that change, at sign-off unless named
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Release 3.1
+   * - ID (0x14)
+     - 0x0000_1200
+     - 0x0000_1310
+   * - First acknowledge, ``sch_clk`` reset in the reload after a
+       ``cfg_clk`` reset (``cfg_clk`` edge)
+     - 8 to 15
+     - 8 to 18
+   * - Setup at SS in ``func``, outputs
+     - +44.6 ps, +92.7 ps
+     - +33.4 ps (estimate, into a memory), +114.3 ps
+   * - Hold at SS, TT and FF in every mode
+     - +18.1, +10.7, +7.1 ps
+     - +21.1, +12.8, +7.8 ps
+   * - ``sch_clk`` insertion from the pin at SS, without derates
+     - 132.5 to 204.2 ps
+     - 141.4 to 214.2 ps
+   * - Budgets' mean arrival at SS, ``sch_clk`` and ``cfg_clk``
+     - 197.3 ps, 131.8 ps
+     - 205.8 ps, 129.6 ps
+   * - Latest DFI, column report and ready change after the clock pin at SS
+     - 359.9, 454.2, 422.2 ps
+     - 364.9, 447.6, 475.6 ps
+   * - Power on the workload at TT (estimate)
+     - 25.30 mW
+     - 25.33 mW
+   * - Static IR drop, VDD and VSS
+     - 0.91 %, 1.13 %
+     - 0.58 %, 0.59 %
+   * - Scan chains on ``sch_clk``, on ``cfg_clk``
+     - 12 of 671 and 3 of 672 flops, 737 flops
+     - 6 of 671 and 9 of 672 flops, 741 flops
+   * - Spares on tie nets within M2 and M3
+     - 534 of 534
+     - 532 of 534
 
 Moving from release 2.0.1 to release 3.0
 ----------------------------------------
@@ -140,16 +234,14 @@ Keep-out and halo
 Hand-off views
 --------------
 
-``make views`` writes the views under ``build/views/`` from the signed-off
-routed database and checks them. It never starts the flow. The views are
-generated and are not committed. The figures in this section come from ``make
-views`` on the release 3.0 layout in its sign-off run, where every check
-of the views passed (run record "Area 03: release 3.0's layout and its
-sign-off"), unless they say otherwise. The
-release run builds the same layout byte for byte and writes the views
-again.
+``make views`` writes the views under ``build/views/`` from the routed
+database that the flow wrote last, and checks them. It never starts the flow.
+The views are generated and are not committed. The figures in this section
+come from ``make views`` on the release 3.1 layout in its sign-off run, where
+every check of the views passed (run record "Sign-off 10"), unless they say
+otherwise.
 
-From release 2.0.1 to release 3.0 the chip team takes every view again:
+From release 3.0 to release 3.1 the chip team takes every view again:
 
 .. list-table::
    :header-rows: 1
@@ -157,14 +249,15 @@ From release 2.0.1 to release 3.0 the chip team takes every view again:
 
    * - View
      - Take again
-     - Release 3.0 against release 2.0.1
+     - Release 3.1 against release 3.0
    * - Layout (GDS)
      - yes
-     - a new outline, placement and routing on new base layers
+     - a new placement and routing on the same outline, with every pin in
+       the same place
    * - Netlist
      - yes
-     - the same synthesised netlist, placed and routed again, with new
-       clock tree, repair, hold cells, spares and chain order
+     - a new synthesised netlist with the restart exchange, placed and
+       routed again, with new clock tree, repair, hold cells and chains
    * - Parasitics
      - yes
      - extracted from the new layout
@@ -176,7 +269,8 @@ From release 2.0.1 to release 3.0 the chip team takes every view again:
      - the same budgets and exceptions, with new reference registers (below)
    * - Abstract, pin order
      - yes
-     - a new outline and new pin positions, the same pin order
+     - written again from the new layout, with the same outline, pins and
+       pin order
 
 .. list-table::
    :header-rows: 1
@@ -232,28 +326,28 @@ file of the corner that it loads with the model and the parasitics. Two
 things differ from the source:
 
 - The source counts every port delay from the register nearest the mean
-  clock arrival, which a sign-off helper finds in the layout at each corner
-  alone. Each hand-off file names that corner's register in
-  ``-reference_pin``, and its comments give the register's early and late
-  arrival after the clock port.
+  clock arrival, which sign-off's ``at_mean_arrival`` procedure finds in the
+  layout at each corner alone. Each hand-off file names that corner's
+  register in ``-reference_pin``, and its comments give the register's early
+  and late arrival after the clock port.
 - The crossing bounds are written by clock, as ``-from [all_registers -clock
   cfg_clk] -to [get_clocks sch_clk]`` and the reverse, in place of a list of
   every register.
 
 Every ``-max`` port delay counts from the reference's late arrival and every
-``-min`` one from its early arrival. The helper takes a different register at
-each corner, and registers with the same mean differ in their early and late
-arrivals by a few picoseconds, so one register stands for all three only
-approximately. On the release 3.0 layout the nearest one lies 0.66 ps from
-the three ``sch_clk`` references (30 of 10,072 within 1.0 ps, 674 within
-2.0 ps) and 0.68 ps from the ``cfg_clk`` ones (5 of 739 within 1.0 ps). On
-release 2.0.1's layout none came within 1.0 ps on ``sch_clk``, and the picks
-move with every layout. A file for each corner removes the offset. A spare
-flop, which a metal change may rewire, is never a reference: where the
-helper returns one, the constraints take the register that arrives nearest
-it, and ``make views`` fails if a source reference is a spare. The references of the release 3.0 layout, the same in every mode, are:
+``-min`` one from its early arrival. The procedure takes a different register
+at each corner, and registers with the same mean differ in their early and
+late arrivals by a few picoseconds, so one register stands for all three only
+approximately. On the release 3.1 layout the nearest one lies 0.59 ps from
+the three ``sch_clk`` references (none of 10,078 within 0.5 ps, 88 within
+1.0 ps, 490 within 2.0 ps) and 0.16 ps from the ``cfg_clk`` ones (12 of 743
+within 1.0 ps). The picks move with every layout, and a file for each corner
+removes the offset. A spare flop, which a metal change may rewire, is never a
+reference. Where the procedure returns one, the constraints take the register
+that arrives nearest it, and ``make views`` fails if a source reference is a
+spare. The references of the release 3.1 layout, the same in every mode, are:
 
-.. list-table:: Hand-off reference registers (clock pin ``CLK``), release 3.0 layout
+.. list-table:: Hand-off reference registers (clock pin ``CLK``), release 3.1 layout
    :header-rows: 1
    :widths: 8 10 42 16 12 12
 
@@ -265,56 +359,55 @@ it, and ``make views`` fails if a source reference is a spare. The references of
      - Mean of the registers (ps)
    * - SS
      - ``sch_clk``
-     - ``g_bank[11].u_window.g_slot[3].stored[53]$_DFF_P_``
+     - ``g_bank[10].u_window.g_slot[3].stored[30]$_DFF_P_``
      - behind a clock gate
-     - 180.85 to 213.78
-     - 197.31
+     - 189.19 to 222.39
+     - 205.79
    * - SS
      - ``cfg_clk``
-     - ``u_registers.software[100]$_SDFFE_PP1P_``
+     - ``u_registers.software[33]$_SDFFE_PP1P_``
      - behind a clock gate
-     - 120.25 to 145.46
-     - 131.76
+     - 119.23 to 143.45
+     - 129.63
    * - TT
      - ``sch_clk``
-     - ``g_bank[1].u_window.g_slot[3].stored[45]$_DFF_P_``
-     - behind a clock gate
-     - 133.73 to 156.50
-     - 145.11
-   * - TT
-     - ``cfg_clk``
-     - ``u_registers.committed[29]$_SDFF_PP0_``
-     - behind a clock gate
-     - 87.17 to 103.86
-     - 95.50
-   * - FF
-     - ``sch_clk``
-     - ``g_bank[7].u_window.candidate_fields[54]$_DFF_P_``
+     - ``u_quantum.gpu_held[1]$_SDFF_PP0_``
      - ungated
-     - 106.16 to 124.60
-     - 115.38
+     - 137.83 to 162.95
+     - 150.39
+   * - TT
+     - ``cfg_clk``
+     - ``u_registers.software[33]$_SDFFE_PP1P_``
+     - behind a clock gate
+     - 85.95 to 102.46
+     - 93.77
+   * - FF
+     - ``sch_clk``
+     - ``g_bank[10].u_bank.state[2]$_SDFFE_PP0P_``
+     - ungated
+     - 109.81 to 128.78
+     - 119.29
    * - FF
      - ``cfg_clk``
-     - ``u_registers.committed[24]$_SDFF_PP0_``
+     - ``u_registers.software[29]$_SDFFE_PP0P_``
      - behind a clock gate
-     - 69.46 to 82.42
-     - 75.93
+     - 67.98 to 80.59
+     - 74.27
 
 These come from the hand-off parasitics. Sign-off extracts its own, whose
-figures differ slightly, and there it takes other registers near the same
-means (its clock check gives 197.7, 145.4 and 115.8 ps on ``sch_clk``, and
-131.0, 95.1 and 75.6 ps on ``cfg_clk``).
+figures differ slightly, and there it takes registers near the same means
+(Clocks and resets, below).
 
 Each hand-off SDC is read back alone in OpenSTA, the timer that sign-off
 runs, with only the netlist, the Liberty and one corner's SPEF, in a fresh
 session for each mode and corner, and the source constraints are timed in the
-same way with their helper. ``make views`` fails if the two differ by more
+same way with their procedure. ``make views`` fails if the two differ by more
 than 1 ps in any of these figures: the worst setup and hold slack overall,
 for each capture clock, and from the inputs and to the outputs of each clock.
-On the release 3.0 layout every figure was equal, in every mode at SS, TT
+On the release 3.1 layout every figure was equal, in every mode at SS, TT
 and FF:
 
-.. list-table:: Worst slack (ps), source constraints and hand-off SDC alike, release 3.0 layout
+.. list-table:: Worst slack (ps), source constraints and hand-off SDC alike, release 3.1 layout
    :header-rows: 1
 
    * - Mode
@@ -325,31 +418,31 @@ and FF:
      - Hold TT
      - Hold FF
    * - ``func``
-     - 32.06
-     - 150.41
-     - 175.83
-     - 17.20
-     - 10.09
-     - 6.20
+     - 24.78
+     - 157.18
+     - 179.96
+     - 20.33
+     - 12.97
+     - 8.09
    * - ``shift``
-     - 412.61
-     - 571.11
-     - 658.86
-     - 17.20
-     - 10.09
-     - 6.20
+     - 451.85
+     - 597.76
+     - 677.61
+     - 20.33
+     - 12.97
+     - 8.09
    * - ``capture``
-     - 412.61
-     - 571.11
-     - 658.86
-     - 17.20
-     - 10.09
-     - 6.20
+     - 451.85
+     - 597.76
+     - 677.61
+     - 20.33
+     - 12.97
+     - 8.09
 
 These slacks come from our own extraction, which reads differently from
-sign-off's (+44.6 ps setup and +7.1 ps hold, the worst over its corners, in
-the sign-off of the same layout). Our ``func`` setup at SS is 12.5 ps
-lower than sign-off's, where release 2.0.1's was 5.7 ps lower; we have not
+sign-off's (+33.4 ps setup and +7.8 ps hold, the worst over its corners, in
+the sign-off of the same layout). Our ``func`` setup at SS is 8.6 ps lower
+than sign-off's, and was 12.5 ps lower on release 3.0's layout. We have not
 traced the difference.
 
 Test mode timing and the kit's Liberty
@@ -365,14 +458,14 @@ registers behind it get no rising edge in ``shift``. ``func`` and ``capture``
 are not affected, since there the condition follows the gate's enable.
 
 Sign-off reads a copy of the sequential Liberty without that condition, and
-its ``shift`` run clocks every register: 10,136 ``sch_clk`` flops and 761
+its ``shift`` run clocks every register: 10,142 ``sch_clk`` flops and 765
 ``cfg_clk`` flops as clock sinks at SS, TT and FF, the same as in ``func``.
 Our own sessions read copies of the kit's sequential Liberty without the
 condition, which ``scripts/liberty_gate_arcs.py`` writes into the build
 folder. Each session counts the register and memory clock pins that get a
 rising edge, fails on any that get none, and ``make views`` sets the counts
-beside sign-off's sinks: 10,136 flops and 16 memory clock pins on
-``sch_clk`` and 761 flops on ``cfg_clk`` in every mode and corner, in both
+beside sign-off's sinks: 10,142 flops and 16 memory clock pins on
+``sch_clk`` and 765 flops on ``cfg_clk`` in every mode and corner, in both
 SDCs.
 
 A chip team that reads the ``shift`` hand-off SDC in OpenSTA with the kit's
@@ -380,13 +473,13 @@ Liberty as installed loses the following, and no message says so:
 
 - the shift paths into and out of the 6,221 ``sch_clk`` and 643 ``cfg_clk``
   flops behind clock gates and into the 16 memory clock pins, since only the
-  3,915 and 118 ungated flops, spare flops among them, are clocked;
+  3,921 and 122 ungated flops, spare flops among them, are clocked;
 - every port budget whose reference register sits behind a clock gate,
-  which on the release 3.0 layout are the ``sch_clk`` budgets at SS and TT
-  and the ``cfg_clk`` budgets at every corner (Constraints, above), and the
-  ports whose own register sits behind one. Their paths are reported as "No
-  paths found". How many ports such a reading still times was counted on
-  release 2.0.1's layout and not again on release 3.0's.
+  which on the release 3.1 layout are the ``sch_clk`` budgets at SS and the
+  ``cfg_clk`` budgets at every corner (Constraints, above), and the ports
+  whose own register sits behind one. Their paths are reported as "No paths
+  found". How many ports such a reading still times was counted on release
+  2.0.1's layout and not again since.
 
 To time ``shift`` in full, delete the ``when : "(ENA) + (!ENA * SE)";``
 line, and the ``sdf_cond`` beside it, from the falling CLK to GCLK arc of
@@ -408,7 +501,7 @@ side has an arc that the other lacks. The reset ports are left out, because
 their bound is a ``set_max_delay`` from the port, which a setup arc to the
 clock cannot carry.
 
-.. list-table:: Largest difference, model less routed block (ps), release 3.0 layout
+.. list-table:: Largest difference, model less routed block (ps), release 3.1 layout
    :header-rows: 1
 
    * - Corner
@@ -417,22 +510,22 @@ clock cannot carry.
      - Clock to output, late (104)
      - Clock to output, early (104)
    * - SS
-     - -0.01 (``reg_addr[5]``)
-     - +0.00
-     - +0.42 (``scan_out[7]``)
-     - -0.28 (``gpu_req_ready``)
+     - +0.01 (``gpu_req_desc[47]``)
+     - -0.01 (``reg_wdata[4]``)
+     - +0.48 (``col_wbuf[7]``)
+     - -0.25 (``gpu_req_ready``)
    * - TT
-     - +0.01 (``gpu_req_desc[61]``)
-     - +0.00
-     - +0.30 (``reg_rdata[2]``)
-     - -0.18 (``cpu_req_ready``)
-   * - FF
-     - +0.01 (``reg_addr[1]``)
+     - -0.01 (``reg_addr[6]``)
      - -0.00
-     - +0.25 (``reg_rdata[2]``)
-     - -0.12 (``col_bank[1]``)
+     - +0.33 (``scan_out[0]``)
+     - -0.21 (``col_id[10]``)
+   * - FF
+     - +0.01 (``reg_wdata[15]``)
+     - +0.00
+     - +0.29 (``cpu_req_ready``)
+     - -0.12 (``col_bank[2]``)
 
-Every arc of the three models, 622 in each, lies within 0.42 ps of the
+Every arc of the three models, 622 in each, lies within 0.48 ps of the
 routed block.
 
 The clock tree arcs carry the insertion delay from the bare clock pin
@@ -452,7 +545,7 @@ The abstract is read in OpenROAD beside the kit's technology LEF alone, and then
 compared with the routed DEF. ``make views`` fails unless its size equals the
 die, every pin of the DEF has the same shapes on the same layers, every signal
 pin lies on the edge and layer that ``flow/pin_order.tcl`` gives it, M1 to M7
-are obstructed, and M8 and M9 carry only the supply pins. On the release 3.0
+are obstructed, and M8 and M9 carry only the supply pins. On the release 3.1
 layout the abstract measured 144.288 x 103.680 um, as routed, and all 316 pins
 matched: 314 signals (148 on the west edge, 53 on the east, 77 on the north
 and 36 on the south) and the two supplies.
@@ -463,7 +556,7 @@ Bad cases
 ``make views-case`` runs each check of the views on a bad input kept in
 ``tests/cases/``, and each must fail, but for the spare flop case, which
 runs once without the constraints' guard, where it must fail, and once with
-it, where it must pass. On the views of the release 3.0 layout, each did:
+it, where it must pass. On the views of the release 3.1 layout, each did:
 
 .. list-table::
    :header-rows: 1
@@ -480,11 +573,11 @@ it, where it must pass. On the views of the release 3.0 layout, each did:
        gives M4
    * - ``views_sdc_from_clock_port.sed``, budgets counted from the clock port
      - hand-off SDC against the source
-     - 13 figures beyond 1 ps, among them setup -125.01 against 32.06 ps and
-       hold -163.65 against 17.20 ps at SS
+     - 13 figures beyond 1 ps, among them setup -114.51 against 24.78 ps and
+       hold -155.01 against 20.33 ps at SS
    * - ``views_model_slow_as_fast.sed``, the SS model handed over as FF
      - model against the routed block
-     - 602 model arcs beyond 2 ps, among them the four clock tree arcs
+     - 580 model arcs beyond 2 ps, among them the four clock tree arcs
    * - the source constraints in ``shift`` at SS, read with the kit's
        Liberty as installed
      - every register clock pin gets a rising edge
@@ -492,7 +585,7 @@ it, where it must pass. On the views of the release 3.0 layout, each did:
    * - the ``shift`` hand-off SDC at SS, read with the kit's Liberty
      - every register clock pin gets a rising edge
      - the same 6,880 clock pins
-   * - the reference helper made to return a spare flop, without the
+   * - the reference procedure made to return a spare flop, without the
        constraints' guard
      - no source reference is a spare flop
      - the ``sch_clk`` budgets count from ``spare_g00_flop_0``. With the guard the constraints take the register that arrives nearest it, and the case passes
@@ -507,14 +600,17 @@ give the order as routed.
 
 Release 3.0 keeps the order, edges, layers and pitch of every pin of
 releases 1.1 to 2.0.1 (sign-off's comparison of ports and pin order with
-release 1.0 finds no change), and places them on the new outline. The
-positions below are release 3.0's. Release 2.0.1's are those of release
-1.1, in the notes of its commit.
+release 1.0 finds no change), and places them on the new outline. Release
+3.1 places every pin exactly where release 3.0 does, on the same layer, and
+the PINS sections of the two routed DEFs are identical. The tables below are
+written from release 3.1's routed DEF, and the same script gave the same
+rows from release 3.0's (run ``area-03``). Release 2.0.1's positions are
+those of release 1.1, in the notes of its commit.
 
 .. pin-table-begin
 
-The tables are written by ``scripts/pin_table.tcl`` (``make pin-table RUN=area-03``)
-from the routed DEF of run ``area-03`` (commit eabde75). Positions are pin centres in um
+The tables are written by ``scripts/pin_table.tcl`` (``make pin-table RUN=signoff-10``)
+from the routed DEF of run ``signoff-10`` (commit b35f80d). Positions are pin centres in um
 from the die's lower left corner, along y on the west and east edges and along x on the north and
 south edges. The pitch is the distance from the pin before.
 
@@ -764,7 +860,8 @@ Supply pins and IR drop
 The supply pins are the block's M8 and M9 mesh, 1.6 um wide at a pitch of
 21.6 um on both layers. M9 straps run north to south from y = 1.071 to
 102.609 um, and M8 straps run west to east from x = 1.080 to 143.208 um.
-Release 3.0 keeps the straps' number and offsets; only their lengths change.
+Release 3.0 kept the straps' number and offsets and changed only their
+lengths, and release 3.1 keeps release 3.0's straps.
 
 .. list-table::
    :header-rows: 1
@@ -796,12 +893,14 @@ limit is shared between them. The block's figure is sign-off's, with 1.5 mW
 for each memory and the sustained workload's activity. Release 1.1 gates the
 memory clocks, which takes the block from 56.2 mW to 22.3 mW and its drop from
 1.87% to 0.61%. Releases 2.0 and 2.0.1 at 0.9375 ns draw 25.22 mW at TT and
-drop 0.73% on the worse rail. Release 3.0 draws 25.30 mW and drops 0.91% on
-VDD (6.4 mV) and 1.13% on VSS (7.9 mV), worst at a clock leaf buffer
-(``clkbuf_leaf_19_sch_clk``) in the south row's east pin channel, so the
-chip grid's share falls to 0.87%. Sign-off computes the drop with ideal
-supplies at the seven M9 pin shapes of each net. The rise at nearly the same
-power was not traced.
+drop 0.73% on the worse rail. Release 3.0 drew 25.30 mW and dropped 1.13% on
+VSS, worst at a clock leaf buffer in the south row's east pin channel.
+Release 3.1 draws 25.33 mW and drops 0.58% on VDD (4.06 mV) and 0.59% on VSS
+(4.15 mV), worst at memory 1 (``g_memory[1].u_queue.u_memory.u_regfile``),
+so the chip grid's share rises to 1.41%. Sign-off computes the drop with
+ideal supplies at the seven M9 pin shapes of each net. Neither the rise in
+release 3.0 nor the fall in release 3.1, each at nearly the same power, was
+traced.
 
 .. list-table::
    :header-rows: 1
@@ -811,23 +910,26 @@ power was not traced.
      - Releases 1.1 to 1.2.1
      - Releases 2.0, 2.0.1
      - Release 3.0
+     - Release 3.1
    * - Block's own grid, sign-off
      - 1.87% (13.1 mV)
      - 0.61% (4.2 mV)
      - 0.73% (5.1 mV)
      - 1.13% (7.9 mV)
+     - 0.59% (4.2 mV)
    * - Left to the chip grid at the block's supply pins
      - 0.13% (0.9 mV)
      - 1.39% (9.8 mV)
      - 1.27% (8.9 mV)
      - 0.87% (6.1 mV)
+     - 1.41% (9.8 mV)
 
 At 1.25 ns the same workload draws less current and the drop is smaller
 (an estimate, not run: :doc:`spec`, The 6400 grade at 1.25 ns). The split
 must still be agreed between the two levels before the chip grid is
-designed. A chip grid sized for release 1.0's share of 0.13% leaves margin
-with every later release. One designed to release 2.0.1's share of 1.27%
-drops 0.40% more than release 3.0 leaves it.
+designed. Release 3.1 leaves the chip grid a larger share than any earlier
+release, so a chip grid designed to an earlier release's share stays within
+it. One designed to release 3.0's share of 0.87% keeps 0.54% of margin.
 
 Clocks and resets
 -----------------
@@ -848,7 +950,7 @@ constraints' 0.95 early and 1.05 late, as the chip level applies them to the
 models' arcs. "Behind ``BUFx4``" puts the source constraints' driving cell in
 front of the pin, as sign-off and the port budgets do.
 
-.. list-table:: Clock insertion delay (ps), earliest to latest, release 3.0 layout
+.. list-table:: Clock insertion delay (ps), earliest to latest, release 3.1 layout
    :header-rows: 1
    :widths: 8 10 26 8 16 16 16
 
@@ -862,194 +964,194 @@ front of the pin, as sign-off and the port budgets do.
    * - SS
      - ``sch_clk``
      - all
-     - 10,152
-     - 125.9 to 214.4
-     - 132.5 to 204.2
-     - 141.0 to 232.5
+     - 10,158
+     - 134.3 to 224.9
+     - 141.4 to 214.2
+     - 146.7 to 239.3
    * - SS
      - ``sch_clk``
      - ungated flops
-     - 3,851
-     - 153.6 to 198.4
-     - 161.7 to 189.0
-     - 168.7 to 216.5
+     - 3,857
+     - 163.7 to 215.8
+     - 172.4 to 205.6
+     - 176.1 to 230.2
    * - SS
      - ``sch_clk``
      - flops behind a clock gate
      - 6,221
-     - 160.6 to 214.4
-     - 169.1 to 204.2
-     - 175.8 to 232.5
+     - 169.4 to 224.9
+     - 178.3 to 214.2
+     - 181.7 to 239.3
    * - SS
      - ``sch_clk``
      - spare flops
      - 64
-     - 154.4 to 197.6
-     - 162.5 to 188.2
-     - 169.5 to 215.7
+     - 165.8 to 213.5
+     - 174.6 to 203.3
+     - 178.2 to 227.8
    * - SS
      - ``sch_clk``
      - memory clock pins
      - 16
-     - 125.9 to 161.8
-     - 132.5 to 154.1
-     - 141.0 to 179.9
+     - 134.3 to 174.4
+     - 141.4 to 166.1
+     - 146.7 to 188.8
    * - SS
      - ``cfg_clk``
      - all
-     - 761
-     - 67.3 to 120.2
-     - 70.8 to 114.5
-     - 101.4 to 152.5
+     - 765
+     - 62.8 to 118.0
+     - 66.1 to 112.4
+     - 97.1 to 150.7
    * - SS
      - ``cfg_clk``
      - ungated flops
-     - 96
-     - 67.3 to 86.5
-     - 70.8 to 82.4
-     - 101.4 to 127.0
+     - 100
+     - 62.8 to 84.9
+     - 66.1 to 80.8
+     - 97.1 to 126.1
    * - SS
      - ``cfg_clk``
      - flops behind a clock gate
      - 643
-     - 89.7 to 120.2
-     - 94.4 to 114.5
-     - 115.6 to 152.5
+     - 84.7 to 118.0
+     - 89.1 to 112.4
+     - 110.7 to 150.7
    * - SS
      - ``cfg_clk``
      - spare flops
      - 22
-     - 67.5 to 85.5
-     - 71.1 to 81.4
-     - 101.6 to 125.9
+     - 63.2 to 84.5
+     - 66.5 to 80.5
+     - 97.5 to 125.7
    * - TT
      - ``sch_clk``
      - all
-     - 10,152
-     - 91.4 to 159.8
-     - 96.2 to 152.2
-     - 101.4 to 171.8
+     - 10,158
+     - 97.1 to 165.2
+     - 102.2 to 157.3
+     - 105.1 to 174.6
    * - TT
      - ``sch_clk``
      - ungated flops
-     - 3,851
-     - 111.9 to 146.4
-     - 117.8 to 139.4
-     - 121.9 to 158.3
+     - 3,857
+     - 119.4 to 160.6
+     - 125.7 to 153.0
+     - 127.5 to 170.0
    * - TT
      - ``sch_clk``
      - flops behind a clock gate
      - 6,221
-     - 117.6 to 159.8
-     - 123.8 to 152.2
-     - 127.7 to 171.8
+     - 122.7 to 165.2
+     - 129.2 to 157.3
+     - 130.8 to 174.6
    * - TT
      - ``sch_clk``
      - spare flops
      - 64
-     - 112.3 to 145.7
-     - 118.3 to 138.8
-     - 122.4 to 157.7
+     - 122.0 to 158.5
+     - 128.4 to 150.9
+     - 130.1 to 167.8
    * - TT
      - ``sch_clk``
      - memory clock pins
      - 16
-     - 91.4 to 120.9
-     - 96.2 to 115.2
-     - 101.4 to 132.9
+     - 97.1 to 129.4
+     - 102.2 to 123.3
+     - 105.1 to 138.8
    * - TT
      - ``cfg_clk``
      - all
-     - 761
-     - 52.6 to 91.6
-     - 55.4 to 87.2
-     - 73.0 to 110.9
+     - 765
+     - 49.1 to 89.6
+     - 51.7 to 85.3
+     - 69.9 to 109.1
    * - TT
      - ``cfg_clk``
      - ungated flops
-     - 96
-     - 52.6 to 69.7
-     - 55.4 to 66.4
-     - 73.0 to 93.1
+     - 100
+     - 49.1 to 68.3
+     - 51.7 to 65.1
+     - 69.9 to 92.3
    * - TT
      - ``cfg_clk``
      - flops behind a clock gate
      - 643
-     - 68.5 to 91.6
-     - 72.1 to 87.2
-     - 84.2 to 110.9
+     - 64.7 to 89.6
+     - 68.1 to 85.3
+     - 80.7 to 109.1
    * - TT
      - ``cfg_clk``
      - spare flops
      - 22
-     - 52.6 to 68.5
-     - 55.4 to 65.2
-     - 73.0 to 91.9
+     - 49.7 to 67.8
+     - 52.3 to 64.6
+     - 70.4 to 91.8
    * - FF
      - ``sch_clk``
      - all
-     - 10,152
-     - 72.2 to 129.3
-     - 76.0 to 123.1
-     - 79.2 to 137.6
+     - 10,158
+     - 75.9 to 132.4
+     - 79.9 to 126.1
+     - 81.4 to 138.8
    * - FF
      - ``sch_clk``
      - ungated flops
-     - 3,851
-     - 88.4 to 119.5
-     - 93.1 to 113.9
-     - 95.4 to 127.8
+     - 3,857
+     - 94.6 to 129.5
+     - 99.5 to 123.3
+     - 100.1 to 135.9
    * - FF
      - ``sch_clk``
      - flops behind a clock gate
      - 6,221
-     - 93.1 to 129.3
-     - 98.0 to 123.1
-     - 100.1 to 137.6
+     - 95.8 to 132.4
+     - 100.8 to 126.1
+     - 101.3 to 138.8
    * - FF
      - ``sch_clk``
      - spare flops
      - 64
-     - 88.9 to 118.6
-     - 93.6 to 113.0
-     - 95.9 to 126.9
+     - 97.4 to 127.2
+     - 102.5 to 121.2
+     - 102.9 to 133.6
    * - FF
      - ``sch_clk``
      - memory clock pins
      - 16
-     - 72.2 to 98.3
-     - 76.0 to 93.6
-     - 79.2 to 106.5
+     - 75.9 to 104.5
+     - 79.9 to 99.5
+     - 81.4 to 110.8
    * - FF
      - ``cfg_clk``
      - all
-     - 761
-     - 43.9 to 75.6
-     - 46.2 to 72.0
-     - 57.0 to 88.5
+     - 765
+     - 41.2 to 73.8
+     - 43.3 to 70.3
+     - 54.6 to 86.8
    * - FF
      - ``cfg_clk``
      - ungated flops
-     - 96
-     - 44.1 to 60.0
-     - 46.4 to 57.1
-     - 57.2 to 75.1
+     - 100
+     - 41.2 to 58.5
+     - 43.3 to 55.7
+     - 54.6 to 73.9
    * - FF
      - ``cfg_clk``
      - flops behind a clock gate
      - 643
-     - 56.3 to 75.6
-     - 59.3 to 72.0
-     - 67.0 to 88.5
+     - 53.3 to 73.8
+     - 56.1 to 70.3
+     - 64.1 to 86.8
    * - FF
      - ``cfg_clk``
      - spare flops
      - 22
-     - 43.9 to 58.5
-     - 46.2 to 55.7
-     - 57.0 to 73.6
+     - 41.7 to 57.8
+     - 43.9 to 55.1
+     - 55.2 to 73.3
 
-.. list-table:: Mean clock arrival at the flops (ps), release 3.0 layout
+.. list-table:: Mean clock arrival at the flops (ps), release 3.1 layout
    :header-rows: 1
 
    * - Corner
@@ -1058,28 +1160,28 @@ front of the pin, as sign-off and the port budgets do.
      - ``cfg_clk``, behind ``BUFx4``
      - ``cfg_clk``, from the pin
    * - SS
-     - 197.3
-     - 180.7
-     - 131.8
-     - 101.4
+     - 205.8
+     - 192.4
+     - 129.6
+     - 98.9
    * - TT
-     - 145.1
-     - 134.1
-     - 95.5
-     - 77.4
+     - 150.4
+     - 141.7
+     - 93.8
+     - 75.3
    * - FF
-     - 115.4
-     - 107.8
-     - 75.9
-     - 63.9
+     - 119.3
+     - 113.4
+     - 74.3
+     - 62.0
 
 The table was written by ``make clock-insertion``
 (``scripts/clock_insertion.tcl``, ``build/insertion/insertion_*.txt``) after
-``make views`` in the sign-off run of the release 3.0 layout, one OpenROAD
+``make views`` in the sign-off run of the release 3.1 layout, one OpenROAD
 session a corner on the hand-off netlist and parasitics, with the ``func``
-constraints. Spare flops are a kind of their own, and the six synchroniser
-flops are among the ungated ones. The memory clock pins sit behind their own
-clock gates. From release 3.0 the gates of each pin channel hang on a
+constraints. Spare flops are a kind of their own, and the six flops of the
+reset synchronisers are among the ungated ones. The memory clock pins sit
+behind their own clock gates. From release 3.0 the gates of each pin channel hang on a
 ``BUFx12`` of their own (``memory_clock_buffer_N``), fed from the net below
 the root buffer and placed beside it, not on a tree net, so the memories are
 clocked ahead of the flops (:doc:`floorplan`, Clock tree).
@@ -1094,12 +1196,12 @@ driver and adds that driver's delay ahead of the pin.
 
 The port budgets count from the mean arrival at the flops, midway between
 early and late, with ``BUFx4`` in front of each clock pin. From the bare pin
-the same mean is 16.6 ps earlier on ``sch_clk`` and 30.4 ps earlier on
+the same mean is 13.4 ps earlier on ``sch_clk`` and 30.7 ps earlier on
 ``cfg_clk`` at SS, which is the driver's delay and the slower tree behind its
 transition. Sign-off's clock check, on its own parasitics, puts the mean at
-197.7, 145.4 and 115.8 ps on ``sch_clk`` and 131.0, 95.1 and 75.6 ps on
-``cfg_clk`` at SS, TT and FF, within 0.8 ps of the table, and every port
-register within 11.2 ps of the mean at SS on ``sch_clk`` and within 19.5 ps
+204.7, 149.8 and 118.9 ps on ``sch_clk`` and 129.2, 93.5 and 74.1 ps on
+``cfg_clk`` at SS, TT and FF, within 1.1 ps of the table, and every port
+register within 11.9 ps of the mean at SS on ``sch_clk`` and within 22.9 ps
 on ``cfg_clk`` (limits 46.9 ps and 0.5 ns). The chip tree should clock the
 PHY and the fabric registers that face a copy at that mean after the edge
 leaves a ``BUFx4``-like driver ahead of the copy's clock pin, or at the
@@ -1115,7 +1217,13 @@ their own domains. To take effect at a given rising edge, ``sch_rst_n`` must
 assert at least 1 ns before it and ``cfg_rst_n`` at least 6 ns before it. Each
 clock must run at least three cycles while its reset is held, and the first
 access or transfer can follow at the third rising edge after release. Either
-reset can be applied alone. The timing models carry the reset ports only as
+reset can be applied alone. After a reset of ``sch_clk`` alone the scheduler
+first exchanges a restart request with the ``cfg_clk`` domain, which takes
+about three to four ``cfg_clk`` cycles from the release of ``sch_rst_n``, and
+only then acknowledges its fetch of the committed copy and takes a new
+snapshot (:doc:`interface`, Resets). Activation after such a reset comes that
+much later, and until the new snapshot the status registers show the last
+one from before the reset. The timing models carry the reset ports only as
 setup arcs to their clocks, so the chip level must time the reset nets to these
 figures.
 
@@ -1125,11 +1233,11 @@ Port timing
 The block's share of each port budget is what is left of the cycle after the
 budget outside and 40 ps of uncertainty, counted from the mean arrival
 (:doc:`spec`, Timing budgets). At 0.9375 ns the outputs settle at SS as
-follows (``make port-settle`` on the release 3.0 layout, on the routed
-netlist with the views' SS parasitics, whose mean arrivals are 197.3 ps on
-``sch_clk`` and 131.8 ps on ``cfg_clk``):
+follows (``make port-settle`` on the release 3.1 layout, on the routed
+netlist with the views' SS parasitics, whose mean arrivals are 205.8 ps on
+``sch_clk`` and 129.6 ps on ``cfg_clk``):
 
-.. list-table:: Latest output change at SS (ps), release 3.0 layout
+.. list-table:: Latest output change at SS (ps), release 3.1 layout
    :header-rows: 1
    :widths: 22 26 18 16 18
 
@@ -1139,65 +1247,70 @@ netlist with the views' SS parasitics, whose mean arrivals are 197.3 ps on
      - The block keeps
      - Left for the wire and receiver
    * - ``dfi_cs_p0``, ``dfi_address_p0``
-     - 359.9 (350.8 without the reset paths)
-     - 162.6
+     - 364.9 (345.2 without the reset paths)
+     - 159.1
      - 272.5
-     - 734.9
+     - 738.4
    * - ``col_*``
-     - 454.2
-     - 256.9
+     - 447.6
+     - 241.8
      - 347.5
-     - 640.6
+     - 655.7
    * - ``*_req_ready``
-     - 422.2
-     - 224.9
+     - 475.6 (469.5 without the reset paths)
+     - 269.8
      - 397.5
-     - 672.6
+     - 627.7
    * - ``reg_ack``, ``reg_rdata``
-     - 351.8 (332.6 without the reset paths)
-     - 220.0
+     - 405.2
+     - 275.6
      - 5,960
-     - 9,740.0
+     - 9,684.4
 
 The last column is the cycle less the change after the mean arrival and the
 40 ps of uncertainty, which is what the wire and the receiver's setup can
 take if the receiver is clocked at the mean arrival. For the DFI command
-that leaves the wire and the PHY 734.9 ps of the 937.5 ps cycle, 109.9 ps
+that leaves the wire and the PHY 738.4 ps of the 937.5 ps cycle, 113.4 ps
 more than the 625 ps budget, and the column report leaves the data path
-640.6 ps against its 550 ps. The latest DFI and register port changes come
-from the last stage of a reset synchroniser
-(``u_sch_reset.g_staged.output_stages[1]`` and ``u_cfg_reset.stages[1]``),
-whose output changes only when a reset is released. The ``sch_clk`` inputs
-keep at least 146.0 ps of setup at SS against the request ports' 397.5 ps
+655.7 ps against its 550 ps. The latest DFI and ready changes come from the
+output stages of the ``sch_clk`` reset synchroniser
+(``u_sch_reset.g_staged.output_stages[1]`` and ``[0]``), whose outputs change
+only when a reset is released. The latest register port change comes from
+a read data register (``u_registers.reg_rdata[6]``). The ``sch_clk`` inputs
+keep at least 147.75 ps of setup at SS against the request ports' 397.5 ps
 (source constraints in the views' comparison), so the request paths inside
-take at most 251.5 ps. Sign-off reads +149.8 ps at ``cpu_req_valid``, its
+take at most 249.75 ps. Sign-off reads +151.2 ps at ``cpu_req_valid``, its
 worst input.
 
 The settle times run from the bare clock pin and the mean from behind
-``BUFx4``. The two offsets nearly cancel, because the budgets' ``-max``
-delays start at the reference's late arrival, 16.5 ps after the mean at SS,
-and ``BUFx4`` moves the mean by 16.6 ps. The column "The block keeps" less
-"After the mean arrival" therefore follows sign-off's output setup slack:
-+109.9, +90.6 and +172.6 ps here against +106.3 (``dfi_cs_p0``), +92.7
-(``col_id[13]``) and +173.3 ps (``cpu_req_ready``) at sign-off.
+``BUFx4``. The budgets' ``-max`` delays start at the reference's late
+arrival, 16.6 ps after the mean at SS, and ``BUFx4`` moves the mean by
+13.4 ps. The column "The block keeps" less "After the mean arrival" (+113.4,
++105.7 and +127.7 ps) therefore runs about 3 ps below the output setup slack
+of the same parasitics, whose worst output keeps +107.9 ps in the views'
+comparison. Sign-off reads +114.3 (``dfi_cs_p0``), +120.4 (``col_wbuf[7]``)
+and +128.5 ps (``cpu_req_ready``) on its own parasitics. Its column report
+figure is 14.7 ps above ours, where release 3.0's was 2.1 ps above, and we
+have not traced the difference.
 
 On an LPDDR5-6400 channel the cycle is 312.5 ps longer while the outside
 budgets stay in nanoseconds, so the last two columns gain 312.5 ps on every
 ``sch_clk`` row. The block was not
 timed at 1.25 ns (:doc:`spec`, The 6400 grade at 1.25 ns).
 
-The release 3.0 timing models give the ports the figures below, read from
-the arc logs that ``make views`` wrote on the release 3.0 layout
+The release 3.1 timing models give the ports the figures below, read from
+the arc logs that ``make views`` wrote on the release 3.1 layout
 (``build/views/logs/arcs_SS_model.txt`` and ``arcs_FF_model.txt``). There
 each model is timed in its wrapper against its clock pin, with the 10 fF
 load, the 0.95 and 1.05 derates and no uncertainty. Setup and hold are
 counted before and after the rising edge at the clock pin, and a negative
 setup lets the data arrive after that edge. The routed block gives the same
-figures within 0.42 ps (Timing models, above). ``scan_en`` and ``scan_mode``
+figures within 0.48 ps (Timing models, above). ``scan_en`` and ``scan_mode``
 have no arcs, because the models are written from the ``func`` SDC, which
-holds both at 0.
+holds both at 0. ``reg_wdata[30]`` and ``reg_wdata[31]`` have no arcs either,
+because they reach no cell.
 
-.. list-table:: Input requirements of the timing models (ps), largest of each group, release 3.0 layout
+.. list-table:: Input requirements of the timing models (ps), largest of each group, release 3.1 layout
    :header-rows: 1
 
    * - Inputs
@@ -1208,48 +1321,48 @@ holds both at 0.
      - Hold, FF
    * - ``cpu_req_valid``
      - ``sch_clk``
-     - 48.22
-     - 89.02
-     - 12.10
-     - 63.93
+     - 34.95
+     - 107.75
+     - 9.35
+     - 71.46
    * - ``cpu_req_desc``
      - ``sch_clk``
-     - 38.28
-     - 107.47
-     - 1.74
-     - 76.37
+     - 24.78
+     - 119.96
+     - -4.61
+     - 81.89
    * - ``gpu_req_valid``
      - ``sch_clk``
-     - -18.15
-     - 109.66
-     - -20.42
-     - 74.32
+     - -38.41
+     - 125.76
+     - -30.38
+     - 81.43
    * - ``gpu_req_desc``
      - ``sch_clk``
-     - 40.54
-     - 104.47
-     - 1.88
-     - 75.88
+     - 20.86
+     - 120.73
+     - -6.16
+     - 81.82
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``cfg_clk``
-     - 63.94
-     - 37.53
-     - 20.95
-     - 36.25
+     - 69.07
+     - 14.67
+     - 23.55
+     - 22.23
    * - ``scan_in[0]`` to ``[14]``
      - ``sch_clk``
-     - -14.25
-     - 139.63
-     - -14.06
-     - 83.75
+     - 2.54
+     - 134.66
+     - 0.57
+     - 81.51
    * - ``scan_in[15]``
      - ``cfg_clk``
-     - 28.80
-     - 26.75
-     - 12.15
-     - 21.04
+     - 5.33
+     - 60.11
+     - 2.14
+     - 33.45
 
-.. list-table:: Output changes of the timing models after the clock pin (ps), release 3.0 layout
+.. list-table:: Output changes of the timing models after the clock pin (ps), release 3.1 layout
    :header-rows: 1
 
    * - Outputs
@@ -1260,40 +1373,40 @@ holds both at 0.
      - Latest, FF
    * - ``cpu_req_ready``, ``gpu_req_ready``
      - ``sch_clk``
-     - 321.23
-     - 422.60
-     - 182.80
-     - 236.69
+     - 323.57
+     - 476.11
+     - 180.55
+     - 263.61
    * - ``dfi_cs_p0``, ``dfi_address_p0``
      - ``sch_clk``
-     - 260.80
-     - 360.10
-     - 150.95
-     - 212.26
+     - 275.51
+     - 365.22
+     - 158.15
+     - 214.29
    * - ``col_*``
      - ``sch_clk``
-     - 270.67
-     - 454.35
-     - 155.54
-     - 243.19
+     - 280.44
+     - 448.06
+     - 159.61
+     - 239.90
    * - ``reg_ack``, ``reg_rdata``
      - ``cfg_clk``
-     - 208.99
-     - 351.76
-     - 118.20
-     - 184.01
+     - 197.88
+     - 405.39
+     - 112.99
+     - 212.87
    * - ``scan_out[0]`` to ``[14]``
      - ``sch_clk``
-     - 266.37
-     - 417.41
-     - 148.01
-     - 226.12
+     - 292.75
+     - 432.24
+     - 163.07
+     - 233.35
    * - ``scan_out[15]``
      - ``cfg_clk``
-     - 248.81
-     - 289.04
-     - 142.62
-     - 163.57
+     - 270.08
+     - 314.97
+     - 152.59
+     - 175.75
 
 Hold margin at the chip level
 -----------------------------
@@ -1306,27 +1419,34 @@ to the top. The flow repairs hold with 8 ps of margin after the clock tree, at
 global routing and in the post-route ECO, because its own hold figure lies
 within about 2 ps of sign-off's.
 
-.. list-table:: Worst hold slack at sign-off (ps), release 3.0 layout
+.. list-table:: Worst hold slack at sign-off (ps), release 3.1 layout
    :header-rows: 1
 
    * - Corner
      - ``func``, ``shift``, ``capture``
    * - SS
-     - +18.1
+     - +21.1
    * - TT
-     - +10.7
+     - +12.8
    * - FF
-     - +7.1
+     - +7.8
 
-The three modes give the same figure at each corner, and the worst hold
-path is the same at every corner: the scan input ``scan_in[4]`` into a
-window slot (``g_bank[3].u_window.g_slot[1].stored[17]``, pin ``SI``). Its
-slack therefore also rests on the early arrival that the chip gives
-``scan_in[4]`` against its budget. The outputs keep +38.3 ps of hold at FF
-(``scan_out[7]``). Our own extraction reads +6.20 ps at FF (Constraints,
-above). Release 2.0.1 kept +9.0 ps at FF, so a chip team that budgeted the
-block's hold from release 2.0.1 has 1.9 ps less inside the block. The chip
-has not yet been timed flat with four copies.
+The three modes give the same figure at each corner. Each worst path ends at
+a scan input (pin ``SI``), but a different one at each corner:
+
+- SS, from the port ``scan_in[15]`` into the register block
+  (``u_registers.commit_data[116]``). Its slack also rests on the early
+  arrival that the chip gives ``scan_in[15]`` against its budget.
+- TT, from ``u_arbiter.batch_write`` into a window
+  (``g_bank[4].u_window.age_left[0][6]``).
+- FF, between two registers of the GPU request port
+  (``u_gpu_ingress.skid_desc[1][29]`` to ``u_gpu_ingress.port_desc[56]``).
+
+At FF the inputs keep at least +12.4 ps of hold (``gpu_req_desc[47]``) and
+the outputs +43.6 ps (``dfi_address_p0[3]``). Our own extraction reads
++8.09 ps at FF (Constraints, above). Release 3.0 kept +7.1 ps at FF, so a
+chip team that budgeted the block's hold from release 3.0 has 0.7 ps more
+inside the block. The chip has not yet been timed flat with four copies.
 
 Bus ownership and start-up
 --------------------------
@@ -1386,11 +1506,11 @@ Identification
 --------------
 
 From release 1.2.1, register 0x14 (ID) tells software which release of the
-block it drives (:doc:`interface`, Identification). Releases 2.0, 2.0.1
-and 3.0 read 0x0000_1200, set by the register block's parameters rather
-than by spare gates as in release 1.2.1. A driver reads it once at
-start-up, in any state of the scheduler, with an ordinary read of the
-register port:
+block it drives (:doc:`interface`, Identification). Release 3.1 reads
+0x0000_1310 and releases 2.0, 2.0.1 and 3.0 read 0x0000_1200, each set by
+the register block's parameters rather than by spare gates as in release
+1.2.1. A driver reads it once at start-up, in any state of the scheduler,
+with an ordinary read of the register port:
 
 .. code-block:: c
 
@@ -1401,7 +1521,7 @@ register port:
        unsigned block = (id >> 12) & 0xff;   /* 0x01: this scheduler */
        unsigned major = (id >> 8) & 0xf;
        unsigned minor = (id >> 4) & 0xf;
-       unsigned metal = id & 0xf;            /* 2.0 to 3.0 read 2, 0, 0 */
+       unsigned metal = id & 0xf;            /* 2.0 to 3.0: 2, 0, 0; 3.1: 3, 1, 0 */
    }
 
 .. list-table:: ID register by release
@@ -1415,13 +1535,18 @@ register port:
      - 0x0000_1121
    * - 2.0, 2.0.1, 3.0
      - 0x0000_1200
+   * - 3.1
+     - 0x0000_1310
 
 Writes to 0x14 are acknowledged and change nothing, and bits 31:20 read 0.
-Release 1.1 changed the queue room rule and release 1.2 only the layout, so a
-driver that must tell 1.1 from 1.2 cannot do it from this register, since
-both read 0. Releases 2.0, 2.0.1 and 3.0 share the RTL and read the same
-value, which does no harm because their function is the same. Nor can a
-driver tell the grade from it, because both grades run the same netlist.
+Release 3.1 changes the function after a reset of ``sch_clk`` alone and
+reads a value of its own, so software can now tell releases 3.0 and 3.1
+apart. Releases 2.0, 2.0.1 and 3.0 share the RTL and read the same value,
+which does no harm because their function is the same. Release 1.1 changed
+the queue room rule and release 1.2 only the layout, so a driver that must
+tell 1.1 from 1.2 cannot do it from this register, since both read 0. Nor
+can a driver tell the grade from it, because both grades run the same
+netlist.
 The driver must know the channel's grade to pick the timing table.
 
 Data path
@@ -1442,43 +1567,46 @@ and both clocks are driven at 10 ns from their own pins in the test modes.
 ``scan_mode`` = 1 also passes the raw reset ports to every flop, and the tester
 changes them only between clock pulses. The chains are balanced within each
 clock domain, and a chain may invert because the kit's scan flip-flop has only
-an inverted output. In release 3.0 they are:
+an inverted output. In release 3.1 they are:
 
-.. list-table:: Scan chains, release 3.0 layout
+.. list-table:: Scan chains, release 3.1 layout
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
      - Output against input
-   * - 0 to 3, 5 to 8, 10 to 13
+   * - 0, 2, 5, 7, 10, 12
      - ``sch_clk``
      - 671
      - inverted
-   * - 4, 9, 14
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
      - ``sch_clk``
      - 672
      - true
    * - 15
      - ``cfg_clk``
-     - 737
+     - 741
      - inverted
 
 After the clock tree each domain's flops are taken again in the order of a
 walk down its tree, whole leaves in turn, and cut into the domain's chains
 again with lengths within one flop (``flow/scan_reorder.tcl``). Each chain
-keeps one of the domain's old last flops. The lengths are release 2.0.1's,
-but the order and the membership of every chain follow release 3.0's
-tree, so the pattern generator must read the chains from the release 3.0
-netlist.
+keeps one of the domain's old last flops. Release 3.1 chains six more
+``sch_clk`` flops and four more ``cfg_clk`` flops than release 3.0, the
+registers of the restart exchange and their synchronisers, so the lengths,
+the order and the membership of the chains all differ from release 3.0's.
+The pattern generator must read the chains from the release 3.1 netlist.
 
-The counts come from the flow's chain report (``scan_chains.rpt``) and the
-chain trace of ``scripts/scan_flush.tcl`` on the release 3.0 layout, which
-finds 10,805 chained flops and 86 spare flops off the chains. No chain holds
-an inverter from repair, so each chain's polarity follows from its flop
-count. ``make scan-flush`` shifts a pattern through each chain in the routed
-netlist, and passed on all 16 chains in the sign-off run of this layout
-(run record "Area 03: release 3.0's layout and its sign-off").
+The counts come from the chain trace of ``scripts/scan_flush.tcl`` on the
+release 3.1 layout, which finds 10,815 chained flops and 86 spare flops off
+the chains. The flow's chain report (``scan_chains.rpt``) gives the same
+lengths, but it is written when the chains are first stitched, before the
+reorder, and its first and last flops are not those of the routed netlist.
+No chain holds an inverter from repair, so each chain's polarity follows
+from its flop count. ``make scan-flush`` shifts a pattern through each chain
+in the routed netlist, and passed on all 16 chains in the sign-off run of
+this layout (run record "Sign-off 10").
 
 Six flip-flops are not scanned. They are the flops of the asynchronous reset
 synchronisers (``DFFASRHQNx1``), for which the kit has no scan twin:
@@ -1526,23 +1654,28 @@ cell clears its ``dont_touch`` and takes it off the tie net. A spare flop
 that it uses is either linked into a chain of its clock in metal or listed as
 unscanned.
 
-Releases 2.0 to 3.0 build the ID register in the RTL and use no spare cell,
+Releases 2.0 to 3.1 build the ID register in the RTL and use no spare cell,
 and every ``spare_g*`` cell stays out of the fault list.
 
 Spares left for the next metal change
 -------------------------------------
 
-Release 3.0 uses none of its spares, so every group holds its whole mix: 21
+Release 3.1 uses none of its spares, so every group holds its whole mix: 21
 groups of 25 cells and 11 register groups of 29, with two ``cfg_clk`` flops
 and two more tie cells each (:doc:`floorplan`, One group, and Groups and
 sites). Every spare sits beside a ``TIELOx1`` of its own row, and no tie
 cell serves more than three spares. Cutting a spare off its tie net routes
-that net again, and a tie net that reached M4 would cost the M4 and V3 masks
-as well. In release 3.0 every tie net stays within M2 and M3, with 2.1 um
-for the longest. The spare check prints these figures by group (``make
-spares-check``, ``ties`` lines, and ``left`` lines after a metal change).
+that net again, and a tie net that reaches M4 costs the M4 and V3 masks as
+well. In release 3.1 one tie net does. ``spare_g13_tie_0``, which ties
+``spare_g13_inv_0`` and ``spare_g13_flop_0``, was routed with 0.25 um of M4
+between two V3 vias, so the spare check fails its ``layers`` item with 532
+of 534 spares on tie nets within M2 and M3. A metal change that uses either
+of these two spares takes the M4 and V3 masks, and one that avoids them
+stays within M2 and M3 as in release 3.0. Every tie net is at most 2.1 um
+long. The spare check prints these figures by group (``make spares-check``,
+``ties`` lines, and ``left`` lines after a metal change).
 
-.. list-table:: Spares in release 3.0
+.. list-table:: Spares in release 3.1
    :header-rows: 1
 
    * - Kind
@@ -1551,48 +1684,56 @@ spares-check``, ``ties`` lines, and ``left`` lines after a metal change).
      - Largest distance to the nearest, elsewhere and beside the memories (um)
    * - ``INV``
      - 64
-     - 64
-     - 21.5, 28.4
+     - 63 (``spare_g13_inv_0`` reaches M4)
+     - 21.1, 28.4
    * - ``NAND2``
      - 64
      - 64
-     - 20.2, 27.6
+     - 20.0, 27.2
    * - ``NOR2``
      - 64
      - 64
-     - 22.2, 29.6
-   * - ``AOI21``, ``OAI21``
-     - 32 each
-     - 32 each
-     - 21.8, 29.3
-   * - ``AOI22``, ``OAI22``
-     - 32 each
-     - 32 each
-     - 22.6, 29.9
+     - 22.1, 29.6
+   * - ``AOI21``
+     - 32
+     - 32
+     - 21.7, 28.8
+   * - ``OAI21``
+     - 32
+     - 32
+     - 21.7, 29.1
+   * - ``AOI22``
+     - 32
+     - 32
+     - 22.2, 29.5
+   * - ``OAI22``
+     - 32
+     - 32
+     - 22.9, 29.0
    * - ``XOR2``
      - 32
      - 32
-     - 21.8, 29.6
+     - 22.0, 29.6
    * - ``AO22``
      - 32
      - 32
-     - 22.0, 28.9
+     - 22.2, 29.3
    * - ``BUF``
      - 32
      - 32
-     - 21.9, 29.3
+     - 21.8, 29.3
    * - ``sch_clk`` flop
      - 64
-     - 64
-     - 20.7, 27.8
+     - 63 (``spare_g13_flop_0`` reaches M4)
+     - 20.9, 27.8
    * - ``cfg_clk`` flop
      - 22, in the register groups
      - 22
-     - 19.7 from any ``cfg_clk`` flop
+     - 18.5 from any ``cfg_clk`` flop
    * - Tie high
      - 32
      - 32 (output open, no tie net)
-     - 23.0, 29.7
+     - 23.3, 29.8
    * - Tie low
      - 310, the sources of the tie nets
      -
@@ -1601,9 +1742,8 @@ spares-check``, ``ties`` lines, and ``left`` lines after a metal change).
 The distances are the spare check's largest, from a standard cell to the
 nearest spare of the kind, given apart for the cells in a pin channel or on
 a memory halo (bounds 27 and 42 um, and 25 um from every ``cfg_clk`` flop to
-a ``cfg_clk`` spare flop). The table comes from the ``distance`` and
-``layers`` lines of ``make spares-check`` (``scripts/check_spares.tcl``) on
-the routed DEF of the release 3.0 layout, run as a step of that layout's
-sign-off run (run record "Area 03: release 3.0's layout and its
-sign-off"). It passed every item, with 534 of 534 spares on tie nets within
-M2 and M3.
+a ``cfg_clk`` spare flop). The table comes from the ``distance``, ``ties``
+and ``layers`` lines of ``make spares-check`` (``scripts/check_spares.tcl``)
+on the routed DEF of the release 3.1 layout, run as a step of that layout's
+sign-off run (run record "Sign-off 10"). It passed every item but
+``layers``.

@@ -557,7 +557,7 @@ released is acknowledged at the third edge, as any other.
    * - 0x14
      - ID
      - RO
-     - [3:0] METAL (0), [7:4] MINOR (0), [11:8] MAJOR (2), [19:12] BLOCK
+     - [3:0] METAL (0), [7:4] MINOR (1), [11:8] MAJOR (3), [19:12] BLOCK
        (0x01); writes are ignored
 
 Registers 0x03 to 0x0A, with CTRL, are the *configuration*. The block
