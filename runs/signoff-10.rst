@@ -111,9 +111,9 @@ edges, detailed routing ended with 0 violations, and sign-off ended in
    * - Static IR drop, VDD and VSS
      - 0.91 %, 1.13 %
      - 0.58 %, 0.59 % (4.2 mV)
-   * - Mean clock arrival at SS, ``sch_clk`` and ``cfg_clk``
+   * - Budgets' mean clock arrival at SS (views), ``sch_clk`` and ``cfg_clk``
      - 197.3, 131.8 ps
-     - 204.7, 129.2 ps
+     - 205.8, 129.6 ps (sign-off's clock check: 204.7, 129.2 ps)
    * - DRC
      - 0 violations, stock markers not judged
      - 0 violations, 26,415 stock markers
@@ -161,8 +161,8 @@ counts ``SIGNOFF OPEN`` as a failure. The spare check failed::
 The router gave that net a 0.25 um jog on M4 between two M3 segments; no
 stage keeps tie nets to M2 and M3, and the item is left open. ``make
 port-settle`` on the views: the DFI, column report and ready outputs settle
-364.9, 447.6 and 475.6 ps after the clock pin at SS (160.2, 242.9 and
-270.9 ps after the mean arrival). ``scripts/hold_buffers.tcl``: 473 hold
+364.9, 447.6 and 475.6 ps after the clock pin at SS (159.1, 241.8 and
+269.8 ps after the views' mean arrival of 205.8 ps). ``scripts/hold_buffers.tcl``: 473 hold
 cells, 65 on memory inputs, 49 on scan links.
 
 Not run: a release run from a clean checkout in release mode, which would
