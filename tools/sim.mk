@@ -384,3 +384,35 @@ first-ack-sweep-case: $(FIRST_ACK_DIR)/verilator/Vfirst_ack_sweep_tb
 	timeout 120 $(FIRST_ACK_RUN) +last=13 > $(FIRST_ACK_DIR)/case.log 2>&1
 	grep -q '^FAIL edge 14 outside 8 to 13' $(FIRST_ACK_DIR)/case.log
 	grep -v '^- ' $(FIRST_ACK_DIR)/case.log | tail -1 | grep -q '^SWEEP FAIL'
+
+# ENABLE DURING A DRAIN
+# A testbench of its own disables the scheduler after a burst of traffic and commits the enable again 0 to
+# 60 sch_clk cycles after the disable's commit is done, then around the end of the drain. It prints the
+# commands around each activation and fails on a rule of the interface, among them a command of the
+# drain later than two edges after activation. The case limits the drain to the activation edge itself,
+# which the sweep must then fail.
+DRAIN_DIR = $(BUILD)/drain_activation
+DRAIN_RUN = $(DRAIN_DIR)/verilator/Vdrain_activation_tb +verilator+quiet
+DRAIN_POINTS = 93
+
+.PHONY: drain-activation drain-activation-case
+
+$(DRAIN_DIR)/verilator/Vdrain_activation_tb: $(BENCH_KIT_CELLS) tb/sch_model_pkg.sv tb/dram_checker.sv \
+    tests/drain_activation_tb.sv $(RTL_FILES)
+	mkdir -p $(DRAIN_DIR)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	    --top-module drain_activation_tb -Mdir $(DRAIN_DIR)/verilator $(CROSSING_MODELS) $(RTL_FILES) \
+	    tb/sch_model_pkg.sv tb/dram_checker.sv tests/drain_activation_tb.sv \
+	    > $(DRAIN_DIR)/build.log 2>&1 || { tail -20 $(DRAIN_DIR)/build.log; exit 1; }
+
+drain-activation: $(DRAIN_DIR)/verilator/Vdrain_activation_tb
+	timeout 120 $(DRAIN_RUN) +tail_last=2 > $(DRAIN_DIR)/sweep.log 2>&1
+	@grep -E '^(summary|FAIL|BENCH FAIL)' $(DRAIN_DIR)/sweep.log | head -40
+	test "$$(grep -c '^point [0-9]* delay [0-9]*: activation at edge' $(DRAIN_DIR)/sweep.log)" = $(DRAIN_POINTS)
+	test "$$(grep -v '^- ' $(DRAIN_DIR)/sweep.log | tail -1)" = "DRAIN PASS"
+	! grep -q 'BENCH FAIL' $(DRAIN_DIR)/sweep.log
+
+drain-activation-case: $(DRAIN_DIR)/verilator/Vdrain_activation_tb
+	timeout 120 $(DRAIN_RUN) +tail_last=0 > $(DRAIN_DIR)/case.log 2>&1
+	grep -m 4 '^FAIL point [0-9]*: .* of the drain at activation +[1-9]' $(DRAIN_DIR)/case.log
+	grep -v '^- ' $(DRAIN_DIR)/case.log | tail -1 | grep -q '^DRAIN FAIL'
