@@ -375,18 +375,24 @@ Enable, disable and drain
 The scheduler is *active* while the committed ``CTRL.ENABLE`` is 1 and its
 configuration has been fetched. Activation is the edge at which both
 ``ready`` outputs rise. On becoming active every bank is taken as unknown: the
-first commands are PREab and then REFab. The activation PREab and REFab are
+first commands after those of a drain are PREab and then REFab. The activation PREab and REFab are
 sent also with ``tREFI`` = 0. PREab is not issued before 511 cycles nor REFab
 before 512 cycles after activation, which covers
 any command that another bus owner sent before (every tRAS, tWR, tRTP and
-tRFCab setting). Traffic is accepted from activation on, and a reset of
-``sch_clk`` counts as the same restart.
+tRFCab setting). Traffic is accepted from activation on, the first transfer
+at the edge after it, and a reset of ``sch_clk`` counts as the same restart.
 
 Clearing ``CTRL.ENABLE`` (by a commit) drops both ``ready`` outputs, lets every
 queued request finish, then issues PREab, after which ``STATUS.IDLE`` = 1 and
 the block issues nothing more (no refresh either): the PHY owns the bus.
 Initialisation, mode register and ZQ commands are the PHY's; the PHY owns the
 bus whenever the scheduler is not active and idle.
+
+An enable committed during a drain ends it at activation, and the requests
+of the drain that are left are served after the activation PREab and REFab.
+A command of the drain can still be issued at activation or at the edge
+after it, and the ACT-2 of such an ACT-1 up to two edges after activation
+(``make drain-activation``, 93 enables at swept times in and after a drain).
 
 Latency and rate
 ~~~~~~~~~~~~~~~~

@@ -1028,7 +1028,7 @@ all twelve runs pass, with the first acknowledge edges of the tables in
 gives its copy of the register block release 2.0's ``ID`` for the same
 reason.
 
-Two tests of our own stand beside the bench:
+Three tests of our own stand beside the bench:
 
 - ``tests/crossing_reset_tb.sv`` (``make crossing-reset``) resets ``sch_clk``
   alone at 250 ps steps across commit acknowledges and across the snapshot
@@ -1043,8 +1043,14 @@ Two tests of our own stand beside the bench:
   0.1 ns steps. Every first acknowledge must fall on edges 8 to 14; the case
   narrows the range to 13 and must fail.
 
-Both are zero-delay, two-state simulations, so they judge the order of
-events at the crossings and not metastable windows.
+- ``tests/drain_activation_tb.sv`` (``make drain-activation``) commits an
+  enable at 93 times during and after a drain and holds the commands around
+  activation to the interface's rules (Enable, disable and drain), among
+  them no command of the drain later than two edges after activation. The
+  case allows none after activation and must fail.
+
+The first two are zero-delay, two-state simulations, so they judge the order
+of events at the crossings and not metastable windows.
 
 Open points
 -----------
