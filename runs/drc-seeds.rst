@@ -376,3 +376,36 @@ pin channels and the memories' facing edges, which the draw picks rarely.
 The router's checker, which sign-off's ``routing`` check runs and which
 passed in the release run, covers them with the technology LEF's rules but
 not the deck's own.
+
+Release 3.1
+-----------
+
+Release 3.1 keeps release 3.0's die, so the windows are the same. We ran
+seeds 2 to 33 with the same command on the GDS of run ``signoff-10``, which
+is release 3.1's stream (``f271a858``), six side by side. Every draw passed
+with 0 violations beyond the stock classes, each noting between 23,937 and
+28,146 stock markers, which sign-off does not judge. A draw took 12 to 15
+minutes beside five others.
+
+The count over the default draw of run ``signoff-10`` and the 32 seeds::
+
+    $PYTHON_EXE scripts/drc_coverage.py --def build/layout/final/lyrebird_sch.def \
+        --threshold 90 default=build/signoff/lyrebird_sch build/drc-draws/seed2 ... seed33
+
+    windows checked (#) and not (.), north row first
+      10 ####..###.#.###
+       9 ###.###########
+       8 ###.#####.#.###
+       7 ###############
+       6 ###############
+       5 ###############
+       4 ###############
+       3 ###############
+       2 ###.###########
+       1 ###########.###
+       0 ###.######..###
+    PASS 152 of 165 windows, 92.1% of the die, threshold 90%
+
+The default draw of this run covers one window in the south row that release
+3.0's did not. The 13 windows left lie over the memory rows and the pin
+channels, as before.

@@ -74,3 +74,6 @@ signoff-10b,2026-12-24,e3fa40d,global route,,,,3,,,,"second form: the check afte
 route-trials-3.1,2026-12-24,dae6f9e,global route,24.4,0,8.1,0,0,,,"M6 region adjustment in the macro hook 3 edges, before global routing 19 to 33, M6 5 % kept back 3, 100 router iterations 3, M6 nothing kept back 0; that layout routed with 0 violations (post-route ECO's report: setup +24.4 ps SS, hold +8.1 ps FF)"
 signoff-10,2026-12-24,b35f80d,signoff,33.4,0,7.8,0,0,49150,7984.6,"release 3.1 layout, make signoff SIGNOFF_MODE=--record: SIGNOFF OPEN, 25 passed, bench, gatesim, coverage and mutants open on the held bench's reads of ID; hold SS/TT/FF +21.1/+12.8/+7.8 ps, 473 hold cells, 25.33 mW, IR 0.59 %, SLVT 6.73 %; 13 of 15 own steps, the spare check failed on one tie net with an M4 jog; scratch copy with release 2.0's ID passed design, bench, coverage and mutants"
 release-3.1,2026-12-24,f4ddae4,release,33.4,0,7.8,0,0,49150,7984.6,"release 3.1 is f4ddae4, whose build inputs are b35f80d's; make release-3.1 built it from its commit and matched flow/releases/release-3.1.sha256 in 130 s"
+ci-597314e,2026-12-24,597314e,ci,79.9,0,,,,47996,,"make ci through .ci/run from a fresh clone with an empty home folder: 13 passed, 0 failed, 547 s; the sign-off step PARTIAL with bench, coverage and mutants open on signoff/pending; the crossing test and both its cases pass"
+drain-activation,2026-12-24,ddd3d26,rtl,,,,,,,,"make drain-activation: 93 enables during and after a drain; drain commands at activation and the edge after it, an ACT-2 up to two edges after; the first command after the drain PREab in every point; the case (none after activation) fails"
+drc-draws-3.1,2026-12-24,f4ddae4,drc,,,,,0,49150,,"seeds 2 to 33 of sign-off's DRC deck on release 3.1's stream (f271a858), six side by side: each 0 violations beyond the stock classes; with the default draw of signoff-10, 152 of 165 windows checked (92.1 % of the die)"
