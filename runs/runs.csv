@@ -77,3 +77,4 @@ release-3.1,2026-12-24,f4ddae4,release,33.4,0,7.8,0,0,49150,7984.6,"release 3.1 
 ci-597314e,2026-12-24,597314e,ci,79.9,0,,,,47996,,"make ci through .ci/run from a fresh clone with an empty home folder: 13 passed, 0 failed, 547 s; the sign-off step PARTIAL with bench, coverage and mutants open on signoff/pending; the crossing test and both its cases pass"
 drain-activation,2026-12-24,ddd3d26,rtl,,,,,,,,"make drain-activation: 93 enables during and after a drain; drain commands at activation and the edge after it, an ACT-2 up to two edges after; the first command after the drain PREab in every point; the case (none after activation) fails"
 drc-draws-3.1,2026-12-24,f4ddae4,drc,,,,,0,49150,,"seeds 2 to 33 of sign-off's DRC deck on release 3.1's stream (f271a858), six side by side: each 0 violations beyond the stock classes; with the default draw of signoff-10, 152 of 165 windows checked (92.1 % of the die)"
+ci-b526c88,2026-12-24,b526c88,ci,79.9,0,,,,47996,,"make ci through .ci/run from a fresh clone with an empty home folder: 13 passed, 0 failed, 535 s; the sign-off step PARTIAL with bench, coverage and mutants open on signoff/pending"
