@@ -391,8 +391,7 @@ bus whenever the scheduler is not active and idle.
 An enable committed during a drain ends it at activation, and the requests
 of the drain that are left are served after the activation PREab and REFab.
 A command of the drain can still be issued at activation or at the edge
-after it, and the ACT-2 of such an ACT-1 up to two edges after activation
-(``make drain-activation``, 93 enables at swept times in and after a drain).
+after it, and the ACT-2 of such an ACT-1 up to two edges after activation.
 
 Latency and rate
 ~~~~~~~~~~~~~~~~
@@ -474,14 +473,13 @@ edge itself.
      - 8
 
 A release of ``sch_rst_n`` between those two cases gives a first edge from 8
-to 14 (``make first-ack-sweep`` gave 8, 9, 12 or 14 over releases 0 to 70 ns
-after ``cfg_rst_n``). A reset of ``sch_clk`` alone during the reload that
-follows a reset of ``cfg_clk`` alone gives a first edge from 8 to 18, and
-the defaults are kept where the register block sees the scheduler in reset
-(see `Resets`_). Otherwise a reset of ``sch_clk`` alone leaves the register port as it is,
+to 14. A reset of ``sch_clk`` alone during the reload that follows a reset of
+``cfg_clk`` alone gives a first edge from 8 to 18, and the defaults are kept
+where the register block sees the scheduler in reset (see `Resets`_).
+Otherwise a reset of ``sch_clk`` alone leaves the register port as it is,
 during the reset and after it, so an access presented in the first cycle
-after ``sch_rst_n`` is
-released is acknowledged at the third edge, as any other.
+after ``sch_rst_n`` is released is acknowledged at the third edge, as any
+other.
 
 .. list-table:: Registers
    :header-rows: 1

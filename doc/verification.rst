@@ -322,7 +322,8 @@ The design review findings are those of :doc:`design_review`.
        to banks 0 and 4, and four reads of bank 1 arrive once the queues are
        full; then the same with banks 1 and 4 streaming and bank 0 holding
        the four. The k-th of the four must be reported within k times 1,050
-       cycles, the specification's wait of an aged request at reset values. Then BL32 reads
+       cycles, a bound below the specification's wait of about 1,080 cycles
+       at reset values. Then BL32 reads
        on all 16 banks from the CPU port at reset values, where every bank
        must get columns. Last, from its own reset, age caps 0, writes
        streaming to bank 5 and reads to bank 9: the cycles per column must
