@@ -325,19 +325,28 @@ the snapshot register. The ``sch_clk`` side therefore changes neither of them
 after a reset until the ``cfg_clk`` side has answered a restart request:
 
 - ``commit_accepted`` has no reset, so the reset itself does not change it.
-- After release, the ``sch_clk`` side raises ``restart_req`` once it sees
-  ``restart_ack`` low, and the settled ``cfg_clk`` side returns
-  ``restart_req`` through its synchroniser as ``restart_ack``. The
-  ``sch_clk`` side acknowledges no transfer and loads no snapshot before it
-  has seen ``restart_ack`` high, and then drops ``restart_req``.
+- ``restart_req`` moves in the four-phase order alone: it rises only while
+  the ``sch_clk`` side sees ``restart_ack`` low, and falls only while it sees
+  it high. The settled ``cfg_clk`` side returns ``restart_req`` through its
+  synchroniser as ``restart_ack``. The ``sch_clk`` side acknowledges no
+  transfer and loads no snapshot after a reset before it has seen
+  ``restart_ack`` high under a request raised in that reset or after it, and
+  then drops ``restart_req``.
 - ``restart_req`` has no reset either. A request that a reset cut short could
   still reach ``restart_ack`` two or three ``cfg_clk`` edges later, after the
-  next request had been raised, and be taken for its answer. Held through
-  the reset, a request stays up until its own answer is seen, and while it
-  is up every other ``sch_clk`` level stays at its reset value. The answer
-  therefore comes from a synchroniser sample taken after the last reset, at
-  which every other synchroniser on the ``cfg_clk`` side also sampled levels
-  from after it.
+  next request had been raised, and be taken for its answer. The
+  synchroniser of ``restart_ack`` has no reset, so the ``sch_clk`` side
+  follows the answer through its own reset, and from the reset's second edge
+  on ``restart_req`` rises once ``restart_ack`` is seen low. A request thus
+  stays up until its own answer is seen, and ``restart_req`` has a known
+  value after power-up whichever reset ends first, since ``restart_ack`` is
+  low while ``cfg_clk`` is in reset. A reset that outlasts the exchange
+  leaves it answered at release. The request never rises at the
+  reset's first edge, where the other ``sch_clk`` levels fall to their reset
+  values, and while it is up they stay there. The answer therefore comes from
+  a synchroniser sample taken after the last reset began, at which every
+  other synchroniser on the ``cfg_clk`` side also sampled levels from after
+  it.
 - The exchange is skipped when the ``sch_clk`` side sees ``cfg_running`` low
   after release. ``cfg_running`` is 0 in a ``cfg_clk`` reset and rises at the
   edge whose synchroniser samples are the first that the ``cfg_clk`` side acts

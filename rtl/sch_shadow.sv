@@ -49,11 +49,19 @@ module sch_shadow (
   logic [1:0] settle;
   logic       settled;
 
-  sch_synchronizer #(.WIDTH(4)) u_sync (
+  sch_synchronizer #(.WIDTH(3)) u_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({commit_req, snapshot_ack, restart_ack, cfg_running}),
-    .q     ({commit_req_sync, snapshot_ack_sync, restart_ack_sync, cfg_running_sync})
+    .d     ({commit_req, snapshot_ack, cfg_running}),
+    .q     ({commit_req_sync, snapshot_ack_sync, cfg_running_sync})
+  );
+
+  // Followed through this side's reset as well
+  sch_synchronizer #(.WIDTH(1)) u_restart_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (restart_ack),
+    .q     (restart_ack_sync)
   );
 
   // The synchronisers restart from zero, so the other side's levels are
@@ -86,16 +94,29 @@ module sch_shadow (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restarted <= 1'b0;
-    end else if (settled && !restarted) begin
-      restarted <= !cfg_running_sync || (restart_req && restart_ack_sync);
+    end else if (settled) begin
+      restarted <= restarted || !cfg_running_sync || (restart_req && restart_ack_sync);
     end
   end
 
   // No reset: a request that a reset cut short could still be answered later, and that answer would
-  // be taken for the next request's. Held through the reset, a request stays up until its answer.
+  // be taken for the next request's. From the second edge of a reset the request rises once the
+  // answer is seen low, which keeps the four phases in order and gives it a known value after
+  // power-up. It never rises at the reset's first edge, where the levels that the register side
+  // samples fall.
+  logic in_reset;
+
   always_ff @(posedge clk) begin
-    if (rst_n && settled && !restarted) begin
-      if (!cfg_running_sync || (restart_req && restart_ack_sync)) begin
+    in_reset <= !rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (in_reset && !restart_ack_sync) begin
+        restart_req <= 1'b1;
+      end
+    end else if (settled) begin
+      if (restarted || !cfg_running_sync || (restart_req && restart_ack_sync)) begin
         restart_req <= 1'b0;
       end else if (!restart_ack_sync) begin
         restart_req <= 1'b1;

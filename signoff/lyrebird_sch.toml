@@ -60,7 +60,7 @@ reason = "scan_mode passes the raw reset ports to every flop, and the tester cha
 scheme = "synchroniser"
 from = ["u_registers.commit_req", "u_registers.snapshot_ack", "u_registers.restart_ack", "u_shadow.commit_ack",
         "u_shadow.fetch_req", "u_shadow.snapshot_req", "u_shadow.restart_req"]
-reason = "four-phase handshake levels, each through a two-flop sch_synchronizer in the other domain"
+reason = "four-phase handshake levels, each through a two-flop sch_synchronizer in the other domain; the one of restart_ack has no reset and follows it through a reset of sch_clk"
 
 [[crossing]]
 scheme = "reset"
@@ -70,7 +70,7 @@ reason = "levels that are 0 while their domain is in reset, cfg_running also unt
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.commit_data", "u_shadow.commit_accepted", "u_shadow.snapshot_status", "u_shadow.snapshot_config"]
-reason = "each bus is written before its request or acknowledge level rises and held until the other side has seen that level fall, and is sampled only after the level has passed its synchroniser. After a reset of sch_clk alone, commit_accepted and the snapshot register keep their values until cfg_clk has answered a restart request raised after the reset, or was seen in reset, so cfg_clk never samples them under a level from before the reset. The transfer register has no reset and is written only once cfg_clk has settled, three of its cycles after a reset of its own, which outlasts the two sch_clk cycles in which the shadow side can still see the old request"
+reason = "each bus is written before its request or acknowledge level rises and held until the other side has seen that level fall, and is sampled only after the level has passed its synchroniser. After a reset of sch_clk alone, commit_accepted and the snapshot register keep their values until cfg_clk has answered a restart request raised after the reset began, never at its first edge, or was seen in reset, so cfg_clk never samples them under a level from before the reset. The transfer register has no reset and is written only once cfg_clk has settled, three of its cycles after a reset of its own, which outlasts the two sch_clk cycles in which the shadow side can still see the old request"
 
 # STRUCTURE
 
