@@ -25,7 +25,7 @@ module crossing_reset_tb;
   localparam real COMMIT_RESET        = 5.0;
   localparam int  SNAPSHOT_STEPS      = 240;    // 0 to 60 ns after snapshot_req rises, a whole loop
   localparam real SNAPSHOT_RESET      = 3.0;
-  localparam int  CHAIN_OFFSETS       = 48;     // reset A 0 to 11.75 ns after restart_req rises
+  localparam int  CHAIN_OFFSETS       = 48;     // reset A 0 to 11.75 ns after restart_req is up
   localparam int  CHAIN_DELAYS        = 15;     // reset B 0 to 14 ns after restarted rises
   localparam real CHAIN_DELAY_STEP    = 1.0;
   localparam real CHAIN_RESET_FIRST   = 4.7;
@@ -400,7 +400,8 @@ module crossing_reset_tb;
   endtask
 
   // SWEEP C: CHAINED RESETS
-  // Reset 0 starts a restart exchange and reset A cuts it at an offset from restart_req. A request
+  // Reset 0 starts a restart exchange and reset A cuts it at an offset from the first time after reset 0
+  // that restart_req is up, which can be during reset 0 or after it. A request
   // that a reset clears after the register side has sampled it is still answered later, and the
   // scheduler side can take that answer for its next request's. Reset B is timed from restarted, so
   // that it falls on the fetch that follows the exchange after A. It is kept short because the
@@ -467,12 +468,12 @@ module crossing_reset_tb;
         @(negedge cfg_clk);
         reset_scheduler(CHAIN_RESET_FIRST);
         fork
-          @(posedge `RESTART_REQUEST);
+          wait (`RESTART_REQUEST);
           #(ANCHOR_LIMIT);
         join_any
         disable fork;
         if (!`RESTART_REQUEST)
-          mismatch($sformatf("restart_req did not rise within %0.0f ns of reset 0", ANCHOR_LIMIT));
+          mismatch($sformatf("restart_req was not up within %0.0f ns of reset 0", ANCHOR_LIMIT));
 
         #(offset);
         reset_scheduler(CHAIN_RESET_A);

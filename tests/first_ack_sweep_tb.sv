@@ -181,8 +181,52 @@ module first_ack_sweep_tb;
     repeat (20) @(posedge cfg_clk);
   endtask
 
+  // A reset of sch_clk alone, 2 to 121.5 ns wide, with the register block running: the time from release
+  // until the scheduler side may answer a transfer again, at the restart exchange's end.
+  real restart_last_allowed = 30.0;      // three cfg_clk cycles
+  int  restart_steps = 240;
+  real restart_earliest = 1000.0;
+  real restart_latest = 0.0;
+
+  task automatic restart_point(int step);
+    real width;
+    real released;
+    width = 2.0 + step * 0.5;
+    @(negedge cfg_clk);
+    #(step * 0.3);
+    sch_rst_n = 0;
+    #(width);
+    sch_rst_n = 1;
+    released = $realtime;
+    fork
+      wait (dut.u_shadow.restarted === 1'b0);
+      #20;
+    join_any
+    disable fork;
+    fork
+      wait (dut.u_shadow.restarted === 1'b1);
+      #500;
+    join_any
+    disable fork;
+    if (dut.u_shadow.restarted !== 1'b1) begin
+      $display("FAIL sch_rst_n alone %.1f ns wide: restart exchange not done in 500 ns", width);
+      failures++;
+    end else begin
+      $display("sch_rst_n alone %6.1f ns wide: exchange done %6.2f ns after release", width, $realtime - released);
+      if ($realtime - released > restart_last_allowed) begin
+        $display("FAIL exchange done later than %.1f ns after release", restart_last_allowed);
+        failures++;
+      end
+      restart_earliest = $realtime - released < restart_earliest ? $realtime - released : restart_earliest;
+      restart_latest = $realtime - released > restart_latest ? $realtime - released : restart_latest;
+    end
+    repeat (10) @(posedge cfg_clk);
+  endtask
+
   initial begin
     void'($value$plusargs("reload_last=%d", reload_last_allowed));
+    void'($value$plusargs("restart_last_ns=%f", restart_last_allowed));
+    void'($value$plusargs("restart_steps=%d", restart_steps));
     void'($value$plusargs("reload_steps=%d", reload_steps));
     #200;
     for (int step = 0; step < steps; step++)
@@ -193,6 +237,10 @@ module first_ack_sweep_tb;
       reload_point(step);
     $display("first acknowledge after cfg_rst_n with sch_rst_n pulsed in the reload: edges %0d to %0d over %0d pulses",
              reload_earliest, reload_latest, reload_steps);
+    for (int step = 0; step < restart_steps; step++)
+      restart_point(step);
+    $display("restart exchange after sch_rst_n alone: done %.2f to %.2f ns after release over %0d resets",
+             restart_earliest, restart_latest, restart_steps);
     if (failures == 0)
       $display("SWEEP PASS");
     else
@@ -201,7 +249,7 @@ module first_ack_sweep_tb;
   end
 
   initial begin
-    #200000;
+    #400000;
     $display("SWEEP FAIL (watchdog)");
     $finish;
   end
