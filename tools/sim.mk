@@ -208,8 +208,7 @@ clock-gate-groups-case:
 
 # ID WRITE CASE
 # A copy of the RTL whose register block loads ID from a write to its number. The registers run must
-# fail on it at the ID check after a write, while the reads of ID before any write pass. The bench is
-# held at release 2.0.1's form and expects release 2.0's ID, so the copy reads that value too.
+# fail on it at the ID check after a write, while the reads of ID before any write pass.
 ID_WRITE_CASE_DIR = $(BUILD)/id_write_case
 ID_WRITE_CASE_FILES = $(patsubst rtl/%,$(ID_WRITE_CASE_DIR)/rtl/%,$(BENCH_FILES))
 
@@ -219,10 +218,7 @@ bench-id-write-case: $(BENCH_KIT_CELLS)
 	rm -rf $(ID_WRITE_CASE_DIR)
 	mkdir -p $(ID_WRITE_CASE_DIR)
 	cp -r rtl $(ID_WRITE_CASE_DIR)/rtl
-	sed -f tests/cases/id_register_written.sed -f tests/cases/id_release_2.0.sed rtl/sch_registers.sv \
-	    > $(ID_WRITE_CASE_DIR)/rtl/sch_registers.sv
-	grep -q "ID_MAJOR = 4'd2," $(ID_WRITE_CASE_DIR)/rtl/sch_registers.sv
-	grep -q "ID_MINOR = 4'd0," $(ID_WRITE_CASE_DIR)/rtl/sch_registers.sv
+	sed -f tests/cases/id_register_written.sed rtl/sch_registers.sv > $(ID_WRITE_CASE_DIR)/rtl/sch_registers.sv
 	grep -q 'read_value = {12.d0, id_written};' $(ID_WRITE_CASE_DIR)/rtl/sch_registers.sv
 	grep -q 'id_written <= reg_wdata' $(ID_WRITE_CASE_DIR)/rtl/sch_registers.sv
 	$(call memory_clock_build,$(ID_WRITE_CASE_DIR),$(ID_WRITE_CASE_FILES))
@@ -359,8 +355,10 @@ crossing-reset-chain-case: $(BENCH_KIT_CELLS)
 # FIRST ACKNOWLEDGE AFTER A RESET
 # A read presented as cfg_rst_n is released, with sch_rst_n released 0 to 7 cfg_clk cycles later in
 # steps of 0.1 ns, then with cfg_rst_n alone and a 3 ns sch_rst_n pulse 0 to 120 ns into the reload.
-# Every first acknowledge must fall on the edges that the interface gives, 8 to 14 and 8 to 18.
-# The case asks for a range that leaves out edge 14, which the sweep must then fail.
+# Every first acknowledge must fall on the edges that the interface gives, 8 to 14 and 8 to 18. Last, resets
+# of sch_clk alone 2 to 121.5 ns wide, after each of which the restart exchange must end within three cfg_clk
+# cycles. The cases ask for a range that leaves out edge 14, and for an exchange done within 20 ns, which
+# the sweep must each fail.
 FIRST_ACK_DIR = $(BUILD)/first_ack
 FIRST_ACK_RUN = $(FIRST_ACK_DIR)/verilator/Vfirst_ack_sweep_tb +step_ns=0.1 +steps=701 +verilator+quiet
 
@@ -375,15 +373,19 @@ $(FIRST_ACK_DIR)/verilator/Vfirst_ack_sweep_tb: $(BENCH_KIT_CELLS) tests/first_a
 first-ack-sweep: $(FIRST_ACK_DIR)/verilator/Vfirst_ack_sweep_tb
 	timeout 120 $(FIRST_ACK_RUN) > $(FIRST_ACK_DIR)/sweep.log 2>&1
 	@grep -o 'after cfg_rst_n: first acknowledge at edge [0-9]*' $(FIRST_ACK_DIR)/sweep.log | sort | uniq -c
-	grep '^first acknowledge after' $(FIRST_ACK_DIR)/sweep.log
+	grep -E '^(first acknowledge|restart exchange) after' $(FIRST_ACK_DIR)/sweep.log
 	test "$$(grep -v '^- ' $(FIRST_ACK_DIR)/sweep.log | tail -1)" = "SWEEP PASS"
 	test "$$(grep -Ec '^sch_rst_n +[0-9.]+ ns after cfg_rst_n: first acknowledge at edge' $(FIRST_ACK_DIR)/sweep.log)" = 701
 	test "$$(grep -c '^sch_rst_n pulsed .* after cfg_rst_n: first acknowledge at edge' $(FIRST_ACK_DIR)/sweep.log)" = 121
+	test "$$(grep -c '^sch_rst_n alone .* wide: exchange done' $(FIRST_ACK_DIR)/sweep.log)" = 240
 
 first-ack-sweep-case: $(FIRST_ACK_DIR)/verilator/Vfirst_ack_sweep_tb
 	timeout 120 $(FIRST_ACK_RUN) +last=13 > $(FIRST_ACK_DIR)/case.log 2>&1
 	grep -q '^FAIL edge 14 outside 8 to 13' $(FIRST_ACK_DIR)/case.log
 	grep -v '^- ' $(FIRST_ACK_DIR)/case.log | tail -1 | grep -q '^SWEEP FAIL'
+	timeout 120 $(FIRST_ACK_RUN) +restart_last_ns=20 > $(FIRST_ACK_DIR)/restart_case.log 2>&1
+	grep -q '^FAIL exchange done later than 20.0 ns after release' $(FIRST_ACK_DIR)/restart_case.log
+	grep -v '^- ' $(FIRST_ACK_DIR)/restart_case.log | tail -1 | grep -q '^SWEEP FAIL'
 
 # ENABLE DURING A DRAIN
 # A testbench of its own disables the scheduler after a burst of traffic and commits the enable again 0 to
@@ -416,3 +418,38 @@ drain-activation-case: $(DRAIN_DIR)/verilator/Vdrain_activation_tb
 	timeout 120 $(DRAIN_RUN) +tail_last=0 > $(DRAIN_DIR)/case.log 2>&1
 	grep -m 4 '^FAIL point [0-9]*: .* of the drain at activation +[1-9]' $(DRAIN_DIR)/case.log
 	grep -v '^- ' $(DRAIN_DIR)/case.log | tail -1 | grep -q '^DRAIN FAIL'
+
+# RESET ORDER CHECK
+# Four-state runs from power-up with cfg_rst_n released 6 to 40 cfg_clk edges before sch_rst_n, at both
+# periods and two phases of cfg_clk, each followed by an enable, a commit and traffic on both ports. Every
+# control output and every level of the register crossings must be known after its own reset. The case
+# runs the same points on release 3.1's RTL, whose restart_req has no value from power-up, and passes
+# only when every point fails with restart_req or restart_ack unknown.
+RESET_ORDER_DIR = $(BUILD)/reset_order_xcheck
+RESET_ORDER_CASE_DIR = $(RESET_ORDER_DIR)/release-3.1
+RESET_ORDER_CASE_COMMIT = $(RELEASE_COMMIT_3.1)
+RESET_ORDER_SIMULATOR = poppy sim --top reset_order_xcheck_tb --seed 1 --threads 4
+
+.PHONY: reset-order-xcheck reset-order-xcheck-case
+
+reset-order-xcheck:
+	XCHECK_SIMULATOR='$(RESET_ORDER_SIMULATOR)' scripts/reset_order_xcheck.sh $(RESET_ORDER_DIR)/tree $(RTL_FILES)
+
+reset-order-xcheck-case:
+	$(call crossing_sources,$(RESET_ORDER_CASE_DIR),$(RESET_ORDER_CASE_COMMIT))
+	! XCHECK_SIMULATOR='$(RESET_ORDER_SIMULATOR)' scripts/reset_order_xcheck.sh $(RESET_ORDER_CASE_DIR)/run \
+	    $(call crossing_case_files,$(RESET_ORDER_CASE_DIR)) > $(RESET_ORDER_CASE_DIR)/run.log 2>&1
+	@summary=$(RESET_ORDER_CASE_DIR)/run/summary.txt; \
+	grep -E '^(pass|fail|incomplete)  |^point unknowns: |^reset_order_xcheck: ' $(RESET_ORDER_CASE_DIR)/run.log; \
+	test -s $$summary || { echo "FAIL  no point ran ($(RESET_ORDER_CASE_DIR)/run.log)"; exit 1; }; \
+	points=$$(wc -l < $$summary); \
+	failed=0; \
+	for log in $$(awk '$$1 == "fail" { print $$5 }' $$summary); do \
+	    grep -Eq ' (restart_req|restart_ack) is unknown$$' $$log && failed=$$((failed + 1)); \
+	done; \
+	if [ $$points -gt 0 ] && [ $$failed = $$points ]; then \
+	    echo "pass  the test failed $(RESET_ORDER_CASE_COMMIT) at all $$points points on an unknown restart level"; \
+	else \
+	    echo "FAIL  the test failed $(RESET_ORDER_CASE_COMMIT) at $$failed of $$points points on an unknown restart level"; \
+	    exit 1; \
+	fi
