@@ -4,7 +4,7 @@
 module sch_registers #(
   parameter logic [7:0] ID_BLOCK = 8'h01,
   parameter logic [3:0] ID_MAJOR = 4'd3,
-  parameter logic [3:0] ID_MINOR = 4'd1,
+  parameter logic [3:0] ID_MINOR = 4'd2,
   parameter logic [3:0] ID_METAL = 4'd0
 ) (
   input  logic              clk,
