@@ -69,9 +69,11 @@ clean:
 # Sign-off's front checks, the flow through global placement with the floorplan check, equivalence of the
 # placed netlist, the early sign-off run on the placed DEF, the memory clock probe, the spare cell and
 # port buffer checks on the placed DEF with their bad cases, the identification bad case of the bench,
-# and the flow on to detailed placement with its timing report. Every step runs; the summary counts them.
+# the crossing reset tests and the four-state reset order check with their bad cases, and the flow on to
+# detailed placement with its timing report. Every step runs; the summary counts them.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := front flow equiv early withdrawn slvt memory_clock spares port_buffers check_cases id_case crossing placed
+CI_STEPS := front flow equiv early withdrawn slvt memory_clock spares port_buffers check_cases id_case crossing reset_order \
+    placed
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -88,6 +90,7 @@ ci:
 	-$(MAKE) spares-case port-buffers-case CHECKED_DEF=$(PLACED_DEF) CHECKED_PATCH=; echo $$? > $(CI_DIR)/check_cases.status
 	-$(MAKE) bench-id-write-case; echo $$? > $(CI_DIR)/id_case.status
 	-$(MAKE) crossing-reset crossing-reset-case crossing-reset-chain-case; echo $$? > $(CI_DIR)/crossing.status
+	-$(MAKE) reset-order-xcheck reset-order-xcheck-case; echo $$? > $(CI_DIR)/reset_order.status
 	-$(MAKE) placed-timing; echo $$? > $(CI_DIR)/placed.status
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 	    if [ "$$(cat $(CI_DIR)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed+1)); \
