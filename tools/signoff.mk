@@ -4,7 +4,8 @@ SIGNOFF_STEPS_DIR := $(BUILD)/signoff-steps
 SIGNOFF_RUN_ARGS ?= -j 4
 # SIGNOFF_MODE = --release for a release run, in which nothing may be open.
 SIGNOFF_MODE ?=
-SIGNOFF_STEPS := build signoff views views_case clock_insertion scan_flush reset_xcheck memory_clock slvt_share floorplan \
+SIGNOFF_STEPS := build signoff views views_case clock_insertion scan_flush reset_xcheck reset_order_xcheck memory_clock \
+    slvt_share floorplan \
     routed withdrawn_macro model spares port_buffers
 
 # SCAN FLUSH
@@ -65,6 +66,7 @@ signoff:
 	-$(MAKE) clock-insertion; echo $$? > $(SIGNOFF_STEPS_DIR)/clock_insertion.status
 	-$(MAKE) scan-flush; echo $$? > $(SIGNOFF_STEPS_DIR)/scan_flush.status
 	-$(MAKE) reset-xcheck; echo $$? > $(SIGNOFF_STEPS_DIR)/reset_xcheck.status
+	-$(MAKE) reset-order-xcheck; echo $$? > $(SIGNOFF_STEPS_DIR)/reset_order_xcheck.status
 	-$(MAKE) memory-clock; echo $$? > $(SIGNOFF_STEPS_DIR)/memory_clock.status
 	-tclsh scripts/check_slvt_share.tcl $(SIGNED_DIR)/$(TOP).def; echo $$? > $(SIGNOFF_STEPS_DIR)/slvt_share.status
 	-$(MAKE) layout-check; echo $$? > $(SIGNOFF_STEPS_DIR)/floorplan.status
