@@ -707,8 +707,8 @@ Identification
 ~~~~~~~~~~~~~~
 
 ID names the block and its release, so that software can tell the releases
-apart. It reads 0x0000_1310 in release 3.1: BLOCK 0x01 is this scheduler,
-MAJOR 3, MINOR 1 and METAL 0 give release 3.1, and bits 31:20 read 0. The
+apart. It reads 0x0000_1320 in release 3.2: BLOCK 0x01 is this scheduler,
+MAJOR 3, MINOR 2 and METAL 0 give release 3.2, and bits 31:20 read 0. The
 value is a constant: every acknowledged read returns it, also while the
 scheduler is in reset and in the first accesses after a ``cfg_clk`` reset, and
 a write to 0x14 changes nothing.
@@ -726,6 +726,8 @@ a write to 0x14 changes nothing.
      - 0x0000_1200 (releases 2.0.1 and 3.0 kept release 2.0's value)
    * - 3.1
      - 0x0000_1310
+   * - 3.2
+     - 0x0000_1320
 
 MAJOR and MINOR count base-layer releases. METAL counts the metal-only
 revisions of a base-layer release, from 0: release 1.2.1 is the first metal
@@ -735,7 +737,7 @@ Each field is one hexadecimal digit (BLOCK two), so that the value reads as
 the release in a hexadecimal dump. BLOCK is 0x01, the smallest code that is
 not 0, because release 1.2.1 added the register in metal, where each bit at 1
 took one ``AO22`` of the spare cells. From release 2.0 the value is set by the
-register block's parameters. A metal revision of release 3.1 that changes
+register block's parameters. A metal revision of release 3.2 that changes
 METAL needs spare gates for each bit it changes (see the floorplan's spare
 cells).
 
@@ -788,11 +790,13 @@ rising edge after release.
 
 **Reset of ``sch_clk`` alone.** Ready falls at once and every queued request
 is dropped without a report. The bank states become unknown. Once released,
-the scheduler exchanges a restart request with the ``cfg_clk`` domain (about
-three to four ``cfg_clk`` cycles, see the specification's Registers and crossings),
-so that the register block never samples a flag or snapshot that the reset
-changed. It then fetches the committed copy, and ready stays low until that is
-done and the copy has ENABLE = 1. Until the first snapshot after the exchange,
+the scheduler completes a restart request with the ``cfg_clk`` domain, so
+that the register block never samples a flag or snapshot that the reset
+changed. The request can start during the reset, and the exchange ends
+within three ``cfg_clk`` cycles of the release, or about 5 ns after it once
+the reset has lasted 30 ns or more (see the specification's Registers and
+crossings). The scheduler then fetches the committed copy, and ready stays
+low until that is done and the copy has ENABLE = 1. Until the first snapshot after the exchange,
 the status registers show the last one from before the reset. Activation then
 restarts with PREab and REFab as above. An ACT-1 whose ACT-2 the reset cut off
 is never completed: the ACT-1 alone opens no row, and the PREab that follows

@@ -198,7 +198,7 @@ The design review findings are those of :doc:`design_review`.
        a three-cycle reset. Descriptors stay offered through each reset, so
        the first transfer after release is checked, and five of the releases
        come with a read of ``ID`` presented in the first cycle after them,
-       which must return 0x0000_1200. ``ID`` is also read during the reset.
+       which must return 0x0000_1320. ``ID`` is also read during the reset.
        Traffic resumes without a commit, and ``SCH_RESET_SEEN`` is set once.
      - Reset of ``sch_clk`` alone; DR-08, DR-09, DR-14
    * - ``test=cfg_reset``
@@ -209,7 +209,7 @@ The design review findings are those of :doc:`design_review`.
        during a commit of new timings, whose reload must show all or none of
        them. Six more resets over a full turn of the clocks' phase, with the
        read presented 0, 5, 11, 12, 13 and 0 edges after release. The first
-       read after every release is of ``ID`` and must return 0x0000_1200.
+       read after every release is of ``ID`` and must return 0x0000_1320.
        Last, a
        ``cfg_clk`` reset while ``sch_rst_n`` is held: the defaults stay, and
        the scheduler stays inactive after its release.
@@ -217,7 +217,7 @@ The design review findings are those of :doc:`design_review`.
    * - ``test=registers``
      - Reset values of release 2.0, read back with field masks (tRC in bits
        22:16, tREFI in 12:0), unlisted numbers, writes to a read-only
-       register, ``QUANTUM_LENGTH`` below 1,024. ``ID`` must read 0x0000_1200
+       register, ``QUANTUM_LENGTH`` below 1,024. ``ID`` must read 0x0000_1320
        in the first read after both resets and after writes of all ones, all
        zeros, its inverse and release 1.2.1's 0x0000_1121, and those writes
        must leave the configuration as it was. Enable, a map change refused
@@ -1014,44 +1014,65 @@ In each refresh case the other table's check passed, so each bound fails
 on its own. Not run for release 2.0: the gate-level runs, which sign-off
 runs outside these three checks.
 
-Release 3.1
-~~~~~~~~~~~
+Releases 3.1 and 3.2
+~~~~~~~~~~~~~~~~~~~~
 
-Release 3.1 mends the register crossings after a reset of ``sch_clk`` alone
-(see :doc:`spec`, Registers and crossings) and reads ``ID`` as 0x0000_1310.
-The bench stays at its release 2.0.1 form. Its model builds ``ID`` from
-MAJOR 2, MINOR 0 and METAL 0, so ``test=sch_reset``, ``test=cfg_reset`` and
-``test=registers`` fail on their reads of ``ID`` and on nothing else, and the
-other nine runs pass. With release 2.0's ``ID`` in a scratch copy of the RTL
-all twelve runs pass, with the first acknowledge edges of the tables in
-:doc:`interface`, and so do sign-off's coverage and mutant checks (run record
-"Sign-off 10"). The identification bad case (``make bench-id-write-case``)
-gives its copy of the register block release 2.0's ``ID`` for the same
-reason.
+Release 3.1 mends the register crossings after a reset of ``sch_clk`` alone,
+and release 3.2 gives ``restart_req`` a known value from power-up whatever
+the order in which the resets end (see :doc:`spec`, Registers and
+crossings). The bench builds ``ID`` from MAJOR 3, MINOR 2 and METAL 0, the
+value that release 3.2 reads, and all twelve runs pass with the first
+acknowledge edges of the tables in :doc:`interface`. The identification bad
+case (``make bench-id-write-case``) lets a write load ``ID`` in a copy of the
+register block; ``test=registers`` fails there on the read after the write
+alone.
 
-Three tests of our own stand beside the bench:
+Four tests of our own stand beside the bench:
 
 - ``tests/crossing_reset_tb.sv`` (``make crossing-reset``) resets ``sch_clk``
   alone at 250 ps steps across commit acknowledges and across the snapshot
-  loop, and watches ``commit_accepted``, ``snapshot_config`` and
-  ``snapshot_status``. A sample fails when its bus changed after the edge
-  before its qualifier's high stretch began at the register side's
-  synchroniser output. After each point the test reads REFUSED and compares
-  it and the running configuration with the committed copy. It fails on
-  release 3.0's RTL on every monitor (``make crossing-reset-case``).
+  loop, and in chains of three resets across the restart exchange, and
+  watches ``commit_accepted``, ``snapshot_config`` and ``snapshot_status``.
+  A sample fails when its bus changed after the edge before its qualifier's
+  high stretch began at the register side's synchroniser output. After each
+  point the test reads REFUSED and compares it and the running
+  configuration with the committed copy. It fails on release 3.0's RTL on
+  every monitor (``make crossing-reset-case``) and on the first form of the
+  exchange, which cleared ``restart_req`` in a reset, in the chain sweep
+  (``make crossing-reset-chain-case``).
 - ``tests/first_ack_sweep_tb.sv`` (``make first-ack-sweep``) presents a read
   as ``cfg_rst_n`` is released and releases ``sch_rst_n`` 0 to 70 ns later in
-  0.1 ns steps. Every first acknowledge must fall on edges 8 to 14; the case
-  narrows the range to 13 and must fail.
-
+  0.1 ns steps; every first acknowledge must fall on edges 8 to 14. It then
+  pulses ``sch_rst_n`` for 3 ns at 121 times in the reload after a reset of
+  ``cfg_clk`` alone (edges 8 to 18), and resets ``sch_clk`` alone 240 times,
+  2 to 121.5 ns wide, after each of which the restart exchange must end
+  within three ``cfg_clk`` cycles of the release. The cases narrow the first
+  range to 13 edges and the exchange to 20 ns, and each must fail.
 - ``tests/drain_activation_tb.sv`` (``make drain-activation``) commits an
   enable at 93 times during and after a drain and holds the commands around
   activation to the interface's rules (Enable, disable and drain), among
   them no command of the drain later than two edges after activation. The
   case allows none after activation and must fail.
+- ``tests/reset_order_xcheck_tb.sv`` (``make reset-order-xcheck``) is a
+  four-state simulation from power-up, with every register unknown and both
+  resets asserted. Each of its 40 points is a run of its own: ``cfg_rst_n``
+  is released at 40 ns and ``sch_rst_n`` 6, 7, 10, 20 or 40 ``cfg_clk``
+  edges later, 1 or 3 edges later or earlier, or with it, at both
+  ``sch_clk`` periods and two ``cfg_clk`` phases. Software then enables the
+  block and commits, and 32 descriptors go in on each port. From each
+  domain's release every control output, every ``col_*`` field while
+  ``col_valid`` is 1, ``reg_rdata`` while ``reg_ack`` is 1, and every level
+  of the register crossings must be known, and a point also fails without
+  ready, a DFI command or a column report. Release 3.1's RTL fails all 40
+  points on ``restart_req`` or ``restart_ack`` (``make
+  reset-order-xcheck-case``). The simulator takes the else branch of an
+  ``if`` whose condition is unknown, so on that RTL the fetch stalls and
+  ready never rises, and no port reads unknown.
 
-The first two are zero-delay, two-state simulations, so they judge the order
-of events at the crossings and not metastable windows.
+The first three are zero-delay, two-state simulations, so they judge the
+order of events at the crossings and not metastable windows. The four-state
+check runs on the RTL only; the held four-state check of both resets
+together runs on the final netlist as well.
 
 Open points
 -----------
