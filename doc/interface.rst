@@ -475,7 +475,9 @@ edge itself.
 A release of ``sch_rst_n`` between those two cases gives a first edge from 8
 to 14. A reset of ``sch_clk`` alone during the reload that follows a reset of
 ``cfg_clk`` alone gives a first edge from 8 to 18, and the defaults are kept
-where the register block sees the scheduler in reset (see `Resets`_).
+where the register block sees the scheduler in reset (see `Resets`_). Each
+further such reset can delay it again: two 3 ns resets 20 to 35 ns apart
+give a first edge from 8 to 23, so a host waits for ``reg_ack``.
 Otherwise a reset of ``sch_clk`` alone leaves the register port as it is,
 during the reset and after it, so an access presented in the first cycle
 after ``sch_rst_n`` is released is acknowledged at the third edge, as any
@@ -788,15 +790,25 @@ edge, a reset must assert at least 1 ns before that edge (``sch_clk``) or
 its reset is held, and the first access or transfer can follow at the third
 rising edge after release.
 
+At power-up every register is unknown until its domain's reset is sampled at
+a clock edge. With both resets asserted from power-up, no output and no level
+between the two domains is unknown once each domain's reset has been
+released, in either order, provided ``sch_rst_n`` ends more than two
+``sch_clk`` cycles after the first rising edge of ``cfg_clk``. If it ends
+earlier, the scheduler's restart request (an internal level) can stay
+unknown for up to six ``sch_clk`` cycles after the later of that edge and
+the release; the outputs are not affected.
+
 **Reset of ``sch_clk`` alone.** Ready falls at once and every queued request
 is dropped without a report. The bank states become unknown. Once released,
 the scheduler completes a restart request with the ``cfg_clk`` domain, so
 that the register block never samples a flag or snapshot that the reset
-changed. The request can start during the reset, and the exchange ends
-within three ``cfg_clk`` cycles of the release, or about 5 ns after it once
-the reset has lasted 30 ns or more (see the specification's Registers and
-crossings). The scheduler then fetches the committed copy, and ready stays
-low until that is done and the copy has ENABLE = 1. Until the first snapshot after the exchange,
+changed. The request can start during the reset, and the exchange ends at
+most 58 ns after the release: about 5 ns after it when the reset lasted 60 ns
+or more, and within three ``cfg_clk`` cycles when the reset started 45 ns or
+more after the previous exchange ended (see the specification's Registers
+and crossings). The scheduler then fetches the committed copy, and ready
+stays low until that is done and the copy has ENABLE = 1. Until the first snapshot after the exchange,
 the status registers show the last one from before the reset. Activation then
 restarts with PREab and REFab as above. An ACT-1 whose ACT-2 the reset cut off
 is never completed: the ACT-1 alone opens no row, and the PREab that follows

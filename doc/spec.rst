@@ -325,33 +325,40 @@ the snapshot register. The ``sch_clk`` side therefore changes neither of them
 after a reset until the ``cfg_clk`` side has answered a restart request:
 
 - ``commit_accepted`` has no reset, so the reset itself does not change it.
-- ``restart_req`` moves in the four-phase order alone: it rises only while
-  the ``sch_clk`` side sees ``restart_ack`` low, and falls only while it sees
-  it high. The settled ``cfg_clk`` side returns ``restart_req`` through its
-  synchroniser as ``restart_ack``. The ``sch_clk`` side acknowledges no
-  transfer and loads no snapshot after a reset before it has seen
-  ``restart_ack`` high under a request raised in that reset or after it, and
-  then drops ``restart_req``.
+- ``restart_req`` rises only while the ``sch_clk`` side sees ``restart_ack``
+  low, and falls when it sees it high. The settled ``cfg_clk`` side returns
+  ``restart_req`` through its synchroniser as ``restart_ack``. The
+  ``sch_clk`` side acknowledges no transfer and loads no snapshot after a
+  reset before it has seen ``restart_ack`` high under a request raised in
+  that reset or after it, and then drops ``restart_req``.
 - ``restart_req`` has no reset either. A request that a reset cut short could
   still reach ``restart_ack`` two or three ``cfg_clk`` edges later, after the
   next request had been raised, and be taken for its answer. The
   synchroniser of ``restart_ack`` has no reset, so the ``sch_clk`` side
   follows the answer through its own reset, and from the reset's second edge
-  on ``restart_req`` rises once ``restart_ack`` is seen low. A request thus
-  stays up until its own answer is seen, and ``restart_req`` has a known
-  value after power-up whichever reset ends first, since ``restart_ack`` is
-  low while ``cfg_clk`` is in reset. A reset that outlasts the exchange
-  leaves it answered at release. The request never rises at the
-  reset's first edge, where the other ``sch_clk`` levels fall to their reset
-  values, and while it is up they stay there. The answer therefore comes from
-  a synchroniser sample taken after the last reset began, at which every
-  other synchroniser on the ``cfg_clk`` side also sampled levels from after
-  it.
-- The exchange is skipped when the ``sch_clk`` side sees ``cfg_running`` low
-  after release. ``cfg_running`` is 0 in a ``cfg_clk`` reset and rises at the
-  edge whose synchroniser samples are the first that the ``cfg_clk`` side acts
-  on, so those samples follow the ``sch_clk`` reset. When both resets end
-  together the first snapshot is then taken without waiting.
+  on ``restart_req`` rises once ``restart_ack`` is seen low. A request that
+  the ``cfg_clk`` side can answer thus stays up until its own answer is
+  seen. The request never rises at the reset's first edge, where the other
+  ``sch_clk`` levels fall to their reset values, and while it is up they
+  stay there. The answer therefore comes from a synchroniser sample taken
+  after the last reset began, at which every other synchroniser on the
+  ``cfg_clk`` side also sampled levels from after it. A reset that outlasts
+  the exchange leaves it answered at release.
+- The exchange is skipped, and a request that is up is dropped unanswered,
+  when the settled ``sch_clk`` side sees ``cfg_running`` low. ``cfg_running``
+  is 0 in a ``cfg_clk`` reset and rises at the first edge after release, one
+  edge before the first synchroniser samples that the ``cfg_clk`` side acts
+  on. Seen low, it rose at most three ``sch_clk`` cycles earlier, so those
+  samples come at least 7 ns after the request falls and follow the
+  ``sch_clk`` reset, and the request is never answered. When both resets
+  end together the first snapshot is then taken without waiting.
+- ``restart_ack`` is 0 from the first ``cfg_clk`` edge in its reset, so
+  ``restart_req`` has a known value after a power-up in which both resets
+  start together, whichever ends first, once the ``sch_clk`` side has seen
+  that 0 in its reset. If ``sch_rst_n`` ends before ``cfg_clk``'s first edge
+  or within two ``sch_clk`` cycles after it, the request can keep its
+  unknown power-up value until the ``sch_clk`` side sees ``cfg_running`` low
+  and drops it, at most six ``sch_clk`` cycles after the later of the two.
 
 The fetch request carries no bus. The ``cfg_clk`` side answers it with a
 transfer of its own committed copy, which the ``sch_clk`` side acknowledges
@@ -362,12 +369,16 @@ The snapshot register can still load at the edge at which a reset takes
 effect, on an enable decided before it. That load leaves the request low, and
 the ``cfg_clk`` side had already seen it low, so nothing samples it.
 
-The exchange takes about three to four ``cfg_clk`` cycles from the release of
-``sch_rst_n``. The fetch after the reset is acknowledged after it, and until
-the first snapshot after it is captured the status registers show the one
-from before the reset. The crossing test (``make crossing-reset``) resets
-``sch_clk`` at swept offsets across commit acknowledges and the snapshot
-loop, and in chains of resets during and after the exchange, and checks every
+The exchange ends at most 58 ns after the release of ``sch_rst_n``: about
+5 ns after it when the reset outlasted the exchange, within three
+``cfg_clk`` cycles when the reset started 45 ns or more after the last
+exchange ended, and later when it started while that exchange's answer was
+still high, whose fall the next request waits for. The fetch after the reset
+is acknowledged after it, and until the first snapshot after it is captured
+the status registers show the one from before the reset. The crossing test
+(``make crossing-reset``) resets ``sch_clk`` at swept offsets across commit
+acknowledges and the snapshot loop, in chains of resets during and after the
+exchange, and within and just after a reset of ``cfg_clk``, and checks every
 sample of the three buses against its qualifier.
 
 The transfer register (``cfg_clk`` to ``sch_clk``) has no reset. It is written

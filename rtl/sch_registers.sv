@@ -168,14 +168,15 @@ module sch_registers #(
   assign settled = settle == 2'd3;
 
   // RESTART ANSWER
-  // cfg_running rises at the edge whose synchroniser samples are the first that this side acts on.
-  // A scheduler side that sees it low after its own reset knows that those samples follow its reset.
+  // cfg_running rises at the first edge after release, one edge before the first synchroniser samples
+  // that this side acts on. A scheduler side that sees it low after its own reset knows that those
+  // samples follow its reset, and a restart request that it drops then is never answered.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_running <= 1'b0;
       restart_ack <= 1'b0;
     end else begin
-      cfg_running <= cfg_running || settle != 2'd0;
+      cfg_running <= 1'b1;
       restart_ack <= settled && restart_req_sync;
     end
   end

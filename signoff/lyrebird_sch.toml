@@ -65,7 +65,7 @@ reason = "four-phase handshake levels, each through a two-flop sch_synchronizer 
 [[crossing]]
 scheme = "reset"
 from = ["u_shadow.sch_running", "u_registers.cfg_running"]
-reason = "levels that are 0 while their domain is in reset, cfg_running also until its synchronisers have settled, each through a two-flop sch_synchronizer in the other domain"
+reason = "levels that are 0 while their domain is in reset, each through a two-flop sch_synchronizer in the other domain; cfg_running rises at the first cfg_clk edge after release, one edge before the first samples that the register side acts on, so a scheduler side that still sees it low drops its restart request before any of them"
 
 [[crossing]]
 scheme = "qualified"
