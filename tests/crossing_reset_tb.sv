@@ -31,6 +31,12 @@ module crossing_reset_tb;
   localparam real CHAIN_RESET_FIRST   = 4.7;
   localparam real CHAIN_RESET_A       = 13.5;
   localparam real CHAIN_RESET_B       = 3.7;
+  localparam int  RELOAD_RELEASES     = 41;     // sch_rst_n released 20 to 30 ns after cfg_rst_n
+  localparam int  RELOAD_GAPS         = 7;      // second reset 12 to 24 ns after that release
+  localparam real RELOAD_GAP_STEP     = 2.0;
+  localparam real RELOAD_CFG_RESET    = 83.3;
+  localparam real RELOAD_SCH_LEAD     = 65.0;   // first sch_clk reset starts this long before cfg_rst_n ends
+  localparam real RELOAD_RESET_B      = 3.8;
   localparam real ANCHOR_LIMIT        = 500.0;
   localparam real QUIET_WINDOW        = 2000.0; // about 34 captures in the normal loop
   localparam real WATCHDOG            = 10_000_000.0;
@@ -508,6 +514,90 @@ module crossing_reset_tb;
              failing_points, fewest, most, QUIET_WINDOW, normal_captures);
   endtask
 
+  // SWEEP D: BOTH RESETS, THEN A SHORT SCHEDULER RESET
+  // cfg_clk is reset, sch_clk is reset within it and released 20 to 30 ns after cfg_rst_n, and a second
+  // short reset of sch_clk follows. Released near the cfg_clk edge at which cfg_running rises, the
+  // scheduler side can still see it low and skip the exchange while the register side already samples
+  // the restart request that was raised within the reset. Its answer must never be taken after the
+  // second reset. The defaults then hold ENABLE = 0, so each point commits the settings again.
+  task automatic restore_settings(bit [7:0] weight_new, output bit refused);
+    reg_write_value(REG_ADDR_MAP,   32'h000F_0B05);
+    reg_write_value(REG_TIMING_ACT, 32'h0640_2D14);
+    reg_write_value(REG_TIMING_PRE, 32'h1602_1714);
+    reg_write_value(REG_TIMING_COL, 32'h0410_0402);
+    reg_write_value(REG_TIMING_WR,  32'h1A16_0A34);
+    reg_write_value(REG_REFRESH,    32'h012B_0FE9);
+    reg_write_value(REG_AGE,        32'h000C_2080);
+    reg_write_value(REG_QUANTUM,    {8'h00, weight_new, QUANTUM_LENGTH});
+    reg_write_value(REG_CTRL,       32'h0000_0001);
+    reg_write_value(REG_COMMIT,     32'h0000_0001);
+    wait_not_busy(refused);
+  endtask
+
+  task automatic sweep_reload(real period);
+    bit       refused;
+    bit [7:0] weight_new;
+    real release_delay;
+    real gap;
+    int  count;
+    int  fewest;
+    int  most;
+    int  faults_before;
+    int  violations_start;
+    int  samples_start;
+    int  failing_points;
+
+    sch_period = period;
+    cfg_period = 10.0;
+    fewest = normal_captures;
+    most = normal_captures;
+    violations_start = violation_total();
+    samples_start = sample_total();
+    failing_points = 0;
+
+    for (int step_r = 0; step_r < RELOAD_RELEASES; step_r++)
+      for (int step_g = 0; step_g < RELOAD_GAPS; step_g++) begin
+        release_delay = 20.0 + step_r * STEP;
+        gap = 12.0 + step_g * RELOAD_GAP_STEP;
+        point = $sformatf("reload sweep at sch_clk %0.4f ns, sch_rst_n %0.2f ns after cfg_rst_n, reset B %0.2f ns later",
+                          period, release_delay, gap);
+        faults_before = violation_total() + mismatches + loop_faults;
+
+        @(negedge cfg_clk);
+        #0.3;
+        cfg_rst_n = 0;
+        #(RELOAD_CFG_RESET - RELOAD_SCH_LEAD);
+        sch_rst_n = 0;
+        #(RELOAD_SCH_LEAD);
+        cfg_rst_n = 1;
+        #(release_delay);
+        sch_rst_n = 1;
+        #(gap);
+        reset_scheduler(RELOAD_RESET_B);
+
+        #(QUIET_WINDOW);
+        weight_new = weight_committed == WEIGHT_OTHER ? WEIGHT_DEFAULT : WEIGHT_OTHER;
+        restore_settings(weight_new, refused);
+        if (refused)
+          mismatch("commit after the resets refused");
+        wait_active();
+        check_consistent(weight_new, refused);
+
+        count_captures(count);
+        fewest = count < fewest ? count : fewest;
+        most = count > most ? count : most;
+        if (count > normal_captures + normal_captures / 2 || count < normal_captures / 2)
+          loop_fault($sformatf("%0d snapshot captures in %0.0f ns, %0d after bring-up", count, QUIET_WINDOW,
+                               normal_captures));
+        if (violation_total() + mismatches + loop_faults != faults_before)
+          failing_points++;
+      end
+
+    $display("reload sweep at sch_clk %0.4f ns: %0d points, %0d samples, %0d violations, %0d failing points, %0d to %0d captures in %0.0f ns against %0d after bring-up",
+             period, RELOAD_RELEASES * RELOAD_GAPS, sample_total() - samples_start, violation_total() - violations_start,
+             failing_points, fewest, most, QUIET_WINDOW, normal_captures);
+  endtask
+
   // VERDICT
   function automatic void report(string ending);
     int total;
@@ -551,6 +641,8 @@ module crossing_reset_tb;
     sweep_snapshot(10.006);
     sweep_chain(0.9375);
     sweep_chain(1.25);
+    sweep_reload(0.9375);
+    sweep_reload(1.25);
     report("");
     $finish;
   end

@@ -138,8 +138,12 @@ module first_ack_sweep_tb;
   int reload_steps = 121;
   int reload_earliest = 1000;
   int reload_latest = 0;
+  // Two such pulses, the first 0 to 120 ns into the reload, the second 20 to 35 ns after it
+  int twice_last_allowed = 23;
+  int twice_earliest = 1000;
+  int twice_latest = 0;
 
-  task automatic reload_point(int step);
+  task automatic reload_point(int step, real second = 0.0);
     int  edges;
     real delay;
     delay = step * 1.0;
@@ -155,6 +159,12 @@ module first_ack_sweep_tb;
         sch_rst_n = 0;
         #3;
         sch_rst_n = 1;
+        if (second > 0.0) begin
+          #(second - 3.0);
+          sch_rst_n = 0;
+          #3;
+          sch_rst_n = 1;
+        end
       end
     join_none
     edges = 0;
@@ -168,36 +178,52 @@ module first_ack_sweep_tb;
       $display("FAIL sch_rst_n pulsed %.2f ns after cfg_rst_n: no acknowledge in 100 edges", delay);
       failures++;
     end else begin
-      $display("sch_rst_n pulsed %6.2f ns after cfg_rst_n: first acknowledge at edge %0d", delay, edges);
-      if (edges < reload_first_allowed || edges > reload_last_allowed) begin
-        $display("FAIL edge %0d outside %0d to %0d", edges, reload_first_allowed, reload_last_allowed);
-        failures++;
+      if (second == 0.0) begin
+        $display("sch_rst_n pulsed %6.2f ns after cfg_rst_n: first acknowledge at edge %0d", delay, edges);
+        if (edges < reload_first_allowed || edges > reload_last_allowed) begin
+          $display("FAIL edge %0d outside %0d to %0d", edges, reload_first_allowed, reload_last_allowed);
+          failures++;
+        end
+        reload_earliest = edges < reload_earliest ? edges : reload_earliest;
+        reload_latest = edges > reload_latest ? edges : reload_latest;
+      end else begin
+        $display("sch_rst_n pulsed %6.2f and %6.2f ns after cfg_rst_n: first acknowledge at edge %0d", delay,
+                 delay + second, edges);
+        if (edges < reload_first_allowed || edges > twice_last_allowed) begin
+          $display("FAIL edge %0d outside %0d to %0d", edges, reload_first_allowed, twice_last_allowed);
+          failures++;
+        end
+        twice_earliest = edges < twice_earliest ? edges : twice_earliest;
+        twice_latest = edges > twice_latest ? edges : twice_latest;
       end
-      reload_earliest = edges < reload_earliest ? edges : reload_earliest;
-      reload_latest = edges > reload_latest ? edges : reload_latest;
     end
     @(negedge cfg_clk);
     reg_req = 0;
     repeat (20) @(posedge cfg_clk);
   endtask
 
-  // A reset of sch_clk alone, 2 to 121.5 ns wide, with the register block running: the time from release
-  // until the scheduler side may answer a transfer again, at the restart exchange's end.
-  real restart_last_allowed = 30.0;      // three cfg_clk cycles
-  int  restart_steps = 240;
+  // Resets of sch_clk alone with the register block running, each started 0 to 100 ns after the exchange
+  // of the reset before it ended, and 2 to 100 ns wide: the time from release until the exchange ends and
+  // the scheduler side may answer a transfer again. A reset that starts while the last answer is still
+  // high leaves the next request to wait for its fall.
+  real restart_last_allowed = 60.0;
+  real restart_widths [13] = '{2.0, 3.0, 4.0, 6.0, 8.0, 12.0, 16.0, 20.0, 25.0, 30.5, 40.0, 60.0, 100.0};
+  real restart_delays [29];               // 0 to 36 ns in 1.5 ns steps, then 45, 60, 80 and 100 ns
+  real restart_late_latest = 0.0;         // resets started 45 ns or more after the last exchange
+  int  restart_steps = 0;
   real restart_earliest = 1000.0;
   real restart_latest = 0.0;
+  real restart_long_latest = 0.0;         // resets of 30.5 ns or more
 
-  task automatic restart_point(int step);
-    real width;
+  task automatic restart_point(real width, real delay);
     real released;
-    width = 2.0 + step * 0.5;
-    @(negedge cfg_clk);
-    #(step * 0.3);
+    real took;
+    #(delay);
     sch_rst_n = 0;
     #(width);
     sch_rst_n = 1;
     released = $realtime;
+    restart_steps++;
     fork
       wait (dut.u_shadow.restarted === 1'b0);
       #20;
@@ -208,25 +234,31 @@ module first_ack_sweep_tb;
       #500;
     join_any
     disable fork;
+    took = $realtime - released;
     if (dut.u_shadow.restarted !== 1'b1) begin
-      $display("FAIL sch_rst_n alone %.1f ns wide: restart exchange not done in 500 ns", width);
+      $display("FAIL sch_rst_n alone %.1f ns wide, %.1f ns after the last exchange: not done in 500 ns", width,
+               delay);
       failures++;
     end else begin
-      $display("sch_rst_n alone %6.1f ns wide: exchange done %6.2f ns after release", width, $realtime - released);
-      if ($realtime - released > restart_last_allowed) begin
+      $display("sch_rst_n alone %6.1f ns wide, %4.1f ns after the last exchange: exchange done %6.2f ns after release",
+               width, delay, took);
+      if (took > restart_last_allowed) begin
         $display("FAIL exchange done later than %.1f ns after release", restart_last_allowed);
         failures++;
       end
-      restart_earliest = $realtime - released < restart_earliest ? $realtime - released : restart_earliest;
-      restart_latest = $realtime - released > restart_latest ? $realtime - released : restart_latest;
+      restart_earliest = took < restart_earliest ? took : restart_earliest;
+      restart_latest = took > restart_latest ? took : restart_latest;
+      if (width >= 30.5)
+        restart_long_latest = took > restart_long_latest ? took : restart_long_latest;
+      if (delay >= 45.0)
+        restart_late_latest = took > restart_late_latest ? took : restart_late_latest;
     end
-    repeat (10) @(posedge cfg_clk);
   endtask
 
   initial begin
     void'($value$plusargs("reload_last=%d", reload_last_allowed));
+    void'($value$plusargs("twice_last=%d", twice_last_allowed));
     void'($value$plusargs("restart_last_ns=%f", restart_last_allowed));
-    void'($value$plusargs("restart_steps=%d", restart_steps));
     void'($value$plusargs("reload_steps=%d", reload_steps));
     #200;
     for (int step = 0; step < steps; step++)
@@ -237,10 +269,20 @@ module first_ack_sweep_tb;
       reload_point(step);
     $display("first acknowledge after cfg_rst_n with sch_rst_n pulsed in the reload: edges %0d to %0d over %0d pulses",
              reload_earliest, reload_latest, reload_steps);
-    for (int step = 0; step < restart_steps; step++)
-      restart_point(step);
-    $display("restart exchange after sch_rst_n alone: done %.2f to %.2f ns after release over %0d resets",
-             restart_earliest, restart_latest, restart_steps);
+    for (int step = 0; step <= 120; step += 4)
+      for (int second = 20; second <= 35; second++)
+        reload_point(step, second);
+    $display("first acknowledge after cfg_rst_n with sch_rst_n pulsed twice in the reload: edges %0d to %0d over 496 pairs",
+             twice_earliest, twice_latest);
+    for (int d = 0; d < 25; d++)
+      restart_delays[d] = d * 1.5;
+    restart_delays[25:28] = '{45.0, 60.0, 80.0, 100.0};
+    wait (dut.u_shadow.restarted === 1'b1);
+    foreach (restart_widths[w])
+      foreach (restart_delays[d])
+        restart_point(restart_widths[w], restart_delays[d]);
+    $display("restart exchange after sch_rst_n alone: done %.2f to %.2f ns after release over %0d resets, at most %.2f ns after one of 30.5 ns or more, at most %.2f ns after one started 45 ns or more after the last exchange",
+             restart_earliest, restart_latest, restart_steps, restart_long_latest, restart_late_latest);
     if (failures == 0)
       $display("SWEEP PASS");
     else

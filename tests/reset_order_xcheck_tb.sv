@@ -37,6 +37,8 @@ module reset_order_xcheck_tb;
     void'($value$plusargs("gap=%d", gap));
     cfg_release_time = cfg_phase + cfg_release;
     sch_release_time = cfg_release_time + gap * CFG_PERIOD;
+    if ($value$plusargs("sch_release_ns=%f", sch_release_time))
+      gap = 0;
     sch_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     fork
@@ -152,6 +154,22 @@ module reset_order_xcheck_tb;
   // held to the same rule, restart_req included although it has no reset. A bus is sampled only while
   // its qualifier is 1.
 
+  // Where sch_rst_n ends before cfg_clk's first rising edge or within two sch_clk cycles after it, the
+  // restart request can keep its power-up value for up to six sch_clk cycles after the later of the two,
+  // as the interface states (Resets).
+  realtime first_cfg_edge = -1.0;
+  realtime restart_known_from = 1.0e9;
+
+  always @(posedge cfg_clk)
+    if (first_cfg_edge < 0.0) begin
+      first_cfg_edge = $realtime;
+      if (sch_release_time < first_cfg_edge + 2.0 * sch_period)
+        restart_known_from = (sch_release_time > first_cfg_edge ? sch_release_time : first_cfg_edge)
+                             + 6.0 * sch_period;
+      else
+        restart_known_from = 0.0;
+    end
+
   // SCHEDULER SIDE
   int commands;
   int column_commands;
@@ -185,7 +203,8 @@ module reset_order_xcheck_tb;
         sample("snapshot_status", $isunknown(dut.snapshot_status));
       end
       sample("sch_running", $isunknown(dut.sch_running));
-      sample("restart_req", $isunknown(dut.restart_req));
+      if ($realtime > restart_known_from)
+        sample("restart_req", $isunknown(dut.restart_req));
       sample("sched_enable", $isunknown(dut.sched_enable));
       sample("activate", $isunknown(dut.activate));
 
