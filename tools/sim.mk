@@ -244,6 +244,8 @@ CROSSING_CASE_DIR = $(BUILD)/crossing_case
 CROSSING_CASE_COMMIT = $(RELEASE_COMMIT_3.0)
 CROSSING_CHAIN_CASE_DIR = $(BUILD)/crossing_chain_case
 CROSSING_CHAIN_CASE_COMMIT = 88aa151
+CROSSING_RELOAD_CASE_DIR = $(BUILD)/crossing_reload_case
+CROSSING_RELOAD_CASE_COMMIT = 9f52758
 CROSSING_TOP = crossing_reset_tb
 CROSSING_MODELS = models/fakeregfile_fault_pkg.sv models/fakeregfile_64x64.sv tb/cell_models.sv $(BENCH_KIT_CELLS)
 
@@ -269,7 +271,7 @@ endef
 crossing_case_files = $$(grep -v '^\s*\#' $(1)/rtl/files.f | sed 's|^|$(1)/|')
 
 # A log is complete when the simulator exited 0 and it holds one summary line for each of the three
-# monitors, each with samples and changes seen, and a summary line for each of the five sweeps. A
+# monitors, each with samples and changes seen, and a summary line for each of the seven sweeps. A
 # complete log passes on CROSSING PASS as its last line with no violation, mismatch or loop line, and
 # fails on CROSSING FAIL with a count. Anything else is incomplete.
 CROSSING_VERDICT = verdict() { \
@@ -277,9 +279,9 @@ CROSSING_VERDICT = verdict() { \
     summary='^CROSSING MONITOR (commit_accepted|snapshot_config|snapshot_status) samples [1-9][0-9]* changes [1-9][0-9]* violations [0-9]+$$'; \
     summaries=$$(grep -Ec "$$summary" $$log); \
     monitors=$$(grep -E "$$summary" $$log | cut -d' ' -f3 | sort -u | wc -l); \
-    sweeps=$$(grep -Ec '^(commit|snapshot|chain) sweep at [a-z_]+ [0-9.]+ ns: [1-9][0-9]* points, [1-9][0-9]* samples, [0-9]+ violations' $$log); \
+    sweeps=$$(grep -Ec '^(commit|snapshot|chain|reload) sweep at [a-z_]+ [0-9.]+ ns: [1-9][0-9]* points, [1-9][0-9]* samples, [0-9]+ violations' $$log); \
     last=$$(grep -v '^- ' $$log | tail -1); \
-    if [ "$$status" != 0 ] || [ "$$summaries" != 3 ] || [ "$$monitors" != 3 ] || [ "$$sweeps" != 5 ]; then \
+    if [ "$$status" != 0 ] || [ "$$summaries" != 3 ] || [ "$$monitors" != 3 ] || [ "$$sweeps" != 7 ]; then \
         echo incomplete; \
     elif [ "$$last" = "CROSSING PASS" ] && ! grep -Eq '^CROSSING (VIOLATION|MISMATCH|LOOP|WATCHDOG) ' $$log; then \
         echo pass; \
@@ -290,9 +292,9 @@ CROSSING_VERDICT = verdict() { \
     fi; }
 
 CROSSING_RUN = timeout 300 $(1)/verilator/V$(CROSSING_TOP) +verilator+quiet > $(1)/crossing.log 2>&1
-CROSSING_SUMMARY = '^(CROSSING (MONITOR|CONSISTENCY|SNAPSHOT LOOP)|(commit|snapshot|chain) sweep at [a-z_]+ [0-9.]+ ns: )'
+CROSSING_SUMMARY = '^(CROSSING (MONITOR|CONSISTENCY|SNAPSHOT LOOP)|(commit|snapshot|chain|reload) sweep at [a-z_]+ [0-9.]+ ns: )'
 
-.PHONY: crossing-reset crossing-reset-case crossing-reset-chain-case
+.PHONY: crossing-reset crossing-reset-case crossing-reset-chain-case crossing-reset-reload-case
 
 crossing-reset: $(BENCH_KIT_CELLS)
 	$(call crossing_build,$(CROSSING_DIR),$(RTL_FILES))
@@ -352,13 +354,36 @@ crossing-reset-chain-case: $(BENCH_KIT_CELLS)
 	    echo "FAIL  the chain sweep did not fail $(CROSSING_CHAIN_CASE_COMMIT) ($$result, $$log)"; exit 1; \
 	fi
 
+# The first form of the restart request's mend raised it within a reset and let the scheduler side drop
+# it unanswered where it still saw cfg_running low, after the register side had sampled it. The case
+# passes only when the reload sweep itself records a fault.
+crossing-reset-reload-case: $(BENCH_KIT_CELLS)
+	$(call crossing_sources,$(CROSSING_RELOAD_CASE_DIR),$(CROSSING_RELOAD_CASE_COMMIT))
+	$(call crossing_build,$(CROSSING_RELOAD_CASE_DIR),$(call crossing_case_files,$(CROSSING_RELOAD_CASE_DIR)))
+	@$(CROSSING_VERDICT); \
+	log=$(CROSSING_RELOAD_CASE_DIR)/crossing.log; \
+	$(call CROSSING_RUN,$(CROSSING_RELOAD_CASE_DIR)); \
+	status=$$?; \
+	result=$$(verdict $$log $$status); \
+	grep -E $(CROSSING_SUMMARY) $$log; \
+	for sweep in commit snapshot chain reload; do \
+	    echo "$$sweep sweep: $$(grep -c "^CROSSING VIOLATION [a-z_]* $$sweep sweep " $$log) violation lines, $$(grep -c "^CROSSING LOOP $$sweep sweep " $$log) loop lines"; \
+	done; \
+	reloaded=$$(grep -Ec '^CROSSING (VIOLATION [a-z_]*|LOOP) reload sweep ' $$log); \
+	if [ $$result = fail ] && [ $$reloaded -gt 0 ] && ! grep -q '^CROSSING WATCHDOG' $$log; then \
+	    echo "pass  the reload sweep failed $(CROSSING_RELOAD_CASE_COMMIT) with $$reloaded fault lines"; \
+	else \
+	    echo "FAIL  the reload sweep did not fail $(CROSSING_RELOAD_CASE_COMMIT) ($$result, $$log)"; exit 1; \
+	fi
+
 # FIRST ACKNOWLEDGE AFTER A RESET
 # A read presented as cfg_rst_n is released, with sch_rst_n released 0 to 7 cfg_clk cycles later in
 # steps of 0.1 ns, then with cfg_rst_n alone and a 3 ns sch_rst_n pulse 0 to 120 ns into the reload.
-# Every first acknowledge must fall on the edges that the interface gives, 8 to 14 and 8 to 18. Last, resets
-# of sch_clk alone 2 to 121.5 ns wide, after each of which the restart exchange must end within three cfg_clk
-# cycles. The cases ask for a range that leaves out edge 14, and for an exchange done within 20 ns, which
-# the sweep must each fail.
+# Every first acknowledge must fall on the edges that the interface gives, 8 to 14 and 8 to 18, and 8 to 23
+# with two pulses 20 to 35 ns apart. Last, 377 resets of sch_clk alone, 2 to 100 ns wide and started 0 to
+# 100 ns after the last exchange ended, after each of which the restart exchange must end within 60 ns. The
+# cases ask for a range that leaves out edge 14, and for an exchange done within 50 ns, which the sweep
+# must each fail.
 FIRST_ACK_DIR = $(BUILD)/first_ack
 FIRST_ACK_RUN = $(FIRST_ACK_DIR)/verilator/Vfirst_ack_sweep_tb +step_ns=0.1 +steps=701 +verilator+quiet
 
@@ -371,20 +396,21 @@ $(FIRST_ACK_DIR)/verilator/Vfirst_ack_sweep_tb: $(BENCH_KIT_CELLS) tests/first_a
 	    tests/first_ack_sweep_tb.sv > $(FIRST_ACK_DIR)/build.log 2>&1 || { tail -20 $(FIRST_ACK_DIR)/build.log; exit 1; }
 
 first-ack-sweep: $(FIRST_ACK_DIR)/verilator/Vfirst_ack_sweep_tb
-	timeout 120 $(FIRST_ACK_RUN) > $(FIRST_ACK_DIR)/sweep.log 2>&1
+	timeout 300 $(FIRST_ACK_RUN) > $(FIRST_ACK_DIR)/sweep.log 2>&1
 	@grep -o 'after cfg_rst_n: first acknowledge at edge [0-9]*' $(FIRST_ACK_DIR)/sweep.log | sort | uniq -c
 	grep -E '^(first acknowledge|restart exchange) after' $(FIRST_ACK_DIR)/sweep.log
 	test "$$(grep -v '^- ' $(FIRST_ACK_DIR)/sweep.log | tail -1)" = "SWEEP PASS"
 	test "$$(grep -Ec '^sch_rst_n +[0-9.]+ ns after cfg_rst_n: first acknowledge at edge' $(FIRST_ACK_DIR)/sweep.log)" = 701
-	test "$$(grep -c '^sch_rst_n pulsed .* after cfg_rst_n: first acknowledge at edge' $(FIRST_ACK_DIR)/sweep.log)" = 121
-	test "$$(grep -c '^sch_rst_n alone .* wide: exchange done' $(FIRST_ACK_DIR)/sweep.log)" = 240
+	test "$$(grep -c '^sch_rst_n pulsed [0-9. ]* ns after cfg_rst_n: first acknowledge at edge' $(FIRST_ACK_DIR)/sweep.log)" = 121
+	test "$$(grep -c '^sch_rst_n pulsed .* and .* after cfg_rst_n: first acknowledge at edge' $(FIRST_ACK_DIR)/sweep.log)" = 496
+	test "$$(grep -c '^sch_rst_n alone .* wide, .* after the last exchange: exchange done' $(FIRST_ACK_DIR)/sweep.log)" = 377
 
 first-ack-sweep-case: $(FIRST_ACK_DIR)/verilator/Vfirst_ack_sweep_tb
-	timeout 120 $(FIRST_ACK_RUN) +last=13 > $(FIRST_ACK_DIR)/case.log 2>&1
+	timeout 300 $(FIRST_ACK_RUN) +last=13 > $(FIRST_ACK_DIR)/case.log 2>&1
 	grep -q '^FAIL edge 14 outside 8 to 13' $(FIRST_ACK_DIR)/case.log
 	grep -v '^- ' $(FIRST_ACK_DIR)/case.log | tail -1 | grep -q '^SWEEP FAIL'
-	timeout 120 $(FIRST_ACK_RUN) +restart_last_ns=20 > $(FIRST_ACK_DIR)/restart_case.log 2>&1
-	grep -q '^FAIL exchange done later than 20.0 ns after release' $(FIRST_ACK_DIR)/restart_case.log
+	timeout 300 $(FIRST_ACK_RUN) +restart_last_ns=50 > $(FIRST_ACK_DIR)/restart_case.log 2>&1
+	grep -q '^FAIL exchange done later than 50.0 ns after release' $(FIRST_ACK_DIR)/restart_case.log
 	grep -v '^- ' $(FIRST_ACK_DIR)/restart_case.log | tail -1 | grep -q '^SWEEP FAIL'
 
 # ENABLE DURING A DRAIN
@@ -420,11 +446,12 @@ drain-activation-case: $(DRAIN_DIR)/verilator/Vdrain_activation_tb
 	grep -v '^- ' $(DRAIN_DIR)/case.log | tail -1 | grep -q '^DRAIN FAIL'
 
 # RESET ORDER CHECK
-# Four-state runs from power-up with cfg_rst_n released 6 to 40 cfg_clk edges before sch_rst_n, at both
-# periods and two phases of cfg_clk, each followed by an enable, a commit and traffic on both ports. Every
-# control output and every level of the register crossings must be known after its own reset. The case
-# runs the same points on release 3.1's RTL, whose restart_req has no value from power-up, and passes
-# only when every point fails with restart_req or restart_ack unknown.
+# Four-state runs from power-up with cfg_rst_n released 0 to 40 cfg_clk edges before sch_rst_n or up to 3
+# after it, at both periods and two phases of cfg_clk, and with sch_rst_n released around cfg_clk's first
+# edge at four phases, each followed by an enable, a commit and traffic on both ports. Every control output
+# and every level of the register crossings must be known after its own reset. The case runs the same
+# points on release 3.1's RTL, whose restart_req has no value from power-up, and passes only when every
+# point of resets released apart or together fails with restart_req or restart_ack unknown.
 RESET_ORDER_DIR = $(BUILD)/reset_order_xcheck
 RESET_ORDER_CASE_DIR = $(RESET_ORDER_DIR)/release-3.1
 RESET_ORDER_CASE_COMMIT = $(RELEASE_COMMIT_3.1)
@@ -442,13 +469,13 @@ reset-order-xcheck-case:
 	@summary=$(RESET_ORDER_CASE_DIR)/run/summary.txt; \
 	grep -E '^(pass|fail|incomplete)  |^point unknowns: |^reset_order_xcheck: ' $(RESET_ORDER_CASE_DIR)/run.log; \
 	test -s $$summary || { echo "FAIL  no point ran ($(RESET_ORDER_CASE_DIR)/run.log)"; exit 1; }; \
-	points=$$(wc -l < $$summary); \
+	points=$$(awk '$$4 !~ /^@/' $$summary | wc -l); \
 	failed=0; \
-	for log in $$(awk '$$1 == "fail" { print $$5 }' $$summary); do \
+	for log in $$(awk '$$1 == "fail" && $$4 !~ /^@/ { print $$5 }' $$summary); do \
 	    grep -Eq ' (restart_req|restart_ack) is unknown$$' $$log && failed=$$((failed + 1)); \
 	done; \
 	if [ $$points -gt 0 ] && [ $$failed = $$points ]; then \
-	    echo "pass  the test failed $(RESET_ORDER_CASE_COMMIT) at all $$points points on an unknown restart level"; \
+	    echo "pass  the test failed $(RESET_ORDER_CASE_COMMIT) at all $$points points of resets released apart or together on an unknown restart level"; \
 	else \
 	    echo "FAIL  the test failed $(RESET_ORDER_CASE_COMMIT) at $$failed of $$points points on an unknown restart level"; \
 	    exit 1; \
