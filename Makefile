@@ -89,7 +89,8 @@ ci:
 	-$(MAKE) port-buffers-check CHECKED_DEF=$(PLACED_DEF); echo $$? > $(CI_DIR)/port_buffers.status
 	-$(MAKE) spares-case port-buffers-case CHECKED_DEF=$(PLACED_DEF) CHECKED_PATCH=; echo $$? > $(CI_DIR)/check_cases.status
 	-$(MAKE) bench-id-write-case; echo $$? > $(CI_DIR)/id_case.status
-	-$(MAKE) crossing-reset crossing-reset-case crossing-reset-chain-case; echo $$? > $(CI_DIR)/crossing.status
+	-$(MAKE) crossing-reset crossing-reset-case crossing-reset-chain-case crossing-reset-reload-case; \
+	    echo $$? > $(CI_DIR)/crossing.status
 	-$(MAKE) reset-order-xcheck reset-order-xcheck-case; echo $$? > $(CI_DIR)/reset_order.status
 	-$(MAKE) placed-timing; echo $$? > $(CI_DIR)/placed.status
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
