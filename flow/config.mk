@@ -49,6 +49,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 8
+# The routed ECO pads hold to 11 ps. Its extraction read a memory address input's hold 3.4 ps better than
+# sign-off's (release 3.2, run signoff-12: 8.6 against 5.2 ps at FF), whose goal is 6 ps.
+export ECO_HOLD_SLACK_MARGIN = 11
 
 # ROUTING
 # Signals stay on M2 to M7, M8 and M9 carry power only.

@@ -7,7 +7,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set setup_margin $::env(SETUP_SLACK_MARGIN)
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_margin [expr {[info exists ::env(ECO_HOLD_SLACK_MARGIN)] ? $::env(ECO_HOLD_SLACK_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 # Options of the router's own that keep cells in place and pad only the ends that miss, if it has them.
 set setup_options [expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
 set hold_options [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : ""}]
