@@ -1170,3 +1170,84 @@ found no other fault.
      - minor
      - The interface gives a first edge from 8 to 18 for that case
      - ``make first-ack-sweep`` (121 pulses, edges 8 to 18)
+
+Release 3.2 restart request
+---------------------------
+
+Release 3.2 gives the restart request a known value from power-up
+(:doc:`spec`, Registers and crossings). DR-97 is the fault that the change
+mends. The first form of the change was then reviewed as above, given the
+requirements, the interface, the specification's text and the RTL of the
+exchange, and DR-98 to DR-102 are its findings. The review's random runs
+(resets of both domains, commits throughout, synchronisers that resolve one
+edge late at random) found no other fault. The same random runs (120 seeds,
+86,134 resets) and the review's sweep of DR-98's case found none on the
+second form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-97
+     - Four-state power-up, ``cfg_rst_n`` released at 40 ns and
+       ``sch_rst_n`` at 140 ns: ``restart_ack`` unknown from 100 ns,
+       ``restart_req`` and ``restarted`` never resolve, and the block never
+       becomes ready after an enable
+     - serious
+     - The ``restart_ack`` synchroniser has no reset, and from a reset's
+       second edge ``restart_req`` rises once the answer is seen low
+     - ``make reset-order-xcheck``; ``make reset-order-xcheck-case`` fails
+       release 3.1's RTL at all 40 points of resets released apart or
+       together
+   * - DR-98
+     - ``cfg_rst_n`` low 5.2 to 88.5 ns, ``sch_rst_n`` low 23.7 to 115.3 ns
+       and 135.1 to 138.9 ns: the request raised within the first reset was
+       sampled at the ``cfg_clk`` edge at which ``cfg_running`` rose, the
+       scheduler side still saw ``cfg_running`` low and dropped it, and
+       after the second reset took its late answer for the new request; the
+       snapshot loop then captured every other edge from a register loaded
+       8 ns before (42 of 2,196 points at 0.9375 ns)
+     - serious
+     - ``cfg_running`` rises at the first edge after release, one edge
+       before the first samples that the register side acts on
+     - ``make crossing-reset`` (reload sweep); ``make
+       crossing-reset-reload-case`` fails the first form (commit 9f52758)
+   * - DR-99
+     - Four-state power-up with ``sch_rst_n`` released at 3 ns, before
+       ``cfg_clk``'s first edge at 5 ns: ``restart_req`` unknown for five
+       samples
+     - serious
+     - None in the RTL: the request has no value to take before
+       ``cfg_clk``'s reset is sampled. The interface states the window (up
+       to six ``sch_clk`` cycles after the later of that edge and the
+       release) and that the outputs stay known
+     - ``make reset-order-xcheck`` (40 points released around the first
+       ``cfg_clk`` edge)
+   * - DR-100
+     - A 3 ns reset of ``sch_clk`` started while the last exchange's answer
+       was still high: the exchange ended 57.0 ns after release, where the
+       interface said within three ``cfg_clk`` cycles
+     - minor
+     - The interface gives at most 58 ns, and three ``cfg_clk`` cycles only
+       for a reset started 45 ns or more after the last exchange
+     - ``make first-ack-sweep`` (377 resets, 4.69 to 57.03 ns)
+   * - DR-101
+     - The specification said that ``restart_req`` falls only on its answer
+       and that ``restart_ack`` is low in a ``cfg_clk`` reset; DR-98 and
+       DR-99 are cases against each
+     - minor
+     - The specification states the skip's drop and the first-edge window
+     - DR-98 and DR-99's tests
+   * - DR-102
+     - Two 3 ns resets of ``sch_clk`` 25 to 30 ns apart in the reload after
+       a reset of ``cfg_clk`` alone: first acknowledge at edge 23, where the
+       interface gave 8 to 18 for a reset (release 3.1 alike)
+     - minor
+     - The interface gives 8 to 23 for two such resets and says a host
+       waits for ``reg_ack``
+     - ``make first-ack-sweep`` (496 pairs, edges 8 to 23)

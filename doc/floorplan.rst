@@ -351,7 +351,11 @@ meet the reserve there alone. With a quarter, single gcell edges beside the
 memory pin columns ended over capacity after repair. With a tenth, a gcell
 row over a memory held 8 of its 8.9 M6 tracks, and release 3.1's netlist
 ended one track over on three edges over memory 6 (run record "Sign-off
-10").
+10"). M4 keeps a fifth back: it carries no cell pin either, only the
+memories' pin columns, and along the top of a south memory, where the
+west-east nets that cannot cross the memory on M4 meet its clock nets,
+release 3.2's netlist ended two edges over after repair with a quarter
+(run record "Sign-off 12").
 
 The static drop is judged at 2 % of the supply on each rail, with 1.5 mW for
 each memory. Sign-off reads 1.87 % on this grid in release 1.0 (56.2 mW),

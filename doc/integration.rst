@@ -10,22 +10,134 @@ and closes the chip around them.
 
 Figures that rest on the memories' typical-only timing view are estimates.
 
-These notes describe release 3.1. It is release 3.0's block with the
-register crossings mended for a reset of ``sch_clk`` alone, laid out again on
-release 3.0's outline with every pin in the same place. Its figures come from
-the release 3.1 layout and from the sign-off and views of that layout in the
-run record "Sign-off 10", unless they name another run.
+These notes describe release 3.2. It is release 3.1's block with a restart
+exchange between the clock domains that resolves from a four-state power-up,
+laid out again on release 3.1's outline with every pin in the same place.
+Its figures come from the release 3.2 layout and from the sign-off and views
+of that layout in the run record "Sign-off 13", unless they name another
+run.
 
-Release 3.1 is not signed off. The sign-off verdict is open, because the
-testbench is held at its release 2.0.1 form and expects release 2.0's ID.
-Three of its runs fail at that read, on the RTL and in the gate-level
-simulation, and the coverage and mutant checks stop there. The spare check
-fails on one tie net that reaches M4 (Spares left for the next metal change,
-below). Every other check of the sign-off command and every other step of
-the run passed.
+Release 3.2 is signed off. The sign-off command gave SIGNOFF PASS with
+nothing pending, and all 16 of our own sign-off steps passed in the same run.
 
 Release 2.0.1 stays the release for a chip on release 1.0's outline.
-The notes of releases 2.0.1 and 3.0 are those of their commits.
+The notes of releases 2.0.1, 3.0 and 3.1 are those of their commits.
+
+Moving from release 3.1 to release 3.2
+--------------------------------------
+
+The outline, the ports, the pins and their positions, layers and order, the
+clocks, the port budgets and the constraints' source are release 3.1's, and
+so release 3.0's. Apart from the ID value, the function changes only in the
+restart exchange between the clock domains (:doc:`spec`, Registers and
+crossings):
+
+- ``restart_ack``'s synchroniser on the ``sch_clk`` side has no reset and
+  follows the answer through a reset of ``sch_clk``. From the reset's second
+  edge ``restart_req`` rises once the answer is seen low.
+- ``cfg_running`` rises at the first ``cfg_clk`` edge after the release of
+  ``cfg_rst_n``, one edge before the first synchroniser samples that the
+  register block acts on. A scheduler that still sees it low drops its
+  request, which is then never answered.
+
+The same three levels cross between the domains as in release 3.1
+(``restart_req``, ``restart_ack`` and ``cfg_running``), and none is new.
+
+With both resets asserted from power-up, no output and no crossing level is
+unknown once each domain's reset has been released, in either order,
+provided ``sch_rst_n`` ends more than two ``sch_clk`` cycles after the first
+rising edge of ``cfg_clk``. If it ends earlier, ``restart_req``, which is
+internal, can stay unknown for up to six ``sch_clk`` cycles after the later
+of that edge and the release, and the outputs stay known (:doc:`interface`,
+Resets). In release 3.1 the request stayed unknown when ``cfg_rst_n`` was
+released six or more ``cfg_clk`` edges before ``sch_rst_n``, so a chip's
+four-state power-up simulation never saw ready or a DFI command (run record
+"Reset order 01"). A chip team changes the following:
+
+- The ID value in software. Register 0x14 reads 0x0000_1320 instead of
+  0x0000_1310 (Identification, below).
+- The wait after a reset of ``sch_clk`` alone. The restart exchange now ends
+  at most 58 ns after the release. It ends sooner than in release 3.1 after
+  a long reset or one started well after the previous exchange, and can end
+  later after a short reset started while the previous exchange's answer is
+  still high. Activation moves with it (Clocks and resets, below).
+- The first register access after resets. A host that waits for ``reg_ack``
+  needs no change. A host that waits a fixed number of ``cfg_clk`` edges must
+  allow 23 instead of 18, because two resets of ``sch_clk`` 20 to 35 ns apart
+  in the reload that follows a reset of ``cfg_clk`` alone can delay the first
+  acknowledge to edge 23 (:doc:`interface`, Register port).
+- Every view, because the layout is new: GDS, netlist, parasitics, timing
+  models, constraints and abstract. The abstract's outline and pins are
+  release 3.1's (Hand-off views and Pin order, below).
+- The chip tree's target. The budgets' mean clock arrival moves from 205.8 to
+  199.0 ps on ``sch_clk`` and from 129.6 to 140.5 ps on ``cfg_clk`` at SS
+  (Clocks and resets, below).
+- The scan patterns. The chains hold one more ``sch_clk`` flop than in
+  release 3.1, in a new order, and the pattern generator takes them from the
+  release 3.2 netlist (Scan, below).
+- The hold budget at the boundary. The block keeps +8.6 ps of hold at FF
+  instead of +7.8 ps, and the worst path at FF now ends at a memory's read
+  address input (Hold margin at the chip level, below).
+- The IR split. The block's own grid takes 0.60 % of the supply instead of
+  0.59 %, which leaves 1.40 % to the chip grid instead of 1.41 % (Supply pins
+  and IR drop, below).
+- The spare list for a metal change. The 844 spare cells in 32 groups are
+  the same, but every tie net now stays within M2 and M3, so no spare costs
+  the M4 and V3 masks (Spares left for the next metal change, below).
+
+.. list-table:: Figures that change, at sign-off unless named
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1
+     - Release 3.2
+   * - ID (0x14)
+     - 0x0000_1310
+     - 0x0000_1320
+   * - End of the restart exchange after the release of a ``sch_clk``
+       reset alone (``make first-ack-sweep``, run record "Reset order 01"),
+       over 240 resets 2 to 121.5 ns wide in release 3.1 and over 377 resets
+       2 to 100 ns wide, started 0 to 100 ns after the last exchange, in
+       release 3.2
+     - 27.2 to 37.5 ns
+     - 4.69 to 57.03 ns
+   * - First acknowledge, ``sch_clk`` reset in the reload after a
+       ``cfg_clk`` reset (``cfg_clk`` edge, measured over 121 pulses)
+     - 8 to 18
+     - 8 to 17
+   * - Setup at SS in ``func``, outputs
+     - +33.4 ps (estimate, into a memory), +114.3 ps
+     - +58.0 ps, +108.1 ps
+   * - Setup at SS in ``shift`` and ``capture``
+     - +461.1 ps
+     - +485.9 ps
+   * - Hold at SS, TT and FF in every mode
+     - +21.1, +12.8, +7.8 ps
+     - +25.4, +15.1, +8.6 ps
+   * - Hold cells (``scripts/hold_buffers.tcl`` on the routed DEF)
+     - 473
+     - 425
+   * - ``sch_clk`` insertion from the pin at SS, without derates
+     - 141.4 to 214.2 ps
+     - 146.6 to 195.6 ps
+   * - Budgets' mean arrival at SS, ``sch_clk`` and ``cfg_clk``
+     - 205.8 ps, 129.6 ps
+     - 199.0 ps, 140.5 ps
+   * - Latest DFI, column report and ready change after the clock pin at SS
+     - 364.9, 447.6, 475.6 ps
+     - 352.5, 410.2, 421.5 ps
+   * - Power on the workload at TT (estimate)
+     - 25.33 mW
+     - 25.17 mW
+   * - Static IR drop, VDD and VSS
+     - 0.58 %, 0.59 %
+     - 0.59 %, 0.60 %
+   * - Scan chains on ``sch_clk``, on ``cfg_clk``
+     - 6 of 671 and 9 of 672 flops, 741 flops
+     - 5 of 671 and 10 of 672 flops, 741 flops
+   * - Spares on tie nets within M2 and M3
+     - 532 of 534
+     - 534 of 534
 
 Moving from release 3.0 to release 3.1
 --------------------------------------
@@ -42,10 +154,10 @@ following:
 - The ID value in software. Register 0x14 reads 0x0000_1310 instead of
   0x0000_1200, so a driver that checks the value must accept the new one
   (Identification, below).
-- The wait after a reset of ``sch_clk`` alone. The restart exchange delays
-  activation by about three to four ``cfg_clk`` cycles against release 3.0,
-  and status reads show the snapshot from before the reset for that much
-  longer (Clocks and resets, below).
+- The wait after a reset of ``sch_clk`` alone. In release 3.1 the restart
+  exchange delays activation by about three to four ``cfg_clk`` cycles
+  against release 3.0, and status reads show the snapshot from before the
+  reset for that much longer (Clocks and resets, below).
 - The first register access after resets. With both resets released apart
   the first acknowledge still comes at ``cfg_clk`` edge 8 to 14. With
   ``sch_clk`` reset during the reload that follows a reset of ``cfg_clk``
@@ -68,9 +180,8 @@ following:
   1.13 %, which leaves 1.41 % to the chip grid instead of 0.87 % (Supply pins
   and IR drop, below).
 - The spare list for a metal change. The 844 spare cells in 32 groups are
-  the same, but two spares of group 13 now sit on a tie net that reaches M4,
-  so using either of them also costs the M4 and V3 masks (Spares left for
-  the next metal change, below).
+  the same, but in release 3.1 two spares of group 13 sit on a tie net that
+  reaches M4, so using either of them also costs the M4 and V3 masks.
 
 .. list-table:: Figures that change, at sign-off unless named
    :header-rows: 1
@@ -237,11 +348,11 @@ Hand-off views
 ``make views`` writes the views under ``build/views/`` from the routed
 database that the flow wrote last, and checks them. It never starts the flow.
 The views are generated and are not committed. The figures in this section
-come from ``make views`` on the release 3.1 layout in its sign-off run, where
-every check of the views passed (run record "Sign-off 10"), unless they say
+come from ``make views`` on the release 3.2 layout in its sign-off run, where
+every check of the views passed (run record "Sign-off 13"), unless they say
 otherwise.
 
-From release 3.0 to release 3.1 the chip team takes every view again:
+From release 3.1 to release 3.2 the chip team takes every view again:
 
 .. list-table::
    :header-rows: 1
@@ -249,15 +360,16 @@ From release 3.0 to release 3.1 the chip team takes every view again:
 
    * - View
      - Take again
-     - Release 3.1 against release 3.0
+     - Release 3.2 against release 3.1
    * - Layout (GDS)
      - yes
      - a new placement and routing on the same outline, with every pin in
-       the same place
+       the same place. Global routing keeps a fifth of M4 back instead of a
+       quarter
    * - Netlist
      - yes
-     - a new synthesised netlist with the restart exchange, placed and
-       routed again, with new clock tree, repair, hold cells and chains
+     - a new synthesised netlist with the mended restart exchange, placed
+       and routed again, with new clock tree, repair, hold cells and chains
    * - Parasitics
      - yes
      - extracted from the new layout
@@ -338,16 +450,16 @@ Every ``-max`` port delay counts from the reference's late arrival and every
 ``-min`` one from its early arrival. The procedure takes a different register
 at each corner, and registers with the same mean differ in their early and
 late arrivals by a few picoseconds, so one register stands for all three only
-approximately. On the release 3.1 layout the nearest one lies 0.59 ps from
-the three ``sch_clk`` references (none of 10,078 within 0.5 ps, 88 within
-1.0 ps, 490 within 2.0 ps) and 0.16 ps from the ``cfg_clk`` ones (12 of 743
+approximately. On the release 3.2 layout the nearest one lies 0.45 ps from
+the three ``sch_clk`` references (11 of 10,079 within 0.5 ps, 176 within
+1.0 ps, 1,583 within 2.0 ps) and 0.55 ps from the ``cfg_clk`` ones (7 of 743
 within 1.0 ps). The picks move with every layout, and a file for each corner
 removes the offset. A spare flop, which a metal change may rewire, is never a
 reference. Where the procedure returns one, the constraints take the register
 that arrives nearest it, and ``make views`` fails if a source reference is a
-spare. The references of the release 3.1 layout, the same in every mode, are:
+spare. The references of the release 3.2 layout, the same in every mode, are:
 
-.. list-table:: Hand-off reference registers (clock pin ``CLK``), release 3.1 layout
+.. list-table:: Hand-off reference registers (clock pin ``CLK``), release 3.2 layout
    :header-rows: 1
    :widths: 8 10 42 16 12 12
 
@@ -359,40 +471,40 @@ spare. The references of the release 3.1 layout, the same in every mode, are:
      - Mean of the registers (ps)
    * - SS
      - ``sch_clk``
-     - ``g_bank[10].u_window.g_slot[3].stored[30]$_DFF_P_``
-     - behind a clock gate
-     - 189.19 to 222.39
-     - 205.79
+     - ``u_arbiter.write_count[1][4]$_SDFF_PP0_``
+     - ungated
+     - 182.23 to 215.86
+     - 199.05
    * - SS
      - ``cfg_clk``
-     - ``u_registers.software[33]$_SDFFE_PP1P_``
+     - ``u_registers.commit_data[144]$_DFF_P_``
      - behind a clock gate
-     - 119.23 to 143.45
-     - 129.63
+     - 130.29 to 154.03
+     - 140.54
    * - TT
      - ``sch_clk``
-     - ``u_quantum.gpu_held[1]$_SDFF_PP0_``
-     - ungated
-     - 137.83 to 162.95
-     - 150.39
+     - ``g_bank[2].u_window.g_slot[3].stored[40]$_DFF_P_``
+     - behind a clock gate
+     - 133.82 to 157.65
+     - 145.73
    * - TT
      - ``cfg_clk``
-     - ``u_registers.software[33]$_SDFFE_PP1P_``
+     - ``u_registers.commit_data[144]$_DFF_P_``
      - behind a clock gate
-     - 85.95 to 102.46
-     - 93.77
+     - 95.26 to 111.76
+     - 103.35
    * - FF
      - ``sch_clk``
-     - ``g_bank[10].u_bank.state[2]$_SDFFE_PP0P_``
+     - ``g_bank[14].u_window.candidate_fields[6]$_DFF_P_``
      - ungated
-     - 109.81 to 128.78
-     - 119.29
+     - 106.75 to 124.28
+     - 115.52
    * - FF
      - ``cfg_clk``
-     - ``u_registers.software[29]$_SDFFE_PP0P_``
+     - ``u_registers.commit_data[10]$_DFF_P_``
      - behind a clock gate
-     - 67.98 to 80.59
-     - 74.27
+     - 75.67 to 88.45
+     - 82.07
 
 These come from the hand-off parasitics. Sign-off extracts its own, whose
 figures differ slightly, and there it takes registers near the same means
@@ -404,10 +516,10 @@ session for each mode and corner, and the source constraints are timed in the
 same way with their procedure. ``make views`` fails if the two differ by more
 than 1 ps in any of these figures: the worst setup and hold slack overall,
 for each capture clock, and from the inputs and to the outputs of each clock.
-On the release 3.1 layout every figure was equal, in every mode at SS, TT
+On the release 3.2 layout every figure was equal, in every mode at SS, TT
 and FF:
 
-.. list-table:: Worst slack (ps), source constraints and hand-off SDC alike, release 3.1 layout
+.. list-table:: Worst slack (ps), source constraints and hand-off SDC alike, release 3.2 layout
    :header-rows: 1
 
    * - Mode
@@ -418,32 +530,32 @@ and FF:
      - Hold TT
      - Hold FF
    * - ``func``
-     - 24.78
-     - 157.18
-     - 179.96
-     - 20.33
-     - 12.97
-     - 8.09
+     - 51.94
+     - 154.34
+     - 179.61
+     - 25.61
+     - 14.68
+     - 11.06
    * - ``shift``
-     - 451.85
-     - 597.76
-     - 677.61
-     - 20.33
-     - 12.97
-     - 8.09
+     - 479.20
+     - 621.95
+     - 699.58
+     - 25.61
+     - 14.68
+     - 11.06
    * - ``capture``
-     - 451.85
-     - 597.76
-     - 677.61
-     - 20.33
-     - 12.97
-     - 8.09
+     - 479.20
+     - 621.95
+     - 699.58
+     - 25.61
+     - 14.68
+     - 11.06
 
 These slacks come from our own extraction, which reads differently from
-sign-off's (+33.4 ps setup and +7.8 ps hold, the worst over its corners, in
-the sign-off of the same layout). Our ``func`` setup at SS is 8.6 ps lower
-than sign-off's, and was 12.5 ps lower on release 3.0's layout. We have not
-traced the difference.
+sign-off's (+58.0 ps setup and +8.6 ps hold, the worst over its corners, in
+the sign-off of the same layout). Our ``func`` setup at SS is 6.1 ps lower
+than sign-off's, where it was 8.6 ps lower on release 3.1's layout and
+12.5 ps lower on release 3.0's. We have not traced the difference.
 
 Test mode timing and the kit's Liberty
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,13 +570,13 @@ registers behind it get no rising edge in ``shift``. ``func`` and ``capture``
 are not affected, since there the condition follows the gate's enable.
 
 Sign-off reads a copy of the sequential Liberty without that condition, and
-its ``shift`` run clocks every register: 10,142 ``sch_clk`` flops and 765
+its ``shift`` run clocks every register: 10,143 ``sch_clk`` flops and 765
 ``cfg_clk`` flops as clock sinks at SS, TT and FF, the same as in ``func``.
 Our own sessions read copies of the kit's sequential Liberty without the
 condition, which ``scripts/liberty_gate_arcs.py`` writes into the build
 folder. Each session counts the register and memory clock pins that get a
 rising edge, fails on any that get none, and ``make views`` sets the counts
-beside sign-off's sinks: 10,142 flops and 16 memory clock pins on
+beside sign-off's sinks: 10,143 flops and 16 memory clock pins on
 ``sch_clk`` and 765 flops on ``cfg_clk`` in every mode and corner, in both
 SDCs.
 
@@ -473,11 +585,11 @@ Liberty as installed loses the following, and no message says so:
 
 - the shift paths into and out of the 6,221 ``sch_clk`` and 643 ``cfg_clk``
   flops behind clock gates and into the 16 memory clock pins, since only the
-  3,921 and 122 ungated flops, spare flops among them, are clocked;
+  3,922 and 122 ungated flops, spare flops among them, are clocked;
 - every port budget whose reference register sits behind a clock gate,
-  which on the release 3.1 layout are the ``sch_clk`` budgets at SS and the
-  ``cfg_clk`` budgets at every corner (Constraints, above), and the ports
-  whose own register sits behind one. Their paths are reported as "No paths
+  which on the release 3.2 layout are the ``sch_clk`` budgets at TT and the
+  ``cfg_clk`` budgets at every corner (Constraints, above), and the
+  ports whose own register sits behind one. Their paths are reported as "No paths
   found". How many ports such a reading still times was counted on release
   2.0.1's layout and not again since.
 
@@ -501,7 +613,7 @@ side has an arc that the other lacks. The reset ports are left out, because
 their bound is a ``set_max_delay`` from the port, which a setup arc to the
 clock cannot carry.
 
-.. list-table:: Largest difference, model less routed block (ps), release 3.1 layout
+.. list-table:: Largest difference, model less routed block (ps), release 3.2 layout
    :header-rows: 1
 
    * - Corner
@@ -510,22 +622,22 @@ clock cannot carry.
      - Clock to output, late (104)
      - Clock to output, early (104)
    * - SS
-     - +0.01 (``gpu_req_desc[47]``)
-     - -0.01 (``reg_wdata[4]``)
-     - +0.48 (``col_wbuf[7]``)
-     - -0.25 (``gpu_req_ready``)
-   * - TT
-     - -0.01 (``reg_addr[6]``)
-     - -0.00
-     - +0.33 (``scan_out[0]``)
-     - -0.21 (``col_id[10]``)
-   * - FF
-     - +0.01 (``reg_wdata[15]``)
+     - -0.01 (``reg_wdata[9]``)
      - +0.00
-     - +0.29 (``cpu_req_ready``)
-     - -0.12 (``col_bank[2]``)
+     - +0.52 (``reg_ack``)
+     - -0.24 (``cpu_req_ready``)
+   * - TT
+     - -0.01 (``cpu_req_desc[59]``)
+     - +0.00
+     - +0.48 (``scan_out[8]``)
+     - -0.18 (``col_wbuf[3]``)
+   * - FF
+     - +0.00
+     - -0.00
+     - +0.36 (``reg_ack``)
+     - -0.13 (``gpu_req_ready``)
 
-Every arc of the three models, 622 in each, lies within 0.48 ps of the
+Every arc of the three models, 622 in each, lies within 0.52 ps of the
 routed block.
 
 The clock tree arcs carry the insertion delay from the bare clock pin
@@ -545,7 +657,7 @@ The abstract is read in OpenROAD beside the kit's technology LEF alone, and then
 compared with the routed DEF. ``make views`` fails unless its size equals the
 die, every pin of the DEF has the same shapes on the same layers, every signal
 pin lies on the edge and layer that ``flow/pin_order.tcl`` gives it, M1 to M7
-are obstructed, and M8 and M9 carry only the supply pins. On the release 3.1
+are obstructed, and M8 and M9 carry only the supply pins. On the release 3.2
 layout the abstract measured 144.288 x 103.680 um, as routed, and all 316 pins
 matched: 314 signals (148 on the west edge, 53 on the east, 77 on the north
 and 36 on the south) and the two supplies.
@@ -556,7 +668,7 @@ Bad cases
 ``make views-case`` runs each check of the views on a bad input kept in
 ``tests/cases/``, and each must fail, but for the spare flop case, which
 runs once without the constraints' guard, where it must fail, and once with
-it, where it must pass. On the views of the release 3.1 layout, each did:
+it, where it must pass. On the views of the release 3.2 layout, each did:
 
 .. list-table::
    :header-rows: 1
@@ -573,11 +685,11 @@ it, where it must pass. On the views of the release 3.1 layout, each did:
        gives M4
    * - ``views_sdc_from_clock_port.sed``, budgets counted from the clock port
      - hand-off SDC against the source
-     - 13 figures beyond 1 ps, among them setup -114.51 against 24.78 ps and
-       hold -155.01 against 20.33 ps at SS
+     - 13 figures beyond 1 ps, among them setup -107.99 against 51.94 ps and
+       hold -156.62 against 25.61 ps at SS
    * - ``views_model_slow_as_fast.sed``, the SS model handed over as FF
      - model against the routed block
-     - 580 model arcs beyond 2 ps, among them the four clock tree arcs
+     - 609 model arcs beyond 2 ps, among them the four clock tree arcs
    * - the source constraints in ``shift`` at SS, read with the kit's
        Liberty as installed
      - every register clock pin gets a rising edge
@@ -603,14 +715,15 @@ releases 1.1 to 2.0.1 (sign-off's comparison of ports and pin order with
 release 1.0 finds no change), and places them on the new outline. Release
 3.1 places every pin exactly where release 3.0 does, on the same layer, and
 the PINS sections of the two routed DEFs are identical. The tables below are
-written from release 3.1's routed DEF, and the same script gave the same
-rows from release 3.0's (run ``area-03``). Release 2.0.1's positions are
-those of release 1.1, in the notes of its commit.
+written from release 3.2's routed DEF, and the same script gave the same
+rows from release 3.1's (run ``signoff-10``) and release 3.0's (run
+``area-03``). Release 2.0.1's positions are those of release 1.1, in the
+notes of its commit.
 
 .. pin-table-begin
 
-The tables are written by ``scripts/pin_table.tcl`` (``make pin-table RUN=signoff-10``)
-from the routed DEF of run ``signoff-10`` (commit b35f80d). Positions are pin centres in um
+The tables are written by ``scripts/pin_table.tcl`` (``make pin-table RUN=signoff-13``)
+from the routed DEF of run ``signoff-13`` (commit 86b9bd9). Positions are pin centres in um
 from the die's lower left corner, along y on the west and east edges and along x on the north and
 south edges. The pitch is the distance from the pin before.
 
@@ -861,7 +974,7 @@ The supply pins are the block's M8 and M9 mesh, 1.6 um wide at a pitch of
 21.6 um on both layers. M9 straps run north to south from y = 1.071 to
 102.609 um, and M8 straps run west to east from x = 1.080 to 143.208 um.
 Release 3.0 kept the straps' number and offsets and changed only their
-lengths, and release 3.1 keeps release 3.0's straps.
+lengths, and releases 3.1 and 3.2 keep release 3.0's straps.
 
 .. list-table::
    :header-rows: 1
@@ -895,10 +1008,11 @@ memory clocks, which takes the block from 56.2 mW to 22.3 mW and its drop from
 1.87% to 0.61%. Releases 2.0 and 2.0.1 at 0.9375 ns draw 25.22 mW at TT and
 drop 0.73% on the worse rail. Release 3.0 drew 25.30 mW and dropped 1.13% on
 VSS, worst at a clock leaf buffer in the south row's east pin channel.
-Release 3.1 draws 25.33 mW and drops 0.58% on VDD (4.06 mV) and 0.59% on VSS
-(4.15 mV), worst at memory 1 (``g_memory[1].u_queue.u_memory.u_regfile``),
-so the chip grid's share rises to 1.41%. Sign-off computes the drop with
-ideal supplies at the seven M9 pin shapes of each net. Neither the rise in
+Release 3.1 drew 25.33 mW and dropped 0.59% on VSS (4.15 mV). Release 3.2
+draws 25.17 mW and drops 0.59% on VDD (4.11 mV) and 0.60% on VSS (4.21 mV),
+worst at memory 1 (``g_memory[1].u_queue.u_memory.u_regfile``) as in
+release 3.1, so the chip grid's share is 1.40%. Sign-off computes the drop
+with ideal supplies at the seven M9 pin shapes of each net. Neither the rise in
 release 3.0 nor the fall in release 3.1, each at nearly the same power, was
 traced.
 
@@ -911,25 +1025,29 @@ traced.
      - Releases 2.0, 2.0.1
      - Release 3.0
      - Release 3.1
+     - Release 3.2
    * - Block's own grid, sign-off
      - 1.87% (13.1 mV)
      - 0.61% (4.2 mV)
      - 0.73% (5.1 mV)
      - 1.13% (7.9 mV)
      - 0.59% (4.2 mV)
+     - 0.60% (4.2 mV)
    * - Left to the chip grid at the block's supply pins
      - 0.13% (0.9 mV)
      - 1.39% (9.8 mV)
      - 1.27% (8.9 mV)
      - 0.87% (6.1 mV)
      - 1.41% (9.8 mV)
+     - 1.40% (9.8 mV)
 
 At 1.25 ns the same workload draws less current and the drop is smaller
 (an estimate, not run: :doc:`spec`, The 6400 grade at 1.25 ns). The split
 must still be agreed between the two levels before the chip grid is
-designed. Release 3.1 leaves the chip grid a larger share than any earlier
-release, so a chip grid designed to an earlier release's share stays within
-it. One designed to release 3.0's share of 0.87% keeps 0.54% of margin.
+designed. Release 3.2 leaves the chip grid 0.01% (about 0.06 mV) less than
+release 3.1, so a chip grid designed to release 3.1's share must be checked
+against 1.40%. One designed to the share of any earlier release stays within
+it, and one designed to release 3.0's share of 0.87% keeps 0.53% of margin.
 
 Clocks and resets
 -----------------
@@ -950,7 +1068,7 @@ constraints' 0.95 early and 1.05 late, as the chip level applies them to the
 models' arcs. "Behind ``BUFx4``" puts the source constraints' driving cell in
 front of the pin, as sign-off and the port budgets do.
 
-.. list-table:: Clock insertion delay (ps), earliest to latest, release 3.1 layout
+.. list-table:: Clock insertion delay (ps), earliest to latest, release 3.2 layout
    :header-rows: 1
    :widths: 8 10 26 8 16 16 16
 
@@ -964,194 +1082,194 @@ front of the pin, as sign-off and the port budgets do.
    * - SS
      - ``sch_clk``
      - all
-     - 10,158
-     - 134.3 to 224.9
-     - 141.4 to 214.2
-     - 146.7 to 239.3
+     - 10,159
+     - 139.3 to 205.4
+     - 146.6 to 195.6
+     - 161.2 to 231.0
    * - SS
      - ``sch_clk``
      - ungated flops
-     - 3,857
-     - 163.7 to 215.8
-     - 172.4 to 205.6
-     - 176.1 to 230.2
+     - 3,858
+     - 148.4 to 193.3
+     - 156.2 to 184.1
+     - 170.4 to 219.0
    * - SS
      - ``sch_clk``
      - flops behind a clock gate
      - 6,221
-     - 169.4 to 224.9
-     - 178.3 to 214.2
-     - 181.7 to 239.3
+     - 157.8 to 205.4
+     - 166.1 to 195.6
+     - 179.7 to 231.0
    * - SS
      - ``sch_clk``
      - spare flops
      - 64
-     - 165.8 to 213.5
-     - 174.6 to 203.3
-     - 178.2 to 227.8
+     - 149.5 to 193.2
+     - 157.4 to 184.0
+     - 171.5 to 218.8
    * - SS
      - ``sch_clk``
      - memory clock pins
      - 16
-     - 134.3 to 174.4
-     - 141.4 to 166.1
-     - 146.7 to 188.8
+     - 139.3 to 168.1
+     - 146.6 to 160.1
+     - 161.2 to 193.7
    * - SS
      - ``cfg_clk``
      - all
      - 765
-     - 62.8 to 118.0
-     - 66.1 to 112.4
-     - 97.1 to 150.7
+     - 96.8 to 140.5
+     - 101.9 to 133.8
+     - 113.2 to 159.2
    * - SS
      - ``cfg_clk``
      - ungated flops
      - 100
-     - 62.8 to 84.9
-     - 66.1 to 80.8
-     - 97.1 to 126.1
+     - 96.8 to 118.2
+     - 101.9 to 112.6
+     - 113.2 to 136.9
    * - SS
      - ``cfg_clk``
      - flops behind a clock gate
      - 643
-     - 84.7 to 118.0
-     - 89.1 to 112.4
-     - 110.7 to 150.7
+     - 108.7 to 140.5
+     - 114.5 to 133.8
+     - 125.1 to 159.2
    * - SS
      - ``cfg_clk``
      - spare flops
      - 22
-     - 63.2 to 84.5
-     - 66.5 to 80.5
-     - 97.5 to 125.7
+     - 97.1 to 117.0
+     - 102.3 to 111.4
+     - 113.5 to 135.7
    * - TT
      - ``sch_clk``
      - all
-     - 10,158
-     - 97.1 to 165.2
-     - 102.2 to 157.3
-     - 105.1 to 174.6
+     - 10,159
+     - 103.0 to 152.2
+     - 108.4 to 144.9
+     - 116.7 to 168.2
    * - TT
      - ``sch_clk``
      - ungated flops
-     - 3,857
-     - 119.4 to 160.6
-     - 125.7 to 153.0
-     - 127.5 to 170.0
+     - 3,858
+     - 110.9 to 144.9
+     - 116.7 to 138.0
+     - 124.7 to 160.9
    * - TT
      - ``sch_clk``
      - flops behind a clock gate
      - 6,221
-     - 122.7 to 165.2
-     - 129.2 to 157.3
-     - 130.8 to 174.6
+     - 117.0 to 152.2
+     - 123.1 to 144.9
+     - 130.7 to 168.2
    * - TT
      - ``sch_clk``
      - spare flops
      - 64
-     - 122.0 to 158.5
-     - 128.4 to 150.9
-     - 130.1 to 167.8
+     - 112.1 to 144.7
+     - 118.0 to 137.8
+     - 125.9 to 160.7
    * - TT
      - ``sch_clk``
      - memory clock pins
      - 16
-     - 97.1 to 129.4
-     - 102.2 to 123.3
-     - 105.1 to 138.8
+     - 103.0 to 125.9
+     - 108.4 to 119.9
+     - 116.7 to 141.9
    * - TT
      - ``cfg_clk``
      - all
      - 765
-     - 49.1 to 89.6
-     - 51.7 to 85.3
-     - 69.9 to 109.1
+     - 73.5 to 104.8
+     - 77.4 to 99.8
+     - 84.2 to 116.8
    * - TT
      - ``cfg_clk``
      - ungated flops
      - 100
-     - 49.1 to 68.3
-     - 51.7 to 65.1
-     - 69.9 to 92.3
+     - 73.5 to 89.6
+     - 77.4 to 85.3
+     - 84.2 to 101.6
    * - TT
      - ``cfg_clk``
      - flops behind a clock gate
      - 643
-     - 64.7 to 89.6
-     - 68.1 to 85.3
-     - 80.7 to 109.1
+     - 81.5 to 104.8
+     - 85.7 to 99.8
+     - 92.1 to 116.8
    * - TT
      - ``cfg_clk``
      - spare flops
      - 22
-     - 49.7 to 67.8
-     - 52.3 to 64.6
-     - 70.4 to 91.8
+     - 73.6 to 88.7
+     - 77.5 to 84.5
+     - 84.3 to 100.8
    * - FF
      - ``sch_clk``
      - all
-     - 10,158
-     - 75.9 to 132.4
-     - 79.9 to 126.1
-     - 81.4 to 138.8
+     - 10,159
+     - 82.4 to 123.1
+     - 86.8 to 117.2
+     - 91.7 to 133.8
    * - FF
      - ``sch_clk``
      - ungated flops
-     - 3,857
-     - 94.6 to 129.5
-     - 99.5 to 123.3
-     - 100.1 to 135.9
+     - 3,858
+     - 89.6 to 117.1
+     - 94.3 to 111.5
+     - 98.9 to 127.8
    * - FF
      - ``sch_clk``
      - flops behind a clock gate
      - 6,221
-     - 95.8 to 132.4
-     - 100.8 to 126.1
-     - 101.3 to 138.8
+     - 93.5 to 123.1
+     - 98.4 to 117.2
+     - 102.8 to 133.8
    * - FF
      - ``sch_clk``
      - spare flops
      - 64
-     - 97.4 to 127.2
-     - 102.5 to 121.2
-     - 102.9 to 133.6
+     - 90.9 to 117.0
+     - 95.7 to 111.4
+     - 100.2 to 127.7
    * - FF
      - ``sch_clk``
      - memory clock pins
      - 16
-     - 75.9 to 104.5
-     - 79.9 to 99.5
-     - 81.4 to 110.8
+     - 82.4 to 101.7
+     - 86.8 to 96.9
+     - 91.7 to 112.4
    * - FF
      - ``cfg_clk``
      - all
      - 765
-     - 41.2 to 73.8
-     - 43.3 to 70.3
-     - 54.6 to 86.8
+     - 60.0 to 84.8
+     - 63.2 to 80.7
+     - 67.2 to 92.9
    * - FF
      - ``cfg_clk``
      - ungated flops
      - 100
-     - 41.2 to 58.5
-     - 43.3 to 55.7
-     - 54.6 to 73.9
+     - 60.0 to 73.3
+     - 63.2 to 69.8
+     - 67.2 to 81.5
    * - FF
      - ``cfg_clk``
      - flops behind a clock gate
      - 643
-     - 53.3 to 73.8
-     - 56.1 to 70.3
-     - 64.1 to 86.8
+     - 65.9 to 84.8
+     - 69.3 to 80.7
+     - 73.0 to 92.9
    * - FF
      - ``cfg_clk``
      - spare flops
      - 22
-     - 41.7 to 57.8
-     - 43.9 to 55.1
-     - 55.2 to 73.3
+     - 60.2 to 72.7
+     - 63.3 to 69.2
+     - 67.3 to 80.8
 
-.. list-table:: Mean clock arrival at the flops (ps), release 3.1 layout
+.. list-table:: Mean clock arrival at the flops (ps), release 3.2 layout
    :header-rows: 1
 
    * - Corner
@@ -1160,24 +1278,24 @@ front of the pin, as sign-off and the port budgets do.
      - ``cfg_clk``, behind ``BUFx4``
      - ``cfg_clk``, from the pin
    * - SS
-     - 205.8
-     - 192.4
-     - 129.6
-     - 98.9
+     - 199.0
+     - 175.1
+     - 140.5
+     - 123.0
    * - TT
-     - 150.4
-     - 141.7
-     - 93.8
-     - 75.3
+     - 145.7
+     - 130.8
+     - 103.3
+     - 92.0
    * - FF
-     - 119.3
-     - 113.4
-     - 74.3
-     - 62.0
+     - 115.5
+     - 105.5
+     - 82.1
+     - 74.4
 
 The table was written by ``make clock-insertion``
 (``scripts/clock_insertion.tcl``, ``build/insertion/insertion_*.txt``) after
-``make views`` in the sign-off run of the release 3.1 layout, one OpenROAD
+``make views`` in the sign-off run of the release 3.2 layout, one OpenROAD
 session a corner on the hand-off netlist and parasitics, with the ``func``
 constraints. Spare flops are a kind of their own, and the six flops of the
 reset synchronisers are among the ungated ones. The memory clock pins sit
@@ -1196,12 +1314,12 @@ driver and adds that driver's delay ahead of the pin.
 
 The port budgets count from the mean arrival at the flops, midway between
 early and late, with ``BUFx4`` in front of each clock pin. From the bare pin
-the same mean is 13.4 ps earlier on ``sch_clk`` and 30.7 ps earlier on
+the same mean is 23.9 ps earlier on ``sch_clk`` and 17.5 ps earlier on
 ``cfg_clk`` at SS, which is the driver's delay and the slower tree behind its
 transition. Sign-off's clock check, on its own parasitics, puts the mean at
-204.7, 149.8 and 118.9 ps on ``sch_clk`` and 129.2, 93.5 and 74.1 ps on
-``cfg_clk`` at SS, TT and FF, within 1.1 ps of the table, and every port
-register within 11.9 ps of the mean at SS on ``sch_clk`` and within 22.9 ps
+199.2, 146.0 and 115.8 ps on ``sch_clk`` and 140.0, 103.1 and 81.9 ps on
+``cfg_clk`` at SS, TT and FF, within 0.5 ps of the table, and every port
+register within 11.8 ps of the mean at SS on ``sch_clk`` and within 17.0 ps
 on ``cfg_clk`` (limits 46.9 ps and 0.5 ns). The chip tree should clock the
 PHY and the fabric registers that face a copy at that mean after the edge
 leaves a ``BUFx4``-like driver ahead of the copy's clock pin, or at the
@@ -1218,14 +1336,19 @@ assert at least 1 ns before it and ``cfg_rst_n`` at least 6 ns before it. Each
 clock must run at least three cycles while its reset is held, and the first
 access or transfer can follow at the third rising edge after release. Either
 reset can be applied alone. After a reset of ``sch_clk`` alone the scheduler
-first exchanges a restart request with the ``cfg_clk`` domain, which takes
-about three to four ``cfg_clk`` cycles from the release of ``sch_rst_n``, and
-only then acknowledges its fetch of the committed copy and takes a new
-snapshot (:doc:`interface`, Resets). Activation after such a reset comes that
-much later, and until the new snapshot the status registers show the last
-one from before the reset. The timing models carry the reset ports only as
-setup arcs to their clocks, so the chip level must time the reset nets to these
-figures.
+first completes a restart request with the ``cfg_clk`` domain, which can
+start during the reset and ends at most 58 ns after the release of
+``sch_rst_n``. It ends about 5 ns after the release when the reset lasted
+60 ns or more, and within three ``cfg_clk`` cycles when the reset started
+45 ns or more after the previous exchange ended. The longest waits follow a
+short reset started while the previous exchange's answer is still high,
+because the new request waits for that answer to fall. Once the exchange
+has ended, the scheduler acknowledges its fetch of the committed copy and
+takes a new snapshot (:doc:`interface`, Resets). Activation after such a
+reset comes that much later, and until the new snapshot the status registers
+show the last one from before the reset. The timing models carry the reset
+ports only as setup arcs to their clocks, so the chip level must time the
+reset nets to these figures.
 
 Port timing
 -----------
@@ -1233,11 +1356,11 @@ Port timing
 The block's share of each port budget is what is left of the cycle after the
 budget outside and 40 ps of uncertainty, counted from the mean arrival
 (:doc:`spec`, Timing budgets). At 0.9375 ns the outputs settle at SS as
-follows (``make port-settle`` on the release 3.1 layout, on the routed
-netlist with the views' SS parasitics, whose mean arrivals are 205.8 ps on
-``sch_clk`` and 129.6 ps on ``cfg_clk``):
+follows (``make port-settle`` on the release 3.2 layout, on the routed
+netlist with the views' SS parasitics, whose mean arrivals are 199.0 ps on
+``sch_clk`` and 140.5 ps on ``cfg_clk``):
 
-.. list-table:: Latest output change at SS (ps), release 3.1 layout
+.. list-table:: Latest output change at SS (ps), release 3.2 layout
    :header-rows: 1
    :widths: 22 26 18 16 18
 
@@ -1247,70 +1370,73 @@ netlist with the views' SS parasitics, whose mean arrivals are 205.8 ps on
      - The block keeps
      - Left for the wire and receiver
    * - ``dfi_cs_p0``, ``dfi_address_p0``
-     - 364.9 (345.2 without the reset paths)
-     - 159.1
+     - 352.5 (328.6 without the reset paths)
+     - 153.5
      - 272.5
-     - 738.4
+     - 744.0
    * - ``col_*``
-     - 447.6
-     - 241.8
+     - 410.2
+     - 211.2
      - 347.5
-     - 655.7
+     - 686.3
    * - ``*_req_ready``
-     - 475.6 (469.5 without the reset paths)
-     - 269.8
+     - 421.5
+     - 222.5
      - 397.5
-     - 627.7
+     - 675.0
    * - ``reg_ack``, ``reg_rdata``
-     - 405.2
-     - 275.6
+     - 689.4 (426.9 without the reset paths)
+     - 548.9
      - 5,960
-     - 9,684.4
+     - 9,411.1
 
 The last column is the cycle less the change after the mean arrival and the
 40 ps of uncertainty, which is what the wire and the receiver's setup can
 take if the receiver is clocked at the mean arrival. For the DFI command
-that leaves the wire and the PHY 738.4 ps of the 937.5 ps cycle, 113.4 ps
+that leaves the wire and the PHY 744.0 ps of the 937.5 ps cycle, 119.0 ps
 more than the 625 ps budget, and the column report leaves the data path
-655.7 ps against its 550 ps. The latest DFI and ready changes come from the
-output stages of the ``sch_clk`` reset synchroniser
-(``u_sch_reset.g_staged.output_stages[1]`` and ``[0]``), whose outputs change
-only when a reset is released. The latest register port change comes from
-a read data register (``u_registers.reg_rdata[6]``). The ``sch_clk`` inputs
-keep at least 147.75 ps of setup at SS against the request ports' 397.5 ps
-(source constraints in the views' comparison), so the request paths inside
-take at most 249.75 ps. Sign-off reads +151.2 ps at ``cpu_req_valid``, its
+686.3 ps against its 550 ps. The latest DFI change comes from an output stage
+of the ``sch_clk`` reset synchroniser
+(``u_sch_reset.g_staged.output_stages[1]``) and the latest register port
+change from the ``cfg_clk`` one (``u_cfg_reset.stages[1]``), whose outputs
+change only when a reset is released. The latest column report and ready
+changes come from functional registers (``u_arbiter.col_wbuf[4]`` and
+``u_cpu_ingress.req_ready``). The ``sch_clk`` inputs keep at least
+132.90 ps of setup at SS against the request ports' 397.5 ps (source
+constraints in the views' comparison), so the request paths inside take at
+most 264.60 ps. Sign-off's timing gives +137.5 ps at ``cpu_req_valid``, its
 worst input.
 
 The settle times run from the bare clock pin and the mean from behind
 ``BUFx4``. The budgets' ``-max`` delays start at the reference's late
-arrival, 16.6 ps after the mean at SS, and ``BUFx4`` moves the mean by
-13.4 ps. The column "The block keeps" less "After the mean arrival" (+113.4,
-+105.7 and +127.7 ps) therefore runs about 3 ps below the output setup slack
-of the same parasitics, whose worst output keeps +107.9 ps in the views'
-comparison. Sign-off reads +114.3 (``dfi_cs_p0``), +120.4 (``col_wbuf[7]``)
-and +128.5 ps (``cpu_req_ready``) on its own parasitics. Its column report
-figure is 14.7 ps above ours, where release 3.0's was 2.1 ps above, and we
-have not traced the difference.
+arrival, 16.8 ps after the mean at SS, and ``BUFx4`` moves the mean by
+23.9 ps. The column "The block keeps" less "After the mean arrival" (+119.0,
++136.3 and +175.0 ps) therefore runs about 11 ps above the output setup
+slack of the same parasitics, whose worst output keeps +107.87 ps in the
+views' comparison. Sign-off reads +108.1 (``dfi_address_p0[11]``), +129.4
+(``col_wbuf[4]``) and +165.0 ps (``cpu_req_ready``) on its own parasitics,
+6.9 to 10.9 ps below that column. On release 3.1's layout its column report
+figure was 14.7 ps above ours and on release 3.0's 2.1 ps above, and we
+have not traced those differences.
 
 On an LPDDR5-6400 channel the cycle is 312.5 ps longer while the outside
 budgets stay in nanoseconds, so the last two columns gain 312.5 ps on every
 ``sch_clk`` row. The block was not
 timed at 1.25 ns (:doc:`spec`, The 6400 grade at 1.25 ns).
 
-The release 3.1 timing models give the ports the figures below, read from
-the arc logs that ``make views`` wrote on the release 3.1 layout
+The release 3.2 timing models give the ports the figures below, read from
+the arc logs that ``make views`` wrote on the release 3.2 layout
 (``build/views/logs/arcs_SS_model.txt`` and ``arcs_FF_model.txt``). There
 each model is timed in its wrapper against its clock pin, with the 10 fF
 load, the 0.95 and 1.05 derates and no uncertainty. Setup and hold are
 counted before and after the rising edge at the clock pin, and a negative
 setup lets the data arrive after that edge. The routed block gives the same
-figures within 0.48 ps (Timing models, above). ``scan_en`` and ``scan_mode``
+figures within 0.52 ps (Timing models, above). ``scan_en`` and ``scan_mode``
 have no arcs, because the models are written from the ``func`` SDC, which
 holds both at 0. ``reg_wdata[30]`` and ``reg_wdata[31]`` have no arcs either,
 because they reach no cell.
 
-.. list-table:: Input requirements of the timing models (ps), largest of each group, release 3.1 layout
+.. list-table:: Input requirements of the timing models (ps), largest of each group, release 3.2 layout
    :header-rows: 1
 
    * - Inputs
@@ -1321,48 +1447,48 @@ because they reach no cell.
      - Hold, FF
    * - ``cpu_req_valid``
      - ``sch_clk``
-     - 34.95
-     - 107.75
-     - 9.35
-     - 71.46
+     - 65.87
+     - 101.03
+     - 22.27
+     - 72.04
    * - ``cpu_req_desc``
      - ``sch_clk``
-     - 24.78
-     - 119.96
-     - -4.61
-     - 81.89
+     - -13.75
+     - 107.42
+     - -21.90
+     - 73.68
    * - ``gpu_req_valid``
      - ``sch_clk``
-     - -38.41
-     - 125.76
-     - -30.38
-     - 81.43
+     - -0.26
+     - 85.12
+     - -13.32
+     - 63.82
    * - ``gpu_req_desc``
      - ``sch_clk``
-     - 20.86
-     - 120.73
-     - -6.16
-     - 81.82
+     - -13.29
+     - 109.42
+     - -21.97
+     - 74.96
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``cfg_clk``
-     - 69.07
-     - 14.67
-     - 23.55
-     - 22.23
+     - 39.25
+     - 56.00
+     - 10.27
+     - 44.17
    * - ``scan_in[0]`` to ``[14]``
      - ``sch_clk``
-     - 2.54
-     - 134.66
-     - 0.57
-     - 81.51
+     - -0.04
+     - 125.07
+     - -4.39
+     - 76.89
    * - ``scan_in[15]``
      - ``cfg_clk``
-     - 5.33
-     - 60.11
-     - 2.14
-     - 33.45
+     - 10.81
+     - 47.01
+     - 0.63
+     - 35.94
 
-.. list-table:: Output changes of the timing models after the clock pin (ps), release 3.1 layout
+.. list-table:: Output changes of the timing models after the clock pin (ps), release 3.2 layout
    :header-rows: 1
 
    * - Outputs
@@ -1373,40 +1499,40 @@ because they reach no cell.
      - Latest, FF
    * - ``cpu_req_ready``, ``gpu_req_ready``
      - ``sch_clk``
-     - 323.57
-     - 476.11
-     - 180.55
-     - 263.61
+     - 323.53
+     - 421.77
+     - 185.50
+     - 238.57
    * - ``dfi_cs_p0``, ``dfi_address_p0``
      - ``sch_clk``
-     - 275.51
-     - 365.22
-     - 158.15
-     - 214.29
+     - 259.61
+     - 352.73
+     - 147.57
+     - 205.54
    * - ``col_*``
      - ``sch_clk``
-     - 280.44
-     - 448.06
-     - 159.61
-     - 239.90
+     - 258.88
+     - 410.20
+     - 147.60
+     - 220.32
    * - ``reg_ack``, ``reg_rdata``
      - ``cfg_clk``
-     - 197.88
-     - 405.39
-     - 112.99
-     - 212.87
+     - 243.26
+     - 689.93
+     - 136.93
+     - 383.34
    * - ``scan_out[0]`` to ``[14]``
      - ``sch_clk``
-     - 292.75
-     - 432.24
-     - 163.07
-     - 233.35
+     - 273.44
+     - 393.86
+     - 155.20
+     - 220.71
    * - ``scan_out[15]``
      - ``cfg_clk``
-     - 270.08
-     - 314.97
-     - 152.59
-     - 175.75
+     - 283.89
+     - 329.43
+     - 157.36
+     - 179.88
 
 Hold margin at the chip level
 -----------------------------
@@ -1415,38 +1541,37 @@ The block keeps at least 6 ps of hold slack at FF in every mode at sign-off,
 as a goal on the hold slack in its sign-off configuration. In flat timing
 across a hierarchy, hold inside a block reads 4 to 6 ps worse than in the
 block's own timing, so that margin is kept inside the block rather than left
-to the top. The flow repairs hold with 8 ps of margin after the clock tree, at
-global routing and in the post-route ECO, because its own hold figure lies
-within about 2 ps of sign-off's.
+to the top. The flow repairs hold with 8 ps of margin after the clock tree and
+at global routing, and with 11 ps in the post-route ECO, which added 77 hold
+cells on the release 3.2 layout. The ECO takes the larger margin because the
+flow's own extraction has read a memory address input's hold 3.4 ps better
+than sign-off's (run record "Sign-off 12").
 
-.. list-table:: Worst hold slack at sign-off (ps), release 3.1 layout
+.. list-table:: Worst hold slack at sign-off (ps), release 3.2 layout
    :header-rows: 1
 
    * - Corner
      - ``func``, ``shift``, ``capture``
    * - SS
-     - +21.1
+     - +25.4
    * - TT
-     - +12.8
+     - +15.1
    * - FF
-     - +7.8
+     - +8.6
 
-The three modes give the same figure at each corner. Each worst path ends at
-a scan input (pin ``SI``), but a different one at each corner:
-
-- SS, from the port ``scan_in[15]`` into the register block
-  (``u_registers.commit_data[116]``). Its slack also rests on the early
-  arrival that the chip gives ``scan_in[15]`` against its budget.
-- TT, from ``u_arbiter.batch_write`` into a window
-  (``g_bank[4].u_window.age_left[0][6]``).
-- FF, between two registers of the GPU request port
-  (``u_gpu_ingress.skid_desc[1][29]`` to ``u_gpu_ingress.port_desc[56]``).
-
-At FF the inputs keep at least +12.4 ps of hold (``gpu_req_desc[47]``) and
-the outputs +43.6 ps (``dfi_address_p0[3]``). Our own extraction reads
-+8.09 ps at FF (Constraints, above). Release 3.0 kept +7.1 ps at FF, so a
-chip team that budgeted the block's hold from release 3.0 has 0.7 ps more
-inside the block. The chip has not yet been timed flat with four copies.
+The three modes give the same figure at each corner. At SS and TT the worst
+path runs from ``scan_in[4]`` to the scan input (pin ``SI``) of a window
+flop of bank 11 (``g_bank[11].u_window.g_slot[0].stored[9]``), so its slack
+also rests on the early arrival that the chip gives that port against its
+budget. At FF it lies inside the block, from memory 4's read address
+register to the memory's read address input
+(``g_memory[4].u_queue.read_address[0]`` to ``raddr_in[0]``). At FF the
+scan inputs keep at least +11.0 ps of hold (``scan_in[4]``), the functional
+inputs +11.7 ps (``gpu_req_desc[46]``) and the outputs +40.9 ps
+(``dfi_address_p0[8]``). Our own extraction reads +11.06 ps at FF
+(Constraints, above). Release 3.1 kept +7.8 ps at FF, so a chip team that
+budgeted the block's hold from release 3.1 has 0.8 ps more inside the block.
+The chip has not yet been timed flat with four copies.
 
 Bus ownership and start-up
 --------------------------
@@ -1506,11 +1631,11 @@ Identification
 --------------
 
 From release 1.2.1, register 0x14 (ID) tells software which release of the
-block it drives (:doc:`interface`, Identification). Release 3.1 reads
-0x0000_1310 and releases 2.0, 2.0.1 and 3.0 read 0x0000_1200, each set by
-the register block's parameters rather than by spare gates as in release
-1.2.1. A driver reads it once at start-up, in any state of the scheduler,
-with an ordinary read of the register port:
+block it drives (:doc:`interface`, Identification). Release 3.2 reads
+0x0000_1320, release 3.1 0x0000_1310 and releases 2.0, 2.0.1 and 3.0
+0x0000_1200, each set by the register block's parameters rather than by
+spare gates as in release 1.2.1. A driver reads it once at start-up, in any
+state of the scheduler, with an ordinary read of the register port:
 
 .. code-block:: c
 
@@ -1521,7 +1646,7 @@ with an ordinary read of the register port:
        unsigned block = (id >> 12) & 0xff;   /* 0x01: this scheduler */
        unsigned major = (id >> 8) & 0xf;
        unsigned minor = (id >> 4) & 0xf;
-       unsigned metal = id & 0xf;            /* 2.0 to 3.0: 2, 0, 0; 3.1: 3, 1, 0 */
+       unsigned metal = id & 0xf;            /* 2.0 to 3.0: 2, 0, 0; 3.1: 3, 1, 0; 3.2: 3, 2, 0 */
    }
 
 .. list-table:: ID register by release
@@ -1537,16 +1662,17 @@ with an ordinary read of the register port:
      - 0x0000_1200
    * - 3.1
      - 0x0000_1310
+   * - 3.2
+     - 0x0000_1320
 
 Writes to 0x14 are acknowledged and change nothing, and bits 31:20 read 0.
-Release 3.1 changes the function after a reset of ``sch_clk`` alone and
-reads a value of its own, so software can now tell releases 3.0 and 3.1
-apart. Releases 2.0, 2.0.1 and 3.0 share the RTL and read the same value,
-which does no harm because their function is the same. Release 1.1 changed
-the queue room rule and release 1.2 only the layout, so a driver that must
-tell 1.1 from 1.2 cannot do it from this register, since both read 0. Nor
-can a driver tell the grade from it, because both grades run the same
-netlist.
+Releases 3.1 and 3.2 each change the restart exchange and read a value of
+their own, so software can tell releases 3.0, 3.1 and 3.2 apart. Releases
+2.0, 2.0.1 and 3.0 share the RTL and read the same value, which does no harm
+because their function is the same. Release 1.1 changed the queue room rule
+and release 1.2 only the layout, so a driver that must tell 1.1 from 1.2
+cannot do it from this register, since both read 0. Nor can a driver tell
+the grade from it, because both grades run the same netlist.
 The driver must know the channel's grade to pick the timing table.
 
 Data path
@@ -1567,20 +1693,20 @@ and both clocks are driven at 10 ns from their own pins in the test modes.
 ``scan_mode`` = 1 also passes the raw reset ports to every flop, and the tester
 changes them only between clock pulses. The chains are balanced within each
 clock domain, and a chain may invert because the kit's scan flip-flop has only
-an inverted output. In release 3.1 they are:
+an inverted output. In release 3.2 they are:
 
-.. list-table:: Scan chains, release 3.1 layout
+.. list-table:: Scan chains, release 3.2 layout
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
      - Output against input
-   * - 0, 2, 5, 7, 10, 12
+   * - 0, 3, 6, 9, 12
      - ``sch_clk``
      - 671
      - inverted
-   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
      - ``sch_clk``
      - 672
      - true
@@ -1592,21 +1718,21 @@ an inverted output. In release 3.1 they are:
 After the clock tree each domain's flops are taken again in the order of a
 walk down its tree, whole leaves in turn, and cut into the domain's chains
 again with lengths within one flop (``flow/scan_reorder.tcl``). Each chain
-keeps one of the domain's old last flops. Release 3.1 chains six more
-``sch_clk`` flops and four more ``cfg_clk`` flops than release 3.0, the
-registers of the restart exchange and their synchronisers, so the lengths,
-the order and the membership of the chains all differ from release 3.0's.
-The pattern generator must read the chains from the release 3.1 netlist.
+keeps one of the domain's old last flops. Release 3.2 chains one more
+``sch_clk`` flop than release 3.1, the restart exchange's register that marks
+a reset in progress (``u_shadow.in_reset``), so the lengths, the order and
+the membership of the chains all differ from release 3.1's. The pattern
+generator must read the chains from the release 3.2 netlist.
 
 The counts come from the chain trace of ``scripts/scan_flush.tcl`` on the
-release 3.1 layout, which finds 10,815 chained flops and 86 spare flops off
+release 3.2 layout, which finds 10,816 chained flops and 86 spare flops off
 the chains. The flow's chain report (``scan_chains.rpt``) gives the same
 lengths, but it is written when the chains are first stitched, before the
 reorder, and its first and last flops are not those of the routed netlist.
 No chain holds an inverter from repair, so each chain's polarity follows
 from its flop count. ``make scan-flush`` shifts a pattern through each chain
 in the routed netlist, and passed on all 16 chains in the sign-off run of
-this layout (run record "Sign-off 10").
+this layout (run record "Sign-off 13").
 
 Six flip-flops are not scanned. They are the flops of the asynchronous reset
 synchronisers (``DFFASRHQNx1``), for which the kit has no scan twin:
@@ -1654,28 +1780,25 @@ cell clears its ``dont_touch`` and takes it off the tie net. A spare flop
 that it uses is either linked into a chain of its clock in metal or listed as
 unscanned.
 
-Releases 2.0 to 3.1 build the ID register in the RTL and use no spare cell,
+Releases 2.0 to 3.2 build the ID register in the RTL and use no spare cell,
 and every ``spare_g*`` cell stays out of the fault list.
 
 Spares left for the next metal change
 -------------------------------------
 
-Release 3.1 uses none of its spares, so every group holds its whole mix: 21
+Release 3.2 uses none of its spares, so every group holds its whole mix: 21
 groups of 25 cells and 11 register groups of 29, with two ``cfg_clk`` flops
 and two more tie cells each (:doc:`floorplan`, One group, and Groups and
 sites). Every spare sits beside a ``TIELOx1`` of its own row, and no tie
 cell serves more than three spares. Cutting a spare off its tie net routes
-that net again, and a tie net that reaches M4 costs the M4 and V3 masks as
-well. In release 3.1 one tie net does. ``spare_g13_tie_0``, which ties
-``spare_g13_inv_0`` and ``spare_g13_flop_0``, was routed with 0.25 um of M4
-between two V3 vias, so the spare check fails its ``layers`` item with 532
-of 534 spares on tie nets within M2 and M3. A metal change that uses either
-of these two spares takes the M4 and V3 masks, and one that avoids them
-stays within M2 and M3 as in release 3.0. Every tie net is at most 2.1 um
-long. The spare check prints these figures by group (``make spares-check``,
-``ties`` lines, and ``left`` lines after a metal change).
+that net again, and a tie net that reached M4 would cost the M4 and V3
+masks as well. In release 3.2 every tie net stays within M2 and M3 (534 of
+534 spares), so a metal change that uses any spare stays within M2 and M3.
+Every tie net is at most 2.1 um long. The spare check prints these figures
+by group (``make spares-check``, ``ties`` lines, and ``left`` lines after a
+metal change).
 
-.. list-table:: Spares in release 3.1
+.. list-table:: Spares in release 3.2
    :header-rows: 1
 
    * - Kind
@@ -1684,12 +1807,12 @@ long. The spare check prints these figures by group (``make spares-check``,
      - Largest distance to the nearest, elsewhere and beside the memories (um)
    * - ``INV``
      - 64
-     - 63 (``spare_g13_inv_0`` reaches M4)
-     - 21.1, 28.4
+     - 64
+     - 21.4, 28.4
    * - ``NAND2``
      - 64
      - 64
-     - 20.0, 27.2
+     - 20.3, 27.5
    * - ``NOR2``
      - 64
      - 64
@@ -1697,7 +1820,7 @@ long. The spare check prints these figures by group (``make spares-check``,
    * - ``AOI21``
      - 32
      - 32
-     - 21.7, 28.8
+     - 21.8, 28.8
    * - ``OAI21``
      - 32
      - 32
@@ -1705,11 +1828,11 @@ long. The spare check prints these figures by group (``make spares-check``,
    * - ``AOI22``
      - 32
      - 32
-     - 22.2, 29.5
+     - 21.8, 29.8
    * - ``OAI22``
      - 32
      - 32
-     - 22.9, 29.0
+     - 22.3, 29.3
    * - ``XOR2``
      - 32
      - 32
@@ -1717,23 +1840,23 @@ long. The spare check prints these figures by group (``make spares-check``,
    * - ``AO22``
      - 32
      - 32
-     - 22.2, 29.3
+     - 22.2, 29.0
    * - ``BUF``
      - 32
      - 32
      - 21.8, 29.3
    * - ``sch_clk`` flop
      - 64
-     - 63 (``spare_g13_flop_0`` reaches M4)
-     - 20.9, 27.8
+     - 64
+     - 20.8, 27.8
    * - ``cfg_clk`` flop
      - 22, in the register groups
      - 22
-     - 18.5 from any ``cfg_clk`` flop
+     - 19.8 from any ``cfg_clk`` flop
    * - Tie high
      - 32
      - 32 (output open, no tie net)
-     - 23.3, 29.8
+     - 22.7, 29.9
    * - Tie low
      - 310, the sources of the tie nets
      -
@@ -1744,6 +1867,5 @@ nearest spare of the kind, given apart for the cells in a pin channel or on
 a memory halo (bounds 27 and 42 um, and 25 um from every ``cfg_clk`` flop to
 a ``cfg_clk`` spare flop). The table comes from the ``distance``, ``ties``
 and ``layers`` lines of ``make spares-check`` (``scripts/check_spares.tcl``)
-on the routed DEF of the release 3.1 layout, run as a step of that layout's
-sign-off run (run record "Sign-off 10"). It passed every item but
-``layers``.
+on the routed DEF of the release 3.2 layout, run as a step of that layout's
+sign-off run (run record "Sign-off 13"). It passed every item.

@@ -1031,23 +1031,29 @@ Four tests of our own stand beside the bench:
 
 - ``tests/crossing_reset_tb.sv`` (``make crossing-reset``) resets ``sch_clk``
   alone at 250 ps steps across commit acknowledges and across the snapshot
-  loop, and in chains of three resets across the restart exchange, and
-  watches ``commit_accepted``, ``snapshot_config`` and ``snapshot_status``.
+  loop, in chains of three resets across the restart exchange, and within
+  and after a reset of ``cfg_clk`` followed by a short second reset (the
+  reload sweep), and watches ``commit_accepted``, ``snapshot_config`` and
+  ``snapshot_status``.
   A sample fails when its bus changed after the edge before its qualifier's
   high stretch began at the register side's synchroniser output. After each
   point the test reads REFUSED and compares it and the running
   configuration with the committed copy. It fails on release 3.0's RTL on
-  every monitor (``make crossing-reset-case``) and on the first form of the
+  every monitor (``make crossing-reset-case``), on the first form of the
   exchange, which cleared ``restart_req`` in a reset, in the chain sweep
-  (``make crossing-reset-chain-case``).
+  (``make crossing-reset-chain-case``), and on the first form of release
+  3.2's mend (DR-98) in the reload sweep (``make
+  crossing-reset-reload-case``).
 - ``tests/first_ack_sweep_tb.sv`` (``make first-ack-sweep``) presents a read
   as ``cfg_rst_n`` is released and releases ``sch_rst_n`` 0 to 70 ns later in
   0.1 ns steps; every first acknowledge must fall on edges 8 to 14. It then
   pulses ``sch_rst_n`` for 3 ns at 121 times in the reload after a reset of
-  ``cfg_clk`` alone (edges 8 to 18), and resets ``sch_clk`` alone 240 times,
-  2 to 121.5 ns wide, after each of which the restart exchange must end
-  within three ``cfg_clk`` cycles of the release. The cases narrow the first
-  range to 13 edges and the exchange to 20 ns, and each must fail.
+  ``cfg_clk`` alone (edges 8 to 18), and twice, 20 to 35 ns apart, at 496
+  pairs of times (edges 8 to 23). Last it resets ``sch_clk`` alone 377
+  times, 2 to 100 ns wide and started 0 to 100 ns after the last exchange
+  ended, after each of which the restart exchange must end within 60 ns of
+  the release. The cases narrow the first range to 13 edges and the
+  exchange to 50 ns, and each must fail.
 - ``tests/drain_activation_tb.sv`` (``make drain-activation``) commits an
   enable at 93 times during and after a drain and holds the commands around
   activation to the interface's rules (Enable, disable and drain), among
@@ -1055,17 +1061,20 @@ Four tests of our own stand beside the bench:
   case allows none after activation and must fail.
 - ``tests/reset_order_xcheck_tb.sv`` (``make reset-order-xcheck``) is a
   four-state simulation from power-up, with every register unknown and both
-  resets asserted. Each of its 40 points is a run of its own: ``cfg_rst_n``
+  resets asserted. Each of its 80 points is a run of its own: ``cfg_rst_n``
   is released at 40 ns and ``sch_rst_n`` 6, 7, 10, 20 or 40 ``cfg_clk``
   edges later, 1 or 3 edges later or earlier, or with it, at both
-  ``sch_clk`` periods and two ``cfg_clk`` phases. Software then enables the
+  ``sch_clk`` periods and two ``cfg_clk`` phases; or ``sch_rst_n`` is
+  released 2.5 to 7 ns into the run, before or just after ``cfg_clk``'s
+  first edge, at four phases, where ``restart_req`` is checked from the
+  time that the interface gives (Resets). Software then enables the
   block and commits, and 32 descriptors go in on each port. From each
   domain's release every control output, every ``col_*`` field while
   ``col_valid`` is 1, ``reg_rdata`` while ``reg_ack`` is 1, and every level
   of the register crossings must be known, and a point also fails without
   ready, a DFI command or a column report. Release 3.1's RTL fails all 40
-  points on ``restart_req`` or ``restart_ack`` (``make
-  reset-order-xcheck-case``). The simulator takes the else branch of an
+  points of resets released apart or together on ``restart_req`` or
+  ``restart_ack`` (``make reset-order-xcheck-case``). The simulator takes the else branch of an
   ``if`` whose condition is unknown, so on that RTL the fetch stalls and
   ready never rises, and no port reads unknown.
 

@@ -78,3 +78,8 @@ ci-597314e,2026-12-24,597314e,ci,79.9,0,,,,47996,,"make ci through .ci/run from 
 drain-activation,2026-12-24,ddd3d26,rtl,,,,,,,,"make drain-activation: 93 enables during and after a drain; drain commands at activation and the edge after it, an ACT-2 up to two edges after; the first command after the drain PREab in every point; the case (none after activation) fails"
 drc-draws-3.1,2026-12-24,f4ddae4,drc,,,,,0,49150,,"seeds 2 to 33 of sign-off's DRC deck on release 3.1's stream (f271a858), six side by side: each 0 violations beyond the stock classes; with the default draw of signoff-10, 152 of 165 windows checked (92.1 % of the die)"
 ci-b526c88,2026-12-24,b526c88,ci,79.9,0,,,,47996,,"make ci through .ci/run from a fresh clone with an empty home folder: 13 passed, 0 failed, 535 s; the sign-off step PARTIAL with bench, coverage and mutants open on signoff/pending"
+reset-order-01,2026-12-24,70ea28d,rtl,,,,,,,,"restart_req given a value from power-up (first fix): make reset-order-xcheck 40 of 40 points pass, release 3.1's RTL fails all 40 on restart_req or restart_ack unknown; crossing-reset 2,003 points 0 violations; exchange 4.70 to 25.61 ns after 240 resets of sch_clk alone (release 3.1: 27.2 to 37.5 ns); a draft whose request followed the inverse of the answer in reset gave 4.8 to 61.9 ns and was not kept"
+signoff-11,2026-12-24,9f52758,signoff,42.0,0,6.0,0,0,48997,7966.8,"layout of release 3.2's first fix, make signoff SIGNOFF_MODE=--record: SIGNOFF PASS, 29 passed, nothing pending; hold SS/TT/FF +22.0/+11.7/+6.0 ps, 291 hold cells, 25.39 mW, IR 0.61 %, SLVT 5.4 %; 16 of 16 own steps incl. spares 534 of 534 on M2 and M3; not released after the review found DR-98; a first start with --release --record stopped at once (the record needs a run of its own); DRC draws on its stream stopped after 10 of 32 seeds (each passed) when the layout was dropped"
+review-3.2,2026-12-24,b296ed3,rtl,,,,,,,,"review of the first fix: stale restart answer after a sch_clk reset released near cfg_running's rise and a second short reset (42 of 2,196 points at 0.9375 ns, 45 at 1.25 ns; 36 stale answers in 85,846 random resets); second fix (cfg_running one edge earlier): 0 in 3,452 sweep points and 86,134 random resets; crossing-reset 2,577 points 0 violations, its reload case fails 9f52758 with 304 fault lines; reset-order-xcheck 80 of 80; first acknowledge 8 to 23 over 496 pairs; exchange 4.69 to 57.03 ns over 377 resets"
+signoff-12,2026-12-24,6f2952b,signoff,58.0,0,5.2,0,0,,7957.6,"second fix's layout; first start at a914b23 stopped at the global route check (2 M4 gcell edges over after repair along a south memory's top), M4 then keeps a fifth back; sign-off FAIL on the goal alone: hold 5.2 ps at FF on a memory address input against 6 ps (flow's extraction 8.6 ps); 28 checks passed, 44,418 synthesised cells, 25.17 mW"
+signoff-13,2026-12-24,86b9bd9,signoff,58.0,0,8.6,0,0,49153,7963.8,"release 3.2 layout (second fix, M4 keeps a fifth back, ECO hold to 11 ps), make signoff SIGNOFF_MODE=--record: SIGNOFF PASS, 29 passed, nothing pending; setup outputs +108.1, shift +485.9 ps; hold SS/TT/FF +25.4/+15.1/+8.6 ps; 425 hold cells; 25.17 mW; IR 0.60 %; SLVT 7.1 %; 16 of 16 own steps incl. reset order check 80 of 80 and spares 534 of 534 on M2 and M3"

@@ -29,16 +29,16 @@ lyrebird_sch,bench_rotation_bl32_banks_without_columns,0
 lyrebird_sch,bench_rotation_bl32_cycles_per_column,5.997
 lyrebird_sch,bench_single_port_rate_cpu_descriptors_per_cycle,1
 lyrebird_sch,bench_single_port_rate_gpu_descriptors_per_cycle,1
-lyrebird_sch,cell_area_um2,7984.63
+lyrebird_sch,cell_area_um2,7963.81
 lyrebird_sch,core_area_um2,14428.8
 lyrebird_sch,die_area_um2,14959.8
-lyrebird_sch,excepted_endpoints,18682
+lyrebird_sch,excepted_endpoints,18684
 lyrebird_sch,exceptions,26
-lyrebird_sch,hold_slack_ns,0.007758
+lyrebird_sch,hold_slack_ns,0.008605
 lyrebird_sch,max_delays_ns,17.9375
 lyrebird_sch,period_ns,0.9375
-lyrebird_sch,power_mw,25.328
-lyrebird_sch,setup_slack_ns,0.033371
-lyrebird_sch,synth_cells,44333
-lyrebird_sch,timed_endpoints,67439
-lyrebird_sch,wire_length_um,352976
+lyrebird_sch,power_mw,25.1738
+lyrebird_sch,setup_slack_ns,0.058038
+lyrebird_sch,synth_cells,44418
+lyrebird_sch,timed_endpoints,67445
+lyrebird_sch,wire_length_um,345987
