@@ -248,10 +248,11 @@ RELEASE_COMMIT_2.0 := 2ddd24e
 RELEASE_COMMIT_2.0.1 := 819a977
 RELEASE_COMMIT_3.0 := 2fad31e
 RELEASE_COMMIT_3.1 := f4ddae4
+RELEASE_COMMIT_3.2 := e9deca5
 RELEASE_GOALS_1.2.1 := kit synth metal
 RELEASE_RESULT_1.2.1 := build/metal/final
 RELEASE_SUMS ?= flow/releases/release-$*.sha256
-RELEASES := 1.0 1.1 1.2 1.2.1 2.0 2.0.1 3.0 3.1
+RELEASES := 1.0 1.1 1.2 1.2.1 2.0 2.0.1 3.0 3.1 3.2
 
 .PHONY: releases $(addprefix release-,$(RELEASES)) release-case
 releases: $(addprefix release-,$(RELEASES))

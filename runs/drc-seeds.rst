@@ -409,3 +409,25 @@ The count over the default draw of run ``signoff-10`` and the 32 seeds::
 The default draw of this run covers one window in the south row that release
 3.0's did not. The 13 windows left lie over the memory rows and the pin
 channels, as before.
+
+Release 3.2
+-----------
+
+Release 3.2 keeps the same die. Seeds 2 to 33 ran with the same command on
+the GDS of run ``signoff-13`` (``8d51e89e``), five side by side; every draw
+passed with 0 violations beyond the stock classes. The count over the
+default draw of run ``signoff-13`` and the 32 seeds::
+
+    windows checked (#) and not (.), north row first
+      10 ####..###.#.###
+       9 ###.###########
+       8 ###.#####.#.###
+       7 ###############
+       6 ###############
+       5 ###############
+       4 ###############
+       3 ###############
+       2 ###.###########
+       1 ###########.###
+       0 ###.#####...###
+    PASS 151 of 165 windows, 91.5% of the die, threshold 90%
