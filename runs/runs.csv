@@ -83,3 +83,6 @@ signoff-11,2026-12-24,9f52758,signoff,42.0,0,6.0,0,0,48997,7966.8,"layout of rel
 review-3.2,2026-12-24,b296ed3,rtl,,,,,,,,"review of the first fix: stale restart answer after a sch_clk reset released near cfg_running's rise and a second short reset (42 of 2,196 points at 0.9375 ns, 45 at 1.25 ns; 36 stale answers in 85,846 random resets); second fix (cfg_running one edge earlier): 0 in 3,452 sweep points and 86,134 random resets; crossing-reset 2,577 points 0 violations, its reload case fails 9f52758 with 304 fault lines; reset-order-xcheck 80 of 80; first acknowledge 8 to 23 over 496 pairs; exchange 4.69 to 57.03 ns over 377 resets"
 signoff-12,2026-12-24,6f2952b,signoff,58.0,0,5.2,0,0,,7957.6,"second fix's layout; first start at a914b23 stopped at the global route check (2 M4 gcell edges over after repair along a south memory's top), M4 then keeps a fifth back; sign-off FAIL on the goal alone: hold 5.2 ps at FF on a memory address input against 6 ps (flow's extraction 8.6 ps); 28 checks passed, 44,418 synthesised cells, 25.17 mW"
 signoff-13,2026-12-24,86b9bd9,signoff,58.0,0,8.6,0,0,49153,7963.8,"release 3.2 layout (second fix, M4 keeps a fifth back, ECO hold to 11 ps), make signoff SIGNOFF_MODE=--record: SIGNOFF PASS, 29 passed, nothing pending; setup outputs +108.1, shift +485.9 ps; hold SS/TT/FF +25.4/+15.1/+8.6 ps; 425 hold cells; 25.17 mW; IR 0.60 %; SLVT 7.1 %; 16 of 16 own steps incl. reset order check 80 of 80 and spares 534 of 534 on M2 and M3"
+release-3.2,2026-12-24,e9deca5,release,58.0,0,8.6,0,0,49153,7963.8,"release 3.2 is e9deca5, whose build inputs are 86b9bd9's; make release-3.2 built it from its commit and matched flow/releases/release-3.2.sha256 (DEF, stream and netlist OK)"
+ci-b7c48f3,2026-12-24,b7c48f3,ci,,,,,,,,"make ci through .ci/run from a fresh clone with an empty home folder: 14 passed, 0 failed, about 14 minutes beside no other job; front checks, crossing test with its three cases and the reset order check with its case pass"
+drc-draws-3.2,2026-12-24,86b9bd9,drc,,,,,0,49153,,"seeds 2 to 33 of sign-off's DRC deck on release 3.2's stream (8d51e89e), five side by side: each 0 violations beyond the stock classes; with the default draw of signoff-13, 151 of 165 windows (91.5 % of the die)"
