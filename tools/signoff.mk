@@ -47,6 +47,24 @@ reset-xcheck-case:
 	    $(XCHECK_DIR)-case/open_output.v > $(XCHECK_DIR)-case/run.log 2>&1
 	grep 'dfi_address_p0 is unknown' $(XCHECK_DIR)-case/run.log
 
+# FOUR-STATE POWER-UP OF THE NETLIST AROUND CFG_CLK'S FIRST EDGE
+# Not one of make signoff's steps. The case leaves the register block's crossing levels unknown at a
+# point inside the window that the interface states (Resets), and must fail.
+POWER_UP_DIR := $(BUILD)/power_up_netlist
+POWER_UP_SIMULATOR = poppy sim --top power_up_netlist_tb --seed 1 --threads 2 -nospecify
+
+.PHONY: power-up-netlist power-up-netlist-case
+
+power-up-netlist:
+	XCHECK_SIMULATOR='$(POWER_UP_SIMULATOR)' JOBS=6 scripts/power_up_netlist.sh check $(POWER_UP_DIR)/check \
+	    $(SIGNED_DIR)/$(TOP).v
+
+power-up-netlist-case:
+	mkdir -p $(POWER_UP_DIR)
+	! XCHECK_SIMULATOR='$(POWER_UP_SIMULATOR)' JOBS=1 scripts/power_up_netlist.sh case $(POWER_UP_DIR)/case \
+	    $(SIGNED_DIR)/$(TOP).v > $(POWER_UP_DIR)/case.log 2>&1
+	grep -E '^judged unknown .*ready 0, 0 commands' $(POWER_UP_DIR)/case.log
+
 signoff-cases: scan-flush-case reset-xcheck-case views-case memory-clock-case spares-case port-buffers-case \
     routed-check-case
 
