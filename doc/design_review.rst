@@ -1223,11 +1223,10 @@ second form.
        samples
      - serious
      - None in the RTL: the request has no value to take before
-       ``cfg_clk``'s reset is sampled. The interface states the window (up
-       to six ``sch_clk`` cycles after the later of that edge and the
-       release) and that the outputs stay known
+       ``cfg_clk``'s reset is sampled. The interface states the window and
+       its effect on a four-state simulation of a netlist (Resets)
      - ``make reset-order-xcheck`` (40 points released around the first
-       ``cfg_clk`` edge)
+       ``cfg_clk`` edge, RTL); ``make power-up-netlist`` (final netlist)
    * - DR-100
      - A 3 ns reset of ``sch_clk`` started while the last exchange's answer
        was still high: the exchange ended 57.0 ns after release, where the

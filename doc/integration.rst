@@ -46,10 +46,9 @@ The same three levels cross between the domains as in release 3.1
 With both resets asserted from power-up, no output and no crossing level is
 unknown once each domain's reset has been released, in either order,
 provided ``sch_rst_n`` ends more than two ``sch_clk`` cycles after the first
-rising edge of ``cfg_clk``. If it ends earlier, ``restart_req``, which is
-internal, can stay unknown for up to six ``sch_clk`` cycles after the later
-of that edge and the release, and the outputs stay known (:doc:`interface`,
-Resets). In release 3.1 the request stayed unknown when ``cfg_rst_n`` was
+rising edge of ``cfg_clk``; what an earlier release does, and how a chip's
+four-state power-up simulation avoids it, is in :doc:`interface`, Resets.
+In release 3.1 the request stayed unknown when ``cfg_rst_n`` was
 released six or more ``cfg_clk`` edges before ``sch_rst_n``, so a chip's
 four-state power-up simulation never saw ready or a DFI command (run record
 "Reset order 01"). A chip team changes the following:

@@ -795,9 +795,21 @@ a clock edge. With both resets asserted from power-up, no output and no level
 between the two domains is unknown once each domain's reset has been
 released, in either order, provided ``sch_rst_n`` ends more than two
 ``sch_clk`` cycles after the first rising edge of ``cfg_clk``. If it ends
-earlier, the scheduler's restart request (an internal level) can stay
+earlier, the scheduler reads the register block's levels before their reset
+has been sampled, and its restart request (an internal level) can stay
 unknown for up to six ``sch_clk`` cycles after the later of that edge and
-the release; the outputs are not affected.
+the release. A four-state simulation of a netlist can then leave ready and
+other outputs unknown for good: on the final netlist, at some releases in
+that window, ``cpu_req_ready``, ``gpu_req_ready``, ``dfi_cs_p0`` and
+``dfi_address_p0`` stayed unknown after an enable and commit, while
+register accesses were acknowledged. A
+chip's four-state power-up simulation therefore releases ``sch_rst_n`` more
+than two ``sch_clk`` cycles after ``cfg_clk``'s first rising edge. In
+silicon each of those flip-flops holds 0 or 1; with the register block's
+four crossing levels (``cfg_running``, ``restart_ack``, ``commit_req`` and
+``snapshot_ack``) set to each of their 16 power-up values, the same
+simulation of the final netlist ended with every output known, ready raised
+and PREab and REFab issued (verification plan, Releases 3.1 and 3.2).
 
 **Reset of ``sch_clk`` alone.** Ready falls at once and every queued request
 is dropped without a report. The bank states become unknown. Once released,

@@ -1027,7 +1027,7 @@ case (``make bench-id-write-case``) lets a write load ``ID`` in a copy of the
 register block; ``test=registers`` fails there on the read after the write
 alone.
 
-Four tests of our own stand beside the bench:
+Five tests of our own stand beside the bench:
 
 - ``tests/crossing_reset_tb.sv`` (``make crossing-reset``) resets ``sch_clk``
   alone at 250 ps steps across commit acknowledges and across the snapshot
@@ -1078,10 +1078,28 @@ Four tests of our own stand beside the bench:
   ``if`` whose condition is unknown, so on that RTL the fetch stalls and
   ready never rises, and no port reads unknown.
 
+- ``tests/power_up_netlist_tb.sv`` (``make power-up-netlist``) runs the
+  same kind of power-up on the final netlist, without traffic and with
+  ``cfg_clk``'s first rising edge at 5, 7 or 9 ns, and is not a step of
+  ``make signoff``. Its 136 judged points must each end with every output
+  known, register accesses acknowledged, ready raised after the enable and
+  commit, and PREab and REFab issued: 40 release ``sch_rst_n`` more than
+  two ``sch_clk`` cycles after that edge (up to 150 ns) at both periods,
+  and 96 release it at 2.5 to 5 ns, before the edge, with the register
+  block's four crossing levels held at each of their 16 power-up values
+  until the edge has sampled its reset. 18 more points release it at 2.5
+  to 5 ns with those levels unknown and are listed, not judged. On release
+  3.2's netlist all 136 passed, and 5 of the 18 left ``cpu_req_ready``,
+  ``gpu_req_ready``, ``dfi_cs_p0`` and ``dfi_address_p0`` unknown to the
+  end of the run with no DFI command (run record "Power-up netlist 01").
+  The case judges one of those listed points and must fail (``make
+  power-up-netlist-case``).
+
 The first three are zero-delay, two-state simulations, so they judge the
 order of events at the crossings and not metastable windows. The four-state
-check runs on the RTL only; the held four-state check of both resets
-together runs on the final netlist as well.
+check of reset orders runs on the RTL only; the held four-state check of
+both resets together, and the power-up check around ``cfg_clk``'s first
+edge, run on the final netlist.
 
 Open points
 -----------
