@@ -87,3 +87,4 @@ release-3.2,2026-12-24,e9deca5,release,58.0,0,8.6,0,0,49153,7963.8,"release 3.2 
 ci-b7c48f3,2026-12-24,b7c48f3,ci,,,,,,,,"make ci through .ci/run from a fresh clone with an empty home folder: 14 passed, 0 failed, about 14 minutes beside no other job; front checks, crossing test with its three cases and the reset order check with its case pass"
 drc-draws-3.2,2026-12-24,86b9bd9,drc,,,,,0,49153,,"seeds 2 to 33 of sign-off's DRC deck on release 3.2's stream (8d51e89e), five side by side: each 0 violations beyond the stock classes; with the default draw of signoff-13, 151 of 165 windows (91.5 % of the die)"
 power-up-netlist-01,2026-12-24,eaba56d,netlist,,,,,,,,"four-state power-up of release 3.2's final netlist around cfg_clk's first edge (make power-up-netlist): 136 of 136 judged points end known (40 outside the window, 96 inside it with the four crossing levels at each power-up value); 5 of 18 listed points inside it with those levels unknown leave ready, dfi_cs_p0 and dfi_address_p0 unknown for good; the case fails; documents corrected, RTL unchanged"
+ci-76d3d1d,2026-12-24,76d3d1d,ci,,,,,,,,"make ci through .ci/run from a fresh clone with an empty home folder: 14 passed, 0 failed, about 15 minutes beside no other job"
