@@ -30,6 +30,14 @@ sdc = ["constraints/lyrebird_sch_capture.sdc"]
 
 # MEMORIES
 
+# A second bench of the same top, beside the bench in tb/: the round-robin within every bank group, from
+# every bank (tests/rotation_groups_tb.sv).
+[[extra_bench]]
+top = "rotation_groups_tb"
+files = ["tb/sch_model_pkg.sv", "tb/dram_checker.sv", "tests/rotation_groups_tb.sv"]
+plusargs = ["+test=rotation_groups"]
+
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_fault_pkg.sv", "models/fakeregfile_64x64.sv"]
