@@ -233,6 +233,68 @@ bench-id-write-case: $(BENCH_KIT_CELLS)
 	    echo "FAIL  the registers run did not fail on the written ID alone ($$log)"; exit 1; \
 	fi
 
+# ROUND-ROBIN BENCH
+# tests/rotation_groups_tb.sv, sign-off's extra bench, built and run on its own. Its case builds it on a copy
+# of the RTL whose arbiter takes a group's last grant from the wrong slice of the grant vector (bits 3g
+# upwards for group g), which in groups 1 to 3 makes the pointer skip the bank after the last grant. The
+# run must fail there at a held bank's wait for banks 5, 7, 10, 11, 13, 14 and 15, the held banks that
+# are passed over for as long as the streamed bank has a request, and at no bank of group 0, which the
+# case does not change.
+ROTATION_TOP = rotation_groups_tb
+ROTATION_DIR = $(BUILD)/rotation_groups
+ROTATION_FILES = models/fakeregfile_fault_pkg.sv models/fakeregfile_64x64.sv tb/cell_models.sv \
+    $(BENCH_KIT_CELLS) $(RTL_FILES) tb/sch_model_pkg.sv tb/dram_checker.sv tests/rotation_groups_tb.sv
+ROTATION_CASE_DIR = $(BUILD)/rotation_case
+ROTATION_CASE_FILES = $(patsubst rtl/%,$(ROTATION_CASE_DIR)/rtl/%,$(ROTATION_FILES))
+ROTATION_CASE_BANKS = 5 7 10 11 13 14 15
+
+# rotation_build DIR, FILES
+define rotation_build
+	mkdir -p $(1)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	    --top-module $(ROTATION_TOP) -Mdir $(1)/verilator $(2) \
+	    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+.PHONY: bench-rotation-groups bench-rotation-case
+
+bench-rotation-groups: $(BENCH_KIT_CELLS)
+	$(call rotation_build,$(ROTATION_DIR),$(ROTATION_FILES))
+	@log=$(ROTATION_DIR)/test-rotation_groups.log; \
+	timeout 120 $(ROTATION_DIR)/verilator/V$(ROTATION_TOP) +test=rotation_groups $(BENCH_PERIOD) +verilator+quiet \
+	    > $$log 2>&1; \
+	grep -E '^(bank .* held|FIGURE)' $$log; \
+	if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "pass  test=rotation_groups"; \
+	else \
+	    echo "FAIL  test=rotation_groups ($$log)"; exit 1; \
+	fi
+
+bench-rotation-case: $(BENCH_KIT_CELLS)
+	rm -rf $(ROTATION_CASE_DIR)
+	mkdir -p $(ROTATION_CASE_DIR)
+	cp -r rtl $(ROTATION_CASE_DIR)/rtl
+	sed -f tests/cases/arbiter_group_pointer_slice.sed rtl/sch_arbiter.sv > $(ROTATION_CASE_DIR)/rtl/sch_arbiter.sv
+	test "$$(diff rtl/sch_arbiter.sv $(ROTATION_CASE_DIR)/rtl/sch_arbiter.sv | grep -c '^>')" = 1
+	grep -q 'last_granted\[4 \* g +: 4\] <= chosen\[3 \* g +: 4\];' $(ROTATION_CASE_DIR)/rtl/sch_arbiter.sv
+	$(call rotation_build,$(ROTATION_CASE_DIR),$(ROTATION_CASE_FILES))
+	@log=$(ROTATION_CASE_DIR)/test-rotation_groups.log; \
+	timeout 120 $(ROTATION_CASE_DIR)/verilator/V$(ROTATION_TOP) +test=rotation_groups $(BENCH_PERIOD) \
+	    +verilator+quiet > $$log 2>&1; \
+	grep 'BENCH FAIL.*request 0 waited' $$log; \
+	failed=0; \
+	for bank in $(ROTATION_CASE_BANKS); do \
+	    grep -q "BENCH FAIL.*: bank $$bank held: request 0 waited" $$log \
+	        || { echo "FAIL  the run did not fail on the first held request of bank $$bank ($$log)"; failed=1; }; \
+	done; \
+	if grep -q 'BENCH FAIL.*: bank [0-3] held' $$log; then \
+	    echo "FAIL  the run failed in bank group 0, which the case does not change ($$log)"; failed=1; \
+	fi; \
+	if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "FAIL  the run passed ($$log)"; failed=1; \
+	fi; \
+	[ $$failed = 0 ] && echo "pass  test=rotation_groups failed at the held banks $(ROTATION_CASE_BANKS)"
+
 # CROSSING RESET CHECK
 # A testbench of its own resets sch_clk alone at swept offsets from a commit acknowledge and from a
 # snapshot request, and in chains of three resets across the restart exchange, and checks
