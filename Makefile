@@ -65,15 +65,31 @@ clock-insertion: $(GATE_LIBS)
 clean:
 	rm -rf $(BUILD)/*
 
+# PACKAGES
+# The Debian packages whose commands the build calls (make, tclsh, gcc, rumur, pngquant), installed when
+# missing; make signoff runs it as its first step and .ci/run before make ci. The case asks for a command
+# that no package brings, with a package manager that installs nothing, and must fail.
+.PHONY: packages packages-case
+
+packages:
+	scripts/install_packages.sh
+
+packages-case:
+	@mkdir -p $(BUILD)
+	! PACKAGES_EXTRA=no-such-command:no-such-package PACKAGES_APT=true scripts/install_packages.sh \
+	    > $(BUILD)/packages_case.log 2>&1
+	grep '^packages: FAIL, ' $(BUILD)/packages_case.log
+
 # CONTINUOUS INTEGRATION
 # Sign-off's front checks, the flow through global placement with the floorplan check, equivalence of the
 # placed netlist, the early sign-off run on the placed DEF, the memory clock probe, the spare cell and
-# port buffer checks on the placed DEF with their bad cases, the identification bad case of the bench,
-# the crossing reset tests and the four-state reset order check with their bad cases, and the flow on to
-# detailed placement with its timing report. Every step runs; the summary counts them.
+# port buffer checks on the placed DEF with their bad cases, the identification and round-robin bad cases
+# of the bench, the crossing reset tests and the four-state reset order check with their bad cases, the
+# Murphi models, the package script's bad case, and the flow on to detailed placement with its timing
+# report. Every step runs; the summary counts them.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := front flow equiv early withdrawn slvt memory_clock spares port_buffers check_cases id_case crossing reset_order \
-    placed
+CI_STEPS := front flow equiv early withdrawn slvt memory_clock spares port_buffers check_cases id_case rotation_case \
+    crossing reset_order model packages_case placed
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -89,9 +105,12 @@ ci:
 	-$(MAKE) port-buffers-check CHECKED_DEF=$(PLACED_DEF); echo $$? > $(CI_DIR)/port_buffers.status
 	-$(MAKE) spares-case port-buffers-case CHECKED_DEF=$(PLACED_DEF) CHECKED_PATCH=; echo $$? > $(CI_DIR)/check_cases.status
 	-$(MAKE) bench-id-write-case; echo $$? > $(CI_DIR)/id_case.status
+	-$(MAKE) bench-rotation-case; echo $$? > $(CI_DIR)/rotation_case.status
 	-$(MAKE) crossing-reset crossing-reset-case crossing-reset-chain-case crossing-reset-reload-case; \
 	    echo $$? > $(CI_DIR)/crossing.status
 	-$(MAKE) reset-order-xcheck reset-order-xcheck-case; echo $$? > $(CI_DIR)/reset_order.status
+	-$(MAKE) model; echo $$? > $(CI_DIR)/model.status
+	-$(MAKE) packages-case; echo $$? > $(CI_DIR)/packages_case.status
 	-$(MAKE) placed-timing; echo $$? > $(CI_DIR)/placed.status
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 	    if [ "$$(cat $(CI_DIR)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed+1)); \

@@ -52,7 +52,7 @@ model-variants: $(MODEL_VARIANT_STAMPS)
 
 # RULE SETS OF THE BLOCK
 $(MODEL_DIR)/%.pass: model/%.m model/model.mk
-	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found"; exit 1; }
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (make packages installs it)"; exit 1; }
 	@mkdir -p $(MODEL_DIR)/$*
 	@rm -f $@
 	$(RUMUR) $(MODEL_RUMUR_FLAGS) $(MODEL_FLAGS_$*) -o $(MODEL_DIR)/$*/$*.c $(CURDIR)/$<
@@ -68,7 +68,7 @@ $(MODEL_DIR)/%.pass: model/%.m model/model.mk
 
 # DRAIN CHECK
 $(MODEL_DIR)/ordering-drain.pass: model/ordering.m model/model.mk
-	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found"; exit 1; }
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (make packages installs it)"; exit 1; }
 	@mkdir -p $(MODEL_DIR)/ordering-drain
 	@rm -f $@
 	sed -e 's/^  IN_FLIGHT: 6;/  IN_FLIGHT: 5;/' -e 's/^  CHECK_DRAIN: false;/  CHECK_DRAIN: true;/' \
@@ -88,7 +88,7 @@ $(MODEL_DIR)/ordering-drain.pass: model/ordering.m model/model.mk
 
 # VARIANTS
 $(MODEL_VARIANT_STAMPS): $(MODEL_DIR)/variants/%.fail: model/ordering.m model/issue.m model/model.mk
-	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found"; exit 1; }
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (make packages installs it)"; exit 1; }
 	@mkdir -p $(MODEL_DIR)/variants
 	@rm -f $@
 	sed -e 's/^  VARIANT: 0;/  VARIANT: $(lastword $(subst -, ,$*));/' $(MODEL_SED_$(subst -,_,$*)) \
