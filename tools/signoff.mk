@@ -4,7 +4,7 @@ SIGNOFF_STEPS_DIR := $(BUILD)/signoff-steps
 SIGNOFF_RUN_ARGS ?= -j 4
 # SIGNOFF_MODE = --release for a release run, in which nothing may be open.
 SIGNOFF_MODE ?=
-SIGNOFF_STEPS := build signoff views views_case clock_insertion scan_flush reset_xcheck reset_order_xcheck memory_clock \
+SIGNOFF_STEPS := packages build signoff views views_case clock_insertion scan_flush reset_xcheck reset_order_xcheck memory_clock \
     slvt_share floorplan \
     routed withdrawn_macro model spares port_buffers
 
@@ -74,6 +74,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_STEPS_DIR)
 	@rm -f $(SIGNOFF_STEPS_DIR)/*.status
 	@echo "signoff: commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"
+	-scripts/install_packages.sh; echo $$? > $(SIGNOFF_STEPS_DIR)/packages.status
 	-$(MAKE) kit synth final; echo $$? > $(SIGNOFF_STEPS_DIR)/build.status
 	-signoff run signoff/$(TOP).toml $(SIGNOFF_MODE) $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_STEPS_DIR)/signoff.log 2>&1; \
 	    status=$$?; tail -1 $(SIGNOFF_STEPS_DIR)/signoff.log; \
