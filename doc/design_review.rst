@@ -219,7 +219,9 @@ RTL.
        A first fix, one scan with the groups interleaved (0, 4, 8, 12, 1,
        ...), still kept aged reads of bank 0 waiting 1,467 to 1,939 cycles
        while banks 1 and 4 streamed, which ``rotation`` showed
-     - ``rotation`` (every bank served, longest wait)
+     - ``rotation`` (every bank served, longest wait); ``rotation_groups``
+       of ``tests/rotation_groups_tb.sv`` (each bank held beside the bank
+       before it in its group, in every group)
    * - DR-25
      - CPU reads to bank 0 only and GPU BL32 reads to the other banks in a GPU
        phase: all GPU entries age, and the arbiter's phase rank among aged

@@ -150,7 +150,9 @@ Running
 ``make model`` builds both models under ``build/model`` with four threads,
 runs each for at most 300 seconds, and fails unless both print
 ``No error found.``. ``make model-variants`` runs the broken rule sets below
-and fails unless each stops with its own error. Neither target is part of CI.
+and fails unless each stops with its own error. ``make model`` is a step of
+``make ci`` and of ``make signoff``; ``make model-variants`` is part of
+neither.
 
 .. list-table:: Results
    :header-rows: 1

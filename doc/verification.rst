@@ -3,8 +3,11 @@ Verification
 
 The block is verified by one self-checking testbench, ``lyrebird_sch_tb``,
 written from :doc:`interface` alone. It drives both request ports and the
-register port, and watches every output in every cycle. Three parts do the
-checking:
+register port, and watches every output in every cycle. A second bench of
+the same top, ``tests/rotation_groups_tb.sv``, holds each bank in turn to
+check the round-robin within every bank group, and runs beside it in
+sign-off's coverage and mutant checks (`After release 3.2`_). Three parts
+do the checking:
 
 - ``tb/sch_model_pkg.sv`` is the reference model: register images and reset
   values, the descriptor and its parity, the address map, the DFI command
@@ -1100,6 +1103,67 @@ order of events at the crossings and not metastable windows. The four-state
 check of reset orders runs on the RTL only; the held four-state check of
 both resets together, and the power-up check around ``cfg_clk``'s first
 edge, run on the final netlist.
+
+After release 3.2
+~~~~~~~~~~~~~~~~~
+
+A one-line fault in the arbiter passed every run of the bench and every CI
+step: the update of a bank group's last grant read the grant vector from
+bit ``3g`` instead of ``4g`` for group ``g`` (``last_granted`` in
+``rtl/sch_arbiter.sv``; the case ``tests/cases/arbiter_group_pointer_slice.sed``).
+Group 0 is unchanged. In groups 1 to 3 the pointer then names another bank
+of the group or none, so the bank after the last grant can be passed over
+for as long as the granted bank has a request. The bench's ``rotation``
+holds banks 0 and 1 of group 0, with bank 4 streaming alone in its group,
+so no run has two banks of groups 1 to 3 contending with every entry aged.
+On a copy of the RTL with the fault all twelve runs of the bench passed.
+
+The bench is held in its form, so the test is a second bench of the same
+top, ``tests/rotation_groups_tb.sv``, named as an extra bench in
+``signoff/lyrebird_sch.toml``. Sign-off's coverage and mutant checks run it
+beside the bench; at a release the bench alone binds them. It programs the
+reset values with refresh off, ``AGE_CAP`` 1 and ``URGENT_AGE_CAP`` 0, so
+that the round-robin alone ranks the banks. For each of the 16 banks in
+turn, both ports stream row-hit reads to the bank before it in its group
+(bank 3 of the group before bank 0) and to the bank at the same place in the
+next group; after 1,000 cycles four reads of the held bank to another row
+arrive, two on each port, and the streams go on for 4,000 cycles. At every
+grant of the streamed bank of the group the held bank is the first after
+it. The k-th of the four must be reported within (k + 1) x 1,050 cycles of
+its transfer, the bound of ``rotation``; each streamed bank must get
+columns; all requests must be reported after the streams stop; and every
+command must keep the rules of ``tb/dram_checker.sv`` and carry the report
+of an outstanding request. ``make bench-rotation-groups`` runs it alone in
+Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Run
+     - Result
+   * - RTL (``make bench-rotation-groups``)
+     - passes; longest waits of the held banks 52 to 81 cycles
+       (``rotation_groups_longest_wait_cycles`` 81)
+   * - RTL with the fault (``make bench-rotation-case``)
+     - fails at banks 5, 7, 10, 11, 13, 14 and 15, whose first held read
+       waited 1,481 to 4,160 cycles; banks 6 and 9 waited 510 and 591
+       cycles, under the bound; the points of group 0 are those of the RTL
+   * - Sign-off, ``--only lock,design,bench,mutants,coverage`` with the
+       extra bench, commit f517b75
+     - passes; lines 99.90 %, branches 98.73 %; mutants 28 of 30 and 18 of
+       20 in control logic, with the four survivors under `Open points`_
+       (the same figures as the bench alone)
+
+``make bench-rotation-case`` builds the bench on a copy of the RTL with the
+fault and passes only when the run fails at those seven banks and at none of
+group 0; it is a step of ``make ci``, whose sign-off step runs the extra
+bench on the RTL. The case's check was seen to fail on a weaker form of the
+bench that streamed the other three banks of the group, where the fault
+showed at bank 15 alone, since each streamed bank now and then had no
+request. The bound of 1,050 cycles is that of the specification's aged wait,
+not of the round-robin, so a fault that passes a bank over for less than
+that is not caught.
 
 Open points
 -----------

@@ -88,3 +88,5 @@ ci-b7c48f3,2026-12-24,b7c48f3,ci,,,,,,,,"make ci through .ci/run from a fresh cl
 drc-draws-3.2,2026-12-24,86b9bd9,drc,,,,,0,49153,,"seeds 2 to 33 of sign-off's DRC deck on release 3.2's stream (8d51e89e), five side by side: each 0 violations beyond the stock classes; with the default draw of signoff-13, 151 of 165 windows (91.5 % of the die)"
 power-up-netlist-01,2026-12-24,eaba56d,netlist,,,,,,,,"four-state power-up of release 3.2's final netlist around cfg_clk's first edge (make power-up-netlist): 136 of 136 judged points end known (40 outside the window, 96 inside it with the four crossing levels at each power-up value); 5 of 18 listed points inside it with those levels unknown leave ready, dfi_cs_p0 and dfi_address_p0 unknown for good; the case fails; documents corrected, RTL unchanged"
 ci-76d3d1d,2026-12-24,76d3d1d,ci,,,,,,,,"make ci through .ci/run from a fresh clone with an empty home folder: 14 passed, 0 failed, about 15 minutes beside no other job"
+rotation-groups-01,2026-12-25,f517b75,bench,,,,,,,,"arbiter fault reading a bank group's last grant from bits 3g (tests/cases/arbiter_group_pointer_slice.sed) passed all twelve bench runs; the new round-robin bench tests/rotation_groups_tb.sv fails it at banks 5, 7, 10, 11, 13, 14 and 15 (1,481 to 4,160 cycles) and passes the RTL (waits 52 to 81 cycles); sign-off front checks with it as extra bench: 28 of 30 and 18 of 20 mutants, lines 99.90 %, branches 98.73 %"
+ci-1479e23,2026-12-25,1479e23,ci,,,,,,,,"make ci through .ci/run from a fresh clone with an empty home folder: 17 passed, 0 failed, 14 min 28 s beside make signoff; new steps rotation_case, model and packages_case pass"
