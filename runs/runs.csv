@@ -90,3 +90,4 @@ power-up-netlist-01,2026-12-24,eaba56d,netlist,,,,,,,,"four-state power-up of re
 ci-76d3d1d,2026-12-24,76d3d1d,ci,,,,,,,,"make ci through .ci/run from a fresh clone with an empty home folder: 14 passed, 0 failed, about 15 minutes beside no other job"
 rotation-groups-01,2026-12-25,f517b75,bench,,,,,,,,"arbiter fault reading a bank group's last grant from bits 3g (tests/cases/arbiter_group_pointer_slice.sed) passed all twelve bench runs; the new round-robin bench tests/rotation_groups_tb.sv fails it at banks 5, 7, 10, 11, 13, 14 and 15 (1,481 to 4,160 cycles) and passes the RTL (waits 52 to 81 cycles); sign-off front checks with it as extra bench: 28 of 30 and 18 of 20 mutants, lines 99.90 %, branches 98.73 %"
 ci-1479e23,2026-12-25,1479e23,ci,,,,,,,,"make ci through .ci/run from a fresh clone with an empty home folder: 17 passed, 0 failed, 14 min 28 s beside make signoff; new steps rotation_case, model and packages_case pass"
+signoff-14,2026-12-25,1479e23,signoff,58.0,0,8.6,0,0,49153,7963.8,"make signoff from a fresh clone on a machine without rumur and pngquant: the packages step installed both; DEF, stream and netlist match release 3.2's checksums; SIGNOFF PASS (29 passed, lock not applicable in the clone); 17 of 17 steps; 49 min 23 s beside CI"
