@@ -1107,16 +1107,17 @@ edge, run on the final netlist.
 After release 3.2
 ~~~~~~~~~~~~~~~~~
 
-A one-line fault in the arbiter passed every run of the bench and every CI
-step: the update of a bank group's last grant read the grant vector from
-bit ``3g`` instead of ``4g`` for group ``g`` (``last_granted`` in
+A one-line fault in the arbiter passes every run of the held bench: the
+update of a bank group's last grant reads the grant vector from bit ``3g``
+instead of ``4g`` for group ``g`` (``last_granted`` in
 ``rtl/sch_arbiter.sv``; the case ``tests/cases/arbiter_group_pointer_slice.sed``).
 Group 0 is unchanged. In groups 1 to 3 the pointer then names another bank
 of the group or none, so the bank after the last grant can be passed over
 for as long as the granted bank has a request. The bench's ``rotation``
 holds banks 0 and 1 of group 0, with bank 4 streaming alone in its group,
 so no run has two banks of groups 1 to 3 contending with every entry aged.
-On a copy of the RTL with the fault all twelve runs of the bench passed.
+On a copy of the RTL with the fault all twelve runs of the bench pass (run
+record "Rotation groups 01").
 
 The bench is held in its form, so the test is a second bench of the same
 top, ``tests/rotation_groups_tb.sv``, named as an extra bench in
